@@ -1,0 +1,403 @@
+Connection-tracking domain: specification
+=========================================
+
+The connection-tracking domain checks TCP segments against a table of
+connections for a DDoS-scrubbing line card. Two segment descriptors a cycle
+arrive from the parser. Each is hashed on its 4-tuple, sent to one of eight
+table partitions and answered with exactly one verdict. Live connections that
+are displaced from the table leave on an eviction stream to the flow cache.
+The partitions sit on the switched rail VDD_TRK. The top logic sits on the
+always-on rail VDD and answers every descriptor with a bypass verdict while
+the partitions are off.
+
+The design has two levels. ``conntrack_partition`` is hardened once and placed
+eight times (``u_partition_0`` to ``u_partition_7``, west to east).
+``conntrack_top`` holds the always-on logic and the eight placements.
+
+This document is the reference for the function. Ports, registers and the
+outcome of every collision are in the interface document. The process is
+ASAP7, and the clock is 850 MHz at SS, 0.63 V, 100 C.
+
+Formats
+-------
+
+All fields are packed with the first row of each table in the least
+significant bits.
+
+Descriptor (224 bits, ``desc0_data`` and ``desc1_data``):
+
+=============== ====== =========
+Field           Bits   Position
+=============== ====== =========
+src_addr        32     31:0
+dst_addr        32     63:32
+src_port        16     79:64
+dst_port        16     95:80
+seq             32     127:96
+ack             32     159:128
+payload_len     16     175:160
+window          16     191:176
+flags           8      199:192
+direction       1      200
+tag             16     216:201
+wscale          4      220:217
+wscale_valid    1      221
+reserved        2      223:222
+=============== ====== =========
+
+The flag bits are those of the TCP header: FIN (bit 0), SYN (1), RST (2),
+PSH (3), ACK (4), URG (5), ECE (6) and CWR (7). ``direction`` is 1 for a
+segment that arrives from the protected network and 0 for one from outside.
+``wscale`` is the window-scale option of a SYN or SYN-ACK, valid when
+``wscale_valid`` is 1. ``window`` and PSH, URG, ECE and CWR are not used by
+the checks. The reserved bits are ignored.
+
+Verdict (24 bits, ``verdict0_data`` and ``verdict1_data``):
+
+=========== ====== ========= ===================================================
+Field       Bits   Position  Meaning
+=========== ====== ========= ===================================================
+tag         16     15:0      the descriptor's tag
+code        4      19:16     verdict code (table below)
+alarm       1      20        the destination bucket is in alarm
+lost        1      21        the partition was lost before it answered
+reserved    2      23:22     always 0
+=========== ====== ========= ===================================================
+
+======= ============== ========= ===============================================
+Code    Name           Counted   Meaning
+======= ============== ========= ===============================================
+0       ACCEPT         no        tracked connection, segment accepted
+1       INSERT         no        SYN that inserted a new connection
+2       DELETE         no        RST, or the ACK of the second FIN, deleted it
+3       MISS           yes       non-SYN segment from outside with no entry
+4       BAD_SEQ        yes       sequence outside the window
+5       BAD_ACK        yes       acknowledgment outside the window
+6       BAD_STATE      yes       segment class not expected in the state
+7       BAD_FLAGS      yes       invalid flag combination
+8       BYPASS         no        domain not on; the segment was not checked
+9       MISS_INSIDE    no        non-SYN segment from inside with no entry
+======= ============== ========= ===============================================
+
+A lost verdict has code BYPASS and ``lost`` set.
+
+Eviction record (128 bits, ``evict_data``):
+
+================== ====== ==========
+Field              Bits   Position
+================== ====== ==========
+signature          40     39:0
+partition          3      42:40
+set                8      50:43
+state              4      54:51
+next_seq_lower     32     86:55
+next_seq_higher    32     118:87
+wscale_lower       4      122:119
+wscale_higher      4      126:123
+initiator          1      127
+================== ====== ==========
+
+Request from the top to a partition (167 bits, ``req0_data`` and
+``req1_data``), least significant first: set (8), signature (40), side (1),
+bucket (8), seq (32), ack (32), payload_len (16), window (16), flags (8),
+direction (1), wscale (4), wscale_valid (1). The tag stays in the top. A
+partition verdict (``verdict_data``, 5 bits) is the code in bits 3:0 and the
+alarm flag in bit 4. A partition eviction record (``evict_data``, 125 bits)
+is the eviction record above without the partition field.
+
+Way entry (128 bits, one word of a ``fakeram_256x128``):
+
+================== ====== ==========
+Field              Bits   Position
+================== ====== ==========
+valid              1      0
+state              4      4:1
+age                8      12:5
+signature          40     52:13
+next_seq_lower     32     84:53
+next_seq_higher    32     116:85
+wscale_lower       4      120:117
+wscale_higher      4      124:121
+initiator          1      125
+spare              2      127:126
+================== ====== ==========
+
+``initiator`` is the side that sent the first SYN (0 lower, 1 higher). The
+spare bits are written as 0.
+
+Hash
+----
+
+The two endpoints of a descriptor are ``A = {src_addr, src_port}`` and
+``B = {dst_addr, dst_port}``, each 48 bits with the address in the upper 32.
+The sender side is ``side = (A > B)`` as unsigned numbers, so 0 means the
+sender is the lower endpoint. The canonical tuple is
+``x0 = {higher, lower}`` (96 bits, higher endpoint in bits 95:48), which is
+the same for both directions of a connection.
+
+The keyed hash has two rounds over 96 bits with the 64-bit key ``K``::
+
+    k1 = {K[31:0], K[63:0]}
+    k2 = rotl96(k1, 32)
+    x1 = L(S(x0 ^ k1))
+    x2 = L(S(x1 ^ k2))
+    L(y) = y ^ rotl96(y, 17) ^ rotl96(y, 43)
+
+``rotl96(y, n)`` rotates left within 96 bits. ``S`` replaces each 4-bit
+nibble (bits 4j+3 to 4j) by the table
+``C 5 6 B 9 0 A D 3 E F 8 4 7 1 2`` (hexadecimal, indexed by the nibble's
+value). The result gives ``partition = x2[2:0]``, ``set = x2[10:3]`` and
+``signature = x2[50:11]``.
+
+The destination bucket is not keyed. It is the XOR of the four bytes of
+``dst_addr``, so each destination address keeps one bucket in every partition.
+
+The key resets to 0. A new key is written by the AHB slave at any time and
+reaches the hash only while the domain is off, so entries in the table are
+never looked up with a key other than the one that inserted them.
+
+Connection table
+----------------
+
+Each partition holds 256 sets of ``WAYS`` ways (8 in this design), so it
+tracks 2,048 connections and the domain 16,384. A connection is found by its
+set and 40-bit signature. Two connections of one set with the same signature
+are not told apart, which happens for about one lookup in 2^37.
+
+Windows
+-------
+
+Sequence arithmetic is modulo 2^32. For a segment from side ``s`` to side
+``r``, the window is ``W = 0xFFFF << min(wscale_r, 14)``, the largest window
+that the receiver's scale allows. With ``next_s`` and ``next_r`` the entry's
+next expected sequences:
+
+- The sequence is in the window when ``(seq - next_s + W) mod 2^32 <= 2W``.
+- The acknowledgment is in the window when the ACK flag is clear, or when
+  ``(next_r - ack) mod 2^32 <= W``.
+- The segment length is ``payload_len`` plus 1 for SYN and plus 1 for FIN.
+  After an accepted segment, ``next_s`` becomes ``seq + length`` when that
+  lies ahead of ``next_s`` (a difference between 1 and 2^31 - 1), and is kept
+  otherwise. Retransmissions and delayed acknowledgments are therefore
+  accepted and change nothing.
+
+Each side's window scale is taken from its own SYN or SYN-ACK
+(``wscale_valid ? min(wscale, 14) : 0``). The tracker does not apply the rule
+that scaling is off unless both sides send the option, so it is never stricter
+than the endpoints.
+
+Segment classes
+---------------
+
+The flags give exactly one class, tested in this order:
+
+1. BAD: SYN with RST, SYN with FIN, or none of SYN, ACK, RST and FIN.
+2. RST.
+3. SYN (SYN without ACK).
+4. SYN-ACK.
+5. FIN (with or without ACK).
+6. ACK (every other segment, with or without data).
+
+State table
+-----------
+
+States of a valid entry: SYN_SENT (1), SYN_RECEIVED (2), ESTABLISHED (3),
+FIN_LOWER (4) and FIN_HIGHER (5) after one side's FIN, CLOSING_LOWER (6) and
+CLOSING_HIGHER (7) after both FINs, named by the side that sent the second
+FIN. "Initiator" means ``side == initiator``, and "responder" the other side.
+"Checks" means the sequence check, then the acknowledgment check: the first
+to fail gives BAD_SEQ or BAD_ACK, and the entry is not changed.
+
+A miss (no valid way with the segment's signature):
+
+=========== ======================================================= ===========
+Class       Outcome                                                 Verdict
+=========== ======================================================= ===========
+BAD         none                                                    BAD_FLAGS
+SYN         insert: SYN_SENT, initiator = side, next_s = seq + 1 +  INSERT
+            payload_len, next_r = 0, wscale_s from the option,
+            wscale_r = 0, age 0
+other       none; ``direction`` 1 gives MISS_INSIDE                 MISS
+=========== ======================================================= ===========
+
+A hit, by state and class. Every accepted segment also clears the age and
+updates ``next_s`` by the rule above.
+
+=================== ========== ============================================= ==========
+State               Class      Outcome                                       Verdict
+=================== ========== ============================================= ==========
+any                 BAD        none                                          BAD_FLAGS
+any                 RST        sequence in window: delete                    DELETE
+                               otherwise: none                               BAD_SEQ
+SYN_SENT            SYN        initiator, checks: none (retransmission)      ACCEPT
+                               responder                                     BAD_STATE
+SYN_SENT            SYN-ACK    responder, acknowledgment check only:         ACCEPT
+                               SYN_RECEIVED, next_s = seq + 1 +
+                               payload_len, wscale_s from the option
+                               initiator                                     BAD_STATE
+SYN_SENT            FIN, ACK   none                                          BAD_STATE
+SYN_RECEIVED        SYN-ACK    responder, checks: none (retransmission)      ACCEPT
+                               initiator                                     BAD_STATE
+SYN_RECEIVED        ACK        initiator, checks: ESTABLISHED                ACCEPT
+                               responder, checks: none                       ACCEPT
+SYN_RECEIVED        FIN        none                                          BAD_STATE
+ESTABLISHED         ACK        checks                                        ACCEPT
+ESTABLISHED         FIN        checks: FIN_LOWER or FIN_HIGHER by side       ACCEPT
+FIN_x               ACK        checks                                        ACCEPT
+FIN_x               FIN        checks; from side x: none                     ACCEPT
+                               from the other side: CLOSING of that side
+CLOSING_x           ACK, FIN   checks; from the side other than x with ACK   DELETE
+                               set and ``ack == next_x``: delete
+                               otherwise none                                ACCEPT
+ESTABLISHED and on  SYN,       none                                          BAD_STATE
+                    SYN-ACK
+SYN_RECEIVED        SYN        none                                          BAD_STATE
+=================== ========== ============================================= ==========
+
+Insertion and eviction
+----------------------
+
+A SYN that misses takes the first invalid way of its set (lowest index). In a
+full set it displaces the way with the highest age, the lowest index among
+equals. A displaced entry in ESTABLISHED or a later state is live and leaves
+as an eviction record. A displaced entry in SYN_SENT or SYN_RECEIVED is
+dropped and counted as an invalid event on the inserting SYN's bucket, so a
+SYN flood raises the alarm of its destination. The SYN's verdict is still
+INSERT.
+
+Invalid-segment counters and alarms
+-----------------------------------
+
+Each partition holds 256 counters of 32 bits, indexed by the bucket. A
+segment with a counted verdict, and an insert that drops a half-open victim,
+add 1 (saturating). Every segment reads its bucket's counter. A verdict's
+alarm flag is set when the threshold is not 0 and the bucket's count after
+this segment is at or above it. When an increment makes the count equal to
+the threshold, the partition raises ``alarm_valid`` for one cycle with the
+bucket, so each bucket raises at most one alarm in a counting window.
+
+The counting window is one pass of the aging sweep. As the sweep starts set
+``s`` it marks bucket ``s`` pending-zero, and the next access of that bucket
+counts from 0 and clears the mark.
+
+Aging
+-----
+
+The sweep visits every way entry in order (set 0 way 0, set 0 way 1, and so
+on) at one entry every ``SWEEP_INTERVAL`` cycles, so a pass takes
+``256 x WAYS x SWEEP_INTERVAL`` cycles. An interval of 0 stops the sweep, and
+values 1 to 3 act as 4. A visit adds 1 to a valid entry's age (saturating at
+255) and deletes the entry when the new age reaches ``AGE_LIMIT``. An
+``AGE_LIMIT`` of 0 ages without deleting. An accepted segment clears the age,
+so an idle connection is deleted between ``AGE_LIMIT - 1`` and ``AGE_LIMIT``
+passes after its last accepted segment. An entry deleted by aging leaves no
+eviction record.
+
+================ ============= =================================
+SWEEP_INTERVAL   One pass      Timeout at AGE_LIMIT = 255
+================ ============= =================================
+4                9.6 us        2.5 ms
+2^16 - 1         158 ms        40 s
+2^24 - 1         40.4 s        2.9 h
+================ ============= =================================
+
+A timeout of minutes needs an interval of about 2^20 (a pass of 2.5 s and
+10.8 min at a limit of 255).
+
+Power sequence
+--------------
+
+The sequencer runs on ``clk_core`` in the always-on logic.
+
+============ =================================================================
+State        Action
+============ =================================================================
+OFF          ``pwr_trk_en`` low, partition clocks stopped, ``rst_trk_n`` low,
+             clamps closed, every descriptor gets a BYPASS verdict
+POWER_UP     ``pwr_trk_en`` high; waits for the synchronized ``pwr_trk_good``
+             and 64 more cycles
+RESET        partition clocks run with ``rst_trk_n`` low for 16 cycles
+CLEAR        ``rst_trk_n`` high; the partitions clear their tables (256
+             cycles); the sequencer waits 320 cycles
+ON           clamps open, credits loaded, descriptors go to the table
+DRAIN        descriptors are held off (``desc*_ready`` low) until every
+             ``idle`` is high and the top's own queues, distribution registers
+             and tag FIFOs are empty; then bypass, clamps close, reset, clocks
+             stop, and ``pwr_trk_en`` falls
+============ =================================================================
+
+The sequence starts when CTRL.ENABLE is set and the configuration copies in
+the core domain have had their first full refresh, and it powers down when
+CTRL.ENABLE is cleared. If the synchronized ``pwr_trk_good`` falls in any
+state but OFF, the clamps close at once, the top's return queues and credit
+counters are flushed, every tag still waiting is answered with a lost
+BYPASS verdict, and the sequencer goes to OFF and sets STATUS.FAULT. It then
+starts again only after CTRL.ENABLE is cleared and set again.
+
+While ``test_mode`` is 1, ``pwr_trk_en`` is forced high, the clamps are open,
+the partition clock gates are on and every reset is inactive, so scan chains
+pass through the partitions in every sequencer state. ``pwr_trk_good`` must
+be high before the first shift.
+
+Resets
+------
+
+``rst_core_n`` and ``hresetn`` are asynchronous and active low. Each is
+synchronized into its own domain and into the other. Every flip-flop uses a
+synchronous reset, because no ASAP7 scan flop has an asynchronous reset.
+
+=============== ============================ ===================================
+Reset           Minimum length               Clears
+=============== ============================ ===================================
+``rst_core_n``  16 ``clk_core`` cycles       core datapath, sequencer, core
+                                             copies of the configuration; the
+                                             domain goes to OFF
+``hresetn``     8 ``hclk`` cycles            AHB slave and register file
+``rst_trk_n``   16 ``clk_core`` cycles       one partition (sequencer driven)
+=============== ============================ ===================================
+
+No port accepts a transfer while the logic behind it is in reset:
+``desc0_ready`` and ``desc1_ready`` are low and ``verdict*_valid`` and
+``evict_valid`` are low while the core is in reset. The effect of a reset of
+one domain alone is given in the interface document.
+
+Latency and throughput
+----------------------
+
+Cycles are counted from the edge that accepts a descriptor (edge 1) to the
+edge that presents its verdict.
+
+============================================ ==============
+Stage                                        Edge
+============================================ ==============
+Input buffer                                 1
+Hash                                         2
+Dispatch (lane register)                     3
+Distribution register beside the partition   4
+Partition request queue                      5
+SRAM samples the address (read cycle)        6 or 7
+Read register and signature compare          7 or 8
+Selection and forwarding                     8 or 9
+Check, update and verdict register           9 or 10
+Return register beside the partition         10 or 11
+Return queue and merge                       11 or 12
+Output register                              12 or 13
+============================================ ==============
+
+The latency without contention is at most 13 cycles against a limit of 14.
+The top accepts two descriptors every cycle. A partition accepts one segment
+every two cycles, including back-to-back segments of one connection, because
+each segment takes one read cycle and one write cycle of single-port macros.
+
+Queue depths
+------------
+
+=================================== ======= ==================================
+Queue                               Depth   Owner
+=================================== ======= ==================================
+Partition request queue             10      partition; credits held by the top
+Top verdict return queue            6       top; credits held by the partition
+Top eviction return queue           4       top; credits held by the partition
+Tag FIFO per partition              16      top
+Skid buffer per partition           1       top
+=================================== ======= ==================================
