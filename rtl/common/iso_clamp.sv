@@ -1,0 +1,18 @@
+module iso_clamp #(
+  parameter int WIDTH = 1
+) (
+  input  logic [WIDTH-1:0] data_in,
+  input  logic             enable,
+  output logic [WIDTH-1:0] data_out
+);
+
+  // kit cells, so that synthesis keeps one clamp gate per bit
+  for (genvar bit_index = 0; bit_index < WIDTH; bit_index++) begin : g_bit
+    AND2x2_ASAP7_75t_R u_and (
+      .A (data_in[bit_index]),
+      .B (enable),
+      .Y (data_out[bit_index])
+    );
+  end
+
+endmodule
