@@ -1,0 +1,38 @@
+SHELL := /bin/bash
+export TMPDIR := /tmp
+
+LEVELS := conntrack_partition conntrack_top
+
+.PHONY: all test lint bench model signoff-fast early ci signoff clean
+
+all: test
+
+include flow/flow.mk
+include tb/bench.mk
+include formal/model.mk
+
+lint:
+	verilator --lint-only -Wall -Wno-UNUSEDPARAM -Wno-DECLFILENAME \
+	  $(shell python3 scripts/design_files.py designs/conntrack_top.json) \
+	  sim/fakeram_256x128.v sim/fakeram7_256x32.v sim/cells/*.v \
+	  --top-module conntrack_top
+
+# function checks of both levels, as CI runs them
+signoff-fast:
+	for level in $(LEVELS); do \
+	  signoff run signoff/$$level.toml --only lock,design,bench,mutants || exit 1; \
+	done
+
+early:
+	signoff run signoff/conntrack_partition.toml --early build/partition/place/3_3_place_gp.odb
+	signoff run signoff/conntrack_top.toml --early build/top/synth/synth.v
+
+test: signoff-fast flow-ci early
+
+signoff:
+	for level in $(LEVELS); do \
+	  signoff run signoff/$$level.toml || exit 1; \
+	done
+
+clean:
+	rm -rf build/*
