@@ -86,3 +86,175 @@ Offset  Name               Access Fields
 Every RW register resets to 0. STATUS and the four counters live in the core
 domain and are read with wait states. ``irq_alarm`` is high while
 ``ALARM_PENDING`` is not 0 and IRQ_ENABLE[0] is 1.
+
+Partition ports
+---------------
+
+Every port of ``conntrack_partition`` is sampled or driven on ``clk_core``,
+and the scan ports are used only in shift. The request, verdict and eviction
+formats are given in the specification, section Formats. The partition has no
+signal pin on its west or east edge. Each credit port carries one pulse of
+one cycle for each credit.
+
+==================== ===== ======= ====== ==========================================================
+Port                 Dir   Width   Edge   Function
+==================== ===== ======= ====== ==========================================================
+clk_core             in    1       north  partition clock, gated in the top
+rst_trk_n            in    1       north  partition reset from the sequencer, active low, synchronous
+req0_valid           in    1       north  request lane 0 valid
+req0_data            in    167     north  request, lane 0 (older in a cycle)
+req1_valid           in    1       north  request lane 1 valid
+req1_data            in    167     north  request, lane 1
+req_credit           out   1       north  one request queue entry freed
+cfg_sweep_interval   in    24      north  core copy of SWEEP_INTERVAL
+cfg_age_limit        in    8       north  core copy of AGE_LIMIT
+cfg_alarm_threshold  in    32      north  core copy of ALARM_THRESHOLD
+scan_en              in    1       north  scan shift enable
+test_mode            in    1       north  test mode
+scan_in              in    1       north  scan chain input
+verdict_valid        out   1       south  verdict valid
+verdict_data         out   5       south  verdict code (3:0) and alarm flag (4)
+verdict_credit       in    1       south  one verdict return queue slot freed in the top
+evict_valid          out   1       south  eviction record valid
+evict_data           out   125     south  eviction record without the partition field
+evict_credit         in    1       south  one eviction queue slot freed in the top
+alarm_valid          out   1       south  a bucket's count reached the threshold
+alarm_bucket         out   8       south  bucket of that alarm
+idle                 out   1       south  no request, segment or write-back held
+scan_out             out   1       south  scan chain output
+==================== ===== ======= ====== ==========================================================
+
+The top sends a request only with a credit, so ``req0_valid`` and
+``req1_valid`` never find the request queue full. The partition sends a
+verdict or a record only with a credit of its own. ``rst_trk_n`` loads the
+verdict credits with 6 and the eviction credits with 4, the depths of the
+top's empty queues. The partition returns no request credit at reset,
+because the top loads its counter with 10 when the clamps open.
+
+Ordering and collisions
+-----------------------
+
+Descriptors are ordered by acceptance at the top ports. A pair is accepted in
+one cycle, and lane 0 is the older. The table below gives the outcome
+wherever two requests can meet on one address or resource. Where it says the
+order is free, a testbench must accept every order.
+
+Segments of one set are processed as if one at a time in acceptance order.
+Every segment that reads a set between another segment's read and its
+write-back gets the newer entry forwarded, so it sees the earlier segment's
+result (insert, update or delete). The cases below follow from this rule.
+
+=================== ======================== ================================================
+Resource            Requests                 Outcome
+=================== ======================== ================================================
+One set             two SYNs of different    The later one sees the earlier one's new entry
+                    connections              and takes another way. In a full set it
+                                             displaces the oldest entry of the ways that the
+                                             earlier one did not take, so no way is taken
+                                             twice and no entry is displaced twice.
+One set             two SYNs of one          The later one hits the entry that the earlier
+                    connection               one inserted and is treated as a
+                                             retransmission.
+One set             insert and delete        A RST after the SYN sees the new entry and
+                                             deletes it if its sequence is in the window. A
+                                             SYN after a delete sees no entry and inserts
+                                             again.
+One set             hit update and delete    A segment after the delete misses. A RST after
+                                             an update checks its sequence against the
+                                             updated entry.
+One bucket          counted events in flight Counter values are forwarded by bucket, so no
+                    from any sets            increment is lost.
+One bucket          increments and the       The increment that makes the count equal to
+                    threshold                the threshold raises the only alarm of the
+                                             window. Later increments raise none.
+One bucket          pending-zero mark and an An access that read its counter before the mark
+                    access in flight         counts in the old window. The first access that
+                                             reads after the mark counts from 0 and ignores
+                                             values forwarded from earlier accesses.
+One entry           aging sweep and a        A segment's write to the entry that the sweep
+                    segment                  holds cancels the sweep's write, so the entry
+                                             keeps the segment's result and is not aged in
+                                             that pass. A segment that reads after the
+                                             sweep's write sees it (an aging delete gives a
+                                             miss). The sweep uses only way ports that the
+                                             write cycle leaves idle, so it never takes or
+                                             delays a segment's slot.
+One partition       both lanes in one cycle  Both enter the request queue in that cycle,
+                                             lane 0 first, and are processed in that order.
+One pair            lane 0 and lane 1        Lane 0 is the older. A parked descriptor is
+                                             sent before every later descriptor of its
+                                             partition.
+Verdict outputs     verdicts of one          They leave in acceptance order and never pass
+                    connection               each other, also between ``verdict0`` and
+                                             ``verdict1``, across the switch between bypass
+                                             and table, and when answered as lost.
+Verdict outputs     verdicts of different    The order is free.
+                    connections
+Outputs             a verdict and an         The order between ``verdict*`` and ``evict_*``
+                    eviction record          is free.
+Hash key            a write of HASH_KEY_LO   The core copy of the key changes only while the
+                    or HASH_KEY_HI and a     sequencer is in OFF, so a write in any other
+                    power-up                 state takes effect at the next OFF.
+                                             Configuration reaches the core in write order,
+                                             so a key written before CTRL.ENABLE is set is
+                                             used from that power-up on.
+Other configuration a write in any state     SWEEP_INTERVAL, AGE_LIMIT and ALARM_THRESHOLD
+                                             take effect at their next refresh.
+CTRL.ENABLE         a clear during a         The power-up is abandoned. The clamps stay
+                    power-up                 closed, the partitions are reset and their
+                                             clocks stopped, ``pwr_trk_en`` falls and the
+                                             sequencer returns to OFF. A clear is acted on
+                                             even when ENABLE is set again before the core
+                                             copy shows it.
+ALARM_PENDING       a write of 1 and a new   The bit stays set, and ALARM_BUCKET_LO or
+                    alarm in one cycle       ALARM_BUCKET_HI holds the new bucket.
+STATUS, counters    a read and a core reset  A read that waits for the core ends with an
+                                             ERROR response when the core is in reset or
+                                             enters reset before the read completes.
+=================== ======================== ================================================
+
+Resets
+------
+
+No port accepts a transfer while the logic behind it is in reset. The logic
+of each domain is in reset from the third edge of its clock after its reset
+input falls until the third edge after it rises, because the input passes a
+two-flop synchronizer and a register. The
+minimum reset lengths are given in the specification, section Resets.
+
+======================================== ==================================================
+Port                                     While the logic behind it is in reset
+======================================== ==================================================
+``desc0_ready``, ``desc1_ready``         low while the core is in reset
+``verdict*_valid``, ``evict_valid``      low while the core is in reset, and
+                                         ``verdict*_ready`` and ``evict_ready`` are ignored
+``pwr_trk_en``                           low while the core is in reset, unless
+                                         ``test_mode`` is 1
+``ahb_hreadyout``, ``ahb_hresp``         high and OKAY while the slave is in reset, and
+                                         every transfer is ignored (reads return 0)
+``irq_alarm``                            low while the slave is in reset
+partition ``req*_valid``                 low while ``rst_trk_n`` is low and while the
+                                         partition clears its tables
+partition outputs                        valid low while ``rst_trk_n`` is low, and clamped
+                                         in the top while the domain is not ON
+======================================== ==================================================
+
+A master must not start an AHB transfer before the slave leaves reset, three
+``hclk`` edges after ``hresetn`` rises. A transfer in the first cycle after
+that completes normally. Descriptors are accepted from the first cycle after
+the core leaves reset, and they get BYPASS verdicts until the domain is on.
+
+A reset of ``rst_core_n`` alone returns the core datapath and the sequencer
+to OFF at once. The clamps close, ``pwr_trk_en`` falls and the partitions are
+reset. Descriptors accepted before the reset get no verdict, and the core's
+counters and STATUS.FAULT return to 0. The ``hclk`` registers keep their
+values. Once both domains are out of reset, the core copies of the
+configuration take one full refresh (STATUS bit 5) before the sequencer may
+leave OFF, and if CTRL.ENABLE is still set the domain then powers up again.
+
+A reset of ``hresetn`` alone returns every register to its reset value and
+clears ALARM_PENDING. The core keeps its copies, and the domain keeps running,
+until the next refresh. That refresh carries the reset values, so the domain
+then powers down because CTRL.ENABLE is 0, and the key returns to 0 at OFF. A
+toggle seen during the reset and for the synchronizer length after it is
+ignored by the receiving domain.

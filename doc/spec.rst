@@ -18,6 +18,100 @@ This document is the reference for the function. Ports, registers and the
 outcome of every collision are in the interface document. The process is
 ASAP7, and the clock is 850 MHz at SS, 0.63 V, 100 C.
 
+Units
+-----
+
+Top
+~~~
+
+The top runs on ``clk_core``, except the AHB-Lite slave and the register
+file, which run on ``hclk``. Its units are listed in the order in which a
+descriptor meets them. The edges at which they act are given under
+`Pipeline and latency`_.
+
+================ ========================= ==================================================
+Unit             Place                     Function
+================ ========================= ==================================================
+Ingress          north strip, centre       Accepts both lanes as a pair through a two-entry
+                                           input buffer, so that the pair ready comes from a
+                                           register. Lane 0 is the older of a pair.
+Hash             north strip, centre       Forms the canonical 4-tuple and the keyed hash
+                                           (partition, set, signature), the sender side and
+                                           the destination bucket.
+Dispatch         north strip, centre       Holds a request credit counter per partition,
+                                           drives two broadcast lanes and pushes each
+                                           descriptor's tag.
+Distribution     north strip, beside each  Captures the lanes addressed to its partition, so
+                 partition                 that every partition sees the same latency, and
+                                           holds the partition's one-deep skid buffer.
+Tag FIFOs        south strip, centre       Hold the tag of every descriptor in flight, one
+                                           FIFO per partition.
+Clamps           both strips, beside each  Hold every partition output at 0 while the clamps
+                 partition                 are closed, one AND gate per bit.
+Return           south strip, beside each  Registers the partition's verdict and eviction
+                 partition                 outputs after the clamps.
+Verdict merge    south strip, centre       Holds a return queue per partition with credits
+                                           back to it, attaches the tag, and merges the eight
+                                           streams round-robin onto ``verdict0`` and
+                                           ``verdict1``, each with a two-entry output buffer.
+Eviction merge   south strip, east end     Holds an eviction queue per partition and merges
+                                           the streams round-robin onto ``evict_*``.
+Bypass           centre                    Turns each descriptor into a BYPASS verdict with
+                                           its own tag while the domain is not ON.
+Register file    west end                  AHB-Lite slave and registers on ``hclk``, with a
+                                           toggle handshake to the core copies.
+Sequencer        west end                  Runs the power sequence and drives the clamps, the
+                                           partition clock gates and ``rst_trk_n``.
+Clock gates      north strip, beside each  Stop each partition's clock while it is off.
+                 partition
+================ ========================= ==================================================
+
+Dispatch sends a descriptor when its partition has a credit and a lane is
+free. Both lanes may carry requests to one partition in one cycle. A
+descriptor whose partition has no credit is parked in that partition's skid
+buffer, and the pair waits only when it needs a skid buffer that is occupied.
+A parked descriptor goes to its partition from the skid buffer beside it as
+soon as the partition has a credit. It needs no broadcast lane, so it never
+waits behind new pairs. A descriptor never passes an older one of its
+partition.
+
+Partition
+~~~~~~~~~
+
+================ ========================= ==================================================
+Unit             Place                     Function
+================ ========================= ==================================================
+Request queue    north band                Ten entries, written by both lanes in one cycle
+                                           (lane 0 first). One credit goes back to the top
+                                           for each entry freed.
+Scheduler        north band                Alternates read and write cycles. A request
+                                           enters in a read cycle, and only with a verdict
+                                           slot and an eviction slot reserved for it.
+Ways             macro row                 ``WAYS`` single-port ``fakeram_256x128`` macros,
+                                           all read in a read cycle, at most one written in
+                                           a write cycle.
+Way compare      channels of the macro row Read register and signature compare beside each
+                                           macro.
+Selection        south band                AND-OR tree, merged pairwise towards the centre,
+                                           that picks the hit way or the way for an insert.
+Hazard unit      south band                Forwards every write in flight to the same set
+                                           into selection, and every counter write in flight
+                                           to the same bucket.
+Check and update south band                Segment class, state table and window checks.
+                                           Gives the verdict, the new entry and the eviction
+                                           record.
+Counters         south band                One ``fakeram7_256x32`` with 256 counters, the
+                                           threshold compare and the pending-zero flags.
+Aging sweep      north band                Visits one entry at a time through way ports that
+                                           the write cycle leaves idle.
+Outputs          south band                Verdict, eviction, alarm and ``idle`` registers
+                                           on the south edge.
+================ ========================= ==================================================
+
+After ``rst_trk_n`` rises the partition clears all nine macros, writing 0 to
+one address of every macro each cycle (256 cycles). It takes no request
+before the clear ends.
+
 Formats
 -------
 
@@ -280,6 +374,16 @@ The counting window is one pass of the aging sweep. As the sweep starts set
 ``s`` it marks bucket ``s`` pending-zero, and the next access of that bucket
 counts from 0 and clears the mark.
 
+A pass takes ``256 x WAYS x SWEEP_INTERVAL`` cycles (see `Aging`_), so at an
+interval of 2^20 a count is a rate over 2.5 s. The window of bucket ``s``
+starts when the sweep reaches set ``s``, so the windows of different buckets
+are offset by up to one pass. A bucket that is not accessed keeps its old
+count in the macro, but its next access counts from 0, so a stale count is
+never seen. A partition counts at most one event every two cycles, which is
+``1,024 x SWEEP_INTERVAL`` events in a pass, so a counter can saturate within
+its window only at an interval of 2^22 or more. An interval of 0 stops the
+sweep, and the counters then count until they saturate.
+
 Aging
 -----
 
@@ -293,6 +397,10 @@ so an idle connection is deleted between ``AGE_LIMIT - 1`` and ``AGE_LIMIT``
 passes after its last accepted segment. An entry deleted by aging leaves no
 eviction record.
 
+With 8 ways a pass takes ``2,048 x SWEEP_INTERVAL`` cycles, which is 2.41 us
+for each unit of the interval at 1.176 ns. The timeouts below are 255
+passes.
+
 ================ ============= =================================
 SWEEP_INTERVAL   One pass      Timeout at AGE_LIMIT = 255
 ================ ============= =================================
@@ -302,7 +410,7 @@ SWEEP_INTERVAL   One pass      Timeout at AGE_LIMIT = 255
 ================ ============= =================================
 
 A timeout of minutes needs an interval of about 2^20 (a pass of 2.5 s and
-10.8 min at a limit of 255).
+10.7 min at a limit of 255).
 
 Power sequence
 --------------
@@ -321,10 +429,16 @@ CLEAR        ``rst_trk_n`` high; the partitions clear their tables (256
              cycles); the sequencer waits 320 cycles
 ON           clamps open, credits loaded, descriptors go to the table
 DRAIN        descriptors are held off (``desc*_ready`` low) until every
-             ``idle`` is high and the top's own queues, distribution registers
-             and tag FIFOs are empty; then bypass, clamps close, reset, clocks
+             ``idle`` is high and the top's skid buffers, distribution
+             registers, tag FIFOs, verdict and eviction return queues and
+             eviction path are empty; then bypass, clamps close, reset, clocks
              stop, and ``pwr_trk_en`` falls
 ============ =================================================================
+
+The drain waits for the return queues, so a low ``verdict*_ready`` or
+``evict_ready`` delays the power-down until the waiting verdicts and records
+are taken. The verdict and eviction credits that ``rst_trk_n`` loads at the
+next power-up then match the empty queues.
 
 The sequence starts when CTRL.ENABLE is set and the configuration copies in
 the core domain have had their first full refresh, and it powers down when
@@ -333,6 +447,12 @@ state but OFF, the clamps close at once, the top's return queues and credit
 counters are flushed, every tag still waiting is answered with a lost
 BYPASS verdict, and the sequencer goes to OFF and sets STATUS.FAULT. It then
 starts again only after CTRL.ENABLE is cleared and set again.
+
+The sequencer leaves OFF only while the synchronized ``pwr_trk_good`` is low,
+so that a power-good left over from the last power-down is never taken for a
+new one. A clear of CTRL.ENABLE in POWER_UP, RESET or CLEAR abandons the
+power-up. The clamps stay closed, the partitions are reset and their clocks
+stopped, ``pwr_trk_en`` falls and the sequencer returns to OFF.
 
 While ``test_mode`` is 1, ``pwr_trk_en`` is forced high, the clamps are open,
 the partition clock gates are on and every reset is inactive, so scan chains
@@ -361,8 +481,8 @@ No port accepts a transfer while the logic behind it is in reset:
 ``evict_valid`` are low while the core is in reset. The effect of a reset of
 one domain alone is given in the interface document.
 
-Latency and throughput
-----------------------
+Pipeline and latency
+--------------------
 
 Cycles are counted from the edge that accepts a descriptor (edge 1) to the
 edge that presents its verdict.
@@ -384,10 +504,53 @@ Return queue and merge                       11 or 12
 Output register                              12 or 13
 ============================================ ==============
 
-The latency without contention is at most 13 cycles against a limit of 14.
-The top accepts two descriptors every cycle. A partition accepts one segment
-every two cycles, including back-to-back segments of one connection, because
-each segment takes one read cycle and one write cycle of single-port macros.
+The latency without contention is at most 13 cycles against a limit of 14,
+so one cycle is spare. A stage added anywhere on this path must be taken from
+that cycle.
+
+Inside the partition a segment's steps are counted from its read edge ``r``
+(6 or 7 above). Read and write cycles alternate, so ``r + 2`` and ``r + 4``
+are read edges and ``r + 1``, ``r + 3`` and ``r + 5`` are write edges.
+
+========== ======================================================================
+Edge       Step
+========== ======================================================================
+r          All nine macros sample the set address (ways) and the bucket
+           (counters).
+r + 1      Read registers beside each macro, signature compare.
+r + 2      Selection, with entries and counter values forwarded from the writes
+           in flight.
+r + 3      Check and update. Verdict, eviction record and alarm are registered
+           at the outputs.
+r + 5      Write-back of at most one way and the counter, in the next write cycle.
+========== ======================================================================
+
+The next segment can be read at ``r + 2``. If it belongs to the same set, the
+update registered at ``r + 3`` is forwarded into its selection at ``r + 4``,
+and its own check ends at ``r + 5``. The forwarded sequence update is
+therefore a loop of two cycles, which must close at SS. A segment read at
+``r + 4`` also reads before the write-back and is forwarded in the same way.
+The sweep reads and writes in write cycles, through the way ports that the
+write-back leaves idle.
+
+Throughput
+----------
+
+The parser offers two descriptors a cycle, so the top must accept 2,000 per
+kilocycle. A partition takes one segment every two cycles, including
+back-to-back segments of one connection, because each segment needs one read
+cycle and one write cycle of the single-port macros. Eight partitions serve
+four segments a cycle, twice the offered rate. With connections spread evenly,
+each partition receives one request every four cycles, half of its rate.
+
+The distribution must still carry two requests a cycle to any two partitions,
+or both to one. Two broadcast lanes do this with about 2 x 171 wires along the
+north strip (request of 167 bits, valid and target partition). A lane for
+each partition and each input would need 16 x 171. Each lane carries one
+request a cycle and the request queue takes both lanes in one cycle, so
+dispatch never waits for a lane and two lanes give 2,000 per kilocycle. A
+pair waits only when it needs a skid buffer that is occupied, which the depth
+of the request queue makes rare.
 
 Queue depths
 ------------
@@ -401,3 +564,63 @@ Top eviction return queue           4       top; credits held by the partition
 Tag FIFO per partition              16      top
 Skid buffer per partition           1       top
 =================================== ======= ==================================
+
+The request queue must cover the credit loop between dispatch and the
+partition. A credit leaves the counter at dispatch and can be taken again six
+cycles later.
+
+========== ======================================================================
+Edge       Step
+========== ======================================================================
+3          Dispatch takes a credit and loads the lane register.
+4          Distribution register beside the partition.
+5          Request queue.
+6          Earliest read cycle. The entry is freed and ``req_credit`` is
+           registered.
+7          Register beside the partition in the north strip.
+8          The credit crosses up to 700 um to the centre and updates the counter.
+9          Dispatch can take the credit again.
+========== ======================================================================
+
+At the partition's full rate of one request every two cycles, three credits
+are in transit (6 / 2). Seven more entries hold the bursts of random traffic,
+in which two descriptors of one partition can arrive in one cycle and in
+several cycles running. The depth is 3 + 7 = 10.
+
+A verdict slot is taken when a request leaves the request queue at ``r`` and
+comes back through the verdict credit.
+
+========== ======================================================================
+Edge       Step
+========== ======================================================================
+r          The request enters the pipeline and takes a verdict slot.
+r + 3      Verdict register at the partition output.
+r + 4      Return register beside the partition.
+r + 5      Return queue at the centre, after up to 700 um.
+r + 6      Earliest move to an output register. The slot is freed and the
+           credit registered.
+r + 7      Register beside the partition.
+r + 8      ``verdict_credit`` updates the partition's counter.
+r + 10     Next read edge that can take the slot.
+========== ======================================================================
+
+A slot is away for 10 cycles, which is five read cycles at full rate. The
+verdict return queue holds 5 + 1 = 6, and the spare slot lets a verdict wait
+one read cycle at the merge before the partition slows.
+
+Every request also reserves an eviction slot, because its check decides
+whether it displaces a live entry. A request that sends no record releases
+its slot at the check (``r + 3``), so such requests hold only two slots at
+full rate. A record's slot comes back from the eviction merge at the east
+end, which for partition 0 is a loop of about 12 cycles (estimate). The
+eviction output carries one record a cycle for all eight partitions, one
+every eight cycles for each on average, and four slots sustain that over a
+loop of up to 32 cycles. A partition that displaces a live entry with every
+segment is limited to four records a loop, about one every three cycles at
+partition 0 (estimate).
+
+The tag FIFO holds the tag of every descriptor between dispatch and the exit
+of its verdict from the return queue. Such a descriptor holds either a request
+credit (at most 10) or a verdict slot (at most 6), so 16 tags cover every
+descriptor in flight to the table. Dispatch still checks the room in the FIFO
+before it takes a pair.

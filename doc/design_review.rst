@@ -1,0 +1,145 @@
+Connection-tracking domain: design review
+=========================================
+
+The plan of the connection-tracking domain was reviewed before any design
+work by reading it against the requirements. Each finding was worked through
+a concrete case, step by step, and shown to fail. The plan was then changed
+as stated below. Every finding is covered by a testbench run (named by its
+``+test=`` value), a model check or one of the project's scripts. The
+connection model is a Murphi model of the connection state machine against
+every segment class. The pipeline model is a Murphi model of the partition's
+read-modify-write pipeline, cycle by cycle, at one set, two ways and two
+connections.
+
+==== ======================================== ========= ======================================== ==========================
+No.  Failing case                             Severity  Fix                                      Covered by
+==== ======================================== ========= ======================================== ==========================
+R1   The partition returns its first request  serious   The top loads each request credit        bench run power (two power
+     credits during the clear, while the                counter with the full depth when the     cycles under traffic, loss
+     clamps are still closed. The top's                 clamps open and clears it when they      of power-good in
+     counters stay at 0 and dispatch stalls             close. The partition sends no initial    mid-traffic)
+     for good after the first power-up. After           credits, and rst_trk_n loads its verdict
+     a loss of power-good, the credits of               and eviction credits with the depths of
+     requests in flight never come back.                the top's empty queues.
+R2   The kit's SRAM models OR each write into serious   Both macros are simulated with the       bench run partition
+     the old word. A clear writes 0 OR X,               project's own models, which overwrite    (update across a carry,
+     which is X, so the first lookup puts X             the word and otherwise match the kit's.  delete and insert again)
+     on verdict*_data. From a known start, a            Every simulation and the sign-off use    and the four-state reset
+     delete cannot clear the valid bit, and             them.                                    simulation
+     an update from 0x0FFF to 0x1000 is
+     stored as 0x1FFF.
+R3   Without pacing, a pass of 2,048 entries  serious   SWEEP_INTERVAL paces the visits. The     bench run aging (short
+     at about four cycles each lasts 9.6 us,            timeout is AGE_LIMIT passes and reaches  programmed interval)
+     so an age limit of 255 deletes a                   minutes, and the counting window is the
+     connection idle for 2.5 ms. A handshake            same pass.
+     over a 20 ms round trip is lost and its
+     ACK gets a miss verdict.
+R4   Counted segments of one bucket from      serious   Counter values in flight are forwarded   bench run flood (exact
+     different sets read the same count                 by bucket. The sweep sets a pending-zero count, one alarm) and the
+     before either writes back, so increments           flag per bucket, and the next access     pipeline model
+     are lost and the alarm comes late or               applies it.
+     twice. At full rate every write cycle
+     writes the counter, so a zeroing write
+     never gets the port.
+R5   hresetn alone clears the request toggle  serious   Each reset is synchronized into the      bench run resets (each
+     while the core's last-seen toggle is 1,            other domain, and toggles are ignored    reset alone in
+     so the core loads the reset values, the            during and just after the other side's   mid-traffic, register
+     hash key among them, while the domain is           reset. The core copies take one full     read-back, access in the
+     on. After rst_core_n alone with equal              refresh before the sequencer leaves OFF, first cycle after)
+     toggles, the core runs on reset values             and the key copy changes only while the
+     while the registers read back the                  domain is off.
+     programmed ones.
+R6   With only one-deep skid buffers, both    serious   Two broadcast lanes let both descriptors bench run workload
+     lanes meet one partition in two cycles             of a pair enter one partition in one     (descriptors per
+     running about once in 512 cycles, and a            cycle. The request queue takes two       kilocycle, random
+     lane stalls. A 4,000-cycle window loses            writes a cycle and is ten deep, and a    4-tuples)
+     8 to 124 transfers (1,969 to 1,998 per             skid buffer is used only when its
+     kilocycle against 2,000).                          partition has no credit.
+R7   With independent lane stalls, a          serious   Lanes are accepted as a pair with one    bench run races (random
+     connection's segment on lane 0 can be              ready, lane 0 the older, and no          verdict*_ready) and the
+     sent before its older segment on lane 1.           descriptor passes an older one of its    order check of every run
+     In the merge, a verdict waiting in the             partition. A partition's verdicts change
+     verdict0 buffer can be passed by the               output only when none waits in the other
+     next verdict of its connection on                  output's buffer.
+     verdict1.
+R8   Two SYNs to one set, read two cycles     serious   The hazard unit feeds the way, valid     bench run races and the
+     apart, both see the old set and choose             bit, age and signature of every write in pipeline model
+     the same free way or the same victim.              flight to the set into selection.
+     One overwrites the other, or one victim
+     is evicted twice.
+R9   A sequence window that looks only        moderate  The sequence is accepted within the      bench run partition
+     forward rejects a retransmission, and an           largest window on either side of the     (retransmission, delayed
+     ACK window above the next expected                 next expected sequence. The              ACK, wrap at 2^32)
+     sequence rejects an ordinary delayed               acknowledgment is accepted from the
+     ACK.                                               other side's next expected sequence less
+                                                        that window, up to and including it,
+                                                        modulo 2^32.
+R10  256 sets of 8 ways hold 2,048            minor     Corrected to 2,048 per partition and     bench run evict_stall (one
+     connections per partition, not 16,384.             16,384 in all.                           partition filled until
+                                                                                                 inserts displace)
+R11  Counted edge by edge, the latency is 12  minor     Latency table corrected. One cycle is    bench run latency (maximum
+     or 13 cycles, not 11 or 12, because the            spare.                                   latency without
+     SRAM's own edge was left out.                                                               contention)
+R12  190 x 160 um is 30,400 um2, not 31,000.  minor     Corrected. The outline is fixed from the floorplan check script on
+                                                        first synthesis at 52%.                  the placed partition
+==== ======================================== ========= ======================================== ==========================
+
+The budgets below were recomputed in the same review and found to hold. Their
+derivations are in the floorplan, clocking and power document.
+
+- The macro row of the partition, 181.8 um of 190 um.
+- The macro pin positions and the read-data pins at the south mouths of the
+  channels.
+- The top outline, 1,604 um of 1,620 um at 6:1.
+- The bump rows over the strips and the partitions.
+- The wire to the far partitions, about 330 ps of repeated M6 and M7 wire at
+  SS in a cycle of 1,176 ps.
+- The SRAM clock-to-output delay of 218 ps, or 240 ps with a 10% derate.
+- The port budgets after the clock uncertainty.
+- The IR shares, 0.8% + 1.6% = 3% / 1.25.
+
+Second reading
+--------------
+
+A second reading of the plan against the requirements, through the mode
+changes, the resets, scan and the limits of the top's queues, found the cases
+below. The status gives the design as it stands.
+
+==== ==================================== ============================== ================================== ====================== ============
+No.  Failing case                         Assessment                     Fix                                Covered by             Status
+==== ==================================== ============================== ================================== ====================== ============
+S1   At power-down a descriptor can still Serious. Verdicts are attached The drain ends only when the top's bench run power        fix in
+     sit in a distribution register while to the wrong descriptors       skid buffers, distribution                                progress
+     every idle is high. The drain ends,  without any error, and         registers, tag FIFOs and return
+     the descriptor is dropped, and its   eviction records can be        queues are empty as well.
+     tag stays in the tag FIFO, so every  overwritten.
+     later verdict of that partition
+     carries the wrong tag after the next
+     power-up. Records held by a low
+     evict_ready also stay in the
+     eviction queue, so the eviction
+     credits reloaded at the next
+     power-up are too high.
+S2   A parked descriptor waits without    Serious. Its verdict can be    A parked descriptor goes ahead of  bench run starvation   fix in
+     limit while new pairs fill both      withheld for as long as the    new pairs as soon as its partition                        progress
+     broadcast lanes with requests for    traffic avoids its partition,  has a credit. It waits in the skid
+     other partitions.                    so the latency has no bound.   buffer beside its partition and
+                                                                         enters the partition without a
+                                                                         broadcast lane.
+S3   A core reset during an AHB read of   Serious. The AHB fabric locks  The pending read ends with an      bench run resets       fix in
+     STATUS or a counter leaves the read  up, and only hresetn frees it. ERROR response when the core is in                        progress
+     waiting for an answer that never                                    reset or enters reset.
+     comes, so the transfer never
+     completes.
+S4   A flood on one connection writes the Serious. Stale entries stay    An older write-back made redundant bench run aging and    fix in
+     same way in every write cycle, so    and counts are never zeroed    by a younger one to the same entry the pipeline model     progress
+     the sweep never gets that way's      while the domain is under      is dropped, and its port goes to
+     port. Aging and the zeroing of       attack.                        the sweep. The sweep may also skip
+     counters stop for the whole                                         a blocked entry after a fixed
+     partition.                                                          wait.
+S5   Scan shift passes through the        Serious. The partition chains  test_mode forces pwr_trk_en high,  scan shift simulation  fix in
+     register that drives pwr_trk_en and  lose power during test and the and pwr_trk_good must be high      and a bench assertion  progress
+     can switch VDD_TRK off in mid-shift. test fails.                    before the first shift.            that pwr_trk_en stays
+                                                                                                            high while test_mode
+                                                                                                            is 1
+==== ==================================== ============================== ================================== ====================== ============
