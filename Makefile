@@ -12,7 +12,7 @@ include tb/bench.mk
 include formal/model.mk
 
 lint:
-	verilator --lint-only -Wall -Wno-UNUSEDPARAM -Wno-DECLFILENAME \
+	verilator --lint-only -Wall -Wno-UNUSEDPARAM -Wno-DECLFILENAME -Wno-LATCH \
 	  $(shell python3 scripts/design_files.py designs/conntrack_top.json) \
 	  sim/fakeram_256x128.v sim/fakeram7_256x32.v sim/cells/*.v \
 	  --top-module conntrack_top

@@ -12,7 +12,7 @@ package conntrack_pkg;
   // queue depths shared by the top and the partition
   localparam int REQ_DEPTH = 10;
   localparam int VERDICT_RETURN_DEPTH = 6;
-  localparam int EVICT_RETURN_DEPTH = 4;
+  localparam int EVICT_RETURN_DEPTH = 2;
   localparam int TAG_DEPTH = 16;
 
   // descriptor from the parser
@@ -39,16 +39,17 @@ package conntrack_pkg;
   localparam int FLAG_FIN = 0;
   localparam int FLAG_SYN = 1;
   localparam int FLAG_RST = 2;
-  localparam int FLAG_PSH = 3;
   localparam int FLAG_ACK = 4;
 
-  // request from the top to a partition, without the tag
+  // request from the top to a partition, without the tag, the window and the flags that no check uses
   typedef struct packed {
     logic        wscale_valid;
     logic [3:0]  wscale;
     logic        direction;
-    logic [7:0]  flags;
-    logic [15:0] window;
+    logic        flag_ack;
+    logic        flag_rst;
+    logic        flag_syn;
+    logic        flag_fin;
     logic [15:0] payload_len;
     logic [31:0] ack;
     logic [31:0] seq;

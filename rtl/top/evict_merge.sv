@@ -1,0 +1,123 @@
+module evict_merge
+  import conntrack_pkg::*;
+#(
+  parameter int PATH_REGISTERS = 13
+) (
+  input  logic                                      clk_core,
+  input  logic                                      reset,
+  input  logic                                      clamp_open,
+  input  logic                                      flush,
+
+  // records at the end of each partition's path
+  input  logic [PARTITIONS-1:0]                     record_valid,
+  input  logic [PARTITIONS-1:0][PART_EVICT_BITS-1:0] record_data,
+  output logic [PARTITIONS-1:0]                     credit_pulse,
+
+  // valid bits of the return and path registers
+  input  logic [PATH_REGISTERS-1:0]                 path_valid,
+  output logic                                      evict_empty,
+
+  // eviction output
+  output logic                                      evict_valid,
+  input  logic                                      evict_ready,
+  output logic [127:0]                              evict_data,
+  output logic                                      count_evicted
+);
+
+  logic                                       reset_q;
+  logic                                       clamp_q;
+  logic                                       flush_q;
+  logic [PARTITIONS-1:0]                      queue_ready;
+  logic [PARTITIONS-1:0][PART_EVICT_BITS-1:0] queue_head;
+  logic [PARTITIONS-1:0]                      choice;
+  logic [PARTITIONS-1:0]                      grant;
+  logic [PARTITIONS-1:0]                      priority_mask;
+  logic [PART_EVICT_BITS-1:0]                 selected;
+  logic [2:0]                                 selected_partition;
+  logic                                       load;
+
+  // control copies beside the east edge, kept apart from equal ones
+  (* keep *)
+  always_ff @(posedge clk_core) begin
+    reset_q <= reset;
+    clamp_q <= clamp_open;
+    flush_q <= flush;
+  end
+
+  for (genvar p = 0; p < PARTITIONS; p++) begin : g_queue
+    return_queue #(
+      .DEPTH        (EVICT_RETURN_DEPTH),
+      .POINTER_BITS (2),
+      .WIDTH        (PART_EVICT_BITS)
+    ) u_return_queue (
+      .clk_core   (clk_core),
+      .reset      (reset_q),
+      .flush      (flush_q),
+      .write      (record_valid[p] & clamp_q),
+      .write_data (record_data[p]),
+      .read       (grant[p]),
+      .not_empty  (queue_ready[p]),
+      .head_data  (queue_head[p])
+    );
+  end
+
+  // The choice uses registers only. The output register reloads when it is
+  // empty or taken, so evict_ready reaches only the load enables.
+  round_robin_arbiter #(
+    .WIDTH (PARTITIONS)
+  ) u_arbiter (
+    .request       (queue_ready),
+    .priority_mask (priority_mask),
+    .grant         (choice)
+  );
+
+  assign load = ~evict_valid | evict_ready;
+  assign grant = choice & {PARTITIONS{load}};
+
+  always_ff @(posedge clk_core) begin
+    if (reset_q) begin
+      priority_mask <= '1;
+    end else if (|grant) begin
+      priority_mask <= ~(grant | (grant - PARTITIONS'(1)));
+    end
+  end
+
+  always_comb begin
+    selected = '0;
+    selected_partition = '0;
+    for (int p = 0; p < PARTITIONS; p++) begin
+      if (choice[p]) begin
+        selected = selected | queue_head[p];
+        selected_partition = selected_partition | 3'(p);
+      end
+    end
+  end
+
+  // output register, with the partition field between the signature and the set
+  always_ff @(posedge clk_core) begin
+    if (reset_q) begin
+      evict_valid <= 1'b0;
+    end else if (load) begin
+      evict_valid <= |queue_ready;
+    end
+  end
+
+  always_ff @(posedge clk_core) begin
+    if (load && (|queue_ready)) begin
+      evict_data <= {selected[PART_EVICT_BITS-1:SIG_BITS], selected_partition, selected[SIG_BITS-1:0]};
+    end
+  end
+
+  always_ff @(posedge clk_core) begin
+    if (reset_q) begin
+      credit_pulse <= '0;
+      evict_empty <= 1'b0;
+      count_evicted <= 1'b0;
+    end else begin
+      credit_pulse <= grant;
+      evict_empty <= ~(|queue_ready) & ~(|path_valid);
+      count_evicted <= evict_valid & evict_ready;
+    end
+  end
+
+endmodule

@@ -1,0 +1,34 @@
+module evict_path_stage
+  import conntrack_pkg::*;
+(
+  input  logic                       clk_core,
+  input  logic                       reset,
+
+  // records east
+  input  logic                       in_valid,
+  input  logic [PART_EVICT_BITS-1:0] in_data,
+  output logic                       out_valid,
+  output logic [PART_EVICT_BITS-1:0] out_data,
+
+  // credits west
+  input  logic                       credit_in,
+  output logic                       credit_out
+);
+
+  always_ff @(posedge clk_core) begin
+    if (reset) begin
+      out_valid <= 1'b0;
+      credit_out <= 1'b0;
+    end else begin
+      out_valid <= in_valid;
+      credit_out <= credit_in;
+    end
+  end
+
+  always_ff @(posedge clk_core) begin
+    if (in_valid) begin
+      out_data <= in_data;
+    end
+  end
+
+endmodule

@@ -1,0 +1,70 @@
+module tag_fifo #(
+  parameter int DEPTH = 16,
+  parameter int POINTER_BITS = 4,
+  parameter int WIDTH = 17
+) (
+  input  logic             clk_core,
+  input  logic             reset,
+
+  // up to two writes a cycle, write0 first
+  input  logic             write0,
+  input  logic [WIDTH-1:0] write0_data,
+  input  logic             write1,
+  input  logic [WIDTH-1:0] write1_data,
+
+  input  logic             read,
+  output logic             not_empty,
+  output logic [WIDTH-1:0] head_data
+);
+
+  logic [DEPTH-1:0][WIDTH-1:0] entries;
+  logic [POINTER_BITS-1:0]     write_pointer;
+  logic [POINTER_BITS-1:0]     second_pointer;
+  logic [POINTER_BITS-1:0]     read_pointer;
+  logic [POINTER_BITS:0]       count;
+  logic                        write_any;
+  logic                        write_both;
+  logic [WIDTH-1:0]            first_data;
+  logic [WIDTH-1:0]            even_data;
+  logic [WIDTH-1:0]            odd_data;
+
+  assign write_any = write0 | write1;
+  assign write_both = write0 & write1;
+  assign second_pointer = write_pointer + POINTER_BITS'(1);
+
+  // Two writes land on neighbouring entries, so every even entry takes one
+  // of two words and every odd entry the other. This keeps the steering to
+  // two multiplexers per fifo instead of one per entry.
+  assign first_data = write0 ? write0_data : write1_data;
+  assign even_data = write_pointer[0] ? write1_data : first_data;
+  assign odd_data = write_pointer[0] ? first_data : write1_data;
+
+  for (genvar i = 0; i < DEPTH; i++) begin : g_entry
+    logic load;
+
+    assign load = (write_any & (write_pointer == POINTER_BITS'(i))) | (write_both & (second_pointer == POINTER_BITS'(i)));
+
+    always_ff @(posedge clk_core) begin
+      if (load) begin
+        entries[i] <= (i % 2 == 0) ? even_data : odd_data;
+      end
+    end
+  end
+
+  assign head_data = entries[read_pointer];
+  assign not_empty = count != '0;
+
+  // pointers and fill level
+  always_ff @(posedge clk_core) begin
+    if (reset) begin
+      write_pointer <= '0;
+      read_pointer <= '0;
+      count <= '0;
+    end else begin
+      write_pointer <= write_pointer + POINTER_BITS'(write0) + POINTER_BITS'(write1);
+      read_pointer <= read_pointer + POINTER_BITS'(read);
+      count <= count + (POINTER_BITS + 1)'(write0) + (POINTER_BITS + 1)'(write1) - (POINTER_BITS + 1)'(read);
+    end
+  end
+
+endmodule
