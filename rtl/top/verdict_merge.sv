@@ -183,8 +183,8 @@ module verdict_merge
   end
 
   // selected verdict and its stream
-  always_comb begin
-    for (int output_index = 0; output_index < 2; output_index++) begin
+  for (genvar output_index = 0; output_index < 2; output_index++) begin : g_select
+    always_comb begin
       write_data[output_index] = '0;
       for (int p = 0; p < PARTITIONS; p++) begin
         if (grant[output_index][p]) begin
