@@ -10,6 +10,8 @@ all: test
 include flow/flow.mk
 include tb/bench.mk
 include formal/model.mk
+include scripts/checks.mk
+include scripts/power.mk
 
 lint:
 	verilator --lint-only -Wall -Wno-UNUSEDPARAM -Wno-DECLFILENAME -Wno-LATCH \
