@@ -47,6 +47,11 @@ module power_sequencer
   localparam logic [8:0] CLEAR_CYCLES    = 9'd320;
   localparam logic [8:0] DRAIN_CYCLES    = 9'd8;
 
+  // The clamp, reset and clock controls pass two more registers on their way
+  // to the partitions than the regulator enable, so the enable is held three
+  // cycles after the clock stops to keep the power-down order at the pins.
+  localparam logic [8:0] HALT_CYCLES     = 9'd3;
+
   state_t                state;
   state_t                state_next;
   logic [8:0]            timer;
@@ -150,6 +155,14 @@ module power_sequencer
       end
       HALT_RESET: begin
         state_next = HALT_CLOCK;
+        timer_next = HALT_CYCLES - 1'b1;
+      end
+      HALT_CLOCK: begin
+        if (timer == '0) begin
+          state_next = OFF;
+        end else begin
+          timer_next = timer - 1'b1;
+        end
       end
       default: begin
         state_next = OFF;
