@@ -296,11 +296,14 @@ State table
 -----------
 
 States of a valid entry: SYN_SENT (1), SYN_RECEIVED (2), ESTABLISHED (3),
-FIN_LOWER (4) and FIN_HIGHER (5) after one side's FIN, CLOSING_LOWER (6) and
-CLOSING_HIGHER (7) after both FINs, named by the side that sent the second
-FIN. "Initiator" means ``side == initiator``, and "responder" the other side.
-"Checks" means the sequence check, then the acknowledgment check: the first
-to fail gives BAD_SEQ or BAD_ACK, and the entry is not changed.
+FIN_LOWER (4) and FIN_HIGHER (5) after one side's FIN, and three closing
+states after both FINs. CLOSING_BOTH (8) means that neither FIN has been
+acknowledged. CLOSING_LOWER (6) and CLOSING_HIGHER (7) mean that only the
+named side's FIN is still unacknowledged. "Initiator" means
+``side == initiator``, and "responder" the other side. "Checks" means the
+sequence check, then the acknowledgment check: the first to fail gives
+BAD_SEQ or BAD_ACK, and the entry is not changed. "Acknowledges x" means that
+the ACK flag is set and ``ack == next_x``.
 
 A miss (no valid way with the segment's signature):
 
@@ -330,23 +333,34 @@ SYN_SENT            SYN-ACK    responder, acknowledgment check only:         ACC
                                payload_len, wscale_s from the option
                                initiator                                     BAD_STATE
 SYN_SENT            FIN, ACK   none                                          BAD_STATE
-SYN_RECEIVED        SYN-ACK    responder, checks: none (retransmission)      ACCEPT
-                               initiator                                     BAD_STATE
+SYN_RECEIVED        SYN        initiator, checks: none (retransmission)      ACCEPT
+                               responder                                     BAD_STATE
 SYN_RECEIVED        ACK        initiator, checks: ESTABLISHED                ACCEPT
                                responder, checks: none                       ACCEPT
-SYN_RECEIVED        FIN        none                                          BAD_STATE
+SYN_RECEIVED        FIN        initiator, checks: FIN of its side            ACCEPT
+                               responder                                     BAD_STATE
+SYN_RECEIVED,       SYN-ACK    responder, checks: none (retransmission)      ACCEPT
+ESTABLISHED, FIN_x             initiator                                     BAD_STATE
 ESTABLISHED         ACK        checks                                        ACCEPT
 ESTABLISHED         FIN        checks: FIN_LOWER or FIN_HIGHER by side       ACCEPT
 FIN_x               ACK        checks                                        ACCEPT
-FIN_x               FIN        checks; from side x: none                     ACCEPT
-                               from the other side: CLOSING of that side
-CLOSING_x           ACK, FIN   checks; from the side other than x with ACK   DELETE
-                               set and ``ack == next_x``: delete
+FIN_x               FIN        from side x, checks: none                     ACCEPT
+                               from side s, the other, checks: CLOSING_s
+                               if it acknowledges x, else CLOSING_BOTH
+CLOSING_BOTH        ACK, FIN   checks; from side s acknowledging the other   ACCEPT
+                               side: CLOSING_s; otherwise none
+CLOSING_x           ACK, FIN   checks; from the other side acknowledging x:  DELETE
+                               delete
                                otherwise none                                ACCEPT
-ESTABLISHED and on  SYN,       none                                          BAD_STATE
-                    SYN-ACK
-SYN_RECEIVED        SYN        none                                          BAD_STATE
+ESTABLISHED and     SYN        none                                          BAD_STATE
+later
+CLOSING states      SYN-ACK    none                                          BAD_STATE
 =================== ========== ============================================= ==========
+
+Two cases are rejected on purpose. A simultaneous open (both sides send a
+SYN) gets BAD_STATE for the second SYN, because scrubbed traffic almost never
+contains one. A segment that arrives after the peers' own RST or close gets
+MISS, because the entry is gone.
 
 Insertion and eviction
 ----------------------

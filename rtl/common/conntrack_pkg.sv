@@ -83,6 +83,7 @@ package conntrack_pkg;
   localparam logic [3:0] STATE_FIN_HIGHER     = 4'd5;
   localparam logic [3:0] STATE_CLOSING_LOWER  = 4'd6;
   localparam logic [3:0] STATE_CLOSING_HIGHER = 4'd7;
+  localparam logic [3:0] STATE_CLOSING_BOTH   = 4'd8;
 
   // verdict codes
   localparam logic [3:0] VERDICT_ACCEPT      = 4'd0;

@@ -37,7 +37,9 @@ module partition_check
   logic [31:0]      next_sender_accepted;
   logic             closing_side;
   logic             fin_side;
+  logic             acknowledges_receiver;
   logic             final_ack;
+  logic             retransmitted_syn_ack;
   logic [3:0]       code;
   logic [3:0]       state_next;
   logic             accept;
@@ -84,7 +86,11 @@ module partition_check
   // side that sent the first or the second fin
   assign fin_side = entry.state == STATE_FIN_HIGHER;
   assign closing_side = entry.state == STATE_CLOSING_HIGHER;
-  assign final_ack = (request.side != closing_side) & request.flag_ack & (request.ack == entry.next_receiver);
+  assign acknowledges_receiver = request.flag_ack & (request.ack == entry.next_receiver);
+  assign final_ack = (request.side != closing_side) & acknowledges_receiver;
+
+  // a responder repeats its syn-ack until the initiator's ack arrives
+  assign retransmitted_syn_ack = segment_class.syn_ack & ~entry.sender_is_initiator;
 
   // state table
   always_comb begin
@@ -126,16 +132,19 @@ module partition_check
           end
         end
         STATE_SYN_RECEIVED: begin
-          if ((segment_class.syn_ack & ~entry.sender_is_initiator) | segment_class.ack) begin
+          if ((segment_class.syn & entry.sender_is_initiator) | retransmitted_syn_ack | segment_class.ack | (segment_class.fin & entry.sender_is_initiator)) begin
             code = checks_ok ? VERDICT_ACCEPT : check_code;
             accept = checks_ok;
             if (checks_ok & segment_class.ack & entry.sender_is_initiator) begin
               state_next = STATE_ESTABLISHED;
             end
+            if (checks_ok & segment_class.fin) begin
+              state_next = request.side ? STATE_FIN_HIGHER : STATE_FIN_LOWER;
+            end
           end
         end
         STATE_ESTABLISHED: begin
-          if (segment_class.ack | segment_class.fin) begin
+          if (retransmitted_syn_ack | segment_class.ack | segment_class.fin) begin
             code = checks_ok ? VERDICT_ACCEPT : check_code;
             accept = checks_ok;
             if (checks_ok & segment_class.fin) begin
@@ -144,10 +153,19 @@ module partition_check
           end
         end
         STATE_FIN_LOWER, STATE_FIN_HIGHER: begin
-          if (segment_class.ack | segment_class.fin) begin
+          if (retransmitted_syn_ack | segment_class.ack | segment_class.fin) begin
             code = checks_ok ? VERDICT_ACCEPT : check_code;
             accept = checks_ok;
             if (checks_ok & segment_class.fin & (request.side != fin_side)) begin
+              state_next = ~acknowledges_receiver ? STATE_CLOSING_BOTH : (request.side ? STATE_CLOSING_HIGHER : STATE_CLOSING_LOWER);
+            end
+          end
+        end
+        STATE_CLOSING_BOTH: begin
+          if (segment_class.ack | segment_class.fin) begin
+            code = checks_ok ? VERDICT_ACCEPT : check_code;
+            accept = checks_ok;
+            if (checks_ok & acknowledges_receiver) begin
               state_next = request.side ? STATE_CLOSING_HIGHER : STATE_CLOSING_LOWER;
             end
           end
