@@ -1,0 +1,29 @@
+include = "signoff/conntrack_partition.limits.toml"
+design = "designs/conntrack_partition.json"
+
+[files]
+synth = "build/partition/1_synth.v"
+odb = "build/partition/6_final.odb"
+gds = "build/partition/6_final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/conntrack_partition/func.sdc"]
+
+[[mode]]
+name = "scan_shift"
+sdc = ["constraints/conntrack_partition/scan_shift.sdc"]
+
+[[macro]]
+name = "fakeram_256x128"
+model = ["sim/fakeram_256x128.v"]
+
+[[macro]]
+name = "fakeram7_256x32"
+model = ["sim/fakeram7_256x32.v"]
+
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in", "scan_out"]
+stage = "layout"
+reason = "the scan chain is stitched after placement; the RTL ties scan_out low"

@@ -1,0 +1,49 @@
+include = "signoff/conntrack_top.limits.toml"
+design = "designs/conntrack_top.json"
+
+[files]
+synth = "build/top/1_synth.v"
+odb = "build/top/6_final.odb"
+gds = "build/top/6_final.gds"
+
+[[mode]]
+name = "func_on"
+sdc = ["constraints/conntrack_top/func_on.sdc"]
+
+[[mode]]
+name = "func_off"
+sdc = ["constraints/conntrack_top/func_off.sdc"]
+
+[[mode]]
+name = "scan_shift"
+sdc = ["constraints/conntrack_top/scan_shift.sdc"]
+
+[[macro]]
+name = "fakeram_256x128"
+model = ["sim/fakeram_256x128.v"]
+
+[[macro]]
+name = "fakeram7_256x32"
+model = ["sim/fakeram7_256x32.v"]
+
+[[macro]]
+name = "conntrack_partition"
+lef = "build/partition/abstract/conntrack_partition.lef"
+gds = "build/partition/6_final.gds"
+lib = { slow = "build/partition/abstract/conntrack_partition_SS.lib", typical = "build/partition/abstract/conntrack_partition_TT.lib", fast = "build/partition/abstract/conntrack_partition_FF.lib" }
+
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the top's two chains are stitched after placement; the RTL ties their outputs low"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["rst_core_n", "hresetn"]
+reason = "asynchronous reset inputs, synchronized into both domains"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["pwr_trk_good"]
+reason = "power-good from the board's regulator"
