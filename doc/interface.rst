@@ -216,10 +216,13 @@ STATUS, counters    a read and a core reset  A read that waits for the core ends
 Resets
 ------
 
-No port accepts a transfer while the logic behind it is in reset. The logic
-of each domain is in reset from the third edge of its clock after its reset
-input falls until the third edge after it rises, because the input passes a
-two-flop synchronizer and a register. The
+No port accepts a transfer while the logic behind it is in reset. The
+``hclk`` logic is in reset from the third ``hclk`` edge after ``hresetn``
+falls until the third edge after it rises, because the input passes a
+two-flop synchronizer and a register. The core datapath is in reset from the
+fifth ``clk_core`` edge after ``rst_core_n`` falls until the fifth edge after
+it rises, because its reset passes two more registers on the way to the
+centre of the north strip. The
 minimum reset lengths are given in the specification, section Resets.
 
 ======================================== ==================================================
