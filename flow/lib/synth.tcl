@@ -52,6 +52,16 @@ abc -script $::env(FLOW_HOME)/scripts/abc_speed.script {*}$liberty_args {*}$dont
 
 splitnets
 opt_clean -purge
+
+# black-box instances keep the elaborated parameters, which the timer's
+# netlist reader refuses
+foreach module $black_boxes {
+  set dump [tee -q -s result.string dump t:$module]
+  foreach {line name} [regexp -all -inline -line {^\s*parameter \\(\S+)} $dump] {
+    setparam -unset $name t:$module
+  }
+}
+
 hilomap -singleton -hicell TIEHIx1_ASAP7_75t_L H -locell TIELOx1_ASAP7_75t_L L
 insbuf -buf BUFx2_ASAP7_75t_L A Y
 

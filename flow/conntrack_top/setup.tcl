@@ -1,0 +1,64 @@
+set design conntrack_top
+set black_boxes {conntrack_partition}
+package require json
+set rtl_files [dict get [json::json2dict [read [open designs/$design.json]]] files]
+set sdc_files {
+  constraints/conntrack_top/func_on.sdc
+  constraints/conntrack_top/func_off.sdc
+  constraints/conntrack_top/scan_shift.sdc
+}
+set scan_controls {scan_en test_mode}
+set supply_nets {VDD VDD_TRK VSS}
+
+# the partition as a hardened block
+set partition_views build/partition/abstract
+proc block_lefs {} {
+  global partition_views
+  return [list $partition_views/conntrack_partition.lef]
+}
+proc block_libs {corner} {
+  global partition_views
+  return [list $partition_views/conntrack_partition_$corner.lib]
+}
+
+# synthesis
+set clock_period 1176
+set clock_gate_min_flops 4
+
+# floorplan: a 6:1 strip, partitions in one row between a north and a south
+# strip, 4 rows of margin
+set die_area {0 0 1620 270}
+set core_area {1.08 1.08 1618.92 268.92}
+set south_strip 54.0
+set partition_gap 12
+set macro_halo {1.08 1.08}
+set pin_layers {M4 M5}
+
+# routing
+set min_routing_layer M2
+set max_routing_layer M7
+set place_density 0.60
+# Without routability mode: the top's overflow sits in the gcells of the
+# partitions' pins under their blockage, which spreading cells cannot relieve,
+# and its inflation loop took 25 of the 29 minutes of placement.
+set place_options {}
+
+# scan: chain 0 on clk_core, chain 1 on hclk; partition chains pass through
+# the top's RTL from scan_in[2 + k] to scan_out[2 + k]
+set scan_chains {{scan_in[0] scan_out[0] clk_core} {scan_in[1] scan_out[1] hclk}}
+set scan_avoid_last {*_sync.meta*}
+set scan_passages {}
+for {set index 0} {$index < 8} {incr index} {
+  lappend scan_passages [list scan_in\[[expr {$index + 2}]\] u_partition_$index/scan_in \
+    u_partition_$index/scan_out scan_out\[[expr {$index + 2}]\]]
+}
+
+# floorplan targets that scripts/check_floorplan.tcl holds the layout to
+set pin_sides {
+  top {clk_core desc0_* desc1_*}
+  bottom {verdict0_* verdict1_*}
+  right {evict_*}
+  left {ahb_* irq_alarm pwr_trk_en pwr_trk_good hclk hresetn rst_core_n scan_en test_mode scan_in* scan_out*}
+}
+set macro_row {conntrack_partition 12}
+set supply_grid_layers {M1 M2 M5 M6 M7 M8 M9}

@@ -1,0 +1,164 @@
+.PHONY: partition-synth partition-floorplan partition-place partition-dplace partition-abstract \
+  top-synth top-floorplan top-place top-dplace flow-ci flow-checks flow-check-cases FORCE
+
+FLOW_THREADS ?= 8
+FLOW_TIMEOUT ?= 3600
+PARTITION_OUT := build/partition
+TOP_OUT := build/top
+
+# the partition's views for the top come from its latest database
+PARTITION_ABSTRACT_SOURCE ?= $(PARTITION_OUT)/3_dplace.odb
+PARTITION_ABSTRACT := $(PARTITION_OUT)/abstract
+PARTITION_VIEWS := $(PARTITION_ABSTRACT)/conntrack_partition.lef \
+  $(foreach corner,SS TT FF,$(PARTITION_ABSTRACT)/conntrack_partition_$(corner).lib)
+
+FLOW_LIBRARY := flow/lib/kit.tcl flow/lib/common.tcl
+CHECK_SCRIPTS := flow/lib/check_flow.tcl scripts/check_floorplan.tcl scripts/check_vt_share.tcl
+
+# A stage reruns when the content of its scripts or sources changes, not their
+# dates: each stamp holds the hashes of its inputs and is rewritten only when
+# they differ. Outputs of earlier stages are ordinary make dependencies.
+define content_stamp
+	@mkdir -p $(@D)
+	@sha1sum $(filter-out FORCE,$^) > $@.next
+	@if cmp -s $@.next $@; then rm $@.next; else mv $@.next $@; fi
+endef
+
+# $(call run_openroad,block,out,script,log[,environment])
+define run_openroad
+	@mkdir -p $(2)/logs
+	@echo "openroad $(3) -> $(2)/logs/$(4).log"
+	@BLOCK=$(1) OUT_DIR=$(2) THREADS=$(FLOW_THREADS) $(5) \
+	  timeout $(FLOW_TIMEOUT) openroad -no_init -exit $(3) > $(2)/logs/$(4).log 2>&1 || \
+	  { tail -40 $(2)/logs/$(4).log; false; }
+endef
+
+# $(call block_rules,block,out,prefix)
+define block_rules
+$(2)/synth.stamp: designs/$(1).json $$(shell python3 scripts/design_files.py designs/$(1).json) \
+  flow/lib/kit.tcl flow/lib/synth.tcl flow/$(1)/setup.tcl FORCE
+	$$(content_stamp)
+
+$(2)/1_synth.v: $(2)/synth.stamp
+	@mkdir -p $(2)/logs
+	@echo "yosys flow/lib/synth.tcl -> $(2)/logs/synth.log"
+	@BLOCK=$(1) OUT_DIR=$(2) timeout $(FLOW_TIMEOUT) yosys -c flow/lib/synth.tcl > $(2)/logs/synth.log 2>&1 || \
+	  { tail -40 $(2)/logs/synth.log; false; }
+
+$(2)/floorplan.stamp: $(FLOW_LIBRARY) flow/lib/floorplan.tcl flow/lib/scan.tcl flow/lib/pins.tcl \
+  flow/$(1)/setup.tcl flow/$(1)/floorplan.tcl flow/$(1)/pdn.tcl FORCE
+	$$(content_stamp)
+
+$(2)/2_floorplan.odb: $(2)/1_synth.v $(2)/floorplan.stamp
+	$$(call run_openroad,$(1),$(2),flow/lib/floorplan.tcl,floorplan)
+
+$(2)/place.stamp: $(FLOW_LIBRARY) flow/lib/place.tcl flow/lib/scan.tcl flow/$(1)/setup.tcl \
+  $$(wildcard constraints/$(1)/*.sdc) FORCE
+	$$(content_stamp)
+
+$(2)/3_place.odb: $(2)/2_floorplan.odb $(2)/place.stamp
+	$$(call run_openroad,$(1),$(2),flow/lib/place.tcl,place)
+
+$(2)/dplace.stamp: $(FLOW_LIBRARY) flow/lib/dplace.tcl flow/$(1)/setup.tcl \
+  $$(wildcard constraints/$(1)/*.sdc) FORCE
+	$$(content_stamp)
+
+$(2)/3_dplace.odb: $(2)/3_place.odb $(2)/dplace.stamp
+	$$(call run_openroad,$(1),$(2),flow/lib/dplace.tcl,dplace)
+
+$(3)-synth: $(2)/1_synth.v
+$(3)-floorplan: $(2)/2_floorplan.odb
+$(3)-place: $(2)/3_place.odb
+$(3)-dplace: $(2)/3_dplace.odb
+endef
+
+$(eval $(call block_rules,conntrack_partition,$(PARTITION_OUT),partition))
+$(eval $(call block_rules,conntrack_top,$(TOP_OUT),top))
+
+# the top reads the partition as a hardened block
+$(TOP_OUT)/2_floorplan.odb: $(PARTITION_VIEWS)
+
+# views of the partition, one corner a session, from constraints without drivers
+$(PARTITION_OUT)/abstract.stamp: $(FLOW_LIBRARY) flow/lib/abstract.tcl flow/conntrack_partition/setup.tcl \
+  $(wildcard constraints/conntrack_partition/*.sdc) FORCE
+	$(content_stamp)
+
+$(PARTITION_ABSTRACT)/conntrack_partition_SS.lib $(PARTITION_ABSTRACT)/conntrack_partition.lef &: \
+  $(PARTITION_ABSTRACT_SOURCE) $(PARTITION_OUT)/abstract.stamp
+	$(call run_openroad,conntrack_partition,$(PARTITION_OUT),flow/lib/abstract.tcl,abstract_slow,\
+	  ABSTRACT_CORNER=slow ABSTRACT_SOURCE=$(PARTITION_ABSTRACT_SOURCE))
+
+$(PARTITION_ABSTRACT)/conntrack_partition_TT.lib: $(PARTITION_ABSTRACT_SOURCE) $(PARTITION_OUT)/abstract.stamp
+	$(call run_openroad,conntrack_partition,$(PARTITION_OUT),flow/lib/abstract.tcl,abstract_typical,\
+	  ABSTRACT_CORNER=typical ABSTRACT_SOURCE=$(PARTITION_ABSTRACT_SOURCE))
+
+$(PARTITION_ABSTRACT)/conntrack_partition_FF.lib: $(PARTITION_ABSTRACT_SOURCE) $(PARTITION_OUT)/abstract.stamp
+	$(call run_openroad,conntrack_partition,$(PARTITION_OUT),flow/lib/abstract.tcl,abstract_fast,\
+	  ABSTRACT_CORNER=fast ABSTRACT_SOURCE=$(PARTITION_ABSTRACT_SOURCE))
+
+partition-abstract: $(PARTITION_VIEWS)
+
+# $(call flow_checks,block,out,database,modes); the first mode also judges the layout
+define flow_checks
+	@for mode in $(4); do \
+	  layout=$$([ $$mode = $(firstword $(4)) ] && echo CHECK_LAYOUT=1); \
+	  log=$(2)/logs/check_$$mode.log; \
+	  env BLOCK=$(1) OUT_DIR=$(2) THREADS=$(FLOW_THREADS) CHECK_ODB=$(3) CHECK_SDC=constraints/$(1)/$$mode.sdc $$layout \
+	    timeout 900 openroad -no_init -exit flow/lib/check_flow.tcl > $$log 2>&1; status=$$?; \
+	  grep '^check:' $$log; \
+	  [ $$status -eq 0 ] || { tail -5 $$log; exit 1; }; \
+	done
+	@BLOCK=$(1) OUT_DIR=$(2) CHECK_ODB=$(3) timeout 900 openroad -no_init -exit scripts/check_floorplan.tcl \
+	  > $(2)/logs/check_floorplan.log 2>&1; status=$$?; grep '^check_floorplan:' $(2)/logs/check_floorplan.log; \
+	  [ $$status -eq 0 ] || { tail -5 $(2)/logs/check_floorplan.log; exit 1; }
+	@CHECK_ODB=$(3) timeout 300 openroad -no_init -exit scripts/check_vt_share.tcl \
+	  > $(2)/logs/check_vt_share.log 2>&1; status=$$?; grep '^check_vt_share:' $(2)/logs/check_vt_share.log; \
+	  [ $$status -eq 0 ] || exit 1
+endef
+
+PARTITION_MODES := func scan_shift
+TOP_MODES := func_on func_off scan_shift
+
+# CI: the partition through placement, its constraints, floorplan and scan
+flow-ci: $(PARTITION_OUT)/3_dplace.odb flow-check-cases
+	$(call flow_checks,conntrack_partition,$(PARTITION_OUT),$(PARTITION_OUT)/3_dplace.odb,$(PARTITION_MODES))
+
+flow-checks: $(PARTITION_OUT)/3_dplace.odb $(TOP_OUT)/3_dplace.odb
+	$(call flow_checks,conntrack_partition,$(PARTITION_OUT),$(PARTITION_OUT)/3_dplace.odb,$(PARTITION_MODES))
+	$(call flow_checks,conntrack_top,$(TOP_OUT),$(TOP_OUT)/3_dplace.odb,$(TOP_MODES))
+
+# every own check must fail on its bad case, with the reason it was made for
+CASES := tests/cases/flow
+define expect_failure
+	@echo "bad case $(1): expecting '$(2)'"
+	@$(3) > $(PARTITION_OUT)/logs/case_$(1).log 2>&1; status=$$?; \
+	  if [ $$status -eq 0 ]; then echo "bad case $(1) passed the check"; exit 1; fi; \
+	  grep -q "$(2)" $(PARTITION_OUT)/logs/case_$(1).log || \
+	    { echo "bad case $(1) failed for another reason:"; tail -5 $(PARTITION_OUT)/logs/case_$(1).log; exit 1; }
+endef
+CASE_ENVIRONMENT := BLOCK=conntrack_partition OUT_DIR=$(PARTITION_OUT) THREADS=$(FLOW_THREADS) \
+  CHECK_ODB=$(PARTITION_OUT)/3_dplace.odb
+CHECK_FLOW := timeout 600 openroad -no_init -exit flow/lib/check_flow.tcl
+
+flow-check-cases: $(PARTITION_OUT)/3_dplace.odb
+	@mkdir -p $(PARTITION_OUT)/logs
+	$(call expect_failure,unmatched_name,FAIL sdc,\
+	  $(CASE_ENVIRONMENT) CHECK_SDC=$(CASES)/unmatched_name.sdc $(CHECK_FLOW))
+	$(call expect_failure,unconstrained,FAIL constrained,\
+	  $(CASE_ENVIRONMENT) CHECK_SDC=$(CASES)/unconstrained.sdc $(CHECK_FLOW))
+	$(call expect_failure,macro_overlap,FAIL macros,\
+	  $(CASE_ENVIRONMENT) CHECK_SDC=constraints/conntrack_partition/func.sdc CHECK_LAYOUT=1 \
+	  CHECK_EDIT=$(CASES)/macro_overlap.tcl $(CHECK_FLOW))
+	$(call expect_failure,supply_open,FAIL supply,\
+	  $(CASE_ENVIRONMENT) CHECK_SDC=constraints/conntrack_partition/func.sdc CHECK_LAYOUT=1 \
+	  CHECK_EDIT=$(CASES)/supply_open.tcl $(CHECK_FLOW))
+	$(call expect_failure,floorplan,FAIL macros.*,\
+	  $(CASE_ENVIRONMENT) CHECK_EDIT=$(CASES)/floorplan_broken.tcl \
+	  timeout 600 openroad -no_init -exit scripts/check_floorplan.tcl)
+	@for item in utilization keepout pins macros scan layers; do \
+	  grep -q "FAIL $$item" $(PARTITION_OUT)/logs/case_floorplan.log || \
+	    { echo "bad floorplan case did not fail $$item"; exit 1; }; \
+	done
+	$(call expect_failure,slvt_share,FAIL SLVT,\
+	  CHECK_NETLIST=$(CASES)/slvt_share.v CHECK_TOP=slvt_share timeout 300 openroad -no_init -exit scripts/check_vt_share.tcl)
+	@echo "bad cases: every check failed as it should"

@@ -1,0 +1,2227 @@
+`timescale 1ns/1ps
+
+module conntrack_tb;
+
+  import conntrack_tb_pkg::*;
+  import reference_model_pkg::*;
+  import scoreboard_pkg::*;
+  import tcp_flow_pkg::*;
+
+  localparam real HCLK_HALF_NS = 1.25;
+  localparam int PASS_PER_INTERVAL = 2048;
+
+  // phases of the domain as the bench knows them
+  localparam int PHASE_OFF = 0;
+  localparam int PHASE_UP = 1;
+  localparam int PHASE_ON = 2;
+  localparam int PHASE_DOWN = 3;
+  localparam int PHASE_LOSS = 4;
+  localparam int PHASE_RESET = 5;
+
+  // ready patterns of the sinks
+  localparam int READY_HIGH = 0;
+  localparam int READY_RANDOM = 1;
+  localparam int READY_LOW = 2;
+
+  // background traffic
+  localparam int TRAFFIC_NONE = 0;
+  localparam int TRAFFIC_MIX = 1;
+  localparam int TRAFFIC_ONE_FLOW = 2;
+
+  typedef struct packed {
+    bit         valid0;
+    bit [223:0] data0;
+    bit         valid1;
+    bit [223:0] data1;
+    bit         neutral;
+  } pair_t;
+
+  // clocks and resets
+  logic clk_core;
+  logic hclk;
+  logic rst_core_n;
+  logic hresetn;
+  real  period_ns;
+
+  // dut ports
+  logic         desc0_valid;
+  logic         desc0_ready;
+  logic [223:0] desc0_data;
+  logic         desc1_valid;
+  logic         desc1_ready;
+  logic [223:0] desc1_data;
+  logic         verdict0_valid;
+  logic         verdict0_ready;
+  logic [23:0]  verdict0_data;
+  logic         verdict1_valid;
+  logic         verdict1_ready;
+  logic [23:0]  verdict1_data;
+  logic         evict_valid;
+  logic         evict_ready;
+  logic [127:0] evict_data;
+  logic         ahb_hsel;
+  logic [11:0]  ahb_haddr;
+  logic [1:0]   ahb_htrans;
+  logic         ahb_hwrite;
+  logic [2:0]   ahb_hsize;
+  logic [2:0]   ahb_hburst;
+  logic [3:0]   ahb_hprot;
+  logic         ahb_hready;
+  logic [31:0]  ahb_hwdata;
+  logic         ahb_hreadyout;
+  logic         ahb_hresp;
+  logic [31:0]  ahb_hrdata;
+  logic         irq_alarm;
+  logic         pwr_trk_en;
+  logic         pwr_trk_good;
+  logic         scan_en;
+  logic         test_mode;
+  logic [9:0]   scan_in;
+  logic [9:0]   scan_out;
+  logic         regulator_fault;
+
+  assign ahb_hready = ahb_hreadyout;
+
+  conntrack_top dut (
+    .clk_core       (clk_core),
+    .rst_core_n     (rst_core_n),
+    .hclk           (hclk),
+    .hresetn        (hresetn),
+    .desc0_valid    (desc0_valid),
+    .desc0_ready    (desc0_ready),
+    .desc0_data     (desc0_data),
+    .desc1_valid    (desc1_valid),
+    .desc1_ready    (desc1_ready),
+    .desc1_data     (desc1_data),
+    .verdict0_valid (verdict0_valid),
+    .verdict0_ready (verdict0_ready),
+    .verdict0_data  (verdict0_data),
+    .verdict1_valid (verdict1_valid),
+    .verdict1_ready (verdict1_ready),
+    .verdict1_data  (verdict1_data),
+    .evict_valid    (evict_valid),
+    .evict_ready    (evict_ready),
+    .evict_data     (evict_data),
+    .ahb_hsel       (ahb_hsel),
+    .ahb_haddr      (ahb_haddr),
+    .ahb_htrans     (ahb_htrans),
+    .ahb_hwrite     (ahb_hwrite),
+    .ahb_hsize      (ahb_hsize),
+    .ahb_hburst     (ahb_hburst),
+    .ahb_hprot      (ahb_hprot),
+    .ahb_hready     (ahb_hready),
+    .ahb_hwdata     (ahb_hwdata),
+    .ahb_hreadyout  (ahb_hreadyout),
+    .ahb_hresp      (ahb_hresp),
+    .ahb_hrdata     (ahb_hrdata),
+    .irq_alarm      (irq_alarm),
+    .pwr_trk_en     (pwr_trk_en),
+    .pwr_trk_good   (pwr_trk_good),
+    .scan_en        (scan_en),
+    .test_mode      (test_mode),
+    .scan_in        (scan_in),
+    .scan_out       (scan_out)
+  );
+
+  ahb_master ahb (
+    .hclk      (hclk),
+    .hresetn   (hresetn),
+    .hsel      (ahb_hsel),
+    .haddr     (ahb_haddr),
+    .htrans    (ahb_htrans),
+    .hwrite    (ahb_hwrite),
+    .hsize     (ahb_hsize),
+    .hburst    (ahb_hburst),
+    .hprot     (ahb_hprot),
+    .hwdata    (ahb_hwdata),
+    .hreadyout (ahb_hreadyout),
+    .hresp     (ahb_hresp),
+    .hrdata    (ahb_hrdata)
+  );
+
+  regulator supply (
+    .enable     (pwr_trk_en),
+    .fault      (regulator_fault),
+    .power_good (pwr_trk_good)
+  );
+
+  // bench state
+  reference_model model;
+  scoreboard      board;
+  tcp_flow        pool [$];
+  pair_t          pair_queue [$];
+  bit             tag_queued [65536];
+  bit [15:0]      next_tag;
+  bit [15:0]      last_tag [2];
+  string          test_name;
+  longint         cycle;
+  longint         hclk_cycle;
+  int             phase;
+  int             current_group;
+  int             group_count;
+  int             groups [$];
+  bit             neutral_request;
+  bit             presented_neutral;
+  bit             monitor_enable;
+  bit             traffic_enable;
+  int             traffic_kind;
+  int             bubble_percent;
+  int             payload_max;
+  tcp_flow        traffic_flow;
+  int             verdict_ready_mode;
+  int             verdict_ready_percent;
+  int             evict_ready_mode;
+  int             evict_ready_percent;
+  bit             window_open;
+  longint         window_cycles;
+  longint         window_accepted;
+  int             core_low_edges;
+  int             core_high_edges;
+  bit             core_was_reset;
+  int             h_low_edges;
+  int             h_high_edges;
+  bit             h_was_reset;
+  bit             hold_check0;
+  bit             hold_check1;
+  bit             hold_check_evict;
+  bit [23:0]      hold_data0;
+  bit [23:0]      hold_data1;
+  bit [127:0]     hold_data_evict;
+  bit [7:0]       alarm_expected;
+  bit [7:0]       alarm_expected_bucket [8];
+  int             alarm_event_count [8];
+  bit [31:0]      shadow_threshold;
+  bit [31:0]      shadow_enable;
+  longint         watchdog_ns;
+  bit             syn_guard;
+  longint         core_release_cycle;
+  int             trace_tag;
+  longint         good_rise_cycle;
+  bit             good_seen;
+  bit             trace_all;
+  bit [2:0]       reset_reported;
+
+  // clocks
+  initial begin
+    clk_core = 0;
+    if (!$value$plusargs("period_ns=%f", period_ns))
+      period_ns = 1.176;
+    forever #(period_ns / 2.0) clk_core = ~clk_core;
+  end
+
+  initial begin
+    hclk = 0;
+    #0.37;
+    forever #(HCLK_HALF_NS) hclk = ~hclk;
+  end
+
+  // watchdog
+  initial begin
+    watchdog_ns = 400000;
+    #1;
+    while ($realtime < watchdog_ns)
+      #1000;
+    board.error($sformatf("watchdog: run %s still going at %0t ns", test_name, $realtime));
+    $display("BENCH FAIL watchdog");
+    $finish;
+  end
+
+  // ---------------------------------------------------------------------------------------------
+  // core-side driver and monitors
+
+  function automatic bit choose_ready(int mode, int percent);
+    if (mode == READY_HIGH)
+      return 1;
+    if (mode == READY_LOW)
+      return 0;
+    return $urandom_range(0, 99) < percent;
+  endfunction
+
+  always @(posedge clk_core) begin
+    bit accept0;
+    bit accept1;
+    bit core_quiet;
+    pair_t next_pair;
+
+    // reset tracking, the logic is in reset from two edges after the fall until two edges after the rise
+    if (!rst_core_n) begin
+      core_low_edges++;
+      core_high_edges = 0;
+    end
+    else begin
+      core_high_edges++;
+      if (core_high_edges == 1 && core_low_edges > 0)
+        core_was_reset = 1;
+      if (core_high_edges > 2)
+        core_low_edges = 0;
+    end
+    core_quiet = core_low_edges >= 5;
+    if (pwr_trk_good && !good_seen)
+      good_rise_cycle = cycle;
+    good_seen = pwr_trk_good;
+
+    // one message for each reset and port group
+    if (core_quiet) begin
+      if ((desc0_ready || desc1_ready) && !reset_reported[0]) begin
+        board.error($sformatf("desc ready high at the edge %0d after rst_core_n fell", core_low_edges));
+        reset_reported[0] = 1;
+      end
+      if ((verdict0_valid || verdict1_valid || evict_valid) && !reset_reported[1]) begin
+        board.error($sformatf("verdict or eviction valid at the edge %0d after rst_core_n fell", core_low_edges));
+        reset_reported[1] = 1;
+      end
+      if (pwr_trk_en && !test_mode && !reset_reported[2]) begin
+        board.error($sformatf("pwr_trk_en high at the edge %0d after rst_core_n fell", core_low_edges));
+        reset_reported[2] = 1;
+      end
+    end
+    else if (rst_core_n)
+      reset_reported = 0;
+
+    if (core_was_reset && rst_core_n && core_high_edges > 2 && !test_mode) begin
+      if ($isunknown({desc0_ready, desc1_ready, verdict0_valid, verdict0_data, verdict1_valid, verdict1_data,
+                      evict_valid, evict_data, pwr_trk_en}))
+        board.error("unknown value on a core output");
+    end
+
+    if (monitor_enable && !core_quiet) begin
+      if (rst_core_n && desc0_ready !== desc1_ready)
+        board.error("desc0_ready and desc1_ready differ");
+
+      // held outputs must not change before they are taken
+      if (rst_core_n && core_low_edges == 0) begin
+        if (hold_check0 && (!verdict0_valid || verdict0_data != hold_data0))
+          board.error($sformatf("verdict0 withdrawn or changed before it was taken (tag %04h)", hold_data0[15:0]));
+        if (hold_check1 && (!verdict1_valid || verdict1_data != hold_data1))
+          board.error($sformatf("verdict1 withdrawn or changed before it was taken (tag %04h)", hold_data1[15:0]));
+        if (hold_check_evict && (!evict_valid || evict_data != hold_data_evict))
+          board.error("evict_data withdrawn or changed before it was taken");
+      end
+
+      // acceptance, lane 0 first
+      accept0 = desc0_valid && desc0_ready;
+      accept1 = desc1_valid && desc1_ready;
+      if (accept0)
+        accept_lane(desc0_data);
+      if (accept1)
+        accept_lane(desc1_data);
+      if (window_open) begin
+        window_cycles++;
+        window_accepted += accept0 + accept1;
+      end
+
+      // verdict0 counts as the older when both outputs transfer in one edge
+      if (verdict0_valid && verdict0_ready)
+        board.verdict(0, verdict0_data, cycle);
+      if (verdict1_valid && verdict1_ready)
+        board.verdict(1, verdict1_data, cycle);
+      if (evict_valid && evict_ready)
+        board.eviction(evict_data);
+
+      hold_check0 = rst_core_n && verdict0_valid && !verdict0_ready;
+      hold_check1 = rst_core_n && verdict1_valid && !verdict1_ready;
+      hold_check_evict = rst_core_n && evict_valid && !evict_ready;
+      hold_data0 = verdict0_data;
+      hold_data1 = verdict1_data;
+      hold_data_evict = evict_data;
+    end
+    else begin
+      hold_check0 = 0;
+      hold_check1 = 0;
+      hold_check_evict = 0;
+    end
+
+    // next pair once the current one is taken
+    if ((desc0_ready && !core_quiet && (desc0_valid || desc1_valid)) || (!desc0_valid && !desc1_valid)) begin
+      if (pair_queue.size() > 0) begin
+        next_pair = pair_queue.pop_front();
+        desc0_valid <= next_pair.valid0;
+        desc0_data <= next_pair.data0;
+        desc1_valid <= next_pair.valid1;
+        desc1_data <= next_pair.data1;
+        presented_neutral = next_pair.neutral;
+      end
+      else begin
+        desc0_valid <= 0;
+        desc1_valid <= 0;
+        presented_neutral = 1;
+      end
+    end
+
+    verdict0_ready <= choose_ready(verdict_ready_mode, verdict_ready_percent);
+    verdict1_ready <= choose_ready(verdict_ready_mode, verdict_ready_percent);
+    evict_ready <= choose_ready(evict_ready_mode, evict_ready_percent);
+    cycle = cycle + 1;
+  end
+
+  // hclk-side checks
+  always @(posedge hclk) begin
+    hclk_cycle = hclk_cycle + 1;
+    if (!hresetn) begin
+      h_low_edges++;
+      h_high_edges = 0;
+    end
+    else begin
+      h_high_edges++;
+      if (h_high_edges == 1 && h_low_edges > 0)
+        h_was_reset = 1;
+      if (h_high_edges > 2)
+        h_low_edges = 0;
+    end
+    if (h_low_edges >= 4 && irq_alarm)
+      board.error("irq_alarm high while the AHB slave is in reset");
+    if (h_low_edges >= 4 && (!ahb_hreadyout || ahb_hresp))
+      board.error("hreadyout low or hresp ERROR while the AHB slave is in reset");
+    if (h_was_reset && hresetn && h_high_edges > 2) begin
+      if ($isunknown({ahb_hreadyout, ahb_hresp, ahb_hrdata, irq_alarm}))
+        board.error("unknown value on an AHB output");
+    end
+  end
+
+  // one accepted descriptor
+  function automatic void accept_lane(bit [223:0] data);
+    segment_t segment;
+    hash_t hash;
+    expect_t entry;
+    outcome_t outcome;
+    bit [15:0] tag;
+    segment = data;
+    tag = segment.tag;
+    tag_queued[tag] = 0;
+    hash = hash_segment(model.key, segment);
+    entry = '0;
+    entry.connection = hash.canonical;
+    entry.partition = hash.partition;
+    case (phase)
+      PHASE_OFF: entry.allow_bypass = 1;
+      PHASE_ON: entry.allow_table = 1;
+      PHASE_UP: begin
+        entry.allow_table = 1;
+        entry.allow_bypass = 1;
+        entry.alarm_loose = 1;
+        entry.group = current_group;
+        if (!is_neutral(segment))
+          board.error($sformatf("bench: descriptor %04h that changes the table accepted during power-up", tag));
+      end
+      PHASE_DOWN: begin
+        entry.allow_table = 1;
+        entry.allow_bypass = 1;
+        entry.alarm_loose = 1;
+        entry.group = current_group;
+      end
+      PHASE_LOSS: begin
+        entry.allow_table = 1;
+        entry.allow_bypass = 1;
+        entry.allow_lost = 1;
+        entry.alarm_loose = 1;
+        entry.group = current_group;
+      end
+      default: begin
+        entry.allow_bypass = 1;
+        entry.droppable = 1;
+      end
+    endcase
+    if (entry.allow_table) begin
+      if (trace_all || (trace_tag >= 0 && tag == 16'(trace_tag)))
+        trace_segment("before", segment, hash);
+      outcome = model.process(segment);
+      if (trace_all || (trace_tag >= 0 && tag == 16'(trace_tag)))
+        trace_segment($sformatf("after %s", code_name(outcome.code)), segment, hash);
+      entry.table_code = outcome.code;
+      entry.table_alarm = outcome.alarm;
+      if (!model.counters_exact)
+        entry.alarm_loose = 1;
+      if (outcome.uncertain)
+        board.error($sformatf("bench: insert of tag %04h into a full set while ages are not known", tag));
+      if (phase == PHASE_ON && outcome.alarm_event && model.counters_exact) begin
+        alarm_expected[outcome.partition] = 1;
+        alarm_expected_bucket[outcome.partition] = outcome.bucket;
+        alarm_event_count[outcome.partition]++;
+      end
+    end
+    board.accept(tag, entry, cycle);
+    if (entry.allow_table && outcome.evicted)
+      board.expect_eviction(outcome.record, tag);
+  endfunction
+
+  // +trace_tag=N or +trace_all prints a segment and its model entry, for reports of a failing case
+  function automatic void trace_segment(string when, segment_t segment, hash_t hash);
+    int way;
+    entry_t entry;
+    way = model.lookup(hash.partition, hash.set, hash.signature);
+    $display("trace cycle %0d tag %04h %s: %08h:%0d > %08h:%0d flags %02h seq %08h ack %08h len %0d dir %0b ws %0b/%0d",
+             cycle, segment.tag, when, segment.src_addr, segment.src_port, segment.dst_addr, segment.dst_port,
+             segment.flags, segment.seq, segment.ack, segment.payload_len, segment.direction, segment.wscale_valid,
+             segment.wscale);
+    if (way < 0) begin
+      $display("trace   partition %0d set %0d side %0d bucket %02h: no entry", hash.partition, hash.set, hash.side,
+               hash.bucket);
+      return;
+    end
+    entry = model.table_entry[hash.partition][hash.set][way];
+    $display("trace   partition %0d set %0d way %0d side %0d: state %0d initiator %0d next %08h/%08h wscale %0d/%0d age %0d",
+             hash.partition, hash.set, way, hash.side, entry.state, entry.initiator, entry.next_lower, entry.next_higher,
+             entry.wscale_lower, entry.wscale_higher, entry.age);
+  endfunction
+
+  // a segment whose table outcome changes nothing while the table is empty
+  function automatic bit is_neutral(segment_t segment);
+    int kind;
+    kind = segment_class(segment.flags);
+    return segment.direction && kind != CLASS_SYN && kind != CLASS_BAD;
+  endfunction
+
+  // ---------------------------------------------------------------------------------------------
+  // descriptors
+
+  function automatic bit [15:0] allocate_tag();
+    for (int tries = 0; tries < 65536; tries++) begin
+      next_tag = next_tag + 1;
+      if (!board.busy(next_tag) && !tag_queued[next_tag]) begin
+        tag_queued[next_tag] = 1;
+        return next_tag;
+      end
+    end
+    board.error("bench: no free tag");
+    return 0;
+  endfunction
+
+  function automatic void push_pair(segment_t first, bit first_valid, segment_t second, bit second_valid);
+    pair_t pair;
+    pair = '0;
+    if (first_valid)
+      first.tag = allocate_tag();
+    if (second_valid)
+      second.tag = allocate_tag();
+    pair.valid0 = first_valid;
+    pair.data0 = first;
+    pair.valid1 = second_valid;
+    pair.data1 = second;
+    pair.neutral = (!first_valid || is_neutral(first)) && (!second_valid || is_neutral(second));
+    last_tag[0] = first.tag;
+    last_tag[1] = second.tag;
+    pair_queue.push_back(pair);
+  endfunction
+
+  function automatic void push_single(segment_t segment);
+    segment_t none;
+    none = '0;
+    if ($urandom_range(0, 1))
+      push_pair(segment, 1, none, 0);
+    else begin
+      push_pair(none, 0, segment, 1);
+      last_tag[0] = last_tag[1];
+    end
+  endfunction
+
+  function automatic void push_idle(int count);
+    segment_t none;
+    none = '0;
+    for (int index = 0; index < count; index++)
+      push_pair(none, 0, none, 0);
+  endfunction
+
+  // random segments of no tracked connection
+  function automatic segment_t random_segment(bit [7:0] flags, bit direction);
+    segment_t segment;
+    segment = '0;
+    segment.src_addr = $urandom();
+    segment.dst_addr = $urandom();
+    segment.src_port = 16'($urandom());
+    segment.dst_port = 16'($urandom());
+    segment.seq = $urandom();
+    segment.ack = $urandom();
+    segment.payload_len = 16'($urandom_range(0, payload_max));
+    segment.window = 16'($urandom());
+    segment.flags = flags;
+    segment.direction = direction;
+    segment.wscale = 4'($urandom());
+    segment.wscale_valid = $urandom_range(0, 1);
+    return segment;
+  endfunction
+
+  function automatic segment_t neutral_segment();
+    bit [7:0] choices [4];
+    choices = '{ACK, ACK | PSH, FIN | ACK, RST};
+    return random_segment(choices[$urandom_range(0, 3)], 1);
+  endfunction
+
+  function automatic bit [7:0] bad_flags();
+    bit [7:0] choices [5];
+    choices = '{8'h00, PSH, URG | PSH, SYN | RST, SYN | FIN};
+    return choices[$urandom_range(0, 4)];
+  endfunction
+
+  // a SYN may go only where the model can still name the victim
+  function automatic bit syn_allowed(segment_t segment);
+    hash_t hash;
+    if (!syn_guard)
+      return 1;
+    hash = hash_segment(model.key, segment);
+    return model.occupancy(hash.partition, hash.set) < 6;
+  endfunction
+
+  function automatic tcp_flow new_flow();
+    tcp_flow flow;
+    segment_t probe;
+    for (int tries = 0; tries < 50; tries++) begin
+      flow = new($urandom(), 16'($urandom_range(1024, 65535)), {8'd10, 24'($urandom())}, 16'($urandom_range(1, 1023)));
+      probe = flow.make(0, SYN, 0, 0, 0);
+      if (syn_allowed(probe))
+        return flow;
+    end
+    return flow;
+  endfunction
+
+  // flows whose 4-tuple hashes to one partition and, unless set is negative, one set
+  function automatic tcp_flow flow_to(int partition, int set, bit [31:0] server_address, bit fixed_server);
+    tcp_flow flow;
+    bit [31:0] client_address;
+    bit [15:0] client_port;
+    bit [31:0] server;
+    bit [15:0] server_port;
+    hash_t hash;
+    for (int tries = 0; tries < 400000; tries++) begin
+      client_address = $urandom();
+      client_port = 16'($urandom_range(1024, 65535));
+      server = fixed_server ? server_address : {8'd10, 24'($urandom())};
+      server_port = fixed_server ? 16'd443 : 16'($urandom_range(1, 1023));
+      hash = hash_tuple(model.key, client_address, client_port, server, server_port);
+      if (hash.partition == 3'(partition) && (set < 0 || hash.set == 8'(set))) begin
+        flow = new(client_address, client_port, server, server_port);
+        return flow;
+      end
+    end
+    board.error("bench: no 4-tuple found for the partition and set");
+    flow = new(0, 0, 0, 0);
+    return flow;
+  endfunction
+
+  function automatic hash_t flow_hash(tcp_flow flow);
+    return hash_tuple(model.key, flow.address[0], flow.port[0], flow.address[1], flow.port[1]);
+  endfunction
+
+  // one segment of the mixed traffic
+  function automatic segment_t mix_segment();
+    int choice;
+    int index;
+    tcp_flow flow;
+    segment_t segment;
+    choice = $urandom_range(0, 99);
+    if (pool.size() < 96) begin
+      flow = new_flow();
+      pool.push_back(flow);
+    end
+    index = $urandom_range(0, pool.size() - 1);
+    flow = pool[index];
+    if (choice < 45) begin
+      if (flow.stage == STAGE_CLOSED) begin
+        pool[index] = new_flow();
+        flow = pool[index];
+      end
+      if (flow.stage == STAGE_NEW && !syn_allowed(flow.make(0, SYN, 0, 0, 0))) begin
+        pool[index] = new_flow();
+        flow = pool[index];
+      end
+      return flow.step(payload_max);
+    end
+    if (choice < 62) begin
+      for (int tries = 0; tries < 20; tries++) begin
+        segment = random_segment(SYN, 0);
+        segment.payload_len = 0;
+        if (syn_allowed(segment))
+          return segment;
+      end
+      return random_segment(ACK, 0);
+    end
+    if (choice < 78)
+      return random_segment(ACK | (($urandom_range(0, 3) == 0) ? RST : 8'h00), 0);
+    if (choice < 84)
+      return random_segment(ACK, 1);
+    if (choice < 89)
+      return random_segment(bad_flags(), $urandom_range(0, 1));
+    if (choice < 92)
+      return flow.retransmission($urandom_range(0, 1));
+    if (choice < 95)
+      return flow.out_of_window($urandom_range(0, 1));
+    if (choice < 97)
+      return flow.bad_ack($urandom_range(0, 1));
+    segment = flow.rst($urandom_range(0, 1));
+    flow.stage = STAGE_CLOSED;
+    return segment;
+  endfunction
+
+  function automatic void traffic_pair();
+    segment_t first;
+    segment_t second;
+    bit first_valid;
+    bit second_valid;
+    bit neutral;
+    neutral = neutral_request || phase != PHASE_ON;
+    first_valid = $urandom_range(0, 99) >= bubble_percent;
+    second_valid = $urandom_range(0, 99) >= bubble_percent;
+    case (traffic_kind)
+      TRAFFIC_ONE_FLOW: begin
+        first = traffic_flow.data($urandom_range(0, 1), 16'($urandom_range(0, payload_max)));
+        second = traffic_flow.data($urandom_range(0, 1), 16'($urandom_range(0, payload_max)));
+        first_valid = 1;
+        second_valid = 1;
+      end
+      default: begin
+        first = neutral ? neutral_segment() : mix_segment();
+        second = neutral ? neutral_segment() : mix_segment();
+      end
+    endcase
+    push_pair(first, first_valid, second, second_valid);
+  endfunction
+
+  initial begin
+    traffic_enable = 0;
+    forever begin
+      @(posedge clk_core);
+      while (traffic_enable && traffic_kind != TRAFFIC_NONE && pair_queue.size() < 3)
+        traffic_pair();
+    end
+  end
+
+  // ---------------------------------------------------------------------------------------------
+  // waiting
+
+  task automatic wait_cycles(int count);
+    repeat (count) @(posedge clk_core);
+  endtask
+
+  task automatic wait_hclk(int count);
+    repeat (count) @(posedge hclk);
+  endtask
+
+  task automatic wait_queue_empty(int limit);
+    int waited;
+    waited = 0;
+    while ((pair_queue.size() != 0 || desc0_valid || desc1_valid) && waited < limit) begin
+      @(posedge clk_core);
+      waited++;
+    end
+    if (waited >= limit)
+      board.error($sformatf("descriptors not accepted within %0d cycles (%0d pairs waiting)", limit, pair_queue.size()));
+  endtask
+
+  // everything offered is accepted and answered
+  task automatic drain(int limit = 40000);
+    int waited;
+    traffic_enable = 0;
+    waited = 0;
+    while ((pair_queue.size() != 0 || desc0_valid || desc1_valid || board.outstanding != 0 ||
+            board.pending_evictions() != 0) && waited < limit) begin
+      @(posedge clk_core);
+      waited++;
+    end
+    if (waited >= limit)
+      board.error($sformatf("drain: %0d pairs waiting, %0d verdicts and %0d records owed after %0d cycles",
+                            pair_queue.size(), board.outstanding, board.pending_evictions(), limit));
+    wait_cycles(4);
+  endtask
+
+  task automatic wait_neutral();
+    int waited;
+    bit clean;
+    neutral_request = 1;
+    waited = 0;
+    do begin
+      clean = presented_neutral;
+      foreach (pair_queue[index])
+        if (!pair_queue[index].neutral)
+          clean = 0;
+      if (!clean) begin
+        @(posedge clk_core);
+        waited++;
+      end
+    end while (!clean && waited < 40000);
+    if (!clean)
+      board.error("bench: traffic never became neutral");
+  endtask
+
+  // ---------------------------------------------------------------------------------------------
+  // registers
+
+  task automatic write_register(bit [11:0] address, bit [31:0] value);
+    int status;
+    ahb.write(address, value, status);
+    if (status != 0)
+      board.error($sformatf("AHB write of %03h ended with status %0d", address, status));
+    if (address == REG_ALARM_THRESHOLD && status == 0)
+      shadow_threshold = value;
+    if (address == REG_CTRL && status == 0)
+      shadow_enable = value & 32'h1;
+  endtask
+
+  // core-domain registers may answer ERROR while the core's reset is still seen across the clocks
+  task automatic read_register(bit [11:0] address, output bit [31:0] value);
+    int status;
+    bit core_side;
+    core_side = address == REG_STATUS || (address >= REG_DESC_COUNT && address <= REG_EVICT_COUNT);
+    for (int attempt = 0; attempt < 10; attempt++) begin
+      ahb.read(address, value, status);
+      if (!(status == 1 && core_side && cycle - core_release_cycle < 48))
+        break;
+      wait_hclk(4);
+    end
+    if (status != 0)
+      board.error($sformatf("AHB read of %03h ended with status %0d", address, status));
+  endtask
+
+  task automatic expect_register(bit [11:0] address, bit [31:0] expected, string what);
+    bit [31:0] value;
+    read_register(address, value);
+    if (value !== expected)
+      board.error($sformatf("%s: register %03h reads %08h, expected %08h", what, address, value, expected));
+  endtask
+
+  task automatic read_status(output bit [31:0] value);
+    read_register(REG_STATUS, value);
+  endtask
+
+  task automatic wait_state(bit [2:0] state, int limit_cycles, string what);
+    bit [31:0] value;
+    longint start;
+    start = cycle;
+    forever begin
+      read_status(value);
+      if (value[2:0] == state)
+        return;
+      if (cycle - start > limit_cycles) begin
+        board.error($sformatf("%s: sequencer state %0d, expected %0d after %0d cycles", what, value[2:0], state,
+                              limit_cycles));
+        return;
+      end
+      wait_hclk(8);
+    end
+  endtask
+
+  task automatic configure(bit [63:0] key, bit [23:0] interval, bit [7:0] age_limit, bit [31:0] threshold,
+                           bit irq_enable);
+    write_register(REG_HASH_KEY_LO, key[31:0]);
+    write_register(REG_HASH_KEY_HI, key[63:32]);
+    write_register(REG_SWEEP_INTERVAL, 32'(interval));
+    write_register(REG_AGE_LIMIT, 32'(age_limit));
+    write_register(REG_ALARM_THRESHOLD, threshold);
+    write_register(REG_IRQ_ENABLE, 32'(irq_enable));
+    model.key = key;
+    model.threshold = threshold;
+  endtask
+
+  function automatic int new_group(int kind);
+    group_count++;
+    board.open_group(group_count, kind);
+    groups.push_back(group_count);
+    current_group = group_count;
+    return group_count;
+  endfunction
+
+  task automatic power_up();
+    int group;
+    wait_neutral();
+    model.clear();
+    pool.delete();
+    phase = PHASE_UP;
+    group = new_group(GROUP_UP);
+    write_register(REG_CTRL, 32'h1);
+    wait_power_up("power-up");
+  endtask
+
+  // the sequencer passes its states in order and opens the clamps only after the clear
+  task automatic wait_power_up(string what);
+    bit [31:0] value;
+    bit [2:0] last;
+    longint start;
+    start = cycle;
+    last = SEQ_OFF;
+    forever begin
+      read_status(value);
+      if (value[2:0] < last || value[2:0] > SEQ_ON)
+        board.error($sformatf("%s: sequencer went from state %0d to %0d", what, last, value[2:0]));
+      last = value[2:0];
+      if (value[2:0] == SEQ_ON)
+        break;
+      if (cycle - start > 8000) begin
+        board.error($sformatf("%s: sequencer in state %0d after 8000 cycles", what, value[2:0]));
+        break;
+      end
+      wait_hclk(6);
+    end
+    if (good_rise_cycle < 0 || cycle - good_rise_cycle < 64 + 16 + 320)
+      board.error($sformatf("%s: ON %0d cycles after power-good rose, expected at least 400", what,
+                            cycle - good_rise_cycle));
+    if (!pwr_trk_en)
+      board.error($sformatf("%s: pwr_trk_en low while on", what));
+    phase = PHASE_ON;
+    current_group = 0;
+    neutral_request = 0;
+  endtask
+
+  task automatic power_down();
+    int group;
+    phase = PHASE_DOWN;
+    group = new_group(GROUP_DOWN);
+    write_register(REG_CTRL, 32'h0);
+    wait_state(SEQ_OFF, 40000, "power-down");
+    phase = PHASE_OFF;
+    current_group = 0;
+    wait_cycles(8);
+    if (pwr_trk_en && !test_mode)
+      board.error("pwr_trk_en high after power-down");
+  endtask
+
+  // the core counters against the bench's own counts, at a quiet moment
+  task automatic check_count_registers(string what);
+    drain();
+    wait_cycles(8);
+    expect_register(REG_DESC_COUNT, 32'(board.accepted_since_reset), {what, " DESC_COUNT"});
+    expect_register(REG_BYPASS_COUNT, 32'(board.bypass_since_reset), {what, " BYPASS_COUNT"});
+    expect_register(REG_LOST_COUNT, 32'(board.lost_since_reset), {what, " LOST_COUNT"});
+    expect_register(REG_EVICT_COUNT, 32'(board.evict_since_reset), {what, " EVICT_COUNT"});
+  endtask
+
+  // ALARM_PENDING, ALARM_BUCKET and irq_alarm against the model's alarms, at a quiet moment
+  task automatic check_alarm_registers(string what, bit irq_enabled);
+    bit [31:0] pending;
+    bit [31:0] low;
+    bit [31:0] high;
+    drain();
+    wait_hclk(20);
+    read_register(REG_ALARM_PENDING, pending);
+    read_register(REG_ALARM_BUCKET_LO, low);
+    read_register(REG_ALARM_BUCKET_HI, high);
+    if (pending[7:0] != alarm_expected || pending[31:8] != 0)
+      board.error($sformatf("%s: ALARM_PENDING %08h, expected %02h", what, pending, alarm_expected));
+    for (int partition = 0; partition < 8; partition++) begin
+      if (alarm_expected[partition]) begin
+        if ((partition < 4 ? low[8*partition +: 8] : high[8*(partition-4) +: 8]) != alarm_expected_bucket[partition])
+          board.error($sformatf("%s: ALARM_BUCKET of partition %0d is %02h, expected %02h", what, partition,
+                                partition < 4 ? low[8*partition +: 8] : high[8*(partition-4) +: 8],
+                                alarm_expected_bucket[partition]));
+      end
+    end
+    if (irq_alarm !== (irq_enabled && pending[7:0] != 0))
+      board.error($sformatf("%s: irq_alarm %0b with ALARM_PENDING %02h and IRQ_ENABLE %0b", what, irq_alarm,
+                            pending[7:0], irq_enabled));
+  endtask
+
+  task automatic clear_alarms(bit [7:0] bits);
+    write_register(REG_ALARM_PENDING, 32'(bits));
+    alarm_expected = alarm_expected & ~bits;
+    for (int partition = 0; partition < 8; partition++)
+      if (bits[partition])
+        alarm_event_count[partition] = 0;
+  endtask
+
+  task automatic finish_run();
+    drain();
+    foreach (groups[index])
+      board.check_group(groups[index]);
+    board.final_check();
+    if (ahb.hang_count != 0)
+      board.error($sformatf("%0d AHB transfers got no response", ahb.hang_count));
+    if (ahb.protocol_errors != 0)
+      board.error($sformatf("%0d AHB ERROR responses without the first wait cycle", ahb.protocol_errors));
+    $display("run %s: %0d descriptors, %0d verdicts, %0d eviction records, %0d cycles, %0d errors", test_name,
+             board.accepted_total, board.verdict_total, board.evict_total, cycle, board.error_count);
+    $display("verdicts:%s", board.histogram());
+    if (board.error_count == 0)
+      $display("BENCH PASS");
+    else
+      $display("BENCH FAIL (%0d errors)", board.error_count);
+    $finish;
+  endtask
+
+  // ---------------------------------------------------------------------------------------------
+  // resets
+
+  task automatic apply_resets(int core_cycles, int h_cycles);
+    fork
+      begin
+        @(negedge clk_core);
+        rst_core_n = 0;
+        repeat (core_cycles) @(negedge clk_core);
+        rst_core_n = 1;
+        core_release_cycle = cycle;
+        board.core_reset_done();
+        phase = PHASE_OFF;
+      end
+      begin
+        @(negedge hclk);
+        hresetn = 0;
+        repeat (h_cycles) @(negedge hclk);
+        hresetn = 1;
+      end
+    join
+    wait_hclk(3);
+  endtask
+
+  task automatic startup();
+    rst_core_n = 0;
+    hresetn = 0;
+    board.core_reset();
+    phase = PHASE_OFF;
+    wait_cycles(24);
+    apply_resets(20, 10);
+    wait_cycles(4);
+  endtask
+
+  // core reset of a given length in the middle of anything; the hclk registers keep CTRL
+  task automatic pulse_core_reset(int length);
+    wait_neutral();
+    @(negedge clk_core);
+    rst_core_n = 0;
+    board.core_reset();
+    phase = PHASE_RESET;
+    repeat (length) @(negedge clk_core);
+    rst_core_n = 1;
+    core_release_cycle = cycle;
+    board.core_reset_done();
+    model.clear();
+    pool.delete();
+    if (shadow_enable[0]) begin
+      phase = PHASE_UP;
+      void'(new_group(GROUP_UP));
+    end
+    else
+      phase = PHASE_OFF;
+  endtask
+
+  task automatic pulse_h_reset(int length);
+    @(negedge hclk);
+    hresetn = 0;
+    repeat (length) @(negedge hclk);
+    hresetn = 1;
+    shadow_enable = 0;
+    shadow_threshold = 0;
+    alarm_expected = 0;
+  endtask
+
+  task automatic wait_refreshed(string what);
+    bit [31:0] value;
+    longint start;
+    start = cycle;
+    forever begin
+      read_status(value);
+      if (value[5])
+        return;
+      if (cycle - start > 4000) begin
+        board.error($sformatf("%s: configuration never refreshed", what));
+        return;
+      end
+      wait_hclk(8);
+    end
+  endtask
+
+  // ---------------------------------------------------------------------------------------------
+  // runs
+
+  // full-rate flood of minimum-size segments across all partitions with the sweep running
+  task automatic test_workload();
+    configure({$urandom(), $urandom()}, 24'd4, 8'd0, 32'h0001_0000, 1);
+    verdict_ready_mode = READY_HIGH;
+    evict_ready_mode = READY_HIGH;
+    payload_max = 6;
+    bubble_percent = 0;
+    syn_guard = 1;
+    traffic_kind = TRAFFIC_MIX;
+    traffic_enable = 1;
+    power_up();
+    model.ages_exact = 0;
+    wait_cycles(300);
+    window_cycles = 0;
+    window_accepted = 0;
+    window_open = 1;
+    wait_cycles(5000);
+    window_open = 0;
+    traffic_enable = 0;
+    drain();
+    check_count_registers("workload");
+    $display("FIGURE descriptors_per_kcycle %0d", (window_accepted * 1000) / window_cycles);
+  endtask
+
+  // one descriptor at a time, ready high
+  task automatic test_latency();
+    tcp_flow flows [$];
+    tcp_flow flow;
+    segment_t segment;
+    int choice;
+    int waited;
+    configure({$urandom(), $urandom()}, 24'd0, 8'd0, 32'd4, 0);
+    verdict_ready_mode = READY_HIGH;
+    evict_ready_mode = READY_HIGH;
+    payload_max = 1460;
+    power_up();
+    for (int index = 0; index < 16; index++) begin
+      flow = new_flow();
+      flows.push_back(flow);
+    end
+    for (int step = 0; step < 400; step++) begin
+      choice = $urandom_range(0, 99);
+      flow = flows[$urandom_range(0, flows.size() - 1)];
+      if (choice < 60) begin
+        if (flow.stage == STAGE_CLOSED)
+          flow.restart();
+        segment = flow.step(payload_max);
+      end
+      else if (choice < 70)
+        segment = flow.window_edge($urandom_range(0, 1), $urandom_range(0, 12));
+      else if (choice < 80)
+        segment = random_segment(ACK, $urandom_range(0, 1));
+      else if (choice < 90)
+        segment = random_segment(bad_flags(), 0);
+      else
+        segment = random_segment(SYN, 0);
+      push_single(segment);
+      waited = 0;
+      while ((pair_queue.size() != 0 || desc0_valid || desc1_valid || board.outstanding != 0) && waited < 200) begin
+        @(posedge clk_core);
+        waited++;
+      end
+      if (waited >= 200)
+        board.error("latency: verdict not seen within 200 cycles");
+      wait_cycles($urandom_range(0, 3));
+    end
+    drain();
+    check_count_registers("latency");
+    if (board.latency_max > 14)
+      board.error($sformatf("latency %0d cycles exceeds the limit of 14", board.latency_max));
+    $display("FIGURE latency_max_cycles %0d", board.latency_max);
+  endtask
+
+  // back-to-back in-window segments of one connection
+  task automatic test_partition();
+    segment_t first;
+    segment_t second;
+    configure({$urandom(), $urandom()}, 24'd0, 8'd0, 32'd0, 0);
+    verdict_ready_mode = READY_RANDOM;
+    verdict_ready_percent = 80;
+    evict_ready_mode = READY_RANDOM;
+    evict_ready_percent = 50;
+    payload_max = 1460;
+    power_up();
+    traffic_flow = new_flow();
+    push_single(traffic_flow.step(0));
+    push_single(traffic_flow.step(0));
+    first = traffic_flow.step(0);
+    second = traffic_flow.data(1, 100);
+    push_pair(first, 1, second, 1);
+    drain();
+    if (traffic_flow.stage != STAGE_OPEN)
+      board.error("bench: connection not open");
+    traffic_kind = TRAFFIC_ONE_FLOW;
+    traffic_enable = 1;
+    wait_cycles(200);
+    window_cycles = 0;
+    window_accepted = 0;
+    window_open = 1;
+    wait_cycles(4400);
+    window_open = 0;
+    traffic_enable = 0;
+    drain();
+    check_count_registers("partition");
+    $display("FIGURE partition_segments_per_kcycle %0d", (window_accepted * 1000) / window_cycles);
+  endtask
+
+  // insert and delete races on one set
+  task automatic test_races();
+    tcp_flow flows [$];
+    tcp_flow flow;
+    tcp_flow other;
+    segment_t first;
+    segment_t second;
+    int partition;
+    int set;
+    bit [31:0] server;
+    configure({$urandom(), $urandom()}, 24'd0, 8'd0, 32'd3, 1);
+    verdict_ready_mode = READY_RANDOM;
+    verdict_ready_percent = 70;
+    evict_ready_mode = READY_RANDOM;
+    evict_ready_percent = 50;
+    payload_max = 1460;
+    power_up();
+    partition = $urandom_range(0, 7);
+    set = $urandom_range(0, 255);
+    server = {8'd10, 24'($urandom())};
+    for (int index = 0; index < 16; index++) begin
+      flow = flow_to(partition, set, server, 1);
+      flows.push_back(flow);
+    end
+
+    // ten SYNs back to back into eight ways
+    for (int index = 0; index < 10; index += 2)
+      push_pair(flows[index].step(0), 1, flows[index + 1].step(0), 1);
+
+    // handshakes completed with SYN-ACK and ACK in one pair
+    for (int index = 1; index < 10; index++) begin
+      if (index == 8)
+        continue;
+      first = flows[index].step(0);
+      second = flows[index].step(0);
+      push_pair(first, 1, second, 1);
+    end
+
+    // a delete while another segment of the set is in flight, and a segment after the delete
+    push_pair(flows[1].rst(0), 1, flows[2].data(0, 10), 1);
+    push_pair(flows[3].data(1, 20), 1, flows[1].data(0, 5), 1);
+
+    // an insert racing a delete, both orders
+    push_pair(flows[4].rst(1), 1, flows[10].step(0), 1);
+    push_pair(flows[11].step(0), 1, flows[5].rst(0), 1);
+
+    // final FIN delete raced by a SYN that takes the freed way
+    first = flows[6].fin(0);
+    second = flows[6].fin(1);
+    push_pair(first, 1, second, 1);
+    push_pair(flows[6].data(0, 0), 1, flows[12].step(0), 1);
+
+    // a live victim displaced while its own ACK follows
+    push_pair(flows[13].step(0), 1, flows[7].data(0, 0), 1);
+
+    // two SYNs of one connection, and an insert deleted at once
+    first = flows[14].step(0);
+    second = first;
+    push_pair(first, 1, second, 1);
+    first = flows[15].step(0);
+    second = flows[15].rst(0);
+    push_pair(first, 1, second, 1);
+    drain();
+
+    // random interleavings on the set
+    foreach (flows[index])
+      flows[index].stage = STAGE_CLOSED;
+    for (int step = 0; step < 1600; step++) begin
+      segment_t lanes [2];
+      bit valid [2];
+      for (int lane = 0; lane < 2; lane++) begin
+        int choice;
+        flow = flows[$urandom_range(0, flows.size() - 1)];
+        choice = $urandom_range(0, 99);
+        valid[lane] = $urandom_range(0, 9) != 0;
+        if (flow.stage == STAGE_CLOSED || choice < 6) begin
+          flow.restart();
+          lanes[lane] = flow.step(0);
+        end
+        else if (choice < 66)
+          lanes[lane] = flow.step(payload_max);
+        else if (choice < 74) begin
+          lanes[lane] = flow.rst($urandom_range(0, 1));
+          flow.stage = STAGE_CLOSED;
+        end
+        else if (choice < 78)
+          lanes[lane] = flow.retransmission($urandom_range(0, 1));
+        else if (choice < 86)
+          lanes[lane] = flow.window_edge($urandom_range(0, 1), $urandom_range(0, 12));
+        else if (choice < 88)
+          lanes[lane] = flow.out_of_window($urandom_range(0, 1));
+        else if (choice < 93)
+          lanes[lane] = flow.bad_ack($urandom_range(0, 1));
+        else
+          lanes[lane] = flow.make($urandom_range(0, 1), bad_flags(), flow.next_seq[0], 0, 0);
+      end
+      push_pair(lanes[0], valid[0], lanes[1], valid[1]);
+      if (pair_queue.size() > 8)
+        wait_queue_empty(4000);
+    end
+    drain();
+    check_count_registers("races");
+    check_alarm_registers("races", 1);
+  endtask
+
+  // invalid-segment flood to one destination bucket from many sources
+  task automatic flood_burst(bit [31:0] destination, int count);
+    segment_t segment;
+    bit [7:0] choices [4];
+    choices = '{ACK, RST, SYN | ACK, FIN | ACK};
+    for (int index = 0; index < count; index += 2) begin
+      segment_t lanes [2];
+      for (int lane = 0; lane < 2; lane++) begin
+        if ($urandom_range(0, 9) < 8) begin
+          segment = random_segment($urandom_range(0, 5) == 0 ? bad_flags() : choices[$urandom_range(0, 3)], 0);
+          segment.dst_addr = destination;
+          segment.dst_port = 16'd80;
+        end
+        else begin
+          segment = random_segment(ACK, $urandom_range(0, 1));
+        end
+        lanes[lane] = segment;
+      end
+      push_pair(lanes[0], 1, lanes[1], $urandom_range(0, 7) != 0);
+      if (pair_queue.size() > 8)
+        wait_queue_empty(4000);
+    end
+  endtask
+
+  task automatic test_flood();
+    tcp_flow flows [$];
+    tcp_flow flow;
+    int partition;
+    int set;
+    bit [31:0] destination;
+    bit [31:0] syn_target;
+    bit [7:0] expected;
+    bit [31:0] value;
+    configure({$urandom(), $urandom()}, 24'd0, 8'd0, 32'd40, 1);
+    verdict_ready_mode = READY_RANDOM;
+    verdict_ready_percent = 75;
+    evict_ready_mode = READY_RANDOM;
+    evict_ready_percent = 60;
+    payload_max = 0;
+    power_up();
+    destination = {8'd10, 24'($urandom())};
+    do
+      syn_target = {8'd10, 24'($urandom())};
+    while (bucket_of(syn_target) == bucket_of(destination));
+
+    // a SYN flood on one set, whose half-open victims are counted on the SYNs' bucket
+    partition = $urandom_range(0, 7);
+    set = $urandom_range(0, 255);
+    for (int index = 0; index < 52; index++) begin
+      flow = flow_to(partition, set, syn_target, 1);
+      flows.push_back(flow);
+    end
+    for (int index = 0; index < 52; index += 2)
+      push_pair(flows[index].step(0), 1, flows[index + 1].step(0), 1);
+    drain();
+    if (alarm_expected != (8'h1 << partition))
+      board.error($sformatf("bench: SYN flood gave alarms %02h", alarm_expected));
+    check_alarm_registers("SYN flood", 1);
+    clear_alarms(8'h1 << partition);
+    check_alarm_registers("SYN flood cleared", 1);
+
+    // flood from many sources, with the verdicts' alarm flags checked against the model
+    flood_burst(destination, 1400);
+    drain();
+    check_alarm_registers("flood", 1);
+    expected = alarm_expected;
+    if (expected != 8'hFF)
+      $display("note: flood reached the threshold in partitions %02h only", expected);
+    clear_alarms(8'h00);
+    check_alarm_registers("write of 0 to ALARM_PENDING", 1);
+    clear_alarms(expected & 8'h0F);
+    check_alarm_registers("partial clear", 1);
+    clear_alarms(8'hF0);
+    check_alarm_registers("full clear", 1);
+
+    // further increments in the same window raise no alarm
+    flood_burst(destination, 400);
+    drain();
+    check_alarm_registers("flood above threshold", 1);
+
+    // one sweep pass zeroes every counter, then the flood alarms again
+    write_register(REG_SWEEP_INTERVAL, 32'd4);
+    wait_cycles(PASS_PER_INTERVAL * 4 + 1500);
+    write_register(REG_SWEEP_INTERVAL, 32'd0);
+    wait_cycles(200);
+    model.zero_counters();
+    model.ages_exact = 0;
+    flood_burst(destination, 1400);
+    drain();
+    check_alarm_registers("second window", 1);
+    write_register(REG_IRQ_ENABLE, 32'd0);
+    wait_hclk(4);
+    check_alarm_registers("irq disabled", 0);
+    check_count_registers("flood");
+  endtask
+
+  // idle connections age out and active ones stay, also while one connection floods a partition
+  task automatic test_aging();
+    tcp_flow active [$];
+    tcp_flow idle [$];
+    tcp_flow flood;
+    tcp_flow flow;
+    int flood_partition;
+    longint pass_cycles;
+    longint idle_since;
+    longint start;
+    longint next_active;
+    bit probe_early_done;
+    bit probe_late_done;
+    int zero_events;
+    int alarms_seen;
+    bit last_alarm;
+    bit [15:0] flood_tags [$];
+    segment_t first;
+    segment_t second;
+    bit [31:0] pending;
+    configure({$urandom(), $urandom()}, 24'd4, 8'd2, 32'd0, 1);
+    pass_cycles = PASS_PER_INTERVAL * 4;
+    verdict_ready_mode = READY_RANDOM;
+    verdict_ready_percent = 85;
+    evict_ready_mode = READY_HIGH;
+    payload_max = 100;
+    power_up();
+    model.ages_exact = 0;
+    model.counters_exact = 0;
+    flood_partition = $urandom_range(0, 7);
+
+    // connections: active and idle ones in every partition, six idle ones beside the flood
+    for (int index = 0; index < 12; index++) begin
+      flow = flow_to(index % 8, -1, 0, 0);
+      active.push_back(flow);
+    end
+    for (int index = 0; index < 10; index++) begin
+      flow = flow_to(index < 6 ? flood_partition : index % 8, -1, 0, 0);
+      idle.push_back(flow);
+    end
+    flood = flow_to(flood_partition, -1, 0, 0);
+    for (int step = 0; step < 3; step++) begin
+      foreach (active[index])
+        push_single(active[index].step(0));
+      foreach (idle[index])
+        push_single(idle[index].step(0));
+      push_single(flood.step(0));
+    end
+    drain();
+    idle_since = cycle;
+    write_register(REG_ALARM_THRESHOLD, 32'd64);
+    model.threshold = 64;
+    wait_cycles(50);
+
+    // the flood: a valid segment and an invalid one in every pair
+    start = cycle;
+    next_active = cycle + pass_cycles / 4;
+    probe_early_done = 0;
+    probe_late_done = 0;
+    while (cycle - start < 3 * pass_cycles) begin
+      first = flood.data($urandom_range(0, 1), 0);
+      second = flood.make(0, PSH, flood.next_seq[0], 0, 0);
+      push_pair(first, 1, second, 1);
+      flood_tags.push_back(last_tag[1]);
+      if (cycle >= next_active) begin
+        foreach (active[index])
+          push_single(active[index].data($urandom_range(0, 1), 16'($urandom_range(0, 100))));
+        next_active = cycle + pass_cycles / 4;
+        read_register(REG_ALARM_PENDING, pending);
+        if (pending[flood_partition]) begin
+          alarms_seen++;
+          write_register(REG_ALARM_PENDING, 32'h1 << flood_partition);
+        end
+      end
+      if (!probe_early_done && cycle - idle_since > pass_cycles / 2) begin
+        foreach (idle[index])
+          push_single(idle[index].out_of_window(0));
+        probe_early_done = 1;
+      end
+      if (!probe_late_done && cycle - idle_since > 2 * pass_cycles + pass_cycles / 8) begin
+        foreach (idle[index])
+          model.expire(idle[index].data(0, 0));
+        foreach (idle[index])
+          push_single(idle[index].out_of_window(0));
+        probe_late_done = 1;
+      end
+      wait_queue_empty(4000);
+    end
+    drain();
+
+    // the sweep zeroed the flood's counter once a pass
+    zero_events = 0;
+    last_alarm = 0;
+    foreach (flood_tags[index]) begin
+      if (!board.observed[flood_tags[index]].resolved)
+        continue;
+      if (last_alarm && !board.observed[flood_tags[index]].alarm)
+        zero_events++;
+      last_alarm = board.observed[flood_tags[index]].alarm;
+    end
+    $display("aging: %0d counter windows restarted and %0d alarms seen in %0d passes of flood", zero_events, alarms_seen, 3);
+    if (zero_events < 2 || zero_events > 4)
+      board.error($sformatf("aging: the flood's counter was zeroed %0d times in three passes", zero_events));
+    if (alarms_seen < 2 || alarms_seen > zero_events + 1)
+      board.error($sformatf("aging: the flooded partition raised %0d alarms in three passes", alarms_seen));
+    if (!probe_late_done)
+      board.error("bench: late probe not sent");
+    check_count_registers("aging");
+  endtask
+
+  // live victims displaced while evict_ready is held low for long stretches
+  task automatic test_evict_stall();
+    tcp_flow members [$];
+    tcp_flow flow;
+    int sets_partition [6];
+    int sets_set [6];
+    int member_next [6];
+    configure({$urandom(), $urandom()}, 24'd0, 8'd0, 32'd0, 0);
+    verdict_ready_mode = READY_RANDOM;
+    verdict_ready_percent = 70;
+    evict_ready_mode = READY_RANDOM;
+    evict_ready_percent = 50;
+    payload_max = 200;
+    power_up();
+    for (int index = 0; index < 6; index++) begin
+      sets_partition[index] = index < 2 ? 0 : $urandom_range(1, 7);
+      sets_set[index] = $urandom_range(0, 255);
+      member_next[index] = 8;
+      for (int member = 0; member < 18; member++) begin
+        flow = flow_to(sets_partition[index], sets_set[index], 0, 0);
+        members.push_back(flow);
+      end
+    end
+
+    // eight established connections in each set
+    for (int step = 0; step < 3; step++)
+      for (int index = 0; index < 6; index++)
+        for (int member = 0; member < 8; member++)
+          push_single(members[index * 18 + member].step(0));
+    drain();
+
+    // background traffic with churn on the full sets
+    syn_guard = 1;
+    traffic_kind = TRAFFIC_MIX;
+    bubble_percent = 30;
+    traffic_enable = 1;
+    for (int round = 0; round < 10; round++) begin
+      evict_ready_mode = (round % 3 == 2) ? READY_RANDOM : READY_LOW;
+      for (int index = 0; index < 6; index++) begin
+        if (member_next[index] < 18) begin
+          flow = members[index * 18 + member_next[index]];
+          member_next[index]++;
+          push_single(flow.step(0));
+          push_single(flow.step(0));
+          push_single(flow.step(0));
+          if ($urandom_range(0, 1))
+            push_single(flow.fin($urandom_range(0, 1)));
+        end
+        for (int member = 1; member < 8; member++)
+          if ($urandom_range(0, 3) == 0)
+            push_single(members[index * 18 + member].data($urandom_range(0, 1), 16'($urandom_range(0, 200))));
+      end
+      wait_cycles(round % 3 == 2 ? 500 : 1500);
+    end
+    traffic_enable = 0;
+    evict_ready_mode = READY_RANDOM;
+    drain();
+    check_count_registers("evict_stall");
+    if (board.evict_total < 20)
+      board.error($sformatf("bench: only %0d eviction records", board.evict_total));
+  endtask
+
+  // power cycles under traffic, power-good loss, and power-down edge cases
+  task automatic test_power();
+    tcp_flow flow;
+    tcp_flow fills [$];
+    int loss_group;
+    bit [31:0] value;
+    configure({$urandom(), $urandom()}, 24'd0, 8'd0, 32'd0, 0);
+    verdict_ready_mode = READY_RANDOM;
+    verdict_ready_percent = 70;
+    evict_ready_mode = READY_RANDOM;
+    evict_ready_percent = 60;
+    payload_max = 400;
+    syn_guard = 1;
+    traffic_kind = TRAFFIC_MIX;
+    bubble_percent = 20;
+    traffic_enable = 1;
+
+    // off, on, off, on, twice in a row under traffic
+    wait_cycles(200);
+    for (int cycle_count = 0; cycle_count < 2; cycle_count++) begin
+      power_up();
+      wait_cycles(1200);
+      power_down();
+      wait_cycles(200);
+    end
+    power_up();
+    wait_cycles(400);
+
+    // a power-good left over from the last power-down is not taken for a new one
+    supply.fall_steps = 2500;
+    power_down();
+    wait_neutral();
+    model.clear();
+    pool.delete();
+    phase = PHASE_UP;
+    void'(new_group(GROUP_UP));
+    write_register(REG_CTRL, 32'h1);
+    wait_cycles(300);
+    read_status(value);
+    if (!pwr_trk_good)
+      board.error("bench: power-good fell too early");
+    if (value[2:0] != SEQ_OFF || pwr_trk_en)
+      board.error($sformatf("sequencer left OFF (state %0d) while the old power-good was still high", value[2:0]));
+    wait_power_up("power-up after a slow power-good fall");
+    supply.fall_steps = 8;
+    wait_cycles(800);
+
+    // power-good lost in mid-traffic
+    phase = PHASE_LOSS;
+    loss_group = new_group(GROUP_LOSS);
+    board.power_lost(loss_group);
+    regulator_fault = 1;
+    begin
+      longint start;
+      start = cycle;
+      do begin
+        read_status(value);
+        if (cycle - start > 4000) begin
+          board.error("power loss: the sequencer never reached OFF with FAULT");
+          break;
+        end
+      end while (!(value[2:0] == SEQ_OFF && value[4]));
+    end
+    wait_cycles(10);
+    phase = PHASE_OFF;
+    current_group = 0;
+    wait_cycles(300);
+    regulator_fault = 0;
+    drain();
+    expect_register(REG_STATUS, 32'h0000_0030, "STATUS after power loss");
+    check_count_registers("power loss");
+    if (board.lost_since_reset == 0)
+      $display("note: no verdict was lost at the power loss");
+    write_register(REG_CTRL, 32'h0);
+    wait_cycles(100);
+    traffic_enable = 1;
+    power_up();
+    wait_cycles(800);
+    traffic_enable = 0;
+    drain();
+
+    // power-down with one descriptor in flight while every partition is idle
+    for (int offset = 0; offset < 16; offset++) begin
+      segment_t segment;
+      drain();
+      wait_cycles(20);
+      flow = new_flow();
+      segment = flow.step(0);
+      phase = PHASE_DOWN;
+      void'(new_group(GROUP_DOWN));
+      fork
+        write_register(REG_CTRL, 32'h0);
+        begin
+          wait_cycles(offset);
+          push_single(segment);
+        end
+      join
+      wait_state(SEQ_OFF, 20000, "power-down with a descriptor in flight");
+      phase = PHASE_OFF;
+      current_group = 0;
+      drain();
+      power_up();
+      push_pair(flow.step(0), 1, random_segment(ACK, 0), 1);
+    end
+    drain();
+
+    // power-down while evict_ready is low
+    for (int index = 0; index < 3; index++) begin
+      int partition;
+      int set;
+      partition = $urandom_range(0, 7);
+      set = $urandom_range(0, 255);
+      for (int member = 0; member < 9; member++) begin
+        flow = flow_to(partition, set, 0, 0);
+        fills.push_back(flow);
+      end
+    end
+    for (int step = 0; step < 3; step++)
+      for (int index = 0; index < 3; index++)
+        for (int member = 0; member < 8; member++)
+          push_single(fills[index * 9 + member].step(0));
+    drain();
+    evict_ready_mode = READY_LOW;
+    for (int index = 0; index < 3; index++)
+      push_single(fills[index * 9 + 8].step(0));
+    wait_queue_empty(2000);
+    wait_cycles(100);
+    if (board.pending_evictions() == 0)
+      board.error("bench: no eviction pending before the power-down");
+    fork
+      power_down();
+      begin
+        wait_cycles(1500);
+        read_status(value);
+        if (value[2:0] != SEQ_DRAIN)
+          board.error($sformatf("power-down finished (state %0d) while eviction records were still held", value[2:0]));
+        evict_ready_mode = READY_RANDOM;
+      end
+    join
+    drain();
+    check_count_registers("power");
+  endtask
+
+  // invalid segments of one connection to one bucket, so the count passes any small threshold
+  task automatic probe_threshold();
+    tcp_flow flow;
+    flow = new_flow();
+    for (int index = 0; index < 4; index++)
+      push_single(flow.make(0, PSH, flow.next_seq[0], 0, 0));
+    drain();
+  endtask
+
+  // a status read that may meet a core reset: okay or error, never a hang
+  task automatic read_status_any(string what, output bit [31:0] value, output int status);
+    ahb.read(REG_STATUS, value, status);
+    if (status == 2)
+      board.error($sformatf("%s: status read never completed", what));
+  endtask
+
+  task automatic wait_on_after_reset(string what);
+    wait_power_up(what);
+  endtask
+
+  // each reset alone and together, in traffic and at every offset of the handshakes between the clocks
+  task automatic test_resets();
+    bit [31:0] value;
+    bit [63:0] key;
+    int status;
+    configure({$urandom(), $urandom()}, 24'd0, 8'd0, 32'd3, 1);
+    key = model.key;
+    verdict_ready_mode = READY_RANDOM;
+    verdict_ready_percent = 80;
+    evict_ready_mode = READY_RANDOM;
+    evict_ready_percent = 60;
+    payload_max = 200;
+    syn_guard = 1;
+    traffic_kind = TRAFFIC_MIX;
+    bubble_percent = 20;
+    traffic_enable = 1;
+    power_up();
+
+    // rst_core_n alone in mid-traffic at its minimum length, from two random states
+    for (int round = 0; round < 2; round++) begin
+      wait_cycles($urandom_range(200, 900));
+      pulse_core_reset(16);
+      read_status_any("first read after a core reset", value, status);
+      if (status == 0 && (value[4] != 0 || value[2:0] == SEQ_ON || value[2:0] == SEQ_DRAIN))
+        board.error($sformatf("STATUS %08h right after a core reset", value));
+      wait_on_after_reset("power-up after a core reset");
+      expect_register(REG_HASH_KEY_LO, key[31:0], "key kept by a core reset");
+      expect_register(REG_ALARM_THRESHOLD, 32'd3, "threshold kept by a core reset");
+      expect_register(REG_CTRL, 32'd1, "CTRL kept by a core reset");
+      wait_cycles(300);
+    end
+    traffic_enable = 0;
+    check_count_registers("after core resets");
+    traffic_enable = 1;
+
+    // hresetn alone in mid-traffic at its minimum length, then a write in the first cycle the slave allows;
+    // the traffic turns uncounted first, so that no alarm sets ALARM_PENDING again after the reset
+    wait_cycles($urandom_range(200, 900));
+    wait_neutral();
+    wait_cycles(40);
+    phase = PHASE_DOWN;
+    void'(new_group(GROUP_DOWN));
+    pulse_h_reset(8);
+    wait_hclk(2);
+    write_register(REG_IRQ_ENABLE, 32'd1);
+    expect_register(REG_IRQ_ENABLE, 32'd1, "write in the first cycle after hresetn");
+    expect_register(REG_CTRL, 32'd0, "CTRL after hresetn");
+    expect_register(REG_HASH_KEY_LO, 32'd0, "key after hresetn");
+    expect_register(REG_ALARM_THRESHOLD, 32'd0, "threshold after hresetn");
+    expect_register(REG_ALARM_PENDING, 32'd0, "ALARM_PENDING after hresetn");
+    wait_state(SEQ_OFF, 40000, "power-down after hresetn");
+    phase = PHASE_OFF;
+    current_group = 0;
+    traffic_enable = 0;
+    check_count_registers("after hresetn");
+    configure(key, 24'd0, 8'd0, 32'd3, 1);
+    traffic_enable = 1;
+    power_up();
+    wait_cycles(500);
+
+    // both resets together
+    wait_neutral();
+    board.core_reset();
+    phase = PHASE_RESET;
+    apply_resets(16, 8);
+    shadow_enable = 0;
+    shadow_threshold = 0;
+    alarm_expected = 0;
+    model.clear();
+    pool.delete();
+    phase = PHASE_OFF;
+    expect_register(REG_CTRL, 32'd0, "CTRL after both resets");
+    wait_refreshed("both resets");
+    wait_cycles(100);
+    expect_register(REG_STATUS, 32'h0000_0020, "STATUS after both resets");
+    traffic_enable = 0;
+    check_count_registers("after both resets");
+    configure(key, 24'd0, 8'd0, 32'd3, 1);
+
+    // rst_core_n at every offset of a configuration write, domain on
+    traffic_enable = 1;
+    power_up();
+    for (int offset = 0; offset < 14; offset++) begin
+      bit [31:0] threshold;
+      threshold = 32'd2 + 32'(offset % 3);
+      wait_neutral();
+      fork
+        write_register(REG_ALARM_THRESHOLD, threshold);
+        begin
+          wait_cycles(offset);
+          pulse_core_reset(16);
+        end
+      join
+      model.threshold = threshold;
+      wait_on_after_reset("power-up after a core reset during a write");
+      expect_register(REG_ALARM_THRESHOLD, threshold, "threshold written across a core reset");
+      probe_threshold();
+    end
+
+    // hresetn at every offset of a configuration write, domain on
+    for (int offset = 0; offset < 8; offset++) begin
+      phase = PHASE_DOWN;
+      void'(new_group(GROUP_DOWN));
+      fork
+        ahb.write(REG_ALARM_THRESHOLD, 32'd5, status);
+        begin
+          repeat (offset) @(negedge hclk);
+          pulse_h_reset(8);
+        end
+      join
+      wait_hclk(2);
+      expect_register(REG_ALARM_THRESHOLD, 32'd0, "threshold after hresetn during its write");
+      wait_state(SEQ_OFF, 40000, "power-down after hresetn during a write");
+      phase = PHASE_OFF;
+      current_group = 0;
+      // the core copy must now hold the reset value, so the probe raises no alarm
+      model.threshold = 0;
+      write_register(REG_HASH_KEY_LO, key[31:0]);
+      write_register(REG_HASH_KEY_HI, key[63:32]);
+      power_up();
+      probe_threshold();
+    end
+    traffic_enable = 0;
+    drain();
+    write_register(REG_ALARM_THRESHOLD, 32'd3);
+    model.threshold = 3;
+    power_down();
+
+    // rst_core_n at every offset of a status read, domain off
+    for (int offset = 0; offset < 14; offset++) begin
+      fork
+        read_status_any("status read cut by a core reset", value, status);
+        begin
+          wait_cycles(offset);
+          pulse_core_reset(16);
+        end
+      join
+      wait_refreshed("core reset during a status read");
+      expect_register(REG_STATUS, 32'h0000_0020, "STATUS after a core reset during a status read");
+      check_count_registers("core reset during a status read");
+    end
+
+    // hresetn at every offset of a status read, domain off
+    traffic_enable = 1;
+    wait_cycles(50);
+    traffic_enable = 0;
+    drain();
+    for (int offset = 0; offset < 10; offset++) begin
+      fork
+        ahb.read(REG_DESC_COUNT, value, status);
+        begin
+          repeat (offset) @(negedge hclk);
+          pulse_h_reset(8);
+        end
+      join
+      wait_hclk(2);
+      expect_register(REG_DESC_COUNT, 32'(board.accepted_since_reset), "DESC_COUNT in the first read after hresetn");
+      wait_refreshed("hresetn during a status read");
+      expect_register(REG_STATUS, 32'h0000_0020, "STATUS after hresetn during a status read");
+    end
+    check_count_registers("resets");
+  endtask
+
+  // reset values, access types, RW1C, key timing and the refresh before power-up
+  task automatic test_registers();
+    bit [11:0] rw_address [7];
+    bit [31:0] rw_mask [7];
+    bit [31:0] patterns [4];
+    bit [31:0] value;
+    bit [11:0] unmapped [5];
+    bit [11:0] read_only [7];
+    int status;
+    tcp_flow flows [$];
+    tcp_flow flow;
+    bit [63:0] first_key;
+    bit [63:0] second_key;
+    int partition;
+    int set;
+
+    rw_address = '{REG_CTRL, REG_HASH_KEY_LO, REG_HASH_KEY_HI, REG_SWEEP_INTERVAL, REG_AGE_LIMIT,
+                   REG_ALARM_THRESHOLD, REG_IRQ_ENABLE};
+    rw_mask = '{32'h1, 32'hFFFF_FFFF, 32'hFFFF_FFFF, 32'h00FF_FFFF, 32'hFF, 32'hFFFF_FFFF, 32'h1};
+    patterns = '{32'hFFFF_FFFF, 32'hA5A5_5A5A, 32'h5A5A_A5A5, 32'h0};
+    unmapped = '{12'h02C, 12'h040, 12'h100, 12'h800, 12'hFFC};
+    read_only = '{REG_STATUS, REG_ALARM_BUCKET_LO, REG_ALARM_BUCKET_HI, REG_DESC_COUNT, REG_BYPASS_COUNT,
+                  REG_LOST_COUNT, REG_EVICT_COUNT};
+
+    // reset values
+    wait_refreshed("reset");
+    foreach (rw_address[index])
+      expect_register(rw_address[index], 32'h0, "reset value");
+    expect_register(REG_STATUS, 32'h0000_0020, "STATUS reset value");
+    expect_register(REG_ALARM_PENDING, 32'h0, "ALARM_PENDING reset value");
+    expect_register(REG_ALARM_BUCKET_LO, 32'h0, "ALARM_BUCKET_LO reset value");
+    expect_register(REG_ALARM_BUCKET_HI, 32'h0, "ALARM_BUCKET_HI reset value");
+    expect_register(REG_DESC_COUNT, 32'h0, "DESC_COUNT reset value");
+    expect_register(REG_BYPASS_COUNT, 32'h0, "BYPASS_COUNT reset value");
+    expect_register(REG_LOST_COUNT, 32'h0, "LOST_COUNT reset value");
+    expect_register(REG_EVICT_COUNT, 32'h0, "EVICT_COUNT reset value");
+    if (irq_alarm || pwr_trk_en)
+      board.error("irq_alarm or pwr_trk_en high after reset");
+
+    // write and read back, CTRL excepted
+    foreach (patterns[pattern]) begin
+      for (int index = 1; index < 7; index++)
+        write_register(rw_address[index], patterns[pattern] ^ 32'(index));
+      for (int index = 1; index < 7; index++)
+        expect_register(rw_address[index], (patterns[pattern] ^ 32'(index)) & rw_mask[index], "read-back");
+    end
+    for (int index = 1; index < 7; index++)
+      write_register(rw_address[index], 32'h0);
+
+    // read-only registers ignore writes, unmapped addresses read 0
+    foreach (read_only[index])
+      write_register(read_only[index], 32'hFFFF_FFFF);
+    expect_register(REG_STATUS, 32'h0000_0020, "STATUS after a write");
+    expect_register(REG_DESC_COUNT, 32'h0, "DESC_COUNT after a write");
+    expect_register(REG_EVICT_COUNT, 32'h0, "EVICT_COUNT after a write");
+    expect_register(REG_ALARM_BUCKET_LO, 32'h0, "ALARM_BUCKET_LO after a write");
+    foreach (unmapped[index]) begin
+      write_register(unmapped[index], 32'hDEAD_BEEF);
+      expect_register(unmapped[index], 32'h0, "unmapped address");
+    end
+    write_register(REG_ALARM_PENDING, 32'hFF);
+    expect_register(REG_ALARM_PENDING, 32'h0, "ALARM_PENDING cannot be set by a write");
+
+    // transfers of another size than a word end with ERROR and change nothing
+    for (int size = 0; size < 8; size++) begin
+      bit [31:0] unused;
+      if (size == 2)
+        continue;
+      ahb.transfer(1, REG_ALARM_THRESHOLD, 32'h1234_5678, 3'(size), unused, status);
+      if (status != 1)
+        board.error($sformatf("write of size %0d got status %0d, expected ERROR", size, status));
+      ahb.transfer(0, REG_ALARM_THRESHOLD, 32'h0, 3'(size), unused, status);
+      if (status != 1)
+        board.error($sformatf("read of size %0d got status %0d, expected ERROR", size, status));
+    end
+    expect_register(REG_ALARM_THRESHOLD, 32'h0, "threshold after writes of other sizes");
+
+    // pipelined transfers, a status read with wait states among them
+    begin
+      bit write_flag [8];
+      bit [11:0] address [8];
+      bit [31:0] write_data [8];
+      bit [31:0] read_data [8];
+      int statuses [8];
+      write_flag = '{1, 1, 0, 0, 1, 0, 0, 0};
+      address = '{REG_ALARM_THRESHOLD, REG_AGE_LIMIT, REG_ALARM_THRESHOLD, REG_STATUS, REG_SWEEP_INTERVAL,
+                  REG_DESC_COUNT, REG_AGE_LIMIT, REG_SWEEP_INTERVAL};
+      write_data = '{32'h0000_BEEF, 32'h0000_01A5, 0, 0, 32'h0012_3456, 0, 0, 0};
+      ahb.pipelined(8, write_flag, address, write_data, read_data, statuses);
+      foreach (statuses[index])
+        if (statuses[index] != 0)
+          board.error($sformatf("pipelined transfer %0d ended with status %0d", index, statuses[index]));
+      if (read_data[2] != 32'h0000_BEEF || read_data[3] != 32'h0000_0020 || read_data[5] != 32'h0 ||
+          read_data[6] != 32'h0000_00A5 || read_data[7] != 32'h0012_3456)
+        board.error($sformatf("pipelined reads %08h %08h %08h %08h %08h", read_data[2], read_data[3], read_data[5],
+                              read_data[6], read_data[7]));
+      write_register(REG_ALARM_THRESHOLD, 32'h0);
+      write_register(REG_AGE_LIMIT, 32'h0);
+      write_register(REG_SWEEP_INTERVAL, 32'h0);
+    end
+
+    // the refresh carries every value written before CTRL.ENABLE, back to back
+    first_key = {$urandom(), $urandom()};
+    write_register(REG_HASH_KEY_LO, first_key[31:0]);
+    write_register(REG_HASH_KEY_HI, first_key[63:32]);
+    write_register(REG_ALARM_THRESHOLD, 32'd1);
+    model.key = first_key;
+    model.threshold = 1;
+    verdict_ready_mode = READY_RANDOM;
+    verdict_ready_percent = 70;
+    evict_ready_mode = READY_RANDOM;
+    evict_ready_percent = 70;
+    payload_max = 100;
+    power_up();
+    value = 0;
+    read_status(value);
+    if (value != 32'h0000_002C)
+      board.error($sformatf("STATUS %08h while on, expected 0000002C", value));
+
+    // one alarm in every partition, bucket by bucket
+    for (int target = 0; target < 8; target++) begin
+      segment_t segment;
+      flow = flow_to(target, -1, 0, 0);
+      segment = flow.make(0, PSH, 0, 0, 0);
+      push_single(segment);
+    end
+    drain();
+    if (alarm_expected != 8'hFF)
+      board.error($sformatf("bench: alarms expected in %02h only", alarm_expected));
+    check_alarm_registers("one alarm per partition, irq disabled", 0);
+    write_register(REG_IRQ_ENABLE, 32'h1);
+    wait_hclk(3);
+    check_alarm_registers("irq enabled", 1);
+    clear_alarms(8'h00);
+    check_alarm_registers("RW1C write of 0", 1);
+    clear_alarms(8'h5A);
+    check_alarm_registers("RW1C write of 5A", 1);
+    clear_alarms(8'hA5);
+    check_alarm_registers("RW1C write of A5", 1);
+
+    // a live eviction shows the hash of the key in use
+    partition = $urandom_range(0, 7);
+    set = $urandom_range(0, 255);
+    for (int member = 0; member < 10; member++) begin
+      flow = flow_to(partition, set, 0, 0);
+      flows.push_back(flow);
+    end
+    for (int step = 0; step < 3; step++)
+      for (int member = 0; member < 8; member++)
+        push_single(flows[member].step(0));
+    push_single(flows[8].step(0));
+    drain();
+
+    // a key written while on waits for the next OFF
+    second_key = {$urandom(), $urandom()};
+    write_register(REG_HASH_KEY_LO, second_key[31:0]);
+    write_register(REG_HASH_KEY_HI, second_key[63:32]);
+    expect_register(REG_HASH_KEY_LO, second_key[31:0], "key written while on");
+    wait_cycles(100);
+    for (int step = 0; step < 2; step++)
+      push_single(flows[8].step(0));
+    push_single(flows[9].step(0));
+    for (int member = 1; member < 8; member++)
+      push_single(flows[member].data(0, 10));
+    drain();
+    clear_alarms(alarm_expected);
+    power_down();
+    model.key = second_key;
+    power_up();
+    flows.delete();
+    partition = $urandom_range(0, 7);
+    set = $urandom_range(0, 255);
+    for (int member = 0; member < 9; member++) begin
+      flow = flow_to(partition, set, 0, 0);
+      flows.push_back(flow);
+    end
+    for (int step = 0; step < 3; step++)
+      for (int member = 0; member < 8; member++)
+        push_single(flows[member].step(0));
+    push_single(flows[8].step(0));
+    drain();
+    if (board.evict_total < 3)
+      board.error($sformatf("bench: %0d eviction records, expected 3", board.evict_total));
+    clear_alarms(alarm_expected);
+
+    // CTRL read-back, a clear during power-up, and STATUS while off
+    expect_register(REG_CTRL, 32'h1, "CTRL while on");
+    power_down();
+    expect_register(REG_CTRL, 32'h0, "CTRL after power-down");
+    write_register(REG_CTRL, 32'h1);
+    wait_cycles(20);
+    write_register(REG_CTRL, 32'h0);
+    wait_state(SEQ_OFF, 20000, "clear during power-up");
+    wait_cycles(100);
+    expect_register(REG_STATUS, 32'h0000_0020, "STATUS off");
+    check_count_registers("registers");
+  endtask
+
+  // a parked descriptor is sent while pairs keep coming for the other partitions
+  task automatic test_starvation();
+    tcp_flow targets [$];
+    tcp_flow others [8][$];
+    tcp_flow flow;
+    bit [15:0] parked_tags [$];
+    configure({$urandom(), $urandom()}, 24'd0, 8'd0, 32'd0, 0);
+    verdict_ready_mode = READY_HIGH;
+    evict_ready_mode = READY_HIGH;
+    payload_max = 0;
+    power_up();
+    for (int partition = 0; partition < 8; partition++)
+      for (int index = 0; index < 12; index++) begin
+        flow = flow_to(partition, -1, 0, 0);
+        others[partition].push_back(flow);
+      end
+    for (int round = 0; round < 8; round++) begin
+      int target;
+      int first;
+      int second;
+      target = round;
+      drain();
+      parked_tags.delete();
+
+      // a burst that fills the request queue and parks one descriptor
+      for (int index = 0; index < 8; index++) begin
+        push_pair(others[target][index % 12].data(0, 0), 1, others[target][(index + 5) % 12].data(1, 0), 1);
+        parked_tags.push_back(last_tag[0]);
+        parked_tags.push_back(last_tag[1]);
+      end
+
+      // pairs every cycle to the other seven partitions
+      for (int index = 0; index < 120; index++) begin
+        do
+          first = $urandom_range(0, 7);
+        while (first == target);
+        do
+          second = $urandom_range(0, 7);
+        while (second == target);
+        push_pair(others[first][$urandom_range(0, 11)].data(0, 0), 1, others[second][$urandom_range(0, 11)].data(1, 0), 1);
+      end
+      drain();
+      foreach (parked_tags[index]) begin
+        if (board.observed[parked_tags[index]].latency > 64)
+          board.error($sformatf("starvation: tag %04h of partition %0d waited %0d cycles", parked_tags[index], target,
+                                board.observed[parked_tags[index]].latency));
+      end
+    end
+    $display("starvation: largest latency of a burst partition %0d cycles", board.latency_max);
+    check_count_registers("starvation");
+  endtask
+
+  // test_mode forces pwr_trk_en high and leaves the domain usable after a reset
+  task automatic test_test_mode();
+    bit [31:0] value;
+    configure({$urandom(), $urandom()}, 24'd0, 8'd0, 32'd0, 0);
+    verdict_ready_mode = READY_RANDOM;
+    verdict_ready_percent = 70;
+    evict_ready_mode = READY_RANDOM;
+    evict_ready_percent = 70;
+    payload_max = 100;
+    syn_guard = 1;
+    traffic_kind = TRAFFIC_MIX;
+    bubble_percent = 20;
+
+    // bypass while off
+    traffic_enable = 1;
+    wait_cycles(400);
+    traffic_enable = 0;
+    drain();
+    if (pwr_trk_en)
+      board.error("pwr_trk_en high while off");
+
+    // test mode while off
+    monitor_enable = 0;
+    verdict_ready_mode = READY_LOW;
+    evict_ready_mode = READY_LOW;
+    wait_cycles(4);
+    test_mode = 1;
+    wait_cycles(3);
+    for (int index = 0; index < 50; index++) begin
+      if (!pwr_trk_en)
+        board.error("pwr_trk_en low in test mode");
+      @(posedge clk_core);
+    end
+    test_mode = 0;
+    wait_cycles(3);
+    if (pwr_trk_en)
+      board.error("pwr_trk_en still high after test mode while off");
+
+    // the domain works after both resets
+    board.core_reset();
+    apply_resets(16, 8);
+    verdict_ready_mode = READY_RANDOM;
+    evict_ready_mode = READY_RANDOM;
+    monitor_enable = 1;
+    wait_cycles(20);
+    configure({$urandom(), $urandom()}, 24'd0, 8'd0, 32'd0, 0);
+    traffic_enable = 1;
+    power_up();
+    wait_cycles(1500);
+    traffic_enable = 0;
+    drain();
+    check_count_registers("test_mode");
+    power_down();
+  endtask
+
+  // ---------------------------------------------------------------------------------------------
+
+  initial begin
+    int seed;
+    rst_core_n = 0;
+    hresetn = 0;
+    desc0_valid = 0;
+    desc1_valid = 0;
+    desc0_data = '0;
+    desc1_data = '0;
+    verdict0_ready = 0;
+    verdict1_ready = 0;
+    evict_ready = 0;
+    scan_en = 0;
+    test_mode = 0;
+    scan_in = '0;
+    regulator_fault = 0;
+    cycle = 0;
+    hclk_cycle = 0;
+    phase = PHASE_OFF;
+    current_group = 0;
+    group_count = 0;
+    neutral_request = 0;
+    presented_neutral = 1;
+    monitor_enable = 1;
+    traffic_kind = TRAFFIC_NONE;
+    bubble_percent = 0;
+    payload_max = 0;
+    verdict_ready_mode = READY_HIGH;
+    verdict_ready_percent = 100;
+    evict_ready_mode = READY_HIGH;
+    evict_ready_percent = 100;
+    window_open = 0;
+    window_cycles = 0;
+    window_accepted = 0;
+    core_low_edges = 0;
+    core_high_edges = 0;
+    core_was_reset = 0;
+    h_low_edges = 0;
+    h_high_edges = 0;
+    h_was_reset = 0;
+    hold_check0 = 0;
+    hold_check1 = 0;
+    hold_check_evict = 0;
+    alarm_expected = 0;
+    shadow_threshold = 0;
+    shadow_enable = 0;
+    syn_guard = 0;
+    core_release_cycle = 0;
+    reset_reported = 0;
+    good_rise_cycle = -1;
+    good_seen = 0;
+    next_tag = 0;
+    for (int partition = 0; partition < 8; partition++) begin
+      alarm_expected_bucket[partition] = 0;
+      alarm_event_count[partition] = 0;
+    end
+    for (int tag = 0; tag < 65536; tag++)
+      tag_queued[tag] = 0;
+    model = new();
+    board = new();
+    if (!$value$plusargs("test=%s", test_name))
+      test_name = "workload";
+    if (!$value$plusargs("seed=%d", seed))
+      seed = 1;
+    if (!$value$plusargs("trace_tag=%h", trace_tag))
+      trace_tag = -1;
+    trace_all = $test$plusargs("trace_all");
+    void'($urandom(seed));
+    case (test_name)
+      "aging": watchdog_ns = 120000;
+      "resets": watchdog_ns = 200000;
+      default: watchdog_ns = 80000;
+    endcase
+    $display("run %s, seed %0d, clk_core period %0.3f ns", test_name, seed, period_ns);
+
+    startup();
+    case (test_name)
+      "workload": test_workload();
+      "latency": test_latency();
+      "partition": test_partition();
+      "races": test_races();
+      "flood": test_flood();
+      "aging": test_aging();
+      "evict_stall": test_evict_stall();
+      "power": test_power();
+      "resets": test_resets();
+      "registers": test_registers();
+      "starvation": test_starvation();
+      "test_mode": test_test_mode();
+      default: board.error($sformatf("unknown test %s", test_name));
+    endcase
+    finish_run();
+  end
+
+endmodule

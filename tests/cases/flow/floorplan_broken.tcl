@@ -1,0 +1,26 @@
+# settings that leave the plan: utilization target and signal layers
+set target_utilization 60
+set max_routing_layer M7
+
+# a way macro turned, a request pin moved west, a cell dropped into a halo
+set ways [instances_of_master fakeram_256x128]
+[lindex $ways 0] setPlacementStatus PLACED
+[lindex $ways 0] setOrient R0
+[lindex $ways 0] setPlacementStatus LOCKED
+place_pin -pin_name req0_valid -layer M4 -location {0 80} -pin_size {0.096 0.024} -force_to_die_boundary
+set way_box [[lindex $ways 2] getBBox]
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[string match SDFH* [[$inst getMaster] getName]]} {
+    $inst setLocation [expr {[$way_box xMin] - 500}] [$way_box yMin]
+    break
+  }
+}
+
+# a scan link cut in the middle of the chain
+set flops {}
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[string match SDFH* [[$inst getMaster] getName]]} {
+    lappend flops $inst
+  }
+}
+[[lindex $flops [expr {[llength $flops] / 2}]] findITerm SI] disconnect
