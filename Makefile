@@ -22,12 +22,12 @@ lint:
 # function checks of both levels, as CI runs them
 signoff-fast:
 	for level in $(LEVELS); do \
-	  signoff run signoff/$$level.toml --only lock,design,bench,mutants || exit 1; \
+	  signoff run signoff/$$level.toml --only lock,design,bench,mutants --out build/signoff/fast_$$level || exit 1; \
 	done
 
-early:
-	signoff run signoff/conntrack_partition.toml --early build/partition/place/3_3_place_gp.odb
-	signoff run signoff/conntrack_top.toml --early build/top/synth/synth.v
+early: build/partition/3_dplace.odb build/top/1_synth.v
+	signoff run signoff/conntrack_partition.toml --early build/partition/3_dplace.odb --out build/signoff/early_partition
+	signoff run signoff/conntrack_top.toml --early build/top/1_synth.v --out build/signoff/early_top
 
 test: signoff-fast flow-ci early
 

@@ -83,7 +83,18 @@
     "data": [],
     "seconds": 40,
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=latency",
+      "+test=partition",
+      "+test=races",
+      "+test=flood",
+      "+test=aging",
+      "+test=evict_stall",
+      "+test=power",
+      "+test=resets",
+      "+test=registers",
+      "+test=starvation",
+      "+test=test_mode"
     ]
   },
   "spec": "doc/spec.rst",
