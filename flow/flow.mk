@@ -45,7 +45,7 @@ $(2)/1_synth.v: $(2)/synth.stamp
 	@BLOCK=$(1) OUT_DIR=$(2) timeout $(FLOW_TIMEOUT) yosys -c flow/lib/synth.tcl > $(2)/logs/synth.log 2>&1 || \
 	  { tail -40 $(2)/logs/synth.log; false; }
 
-$(2)/floorplan.stamp: $(FLOW_LIBRARY) flow/lib/floorplan.tcl flow/lib/scan.tcl flow/lib/pins.tcl \
+$(2)/floorplan.stamp: $(FLOW_LIBRARY) flow/lib/floorplan.tcl flow/lib/scan.tcl flow/lib/pins.tcl flow/lib/power.tcl \
   flow/$(1)/setup.tcl flow/$(1)/floorplan.tcl flow/$(1)/pdn.tcl FORCE
 	$$(content_stamp)
 

@@ -38,7 +38,7 @@ module ahb_master (
     abort_request = 0;
   end
 
-  // one single transfer; status 0 okay, 1 error, 2 no response, 3 cut by hresetn
+  // status 0 okay, 1 error, 2 no response, 3 cut by hresetn
   task automatic transfer(input bit write, input bit [11:0] address, input bit [31:0] write_data,
                           input bit [2:0] size, output bit [31:0] read_data, output int status);
     int waited;
@@ -107,7 +107,7 @@ module ahb_master (
     hwrite <= 0;
   endtask
 
-  // back-to-back word transfers, each address phase overlapping the previous data phase
+  // pipelined word transfers
   task automatic pipelined(input int count, input bit write_flag [8], input bit [11:0] address [8],
                            input bit [31:0] write_data [8], output bit [31:0] read_data [8], output int status [8]);
     int next_address;

@@ -1,14 +1,10 @@
-# top-level testbench on Verilator, run from the project root
-#   make -f tb/bench.mk bench              every run
-#   make -f tb/bench.mk bench-one TEST=races [SEED=3]
-
 VERILATOR ?= verilator
 BENCH_DIR := build/bench
 BENCH_BIN := $(BENCH_DIR)/conntrack_tb
 PERIOD_NS ?= 1.176
 SEED ?= 1
 
-# packages first, then every module
+# packages first
 RTL_PACKAGES := rtl/common/conntrack_pkg.sv $(filter-out rtl/common/conntrack_pkg.sv,$(sort $(wildcard rtl/*/*_pkg.sv)))
 RTL_FILES := $(RTL_PACKAGES) $(filter-out $(RTL_PACKAGES),$(sort $(wildcard rtl/common/*.sv rtl/partition/*.sv rtl/top/*.sv)))
 

@@ -178,9 +178,9 @@ module conntrack_tb;
   int             core_low_edges;
   int             core_high_edges;
   bit             core_was_reset;
-  int             h_low_edges;
-  int             h_high_edges;
-  bit             h_was_reset;
+  int             hclk_low_edges;
+  int             hclk_high_edges;
+  bit             hclk_was_reset;
   bit             hold_check0;
   bit             hold_check1;
   bit             hold_check_evict;
@@ -226,7 +226,6 @@ module conntrack_tb;
     $finish;
   end
 
-  // ---------------------------------------------------------------------------------------------
   // core-side driver and monitors
 
   function automatic bit choose_ready(int mode, int percent);
@@ -243,7 +242,7 @@ module conntrack_tb;
     bit core_quiet;
     pair_t next_pair;
 
-    // reset tracking, the logic is in reset from two edges after the fall until two edges after the rise
+    // reset tracking
     if (!rst_core_n) begin
       core_low_edges++;
       core_high_edges = 0;
@@ -255,12 +254,12 @@ module conntrack_tb;
       if (core_high_edges > 2)
         core_low_edges = 0;
     end
-    core_quiet = core_low_edges >= 5;
+    core_quiet = core_low_edges >= 4;
     if (pwr_trk_good && !good_seen)
       good_rise_cycle = cycle;
     good_seen = pwr_trk_good;
 
-    // one message for each reset and port group
+    // reset quiet ports
     if (core_quiet) begin
       if ((desc0_ready || desc1_ready) && !reset_reported[0]) begin
         board.error($sformatf("desc ready high at the edge %0d after rst_core_n fell", core_low_edges));
@@ -288,7 +287,7 @@ module conntrack_tb;
       if (rst_core_n && desc0_ready !== desc1_ready)
         board.error("desc0_ready and desc1_ready differ");
 
-      // held outputs must not change before they are taken
+      // held outputs
       if (rst_core_n && core_low_edges == 0) begin
         if (hold_check0 && (!verdict0_valid || verdict0_data != hold_data0))
           board.error($sformatf("verdict0 withdrawn or changed before it was taken (tag %04h)", hold_data0[15:0]));
@@ -310,7 +309,7 @@ module conntrack_tb;
         window_accepted += accept0 + accept1;
       end
 
-      // verdict0 counts as the older when both outputs transfer in one edge
+      // verdict0 first in one edge
       if (verdict0_valid && verdict0_ready)
         board.verdict(0, verdict0_data, cycle);
       if (verdict1_valid && verdict1_ready)
@@ -331,7 +330,7 @@ module conntrack_tb;
       hold_check_evict = 0;
     end
 
-    // next pair once the current one is taken
+    // next pair
     if ((desc0_ready && !core_quiet && (desc0_valid || desc1_valid)) || (!desc0_valid && !desc1_valid)) begin
       if (pair_queue.size() > 0) begin
         next_pair = pair_queue.pop_front();
@@ -358,27 +357,27 @@ module conntrack_tb;
   always @(posedge hclk) begin
     hclk_cycle = hclk_cycle + 1;
     if (!hresetn) begin
-      h_low_edges++;
-      h_high_edges = 0;
+      hclk_low_edges++;
+      hclk_high_edges = 0;
     end
     else begin
-      h_high_edges++;
-      if (h_high_edges == 1 && h_low_edges > 0)
-        h_was_reset = 1;
-      if (h_high_edges > 2)
-        h_low_edges = 0;
+      hclk_high_edges++;
+      if (hclk_high_edges == 1 && hclk_low_edges > 0)
+        hclk_was_reset = 1;
+      if (hclk_high_edges > 2)
+        hclk_low_edges = 0;
     end
-    if (h_low_edges >= 4 && irq_alarm)
+    if (hclk_low_edges >= 4 && irq_alarm)
       board.error("irq_alarm high while the AHB slave is in reset");
-    if (h_low_edges >= 4 && (!ahb_hreadyout || ahb_hresp))
+    if (hclk_low_edges >= 4 && (!ahb_hreadyout || ahb_hresp))
       board.error("hreadyout low or hresp ERROR while the AHB slave is in reset");
-    if (h_was_reset && hresetn && h_high_edges > 2) begin
+    if (hclk_was_reset && hresetn && hclk_high_edges > 2) begin
       if ($isunknown({ahb_hreadyout, ahb_hresp, ahb_hrdata, irq_alarm}))
         board.error("unknown value on an AHB output");
     end
   end
 
-  // one accepted descriptor
+  // acceptance
   function automatic void accept_lane(bit [223:0] data);
     segment_t segment;
     hash_t hash;
@@ -444,7 +443,7 @@ module conntrack_tb;
       board.expect_eviction(outcome.record, tag);
   endfunction
 
-  // +trace_tag=N or +trace_all prints a segment and its model entry, for reports of a failing case
+  // segment trace
   function automatic void trace_segment(string when, segment_t segment, hash_t hash);
     int way;
     entry_t entry;
@@ -464,14 +463,13 @@ module conntrack_tb;
              entry.wscale_lower, entry.wscale_higher, entry.age);
   endfunction
 
-  // a segment whose table outcome changes nothing while the table is empty
+  // uncounted miss from inside
   function automatic bit is_neutral(segment_t segment);
     int kind;
     kind = segment_class(segment.flags);
     return segment.direction && kind != CLASS_SYN && kind != CLASS_BAD;
   endfunction
 
-  // ---------------------------------------------------------------------------------------------
   // descriptors
 
   function automatic bit [15:0] allocate_tag();
@@ -521,7 +519,7 @@ module conntrack_tb;
       push_pair(none, 0, none, 0);
   endfunction
 
-  // random segments of no tracked connection
+  // untracked segments
   function automatic segment_t random_segment(bit [7:0] flags, bit direction);
     segment_t segment;
     segment = '0;
@@ -552,7 +550,7 @@ module conntrack_tb;
     return choices[$urandom_range(0, 4)];
   endfunction
 
-  // a SYN may go only where the model can still name the victim
+  // victim known to the model
   function automatic bit syn_allowed(segment_t segment);
     hash_t hash;
     if (!syn_guard)
@@ -573,7 +571,7 @@ module conntrack_tb;
     return flow;
   endfunction
 
-  // flows whose 4-tuple hashes to one partition and, unless set is negative, one set
+  // 4-tuple search
   function automatic tcp_flow flow_to(int partition, int set, bit [31:0] server_address, bit fixed_server);
     tcp_flow flow;
     bit [31:0] client_address;
@@ -601,7 +599,7 @@ module conntrack_tb;
     return hash_tuple(model.key, flow.address[0], flow.port[0], flow.address[1], flow.port[1]);
   endfunction
 
-  // one segment of the mixed traffic
+  // mixed traffic
   function automatic segment_t mix_segment();
     int choice;
     int index;
@@ -684,7 +682,6 @@ module conntrack_tb;
     end
   end
 
-  // ---------------------------------------------------------------------------------------------
   // waiting
 
   task automatic wait_cycles(int count);
@@ -706,7 +703,7 @@ module conntrack_tb;
       board.error($sformatf("descriptors not accepted within %0d cycles (%0d pairs waiting)", limit, pair_queue.size()));
   endtask
 
-  // everything offered is accepted and answered
+  // quiet point
   task automatic drain(int limit = 40000);
     int waited;
     traffic_enable = 0;
@@ -741,7 +738,6 @@ module conntrack_tb;
       board.error("bench: traffic never became neutral");
   endtask
 
-  // ---------------------------------------------------------------------------------------------
   // registers
 
   task automatic write_register(bit [11:0] address, bit [31:0] value);
@@ -755,7 +751,8 @@ module conntrack_tb;
       shadow_enable = value & 32'h1;
   endtask
 
-  // core-domain registers may answer ERROR while the core's reset is still seen across the clocks
+  // A core-side register may answer ERROR for a few hclk cycles after rst_core_n rises, while the
+  // core's reset is still seen across the clocks, so such a read is retried.
   task automatic read_register(bit [11:0] address, output bit [31:0] value);
     int status;
     bit core_side;
@@ -829,7 +826,7 @@ module conntrack_tb;
     wait_power_up("power-up");
   endtask
 
-  // the sequencer passes its states in order and opens the clamps only after the clear
+  // sequencer order and timing
   task automatic wait_power_up(string what);
     bit [31:0] value;
     bit [2:0] last;
@@ -872,7 +869,7 @@ module conntrack_tb;
       board.error("pwr_trk_en high after power-down");
   endtask
 
-  // the core counters against the bench's own counts, at a quiet moment
+  // count registers
   task automatic check_count_registers(string what);
     drain();
     wait_cycles(8);
@@ -882,7 +879,7 @@ module conntrack_tb;
     expect_register(REG_EVICT_COUNT, 32'(board.evict_since_reset), {what, " EVICT_COUNT"});
   endtask
 
-  // ALARM_PENDING, ALARM_BUCKET and irq_alarm against the model's alarms, at a quiet moment
+  // alarm registers
   task automatic check_alarm_registers(string what, bit irq_enabled);
     bit [31:0] pending;
     bit [31:0] low;
@@ -934,7 +931,6 @@ module conntrack_tb;
     $finish;
   endtask
 
-  // ---------------------------------------------------------------------------------------------
   // resets
 
   task automatic apply_resets(int core_cycles, int h_cycles);
@@ -968,7 +964,7 @@ module conntrack_tb;
     wait_cycles(4);
   endtask
 
-  // core reset of a given length in the middle of anything; the hclk registers keep CTRL
+  // core reset alone
   task automatic pulse_core_reset(int length);
     wait_neutral();
     @(negedge clk_core);
@@ -989,7 +985,7 @@ module conntrack_tb;
       phase = PHASE_OFF;
   endtask
 
-  task automatic pulse_h_reset(int length);
+  task automatic pulse_hclk_reset(int length);
     @(negedge hclk);
     hresetn = 0;
     repeat (length) @(negedge hclk);
@@ -1015,10 +1011,9 @@ module conntrack_tb;
     end
   endtask
 
-  // ---------------------------------------------------------------------------------------------
   // runs
 
-  // full-rate flood of minimum-size segments across all partitions with the sweep running
+  // peak workload
   task automatic test_workload();
     configure({$urandom(), $urandom()}, 24'd4, 8'd0, 32'h0001_0000, 1);
     verdict_ready_mode = READY_HIGH;
@@ -1042,7 +1037,7 @@ module conntrack_tb;
     $display("FIGURE descriptors_per_kcycle %0d", (window_accepted * 1000) / window_cycles);
   endtask
 
-  // one descriptor at a time, ready high
+  // uncontended latency
   task automatic test_latency();
     tcp_flow flows [$];
     tcp_flow flow;
@@ -1091,7 +1086,7 @@ module conntrack_tb;
     $display("FIGURE latency_max_cycles %0d", board.latency_max);
   endtask
 
-  // back-to-back in-window segments of one connection
+  // one connection
   task automatic test_partition();
     segment_t first;
     segment_t second;
@@ -1125,7 +1120,7 @@ module conntrack_tb;
     $display("FIGURE partition_segments_per_kcycle %0d", (window_accepted * 1000) / window_cycles);
   endtask
 
-  // insert and delete races on one set
+  // races on one set
   task automatic test_races();
     tcp_flow flows [$];
     tcp_flow flow;
@@ -1150,11 +1145,11 @@ module conntrack_tb;
       flows.push_back(flow);
     end
 
-    // ten SYNs back to back into eight ways
+    // ten SYNs into eight ways
     for (int index = 0; index < 10; index += 2)
       push_pair(flows[index].step(0), 1, flows[index + 1].step(0), 1);
 
-    // handshakes completed with SYN-ACK and ACK in one pair
+    // handshakes in one pair
     for (int index = 1; index < 10; index++) begin
       if (index == 8)
         continue;
@@ -1163,24 +1158,24 @@ module conntrack_tb;
       push_pair(first, 1, second, 1);
     end
 
-    // a delete while another segment of the set is in flight, and a segment after the delete
+    // delete in flight
     push_pair(flows[1].rst(0), 1, flows[2].data(0, 10), 1);
     push_pair(flows[3].data(1, 20), 1, flows[1].data(0, 5), 1);
 
-    // an insert racing a delete, both orders
+    // insert racing a delete
     push_pair(flows[4].rst(1), 1, flows[10].step(0), 1);
     push_pair(flows[11].step(0), 1, flows[5].rst(0), 1);
 
-    // final FIN delete raced by a SYN that takes the freed way
+    // final FIN raced by a SYN
     first = flows[6].fin(0);
     second = flows[6].fin(1);
     push_pair(first, 1, second, 1);
     push_pair(flows[6].data(0, 0), 1, flows[12].step(0), 1);
 
-    // a live victim displaced while its own ACK follows
+    // live victim and its ACK
     push_pair(flows[13].step(0), 1, flows[7].data(0, 0), 1);
 
-    // two SYNs of one connection, and an insert deleted at once
+    // SYN twice, insert then RST
     first = flows[14].step(0);
     second = first;
     push_pair(first, 1, second, 1);
@@ -1230,7 +1225,7 @@ module conntrack_tb;
     check_alarm_registers("races", 1);
   endtask
 
-  // invalid-segment flood to one destination bucket from many sources
+  // invalid-segment flood
   task automatic flood_burst(bit [31:0] destination, int count);
     segment_t segment;
     bit [7:0] choices [4];
@@ -1275,7 +1270,7 @@ module conntrack_tb;
       syn_target = {8'd10, 24'($urandom())};
     while (bucket_of(syn_target) == bucket_of(destination));
 
-    // a SYN flood on one set, whose half-open victims are counted on the SYNs' bucket
+    // SYN flood on one set
     partition = $urandom_range(0, 7);
     set = $urandom_range(0, 255);
     for (int index = 0; index < 52; index++) begin
@@ -1291,7 +1286,7 @@ module conntrack_tb;
     clear_alarms(8'h1 << partition);
     check_alarm_registers("SYN flood cleared", 1);
 
-    // flood from many sources, with the verdicts' alarm flags checked against the model
+    // flood from many sources
     flood_burst(destination, 1400);
     drain();
     check_alarm_registers("flood", 1);
@@ -1305,12 +1300,12 @@ module conntrack_tb;
     clear_alarms(8'hF0);
     check_alarm_registers("full clear", 1);
 
-    // further increments in the same window raise no alarm
+    // no second alarm
     flood_burst(destination, 400);
     drain();
     check_alarm_registers("flood above threshold", 1);
 
-    // one sweep pass zeroes every counter, then the flood alarms again
+    // second window
     write_register(REG_SWEEP_INTERVAL, 32'd4);
     wait_cycles(PASS_PER_INTERVAL * 4 + 1500);
     write_register(REG_SWEEP_INTERVAL, 32'd0);
@@ -1326,7 +1321,7 @@ module conntrack_tb;
     check_count_registers("flood");
   endtask
 
-  // idle connections age out and active ones stay, also while one connection floods a partition
+  // aging
   task automatic test_aging();
     tcp_flow active [$];
     tcp_flow idle [$];
@@ -1357,7 +1352,7 @@ module conntrack_tb;
     model.counters_exact = 0;
     flood_partition = $urandom_range(0, 7);
 
-    // connections: active and idle ones in every partition, six idle ones beside the flood
+    // active and idle connections
     for (int index = 0; index < 12; index++) begin
       flow = flow_to(index % 8, -1, 0, 0);
       active.push_back(flow);
@@ -1380,7 +1375,7 @@ module conntrack_tb;
     model.threshold = 64;
     wait_cycles(50);
 
-    // the flood: a valid segment and an invalid one in every pair
+    // flood on one connection
     start = cycle;
     next_active = cycle + pass_cycles / 4;
     probe_early_done = 0;
@@ -1416,7 +1411,7 @@ module conntrack_tb;
     end
     drain();
 
-    // the sweep zeroed the flood's counter once a pass
+    // one window per pass
     zero_events = 0;
     last_alarm = 0;
     foreach (flood_tags[index]) begin
@@ -1436,7 +1431,7 @@ module conntrack_tb;
     check_count_registers("aging");
   endtask
 
-  // live victims displaced while evict_ready is held low for long stretches
+  // evictions under backpressure
   task automatic test_evict_stall();
     tcp_flow members [$];
     tcp_flow flow;
@@ -1460,14 +1455,14 @@ module conntrack_tb;
       end
     end
 
-    // eight established connections in each set
+    // full sets
     for (int step = 0; step < 3; step++)
       for (int index = 0; index < 6; index++)
         for (int member = 0; member < 8; member++)
           push_single(members[index * 18 + member].step(0));
     drain();
 
-    // background traffic with churn on the full sets
+    // churn
     syn_guard = 1;
     traffic_kind = TRAFFIC_MIX;
     bubble_percent = 30;
@@ -1498,7 +1493,7 @@ module conntrack_tb;
       board.error($sformatf("bench: only %0d eviction records", board.evict_total));
   endtask
 
-  // power cycles under traffic, power-good loss, and power-down edge cases
+  // power sequence
   task automatic test_power();
     tcp_flow flow;
     tcp_flow fills [$];
@@ -1515,7 +1510,7 @@ module conntrack_tb;
     bubble_percent = 20;
     traffic_enable = 1;
 
-    // off, on, off, on, twice in a row under traffic
+    // power cycles in traffic
     wait_cycles(200);
     for (int cycle_count = 0; cycle_count < 2; cycle_count++) begin
       power_up();
@@ -1526,7 +1521,7 @@ module conntrack_tb;
     power_up();
     wait_cycles(400);
 
-    // a power-good left over from the last power-down is not taken for a new one
+    // stale power-good
     supply.fall_steps = 2500;
     power_down();
     wait_neutral();
@@ -1579,7 +1574,7 @@ module conntrack_tb;
     traffic_enable = 0;
     drain();
 
-    // power-down with one descriptor in flight while every partition is idle
+    // descriptor in flight at power-down
     for (int offset = 0; offset < 16; offset++) begin
       segment_t segment;
       drain();
@@ -1641,7 +1636,7 @@ module conntrack_tb;
     check_count_registers("power");
   endtask
 
-  // invalid segments of one connection to one bucket, so the count passes any small threshold
+  // alarm probe
   task automatic probe_threshold();
     tcp_flow flow;
     flow = new_flow();
@@ -1650,7 +1645,7 @@ module conntrack_tb;
     drain();
   endtask
 
-  // a status read that may meet a core reset: okay or error, never a hang
+  // status read across a core reset
   task automatic read_status_any(string what, output bit [31:0] value, output int status);
     ahb.read(REG_STATUS, value, status);
     if (status == 2)
@@ -1661,7 +1656,7 @@ module conntrack_tb;
     wait_power_up(what);
   endtask
 
-  // each reset alone and together, in traffic and at every offset of the handshakes between the clocks
+  // resets
   task automatic test_resets();
     bit [31:0] value;
     bit [63:0] key;
@@ -1679,7 +1674,7 @@ module conntrack_tb;
     traffic_enable = 1;
     power_up();
 
-    // rst_core_n alone in mid-traffic at its minimum length, from two random states
+    // core reset alone in traffic
     for (int round = 0; round < 2; round++) begin
       wait_cycles($urandom_range(200, 900));
       pulse_core_reset(16);
@@ -1696,14 +1691,14 @@ module conntrack_tb;
     check_count_registers("after core resets");
     traffic_enable = 1;
 
-    // hresetn alone in mid-traffic at its minimum length, then a write in the first cycle the slave allows;
-    // the traffic turns uncounted first, so that no alarm sets ALARM_PENDING again after the reset
+    // The traffic turns uncounted before hresetn, so that no new alarm sets ALARM_PENDING
+    // again while the core still runs on its old copies.
     wait_cycles($urandom_range(200, 900));
     wait_neutral();
     wait_cycles(40);
     phase = PHASE_DOWN;
     void'(new_group(GROUP_DOWN));
-    pulse_h_reset(8);
+    pulse_hclk_reset(8);
     wait_hclk(2);
     write_register(REG_IRQ_ENABLE, 32'd1);
     expect_register(REG_IRQ_ENABLE, 32'd1, "write in the first cycle after hresetn");
@@ -1721,7 +1716,7 @@ module conntrack_tb;
     power_up();
     wait_cycles(500);
 
-    // both resets together
+    // both resets
     wait_neutral();
     board.core_reset();
     phase = PHASE_RESET;
@@ -1740,7 +1735,7 @@ module conntrack_tb;
     check_count_registers("after both resets");
     configure(key, 24'd0, 8'd0, 32'd3, 1);
 
-    // rst_core_n at every offset of a configuration write, domain on
+    // core reset across a write
     traffic_enable = 1;
     power_up();
     for (int offset = 0; offset < 14; offset++) begin
@@ -1760,7 +1755,7 @@ module conntrack_tb;
       probe_threshold();
     end
 
-    // hresetn at every offset of a configuration write, domain on
+    // hresetn across a write
     for (int offset = 0; offset < 8; offset++) begin
       phase = PHASE_DOWN;
       void'(new_group(GROUP_DOWN));
@@ -1768,7 +1763,7 @@ module conntrack_tb;
         ahb.write(REG_ALARM_THRESHOLD, 32'd5, status);
         begin
           repeat (offset) @(negedge hclk);
-          pulse_h_reset(8);
+          pulse_hclk_reset(8);
         end
       join
       wait_hclk(2);
@@ -1776,7 +1771,7 @@ module conntrack_tb;
       wait_state(SEQ_OFF, 40000, "power-down after hresetn during a write");
       phase = PHASE_OFF;
       current_group = 0;
-      // the core copy must now hold the reset value, so the probe raises no alarm
+      // core copy back to 0
       model.threshold = 0;
       write_register(REG_HASH_KEY_LO, key[31:0]);
       write_register(REG_HASH_KEY_HI, key[63:32]);
@@ -1789,7 +1784,7 @@ module conntrack_tb;
     model.threshold = 3;
     power_down();
 
-    // rst_core_n at every offset of a status read, domain off
+    // core reset across a status read
     for (int offset = 0; offset < 14; offset++) begin
       fork
         read_status_any("status read cut by a core reset", value, status);
@@ -1803,7 +1798,7 @@ module conntrack_tb;
       check_count_registers("core reset during a status read");
     end
 
-    // hresetn at every offset of a status read, domain off
+    // hresetn across a status read
     traffic_enable = 1;
     wait_cycles(50);
     traffic_enable = 0;
@@ -1813,7 +1808,7 @@ module conntrack_tb;
         ahb.read(REG_DESC_COUNT, value, status);
         begin
           repeat (offset) @(negedge hclk);
-          pulse_h_reset(8);
+          pulse_hclk_reset(8);
         end
       join
       wait_hclk(2);
@@ -1824,7 +1819,7 @@ module conntrack_tb;
     check_count_registers("resets");
   endtask
 
-  // reset values, access types, RW1C, key timing and the refresh before power-up
+  // register access
   task automatic test_registers();
     bit [11:0] rw_address [7];
     bit [31:0] rw_mask [7];
@@ -1863,7 +1858,7 @@ module conntrack_tb;
     if (irq_alarm || pwr_trk_en)
       board.error("irq_alarm or pwr_trk_en high after reset");
 
-    // write and read back, CTRL excepted
+    // write and read back
     foreach (patterns[pattern]) begin
       for (int index = 1; index < 7; index++)
         write_register(rw_address[index], patterns[pattern] ^ 32'(index));
@@ -1873,7 +1868,7 @@ module conntrack_tb;
     for (int index = 1; index < 7; index++)
       write_register(rw_address[index], 32'h0);
 
-    // read-only registers ignore writes, unmapped addresses read 0
+    // read-only and unmapped
     foreach (read_only[index])
       write_register(read_only[index], 32'hFFFF_FFFF);
     expect_register(REG_STATUS, 32'h0000_0020, "STATUS after a write");
@@ -1887,7 +1882,7 @@ module conntrack_tb;
     write_register(REG_ALARM_PENDING, 32'hFF);
     expect_register(REG_ALARM_PENDING, 32'h0, "ALARM_PENDING cannot be set by a write");
 
-    // transfers of another size than a word end with ERROR and change nothing
+    // other sizes
     for (int size = 0; size < 8; size++) begin
       bit [31:0] unused;
       if (size == 2)
@@ -1901,7 +1896,7 @@ module conntrack_tb;
     end
     expect_register(REG_ALARM_THRESHOLD, 32'h0, "threshold after writes of other sizes");
 
-    // pipelined transfers, a status read with wait states among them
+    // pipelined transfers
     begin
       bit write_flag [8];
       bit [11:0] address [8];
@@ -1925,7 +1920,7 @@ module conntrack_tb;
       write_register(REG_SWEEP_INTERVAL, 32'h0);
     end
 
-    // the refresh carries every value written before CTRL.ENABLE, back to back
+    // refresh before power-up
     first_key = {$urandom(), $urandom()};
     write_register(REG_HASH_KEY_LO, first_key[31:0]);
     write_register(REG_HASH_KEY_HI, first_key[63:32]);
@@ -1943,7 +1938,7 @@ module conntrack_tb;
     if (value != 32'h0000_002C)
       board.error($sformatf("STATUS %08h while on, expected 0000002C", value));
 
-    // one alarm in every partition, bucket by bucket
+    // one alarm per partition
     for (int target = 0; target < 8; target++) begin
       segment_t segment;
       flow = flow_to(target, -1, 0, 0);
@@ -1964,7 +1959,7 @@ module conntrack_tb;
     clear_alarms(8'hA5);
     check_alarm_registers("RW1C write of A5", 1);
 
-    // a live eviction shows the hash of the key in use
+    // eviction under the key
     partition = $urandom_range(0, 7);
     set = $urandom_range(0, 255);
     for (int member = 0; member < 10; member++) begin
@@ -1977,7 +1972,7 @@ module conntrack_tb;
     push_single(flows[8].step(0));
     drain();
 
-    // a key written while on waits for the next OFF
+    // key written while on
     second_key = {$urandom(), $urandom()};
     write_register(REG_HASH_KEY_LO, second_key[31:0]);
     write_register(REG_HASH_KEY_HI, second_key[63:32]);
@@ -2009,7 +2004,7 @@ module conntrack_tb;
       board.error($sformatf("bench: %0d eviction records, expected 3", board.evict_total));
     clear_alarms(alarm_expected);
 
-    // CTRL read-back, a clear during power-up, and STATUS while off
+    // clear during power-up
     expect_register(REG_CTRL, 32'h1, "CTRL while on");
     power_down();
     expect_register(REG_CTRL, 32'h0, "CTRL after power-down");
@@ -2022,7 +2017,7 @@ module conntrack_tb;
     check_count_registers("registers");
   endtask
 
-  // a parked descriptor is sent while pairs keep coming for the other partitions
+  // parked descriptor
   task automatic test_starvation();
     tcp_flow targets [$];
     tcp_flow others [8][$];
@@ -2046,14 +2041,14 @@ module conntrack_tb;
       drain();
       parked_tags.delete();
 
-      // a burst that fills the request queue and parks one descriptor
+      // burst to one partition
       for (int index = 0; index < 8; index++) begin
         push_pair(others[target][index % 12].data(0, 0), 1, others[target][(index + 5) % 12].data(1, 0), 1);
         parked_tags.push_back(last_tag[0]);
         parked_tags.push_back(last_tag[1]);
       end
 
-      // pairs every cycle to the other seven partitions
+      // pairs to the others
       for (int index = 0; index < 120; index++) begin
         do
           first = $urandom_range(0, 7);
@@ -2074,7 +2069,7 @@ module conntrack_tb;
     check_count_registers("starvation");
   endtask
 
-  // test_mode forces pwr_trk_en high and leaves the domain usable after a reset
+  // test mode
   task automatic test_test_mode();
     bit [31:0] value;
     configure({$urandom(), $urandom()}, 24'd0, 8'd0, 32'd0, 0);
@@ -2095,7 +2090,7 @@ module conntrack_tb;
     if (pwr_trk_en)
       board.error("pwr_trk_en high while off");
 
-    // test mode while off
+    // forced enable
     monitor_enable = 0;
     verdict_ready_mode = READY_LOW;
     evict_ready_mode = READY_LOW;
@@ -2112,7 +2107,7 @@ module conntrack_tb;
     if (pwr_trk_en)
       board.error("pwr_trk_en still high after test mode while off");
 
-    // the domain works after both resets
+    // both resets
     board.core_reset();
     apply_resets(16, 8);
     verdict_ready_mode = READY_RANDOM;
@@ -2129,7 +2124,6 @@ module conntrack_tb;
     power_down();
   endtask
 
-  // ---------------------------------------------------------------------------------------------
 
   initial begin
     int seed;
@@ -2167,9 +2161,9 @@ module conntrack_tb;
     core_low_edges = 0;
     core_high_edges = 0;
     core_was_reset = 0;
-    h_low_edges = 0;
-    h_high_edges = 0;
-    h_was_reset = 0;
+    hclk_low_edges = 0;
+    hclk_high_edges = 0;
+    hclk_was_reset = 0;
     hold_check0 = 0;
     hold_check1 = 0;
     hold_check_evict = 0;

@@ -2,7 +2,7 @@
 
 package conntrack_tb_pkg;
 
-  // descriptor as the specification packs it, most significant field first
+  // descriptor
   typedef struct packed {
     bit [1:0]  reserved;
     bit        wscale_valid;
@@ -83,7 +83,7 @@ package conntrack_tb_pkg;
   localparam bit [2:0] SEQ_ON = 3'd4;
   localparam bit [2:0] SEQ_DRAIN = 3'd5;
 
-  // result of the hash stage
+  // hash result
   typedef struct packed {
     bit [95:0] canonical;
     bit        side;
@@ -221,7 +221,7 @@ package conntrack_tb_pkg;
     return record;
   endfunction
 
-  // window of a receiver scale
+  // receiver window
   function automatic bit [31:0] window_of(bit [3:0] wscale);
     int shift;
     shift = (wscale > 14) ? 14 : int'(wscale);

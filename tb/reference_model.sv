@@ -30,14 +30,14 @@ package reference_model_pkg;
     int         way;
   } outcome_t;
 
-  // transaction-level model of the domain while it is on
+  // domain model
   class reference_model;
 
     bit [63:0] key;
     bit [31:0] threshold;
     int        ways;
 
-    // sweep activity makes ages and counters timing dependent
+    // known without the sweep
     bit        ages_exact;
     bit        counters_exact;
 
@@ -51,7 +51,7 @@ package reference_model_pkg;
       clear();
     endfunction
 
-    // power-up clear of every partition
+    // power-up clear
     function void clear();
       for (int partition = 0; partition < 8; partition++) begin
         for (int set = 0; set < 256; set++) begin
@@ -64,7 +64,7 @@ package reference_model_pkg;
       counters_exact = 1;
     endfunction
 
-    // pending-zero marks of a whole pass
+    // after a whole pass
     function void zero_counters();
       for (int partition = 0; partition < 8; partition++)
         for (int bucket = 0; bucket < 256; bucket++)
@@ -104,7 +104,7 @@ package reference_model_pkg;
       return table_entry[hash.partition][hash.set][way].state;
     endfunction
 
-    // delete by aging, called by a test once the timeout has certainly passed
+    // aging delete
     function void expire(segment_t segment);
       hash_t hash;
       int way;
@@ -125,7 +125,7 @@ package reference_model_pkg;
       return difference >= 32'd1 && difference <= 32'h7FFF_FFFF;
     endfunction
 
-    // one segment in the partition's processing order
+    // one segment
     function outcome_t process(segment_t segment);
       outcome_t outcome;
       hash_t hash;
@@ -167,7 +167,7 @@ package reference_model_pkg;
       if (code_counted(outcome.code))
         increment = 1;
 
-      // counter read-modify-write on the destination bucket
+      // bucket counter
       count_before = counter[partition][hash.bucket];
       count_after = count_before;
       if (increment && count_before != 32'hFFFF_FFFF)
@@ -228,7 +228,7 @@ package reference_model_pkg;
       outcome.way = target;
     endfunction
 
-    // state table for a hit
+    // state table
     function bit [3:0] hit(segment_t segment, hash_t hash, int way);
       entry_t entry;
       bit side;
@@ -297,7 +297,7 @@ package reference_model_pkg;
           end
           SYN_RECEIVED: begin
             if (kind == CLASS_SYN || kind == CLASS_SYN_ACK) begin
-              // retransmitted SYN of the initiator or SYN-ACK of the responder
+              // retransmissions
               if (from_initiator == (kind == CLASS_SYN)) begin
                 code = check_code;
                 accepted = code == V_ACCEPT;
@@ -350,7 +350,7 @@ package reference_model_pkg;
             else if (kind == CLASS_FIN) begin
               code = check_code;
               accepted = code == V_ACCEPT;
-              // the second FIN names the side still unacknowledged
+              // second FIN
               if (accepted && side != (entry.state == FIN_HIGHER)) begin
                 if (segment.flags[4] && segment.ack == next_receiver)
                   entry.state = side ? CLOSING_HIGHER : CLOSING_LOWER;

@@ -1,6 +1,5 @@
 `timescale 1ns/1ps
 
-// VDD_TRK regulator: power-good follows the enable after a ramp, on its own time base
 module regulator (
   input  logic enable,
   input  logic fault,

@@ -4,13 +4,13 @@ package scoreboard_pkg;
 
   import conntrack_tb_pkg::*;
 
-  // outcome classes of a resolved descriptor
+  // outcome classes
   localparam bit [1:0] OUTCOME_NONE = 2'd0;
   localparam bit [1:0] OUTCOME_TABLE = 2'd1;
   localparam bit [1:0] OUTCOME_LOST = 2'd2;
   localparam bit [1:0] OUTCOME_BYPASS = 2'd3;
 
-  // ordering rules of an ambiguous group
+  // group kinds
   localparam int GROUP_UP = 1;
   localparam int GROUP_DOWN = 2;
   localparam int GROUP_LOSS = 3;
@@ -56,7 +56,7 @@ package scoreboard_pkg;
     int       group;
   } group_entry_t;
 
-  // eviction expectation status
+  // eviction status
   localparam bit [1:0] EVICT_PENDING = 2'd0;
   localparam bit [1:0] EVICT_REQUIRED = 2'd1;
   localparam bit [1:0] EVICT_OPTIONAL = 2'd2;
@@ -75,7 +75,7 @@ package scoreboard_pkg;
     int            error_printed;
     int            group_kind [int];
 
-    // totals since the last core reset, as the count registers hold them
+    // since the last core reset
     longint        accepted_since_reset;
     longint        bypass_since_reset;
     longint        lost_since_reset;
@@ -130,7 +130,7 @@ package scoreboard_pkg;
       return expectation[tag].active;
     endfunction
 
-    // a descriptor taken by the domain
+    // acceptance
     function void accept(bit [15:0] tag, expect_t entry, longint cycle);
       if (expectation[tag].active)
         error($sformatf("tag %04h accepted while its previous descriptor is still outstanding", tag));
@@ -172,7 +172,7 @@ package scoreboard_pkg;
       end
     endfunction
 
-    // a verdict transfer on either output
+    // verdict
     function void verdict(int lane, bit [23:0] data, longint cycle);
       bit [15:0] tag;
       bit [3:0] code;
@@ -202,7 +202,7 @@ package scoreboard_pkg;
         return;
       end
 
-      // order within one connection
+      // connection order
       if (!entry.droppable) begin
         if (entry.connection_index < connection_left[entry.connection])
           error($sformatf("verdict%0d tag %04h left after a younger descriptor of its connection", lane, tag));
@@ -259,7 +259,7 @@ package scoreboard_pkg;
       outstanding--;
     endfunction
 
-    // an eviction record transfer
+    // eviction record
     function void eviction(bit [127:0] record);
       int found;
       evict_total++;
@@ -279,7 +279,7 @@ package scoreboard_pkg;
       evict_queue.delete(found);
     endfunction
 
-    // every verdict still owed may be lost, and every record still owed may vanish behind the clamps
+    // power-good lost
     function void power_lost(int group);
       for (int tag = 0; tag < 65536; tag++) begin
         if (expectation[tag].active) begin
@@ -294,7 +294,7 @@ package scoreboard_pkg;
           evict_queue[index].status = EVICT_OPTIONAL;
     endfunction
 
-    // a core reset drops whatever the datapath holds
+    // core reset
     function void core_reset();
       for (int tag = 0; tag < 65536; tag++)
         if (expectation[tag].active)
@@ -304,7 +304,7 @@ package scoreboard_pkg;
           evict_queue[index].status = EVICT_OPTIONAL;
     endfunction
 
-    // after the reset has taken hold, dropped descriptors are forgotten
+    // core reset released
     function void core_reset_done();
       for (int tag = 0; tag < 65536; tag++) begin
         if (expectation[tag].active && expectation[tag].droppable) begin
@@ -322,7 +322,7 @@ package scoreboard_pkg;
       group_kind[group] = kind;
     endfunction
 
-    // acceptance order of the outcomes in one ambiguous group
+    // order within a group
     function void check_group(int group);
       group_entry_t entries [$];
       group_entry_t item;
@@ -397,7 +397,7 @@ package scoreboard_pkg;
       return {text, $sformatf(" lost %0d alarm flags %0d", lost_since_reset, alarm_flags_seen)};
     endfunction
 
-    // end of run: nothing owed
+    // end of run
     function void final_check();
       if (outstanding != 0) begin
         for (int tag = 0; tag < 65536; tag++)

@@ -4,7 +4,7 @@ package tcp_flow_pkg;
 
   import conntrack_tb_pkg::*;
 
-  // life of one connection as the traffic generator believes it
+  // generator stages
   localparam int STAGE_NEW = 0;
   localparam int STAGE_SYN = 1;
   localparam int STAGE_SYN_ACK = 2;
@@ -15,7 +15,7 @@ package tcp_flow_pkg;
 
   class tcp_flow;
 
-    // endpoint 0 opens the connection from outside, endpoint 1 is the protected host
+    // client outside, server inside
     bit [31:0] address [2];
     bit [15:0] port [2];
     bit [31:0] next_seq [2];
@@ -43,7 +43,7 @@ package tcp_flow_pkg;
       data_left = $urandom_range(1, 6);
     endfunction
 
-    // a quarter of the connections wrap their sequence numbers at 2^32 soon
+    // wrap at 2^32 for a quarter
     function bit [31:0] initial_sequence();
       if ($urandom_range(0, 3) == 0)
         return 32'hFFFF_FFFF - 32'($urandom_range(0, 3000));
@@ -118,26 +118,26 @@ package tcp_flow_pkg;
       return make(from, RST | ACK, next_seq[from], next_seq[1 - from], 0);
     endfunction
 
-    // a retransmission of data already sent
+    // retransmission
     function segment_t retransmission(int from);
       bit [15:0] back;
       back = 16'($urandom_range(1, 1000));
       return make(from, ACK, next_seq[from] - 32'(back), next_seq[1 - from] - 32'($urandom_range(0, 500)), back);
     endfunction
 
-    // a segment far outside the receiver's window
+    // outside the window
     function segment_t out_of_window(int from);
       bit [31:0] offset;
       offset = window_towards(1 - from) + 32'd1 + 32'($urandom_range(0, 4000));
       return make(from, ACK, next_seq[from] + offset, next_seq[1 - from], 0);
     endfunction
 
-    // an acknowledgment of data never sent
+    // acknowledgment ahead
     function segment_t bad_ack(int from);
       return make(from, ACK, next_seq[from], next_seq[1 - from] + 32'($urandom_range(1, 100000)), 0);
     endfunction
 
-    // segments on and just beyond the edges of the windows
+    // window edges
     function segment_t window_edge(int from, int which);
       bit [31:0] window;
       bit [31:0] next_own;
@@ -168,7 +168,7 @@ package tcp_flow_pkg;
       endcase
     endfunction
 
-    // the next segment of the connection's life
+    // next step of the connection
     function segment_t step(int payload_max);
       int from;
       case (stage)
@@ -196,7 +196,7 @@ package tcp_flow_pkg;
           if ($urandom_range(0, 3) != 0)
             return fin(second);
 
-          // simultaneous close: the second FIN does not acknowledge the first
+          // simultaneous close
           closing_acks = 2;
           segment = make(second, FIN | ACK, next_seq[second], next_seq[first_closer] - 1, 0);
           next_seq[second] = next_seq[second] + 1;

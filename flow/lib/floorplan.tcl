@@ -1,6 +1,7 @@
 source flow/lib/common.tcl
 source flow/lib/scan.tcl
 source flow/lib/pins.tcl
+source flow/lib/power.tcl
 
 read_kit slow
 read_verilog $out_dir/1_synth.v
