@@ -114,6 +114,9 @@ module ahb_master (
     int driven;
     int pending;
     int waited;
+    bit sampled_ready;
+    bit sampled_resp;
+    bit [31:0] sampled_data;
     for (int index = 0; index < 8; index++) begin
       read_data[index] = 0;
       status[index] = 2;
@@ -128,16 +131,21 @@ module ahb_master (
     pending = -1;
     waited = 0;
     while (waited < WAIT_LIMIT) begin
+      // slave outputs are sampled half a cycle before the edge that takes them
+      @(negedge hclk);
+      sampled_ready = hreadyout;
+      sampled_resp = hresp;
+      sampled_data = hrdata;
       @(posedge hclk);
       waited++;
       if (!hresetn)
         break;
-      if (!hreadyout)
+      if (!sampled_ready)
         continue;
       waited = 0;
       if (pending >= 0) begin
-        read_data[pending] = hrdata;
-        status[pending] = hresp ? 1 : 0;
+        read_data[pending] = sampled_data;
+        status[pending] = sampled_resp ? 1 : 0;
         transfers++;
       end
       pending = driven;

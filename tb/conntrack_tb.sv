@@ -254,7 +254,7 @@ module conntrack_tb;
       if (core_high_edges > 2)
         core_low_edges = 0;
     end
-    core_quiet = core_low_edges >= 4;
+    core_quiet = core_low_edges >= 5 && !test_mode;
     if (pwr_trk_good && !good_seen)
       good_rise_cycle = cycle;
     good_seen = pwr_trk_good;

@@ -10,10 +10,10 @@ package conntrack_pkg;
   localparam int SCAN_CHAINS = 10;
 
   // queue depths shared by the top and the partition
-  localparam int REQ_DEPTH = 10;
+  localparam int REQ_DEPTH = 12;
   localparam int VERDICT_RETURN_DEPTH = 6;
   localparam int EVICT_RETURN_DEPTH = 2;
-  localparam int TAG_DEPTH = 16;
+  localparam int TAG_DEPTH = 20;
 
   // descriptor from the parser
   localparam int DESC_BITS = 224;

@@ -39,7 +39,7 @@ module dispatch_unit
 );
 
   localparam int CREDIT_BITS = 4;
-  localparam int TAG_COUNT_BITS = 5;
+  localparam int TAG_COUNT_BITS = $clog2(TAG_DEPTH + 1);
 
   logic [PARTITIONS-1:0][CREDIT_BITS-1:0]    credit;
   logic [PARTITIONS-1:0][TAG_COUNT_BITS-1:0] tag_count;

@@ -28,9 +28,14 @@ module tag_fifo #(
   logic [WIDTH-1:0]            even_data;
   logic [WIDTH-1:0]            odd_data;
 
+  // pointers wrap at the depth, which must be even
+  function automatic logic [POINTER_BITS-1:0] wrap(logic [POINTER_BITS:0] value);
+    return (value >= (POINTER_BITS + 1)'(DEPTH)) ? POINTER_BITS'(value - (POINTER_BITS + 1)'(DEPTH)) : POINTER_BITS'(value);
+  endfunction
+
   assign write_any = write0 | write1;
   assign write_both = write0 & write1;
-  assign second_pointer = write_pointer + POINTER_BITS'(1);
+  assign second_pointer = wrap({1'b0, write_pointer} + 1'b1);
 
   // Two writes land on neighbouring entries, so every even entry takes one
   // of two words and every odd entry the other. This keeps the steering to
@@ -61,8 +66,8 @@ module tag_fifo #(
       read_pointer <= '0;
       count <= '0;
     end else begin
-      write_pointer <= write_pointer + POINTER_BITS'(write0) + POINTER_BITS'(write1);
-      read_pointer <= read_pointer + POINTER_BITS'(read);
+      write_pointer <= wrap({1'b0, write_pointer} + (POINTER_BITS + 1)'(write0) + (POINTER_BITS + 1)'(write1));
+      read_pointer <= wrap({1'b0, read_pointer} + (POINTER_BITS + 1)'(read));
       count <= count + (POINTER_BITS + 1)'(write0) + (POINTER_BITS + 1)'(write1) - (POINTER_BITS + 1)'(read);
     end
   end

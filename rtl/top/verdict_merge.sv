@@ -72,7 +72,7 @@ module verdict_merge
   for (genvar p = 0; p < PARTITIONS; p++) begin : g_stream
     tag_fifo #(
       .DEPTH        (TAG_DEPTH),
-      .POINTER_BITS (4),
+      .POINTER_BITS ($clog2(TAG_DEPTH)),
       .WIDTH        (FIFO_BITS)
     ) u_tag_fifo (
       .clk_core    (clk_core),
@@ -88,7 +88,7 @@ module verdict_merge
 
     return_queue #(
       .DEPTH        (VERDICT_RETURN_DEPTH),
-      .POINTER_BITS (3),
+      .POINTER_BITS ($clog2(VERDICT_RETURN_DEPTH)),
       .WIDTH        (PART_VERDICT_BITS)
     ) u_return_queue (
       .clk_core   (clk_core),
