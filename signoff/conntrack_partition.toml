@@ -27,3 +27,21 @@ hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in", "scan_out"]
 stage = "layout"
 reason = "the scan chain is stitched after placement; the RTL ties scan_out low"
+
+# the partition's own port budgets: the top's distribution and return
+# registers beside each placement leave about half a cycle on each side
+[[timing.port]]
+name = "*"
+modes = ["func"]
+input_ns = [0.0, 0.57]
+output_ns = [0.0, 0.57]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 4
+
+[[timing.port]]
+name = "*"
+modes = ["scan_shift"]
+input_ns = [0.0, 4.98]
+output_ns = [0.0, 4.98]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 4

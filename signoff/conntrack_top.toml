@@ -47,3 +47,19 @@ reason = "asynchronous reset inputs, synchronized into both domains"
 scheme = "synchroniser"
 from = ["pwr_trk_good"]
 reason = "power-good from the board's regulator"
+
+# drivers and loads at every port, and the shift mode's budgets, which the
+# specification leaves to the project: the functional budgets at 10 ns
+[[timing.port]]
+name = "*"
+modes = ["func_on", "func_off"]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 4
+
+[[timing.port]]
+name = "*"
+modes = ["scan_shift"]
+input_ns = [0.0, 0.53]
+output_ns = [0.0, 0.47]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 4
