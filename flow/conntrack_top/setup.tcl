@@ -31,7 +31,7 @@ set die_area {0 0 1620 270}
 set core_area {1.08 1.08 1618.92 268.92}
 set south_strip 54.0
 set partition_gap 12
-set macro_halo {6 1.08}
+set macro_halo {1.08 1.08}
 set pin_layers {M4 M5}
 
 # routing
