@@ -59,7 +59,7 @@ load_ff = 4
 [[timing.port]]
 name = "*"
 modes = ["scan_shift"]
-input_ns = [0.0, 0.53]
+input_ns = [0.0, 0.47]
 output_ns = [0.0, 0.47]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 4

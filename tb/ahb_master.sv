@@ -18,6 +18,10 @@ module ahb_master (
 
   localparam int WAIT_LIMIT = 2000;
 
+  // A '<=' in a task called from an initial block is run as '=' by the
+  // simulator, so outputs changed at an edge could reach the slave at that edge.
+  localparam realtime DRIVE_DELAY = 0.1ns;
+
   int  transfers;
   int  hang_count;
   int  protocol_errors;
@@ -121,6 +125,7 @@ module ahb_master (
       read_data[index] = 0;
       status[index] = 2;
     end
+    #(DRIVE_DELAY);
     hsel <= 1;
     haddr <= address[0];
     htrans <= 2'b10;
@@ -148,6 +153,7 @@ module ahb_master (
         status[pending] = sampled_resp ? 1 : 0;
         transfers++;
       end
+      #(DRIVE_DELAY);
       pending = driven;
       if (pending >= 0)
         hwdata <= write_flag[pending] ? write_data[pending] : 32'h0;

@@ -52,6 +52,7 @@ module partition_check
   logic             increment;
   logic [31:0]      count_saturated;
   logic [31:0]      count_next;
+  logic [31:0]      threshold;
   logic [31:0]      threshold_less_one;
   logic             threshold_set;
   logic             reach_or_above;
@@ -229,8 +230,9 @@ module partition_check
 
   // count after this segment against the threshold
   always_ff @(posedge clk) begin
-    threshold_less_one <= cfg_alarm_threshold - 1'b1;
-    threshold_set <= cfg_alarm_threshold != 32'd0;
+    threshold <= cfg_alarm_threshold;
+    threshold_less_one <= threshold - 1'b1;
+    threshold_set <= threshold != 32'd0;
   end
 
   assign reach_or_above = selection.count >= threshold_less_one;
