@@ -52,9 +52,10 @@ R5   hresetn alone clears the request toggle  serious   Each reset is synchroniz
 R6   With only one-deep skid buffers, both    serious   Two broadcast lanes let both descriptors bench run workload
      lanes meet one partition in two cycles             of a pair enter one partition in one     (descriptors per
      running about once in 512 cycles, and a            cycle. The request queue takes two       kilocycle, random
-     lane stalls. A 4,000-cycle window loses            writes a cycle and is ten deep, and a    4-tuples)
-     8 to 124 transfers (1,969 to 1,998 per             skid buffer is used only when its
-     kilocycle against 2,000).                          partition has no credit.
+     lane stalls. A 4,000-cycle window loses            writes a cycle and is twelve deep, the   4-tuples, seeds 1 to 8)
+     8 to 124 transfers (1,969 to 1,998 per             tag FIFOs hold 20, and a skid buffer is
+     kilocycle against 2,000).                          used only when its partition has no
+                                                        credit.
 R7   With independent lane stalls, a          serious   Lanes are accepted as a pair with one    bench run races (random
      connection's segment on lane 0 can be              ready, lane 0 the older, and no          verdict*_ready) and the
      sent before its older segment on lane 1.           descriptor passes an older one of its    order check of every run
@@ -108,38 +109,77 @@ below. The status gives the design as it stands.
 ==== ==================================== ============================== ================================== ====================== ============
 No.  Failing case                         Assessment                     Fix                                Covered by             Status
 ==== ==================================== ============================== ================================== ====================== ============
-S1   At power-down a descriptor can still Serious. Verdicts are attached The drain ends only when the top's bench run power        fix in
-     sit in a distribution register while to the wrong descriptors       skid buffers, distribution                                progress
-     every idle is high. The drain ends,  without any error, and         registers, tag FIFOs and return
-     the descriptor is dropped, and its   eviction records can be        queues are empty as well.
-     tag stays in the tag FIFO, so every  overwritten.
-     later verdict of that partition
-     carries the wrong tag after the next
+S1   At power-down a descriptor can still Serious. Verdicts are attached The drain ends only when every     bench run power        fixed
+     sit in a distribution register while to the wrong descriptors       idle is high and the top's skid    (power-down with a
+     every idle is high. The drain ends,  without any error, and         buffers, lanes, distribution       descriptor injected at
+     the descriptor is dropped, and its   eviction records can be        registers, tag FIFOs, return       offsets 0 to 15, and
+     tag stays in the tag FIFO, so every  overwritten.                   queues and eviction path are       with evict_ready low)
+     later verdict of that partition                                     empty. The partition idle is
+     carries the wrong tag after the next                                sampled one register later.
      power-up. Records held by a low
      evict_ready also stay in the
      eviction queue, so the eviction
      credits reloaded at the next
      power-up are too high.
-S2   A parked descriptor waits without    Serious. Its verdict can be    A parked descriptor goes ahead of  bench run starvation   fix in
-     limit while new pairs fill both      withheld for as long as the    new pairs as soon as its partition                        progress
-     broadcast lanes with requests for    traffic avoids its partition,  has a credit. It waits in the skid
-     other partitions.                    so the latency has no bound.   buffer beside its partition and
-                                                                         enters the partition without a
-                                                                         broadcast lane.
-S3   A core reset during an AHB read of   Serious. The AHB fabric locks  The pending read ends with an      bench run resets       fix in
-     STATUS or a counter leaves the read  up, and only hresetn frees it. ERROR response when the core is in                        progress
-     waiting for an answer that never                                    reset or enters reset.
-     comes, so the transfer never
+S2   A parked descriptor waits without    Serious. Its verdict can be    A parked descriptor is released    bench run starvation   fixed
+     limit while new pairs fill both      withheld for as long as the    from the slot of the distribution  (largest wait 45
+     broadcast lanes with requests for    traffic avoids its partition,  register beside its partition as   cycles against a bound
+     other partitions.                    so the latency has no bound.   soon as the partition has a        of 64)
+                                                                         credit, without a broadcast lane.
+S3   A core reset during an AHB read of   Serious. The AHB fabric locks  A core read gets the ERROR         bench run resets       fixed
+     STATUS or a counter leaves the read  up, and only hresetn frees it. response when the core is          (core reset at every
+     waiting for an answer that never                                    unavailable at its address phase   offset of the
+     comes, so the transfer never                                        or in any wait cycle.              status-read handshake)
      completes.
-S4   A flood on one connection writes the Serious. Stale entries stay    An older write-back made redundant bench run aging and    fix in
-     same way in every write cycle, so    and counts are never zeroed    by a younger one to the same entry the pipeline model     progress
-     the sweep never gets that way's      while the domain is under      is dropped, and its port goes to
-     port. Aging and the zeroing of       attack.                        the sweep. The sweep may also skip
-     counters stop for the whole                                         a blocked entry after a fixed
-     partition.                                                          wait.
-S5   Scan shift passes through the        Serious. The partition chains  test_mode forces pwr_trk_en high,  scan shift simulation  fix in
-     register that drives pwr_trk_en and  lose power during test and the and pwr_trk_good must be high      and a bench assertion  progress
-     can switch VDD_TRK off in mid-shift. test fails.                    before the first shift.            that pwr_trk_en stays
-                                                                                                            high while test_mode
-                                                                                                            is 1
+S4   A flood on one connection writes the Serious. Stale entries stay    An older write-back made redundant bench run aging and    fixed
+     same way in every write cycle, so    and counts are never zeroed    by the next segment to the same    the pipeline model
+     the sweep never gets that way's      while the domain is under      entry is dropped, and its port     (every visit ends
+     port. Aging and the zeroing of       attack.                        goes to the sweep. Sweep visits    within 6 write cycles,
+     counters stop for the whole                                         are atomic, and an entry is        3 with the fixes)
+     partition.                                                          skipped after 16 failed attempts.
+S5   Scan shift passes through the        Serious. The partition chains  test_mode forces pwr_trk_en high,  bench run test_mode.   fixed; scan
+     register that drives pwr_trk_en and  lose power during test and the and pwr_trk_good must be high      The scan shift         shift
+     can switch VDD_TRK off in mid-shift. test fails.                    before the first shift.            simulation is not yet  simulation
+                                                                                                            written.               not written
 ==== ==================================== ============================== ================================== ====================== ============
+
+Protocol models
+---------------
+
+The connection model and the pipeline model found the cases below against
+the specification and the plan. The cases and their sequences are given in
+the model document, section Counterexamples. The bench runs named below
+check every verdict against the reference model, which follows the fixed
+state table. None of them yet replays the model document's sequences as
+directed cases, and whether their random traffic reaches each case has not
+been measured. The directed cases are an open item.
+
+==== ======================================== ========= ======================================== ==========================
+No.  Failing case                             Severity  Fix                                      Covered by
+==== ======================================== ========= ======================================== ==========================
+M1   A SYN retransmission in SYN_RECEIVED     serious   A SYN from the initiator in SYN_RECEIVED the connection model and
+     gets BAD_STATE.                                    is checked and accepted unchanged.       bench run races
+M2   A SYN-ACK retransmission after the       serious   A SYN-ACK from the responder in          the connection model and
+     handshake gets BAD_STATE.                          SYN_RECEIVED, ESTABLISHED and FIN_x is   bench run races
+                                                        checked and accepted unchanged.
+M3   A FIN from the initiator in              serious   It is checked and moves the entry to the the connection model and
+     SYN_RECEIVED gets BAD_STATE.                       FIN state of the initiator's side.       bench run races
+M4   The close deletes the entry before the   serious   State CLOSING_BOTH. The entry is deleted the connection model and
+     first FIN is acknowledged.                         only after an ACK of each FIN.           bench runs workload and
+                                                                                                 races (simultaneous
+                                                                                                 close)
+M5   A simultaneous open gets BAD_STATE.      minor     None. Real peers rarely open             the connection model
+                                                        simultaneously, and the tracker does not
+                                                        follow it.
+M6   Segments after the peers' own delete     minor     None. The entry is gone, so later        the connection model
+     get MISS.                                          segments are misses.
+M7   A sweep write is not seen by a segment   serious   Sweep visits are atomic. The sweep's     the pipeline model and
+     in flight, so an aging delete is undone            write is abandoned and retried when a    bench run aging
+     by the segment's write-back.                       segment of the set is in flight.
+M8   One connection's write-backs hold the    serious   The older write-back is dropped when the the pipeline model and
+     sweep off its way port for good.                   next segment hits or inserts the same    bench run aging
+                                                        set and way.
+M9   With the drop of M8, the older update    serious   Every hit or insert writes its way back, the pipeline model and
+     is lost when the younger segment is                also when it is rejected (unchanged      bench run races
+     rejected and writes nothing.                       content).
+==== ======================================== ========= ======================================== ==========================

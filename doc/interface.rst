@@ -66,7 +66,8 @@ Offset  Name               Access Fields
 ======= ================== ====== ============================================================
 0x000   CTRL               RW     [0] ENABLE: domain on request
 0x004   STATUS             RO     [2:0] sequencer state (0 OFF, 1 POWER_UP, 2 RESET, 3 CLEAR,
-                                  4 ON, 5 DRAIN), [3] synchronized pwr_trk_good, [4] FAULT,
+                                  4 ON, 5 DRAIN, ISOLATE, HALT_RESET or HALT_CLOCK),
+                                  [3] synchronized pwr_trk_good, [4] FAULT,
                                   [5] core configuration refreshed
 0x008   HASH_KEY_LO        RW     key bits 31:0
 0x00C   HASH_KEY_HI        RW     key bits 63:32
@@ -83,9 +84,52 @@ Offset  Name               Access Fields
 0x03C   EVICT_COUNT        RO     eviction records sent
 ======= ================== ====== ============================================================
 
-Every RW register resets to 0. STATUS and the four counters live in the core
-domain and are read with wait states. ``irq_alarm`` is high while
-``ALARM_PENDING`` is not 0 and IRQ_ENABLE[0] is 1.
+Every RW register resets to 0. ``irq_alarm`` is high while
+``ALARM_PENDING`` is not 0 and IRQ_ENABLE[0] is 1. The four counters wrap
+at 2^32.
+
+AHB transfers
+-------------
+
+The slave decodes neither ``ahb_haddr[1:0]`` nor the difference between SEQ
+and NONSEQ. A transfer of a size other than a word gets the two-cycle ERROR
+response at any address. An unmapped address reads 0 and ignores writes. The
+first address phase is allowed on the third ``hclk`` edge after ``hresetn``
+rises.
+
+Every other register answers without wait states. STATUS and the four
+counters live in the core domain, so a read of them (a core read) waits
+for the core. A normal core read has 4 wait states, and at most about 20
+around a reset. A core read gets the two-cycle ERROR response when the core
+is unavailable at its address phase or in any wait cycle before the answer.
+The core is unavailable while the synchronized ``rst_core_n`` is low and for
+4 ``hclk`` cycles after it rises.
+
+The configuration registers are copied to the core continuously, and a write
+reaches the core copies within 16 ``hclk`` cycles. STATUS bit 5 is 0 from
+either reset until the first refresh after it. The key copy loads only while
+the sequencer is in OFF, and a power-up uses the key of the last refresh
+before it.
+
+Alarms cross to ``hclk`` through a sticky pending bit and the last bucket of
+each partition, held in the core domain, so no alarm is lost. An alarm that
+is in flight when the core resets is lost.
+
+Power control
+-------------
+
+``pwr_trk_en`` enables the VDD_TRK regulator, and ``pwr_trk_good`` reports
+that VDD_TRK is in its operating range. The sequencer leaves OFF only while
+the synchronized ``pwr_trk_good`` is low, so ``pwr_trk_good`` must fall after
+``pwr_trk_en`` falls and before the next power-up is wanted.
+
+A loss of ``pwr_trk_good`` closes the clamps 5 to 6 ``clk_core`` cycles after
+the pin falls. ``pwr_trk_good`` must fall at least 8 ``clk_core`` cycles
+before VDD_TRK leaves its operating range.
+
+``pwr_trk_en`` falls in the cycle in which the sequencer returns to OFF, after
+the partition clocks have stopped at the partitions' pins. The power sequence
+is given in the specification, section Power sequence.
 
 Partition ports
 ---------------
@@ -102,13 +146,13 @@ Port                 Dir   Width   Edge   Function
 clk_core             in    1       north  partition clock, gated in the top
 rst_trk_n            in    1       north  partition reset from the sequencer, active low, synchronous
 req0_valid           in    1       north  request lane 0 valid
-req0_data            in    167     north  request, lane 0 (older in a cycle)
+req0_data            in    147     north  request, lane 0 (older in a cycle)
 req1_valid           in    1       north  request lane 1 valid
-req1_data            in    167     north  request, lane 1
+req1_data            in    147     north  request, lane 1
 req_credit           out   1       north  one request queue entry freed
 cfg_sweep_interval   in    24      north  core copy of SWEEP_INTERVAL
 cfg_age_limit        in    8       north  core copy of AGE_LIMIT
-cfg_alarm_threshold  in    32      north  core copy of ALARM_THRESHOLD
+cfg_alarm_threshold  in    32      north  core copy of ALARM_THRESHOLD, effective two cycles later
 scan_en              in    1       north  scan shift enable
 test_mode            in    1       north  test mode
 scan_in              in    1       north  scan chain input
@@ -120,16 +164,18 @@ evict_data           out   125     south  eviction record without the partition 
 evict_credit         in    1       south  one eviction queue slot freed in the top
 alarm_valid          out   1       south  a bucket's count reached the threshold
 alarm_bucket         out   8       south  bucket of that alarm
-idle                 out   1       south  no request, segment or write-back held
+idle                 out   1       south  registered; low during the clear and while any queue or
+                                            output register holds something
 scan_out             out   1       south  scan chain output
 ==================== ===== ======= ====== ==========================================================
 
 The top sends a request only with a credit, so ``req0_valid`` and
 ``req1_valid`` never find the request queue full. The partition sends a
 verdict or a record only with a credit of its own. ``rst_trk_n`` loads the
-verdict credits with 6 and the eviction credits with 4, the depths of the
+verdict credits with 6 and the eviction credits with 2, the depths of the
 top's empty queues. The partition returns no request credit at reset,
-because the top loads its counter with 10 when the clamps open.
+because the top loads its counter with 12 when the clamps open.
+``req_credit`` pulses in the cycle after an entry leaves the request queue.
 
 Ordering and collisions
 -----------------------
@@ -142,7 +188,9 @@ order is free, a testbench must accept every order.
 Segments of one set are processed as if one at a time in acceptance order.
 Every segment that reads a set between another segment's read and its
 write-back gets the newer entry forwarded, so it sees the earlier segment's
-result (insert, update or delete). The cases below follow from this rule.
+result (insert, update or delete). A visit of the aging sweep is atomic, so
+every segment sees an entry either before or after the visit. The cases below
+follow from these rules.
 
 =================== ======================== ================================================
 Resource            Requests                 Outcome
@@ -171,23 +219,31 @@ One bucket          pending-zero mark and an An access that read its counter bef
                     access in flight         counts in the old window. The first access that
                                              reads after the mark counts from 0 and ignores
                                              values forwarded from earlier accesses.
-One entry           aging sweep and a        A segment's write to the entry that the sweep
-                    segment                  holds cancels the sweep's write, so the entry
-                                             keeps the segment's result and is not aged in
-                                             that pass. A segment that reads after the
-                                             sweep's write sees it (an aging delete gives a
-                                             miss). The sweep uses only way ports that the
-                                             write cycle leaves idle, so it never takes or
-                                             delays a segment's slot.
+One entry           aging sweep and a        The visit is atomic. The sweep's write is
+                    segment                  abandoned and tried again when a segment writes
+                                             the way in the same cycle or a segment of the
+                                             set is read in the three read cycles around the
+                                             visit. A segment read before the visit keeps
+                                             its result, and a segment read after it sees the
+                                             raised age (an aging delete gives a miss). After
+                                             16 failed attempts the entry is skipped until the
+                                             next pass. The sweep uses only way ports that no
+                                             segment writes in that cycle, so it never takes
+                                             or delays a segment's slot.
 One partition       both lanes in one cycle  Both enter the request queue in that cycle,
                                              lane 0 first, and are processed in that order.
 One pair            lane 0 and lane 1        Lane 0 is the older. A parked descriptor is
                                              sent before every later descriptor of its
-                                             partition.
+                                             partition, and a pair with a descriptor for
+                                             that partition waits until it is sent.
 Verdict outputs     verdicts of one          They leave in acceptance order and never pass
                     connection               each other, also between ``verdict0`` and
                                              ``verdict1``, across the switch between bypass
-                                             and table, and when answered as lost.
+                                             and table, and when answered as lost. Bypass,
+                                             lost and table verdicts are ordered in the
+                                             stream of the partition that the hash gives,
+                                             and a stream stays on one output while one of
+                                             its verdicts sits in that output's buffer.
 Verdict outputs     verdicts of different    The order is free.
                     connections
 Outputs             a verdict and an         The order between ``verdict*`` and ``evict_*``
@@ -198,19 +254,24 @@ Hash key            a write of HASH_KEY_LO   The core copy of the key changes on
                                              Configuration reaches the core in write order,
                                              so a key written before CTRL.ENABLE is set is
                                              used from that power-up on.
+Hash key            a new key and            The hash takes the new key only when no
+                    descriptors in flight    descriptor hashed with the old key waits for its
+                                             verdict or sits in an output buffer. Until then
+                                             the input buffer holds (``desc*_ready`` low).
 Other configuration a write in any state     SWEEP_INTERVAL, AGE_LIMIT and ALARM_THRESHOLD
                                              take effect at their next refresh.
-CTRL.ENABLE         a clear during a         The power-up is abandoned. The clamps stay
-                    power-up                 closed, the partitions are reset and their
-                                             clocks stopped, ``pwr_trk_en`` falls and the
-                                             sequencer returns to OFF. A clear is acted on
-                                             even when ENABLE is set again before the core
-                                             copy shows it.
+CTRL.ENABLE         a clear during a         The power-up is abandoned through ISOLATE,
+                    power-up                 HALT_RESET and HALT_CLOCK. The clamps stay
+                                             closed, the partitions are reset and their
+                                             clocks stopped, and ``pwr_trk_en`` falls as
+                                             the sequencer returns to OFF. A clear is acted
+                                             on even when ENABLE is set again before the
+                                             core copy shows it.
 ALARM_PENDING       a write of 1 and a new   The bit stays set, and ALARM_BUCKET_LO or
                     alarm in one cycle       ALARM_BUCKET_HI holds the new bucket.
-STATUS, counters    a read and a core reset  A read that waits for the core ends with an
-                                             ERROR response when the core is in reset or
-                                             enters reset before the read completes.
+STATUS, counters    a read and a core reset  A read ends with the two-cycle ERROR response
+                                             when the core is unavailable at its address
+                                             phase or in any wait cycle before the answer.
 =================== ======================== ================================================
 
 Resets
@@ -251,13 +312,18 @@ A reset of ``rst_core_n`` alone returns the core datapath and the sequencer
 to OFF at once. The clamps close, ``pwr_trk_en`` falls and the partitions are
 reset. Descriptors accepted before the reset get no verdict, and the core's
 counters and STATUS.FAULT return to 0. The ``hclk`` registers keep their
-values. Once both domains are out of reset, the core copies of the
-configuration take one full refresh (STATUS bit 5) before the sequencer may
-leave OFF, and if CTRL.ENABLE is still set the domain then powers up again.
+values. An alarm in flight to the ``hclk`` domain is lost. Once both domains
+are out of reset, the core copies of the configuration take one full refresh
+(STATUS bit 5) before the sequencer may leave OFF, and if CTRL.ENABLE is
+still set the domain then powers up again.
 
 A reset of ``hresetn`` alone returns every register to its reset value and
 clears ALARM_PENDING. The core keeps its copies, and the domain keeps running,
 until the next refresh. That refresh carries the reset values, so the domain
-then powers down because CTRL.ENABLE is 0, and the key returns to 0 at OFF. A
-toggle seen during the reset and for the synchronizer length after it is
-ignored by the receiving domain.
+then powers down because CTRL.ENABLE is 0, and the key returns to 0 at OFF.
+
+The handshakes between the domains are return-to-zero requests and
+acknowledges. The core ignores requests during its own reset, while it sees
+``hresetn`` low and for 8 ``clk_core`` cycles after. The ``hclk`` side
+ignores them during its own reset, while it sees ``rst_core_n`` low and for 4
+``hclk`` cycles after. A request is only delayed by a reset, never lost.

@@ -55,25 +55,56 @@ Verdict merge    south strip, centre       Holds a return queue per partition wi
                                            streams round-robin onto ``verdict0`` and
                                            ``verdict1``, each with a two-entry output buffer.
 Eviction merge   south strip, east end     Holds an eviction queue per partition and merges
-                                           the streams round-robin onto ``evict_*``.
+                                           the streams round-robin into one output register
+                                           that drives ``evict_*``.
 Bypass           centre                    Turns each descriptor into a BYPASS verdict with
                                            its own tag while the domain is not ON.
-Register file    west end                  AHB-Lite slave and registers on ``hclk``, with a
-                                           toggle handshake to the core copies.
+Register file    west end                  AHB-Lite slave and registers on ``hclk``, with
+                                           request and acknowledge handshakes to the core.
 Sequencer        west end                  Runs the power sequence and drives the clamps, the
                                            partition clock gates and ``rst_trk_n``.
 Clock gates      north strip, beside each  Stop each partition's clock while it is off.
                  partition
 ================ ========================= ==================================================
 
-Dispatch sends a descriptor when its partition has a credit and a lane is
-free. Both lanes may carry requests to one partition in one cycle. A
-descriptor whose partition has no credit is parked in that partition's skid
-buffer, and the pair waits only when it needs a skid buffer that is occupied.
-A parked descriptor goes to its partition from the skid buffer beside it as
-soon as the partition has a credit. It needs no broadcast lane, so it never
-waits behind new pairs. A descriptor never passes an older one of its
-partition.
+Dispatch moves a pair as a whole. A pair moves only when every partition
+``p`` that it targets meets all of these conditions:
+
+- ``p`` has no parked descriptor and no lost tags being answered.
+- The tag FIFO of ``p`` holds at most ``TAG_DEPTH - 1`` tags, or
+  ``TAG_DEPTH - 2`` when both lanes target ``p``.
+- ``p`` has at least one request credit when both lanes target it.
+
+Both lanes may carry requests to one partition in one cycle. Descriptor 0
+is parked when its partition has no credit. Descriptor 1 is parked when its
+partition has no credit, or exactly one credit while both lanes target it.
+The skid buffer is the slot of the distribution register beside the
+partition. A parked descriptor is released from there into its partition one
+cycle after the partition has a credit. It needs no broadcast lane, so it
+never waits behind new pairs. While it is parked, every pair with a
+descriptor for its partition waits, so a descriptor never passes an older
+one of its partition.
+
+Request credits are held at 0 while the clamps are closed and are loaded with
+``REQ_DEPTH`` (12) in the first cycle in which the clamps are open.
+
+The verdict merge takes each partition's stream in the order of its tag FIFO.
+A head that is marked bypass is answered at once with BYPASS. A head that
+went to the table waits for the partition's verdict. While the partition is
+being flushed after a loss of power-good, every table head is answered with
+BYPASS and the lost flag. Bypass and lost verdicts are therefore ordered with
+the table verdicts in the stream of the partition that the hash gives. A
+stream is bound to one output while one of its verdicts sits in that
+output's buffer, so verdicts of one partition never pass each other between
+``verdict0`` and ``verdict1``.
+
+The hash keeps a key fence. It takes a new key only when no descriptor that
+was hashed with the old key waits for its verdict or sits in an output
+buffer, and until then the input buffer holds its descriptors. A connection's
+verdicts therefore never sit in two streams at once.
+
+``datapath_empty`` is high when every tag count is 0 and the eviction
+path and eviction queues are empty.
 
 Partition
 ~~~~~~~~~
@@ -81,12 +112,13 @@ Partition
 ================ ========================= ==================================================
 Unit             Place                     Function
 ================ ========================= ==================================================
-Request queue    north band                Ten entries, written by both lanes in one cycle
-                                           (lane 0 first). One credit goes back to the top
-                                           for each entry freed.
+Request queue    north band                Twelve entries, written by both lanes in one
+                                           cycle (lane 0 first). ``req_credit`` pulses in the
+                                           cycle after an entry leaves.
 Scheduler        north band                Alternates read and write cycles. A request
-                                           enters in a read cycle, and only with a verdict
-                                           slot and an eviction slot reserved for it.
+                                           enters in a read cycle, and only with a slot
+                                           reserved in the verdict queue and one in the
+                                           eviction queue.
 Ways             macro row                 ``WAYS`` single-port ``fakeram_256x128`` macros,
                                            all read in a read cycle, at most one written in
                                            a write cycle.
@@ -94,23 +126,29 @@ Way compare      channels of the macro row Read register and signature compare b
                                            macro.
 Selection        south band                AND-OR tree, merged pairwise towards the centre,
                                            that picks the hit way or the way for an insert.
-Hazard unit      south band                Forwards every write in flight to the same set
-                                           into selection, and every counter write in flight
-                                           to the same bucket.
+Hazard unit      south band                Forwards the entries and counter values of the
+                                           two segments ahead into selection (see
+                                           `Forwarding and write-back`_).
 Check and update south band                Segment class, state table and window checks.
                                            Gives the verdict, the new entry and the eviction
                                            record.
 Counters         south band                One ``fakeram7_256x32`` with 256 counters, the
                                            threshold compare and the pending-zero flags.
 Aging sweep      north band                Visits one entry at a time through way ports that
-                                           the write cycle leaves idle.
-Outputs          south band                Verdict, eviction, alarm and ``idle`` registers
-                                           on the south edge.
+                                           no segment writes in that write cycle.
+Outputs          south band                Verdict queue (4 entries) and eviction queue
+                                           (2 entries) that wait for credits from the top,
+                                           and the alarm and ``idle`` registers on the south
+                                           edge.
 ================ ========================= ==================================================
 
 After ``rst_trk_n`` rises the partition clears all nine macros, writing 0 to
 one address of every macro each cycle (256 cycles). It takes no request
-before the clear ends.
+before the clear ends. ``idle`` is a register. It is low during the clear and
+while any queue or output register of the partition holds something.
+
+The partition registers ``cfg_alarm_threshold`` before it forms the compare
+value, so a new threshold takes effect two cycles after it reaches the pins.
 
 Formats
 -------
@@ -191,11 +229,31 @@ wscale_higher      4      126:123
 initiator          1      127
 ================== ====== ==========
 
-Request from the top to a partition (167 bits, ``req0_data`` and
-``req1_data``), least significant first: set (8), signature (40), side (1),
-bucket (8), seq (32), ack (32), payload_len (16), window (16), flags (8),
-direction (1), wscale (4), wscale_valid (1). The tag stays in the top. A
-partition verdict (``verdict_data``, 5 bits) is the code in bits 3:0 and the
+Request from the top to a partition (147 bits, ``req0_data`` and
+``req1_data``):
+
+=============== ====== =========
+Field           Bits   Position
+=============== ====== =========
+set             8      7:0
+signature       40     47:8
+side            1      48
+bucket          8      56:49
+seq             32     88:57
+ack             32     120:89
+payload_len     16     136:121
+FIN             1      137
+SYN             1      138
+RST             1      139
+ACK             1      140
+direction       1      141
+wscale          4      145:142
+wscale_valid    1      146
+=============== ====== =========
+
+The tag, the window and the flags PSH, URG, ECE and CWR stay in the top. The
+partition reduces the window scale to ``min(wscale, 14)``, or to 0 when
+``wscale_valid`` is 0, as it queues the request. A partition verdict (``verdict_data``, 5 bits) is the code in bits 3:0 and the
 alarm flag in bit 4. A partition eviction record (``evict_data``, 125 bits)
 is the eviction record above without the partition field.
 
@@ -246,9 +304,11 @@ value). The result gives ``partition = x2[2:0]``, ``set = x2[10:3]`` and
 The destination bucket is not keyed. It is the XOR of the four bytes of
 ``dst_addr``, so each destination address keeps one bucket in every partition.
 
-The key resets to 0. A new key is written by the AHB slave at any time and
-reaches the hash only while the domain is off, so entries in the table are
-never looked up with a key other than the one that inserted them.
+The key resets to 0. A new key is written by the AHB slave at any time. The
+core copy loads it only while the sequencer is in OFF, and a power-up uses the
+key of the last refresh before it. Entries in the table are therefore never
+looked up with a key other than the one that inserted them. The key fence
+under `Units`_ orders the change with the descriptors in flight.
 
 Connection table
 ----------------
@@ -384,9 +444,11 @@ this segment is at or above it. When an increment makes the count equal to
 the threshold, the partition raises ``alarm_valid`` for one cycle with the
 bucket, so each bucket raises at most one alarm in a counting window.
 
-The counting window is one pass of the aging sweep. As the sweep starts set
-``s`` it marks bucket ``s`` pending-zero, and the next access of that bucket
-counts from 0 and clears the mark.
+The counting window is one pass of the aging sweep. When the sweep moves
+into set ``s`` it marks bucket ``s`` pending-zero, and the next access of that
+bucket counts from 0 and clears the mark. Bucket 0 is not marked at the first
+pass after reset. A counter is written only when its value changes or when a
+pending-zero mark is taken.
 
 A pass takes ``256 x WAYS x SWEEP_INTERVAL`` cycles (see `Aging`_), so at an
 interval of 2^20 a count is a rate over 2.5 s. The window of bucket ``s``
@@ -402,14 +464,24 @@ Aging
 -----
 
 The sweep visits every way entry in order (set 0 way 0, set 0 way 1, and so
-on) at one entry every ``SWEEP_INTERVAL`` cycles, so a pass takes
-``256 x WAYS x SWEEP_INTERVAL`` cycles. An interval of 0 stops the sweep, and
-values 1 to 3 act as 4. A visit adds 1 to a valid entry's age (saturating at
-255) and deletes the entry when the new age reaches ``AGE_LIMIT``. An
-``AGE_LIMIT`` of 0 ages without deleting. An accepted segment clears the age,
-so an idle connection is deleted between ``AGE_LIMIT - 1`` and ``AGE_LIMIT``
-passes after its last accepted segment. An entry deleted by aging leaves no
-eviction record.
+on). It earns one visit every ``max(SWEEP_INTERVAL, 4)`` cycles and can owe
+at most three, so a pass takes ``256 x WAYS x SWEEP_INTERVAL`` cycles at an
+interval of 4 or more. An interval of 0 stops the sweep.
+
+A visit of set ``s``, way ``w`` reads the entry at a write-cycle edge ``t`` at
+which no segment writes way ``w``. At ``t + 2`` it writes the entry back with
+its age raised by 1 (saturating at 255). The entry is deleted when
+``AGE_LIMIT`` is not 0 and its new age is at or above ``AGE_LIMIT``. The write
+is abandoned, and the visit tried again from ``t + 4``, when a segment writes
+way ``w`` at ``t + 2`` or when a segment of set ``s`` was read at ``t - 3``,
+``t - 1`` or ``t + 1``. Every segment therefore sees the entry either before
+or after a visit (atomic visits). After 16 failed attempts the entry is
+skipped until the next pass.
+
+An ``AGE_LIMIT`` of 0 ages without deleting. An accepted segment clears the
+age, so an idle connection is deleted between ``AGE_LIMIT - 1`` and
+``AGE_LIMIT`` passes after its last accepted segment. An entry deleted by
+aging leaves no eviction record.
 
 With 8 ways a pass takes ``2,048 x SWEEP_INTERVAL`` cycles, which is 2.41 us
 for each unit of the interval at 1.176 ns. The timeouts below are 255
@@ -441,37 +513,52 @@ POWER_UP     ``pwr_trk_en`` high; waits for the synchronized ``pwr_trk_good``
 RESET        partition clocks run with ``rst_trk_n`` low for 16 cycles
 CLEAR        ``rst_trk_n`` high; the partitions clear their tables (256
              cycles); the sequencer waits 320 cycles
-ON           clamps open, credits loaded, descriptors go to the table
-DRAIN        descriptors are held off (``desc*_ready`` low) until every
-             ``idle`` is high and the top's skid buffers, distribution
-             registers, tag FIFOs, verdict and eviction return queues and
-             eviction path are empty; then bypass, clamps close, reset, clocks
-             stop, and ``pwr_trk_en`` falls
+ON           clamps open, request credits loaded, descriptors go to the table
+DRAIN        descriptors are held off (``desc*_ready`` low) for at least 8
+             cycles and then until every ``idle`` is high and
+             ``datapath_empty`` is high
+ISOLATE      clamps close and descriptors get BYPASS verdicts (one cycle)
+HALT_RESET   ``rst_trk_n`` falls while the partition clocks still run (one
+             cycle)
+HALT_CLOCK   partition clocks stopped with ``pwr_trk_en`` still high for 3
+             cycles, so that the regulator enable falls only after the clock
+             has stopped at the partitions' pins; then OFF
 ============ =================================================================
+
+STATUS shows ISOLATE, HALT_RESET and HALT_CLOCK as DRAIN (5).
+
+The sequence starts when CTRL.ENABLE is set, the configuration copies in the
+core domain have had their first full refresh and the synchronized
+``pwr_trk_good`` is low. The sequencer leaves OFF only while power-good is
+low, so that a power-good left over from the last power-down is never taken
+for a new one. ``pwr_trk_good`` must therefore fall after ``pwr_trk_en``
+falls.
+
+A clear of CTRL.ENABLE in ON starts DRAIN. A clear in POWER_UP, RESET or
+CLEAR abandons the power-up through ISOLATE, HALT_RESET and HALT_CLOCK. In
+these steps a control can only turn off, so an abandoned power-up never
+starts a partition clock or releases ``rst_trk_n``. Every write of 0 to
+CTRL.ENABLE powers the domain down, even when ENABLE is set again before the
+core copy shows the 0.
 
 The drain waits for the return queues, so a low ``verdict*_ready`` or
 ``evict_ready`` delays the power-down until the waiting verdicts and records
 are taken. The verdict and eviction credits that ``rst_trk_n`` loads at the
 next power-up then match the empty queues.
 
-The sequence starts when CTRL.ENABLE is set and the configuration copies in
-the core domain have had their first full refresh, and it powers down when
-CTRL.ENABLE is cleared. If the synchronized ``pwr_trk_good`` falls in any
-state but OFF, the clamps close at once, the top's return queues and credit
-counters are flushed, every tag still waiting is answered with a lost
-BYPASS verdict, and the sequencer goes to OFF and sets STATUS.FAULT. It then
-starts again only after CTRL.ENABLE is cleared and set again.
+If the synchronized ``pwr_trk_good`` falls in any state but OFF, the
+sequencer goes to ISOLATE at once. A flush pulse goes out with the closing of
+the clamps, 3 to 4 cycles after the pin changes (5 to 6 cycles at the
+clamps). The flush empties the top's return queues and credit counters, and
+every tag still waiting for the table is answered with a lost BYPASS
+verdict. The sequencer then takes HALT_RESET and HALT_CLOCK to OFF and sets
+STATUS.FAULT. FAULT is cleared at the next power-up, and the sequencer starts
+again only after CTRL.ENABLE has been written with 0.
 
-The sequencer leaves OFF only while the synchronized ``pwr_trk_good`` is low,
-so that a power-good left over from the last power-down is never taken for a
-new one. A clear of CTRL.ENABLE in POWER_UP, RESET or CLEAR abandons the
-power-up. The clamps stay closed, the partitions are reset and their clocks
-stopped, ``pwr_trk_en`` falls and the sequencer returns to OFF.
-
-While ``test_mode`` is 1, ``pwr_trk_en`` is forced high, the clamps are open,
-the partition clock gates are on and every reset is inactive, so scan chains
-pass through the partitions in every sequencer state. ``pwr_trk_good`` must
-be high before the first shift.
+While ``test_mode`` is 1, ``pwr_trk_en``, the clamp enable, the partition
+clock enables and ``rst_trk_n`` are forced on, and the core and ``hclk``
+resets are forced inactive, so scan chains pass through the partitions in
+every sequencer state. ``pwr_trk_good`` must be high before the first shift.
 
 Resets
 ------
@@ -505,47 +592,66 @@ edge that presents its verdict.
 Stage                                        Edge
 ============================================ ==============
 Input buffer                                 1
-Hash                                         2
-Dispatch (lane register)                     3
+Hash register (key fence)                    2
+Lane registers of dispatch                   3
 Distribution register beside the partition   4
+(also the skid buffer), tag written
 Partition request queue                      5
 SRAM samples the address (read cycle)        6 or 7
 Read register and signature compare          7 or 8
 Selection and forwarding                     8 or 9
 Check, update and verdict register           9 or 10
 Return register beside the partition         10 or 11
-Return queue and merge                       11 or 12
-Output register                              12 or 13
+Verdict return queue and merge               11 or 12
+Output buffer                                12 or 13
 ============================================ ==============
 
 The latency without contention is at most 13 cycles against a limit of 14,
-so one cycle is spare. A stage added anywhere on this path must be taken from
-that cycle.
+so one cycle is spare. The bench run latency measures 13. A stage added
+anywhere on this path must be taken from that cycle. A bypassed descriptor's
+tag is written with a bypass mark at edge 4, and its BYPASS verdict can enter
+an output buffer at edge 5.
 
-Inside the partition a segment's steps are counted from its read edge ``r``
-(6 or 7 above). Read and write cycles alternate, so ``r + 2`` and ``r + 4``
-are read edges and ``r + 1``, ``r + 3`` and ``r + 5`` are write edges.
+Inside the partition a segment's steps are counted from its read edge ``R``
+(6 or 7 above). Read and write cycles alternate, so ``R + 2`` and ``R + 4``
+are read edges and ``R + 1``, ``R + 3`` and ``R + 5`` are write edges.
 
 ========== ======================================================================
 Edge       Step
 ========== ======================================================================
-r          All nine macros sample the set address (ways) and the bucket
+R          All nine macros sample the set address (ways) and the bucket
            (counters).
-r + 1      Read registers beside each macro, signature compare.
-r + 2      Selection, with entries and counter values forwarded from the writes
-           in flight.
-r + 3      Check and update. Verdict, eviction record and alarm are registered
-           at the outputs.
-r + 5      Write-back of at most one way and the counter, in the next write cycle.
+R + 1      Read registers and signature match beside each macro.
+R + 2      Selection, with entries and counter values forwarded.
+R + 3      Check and update. Verdict, eviction record and alarm pulse are
+           registered.
+R + 4      Write-back register.
+R + 5      Write of at most one way and the counter.
 ========== ======================================================================
 
-The next segment can be read at ``r + 2``. If it belongs to the same set, the
-update registered at ``r + 3`` is forwarded into its selection at ``r + 4``,
-and its own check ends at ``r + 5``. The forwarded sequence update is
-therefore a loop of two cycles, which must close at SS. A segment read at
-``r + 4`` also reads before the write-back and is forwarded in the same way.
-The sweep reads and writes in write cycles, through the way ports that the
-write-back leaves idle.
+Forwarding and write-back
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A segment read at edge ``T`` finds every write up to ``T - 1`` in the macros.
+The segments read at ``T - 2`` (A) and ``T - 4`` (Z) are still in flight and
+are forwarded into its selection way by way. For each way, A's entry is used
+when A hit or inserted the same set and way, else Z's entry under the same
+condition, else the macro data. Counter values are forwarded by bucket in the
+same order. A taken pending-zero mark gives a count of 0.
+
+The forwarded sequence update from A is a loop of two cycles (check at
+``T + 1``, selection of the next segment at ``T + 2``), which must close at
+SS.
+
+Every segment that hits or inserts writes its way back, also when it is
+rejected, in which case the content is unchanged. A miss without an insert
+writes nothing. A write-back is dropped when the next segment, read two
+cycles later, hits or inserts the same set and way, because that segment
+writes the newer entry two cycles later. The dropped write frees the way's
+port for the sweep.
+
+The sweep reads and writes in write cycles, through way ports that no
+segment writes in that cycle (see `Aging`_).
 
 Throughput
 ----------
@@ -558,13 +664,12 @@ four segments a cycle, twice the offered rate. With connections spread evenly,
 each partition receives one request every four cycles, half of its rate.
 
 The distribution must still carry two requests a cycle to any two partitions,
-or both to one. Two broadcast lanes do this with about 2 x 171 wires along the
-north strip (request of 167 bits, valid and target partition). A lane for
-each partition and each input would need 16 x 171. Each lane carries one
-request a cycle and the request queue takes both lanes in one cycle, so
-dispatch never waits for a lane and two lanes give 2,000 per kilocycle. A
-pair waits only when it needs a skid buffer that is occupied, which the depth
-of the request queue makes rare.
+or both to one. Two broadcast lanes do this with about 2 x 151 wires along the
+north strip (request of 147 bits, valid and target partition). A lane for
+each partition and each input would need 16 x 151. Each lane carries one
+request a cycle and the request queue takes both lanes in one cycle, so two
+lanes give 2,000 per kilocycle. The queue depths below make a stall of the
+pair rare.
 
 Queue depths
 ------------
@@ -572,10 +677,12 @@ Queue depths
 =================================== ======= ==================================
 Queue                               Depth   Owner
 =================================== ======= ==================================
-Partition request queue             10      partition; credits held by the top
+Partition request queue             12      partition; credits held by the top
+Partition verdict queue             4       partition; slots reserved at issue
+Partition eviction queue            2       partition; slots reserved at issue
 Top verdict return queue            6       top; credits held by the partition
-Top eviction return queue           4       top; credits held by the partition
-Tag FIFO per partition              16      top
+Top eviction return queue           2       top; credits held by the partition
+Tag FIFO per partition              20      top
 Skid buffer per partition           1       top
 =================================== ======= ==================================
 
@@ -589,52 +696,76 @@ Edge       Step
 3          Dispatch takes a credit and loads the lane register.
 4          Distribution register beside the partition.
 5          Request queue.
-6          Earliest read cycle. The entry is freed and ``req_credit`` is
-           registered.
-7          Register beside the partition in the north strip.
+6          Earliest read cycle. The entry leaves the queue.
+7          ``req_credit`` pulses and is registered beside the partition.
 8          The credit crosses up to 700 um to the centre and updates the counter.
 9          Dispatch can take the credit again.
 ========== ======================================================================
 
 At the partition's full rate of one request every two cycles, three credits
-are in transit (6 / 2). Seven more entries hold the bursts of random traffic,
-in which two descriptors of one partition can arrive in one cycle and in
-several cycles running. The depth is 3 + 7 = 10.
+are in transit (6 / 2). The rest of the queue holds the bursts of random
+traffic, in which two descriptors of one partition can arrive in one cycle
+and in several cycles running. The tag FIFO holds the tag of every
+descriptor between dispatch and the exit of its verdict from the merge, so
+it must hold a burst to one partition as well. Random traffic brings bursts
+of 19 to 21 descriptors to one partition within 40 cycles. The burst
+statistics set the final depths of 12 and 20, measured by the bench run
+workload over seeds 1 to 8:
 
-A verdict slot is taken when a request leaves the request queue at ``r`` and
-comes back through the verdict credit.
+================ ============ ==================================================
+Request queue    Tag FIFO     Descriptors per kilocycle, seeds 1 to 8
+================ ============ ==================================================
+10               16           1,998 or 1,999 on five seeds, 2,000 on three
+12               16           no better than 10 and 16
+10               20           1,999 on three seeds
+12               20           2,000 on every seed
+================ ============ ==================================================
 
-========== ======================================================================
-Edge       Step
-========== ======================================================================
-r          The request enters the pipeline and takes a verdict slot.
-r + 3      Verdict register at the partition output.
-r + 4      Return register beside the partition.
-r + 5      Return queue at the centre, after up to 700 um.
-r + 6      Earliest move to an output register. The slot is freed and the
-           credit registered.
-r + 7      Register beside the partition.
-r + 8      ``verdict_credit`` updates the partition's counter.
-r + 10     Next read edge that can take the slot.
-========== ======================================================================
+A request takes a slot in the partition's verdict queue when it enters the
+pipeline at ``R``, and the slot is freed when the verdict leaves the
+partition, at ``R + 3`` at the earliest. At full rate two slots are in use.
+The other two hold verdicts that wait for credits from the top.
 
-A slot is away for 10 cycles, which is five read cycles at full rate. The
-verdict return queue holds 5 + 1 = 6, and the spare slot lets a verdict wait
-one read cycle at the merge before the partition slows.
+A credit of the top's verdict return queue is taken when a verdict leaves
+the partition. It comes back through the return register, the return queue,
+the move to an output buffer, the credit register and the register beside
+the partition, about seven cycles later. Four credits cover that loop at
+full rate, and the two spare let verdicts wait at the merge before the
+partition's verdict queue fills.
 
-Every request also reserves an eviction slot, because its check decides
-whether it displaces a live entry. A request that sends no record releases
-its slot at the check (``r + 3``), so such requests hold only two slots at
-full rate. A record's slot comes back from the eviction merge at the east
-end, which for partition 0 is a loop of about 12 cycles (estimate). The
-eviction output carries one record a cycle for all eight partitions, one
-every eight cycles for each on average, and four slots sustain that over a
-loop of up to 32 cycles. A partition that displaces a live entry with every
-segment is limited to four records a loop, about one every three cycles at
-partition 0 (estimate).
+Every request also reserves a slot in the partition's eviction queue,
+because its check decides whether it displaces a live entry. A request that
+sends no record frees its slot at the check (``R + 3``), so such requests
+hold at most two slots at full rate. A record's credit comes back from the
+eviction merge at the east end over a loop of about 12 cycles (estimate).
+Two credits per partition give each partition one record every 6 cycles,
+which is 1.3 records a cycle over eight partitions, above the one record a
+cycle of the single eviction output.
 
-The tag FIFO holds the tag of every descriptor between dispatch and the exit
-of its verdict from the return queue. Such a descriptor holds either a request
-credit (at most 10) or a verdict slot (at most 6), so 16 tags cover every
-descriptor in flight to the table. Dispatch still checks the room in the FIFO
-before it takes a pair.
+Size
+----
+
+Both levels are counted in cells after synthesis, the top without its
+partitions. The partition is built
+with ``WAYS`` = 8.
+
+========================== ============ ============= ===========
+Level                      Cells        Logic cells   Flip-flops
+========================== ============ ============= ===========
+``conntrack_partition``    22,174       19,788        4,371
+``conntrack_top`` (own)    40,571       38,510        12,231
+========================== ============ ============= ===========
+
+The partition at 8 ways is the nearest to the plan's 22,000 cells and holds
+2,048 connections, so ``WAYS`` stays 8. Builds with 6 and 7 ways pass lint
+and were not synthesized.
+
+The top is well above the plan's estimate of 14,000 instances and inside the
+specification's ceiling of 42,000 logic cells at synthesis (1.5 x 28,000).
+The estimate left out the storage, about 12,000 flip-flops in the input
+buffer (896), the distribution registers (2,352), the tag FIFOs and the
+eviction queues. Every flip-flop maps to a ``DFFHQNx1`` and an inverter,
+because the ASAP7 scan flip-flops have only a QN output. The top figure was
+taken with request queues of 10 and tag FIFOs of 16 entries, so it is to be
+measured again at the depths above. The control unit (``domain_control``)
+alone has 4,159 cells, 891 of them flip-flops.
