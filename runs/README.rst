@@ -1,0 +1,23 @@
+Runs
+====
+
+Each row is one run of the flow at the full size of its level, timed at the
+SS corner with OCV derates and clock uncertainty, before any clock tree
+(ideal clocks). Hold, routing overflow and DRC need a clock tree and a
+routed layout, which no run has reached yet. Area is the placed standard-cell
+area that OpenROAD reports with the core utilization.
+
+============ =========== ========== ================ ========= ========== ====== ========= ===== =====================
+Run          Level       Commit     Stage            WNS (ps)  TNS (ps)   Hold   Overflow  DRC   Area
+============ =========== ========== ================ ========= ========== ====== ========= ===== =====================
+partition-1  partition   4e12523    detailed place   -50.3     -222.8     none   none      none  15,081 um2, 52%
+partition-2  partition   b752ddb    detailed place   -125.4    -780.4     none   none      none  15,289 um2, 53%
+partition-3  partition   b416906    detailed place   +1.2      0          none   none      none  15,292 um2, 53%
+top-1        top         da7cddb    detailed place   -155.2    -5,544.2   none   none      none  251,594 um2, 58%
+============ =========== ========== ================ ========= ========== ====== ========= ===== =====================
+
+Records of the runs that decided something:
+
+- `partition_threshold.rst`: the configuration input that fed a 32-bit
+  decrement (partition-1 to partition-3).
+- `workload_depths.rst`: the queue depths that hold two descriptors a cycle.

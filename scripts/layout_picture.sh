@@ -1,0 +1,16 @@
+#!/bin/bash
+# usage: layout_picture.sh ODB PNG WIDTH ASPECT [EXTRA_LEF...]
+set -euo pipefail
+
+odb=$1
+png=$2
+width=$3
+aspect=$4
+shift 4
+
+work=$(mktemp -d)
+echo "read_db $odb; write_def $work/layout.def" > "$work/def.tcl"
+openroad -no_init -exit "$work/def.tcl" > "$work/def.log" 2>&1
+DEF=$work/layout.def PNG=$png WIDTH=$width ASPECT=$aspect EXTRA_LEF="$*" \
+  klayout -zz -r scripts/layout_picture.py
+rm -rf "$work"
