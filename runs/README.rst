@@ -10,11 +10,15 @@ area that OpenROAD reports with the core utilization.
 ============ =========== ========== ================ ========= ========== ====== ========= ===== =====================
 Run          Level       Commit     Stage            WNS (ps)  TNS (ps)   Hold   Overflow  DRC   Area
 ============ =========== ========== ================ ========= ========== ====== ========= ===== =====================
-partition-1  partition   4e12523    detailed place   -50.3     -222.8     none   none      none  15,081 um2, 52%
+partition-1  partition   b269b42*   detailed place   -50.3     -222.8     none   none      none  15,081 um2, 52%
 partition-2  partition   b752ddb    detailed place   -125.4    -780.4     none   none      none  15,289 um2, 53%
 partition-3  partition   b416906    detailed place   +1.2      0          none   none      none  15,292 um2, 53%
-top-1        top         da7cddb    detailed place   -155.2    -5,544.2   none   none      none  251,594 um2, 58%
+top-1        top         da7cddb*   detailed place   -155.2    -5,544.2   none   none      none  251,594 um2, 58%
 ============ =========== ========== ================ ========= ========== ====== ========= ===== =====================
+
+A commit marked with * is the RTL of that commit run by flow scripts that were
+committed later (in 0b96a79 and da7cddb), so the run cannot be repeated
+exactly from it.
 
 Records of the runs that decided something:
 

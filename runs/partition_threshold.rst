@@ -28,10 +28,11 @@ segment, pass unchanged.
 =========== ============= ============= ===========
 Run         Commit        WNS (ps)      TNS (ps)
 =========== ============= ============= ===========
-partition-1 4e12523       -50.3         -222.8
+partition-1 b269b42*      -50.3         -222.8
 partition-2 b752ddb       -125.4        -780.4
 partition-3 b416906       +1.2          0
 =========== ============= ============= ===========
 
-Not checked: hold, which needs the clock tree, and the same paths after
+The run marked with * used flow scripts from the working tree that were
+committed later. Not checked: hold, which needs the clock tree, and the same paths after
 routing.
