@@ -4,8 +4,8 @@ Connection-tracking domain: design review
 The plan of the connection-tracking domain was reviewed before any design
 work by reading it against the requirements. Each finding was worked through
 a concrete case, step by step, and shown to fail. The plan was then changed
-as stated below. Every finding is covered by a testbench run (named by its
-``+test=`` value), a model check or one of the project's scripts. The
+as stated below. Each finding names the testbench run (by its ``+test=``
+value), model check or script that checks it. The
 connection model is a Murphi model of the connection state machine against
 every segment class. The pipeline model is a Murphi model of the partition's
 read-modify-write pipeline, cycle by cycle, at one set, two ways and two
