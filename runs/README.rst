@@ -14,6 +14,7 @@ partition-1  partition   b269b42*   detailed place   -50.3     -222.8     none  
 partition-2  partition   b752ddb    detailed place   -125.4    -780.4     none   none      none  15,289 um2, 53%
 partition-3  partition   b416906    detailed place   +1.2      0          none   none      none  15,292 um2, 53%
 top-1        top         da7cddb*   detailed place   -155.2    -5,544.2   none   none      none  251,594 um2, 58%
+top-2        top         b416906    detailed place   -176.8    -5,932.9   none   none      none  252,187 um2, 58%
 ============ =========== ========== ================ ========= ========== ====== ========= ===== =====================
 
 A commit marked with * is the RTL of that commit run by flow scripts that were
@@ -25,3 +26,6 @@ Records of the runs that decided something:
 - `partition_threshold.rst`: the configuration input that fed a 32-bit
   decrement (partition-1 to partition-3).
 - `workload_depths.rst`: the queue depths that hold two descriptors a cycle.
+- `top_placement.rst`: the first placements of the top.
+
+Worst setup paths of partition-3 and top-2 are in `excerpts/`.
