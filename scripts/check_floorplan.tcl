@@ -192,7 +192,7 @@ if {[info exists macro_row]} {
 
 # scan chains: from each scan input through flops to its scan output
 # the scan input of the next flop, past buffers and inverters
-proc next_hop {net {depth 8}} {
+proc next_hop {net {depth 64}} {
   foreach term [$net getITerms] {
     if {[[$term getMTerm] getName] eq "SI" && [string match SDFH* [[[$term getInst] getMaster] getName]]} {
       return $term
@@ -263,7 +263,7 @@ foreach chain $scan_chains {
     incr length
     set net [[$inst findITerm QN] getNet]
   }
-  if {$net eq "NULL" || ![reaches_port $net $scan_out 4]} {
+  if {$net eq "NULL" || ![reaches_port $net $scan_out 64]} {
     fail scan "chain $scan_in breaks after $length flops before $scan_out"
   } elseif {$length == 0} {
     fail scan "chain $scan_in -> $scan_out holds no flop"
@@ -278,7 +278,7 @@ foreach passage $scan_passages {
   lassign [split $block_pin /] inst_name pin_name
   set inst [$block findInst $inst_name]
   if {$inst eq "NULL" || [[$inst findITerm $pin_name] getNet] ne $in_net ||
-      ![reaches_port [[$inst findITerm [lindex [split $block_out /] 1]] getNet] $scan_out 4]} {
+      ![reaches_port [[$inst findITerm [lindex [split $block_out /] 1]] getNet] $scan_out 64]} {
     fail scan "$scan_in does not pass through $inst_name to $scan_out"
   } else {
     pass scan "$scan_in passes through $inst_name to $scan_out"

@@ -24,13 +24,14 @@ add_pdn_connect -grid strips -layers {M7 M8}
 add_pdn_connect -grid strips -layers {M8 M9} -cut_pitch {0.114 0.114}
 
 # Partitions: M7 straps on their M6 pins, M8 and M9 above, switched rail and
-# ground. The M8 straps sit at offsets where the strips' grid has no strap in
-# the channels, so that the switched rail's bridges across them meet no other net.
-set partition_offset 8.4
+# ground. On M8 the ground straps lie in line with the strips' ground straps in
+# the channels and the switched rail between the strips' straps, so that
+# bridges across the channels join the grounds and meet no other net.
+set partition_offset 5.2
 define_pdn_grid -name partitions -macro -cells conntrack_partition -voltage_domains Core -halo {0 0 0 0}
 add_pdn_stripe -grid partitions -layer M7 -width 0.544 -spacing 0.48 -pitch $strap_pitch -offset 2.0 -nets {VDD_TRK VSS}
 add_pdn_stripe -grid partitions -layer M8 -width 1.6 -spacing 1.6 -pitch $strap_pitch -offset $partition_offset \
-  -nets {VDD_TRK VSS}
+  -nets {VSS VDD_TRK}
 add_pdn_stripe -grid partitions -layer M9 -width 1.6 -spacing 1.6 -pitch 25.0 -offset 5.0 -nets {VDD_TRK VSS}
 add_pdn_connect -grid partitions -layers {M6 M7} -cut_pitch {0.078 0.078}
 add_pdn_connect -grid partitions -layers {M7 M8}
@@ -38,8 +39,9 @@ add_pdn_connect -grid partitions -layers {M8 M9} -cut_pitch {0.114 0.114}
 
 pdngen
 
-# the switched rail's M8 straps cross the channels, so that the eight grids form one mesh
+# M8 straps across the channels: the eight grids form one mesh
 bridge_strap_gaps VDD_TRK M8 20
+bridge_strap_gaps VSS M8 20
 
 # pins on the M9 straps, where the bumps land
 pins_on_straps {VDD VDD_TRK VSS} M9

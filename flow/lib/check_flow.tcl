@@ -31,14 +31,17 @@ if {$read_failed} {
 
 # OpenSTA passes no clock edge through an ICG whose SE is held at 1, so in shift
 # mode the registers behind clock gates and all that only they drive are
-# untimed here; sign-off times them. A scan flop with SE held at 1 captures SI
-# alone, so its D pin is no endpoint in that mode.
+# untimed here; sign-off times them. A gate that case analysis holds closed
+# (the domain-off mode's return registers) stops its registers, which then
+# launch nothing. A scan flop with SE held at 1 captures SI alone, so its D pin
+# is no endpoint in that mode.
 proc collect_held_gates {} {
   global held_registers
   set held_registers {}
   foreach gate [get_cells -quiet -filter "ref_name =~ ICG*" *] {
-    set enable [get_pins -of_objects $gate -filter "lib_pin_name == SE"]
-    if {[sta::pin_sim_logic_value $enable] ne "1"} continue
+    set test_enable [sta::pin_sim_logic_value [get_pins -of_objects $gate -filter "lib_pin_name == SE"]]
+    set enable [sta::pin_sim_logic_value [get_pins -of_objects $gate -filter "lib_pin_name == ENA"]]
+    if {$test_enable ne "1" && !($test_enable eq "0" && $enable eq "0")} continue
     set gated [[[sta::sta_to_db_inst $gate] findITerm GCLK] getNet]
     if {$gated eq "NULL"} continue
     foreach term [$gated getITerms] {
@@ -52,7 +55,7 @@ proc behind_held_gate {inst} {
   return [dict exists $held_registers [$inst getName]]
 }
 
-proc excused_in_shift {pin_name} {
+proc excused_by_held_gates {pin_name shift_mode} {
   set pin [sta::find_pin $pin_name]
   if {$pin eq "NULL"} {
     return 0
@@ -61,7 +64,7 @@ proc excused_in_shift {pin_name} {
     set inst [sta::sta_to_db_inst [$pin instance]]
     if {[string match SDFH* [[$inst getMaster] getName]]} {
       set held_scan [expr {[sta::pin_sim_logic_value [sta::find_pin [get_full_name [$pin instance]]/SE]] eq "1"}]
-      if {[file tail $pin_name] eq "D" && $held_scan} {
+      if {$shift_mode && [file tail $pin_name] eq "D" && $held_scan} {
         return 1
       }
       if {[behind_held_gate $inst]} {
@@ -87,11 +90,9 @@ proc excused_in_shift {pin_name} {
 set scan_enables [get_pins -quiet -of_objects [get_cells -quiet -filter "ref_name =~ SDFH*" *] -filter "lib_pin_name == SE"]
 set shift_mode [expr {[llength $scan_enables] && [sta::pin_sim_logic_value [lindex $scan_enables 0]] eq "1"}]
 collect_held_gates
-puts "check: [clock format [clock seconds] -format %T] check_setup"
 sta::redirect_string_begin
 check_setup -verbose
 set setup_text [string trim [sta::redirect_string_end]]
-puts "check: [clock format [clock seconds] -format %T] check_setup done"
 set gated 0
 set other {}
 set section ""
@@ -101,7 +102,7 @@ foreach line [split $setup_text \n] {
   } elseif {[string match Warning* $line]} {
     set section other
     lappend other $line
-  } elseif {$section eq "unconstrained" && $shift_mode && [excused_in_shift [string trim $line]]} {
+  } elseif {$section eq "unconstrained" && [excused_by_held_gates [string trim $line] $shift_mode]} {
     incr gated
   } elseif {$section eq "unconstrained"} {
     lappend other "unconstrained endpoint [string trim $line]"
@@ -115,7 +116,7 @@ if {$read_failed} {
   fail constrained "check_setup: [llength $other] items, first: [lindex $other 0]"
   puts [join [lrange $other 0 30] \n]
 } else {
-  pass constrained "check_setup is clean in $sdc[expr {$gated ? ", less $gated endpoints of the shift mode that OpenSTA leaves untimed" : ""}]"
+  pass constrained "check_setup is clean in $sdc[expr {$gated ? ", less $gated endpoints behind clock gates that the mode holds" : ""}]"
 }
 
 if {![info exists ::env(CHECK_LAYOUT)]} {

@@ -156,7 +156,8 @@ proc order_by_location {insts start} {
   return $ordered
 }
 
-# chains: {scan_in scan_out clock} triples; flops of each clock form one chain
+# chains: {scan_in scan_out clock} triples; flops of each clock form one chain,
+# which ends on no flop whose name matches avoid_last
 proc scan_stitch {chains {avoid_last {}}} {
   set block [ord::get_db_block]
   array set by_clock {}
@@ -174,7 +175,7 @@ proc scan_stitch {chains {avoid_last {}}} {
     unset by_clock($clock)
 
     # a chain must not end on a synchronizer's first stage
-    while {[lindex $ordered end] in $avoid_last && [llength $ordered] > 1} {
+    for {set tries 0} {$tries < [llength $ordered] && [matches_any [[lindex $ordered end] getName] $avoid_last]} {incr tries} {
       set ordered [linsert [lrange $ordered 0 end-1] end-1 [lindex $ordered end]]
     }
 
@@ -201,6 +202,15 @@ proc scan_stitch {chains {avoid_last {}}} {
     error "scan: [llength $by_clock($clock)] flops on clock '$clock' belong to no chain"
   }
   return $report
+}
+
+proc matches_any {name patterns} {
+  foreach pattern $patterns {
+    if {[string match $pattern $name]} {
+      return 1
+    }
+  }
+  return 0
 }
 
 # a flop whose QN drives nothing gets a net of its own for the chain
