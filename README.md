@@ -19,7 +19,8 @@ check that needs a layout has been run.
 Bench figures come from `signoff run --only bench` at commit b416906. Flow
 figures come from the runs partition-3 and top-2 in `runs/README.rst`, both at
 commit b416906. Cell counts are signoff's size check on those runs' synthesized
-netlists.
+netlists. The partition's utilization and SLVT share come from the CI run at
+commit f5e037c, the same RTL.
 
 | Target | Limit | Measured | Status |
 |---|---|---|---|
@@ -32,10 +33,10 @@ netlists.
 | Top setup slack after detailed placement, SS, ideal clocks | no worse than -59 ps | -176.8 ps (TNS -5,933 ps) | open |
 | Setup and hold in all modes, signed off | no violation | not run | open |
 | Static IR drop, VDD and VDD_TRK | 3% at 1.25 x peak | not run | open |
-| SLVT share at each level | at most 28% | partition 9.7%, top 8.8% | met at placement |
+| SLVT share at each level (scripts/check_vt_share.tcl) | at most 28% | partition 9.3%, top 8.8% | met at placement |
 | Power-sequence simulation, RTL (`make power-sequence`) | no unknown at top outputs, bypass continues | pass | met on RTL |
 | Four-state reset simulation, RTL (`make four-state`) | no control output unknown after reset | pass | met on RTL |
-| Partition utilization | 52% | 53% (partition-3) | met |
+| Partition utilization (scripts/check_floorplan.tcl) | 52% (52 +- 2 held) | 52.93% | met |
 | Mutants caught | 85% of 30 | partition 63%, top 77% | open |
 
 ## What is closed and what is open
@@ -74,7 +75,9 @@ needs, with OpenROAD, Yosys, Verilator and Icarus Verilog. CI runs
 
 It runs `signoff run --only lock,design,bench,mutants` on both levels, the
 partition flow through placement with its constraint, macro, supply,
-floorplan and scan checks, and `signoff run --early` on both levels.
+floorplan and scan checks (each also run on a bad case that it must fail),
+and `signoff run --early` on both levels. On a 15-core machine it took 19
+minutes from an empty build at commit f5e037c.
 
 Other targets:
 
