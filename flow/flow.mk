@@ -37,6 +37,9 @@ define run_openroad
 	  { tail -40 $(2)/logs/$(4).log; false; }
 endef
 
+# a block's own script for a stage where it has one, else the library's
+stage_script = $(firstword $(wildcard flow/$(1)/stage_$(2).tcl) flow/lib/$(2).tcl)
+
 # $(call block_rules,block,out,prefix,picture aspect,block lefs,block layouts)
 define block_rules
 $(2)/synth.stamp: designs/$(1).json $$(shell python3 scripts/design_files.py designs/$(1).json) \
@@ -70,26 +73,26 @@ $(2)/dplace.stamp: $(FLOW_LIBRARY) flow/lib/dplace.tcl flow/$(1)/setup.tcl \
 $(2)/3_dplace.odb: $(2)/3_place.odb $(2)/dplace.stamp
 	$$(call run_openroad,$(1),$(2),flow/lib/dplace.tcl,dplace)
 
-$(2)/cts.stamp: $(FLOW_LIBRARY) flow/lib/built.tcl flow/lib/cts.tcl flow/lib/scan.tcl flow/$(1)/setup.tcl \
-  flow/$(1)/clock.tcl $$(wildcard constraints/$(1)/*.sdc) FORCE
+$(2)/cts.stamp: $(FLOW_LIBRARY) flow/lib/built.tcl $$(call stage_script,$(1),cts) flow/lib/scan.tcl flow/$(1)/setup.tcl \
+  flow/$(1)/clock.tcl $$(wildcard constraints/$(1)/*.sdc) $(patsubst %.lef,%_SS.lib,$(5)) FORCE
 	$$(content_stamp)
 
 $(2)/4_cts.odb: $(2)/3_dplace.odb $(2)/cts.stamp
-	$$(call run_openroad,$(1),$(2),flow/lib/cts.tcl,cts)
+	$$(call run_openroad,$(1),$(2),$$(call stage_script,$(1),cts),cts)
 
-$(2)/groute.stamp: $(FLOW_LIBRARY) flow/lib/built.tcl flow/lib/groute.tcl flow/$(1)/setup.tcl \
+$(2)/groute.stamp: $(FLOW_LIBRARY) flow/lib/built.tcl $$(call stage_script,$(1),groute) flow/$(1)/setup.tcl \
   $$(wildcard flow/$(1)/route.tcl) $$(wildcard constraints/$(1)/*.sdc) FORCE
 	$$(content_stamp)
 
 $(2)/5_groute.odb: $(2)/4_cts.odb $(2)/groute.stamp
-	$$(call run_openroad,$(1),$(2),flow/lib/groute.tcl,groute)
+	$$(call run_openroad,$(1),$(2),$$(call stage_script,$(1),groute),groute)
 
-$(2)/route.stamp: $(FLOW_LIBRARY) flow/lib/built.tcl flow/lib/route.tcl flow/$(1)/setup.tcl \
+$(2)/route.stamp: $(FLOW_LIBRARY) flow/lib/built.tcl $$(call stage_script,$(1),route) flow/$(1)/setup.tcl \
   $$(wildcard flow/$(1)/route.tcl) $$(wildcard constraints/$(1)/*.sdc) FORCE
 	$$(content_stamp)
 
 $(2)/5_route.odb: $(2)/5_groute.odb $(2)/route.stamp
-	$$(call run_openroad,$(1),$(2),flow/lib/route.tcl,route)
+	$$(call run_openroad,$(1),$(2),$$(call stage_script,$(1),route),route)
 
 $(2)/spef.stamp: $(FLOW_LIBRARY) flow/lib/built.tcl flow/lib/spef.tcl flow/$(1)/setup.tcl \
   $$(wildcard constraints/$(1)/*.sdc) FORCE

@@ -1,16 +1,9 @@
-# Global and detailed routing of the top in one session, without the
-# library's timing repair, which is left to the routed database.
+# Detailed routing of the top from its global routes, without the library's
+# timing repair, which is left to the routed database.
 source flow/lib/common.tcl
 source flow/lib/built.tcl
 
-load_built_stage $out_dir/4_cts.odb
-
-set_global_routing_layer_adjustment $min_routing_layer-$max_routing_layer 0.25
-global_route -congestion_iterations 100 -congestion_report_file $out_dir/5_groute.congestion.rpt -verbose
-estimate_parasitics -global_routing
-report_stage_timing 5_groute
-report_corners 5_groute
-write_stage 5_groute
+load_built_stage $out_dir/5_groute.odb
 
 # fill and decap before detailed routing, of the neighbours' flavour
 set fill_cells {}
