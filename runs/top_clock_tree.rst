@@ -1,0 +1,65 @@
+Top: clock tree
+===============
+
+The top's clock tree was built twice from the placement of run top-7. Both
+runs read the partition's insertion delay from the partition's slow view and
+time the top at SS with the views of the eight placements.
+
+top-8 (commit bcbec96) let OpenROAD's tree builder grow the tree of the
+strips from the ``clk_core`` port. The builder treated the 290 clock gates as
+a tree of their own and delayed the ungated registers by chains of up to 29
+buffers to meet them. It also left unbuffered wires of several hundred
+micrometres across the 6:1 strip. Registers were clocked from 1,270 to
+1,852 ps. Setup missed by 421.7 ps and hold by 413.7 ps.
+
+The worst path of top-8 shows both faults. The launching register is clocked
+at 1,845.6 ps, through 29 delay buffers and a leaf buffer whose wire alone
+takes 433 ps. The capturing clock gate is clocked at 1,231.8 ps::
+
+     24.32  779.92 ^ delaybuf_262_clk_core/Y (BUFx12_ASAP7_75t_L)
+    ...
+    433.14 1844.55 ^ clkbuf_leaf_156_clk_core_regs/Y (BUFx8_ASAP7_75t_L)
+      1.02 1845.57 ^ u_verdict_merge.g_stream[1].u_return_queue.count[0]$_SDFF_PP0_/CLK
+    ...
+      1.08 2407.84 ^ _55498_/CLK (ICGx1_ASAP7_75t_R)
+           -421.66   slack (VIOLATED)
+
+top-9 (commit 3a2c775) builds the upper tree itself. Each strip has an H-tree
+four levels deep with a buffer at least every 100 um, so that its 16 leaves
+lie the same length of wire from the root. The south strip's tree hangs from
+a chain down the channel at the centre of the partition row. In each
+sixteenth of a strip the registers and the clock gates get taps of their
+own. Each clock gate moves to the centre of its registers; the two gates
+whose registers spread over more than 300 um are cloned. The builder grows
+only the local trees under the taps and the clock gates. Each partition's
+clock gate has a chain of its own from the root. Delay buffers then go in
+ahead of each strip's tree, where all its registers share them, and ahead of
+each tap and clock gate, until every group of registers is clocked with the
+partitions' registers.
+
+Before the delay buffers, the groups' mean clock arrivals ran from 572.7 ps
+(the clock gates of partitions 3 and 4, beside the port, with the
+partition's 292.4 ps added) to 1,189.5 ps (partition 7 at the east end).
+After 1,567 delay buffers they lie between 1,244.8 and 1,282.6 ps.
+
+=============== ============= ============= ============ ============
+Run             Setup WNS     Setup TNS     Hold WNS     Hold TNS
+=============== ============= ============= ============ ============
+top-8           -421.7 ps     -72,502 ps    -413.7 ps    -409,996 ps
+top-9           -318.6 ps     -6,083 ps     -155.8 ps    -95,365 ps
+=============== ============= ============= ============ ============
+
+The worst setup paths of top-9 now end at the enables of the clock gates
+``_55654_``, ``_55659_`` and ``_55660_``. Their enables come from the
+dispatch logic and from the ``desc1_valid`` input. A clock gate is clocked
+before its registers by its own delay and its tree, so its enable has that
+much less of the cycle. The hold misses are between groups whose delay
+buffers are not shared, where the 5% derates of the constraints act on about
+1,250 ps of separate clock path.
+
+What the next tree should change, from these paths: fewer delay buffers
+outside the shared part of each strip's tree, which needs the partitions'
+clock gates fed earlier than the strips' leaves rather than the strips
+delayed to the partitions; and enables of the three clock gates that arrive
+earlier, which is a change of the dispatch RTL or of where its logic is
+placed.
