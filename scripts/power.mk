@@ -12,7 +12,8 @@ power-sequence-bad:
 	! scripts/power_sequence.sh $(POWER_DIR)/sequence_bad +open_clamp
 	grep -q "^POWER-SEQUENCE FAIL" $(POWER_DIR)/sequence_bad/power_sequence.log
 
-# NETLIST names the netlists of the top and the partition, or files that list them
+# NETLIST names the top's netlist, or a file that lists netlists. The
+# partitions run as RTL unless the partition's netlist is named as well.
 power-sequence-netlist:
 	@test -n "$(NETLIST)" || (echo "power-sequence-netlist needs NETLIST=..."; false)
 	scripts/power_sequence.sh $(POWER_DIR)/sequence_netlist $(foreach item,$(NETLIST),--netlist $(item))

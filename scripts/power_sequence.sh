@@ -1,6 +1,7 @@
 #!/bin/bash
 # usage: power_sequence.sh OUTDIR [--netlist FILE]... [--define NAME[=VALUE]]... [plusargs...]
-# FILE is a netlist (.v) or a list of netlists, one a line.
+# FILE is a netlist (.v) or a list of netlists, one a line. The partitions
+# run as RTL unless one of them holds conntrack_partition.
 set -euo pipefail
 
 out=$1
@@ -29,17 +30,34 @@ if [ -z "$netlists" ]; then
   modules=$(ls rtl/common/*.sv rtl/partition/*.sv rtl/top/*.sv | grep -v '_pkg.sv$')
   design="$packages $modules $macros sim/cells/*.v"
 else
-  # The kit's models exist for the R flavour only. The L and SL flavours
-  # are the same functions, so renamed copies stand in for them.
+  # The kit's models exist for the R flavour only, and their flops change
+  # output in the same time step as their clock. Each flavour gets its own
+  # copy here, with 10 ps from clock to output, so that the buffers of a
+  # clock tree cannot let a flop see data launched by the same edge.
   cells="$out/cells"
   mkdir -p "$cells"
-  models=$(ls "$FLOW_HOME"/platforms/asap7/verilog/stdcell/asap7sc7p5t_*.v)
   for flavour in R L SL; do
-    for model in $models; do
-      sed -e "s/_ASAP7_75t_R\b/_ASAP7_75t_${flavour}/g" "$model" > "$cells/${flavour}_$(basename "$model")"
+    for model in "$FLOW_HOME"/platforms/asap7/verilog/stdcell/asap7sc7p5t_*.v; do
+      sed -E -e "s/_ASAP7_75t_R\b/_ASAP7_75t_${flavour}/g" \
+        -e 's/^\tbuf \((QN?), (int_fwire_IQN?)\);/\tbuf #(0.01) (\1, \2);/' \
+        "$model" > "$cells/${flavour}_$(basename "$model")"
     done
   done
-  design="$netlists $macros $cells/R_*.v $cells/L_*.v $cells/SL_*.v"
+
+  # physical-only cells of a routed netlist
+  : > "$cells/physical.v"
+  for cell in $(awk '$1 ~ /^(TAPCELL|FILLER|DECAP)[A-Za-z0-9]*_ASAP7_75t_/ {print $1}' $netlists | sort -u); do
+    echo "module $cell; endmodule" >> "$cells/physical.v"
+  done
+
+  # Without a netlist of their own the partitions run as RTL, since the run
+  # judges the top's clamps and bypass while the partitions are off.
+  partition=""
+  if ! grep -q "^module conntrack_partition\b" $netlists; then
+    partition="rtl/common/conntrack_pkg.sv rtl/partition/partition_pkg.sv
+      $(ls rtl/common/*.sv rtl/partition/*.sv | grep -v '_pkg.sv$')"
+  fi
+  design="$partition $netlists $macros $cells/*.v"
   defines+=("-DNETLIST")
 fi
 

@@ -124,6 +124,10 @@ module power_sequence_tb;
   localparam int ON_CYCLES = 1200;
   localparam int SEQUENCE_LIMIT = 4000;
   localparam int DRAIN_LIMIT = 1000;
+  localparam int RUN_LIMIT = 20000;
+
+  // wait states of one AHB transfer, in hclk cycles
+  localparam int AHB_WAIT_LIMIT = 256;
 
   logic         clk_core = 1'b0;
   logic         hclk = 1'b0;
@@ -190,9 +194,13 @@ module power_sequence_tb;
   int           clamp_errors;
   logic [143:0] clamped [0:7];
   int           errors;
+  int           core_cycles;
 
   always #(CORE_HALF_NS) clk_core = ~clk_core;
   always #(HCLK_HALF_NS) hclk = ~hclk;
+
+  initial core_cycles = 0;
+  always @(posedge clk_core) core_cycles++;
 
   conntrack_top dut (
     .clk_core       (clk_core),
@@ -490,6 +498,21 @@ module power_sequence_tb;
     end
   end
 
+  // bounded wait for HREADYOUT
+  task automatic wait_ready(input logic [11:0] address);
+    int waited;
+    waited = 0;
+    while (ahb_hreadyout !== 1'b1 && waited < AHB_WAIT_LIMIT) begin
+      @(negedge hclk);
+      #(SAMPLE_NS);
+      waited++;
+    end
+    if (waited >= AHB_WAIT_LIMIT) begin
+      $display("ERROR %0t: HREADYOUT stayed %b for %0d cycles at 0x%03h", $time, ahb_hreadyout, waited, address);
+      errors++;
+    end
+  endtask
+
   // one AHB-Lite single transfer, driven at the falling edge of hclk
   task automatic ahb_transfer(input logic write, input logic [11:0] address,
                               input logic [31:0] write_data, output logic [31:0] read_data);
@@ -499,10 +522,7 @@ module power_sequence_tb;
     ahb_htrans = 2'b10;
     ahb_hwrite = write;
     #(SAMPLE_NS);
-    while (ahb_hreadyout !== 1'b1) begin
-      @(negedge hclk);
-      #(SAMPLE_NS);
-    end
+    wait_ready(address);
 
     // data phase
     @(negedge hclk);
@@ -510,10 +530,7 @@ module power_sequence_tb;
     ahb_htrans = 2'b00;
     ahb_hwdata = write ? write_data : 32'd0;
     #(SAMPLE_NS);
-    while (ahb_hreadyout !== 1'b1) begin
-      @(negedge hclk);
-      #(SAMPLE_NS);
-    end
+    wait_ready(address);
     read_data = ahb_hrdata;
     if (ahb_hresp !== 1'b0) begin
       $display("ERROR %0t: AHB %s of 0x%03h got an error response", $time, write ? "write" : "read", address);
@@ -634,9 +651,10 @@ module power_sequence_tb;
     if (up_cycles >= SEQUENCE_LIMIT) begin
       $display("ERROR %0t: the domain did not reach ON within %0d cycles", $time, SEQUENCE_LIMIT);
       errors++;
+    end else begin
+      $display("%0t: domain ON after about %0d cycles", $time, up_cycles);
     end
     phase = PHASE_ON;
-    $display("%0t: domain ON after about %0d cycles", $time, up_cycles);
 
     // on, with traffic
     wait_core(ON_CYCLES);
@@ -646,14 +664,17 @@ module power_sequence_tb;
     phase = PHASE_POWER_DOWN;
     ahb_write(ADDRESS_CTRL, 32'd0);
     wait_state(STATE_OFF, down_cycles);
-    while (pwr_trk_en !== 1'b0 || pwr_trk_good !== 1'b0)
+    while ((pwr_trk_en !== 1'b0 || pwr_trk_good !== 1'b0) && down_cycles < SEQUENCE_LIMIT) begin
       @(posedge clk_core);
+      down_cycles++;
+    end
     if (down_cycles >= SEQUENCE_LIMIT) begin
       $display("ERROR %0t: the domain did not reach OFF within %0d cycles", $time, SEQUENCE_LIMIT);
       errors++;
+    end else begin
+      $display("%0t: domain OFF after about %0d cycles", $time, down_cycles);
     end
     phase = PHASE_OFF;
-    $display("%0t: domain OFF after about %0d cycles", $time, down_cycles);
 
     // off again, with traffic
     wait_core(OFF_CYCLES);
@@ -698,14 +719,28 @@ module power_sequence_tb;
 
     $display("accepted %0d, verdicts %0d (BYPASS %0d, off %0d, table while on %0d), evictions %0d, alarms pending %02h",
              accepted, verdicts, bypass_verdicts, off_bypass_verdicts, on_table_verdicts, evictions, alarm_pending[7:0]);
+    report();
+  end
+
+  // A design that never finishes its sequence still gets a verdict.
+  initial begin
+    wait (core_cycles == RUN_LIMIT);
+    $display("ERROR %0t: the run did not end within %0d cycles, %0d descriptors accepted, %0d in flight",
+             $time, RUN_LIMIT, accepted, outstanding);
+    errors++;
+    report();
+  end
+
+  task automatic report();
     $display("unknown samples: core outputs %0d, AHB outputs %0d; clamp samples in error %0d",
              unknown_core, unknown_ahb, clamp_errors);
+    $display("%0d clk_core cycles", core_cycles);
     if (errors == 0 && unknown_core == 0 && unknown_ahb == 0 && clamp_errors == 0)
       $display("POWER-SEQUENCE PASS");
     else
       $display("POWER-SEQUENCE FAIL: %0d errors, %0d unknown samples, %0d clamp samples in error",
                errors, unknown_core + unknown_ahb, clamp_errors);
     $finish;
-  end
+  endtask
 
 endmodule
