@@ -83,3 +83,125 @@ foreach {term root_net} $macro_clocks {
   puts "clock: [$macro getName] on clkbuf_macro_$index, driven like [$best getName] [format %.1f [ord::dbu_to_microns $best_distance]] um away"
   incr index
 }
+
+# The tree builder leaves some mid-level buffers beside their clock gate, up
+# to 100 um from the flops that they drive, which gave 117 ps of clock-pin slew
+# at the typical corner after routing (the limit is 60). Each clock net whose
+# loads see more than 45 ps at the slow corner is split: a group of far loads
+# gets a buffer at its centre, a lone far load a repeater half way, and the
+# clock port a buffer beside it.
+set split_slew_limit 45.0
+set split_group_diameter [ord::microns_to_dbu 14.0]
+set split_near_distance [ord::microns_to_dbu 12.0]
+set split_index 0
+
+proc pin_centre {pin} {
+  if {[get_property $pin is_port]} {
+    set box [[lindex [[sta::sta_to_db_port [get_ports [get_full_name $pin]]] getBPins] 0] getBBox]
+  } else {
+    set box [[sta::sta_to_db_pin $pin] getBBox]
+  }
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+proc insert_split_buffer {loads master x y} {
+  global split_index
+  lassign [core_box] core_x_min core_y_min core_x_max core_y_max
+  set size [master_size $master]
+  set x [expr {min(max([ord::dbu_to_microns $x], $core_x_min), $core_x_max - [lindex $size 0])}]
+  set y [expr {min(max([ord::dbu_to_microns $y], $core_y_min), $core_y_max - [lindex $size 1])}]
+  insert_buffer -load_pins $loads -buffer_cell $master -buffer_name clkbuf_split_$split_index \
+    -net_name clknet_split_$split_index -location [list $x $y]
+  incr split_index
+}
+
+set_propagated_clock [all_clocks]
+for {set pass 1} {$pass <= 6} {incr pass} {
+  estimate_parasitics -placement
+  set splits 0
+
+  # drivers whose own input is within the limit: clock buffers, gates and ports
+  set drivers {}
+  foreach clock [all_clocks] {
+    foreach source [get_property $clock sources] {
+      lappend drivers $source
+    }
+  }
+  foreach pin [get_pins -hierarchical -filter "direction == output" *] {
+    if {![sta::is_clock $pin]} continue
+    set inst [[sta::sta_to_db_pin $pin] getInst]
+    set input [$inst findITerm A]
+    if {$input eq "NULL"} {
+      set input [$inst findITerm CLK]
+    }
+    if {$input ne "NULL" && [get_property [get_pins [$inst getName]/[[$input getMTerm] getName]] slew_max] > $split_slew_limit} continue
+    lappend drivers $pin
+  }
+
+  foreach driver $drivers {
+    set net [get_nets -quiet -of_objects $driver]
+    if {$net eq ""} continue
+    set loads {}
+    set worst 0.0
+    foreach pin [get_pins -quiet -of_objects $net -filter "direction == input"] {
+      lappend loads $pin
+      set worst [expr {max($worst, [get_property $pin slew_max])}]
+    }
+    if {$worst <= $split_slew_limit || [llength $loads] == 0} continue
+    lassign [pin_centre $driver] driver_x driver_y
+
+    if {[get_property $driver is_port]} {
+      insert_split_buffer $loads BUFx12_ASAP7_75t_L $driver_x $driver_y
+      incr splits
+      puts [format "clock: pass %d, port %s at %.1f ps gets a buffer" $pass [get_full_name $driver] $worst]
+      continue
+    }
+
+    # far loads in groups of one diameter, the farthest first
+    set far {}
+    foreach pin $loads {
+      lassign [pin_centre $pin] x y
+      set distance [expr {abs($x - $driver_x) + abs($y - $driver_y)}]
+      if {$distance > $split_near_distance} {
+        lappend far [list $distance $x $y $pin]
+      }
+    }
+    set far [lsort -real -decreasing -index 0 $far]
+    set far_loads [llength $far]
+    set groups 0
+    while {[llength $far]} {
+      lassign [lindex $far 0] - seed_x seed_y
+      set pins {}
+      set rest {}
+      set sum_x 0.0
+      set sum_y 0.0
+      foreach item $far {
+        lassign $item - x y pin
+        if {abs($x - $seed_x) + abs($y - $seed_y) <= $split_group_diameter} {
+          lappend pins $pin
+          set sum_x [expr {$sum_x + $x}]
+          set sum_y [expr {$sum_y + $y}]
+        } else {
+          lappend rest $item
+        }
+      }
+      set far $rest
+      set x [expr {round($sum_x / [llength $pins])}]
+      set y [expr {round($sum_y / [llength $pins])}]
+      if {[llength $pins] == 1} {
+        set x [expr {round(($x + $driver_x) / 2.0)}]
+        set y [expr {round(($y + $driver_y) / 2.0)}]
+        set master [expr {[llength $loads] == 1 ? "BUFx12_ASAP7_75t_L" : "BUFx8_ASAP7_75t_L"}]
+      } else {
+        set master [expr {[llength $pins] > 8 ? "BUFx8_ASAP7_75t_L" : "BUFx4_ASAP7_75t_L"}]
+      }
+      insert_split_buffer $pins $master $x $y
+      incr groups
+    }
+    incr splits $groups
+    puts [format "clock: pass %d, %s at %.1f ps, %d far loads of %d in %d groups" $pass [get_full_name $net] $worst \
+      $far_loads [llength $loads] $groups]
+  }
+  puts "clock: pass $pass, $splits buffers added"
+  if {$splits == 0} break
+}

@@ -7,7 +7,7 @@ load_built_stage $out_dir/5_groute.odb
 # again, so timing is repaired once more on the final global routes.
 estimate_parasitics -global_routing
 report_corners 5_route_start
-repair_timing -setup
+repair_timing -setup -setup_margin 15
 unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_R]
 repair_timing -hold -hold_margin 15 -max_buffer_percent 30
 apply_dont_use
