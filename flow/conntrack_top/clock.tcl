@@ -247,28 +247,104 @@ foreach gate $partition_gates {
   $term connect $net
 }
 
-# The builder grows the local trees: under each tap, under each clock gate,
-# and the whole of hclk from its port. Given its roots, it does not trace
-# through clock gates, so their outputs are roots of their own.
-set local_nets {}
-foreach tap [concat $taps $gate_taps] {
-  lappend local_nets [[[$tap findITerm Y] getNet] getName]
+# Local trees under each tap, each clock gate and each partition's clock
+# gate are built here, level by level: the loads, sorted along the strip, go
+# in runs of 12 under a buffer at their centre, and the buffers in runs of 8
+# under the next level, until at most 8 remain for the driver. Every load of a
+# net then lies the same number of buffers from its driver. The tree builder
+# grew trees of two levels with 115 um of wire to the flops under some clock
+# gates, and builds only hclk's tree, from its port.
+set local_count 0
+proc local_tree {net} {
+  global local_count
+  set db [ord::get_db]
+  set items [sink_terms $net]
+  set size 12
+  set master [$db findMaster BUFx8_ASAP7_75t_L]
+  while {[llength $items] > 8} {
+    set sorted [lsort -real -command {apply {{a b} {
+      set ax [term_x $a]
+      set bx [term_x $b]
+      expr {$ax < $bx ? -1 : ($ax > $bx ? 1 : 0)}
+    }}} $items]
+    set runs [expr {int(ceil([llength $sorted] / double($size)))}]
+    set per_run [expr {int(ceil([llength $sorted] / double($runs)))}]
+    set next {}
+    for {set start 0} {$start < [llength $sorted]} {incr start $per_run} {
+      set run [lrange $sorted $start [expr {$start + $per_run - 1}]]
+      set sum_x 0.0
+      set sum_y 0.0
+      foreach term $run {
+        set sum_x [expr {$sum_x + [term_x $term]}]
+        set sum_y [expr {$sum_y + [term_y $term]}]
+      }
+      set buffer [new_buffer $master clklocal_$local_count $net \
+        [expr {$sum_x / [llength $run]}] [expr {$sum_y / [llength $run]}]]
+      incr local_count
+      set output [[$buffer findITerm Y] getNet]
+      foreach term $run {
+        $term disconnect
+        $term connect $output
+      }
+      lappend next [$buffer findITerm A]
+    }
+    set items $next
+    set size 8
+    set master [$db findMaster BUFx12_ASAP7_75t_L]
+  }
+
+  # a clock gate is too weak for the wires to its top level, so one buffer
+  # beside it drives them
+  set driver [$net getFirstOutput]
+  if {$driver ne "NULL" && [string match ICG* [[[$driver getInst] getMaster] getName]] && [llength $items] > 1} {
+    lassign [[$driver getInst] getLocation] x y
+    set buffer [new_buffer $master clklocal_$local_count $net [um $x] [um $y]]
+    incr local_count
+    set output [[$buffer findITerm Y] getNet]
+    foreach term $items {
+      $term disconnect
+      $term connect $output
+    }
+  }
 }
-set hclk_net [[$block findBTerm hclk] getNet]
-lappend local_nets [$hclk_net getName]
-foreach gate $partition_gates {
-  lappend local_nets [[[$gate findITerm GCLK] getNet] getName]
+foreach tap [concat $taps $gate_taps] {
+  local_tree [[$tap findITerm Y] getNet]
 }
 foreach inst [$block getInsts] {
   if {[string match ICG* [[$inst getMaster] getName]] && $inst ni $partition_gates} {
     set gated [[$inst findITerm GCLK] getNet]
     if {$gated ne "NULL"} {
-      lappend local_nets [$gated getName]
+      local_tree $gated
     }
   }
 }
-clock_tree_synthesis -clk_nets $local_nets -root_buf BUFx12_ASAP7_75t_L -buf_list $clock_buffers \
-  -sink_clustering_enable -distance_between_buffers 100 -delay_buffer_derate 0
+
+# A partition's clock gate drives a buffer beside it, and a chain from there
+# to the partition's clock pin.
+foreach gate $partition_gates {
+  set gated [[$gate findITerm GCLK] getNet]
+  set pin_term {}
+  foreach term [$gated getITerms] {
+    if {[$term isInputSignal]} {
+      set pin_term $term
+    }
+  }
+  lassign [$gate getLocation] gate_x gate_y
+  set box [$pin_term getBBox]
+  set pin_x [um [expr {([$box xMin] + [$box xMax]) / 2}]]
+  set pin_y [um [expr {([$box yMin] + [$box yMax]) / 2}]]
+  regsub -all {[^A-Za-z0-9_]} [$gate getName] _ tag
+  $pin_term disconnect
+  set first [new_buffer $spine_buffer clkgate_out_$tag $gated [um $gate_x] [um $gate_y]]
+  set net [chain clkgate_out_${tag}_chain [[$first findITerm Y] getNet] [um $gate_x] [um $gate_y] $pin_x $pin_y]
+  $pin_term connect $net
+  puts [format "clock: %s to its partition's pin, %.1f um" [$gate getName] \
+    [expr {abs($pin_x - [um $gate_x]) + abs($pin_y - [um $gate_y])}]]
+}
+puts "clock: $local_count buffers in local trees"
+set hclk_net [[$block findBTerm hclk] getNet]
+clock_tree_synthesis -clk_nets [list [$hclk_net getName]] -root_buf BUFx12_ASAP7_75t_L -buf_list $clock_buffers \
+  -sink_clustering_enable
 
 # the views' clock pin latency at the slow corner, mean of the earliest and
 # latest register, rise and fall
@@ -425,10 +501,6 @@ proc group_side {group} {
   lassign [[[ord::get_db_block] findInst $group] getLocation] x y
   return [expr {[um $y] > $middle_y ? "north" : "south"}]
 }
-proc median {values} {
-  set sorted [lsort -real $values]
-  return [lindex $sorted [expr {[llength $sorted] / 2}]]
-}
 
 # The step of one delay buffer, measured on the earliest group.
 set latest [tcl::mathfunc::max {*}[dict values $arrivals]]
@@ -444,8 +516,8 @@ dict for {group arrival} $arrivals {
   }
 }
 
-# Most of each strip's delay goes in once, ahead of its tree, where all its
-# registers share it; each group then gets what it still lacks.
+# Most of each strip's delay, what four in five of its groups lack at least,
+# goes in once, ahead of its tree, where all its registers share it; each group then gets what it still lacks.
 set partition_names {}
 foreach gate $partition_gates {
   lappend partition_names [$gate getName]
@@ -458,7 +530,8 @@ foreach side {north south} {
       lappend shortfalls [expr {$latest - $arrival}]
     }
   }
-  set count [expr {int(floor([median $shortfalls] / $step))}]
+  set sorted [lsort -real $shortfalls]
+  set count [expr {int(floor([lindex $sorted [expr {[llength $sorted] / 5}]] / $step))}]
   puts [format "clock: %d delay buffers ahead of the %s tree" $count $side]
   if {$count > 0} {
     pad clkspine_${side}_feed_1 $count

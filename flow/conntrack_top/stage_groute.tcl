@@ -1,5 +1,5 @@
-# Global routing of the top, with a bounded timing repair on the global routes
-# in place of the library's unbounded one.
+# Global routing of the top, with a bounded setup repair on the global routes
+# in place of the library's unbounded repair.
 source flow/lib/common.tcl
 source flow/lib/built.tcl
 
@@ -10,11 +10,11 @@ global_route -congestion_iterations 100 -congestion_report_file $out_dir/5_grout
 estimate_parasitics -global_routing
 report_corners 5_groute_first
 
+# Hold is left to the routed database: on the global routes of run top-9 the
+# hold repair of 10,019 endpoints had not finished its first iteration in
+# over an hour.
 repair_design
 repair_timing -setup -repair_tns 0 -max_iterations 200 -skip_last_gasp
-unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_R]
-repair_timing -hold -hold_margin 10 -max_buffer_percent 5 -max_iterations 200
-apply_dont_use
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $out_dir/5_groute.congestion.rpt
