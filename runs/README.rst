@@ -1,11 +1,13 @@
 Runs
 ====
 
-Each row is one run of the flow at the full size of its level, timed at the
-SS corner with OCV derates and clock uncertainty, before any clock tree
-(ideal clocks). Hold, routing overflow and DRC need a clock tree and a
-routed layout, which no run has reached yet. Area is the placed standard-cell
-area that OpenROAD reports with the core utilization.
+Each row is one stage of one run of the flow at the full size of its level,
+timed at the SS corner for setup and the FF corner for hold, with OCV derates
+and clock uncertainty. Rows before the clock tree use ideal clocks. Rows
+marked sign-off are the sign-off command's figures on extracted parasitics;
+the others are OpenROAD's on estimated or global-route parasitics. Area is
+the placed standard-cell area that OpenROAD reports with the core
+utilization.
 
 ============ =========== ========== ================ ========= ========== ====== ========= ===== =====================
 Run          Level       Commit     Stage            WNS (ps)  TNS (ps)   Hold   Overflow  DRC   Area
@@ -22,6 +24,11 @@ partition-4  partition   1ece3ee    repaired, s-off  -22.9     -1,323     +10.0 
 top-7        top         bcbec96    detailed place   -9.5      -30.9      none   none      none  252,150 um2, 58%
 top-8        top         bcbec96    clock tree       -421.7    -72,502    -413.7 none      none  58.4%
 top-8        top         bcbec96    global route     -672.0    -466,642   -599.6 0         none  58.4%
+top-9        top         3a2c775    clock tree       -318.6    -6,083     -155.8 none      none  58.4%
+top-9        top         3a2c775    global route     -828.9    -51,396    -274.7 0         none  58.4%, before repair
+top-10       top         049a895    clock tree       -360.8    -11,742    -125.9 none      none  58.3%
+partition-5  partition   daece03    clock tree       -4.1      -9.2       +7.6   none      none  55.3%
+partition-5  partition   daece03    global route     -1.0      -1.0       +9.4   0         none  55.3%
 ============ =========== ========== ================ ========= ========== ====== ========= ===== =====================
 
 A commit marked with * is the RTL of that commit run by flow scripts that were
@@ -34,5 +41,20 @@ Records of the runs that decided something:
   decrement (partition-1 to partition-3).
 - `workload_depths.rst`: the queue depths that hold two descriptors a cycle.
 - `top_placement.rst`: the first placements of the top.
+- `top_clock_tree.rst`: the top's clock trees (top-8 to top-10).
 
-Worst setup paths of partition-3 and top-2 are in `excerpts/`.
+Worst setup paths of partition-3, top-2 and top-10, and the worst hold path of
+top-10 at its clock tree, are in `excerpts/` (OpenROAD reports, cut to one path).
+
+RTL freeze
+----------
+
+The RTL is frozen at commit 470885a: the files under `rtl/` and the design
+lists under `designs/` as they stand there. Runs partition-4 and later, and
+top-7 and later, are of that RTL. A later change to the RTL needs a reason
+from a report, a review or a failing test, named in its commit message.
+
+The reports already give one such reason. The top's clock trees of runs top-9
+and top-10 leave the enables of clock gates `_55654_`, `_55643_`, `_55659_`
+and `_55660_` 250 to 320 ps late (`top_clock_tree.rst`). Those enables come
+from the dispatch logic and the `desc1_valid` input.

@@ -1,7 +1,7 @@
 Top: clock tree
 ===============
 
-The top's clock tree was built twice from the placement of run top-7. Both
+The top's clock tree was built three times from the placement of run top-7. Both
 runs read the partition's insertion delay from the partition's slow view and
 time the top at SS with the views of the eight placements.
 
@@ -47,6 +47,7 @@ Run             Setup WNS     Setup TNS     Hold WNS     Hold TNS
 =============== ============= ============= ============ ============
 top-8           -421.7 ps     -72,502 ps    -413.7 ps    -409,996 ps
 top-9           -318.6 ps     -6,083 ps     -155.8 ps    -95,365 ps
+top-10          -360.8 ps     -11,742 ps    -125.9 ps    -139,210 ps
 =============== ============= ============= ============ ============
 
 The worst setup paths of top-9 now end at the enables of the clock gates
@@ -63,3 +64,27 @@ clock gates fed earlier than the strips' leaves rather than the strips
 delayed to the partitions; and enables of the three clock gates that arrive
 earlier, which is a change of the dispatch RTL or of where its logic is
 placed.
+
+The hold misses of top-9 were read at the fast corner. The worst, from
+``u_hash_stage.pair_request_n[203]`` to the scan input of
+``u_request_slice_2.req_data_n[64]``, has 218 ps between the two clocks. Of
+that, 282 ps lie in the last two stages of the tree that the builder grew
+under clock gate ``_55636_``: it clocks 147 flops over 237 um through two
+levels of buffers, with 115 um of wire on average to each flop. Delay buffers
+cannot mend a spread inside one group.
+
+top-10 (commit 049a895) builds the local trees too. Under each tap and each
+clock gate the loads, sorted along the strip, go in runs of 12 under a buffer
+at their centre, and those buffers in runs of 8 under the next level, until
+at most 8 remain; a buffer beside each clock gate drives that last level.
+Each partition's clock gate drives a buffer beside it and a chain to the
+partition's clock pin, which lies up to 226 um away. The delay ahead of each
+strip's tree is what four in five of its groups lack at least. The groups
+then lie between 1,135.8 and 1,174.6 ps, after 1,783 delay buffers.
+
+Hold improves by 30 ps and setup loses 42 ps. The worst setup path of top-10
+runs from partition 7's ``alarm_valid`` through the isolation clamp to
+``u_return_slice_7.alarm_valid_q``: 532.7 ps inside the partition's view,
+then 914 ps of repeaters and wire to a register far from the partition's pin.
+The next worst end at the enables of clock gates ``_55654_``, ``_55643_``,
+``_55659_`` and ``_55660_``.

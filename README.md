@@ -8,31 +8,37 @@ partition (72 SRAMs), and answered with one verdict each. The partitions run
 on the switched rail VDD_TRK. The always-on top logic answers every
 descriptor with a bypass verdict while they are off.
 
-![placed top level, eight partitions in one row](doc/images/top_placed.png)
+![top level after its clock tree (run top-10), eight partitions in one row](doc/images/top_clock_tree.png)
 
-The design is **not signed off**. Figures below come from commit bcbec96 and
-the runs in `runs/README.rst` (partition-4, top-7, top-8).
+The design is **not signed off**. Figures below come from commit 049a895 and
+the runs in `runs/README.rst` (partition-4, partition-5, top-9, top-10). The
+RTL is frozen at commit 470885a (`runs/README.rst`, RTL freeze).
 
 ![routed partition](doc/images/partition_routed.png)
 
 ## What is closed and what is open
 
 Closed: specification, interface, design review, Murphi models, RTL of both
-levels (RTL freeze is not declared), the bench (12 runs, figures 2000 / 13 /
-500), mutants at both levels (partition 26/30, top 27/30), line and branch
-coverage 100% at both levels after five written exclusions (`make coverage`,
-in CI), top logic cells 34,982 against 42,000, the partition routed with zero
-router markers, GDS and views one corner a session, the scan shift
-simulation (partition in CI, top on its placed netlist), gate-level runs of
-the partition (24 of 24), and partition IR drop 0.50% (maps in
-`doc/images/partition_ir_*.png`).
+levels (frozen), the bench (12 runs, figures 2000 / 13 / 500), mutants at both
+levels (partition 26/30, top 27/30), line and branch coverage 100% at both
+levels after five written exclusions (`make coverage`, in CI), top logic cells
+34,982 against 42,000, the partition routed with zero router markers, GDS and
+views one corner a session, the scan shift simulation (partition in CI, top on
+its placed netlist), gate-level runs of the partition (24 of 24), partition IR
+drop 0.50% (maps in `doc/images/partition_ir_*.png`), and the power-sequence
+simulation on the synthesized top with the eight routed partitions (206 s).
 
-Open, each in `signoff/pending`: partition setup -22.9 ps and clock-pin slew
-117 ps against 60 after the repair (run partition-4); the top's clock tree
-misses setup by 421.7 ps and hold by 413.7 ps, and its detailed routing ran out
-of memory, so the top has no routed database, GDS or sign-off run; flat timing;
-the power-sequence simulation on netlists (stopped after 2 h 18 min); the
-partition's utilization of 55.3% against 52.
+The partition's sign-off on its repaired layout (run partition-4) passes 26
+checks and is recorded in `runs/signoff.csv`. It misses setup by 22.9 ps and
+clock-pin slew at TT (117 ps against 60). Run partition-5 splits the far
+loads of each clock net after the tree and repairs with a margin; it reaches
+-1.0 ps and hold +9.4 ps at global routing and has not been routed yet.
+
+Open, each in `signoff/pending`: the partition's setup and clock-pin slew;
+the top's clock tree, which misses setup by 360.8 ps and hold by 125.9 ps
+(run top-10, `runs/top_clock_tree.rst`); the top's detailed routing, GDS and
+sign-off, which have not run; flat timing; the clock skew and insertion check
+on the top; the partition's utilization of 55.3% against 52.
 
 CI (`make test`) took 22 min 40 s from an empty build at commit 108d822.
 
