@@ -27,8 +27,11 @@ top-8        top         bcbec96    global route     -672.0    -466,642   -599.6
 top-9        top         3a2c775    clock tree       -318.6    -6,083     -155.8 none      none  58.4%
 top-9        top         3a2c775    global route     -828.9    -51,396    -274.7 0         none  58.4%, before repair
 top-10       top         049a895    clock tree       -360.8    -11,742    -125.9 none      none  58.3%
+top-10       top         049a895    global route     -395.8    -43,740    -182.3 0         none  58.3%, hold not repaired
 partition-5  partition   daece03    clock tree       -4.1      -9.2       +7.6   none      none  55.3%
 partition-5  partition   daece03    global route     -1.0      -1.0       +9.4   0         none  55.3%
+partition-5  partition   daece03    global, repaired +15.0     0          +15.1  0         none  55.3%
+partition-5  partition   daece03    routed, extracted -56.3    -2,919     +6.0   0         0     55.3%
 ============ =========== ========== ================ ========= ========== ====== ========= ===== =====================
 
 A commit marked with * is the RTL of that commit run by flow scripts that were
@@ -42,6 +45,7 @@ Records of the runs that decided something:
 - `workload_depths.rst`: the queue depths that hold two descriptors a cycle.
 - `top_placement.rst`: the first placements of the top.
 - `top_clock_tree.rst`: the top's clock trees (top-8 to top-10).
+- `partition_route.rst`: the partition's second route (partition-5).
 
 Worst setup paths of partition-3, top-2 and top-10, and the worst hold path of
 top-10 at its clock tree, are in `excerpts/` (OpenROAD reports, cut to one path).

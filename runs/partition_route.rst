@@ -1,0 +1,32 @@
+Partition: second route
+=======================
+
+Run partition-5 (commit daece03) rebuilt the partition from its detailed
+placement with three changes against partition-4: clock nets whose loads see
+more than 45 ps of slew at SS are split after the tree, with a buffer at the
+centre of each group of far loads; the repair on the global routes aims 15 ps
+past zero; and the repair on the routed database aims 20 ps past zero, with
+15 ps of hold margin.
+
+============================ =========== ========== ========
+Stage                        Setup WNS   Setup TNS  Hold WNS
+============================ =========== ========== ========
+clock tree                   -4.1 ps     -9.2 ps    +7.6 ps
+global route                 -1.0 ps     -1.0 ps    +9.4 ps
+global route, repaired       +15.0 ps    0          +15.1 ps
+routed, extracted            -56.3 ps    -2,919 ps  +6.0 ps
+============================ =========== ========== ========
+
+The router left 0 markers. The worst routed path runs from
+``u_sweep.position_way[1]`` to the SRAM of way 5. As in partition-4, where
+global routing read -5.0 ps and the extracted layout -64.1 ps, the extracted
+parasitics cost about 70 ps against the estimates of the global routes. The
+repair's 15 ps of margin is not enough; either the estimates need the layers'
+own resistance and capacitance, or the margin must cover the gap.
+
+The repair on the routed database reached +20.6 ps setup and +15.0 ps hold
+on its estimates, with 70 hold buffers, 60 resized cells and 275 nets routed
+again. Its detailed routing then stopped in the third pass with
+``DRT-1231``: the scan input of ``u_request_queue.g_entry[6].entry[106]``
+had no access point. The run has no repaired layout, GDS or sign-off run; the
+partition's sign-off figures stay those of partition-4.
