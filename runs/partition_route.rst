@@ -30,3 +30,9 @@ again. Its detailed routing then stopped in the third pass with
 ``DRT-1231``: the scan input of ``u_request_queue.g_entry[6].entry[106]``
 had no access point. The run has no repaired layout, GDS or sign-off run; the
 partition's sign-off figures stay those of partition-4.
+
+The project's clock check (``scripts/clock_check.sh``) ran on the routed
+database of partition-5 with its extracted parasitics. At TT the worst
+clock-pin slew is 76.4 ps, on 8 pins over the limit of 60, at
+``g_way[1].read_register[61]``. The same check on partition-4 gave 160.7 ps on
+103 pins. Skew is 155.3 ps at SS, 119.7 ps at TT and 98.4 ps at FF.
