@@ -10,7 +10,7 @@ descriptor with a bypass verdict while they are off.
 
 ![top level after its clock tree (run top-10), eight partitions in one row](doc/images/top_clock_tree.png)
 
-The design is **not signed off**. Figures below come from commit 049a895 and
+The design is **not signed off**. Figures below come from commits 049a895 to 7a4b3b5 and
 the runs in `runs/README.rst` (partition-4, partition-5, top-9, top-10). The
 RTL is frozen at commit 470885a (`runs/README.rst`, RTL freeze).
 
@@ -31,8 +31,12 @@ simulation on the synthesized top with the eight routed partitions (206 s).
 The partition's sign-off on its repaired layout (run partition-4) passes 26
 checks and is recorded in `runs/signoff.csv`. It misses setup by 22.9 ps and
 clock-pin slew at TT (117 ps against 60). Run partition-5 splits the far
-loads of each clock net after the tree and repairs with a margin; it reaches
--1.0 ps and hold +9.4 ps at global routing and has not been routed yet.
+loads of each clock net after the tree and repairs with a margin. It routed
+with 0 markers, with clock-pin slew down to 76.4 ps on 8 pins at TT, but
+setup reads -56.3 ps on the extracted layout against +15.0 ps on its global
+routes, and its repair on the routed database stopped on a pin without an
+access point (`runs/partition_route.rst`). The built partition is still
+partition-4's.
 
 Open, each in `signoff/pending`: the partition's setup and clock-pin slew;
 the top's clock tree, which misses setup by 360.8 ps and hold by 125.9 ps
