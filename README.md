@@ -44,7 +44,7 @@ the top's clock tree, which misses setup by 360.8 ps and hold by 125.9 ps
 sign-off, which have not run; flat timing; the clock skew and insertion check
 on the top; the partition's utilization of 55.3% against 52.
 
-CI (`make test`) took 22 min 40 s from an empty build at commit 108d822.
+CI (`make test`) passed from an empty clone at commit d7700b6 in 27 min 51 s, beside a routing run of the partition; later commits change only documents.
 
 ## Use
 
