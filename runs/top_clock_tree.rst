@@ -88,3 +88,41 @@ runs from partition 7's ``alarm_valid`` through the isolation clamp to
 then 914 ps of repeaters and wire to a register far from the partition's pin.
 The next worst end at the enables of clock gates ``_55654_``, ``_55643_``,
 ``_55659_`` and ``_55660_``.
+
+Partition clock pins of top-10
+------------------------------
+
+A script outside the flow read top-10's clock-tree database with the clock
+wires at M5's resistance and capacitance, as the tree was balanced, and
+reported for each placement the slow-corner arrival at its ``clk_core`` pin
+and the worst slack of the paths into its inputs and out of its outputs
+(setup at SS, hold at FF):
+
+=========== ========= ========= ========== ========= ==========
+Placement   Clock pin In setup  Out setup  In hold   Out hold
+=========== ========= ========= ========== ========= ==========
+0           1,067.7   +43.4     -267.4     -125.1    +133.5
+1           954.6     +105.1    +73.1      -52.3     +68.3
+2           937.3     +197.5    +127.3     -30.8     +34.4
+3           950.5     +380.7    +249.8     -20.2     +28.1
+4           936.9     +347.9    +375.1     -7.9      +9.6
+5           949.4     +298.1    +301.2     -36.1     +30.2
+6           958.8     +161.5    +125.1     -58.1     +105.4
+7           1,073.2   +134.2    -360.8     -125.9    +105.2
+=========== ========= ========= ========== ========= ==========
+
+All figures are in ps. The two placements at the ends of the row, whose
+chains from the root are longest, are clocked about 120 ps after the other
+six, although the tree balanced all eight to one arrival before the
+placement was made legal. Their outputs then lose that much setup, and their
+inputs that much hold. With the platform's estimate for clock wires
+(51 ohm/um) in place of M5's, the spread grows: 964 ps at placement 4 to
+1,240 ps at placement 0.
+
+The same script, run again after taking delay buffers out of the latest
+chain one at a time until every pin lay within 12 ps of the median, took 9
+buffers out and left the pins between 936.9 and 960.0 ps. The worst setup
+path then ends at clock gate ``_55659_``'s enable (-274.7 ps) and the worst
+hold path at a scan input (-99.0 ps), against -360.8 and -125.9 ps before.
+The repair on the top's routed database (``flow/conntrack_top/eco.tcl``)
+now does this with the extracted parasitics, ahead of its timing repair.

@@ -62,16 +62,31 @@ foreach inst [$block getInsts] {
     }
   }
 }
+set touched [dict size $changed_nets]
+
+set changed_nets [add_neighbour_nets $changed_nets $before]
 dict for {name net} $changed_nets {
   set wire [$net getWire]
   if {$wire ne "NULL"} {
     odb::dbWire_destroy $wire
   }
 }
-puts "eco: [dict size $changed_nets] nets routed again"
+puts "eco: $touched nets of changed cells and [expr {[dict size $changed_nets] - $touched}] of their neighbours routed again"
 global_route -end_incremental
 
-detailed_route -output_drc $out_dir/6_eco.drc.rpt -verbose 1
+# Should the router still stop on a pin without access point, every signal
+# wire is removed and the whole block is routed again along its guides.
+if {[catch {detailed_route -output_drc $out_dir/6_eco.drc.rpt -verbose 1} message]} {
+  puts "eco: detailed routing stopped ($message); every signal net is routed again"
+  foreach net [$block getNets] {
+    if {[$net getSigType] in {POWER GROUND}} continue
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+  }
+  detailed_route -output_drc $out_dir/6_eco.drc.rpt -verbose 1
+}
 set markers 0
 if {[file exists $out_dir/6_eco.drc.rpt]} {
   set channel [open $out_dir/6_eco.drc.rpt]

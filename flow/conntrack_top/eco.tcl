@@ -21,6 +21,61 @@ foreach inst [$block getInsts] {
 # unbounded repair did not finish its first pass, and the worst paths are
 # the tree's, not the logic's.
 global_route -start_incremental
+
+# Each partition's clock comes through delay buffers (clkpad_*) ahead of its
+# clock gate. The tree balanced them on the placement before legalization,
+# and the partitions at the ends of the row, whose chains are longest, came
+# out over 100 ps later than the rest (run top-10, clock tree stage). Pads are
+# taken out of the latest partition's chain, one at a time, until every
+# partition's clock pin lies within half a pad of the median at the slow
+# corner.
+set rewired_nets {}
+proc partition_clock_arrivals {} {
+  set arrivals {}
+  foreach partition [instances_of_master conntrack_partition] {
+    lappend arrivals [$partition getName] \
+      [get_property [get_pins [$partition getName]/clk_core] arrival_max_rise]
+  }
+  return $arrivals
+}
+proc remove_gate_pad {partition_name} {
+  global rewired_nets
+  set block [ord::get_db_block]
+  set pin_net [[[$block findInst $partition_name] findITerm clk_core] getNet]
+  # the partition's pin, back through the chain to the clock gate, whose
+  # clock input comes from the last pad
+  set inst [[$pin_net getFirstOutput] getInst]
+  while {![string match ICG* [[$inst getMaster] getName]]} {
+    set inst [[[[$inst findITerm A] getNet] getFirstOutput] getInst]
+  }
+  set gate_input [$inst findITerm CLK]
+  set pad_net [$gate_input getNet]
+  set pad [[$pad_net getFirstOutput] getInst]
+  if {![string match clkpad_* [$pad getName]]} {
+    return 0
+  }
+  set feed [[$pad findITerm A] getNet]
+  $gate_input disconnect
+  odb::dbInst_destroy $pad
+  odb::dbNet_destroy $pad_net
+  $gate_input connect $feed
+  dict set rewired_nets [$feed getName] $feed
+  return 1
+}
+set removed 0
+for {set round 0} {$round < 200} {incr round} {
+  set arrivals [partition_clock_arrivals]
+  set sorted [lsort -real -stride 2 -index 1 $arrivals]
+  set median [expr {([lindex $sorted 7] + [lindex $sorted 9]) / 2.0}]
+  lassign [lrange $sorted end-1 end] latest latest_arrival
+  if {$latest_arrival - $median < 12.0 || ![remove_gate_pad $latest]} break
+  incr removed
+}
+dict for {name arrival} [partition_clock_arrivals] {
+  puts [format "eco: %s clock pin at %.1f ps" $name $arrival]
+}
+puts "eco: $removed delay buffers taken out of the partitions' clock chains"
+
 repair_design
 if {![info exists ::env(ECO_DESIGN_ONLY)]} {
   repair_timing -setup -repair_tns 0 -max_iterations 100 -skip_last_gasp
@@ -67,16 +122,35 @@ foreach inst [$block getInsts] {
     }
   }
 }
+dict for {name net} $rewired_nets {
+  if {[$block findNet $name] ne "NULL"} {
+    dict set changed_nets $name $net
+  }
+}
+set touched [dict size $changed_nets]
+set changed_nets [add_neighbour_nets $changed_nets $before]
 dict for {name net} $changed_nets {
   set wire [$net getWire]
   if {$wire ne "NULL"} {
     odb::dbWire_destroy $wire
   }
 }
-puts "eco: [dict size $changed_nets] nets routed again"
+puts "eco: $touched nets of changed cells and [expr {[dict size $changed_nets] - $touched}] of their neighbours routed again"
 global_route -end_incremental
 
-detailed_route -output_drc $out_dir/6_eco.drc.rpt -verbose 1
+# Should the router stop on a pin without access point (DRT-1231), every
+# signal wire is removed and the whole block is routed again along its guides.
+if {[catch {detailed_route -output_drc $out_dir/6_eco.drc.rpt -verbose 1} message]} {
+  puts "eco: detailed routing stopped ($message); every signal net is routed again"
+  foreach net [$block getNets] {
+    if {[$net getSigType] in {POWER GROUND}} continue
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+  }
+  detailed_route -output_drc $out_dir/6_eco.drc.rpt -verbose 1
+}
 set markers 0
 if {[file exists $out_dir/6_eco.drc.rpt]} {
   set channel [open $out_dir/6_eco.drc.rpt]

@@ -36,3 +36,40 @@ proc report_corners {name} {
   puts $channel $line
   close $channel
 }
+
+# The router can find no access point on an untouched pin beside a new or
+# moved cell (DRT-1231, seen in run partition-5 on a scan input). The nets of
+# every cell within two rows and 2 um of a changed cell are routed again too.
+proc add_neighbour_nets {changed_nets before} {
+  set block [ord::get_db_block]
+  set row [[lindex [$block getRows] 0] getSite]
+  set reach_y [expr {2 * [$row getHeight]}]
+  set reach_x [expr {2 * [$block getDbUnitsPerMicron]}]
+  set boxes {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[regexp {^(FILLER|DECAP)} [[$inst getMaster] getName]]} continue
+    if {[dict exists $before $name] && [dict get $before $name] eq [list [[$inst getMaster] getName] [$inst getLocation]]} continue
+    set box [$inst getBBox]
+    lappend boxes [list [expr {[$box xMin] - $reach_x}] [expr {[$box yMin] - $reach_y}] \
+      [expr {[$box xMax] + $reach_x}] [expr {[$box yMax] + $reach_y}]]
+  }
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock] || [regexp {^(FILLER|DECAP|TAPCELL)} [$master getName]]} continue
+    set box [$inst getBBox]
+    foreach near $boxes {
+      lassign $near x0 y0 x1 y1
+      if {[$box xMax] >= $x0 && [$box xMin] <= $x1 && [$box yMax] >= $y0 && [$box yMin] <= $y1} {
+        foreach term [$inst getITerms] {
+          set net [$term getNet]
+          if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND CLOCK}} {
+            dict set changed_nets [$net getName] $net
+          }
+        }
+        break
+      }
+    }
+  }
+  return $changed_nets
+}
