@@ -39,12 +39,14 @@ proc report_corners {name} {
 
 # The router can find no access point on an untouched pin beside a new or
 # moved cell (DRT-1231, seen in run partition-5 on a scan input). The nets of
-# every cell within two rows and 2 um of a changed cell are routed again too.
+# every cell that abuts a changed cell, in its row or the rows above and
+# below, are routed again too. (Cells within two rows and 2 um gave 4,809
+# such nets on partition-5, whose routing had not converged in an hour on
+# four threads.)
 proc add_neighbour_nets {changed_nets before} {
   set block [ord::get_db_block]
-  set row [[lindex [$block getRows] 0] getSite]
-  set reach_y [expr {2 * [$row getHeight]}]
-  set reach_x [expr {2 * [$block getDbUnitsPerMicron]}]
+  set reach_y 0
+  set reach_x 0
   set boxes {}
   foreach inst [$block getInsts] {
     set name [$inst getName]
