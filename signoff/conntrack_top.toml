@@ -1,5 +1,8 @@
 include = "signoff/conntrack_top.limits.toml"
 design = "designs/conntrack_top.json"
+# the top is about six times the partition in cells, and its GDS holds eight
+# copies of the partition: every tool gets four times its time-out
+patience = 4
 
 [files]
 synth = "build/top/1_synth.v"

@@ -80,7 +80,12 @@ repair_design
 if {![info exists ::env(ECO_DESIGN_ONLY)]} {
   repair_timing -setup -repair_tns 0 -max_iterations 100 -skip_last_gasp
   unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_R]
-  repair_timing -hold -hold_margin 10 -max_buffer_percent 3 -max_iterations 100
+  # On top-10's routed database 11,493 endpoints missed hold, and 2,374
+  # buffers (3% of the cells) left -182.7 ps; the buffer limit ends the repair
+  # with an error (RSZ-0060), which leaves what was inserted.
+  if {[catch {repair_timing -hold -hold_margin 10 -max_buffer_percent 10 -max_iterations 100} message]} {
+    puts "eco: hold repair stopped: $message"
+  }
   apply_dont_use
 }
 
