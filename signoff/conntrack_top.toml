@@ -51,6 +51,41 @@ scheme = "synchroniser"
 from = ["pwr_trk_good"]
 reason = "power-good from the board's regulator"
 
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_domain_control.alarm_acknowledge", "u_domain_control.alarm_request", "u_domain_control.config_acknowledge", "u_domain_control.config_request", "u_domain_control.status_acknowledge", "u_domain_control.status_request"]
+reason = "the toggles of the handshakes between hclk and clk_core that carry configuration, status reads and alarms; each goes through a synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_domain_control.alarm_hold_bucket", "u_domain_control.alarm_hold_pending", "u_domain_control.status_select", "u_domain_control.status_hold", "u_domain_control.hold_enable_cleared", "u_domain_control.hold_enable", "u_domain_control.hold_hash_key", "u_domain_control.hold_sweep_interval", "u_domain_control.hold_alarm_threshold", "u_domain_control.hold_age_limit"]
+reason = "data held stable by the sending side of a toggle handshake; the receiving register loads it only on the synchronized toggle"
+
+[[allow]]
+what = "constant_output"
+names = ["verdict0_data[23]", "verdict0_data[22]", "verdict1_data[23]", "verdict1_data[22]"]
+reason = "the two reserved bits of each verdict, driven low"
+
+[[allow]]
+what = "unread_input"
+names = ["ahb_haddr[1]", "ahb_haddr[0]", "ahb_hburst", "ahb_hprot", "ahb_htrans[0]"]
+reason = "AHB-Lite slave with word registers: the byte offset, burst type and protection are not used, and htrans[1] alone tells a transfer from IDLE or BUSY"
+
+[[allow]]
+what = "unread_input"
+names = ["desc0_data[191]", "desc0_data[190]", "desc0_data[189]", "desc0_data[188]", "desc0_data[187]", "desc0_data[186]", "desc0_data[185]", "desc0_data[184]", "desc0_data[183]", "desc0_data[182]", "desc0_data[181]", "desc0_data[180]", "desc0_data[179]", "desc0_data[178]", "desc0_data[177]", "desc0_data[176]", "desc1_data[191]", "desc1_data[190]", "desc1_data[189]", "desc1_data[188]", "desc1_data[187]", "desc1_data[186]", "desc1_data[185]", "desc1_data[184]", "desc1_data[183]", "desc1_data[182]", "desc1_data[181]", "desc1_data[180]", "desc1_data[179]", "desc1_data[178]", "desc1_data[177]", "desc1_data[176]"]
+reason = "the TCP window field of each descriptor (bits 191 to 176), which no check uses"
+
+[[allow]]
+what = "unread_input"
+names = ["desc0_data[199]", "desc0_data[198]", "desc0_data[197]", "desc0_data[195]", "desc1_data[199]", "desc1_data[198]", "desc1_data[197]", "desc1_data[195]"]
+reason = "the TCP flags CWR, ECE, URG and PSH of each descriptor (bits 199 to 197 and 195); the checks use FIN, SYN, RST and ACK"
+
+[[allow]]
+what = "unread_input"
+names = ["desc0_data[223]", "desc0_data[222]", "desc1_data[223]", "desc1_data[222]"]
+reason = "the two reserved bits of each descriptor"
+
 # drivers and loads at every port, and the shift mode's budgets, which the
 # specification leaves to the project: the functional budgets at 10 ns
 [[timing.port]]

@@ -1,0 +1,58 @@
+Top: detailed route and repair
+==============================
+
+Run top-10 was taken on from its global routes (``runs/top_clock_tree.rst``)
+to a routed, repaired layout. The detailed route ran with the scripts of
+commit 049a895, the repair on the routed database with those of commit
+1167e64.
+
+Detailed route
+--------------
+
+The detailed router ran alone on 8 threads: 1 h 29 min 41 s, with a peak of
+25.4 GB (``/usr/bin/time``). It ended with 0 violations, from 23,334 after
+its first pass.
+
+=========== ==============
+Layer       Wire (um)
+=========== ==============
+M2          825,449
+M3          241,600
+M4          593,233
+M5          43,887
+M6          208,776
+M7          537
+total       1,913,485
+=========== ==============
+
+The layout has 657,989 vias. Of the wire, 43% lies on M2, the layer with the
+highest resistance that the top routes on (46 ohm/um in the platform's
+estimates, against 19 for M5 and 12 for M6). The long nets between the strips
+and the partitions' pins are the ones that this costs. The global router was
+given one adjustment of 0.25 on every layer; the next global route should
+take capacity from M2 so that long nets go to M4 and M6.
+
+On the extracted layout (OpenRCX with the kit's rules), setup misses by
+337.4 ps (TNS -34.5 ns) at SS and hold by 193.3 ps (TNS -206.9 ns) at FF.
+Setup is 58.4 ps better than on the global routes.
+
+Repair on the routed database
+-----------------------------
+
+The repair reads the extracted parasitics of both corners. It first takes
+delay buffers out of the latest partition's clock chain, one at a time, until
+each partition's clock pin lies within 12 ps of the median of the eight. On
+the extracted layout it took 14 out and left the pins between 901.7 and
+921.9 ps. Then come a bounded setup repair and a hold repair that may add
+up to 10% of the cells as buffers.
+
+- Setup: -117.7 ps after the repair, at the enable of clock gate
+  ``_55659_`` (537 cells resized, 493 of them to a faster threshold).
+- Hold: 11,493 endpoints missed at the start of the hold repair, the worst
+  by 278.7 ps (TNS -135.5 ns), at the scan input of
+  ``stage_0_0_data[44]``. It inserted 4,287 buffers and left -182.7 ps
+  (TNS -16.8 ns). The first try, with a limit of 3% of the cells, stopped
+  at 2,374 buffers with -182.7 ps (TNS -17.2 ns), so the last 1,913 buffers
+  gained 0.4 ns of TNS. What is left is not a matter of more buffers.
+- The nets of the changed cells (19,423) and 13,065 nets of the cells
+  within two rows and 2 um of them were all routed again.
