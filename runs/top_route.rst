@@ -56,3 +56,27 @@ up to 10% of the cells as buffers.
   gained 0.4 ns of TNS. What is left is not a matter of more buffers.
 - The nets of the changed cells (19,423) and 13,065 nets of the cells
   within two rows and 2 um of them were all routed again.
+
+The detailed router then took the repaired layout to 0 violations again.
+
+A final stage now takes out fill and decap cells that lie more than 25 um
+from any tap in their row. A few rows of the top run on under the
+partitions instead of being cut at them, so their stretches in the channels
+between partitions hold only fill, with no tap: sign-off's taps check found
+fill 609 um from a tap, and 416 cells too far, on the layout before the
+repair. The final stage took out 494 such cells. Why those rows are not cut
+is not known yet.
+
+============================ =========== ============ ========== ============
+Stage                        Setup WNS   Setup TNS    Hold WNS   Hold TNS
+============================ =========== ============ ========== ============
+global route                 -395.8 ps   -43.7 ns     -182.3 ps  -206.1 ns
+routed, extracted            -337.4 ps   -34.5 ns     -193.3 ps  -206.9 ns
+repaired, routed, extracted  -300.3 ps   -78.6 ns     -140.4 ps  -13.9 ns
+============================ =========== ============ ========== ============
+
+All rows are OpenROAD's (setup at SS, hold at FF) on the kit's extraction,
+except the first, which is on global-route estimates. The repair's own
+estimate of -117.7 ps for setup did not hold once the 4,287 hold buffers and
+the resized cells were routed: setup TNS doubled. The repaired layout has
+64,346 cells at 58.5% utilization.
