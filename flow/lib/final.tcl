@@ -4,11 +4,12 @@ source flow/lib/built.tcl
 load_built_stage $out_dir/6_eco.odb
 
 # A few rows of the top run on under the partitions instead of being cut at
-# them, so their stretches in the channels between partitions have no tap,
-# and the fill there lay up to 609 um from one (run top-10, sign-off's taps
-# check). Fill and decap cells farther than the tap distance from any tap in
-# their row are taken out; no other cell stands there.
+# them, so their stretches in the channels between partitions had no tap,
+# and cells there lay up to 609 um from one (run top-10, sign-off's taps
+# check). Where a fill or decap cell lies more than the tap distance from any
+# tap in its row, it gives way to a tap.
 set block [ord::get_db_block]
+set tap_master [[ord::get_db] findMaster TAPCELL_ASAP7_75t_L]
 set tap_x [dict create]
 foreach inst [$block getInsts] {
   if {[string match TAPCELL* [[$inst getMaster] getName]]} {
@@ -17,10 +18,16 @@ foreach inst [$block getInsts] {
   }
 }
 set reach [expr {25 * [$block getDbUnitsPerMicron]}]
-set removed 0
+set fills {}
 foreach inst [$block getInsts] {
-  if {![regexp {^(FILLER|DECAP)} [[$inst getMaster] getName]]} continue
-  lassign [$inst getLocation] x y
+  if {[regexp {^(FILLER|DECAP)} [[$inst getMaster] getName]]} {
+    lassign [$inst getLocation] x y
+    lappend fills [list $x $y $inst]
+  }
+}
+set added 0
+foreach fill [lsort -integer -index 0 $fills] {
+  lassign $fill x y inst
   set near 0
   if {[dict exists $tap_x $y]} {
     foreach tx [dict get $tap_x $y] {
@@ -30,12 +37,17 @@ foreach inst [$block getInsts] {
       }
     }
   }
-  if {!$near} {
-    odb::dbInst_destroy $inst
-    incr removed
-  }
+  if {$near || [[$inst getMaster] getWidth] < [$tap_master getWidth]} continue
+  set orient [$inst getOrient]
+  odb::dbInst_destroy $inst
+  set tap [odb::dbInst_create $block $tap_master TAP_CHANNEL_$added]
+  $tap setOrient $orient
+  $tap setLocation $x $y
+  $tap setPlacementStatus FIRM
+  dict lappend tap_x $y $x
+  incr added
 }
-puts "final: $removed fill and decap cells without a tap within 25 um taken out"
+puts "final: $added taps in place of fill more than 25 um from any tap"
 global_connect
 
 write_stage 6_final
