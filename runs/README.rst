@@ -31,10 +31,12 @@ top-10       top         049a895    global route     -395.8    -43,740    -182.3
 partition-5  partition   daece03    clock tree       -4.1      -9.2       +7.6   none      none  55.3%
 partition-5  partition   daece03    global route     -1.0      -1.0       +9.4   0         none  55.3%
 partition-5  partition   daece03    global, repaired +15.0     0          +15.1  0         none  55.3%
-partition-5  partition   daece03    routed, extracted -56.3    -2,919     +6.0   0         0     55.3%
+partition-5  partition   daece03    routed, extr.    -56.3     -2,919     +6.0   0         0     55.3%
+top-10       top         049a895    routed, extr.    -337.4    -34,519    -193.3 0         0     58.3%
+top-10       top         521ed9f    repaired, extr.  -300.3    -78,555    -140.4 0         0     58.5%
 ============ =========== ========== ================ ========= ========== ====== ========= ===== =====================
 
-A commit marked with * is the RTL of that commit run by flow scripts that were
+"extr." stands for OpenROAD's timing on the kit's extraction. A commit marked with * is the RTL of that commit run by flow scripts that were
 committed later (in 0b96a79 and da7cddb), so the run cannot be repeated
 exactly from it.
 
@@ -46,9 +48,14 @@ Records of the runs that decided something:
 - `top_placement.rst`: the first placements of the top.
 - `top_clock_tree.rst`: the top's clock trees (top-8 to top-10).
 - `partition_route.rst`: the partition's second route (partition-5).
+- `top_route.rst`: the top's detailed route, repair, flat timing, clock
+  check and power-sequence run on its final netlist (top-10).
 
 Worst setup paths of partition-3, top-2 and top-10, and the worst hold path of
 top-10 at its clock tree, are in `excerpts/` (OpenROAD reports, cut to one path).
+The worst setup and hold paths of the routed top-10 in every mode and corner,
+from flat timing, are in `excerpts/top-10_flat_*.txt`, cut by
+`scripts/timing_excerpt.py`.
 
 RTL freeze
 ----------

@@ -36,3 +36,22 @@ database of partition-5 with its extracted parasitics. At TT the worst
 clock-pin slew is 76.4 ps, on 8 pins over the limit of 60, at
 ``g_way[1].read_register[61]``. The same check on partition-4 gave 160.7 ps on
 103 pins. Skew is 155.3 ps at SS, 119.7 ps at TT and 98.4 ps at FF.
+
+Two more tries at the repair on the routed database ran in a later session,
+with commit 20165fe's and 3653607's scripts. Both made the same 70 hold
+buffers and 60 resizes.
+
+- The first rerouted, besides the 275 nets of changed cells, 4,809 nets of
+  the cells within two rows and 2 um of them. It ran on 4 threads beside
+  the top's detailed route and was stopped by its one-hour time-out in the
+  router's third pass.
+- The second rerouted only the nets of the 718 cells that abut a changed
+  cell, on 8 threads. It stopped again with DRT-1231 on the same pin,
+  ``u_request_queue.g_entry[6].entry[106]/SI``, in the third pass. The
+  script then took every signal wire out to route the whole block along its
+  guides; that route was stopped by hand 12 minutes in, when the machine was
+  down to 2 GB of free memory beside the top's repair.
+
+What takes the pin's access point was not traced. The next try should pad
+new cells by a site on each side in the repair's placement, or run the
+whole-block route alone.

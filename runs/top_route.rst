@@ -4,7 +4,7 @@ Top: detailed route and repair
 Run top-10 was taken on from its global routes (``runs/top_clock_tree.rst``)
 to a routed, repaired layout. The detailed route ran with the scripts of
 commit 049a895, the repair on the routed database with those of commit
-1167e64.
+1167e64, and the final stage with those of commit 521ed9f.
 
 Detailed route
 --------------
@@ -59,13 +59,14 @@ up to 10% of the cells as buffers.
 
 The detailed router then took the repaired layout to 0 violations again.
 
-A final stage now takes out fill and decap cells that lie more than 25 um
-from any tap in their row. A few rows of the top run on under the
-partitions instead of being cut at them, so their stretches in the channels
-between partitions hold only fill, with no tap: sign-off's taps check found
-fill 609 um from a tap, and 416 cells too far, on the layout before the
-repair. The final stage took out 494 such cells. Why those rows are not cut
-is not known yet.
+The final stage now puts a tap in place of a fill or decap cell wherever
+one lies more than 25 um from any tap in its row. A few rows of the top run
+on under the partitions instead of being cut at them, so their stretches in
+the channels between partitions had no tap: sign-off's taps check found fill
+609 um from a tap, and 416 cells too far, on the layout before the repair. A
+first version that only took such fill out (494 cells) left 28 logic cells
+411 um from a tap. The present one put in 46 taps, and the check passes. Why
+those rows are not cut is not known yet.
 
 ============================ =========== ============ ========== ============
 Stage                        Setup WNS   Setup TNS    Hold WNS   Hold TNS
@@ -80,3 +81,59 @@ except the first, which is on global-route estimates. The repair's own
 estimate of -117.7 ps for setup did not hold once the 4,287 hold buffers and
 the resized cells were routed: setup TNS doubled. The repaired layout has
 64,346 cells at 58.5% utilization.
+
+Flat timing
+-----------
+
+``make flat-timing`` read the top's final netlist and parasitics with the
+partition's (partition-4) in all eight placements, in sta, one session for
+each mode and corner. Worst paths of each are in
+``excerpts/top-10_flat_*.txt``.
+
+=========== ======== ============ ============ ============ ============
+Mode        Corner   Setup WNS    Setup TNS    Hold WNS     Hold TNS
+=========== ======== ============ ============ ============ ============
+func_on     SS       -340.1 ps    -95.9 ns     -170.8 ps    -98.2 ns
+func_off    SS       -339.7 ps    -94.1 ns     -170.8 ps    -97.3 ns
+scan_shift  SS       +1,001.4 ps  0            -38.4 ps     -0.1 ns
+func_on     FF       +95.8 ps     0            -140.4 ps    -117.4 ns
+func_off    FF       +96.4 ps     0            -140.4 ps    -116.5 ns
+scan_shift  FF       +1,071.9 ps  0            -58.8 ps     -0.3 ns
+=========== ======== ============ ============ ============ ============
+
+The worst setup path at SS runs from the ``evict_ready`` input to the
+``evict_valid`` register, through three HB4xp67 delay cells (460 ps) that
+the hold repair put on it. In OpenROAD's own report of the same layout the
+worst path starts at the top's single ``reset`` register, whose synchronous
+reset runs across the strip, and also carries two delay cells (356 ps). The
+repair timed the nets it changed on wire-load models (OpenROAD's EST-0027
+warning: no estimated parasitics for them), which is the likely reason why
+delay cells that it judged safe cost those paths their setup once routed.
+
+The worst hold path of the functional modes ends at the scan input of
+``stage_0_0_data[44]``: the scan flop's hold check there stands whatever the
+scan enable. In ``scan_shift`` the worst hold ends at the enable of clock
+gate ``_55615_``.
+
+Clock check
+-----------
+
+``make clock-check CLOCK_LEVELS=top`` on the final layout with its
+parasitics:
+
+- clk_core at SS: 12,403 registers clocked from 976.7 to 1,292.8 ps (skew
+  316.1 ps), the partitions' clock pins from 903.1 to 920.2 ps.
+- clk_core at TT: skew 259.6 ps; clock-pin slew up to 261.2 ps at
+  ``clklocal_1032/A``, with 118 pins over the limit of 60 ps. The check
+  fails there in both functional modes.
+- hclk at SS: 397 registers, skew 95.1 ps.
+- In ``scan_shift``, 11,156 of 12,808 clock pins are reached by no clock in
+  OpenSTA, whose clock gates pass no edge with their test enable held at 1.
+  The check's figures for that mode cover only the rest.
+
+Power-sequence simulation on the final netlists
+-----------------------------------------------
+
+``make power-sequence-netlist NETLIST="build/top/6_final.v
+build/partition/6_final.v"`` passed in 313 s (2,713 clk_core cycles): the
+routed top with the eight routed partitions, off, on and off again.

@@ -8,11 +8,11 @@ partition (72 SRAMs), and answered with one verdict each. The partitions run
 on the switched rail VDD_TRK. The always-on top logic answers every
 descriptor with a bypass verdict while they are off.
 
-![top level after its clock tree (run top-10), eight partitions in one row](doc/images/top_clock_tree.png)
+![routed top level (run top-10), eight partitions in one row between the north and south strips](doc/images/top_routed.png)
 
-The design is **not signed off**. Figures below come from commits 049a895 to 7a4b3b5 and
-the runs in `runs/README.rst` (partition-4, partition-5, top-9, top-10). The
-RTL is frozen at commit 470885a (`runs/README.rst`, RTL freeze).
+The design is **not signed off**. Figures below come from commits 049a895 to
+521ed9f and the runs in `runs/README.rst` (partition-4, partition-5, top-10).
+The RTL is frozen at commit 470885a (`runs/README.rst`, RTL freeze).
 
 ![routed partition](doc/images/partition_routed.png)
 
