@@ -137,3 +137,43 @@ Power-sequence simulation on the final netlists
 ``make power-sequence-netlist NETLIST="build/top/6_final.v
 build/partition/6_final.v"`` passed in 313 s (2,713 clk_core cycles): the
 routed top with the eight routed partitions, off, on and off again.
+
+Sign-off
+--------
+
+``signoff run signoff/conntrack_top.toml -j 8 --record`` ran on the final
+layout (commit 521ed9f's final stage) with partition-4's views and GDS in
+all eight placements. Its figures are in ``runs/signoff.csv``.
+
+Passed: lock, size, structure, design, equivalence, bench, crossings,
+coverage, rtl, placement (taps among them), gate-level simulation, power,
+macros, grid, parasitics, corners, mutants, exceptions and constrained.
+Structure and crossings pass since the sign-off configuration lists the
+handshake between hclk and clk_core and the unread and constant ports with
+their reasons; a first run on the layout before the repair failed both.
+
+Failed, each in ``signoff/pending``:
+
+- slack: setup -300.3 ps at SS, from the single ``reset`` register to
+  ``u_return_slice_7.evict_credit`` (954 endpoints, TNS -76.5 ns); hold
+  -170.8 ps at SS and -140.4 ps at FF at the scan input of
+  ``stage_0_0_data[44]`` (652 endpoints at FF). Setup at TT misses by
+  23.3 ps on one endpoint.
+- electrical: slew up to 2.9 ns at the scan input of
+  ``u_verdict_merge.g_stream[4].u_tag_fifo.entries[179]`` (163 pins over
+  320 ps at SS), and one output 1.6 fF over its capacitance limit.
+- clocks: clock-pin slew 154.8 ps at TT on 45 pins against 60; the port
+  registers of clk_core clocked up to 127.9 ps from their mean at SS
+  against 58.8 ps.
+- sdc: in func_off, no port budget gives ``scan_out[0]`` an output delay,
+  while the SDC sets one.
+- lvs: VDD is shorted to VDD_TRK. Four rows of the top, at y = 134.2 to
+  135.8 um, are not cut at the partitions: their M2 rails run from one end
+  of the core to the other, through all eight partitions, over the
+  partitions' own VDD_TRK rails (read from the final database's special
+  wires). Four n-wells in those rows reach no tap. The floorplan must remove
+  every row that a partition covers; the taps that the final stage adds
+  there only hide the symptom in the taps check.
+- ir: static drop 6.4% on VDD_TRK at the partitions, 2.2% on VSS and 1.6%
+  on VDD, against 1.6%. Maps: ``doc/images/top_ir_vdd.png``,
+  ``top_ir_vdd_trk.png`` and ``top_ir_vss.png``.

@@ -26,25 +26,37 @@ levels after five written exclusions (`make coverage`, in CI), top logic cells
 views one corner a session, the scan shift simulation (partition in CI, top on
 its placed netlist), gate-level runs of the partition (24 of 24), partition IR
 drop 0.50% (maps in `doc/images/partition_ir_*.png`), and the power-sequence
-simulation on the synthesized top with the eight routed partitions (206 s).
+simulation on the final netlists of the routed top and the eight routed
+partitions (313 s).
 
-The partition's sign-off on its repaired layout (run partition-4) passes 26
-checks and is recorded in `runs/signoff.csv`. It misses setup by 22.9 ps and
-clock-pin slew at TT (117 ps against 60). Run partition-5 splits the far
-loads of each clock net after the tree and repairs with a margin. It routed
-with 0 markers, with clock-pin slew down to 76.4 ps on 8 pins at TT, but
-setup reads -56.3 ps on the extracted layout against +15.0 ps on its global
-routes, and its repair on the routed database stopped on a pin without an
-access point (`runs/partition_route.rst`). The built partition is still
-partition-4's.
+Both levels now have a routed database, GDS and a sign-off run in every mode.
 
-Open, each in `signoff/pending`: the partition's setup and clock-pin slew;
-the top's clock tree, which misses setup by 360.8 ps and hold by 125.9 ps
-(run top-10, `runs/top_clock_tree.rst`); the top's detailed routing, GDS and
-sign-off, which have not run; flat timing; the clock skew and insertion check
-on the top; the partition's utilization of 55.3% against 52.
+- Partition (run partition-4, recorded in `runs/signoff.csv`): 26 checks
+  pass; setup misses by 22.9 ps and clock-pin slew at TT (117 ps against
+  60). Run partition-5 routed with 0 markers and clock-pin slew down to
+  76.4 ps on 8 pins, but its repair on the routed database stops on a pin
+  without access point (`runs/partition_route.rst`); the built partition is
+  still partition-4's.
+- Top (run top-10, `runs/top_route.rst`): detailed routing with 0 markers in
+  1 h 30 min on 8 threads (25.4 GB), a repair on the routed database, GDS
+  with the eight partitions, and a sign-off run in every mode. Structure,
+  crossings, equivalence, bench, gate-level simulation, taps, grid, macros
+  and mutants pass. Open: setup -300.3 ps and hold -170.8 ps, electrical
+  slew and capacitance, clock-pin slew and port skew, one port budget, IR
+  drop (6.4% on VDD_TRK), and in LVS a VDD to VDD_TRK short: four rows of
+  the top are not cut at the partitions, so their rails run through all
+  eight.
+- Flat timing of both levels' final netlists (`make flat-timing`) ran in
+  every mode and corner and fails: setup -340.1 ps at SS, hold -170.8 ps.
+- The clock check of the top (`make clock-check`) fails on clock-pin slew at
+  TT (261.2 ps on 118 pins); skew is 316.1 ps at SS.
 
-CI (`make test`) passed from an empty clone at commit d7700b6 in 27 min 51 s, beside a routing run of the partition; later commits change only documents.
+Every miss stands in `signoff/pending`, with the partition's utilization of
+55.3% against 52. The IR maps of the top are in `doc/images/top_ir_*.png`.
+
+CI (`make test`) passed from an empty clone at commit 1167e64 in 23 min 39 s,
+beside the top's repair run; later commits change the final stage, the top's
+sign-off configuration, documents and run records.
 
 ## Use
 
