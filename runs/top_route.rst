@@ -177,3 +177,6 @@ Failed, each in ``signoff/pending``:
 - ir: static drop 6.4% on VDD_TRK at the partitions, 2.2% on VSS and 1.6%
   on VDD, against 1.6%. Maps: ``doc/images/top_ir_vdd.png``,
   ``top_ir_vdd_trk.png`` and ``top_ir_vss.png``.
+- drc: 5,220 markers of rule V1.S.1 (spacing of V1 on parallel M2
+  tracks); the three it names lie at y = 135.0 um, in the band of the four
+  uncut rows. The deck ran on 875 of the die's 4,374 windows.
