@@ -34,6 +34,7 @@ partition-5  partition   daece03    global, repaired +15.0     0          +15.1 
 partition-5  partition   daece03    routed, extr.    -56.3     -2,919     +6.0   0         0     55.3%
 top-10       top         049a895    routed, extr.    -337.4    -34,519    -193.3 0         0     58.3%
 top-10       top         521ed9f    repaired, extr.  -300.3    -78,555    -140.4 0         0     58.5%
+top-10       top         521ed9f    repaired, s-off  -300.3    -76,470    -170.8 0         5,220 58.5%
 ============ =========== ========== ================ ========= ========== ====== ========= ===== =====================
 
 "extr." stands for OpenROAD's timing on the kit's extraction. A commit marked with * is the RTL of that commit run by flow scripts that were

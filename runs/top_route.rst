@@ -180,3 +180,11 @@ Failed, each in ``signoff/pending``:
 - drc: 5,220 markers of rule V1.S.1 (spacing of V1 on parallel M2
   tracks); the three it names lie at y = 135.0 um, in the band of the four
   uncut rows. The deck ran on 875 of the die's 4,374 windows.
+- routing: 16 shorts of VDD to the partitions' M2 obstructions at
+  y = 134.2 um, the same rails.
+- levels: the partition's last full sign-off report (partition-4) reads
+  FAIL, for a pending row that was removed after that run; the partition's
+  sign-off has not run again since.
+
+The verdict was SIGNOFF FAIL with 20 checks passed. Goals passed. The run
+took about 1 h 30 min on 8 cores, most of it in DRC.

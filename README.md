@@ -43,9 +43,10 @@ Both levels now have a routed database, GDS and a sign-off run in every mode.
   crossings, equivalence, bench, gate-level simulation, taps, grid, macros
   and mutants pass. Open: setup -300.3 ps and hold -170.8 ps, electrical
   slew and capacitance, clock-pin slew and port skew, one port budget, IR
-  drop (6.4% on VDD_TRK), and in LVS a VDD to VDD_TRK short: four rows of
-  the top are not cut at the partitions, so their rails run through all
-  eight.
+  drop (6.4% on VDD_TRK), and a VDD to VDD_TRK short that LVS, routing and DRC
+  all find: four rows of the top are not cut at the partitions, so their
+  rails run through all eight. The run's verdict is SIGNOFF FAIL, with 20
+  checks passed; its figures are recorded in `runs/signoff.csv`.
 - Flat timing of both levels' final netlists (`make flat-timing`) ran in
   every mode and corner and fails: setup -340.1 ps at SS, hold -170.8 ps.
 - The clock check of the top (`make clock-check`) fails on clock-pin slew at
