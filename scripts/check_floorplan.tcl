@@ -68,6 +68,28 @@ if {!$intruders} {
   pass keepout "no cell within [lindex $macro_halo 0] x [lindex $macro_halo 1] um of [llength $macros] macros"
 }
 
+# rows: none runs under a macro, since a row's rails would short to the
+# macro's own supply there
+set crossing 0
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  foreach macro $macros {
+    set keep [$macro getBBox]
+    if {[$box xMax] > [$keep xMin] && [$box xMin] < [$keep xMax] &&
+        [$box yMax] > [$keep yMin] && [$box yMin] < [$keep yMax]} {
+      incr crossing
+      if {$crossing <= 3} {
+        fail rows "[$row getName] at y [microns [$box yMin]] um runs under [$macro getName]"
+      }
+    }
+  }
+}
+if {!$crossing} {
+  pass rows "no row of [llength [$block getRows]] runs under a macro"
+} elseif {$crossing > 3} {
+  fail rows "$crossing row and macro overlaps in all"
+}
+
 # pin sides
 proc pin_edge {bterm} {
   global die

@@ -19,6 +19,13 @@ foreach partition $partitions {
   incr index
 }
 set north_strip_bottom [expr {$row_bottom + $partition_height}]
+
+# Rows are cut at the partitions here, before any cell is fixed. The tap
+# stage cuts rows only where no cell is placed yet: on run top-10 the eight
+# rows of the registers fixed at the centre below ran uncut through all eight
+# partitions, and their M2 rails shorted VDD to VDD_TRK.
+cut_rows -endcap_master TAPCELL_ASAP7_75t_L -halo_width_x [lindex $macro_halo 0] \
+  -halo_width_y [lindex $macro_halo 1]
 puts "floorplan: $count partitions from x [format %.2f $row_left], north strip [format %.2f [expr {$core_top - $north_strip_bottom}]] um"
 
 # pins: descriptors and clock north centre, verdicts south centre, evictions
