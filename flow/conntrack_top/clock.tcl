@@ -255,13 +255,42 @@ foreach gate $partition_gates {
 # grew trees of two levels with 115 um of wire to the flops under some clock
 # gates, and builds only hclk's tree, from its port.
 set local_count 0
+# A local net spans at most 50 um along the strip. With runs of a fixed
+# count, the upper levels under clock gates whose registers spread 230 um
+# drove seven buffers across it, with slews up to 261 ps at the typical corner
+# (run top-10, 118 clock pins over 60 ps).
+set local_span 50.0
+proc terms_span {terms} {
+  set xs {}
+  foreach term $terms {
+    lappend xs [term_x $term]
+  }
+  set xs [lsort -real $xs]
+  return [expr {[lindex $xs end] - [lindex $xs 0]}]
+}
+proc span_runs {sorted per_run span} {
+  set groups {}
+  set run {}
+  foreach term $sorted {
+    if {[llength $run] == $per_run || ([llength $run] && [term_x $term] - [term_x [lindex $run 0]] > $span)} {
+      lappend groups $run
+      set run {}
+    }
+    lappend run $term
+  }
+  if {[llength $run]} {
+    lappend groups $run
+  }
+  return $groups
+}
+
 proc local_tree {net} {
-  global local_count
+  global local_count local_span
   set db [ord::get_db]
   set items [sink_terms $net]
   set size 12
   set master [$db findMaster BUFx8_ASAP7_75t_L]
-  while {[llength $items] > 8} {
+  while {[llength $items] > 8 || [terms_span $items] > $local_span} {
     set sorted [lsort -real -command {apply {{a b} {
       set ax [term_x $a]
       set bx [term_x $b]
@@ -269,9 +298,14 @@ proc local_tree {net} {
     }}} $items]
     set runs [expr {int(ceil([llength $sorted] / double($size)))}]
     set per_run [expr {int(ceil([llength $sorted] / double($runs)))}]
+    # a run ends at its size, or where the next load lies more than the span
+    # from its first; where that leaves every load alone, loads go in pairs
+    set groups [span_runs $sorted $per_run $local_span]
+    if {[llength $groups] == [llength $sorted]} {
+      set groups [span_runs $sorted 2 1e9]
+    }
     set next {}
-    for {set start 0} {$start < [llength $sorted]} {incr start $per_run} {
-      set run [lrange $sorted $start [expr {$start + $per_run - 1}]]
+    foreach run $groups {
       set sum_x 0.0
       set sum_y 0.0
       foreach term $run {
@@ -318,6 +352,13 @@ foreach inst [$block getInsts] {
     }
   }
 }
+set widest 0.0
+foreach inst [$block getInsts] {
+  if {[string match clklocal_* [$inst getName]]} {
+    set widest [expr {max($widest, [terms_span [sink_terms [[$inst findITerm Y] getNet]]])}]
+  }
+}
+puts [format "clock: %d local buffers, widest local net %.1f um along the strip" $local_count $widest]
 
 # A partition's clock gate drives a buffer beside it, and a chain from there
 # to the partition's clock pin.
