@@ -5,6 +5,13 @@ source flow/lib/common.tcl
 source flow/lib/built.tcl
 
 load_built_stage $out_dir/5_route.odb
+# Placement estimates first, so that the nets which the repair changes are
+# timed on their Steiner trees and layer RC; the extracted parasitics then
+# stand for every other net. Without them the changed nets fell back to wire
+# load models (EST-0027), and on top-10 the repair's estimate of -117.7 ps
+# setup came out at -300.3 ps once extracted, with hold buffers on paths from
+# input ports.
+estimate_parasitics -placement
 foreach corner {slow fast} {
   read_spef -corner $corner $out_dir/5_route.$corner_files($corner).spef
 }
