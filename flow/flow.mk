@@ -149,6 +149,13 @@ $(eval $(call block_rules,conntrack_top,$(TOP_OUT),top,0.17,$(PARTITION_ABSTRACT
 # the top reads the partition as a hardened block
 $(TOP_OUT)/2_floorplan.odb: $(PARTITION_VIEWS)
 
+# The top's detailed routing, in its own stage and in the repair, runs alone
+# on the machine, on 14 threads (runs repeat exactly only at one count).
+# Each took over an hour on top-10 (8 threads), past the stage time-out.
+TOP_ROUTE_THREADS ?= 14
+$(TOP_OUT)/5_route.odb $(TOP_OUT)/6_eco.odb: private FLOW_THREADS := $(TOP_ROUTE_THREADS)
+$(TOP_OUT)/5_route.odb $(TOP_OUT)/6_eco.odb: private FLOW_TIMEOUT := 10800
+
 # views of the partition, one corner a session, from constraints without drivers
 $(PARTITION_OUT)/abstract.stamp: $(FLOW_LIBRARY) flow/lib/abstract.tcl flow/conntrack_partition/setup.tcl \
   $(wildcard constraints/conntrack_partition/*.sdc) FORCE
