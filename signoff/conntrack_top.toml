@@ -94,6 +94,15 @@ modes = ["func_on", "func_off"]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 4
 
+# The scan outputs carry the last register of each chain in the functional
+# modes too. Their paths are false there, but the SDC still gives them the
+# shift budget of half a period less uncertainty, and where the false path
+# covers no path the budget is read as a port budget (func_off, run top-10).
+[[timing.port]]
+name = "scan_out*"
+modes = ["func_on", "func_off"]
+output_ns = [0.0, 0.57]
+
 [[timing.port]]
 name = "*"
 modes = ["scan_shift"]
