@@ -36,7 +36,7 @@ scan-shift-ci: build/partition/3_dplace.odb
 	$(MAKE) scan-shift SCAN_LEVELS=partition SCAN_PARTITION_NETLIST=build/partition/3_dplace.odb
 	$(MAKE) scan-shift-bad SCAN_PARTITION_ODB=build/partition/3_dplace.odb
 
-test: signoff-fast coverage coverage-bad flow-ci scan-shift-ci early
+test: signoff-fast coverage coverage-bad flow-ci scan-shift-ci early excerpt-bad
 
 # Every level from a clean checkout to GDS, sign-off of each, then the
 # project's own checks on the final netlists. Each step runs even when an

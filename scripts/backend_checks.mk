@@ -1,4 +1,4 @@
-.PHONY: scan-shift scan-shift-bad flat-timing flat-timing-bad clock-check clock-check-bad backend-checks
+.PHONY: scan-shift scan-shift-bad flat-timing flat-timing-bad clock-check clock-check-bad excerpt-bad backend-checks
 
 # a level's latest clocked database: the routed one, else the one after the clock tree
 latest_database = $(if $(wildcard build/$(1)/6_final.odb),build/$(1)/6_final.odb,build/$(1)/4_cts.odb)
@@ -85,7 +85,12 @@ clock-check-bad:
 	  CLOCK_CORNERS=typical CLOCK_SLEW_LIMITS=typical=10 scripts/clock_check.sh build/clock_check/bad conntrack_partition \
 	  $(CLOCK_PARTITION_ODB) $(call clock_spef,$(CLOCK_PARTITION_ODB)))
 
-backend-checks: scan-shift scan-shift-bad flat-timing flat-timing-bad clock-check clock-check-bad
+# the excerpt cutter on a report with setup paths only
+excerpt-bad:
+	$(call expect_fail,excerpt_no_hold,lacks setup or hold paths,\
+	  python3 scripts/timing_excerpt.py tests/timing_excerpt/setup_only.rpt setup-only)
+
+backend-checks: scan-shift scan-shift-bad flat-timing flat-timing-bad clock-check clock-check-bad excerpt-bad
 
 # static IR-drop maps of both rails from a sign-off run's ir folder, for the documents
 IR_PARTITION_RUN ?= build/signoff/partition_final
