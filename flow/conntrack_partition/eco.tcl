@@ -24,21 +24,8 @@ unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_R]
 repair_timing -hold -hold_margin 15 -max_buffer_percent 30
 apply_dont_use
 
-# unchanged cells stay where they are
-set held {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[dict exists $before $name] && [lindex [dict get $before $name] 0] eq [[$inst getMaster] getName]
-      && [$inst getPlacementStatus] eq "PLACED"} {
-    $inst setPlacementStatus LOCKED
-    lappend held $inst
-  }
-}
-detailed_placement
-foreach inst $held {
-  $inst setPlacementStatus PLACED
-}
-check_placement -verbose
+# unchanged cells stay where they are, changed ones get a site of room
+place_changed_cells $before
 
 set fill_cells {}
 foreach flavour {L R SL} {
