@@ -235,7 +235,7 @@ flow-check-cases: $(PARTITION_OUT)/3_dplace.odb
 	$(call expect_failure,floorplan,FAIL macros.*,\
 	  $(CASE_ENVIRONMENT) CHECK_EDIT=$(CASES)/floorplan_broken.tcl \
 	  timeout 600 openroad -no_init -exit scripts/check_floorplan.tcl)
-	@for item in utilization keepout pins macros scan layers; do \
+	@for item in utilization keepout rows pins macros scan layers; do \
 	  grep -q "FAIL $$item" $(PARTITION_OUT)/logs/case_floorplan.log || \
 	    { echo "bad floorplan case did not fail $$item"; exit 1; }; \
 	done

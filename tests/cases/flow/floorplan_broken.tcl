@@ -24,3 +24,10 @@ foreach inst [[ord::get_db_block] getInsts] {
   }
 }
 [[lindex $flops [expr {[llength $flops] / 2}]] findITerm SI] disconnect
+
+# a row across the whole core, through the way macros
+set core [[ord::get_db_block] getCoreArea]
+set site [[lindex [[ord::get_db_block] getRows] 0] getSite]
+set way_box [[lindex $ways 0] getBBox]
+odb::dbRow_create [ord::get_db_block] ROW_THROUGH_MACROS $site [$core xMin] [$way_box yMin] R0 HORIZONTAL \
+  [expr {[$core dx] / [$site getWidth]}] [$site getWidth]
