@@ -255,10 +255,12 @@ foreach gate $partition_gates {
 # grew trees of two levels with 115 um of wire to the flops under some clock
 # gates, and builds only hclk's tree, from its port.
 set local_count 0
-# A local net spans at most 50 um along the strip. With runs of a fixed
-# count, the upper levels under clock gates whose registers spread 230 um
-# drove seven buffers across it, with slews up to 261 ps at the typical corner
-# (run top-10, 118 clock pins over 60 ps).
+# A leaf net spans at most 50 um along the strip: with runs of a fixed count,
+# leaves of run top-10 reached 155 ps of slew at the typical corner at the
+# registers' clock pins. The upper levels keep runs of a fixed count: a span
+# limit there too (run top-11's first tree) added up to three levels under the
+# widest clock gates, and with them 360 ps to the latest group, which every
+# other group is then delayed to meet.
 set local_span 50.0
 proc terms_span {terms} {
   set xs {}
@@ -290,7 +292,8 @@ proc local_tree {net} {
   set items [sink_terms $net]
   set size 12
   set master [$db findMaster BUFx8_ASAP7_75t_L]
-  while {[llength $items] > 8 || [terms_span $items] > $local_span} {
+  set span $local_span
+  while {[llength $items] > 8} {
     set sorted [lsort -real -command {apply {{a b} {
       set ax [term_x $a]
       set bx [term_x $b]
@@ -298,12 +301,9 @@ proc local_tree {net} {
     }}} $items]
     set runs [expr {int(ceil([llength $sorted] / double($size)))}]
     set per_run [expr {int(ceil([llength $sorted] / double($runs)))}]
-    # a run ends at its size, or where the next load lies more than the span
-    # from its first; where that leaves every load alone, loads go in pairs
-    set groups [span_runs $sorted $per_run $local_span]
-    if {[llength $groups] == [llength $sorted]} {
-      set groups [span_runs $sorted 2 1e9]
-    }
+    # a leaf run ends at its size, or where the next load lies more than the
+    # span from its first
+    set groups [span_runs $sorted $per_run $span]
     set next {}
     foreach run $groups {
       set sum_x 0.0
@@ -324,6 +324,7 @@ proc local_tree {net} {
     }
     set items $next
     set size 8
+    set span 1e9
     set master [$db findMaster BUFx12_ASAP7_75t_L]
   }
 
@@ -353,12 +354,18 @@ foreach inst [$block getInsts] {
   }
 }
 set widest 0.0
+set widest_leaf 0.0
 foreach inst [$block getInsts] {
   if {[string match clklocal_* [$inst getName]]} {
-    set widest [expr {max($widest, [terms_span [sink_terms [[$inst findITerm Y] getNet]]])}]
+    set loads [sink_terms [[$inst findITerm Y] getNet]]
+    set widest [expr {max($widest, [terms_span $loads])}]
+    if {![string match clklocal_* [[[lindex $loads 0] getInst] getName]]} {
+      set widest_leaf [expr {max($widest_leaf, [terms_span $loads])}]
+    }
   }
 }
 puts [format "clock: %d local buffers, widest local net %.1f um along the strip" $local_count $widest]
+puts [format "clock: widest leaf net %.1f um along the strip" $widest_leaf]
 
 # A partition's clock gate drives a buffer beside it, and a chain from there
 # to the partition's clock pin.
