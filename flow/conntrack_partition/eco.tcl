@@ -5,6 +5,12 @@ source flow/lib/common.tcl
 source flow/lib/built.tcl
 
 load_built_stage $out_dir/5_route.odb
+# Placement estimates first, so that the nets which the repair changes are
+# timed on their Steiner trees and layer RC, not on wire-load models
+# (EST-0027); the extracted parasitics stand for every other net. On
+# partition-5 the repair's clone of an inverter drove 32 fF with 501 ps of
+# slew once extracted, and setup went from -56.3 to -219.4 ps.
+estimate_parasitics -placement
 foreach corner {slow fast} {
   read_spef -corner $corner $out_dir/5_route.$corner_files($corner).spef
 }
