@@ -94,6 +94,9 @@ if {![info exists ::env(ECO_DESIGN_ONLY)]} {
     puts "eco: hold repair stopped: $message"
   }
   apply_dont_use
+  # Slew and capacitance once more, on the hold buffers' nets: on top-10 a
+  # scan input behind them saw 2.9 ns of slew at sign-off.
+  repair_design
 }
 
 # unchanged cells stay where they are, changed ones get a site of room
