@@ -55,3 +55,20 @@ buffers and 60 resizes.
 What takes the pin's access point was not traced. The next try should pad
 new cells by a site on each side in the repair's placement, or run the
 whole-block route alone.
+
+A fourth try (commit abac803) placed each of the repair's 126 new or resized
+cells with a free site on either side, so that none abutted an untouched
+cell. It rerouted 275 nets of changed cells and 603 of their neighbours on 8
+threads, alone on the machine but for the top's global route: 0 markers after
+the router's passes, in 42 min 25 s with a peak of 19.7 GB. No DRT-1231. The
+final stage, extraction, GDS and the three views followed.
+
+On the extracted final layout (OpenROAD with the kit's rules) setup missed by
+219.4 ps at SS, against 56.3 ps before the repair; hold was +14.4 ps at FF.
+The worst path runs from ``stage5[59]`` through the hold buffer ``hold8954``
+and ``clone11948``, an INVx1 that the setup repair cloned: it drives 32.2 fF
+with 501 ps of slew and takes 245.8 ps. The repair had timed the nets that it
+changed on wire-load models (EST-0027), which do not see such a load. Both
+levels' repairs now time changed nets on placement estimates instead. This
+layout is not the built partition: the top and the partition's sign-off still
+use partition-4.

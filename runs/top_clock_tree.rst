@@ -126,3 +126,38 @@ path then ends at clock gate ``_55659_``'s enable (-274.7 ps) and the worst
 hold path at a scan input (-99.0 ps), against -360.8 and -125.9 ps before.
 The repair on the top's routed database (``flow/conntrack_top/eco.tcl``)
 now does this with the extracted parasitics, ahead of its timing repair.
+
+top-11: leaf nets of at most 50 um
+----------------------------------
+
+Run top-11 (from commit edf962c) placed the top again from a floorplan whose
+rows are cut at the partitions (``runs/top_rerun.rst``), and built two trees
+on that placement.
+
+At top-10 the worst clock-pin slews at TT sat on the local nets: 261.2 ps at
+the input of ``clklocal_1032``, whose driver fed 7 buffers across 231 um, and
+154.8 ps at a register's clock pin under a leaf of 12 flops. The first tree of
+top-11 limited every local net to 50 um along the strip: a run ended at its
+count or at 50 um, and where that left every load alone, loads went in pairs.
+Under the widest clock gates this built up to three more levels. The latest
+group came 360 ps later, and every group is delayed to meet it:
+
+================================ ============ ============ ============
+Tree                             top-10       top-11, all  top-11, leaf
+================================ ============ ============ ============
+Local buffers                    1,593        1,743        1,613
+Widest local net                 not measured 166.1 um     219.7 um
+Widest leaf net                  not measured not measured 49.5 um
+Groups before delay, latest      1,094.8 ps   1,282.7 ps   1,084.5 ps
+Groups after delay               1,135.8 to   1,498.6 to   1,123.5 to
+                                 1,163.2 ps   1,526.4 ps   1,151.2 ps
+Delay buffers                    1,783        4,242        1,680
+Setup WNS (SS)                   -360.8 ps    -472.8 ps    -349.1 ps
+Hold WNS (FF)                    -125.9 ps    -150.0 ps    -117.9 ps
+Hold TNS (FF)                    -139,210 ps  -266,337 ps  -110,082 ps
+================================ ============ ============ ============
+
+Figures are from each tree stage's log, on placement estimates. The second
+tree of top-11 keeps the limit on the leaves only; the upper levels go in
+runs of 8 as before. The upper local nets still span up to 220 um, so their
+slews are not mended by this tree.

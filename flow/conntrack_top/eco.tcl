@@ -83,6 +83,16 @@ dict for {name arrival} [partition_clock_arrivals] {
 }
 puts "eco: $removed delay buffers taken out of the partitions' clock chains"
 
+# The pads were taken out in the database, behind the estimator's back, and
+# the repair refuses to start with nets left to update (EST-0104, top-11).
+# Estimates again, then the extracted parasitics once more for every net that
+# the layout still has.
+estimate_parasitics -placement
+foreach corner {slow fast} {
+  read_spef -corner $corner $out_dir/5_route.$corner_files($corner).spef
+}
+report_corners 6_eco_rebalanced
+
 repair_design
 if {![info exists ::env(ECO_DESIGN_ONLY)]} {
   repair_timing -setup -repair_tns 0 -max_iterations 100 -skip_last_gasp
