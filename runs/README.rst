@@ -35,6 +35,12 @@ partition-5  partition   daece03    routed, extr.    -56.3     -2,919     +6.0  
 top-10       top         049a895    routed, extr.    -337.4    -34,519    -193.3 0         0     58.3%
 top-10       top         521ed9f    repaired, extr.  -300.3    -78,555    -140.4 0         0     58.5%
 top-10       top         521ed9f    repaired, s-off  -300.3    -76,470    -170.8 0         5,220 58.5%
+top-11       top         c6270db    detailed place   -66.5     -171.6     none   none      none  252,172 um2, 58%
+top-11       top         edf962c    clock tree       -349.1    -12,372    -117.9 none      none  58.3%
+top-11       top         edf962c    global route     -312.5    -27,423    -157.4 0         none  58.3%
+top-11       top         edf962c    routed, extr.    -224.3    -19,885    -153.2 0         0     58.3%
+top-11       top         9b4b7b4    repaired, extr.  -203.9    -6,410     -75.6  0         0     58.6%
+top-11       top         9b4b7b4    repaired, s-off  -205.3    -6,522     -108.6 0         none  58.6%
 ============ =========== ========== ================ ========= ========== ====== ========= ===== =====================
 
 "extr." stands for OpenROAD's timing on the kit's extraction. A commit marked with * is the RTL of that commit run by flow scripts that were
@@ -51,12 +57,14 @@ Records of the runs that decided something:
 - `partition_route.rst`: the partition's second route (partition-5).
 - `top_route.rst`: the top's detailed route, repair, flat timing, clock
   check and power-sequence run on its final netlist (top-10).
+- `top_rerun.rst`: the top rebuilt from a floorplan whose rows are cut at the
+  partitions, to its repaired layout and sign-off run (top-11).
 
 Worst setup paths of partition-3, top-2 and top-10, and the worst hold path of
 top-10 at its clock tree, are in `excerpts/` (OpenROAD reports, cut to one path).
-The worst setup and hold paths of the routed top-10 in every mode and corner,
-from flat timing, are in `excerpts/top-10_flat_*.txt`, cut by
-`scripts/timing_excerpt.py`.
+The worst setup and hold paths of the routed top-10 and top-11 in every mode
+and corner, from flat timing, are in `excerpts/top-10_flat_*.txt` and
+`excerpts/top-11_flat_*.txt`, cut by `scripts/timing_excerpt.py`.
 
 RTL freeze
 ----------

@@ -47,3 +47,112 @@ second of two on this placement (``runs/top_clock_tree.rst``); its leaf nets
 span at most 49.5 um. The global route has no overflow, 2.02 m of wire, and
 26.6% of M2's capacity in use, as on top-10. Against top-10 at the same
 stage, setup is 83 ps better and hold 25 ps better.
+
+Detailed route
+--------------
+
+The detailed router ran on 14 threads, alone on the machine but for the
+partition's final stage and views in their first minutes: 56 min 13 s, with
+a peak of 27.1 GB (``/usr/bin/time``), 0 violations at the end. The wire came
+to 1,910,971 um, 43% of it on M2 (816,650 um), much as on top-10; the
+global route still had the same adjustment on every layer.
+
+On the extracted layout (OpenRCX with the kit's rules) setup misses by
+224.3 ps (TNS -19.9 ns) at SS and hold by 153.2 ps (TNS -157.5 ns) at FF,
+against -337.4 ps and -193.3 ps on top-10.
+
+Repair on the routed database
+-----------------------------
+
+The first start stopped at once with EST-0104 (inconsistent parasitics
+state): the repair now estimates on the placement before it reads the
+extracted parasitics, so that the nets it changes are timed on Steiner trees
+and layer RC, and the pads that it takes out of the partitions' clock chains
+are taken out in the database, behind the estimator. The repair now
+estimates again and reads the extracted parasitics once more after those
+pads are out.
+
+- Clock chains: 9 pads out; the pins then lie between 874.9 and 925.9 ps,
+  and timing on the extracted layout reads -211.9 ps setup and -135.3 ps
+  hold.
+- Setup: 716 cells resized (701 to a faster threshold), 6 buffers in and 5
+  out; 249 endpoints missed at the start.
+- Hold: 10,496 endpoints missed at the start, the worst by 200.7 ps (TNS
+  -129.4 ns) at the scan input of ``east_evict_data[467]``; the repair's own
+  estimate at its end was -106.1 ps (TNS -18.5 ns). Its log reports 15
+  buffers inserted and 371 cells resized, but the final netlist holds 9,740
+  cells named ``hold*``, against 9,364 on top-10, and 9,751 more cells than
+  the routed layout; the log's count is not the number of buffers.
+- Slew and capacitance were repaired once more after the hold buffers.
+- Each of the 10,464 new or resized cells was placed with a free site on
+  either side. The nets of the changed cells (20,381) and 11,696 nets of
+  their neighbours were routed again: 40,687 violations after the first
+  pass, 0 after the fifth. No DRT-1231.
+
+The repair took 1 h 39 min on 14 threads with a peak of 32.8 GB; its
+detailed route shared the machine with a CI run for its first 40 minutes.
+
+============================ =========== ============ ========== ============
+Stage                        Setup WNS   Setup TNS    Hold WNS   Hold TNS
+============================ =========== ============ ========== ============
+global route                 -312.5 ps   -27.4 ns     -157.4 ps  -149.5 ns
+routed, extracted            -224.3 ps   -19.9 ns     -153.2 ps  -157.5 ns
+repaired, global-route est.  -69.1 ps    -0.2 ns      -205.9 ps  -247.8 ns
+repaired, routed, extracted  -203.9 ps   -6.4 ns      -75.6 ps   -11.9 ns
+============================ =========== ============ ========== ============
+
+All rows are OpenROAD's (setup at SS, hold at FF). The third is the repair's
+report after its detailed route, on global-route estimates; the last is on
+the kit's extraction of the final layout (65,168 cells, 58.6% utilization).
+Against top-10's repaired layout, setup is 96 ps better (TNS -6.4 against
+-78.6 ns) and hold 65 ps better. The final stage found no fill more than
+25 um from a tap (0 taps put in, against 46 on top-10).
+
+Flat timing and clock check
+---------------------------
+
+``make flat-timing`` (both levels' final netlists, partition-4 in all eight
+placements, every mode and corner) fails with setup -284.9 ps at SS in
+func_on, hold -108.6 ps at SS and -86.3 ps at FF, and scan_shift hold
+-25.4 ps at FF (top-10: -340.1, -170.8, -140.4 and -58.8 ps). The worst
+setup path runs from the input ``evict_ready`` to
+``u_evict_merge.priority_mask[6]``. Its input delay counts from the mean
+clock arrival of the registers (1,194 ps, one of the partitions'), its
+capturing register is clocked at 1,019 ps, and the repair put two hold
+buffers (272 ps) on it. Excerpts: ``excerpts/top-11_flat_*.txt``.
+
+``make clock-check`` on the top fails on slew at TT: 260.7 ps at the input of
+``clklocal_1018``, with 71 clock network pins over 60 ps (118 on top-10). Of
+those, 2 are register clock pins (66.6 ps), against 45 on top-10 (154.8 ps);
+the rest are inputs of upper local buffers, whose nets still span up to
+220 um. Skew of clk_core's 12,403 registers is 245.3 ps at SS, 195.2 ps at
+TT and 160.9 ps at FF (top-10: 316.1 ps at SS).
+
+Sign-off run
+------------
+
+``signoff run signoff/conntrack_top.toml -j 8 --record`` ran on top-11's
+final layout with every check but the DRC deck (``--only`` with all other
+checks), which was left out for time: 1 h 22 min 37 s, peak 23.1 GB. For
+about 40 minutes of it, a partition route that a ``make top-picture`` had
+started by mistake (the partition's stage stamps no longer match its built
+layout) shared the machine, until it was stopped by hand; that route wrote
+nothing that the run read. The verdict is SIGNOFF PARTIAL with 23 checks
+passed, no check failed, DRC not run, and these open under
+``signoff/pending``:
+
+- slack: setup -205.3 ps at SS in func_on (174 of 28,807 endpoints, 6.5 ns
+  in all), from ``evict_ready`` to ``u_evict_merge.priority_mask[6]``; hold
+  -108.6 ps at SS at the scan input of
+  ``u_verdict_merge.g_stream[0].u_tag_fifo.entries[5]`` (347 endpoints);
+- electrical: 2.089 ns of slew at the scan input of
+  ``u_verdict_merge.g_stream[4].u_tag_fifo.entries[181]`` (135 pins over
+  320 ps at SS); ``hold63172/Y`` drives 26.6 fF against 23.0;
+- clocks: port registers up to 115.2 ps from their mean at SS against 58.8
+  (822 of 1,045); clock-pin slew 66.6 ps at TT on 2 pins;
+- ir: 1.75% on VDD, 6.44% on VDD_TRK and 2.17% on VSS, against 1.6%;
+- levels: the partition's own report reads OPEN.
+
+LVS, routing (no short, open or marker) and sdc now pass; on top-10 they
+failed on the uncut rows and on the scan outputs' budget. The figures are in
+``runs/signoff.csv``.

@@ -8,10 +8,12 @@ partition (72 SRAMs), and answered with one verdict each. The partitions run
 on the switched rail VDD_TRK. The always-on top logic answers every
 descriptor with a bypass verdict while they are off.
 
-![routed top level (run top-10), eight partitions in one row between the north and south strips](doc/images/top_routed.png)
+![routed top level (run top-11), eight partitions in one row between the north and south strips](doc/images/top_routed.png)
 
-The design is **not signed off**. Figures below come from commits 049a895 to
-521ed9f and the runs in `runs/README.rst` (partition-4, partition-5, top-10).
+The design is **not signed off**. Figures below come from commits c6270db to
+9b4b7b4 for the top (run top-11) and 1ece3ee for the partition (partition-4),
+with the runs in `runs/README.rst`. The README's text is from the commit that
+records top-11's sign-off run.
 The RTL is frozen at commit 470885a (`runs/README.rst`, RTL freeze).
 
 ![routed partition](doc/images/partition_routed.png)
@@ -22,42 +24,46 @@ Closed: specification, interface, design review, Murphi models, RTL of both
 levels (frozen), the bench (12 runs, figures 2000 / 13 / 500), mutants at both
 levels (partition 26/30, top 27/30), line and branch coverage 100% at both
 levels after five written exclusions (`make coverage`, in CI), top logic cells
-34,982 against 42,000, the partition routed with zero router markers, GDS and
-views one corner a session, the scan shift simulation (partition in CI, top on
-its placed netlist), gate-level runs of the partition (24 of 24), partition IR
-drop 0.50% (maps in `doc/images/partition_ir_*.png`), and the power-sequence
-simulation on the final netlists of the routed top and the eight routed
-partitions (313 s).
+34,982 against 42,000, both levels routed with zero router markers, GDS and
+the partition's views one corner a session, the scan shift simulation
+(partition in CI, top on its placed netlist), gate-level runs (24 of 24 at
+each level), partition IR drop 0.50% (maps in `doc/images/partition_ir_*.png`),
+and the power-sequence simulation on the final netlists of top-10 and the
+eight partitions (313 s; not run again on top-11).
 
-Both levels now have a routed database, GDS and a sign-off run in every mode.
-
-- Partition (run partition-4, recorded in `runs/signoff.csv`): 26 checks
-  pass; setup misses by 22.9 ps and clock-pin slew at TT (117 ps against
-  60). Run partition-5 routed with 0 markers and clock-pin slew down to
-  76.4 ps on 8 pins, but its repair on the routed database stops on a pin
-  without access point (`runs/partition_route.rst`); the built partition is
-  still partition-4's.
-- Top (run top-10, `runs/top_route.rst`): detailed routing with 0 markers in
-  1 h 30 min on 8 threads (25.4 GB), a repair on the routed database, GDS
-  with the eight partitions, and a sign-off run in every mode. Structure,
-  crossings, equivalence, bench, gate-level simulation, taps, grid, macros
-  and mutants pass. Open: setup -300.3 ps and hold -170.8 ps, electrical
-  slew and capacitance, clock-pin slew and port skew, one port budget, IR
-  drop (6.4% on VDD_TRK), and a VDD to VDD_TRK short that LVS, routing and DRC
-  all find: four rows of the top are not cut at the partitions, so their
-  rails run through all eight. The run's verdict is SIGNOFF FAIL, with 20
-  checks passed; its figures are recorded in `runs/signoff.csv`.
+- Partition (run partition-4): its sign-off run, recorded again in
+  `runs/signoff.csv`, ends SIGNOFF OPEN with 26 checks passed; open are setup
+  (-22.9 ps) and clock-pin slew at TT (117 ps against 60), both in
+  `signoff/pending`. The partition's committed flow now rebuilds to a
+  repaired layout with 0 markers (run partition-5's fourth repair,
+  `runs/partition_route.rst`), but that layout misses setup by 219.4 ps; the
+  repair's timing of changed nets is fixed since and has not run again. The
+  built partition is still partition-4's.
+- Top (run top-11, `runs/top_rerun.rst`): rebuilt from a floorplan whose rows
+  are now cut at the partitions. Routed with 0 markers in 56 min on 14
+  threads, repaired (setup -203.9 ps, hold -75.6 ps on OpenROAD's
+  extraction), GDS with the eight partitions. Its sign-off run, recorded in
+  `runs/signoff.csv` and run without the DRC deck, ends SIGNOFF PARTIAL with
+  23 checks passed and none failed: LVS and routing pass (the VDD to VDD_TRK
+  short of top-10 is gone), and so do sdc, structure, crossings,
+  equivalence, bench, gate-level simulation, grid, macros and mutants. Open
+  are setup (-205.3 ps) and hold (-108.6 ps), electrical (2.09 ns slew at one
+  scan input), port skew (115.2 ps against 58.8) and clock-pin slew (66.6 ps
+  on 2 pins), IR drop (6.44% on VDD_TRK), and levels (the partition's report
+  reads OPEN). DRC has not run on top-11.
 - Flat timing of both levels' final netlists (`make flat-timing`) ran in
-  every mode and corner and fails: setup -340.1 ps at SS, hold -170.8 ps.
-- The clock check of the top (`make clock-check`) fails on clock-pin slew at
-  TT (261.2 ps on 118 pins); skew is 316.1 ps at SS.
+  every mode and corner and fails: setup -284.9 ps at SS, hold -108.6 ps at
+  SS and -86.3 ps at FF.
+- The top's clock check (`make clock-check`) fails on slew inside the tree at
+  TT (260.7 ps, 71 pins); skew is 245.3 ps at SS.
 
 Every miss stands in `signoff/pending`, with the partition's utilization of
-55.3% against 52. The IR maps of the top are in `doc/images/top_ir_*.png`.
+55.3% against 52. The IR maps of the top are in `doc/images/top_ir_*.png`
+(from top-11's sign-off run).
 
-CI (`make test`) passed from an empty clone at commit 1167e64 in 23 min 39 s,
-beside the top's repair run; later commits change the final stage, the top's
-sign-off configuration, documents and run records.
+CI (`make test`) passed from an empty clone at commit 9b4b7b4 in 41 min 14 s,
+with the top's repair running beside it on 14 threads; later commits change
+documents, run records and `signoff/pending`.
 
 ## Use
 
