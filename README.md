@@ -61,9 +61,8 @@ Every miss stands in `signoff/pending`, with the partition's utilization of
 55.3% against 52. The IR maps of the top are in `doc/images/top_ir_*.png`
 (from top-11's sign-off run).
 
-CI (`make test`) passed from an empty clone at commit 9b4b7b4 in 41 min 14 s,
-with the top's repair running beside it on 14 threads; later commits change
-documents, run records and `signoff/pending`.
+CI (`make test`) passed from an empty clone at commit 23240cf in 20 min 37 s,
+alone on the machine; the commit after it changes only this paragraph.
 
 ## Use
 
