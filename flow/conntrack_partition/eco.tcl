@@ -3,6 +3,7 @@
 # again.
 source flow/lib/common.tcl
 source flow/lib/built.tcl
+source flow/lib/eco_cells.tcl
 
 load_built_stage $out_dir/5_route.odb
 # Placement estimates first, so that the nets which the repair changes are
@@ -24,8 +25,18 @@ foreach inst [$block getInsts] {
 }
 
 global_route -start_incremental
+# The fillers came out in the database, behind the estimator's back, and the
+# repair refuses to start with nets left to update (EST-0104, partition-5's
+# fifth repair). Estimates again, then the extracted parasitics once more.
+estimate_parasitics -placement
+foreach corner {slow fast} {
+  read_spef -corner $corner $out_dir/5_route.$corner_files($corner).spef
+}
 repair_design
-repair_timing -setup -setup_margin 20
+# No buffer removal: merging the routes of the two nets that a removed buffer
+# joins fails on the routed database (GRT-0703 in partition-5's fifth repair,
+# at its first move).
+repair_timing -setup -setup_margin 20 -skip_buffer_removal
 unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_R]
 repair_timing -hold -hold_margin 15 -max_buffer_percent 30
 apply_dont_use
