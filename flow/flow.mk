@@ -81,7 +81,7 @@ $(2)/4_cts.odb: $(2)/3_dplace.odb $(2)/cts.stamp
 	$$(call run_openroad,$(1),$(2),$$(call stage_script,$(1),cts),cts)
 
 $(2)/groute.stamp: $(FLOW_LIBRARY) flow/lib/built.tcl $$(call stage_script,$(1),groute) flow/$(1)/setup.tcl \
-  $$(wildcard flow/$(1)/route.tcl) $$(wildcard constraints/$(1)/*.sdc) FORCE
+  $$(wildcard flow/$(1)/route.tcl) $$(wildcard flow/$(1)/clock_hold.tcl) $$(wildcard constraints/$(1)/*.sdc) FORCE
 	$$(content_stamp)
 
 $(2)/5_groute.odb: $(2)/4_cts.odb $(2)/groute.stamp
@@ -102,7 +102,8 @@ $(2)/5_route.SS.spef $(2)/5_route.TT.spef $(2)/5_route.FF.spef &: $(2)/5_route.o
 	$$(call run_openroad,$(1),$(2),flow/lib/spef.tcl,spef_5_route,SPEF_STAGE=5_route)
 
 # the block's own repair on the routed database, with its extracted parasitics
-$(2)/eco.stamp: $(FLOW_LIBRARY) flow/lib/built.tcl flow/$(1)/eco.tcl flow/$(1)/setup.tcl \
+$(2)/eco.stamp: $(FLOW_LIBRARY) flow/lib/built.tcl flow/lib/eco_cells.tcl flow/$(1)/eco.tcl flow/$(1)/setup.tcl \
+  $$(wildcard flow/$(1)/clock_hold.tcl) \
   $$(wildcard constraints/$(1)/*.sdc) FORCE
 	$$(content_stamp)
 
@@ -239,6 +240,8 @@ flow-check-cases: $(PARTITION_OUT)/3_dplace.odb
 	  grep -q "FAIL $$item" $(PARTITION_OUT)/logs/case_floorplan.log || \
 	    { echo "bad floorplan case did not fail $$item"; exit 1; }; \
 	done
+	$(call expect_failure,clock_hold,held clock network cells changed master,\
+	  $(CASE_ENVIRONMENT) timeout 600 openroad -no_init -exit $(CASES)/clock_hold_broken.tcl)
 	$(call expect_failure,slvt_share,FAIL SLVT,\
 	  CHECK_NETLIST=$(CASES)/slvt_share.v CHECK_TOP=slvt_share timeout 300 openroad -no_init -exit scripts/check_vt_share.tcl)
 	@echo "bad cases: every check failed as it should"

@@ -3,6 +3,8 @@
 # again.
 source flow/lib/common.tcl
 source flow/lib/built.tcl
+source flow/lib/eco_cells.tcl
+source flow/conntrack_top/clock_hold.tcl
 
 load_built_stage $out_dir/5_route.odb
 # Placement estimates first, so that the nets which the repair changes are
@@ -93,6 +95,7 @@ foreach corner {slow fast} {
 }
 report_corners 6_eco_rebalanced
 
+hold_clock_network
 repair_design
 if {![info exists ::env(ECO_DESIGN_ONLY)]} {
   repair_timing -setup -repair_tns 0 -max_iterations 100 -skip_last_gasp
@@ -108,6 +111,7 @@ if {![info exists ::env(ECO_DESIGN_ONLY)]} {
   # scan input behind them saw 2.9 ns of slew at sign-off.
   repair_design
 }
+release_clock_network
 
 # unchanged cells stay where they are, changed ones get a site of room
 place_changed_cells $before

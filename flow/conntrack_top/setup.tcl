@@ -7,7 +7,13 @@ set sdc_files {
   constraints/conntrack_top/func_off.sdc
   constraints/conntrack_top/scan_shift.sdc
 }
-set scan_controls {scan_en test_mode}
+# The functional SDC ties the scan inputs to 0. Left tied in the flow, they
+# were constants to the port buffering and the repair: on top-11 all ten
+# reached their flops and partition pins with no buffer, scan_in[0] with
+# 768 um of wire and 2.09 ns of slew. Freed like the scan controls, they get
+# port buffers and slew repair, and no timing (the scan mode's SDC times them
+# at sign-off).
+set scan_controls {scan_en test_mode scan_in*}
 set supply_nets {VDD VDD_TRK VSS}
 
 # the partition as a hardened block

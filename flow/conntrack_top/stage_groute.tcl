@@ -2,6 +2,7 @@
 # in place of the library's unbounded repair.
 source flow/lib/common.tcl
 source flow/lib/built.tcl
+source flow/conntrack_top/clock_hold.tcl
 
 load_built_stage $out_dir/4_cts.odb
 
@@ -13,8 +14,10 @@ report_corners 5_groute_first
 # Hold is left to the routed database: on the global routes of run top-9 the
 # hold repair of 10,019 endpoints had not finished its first iteration in
 # over an hour.
+hold_clock_network
 repair_design
 repair_timing -setup -repair_tns 0 -max_iterations 200 -skip_last_gasp
+release_clock_network
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $out_dir/5_groute.congestion.rpt
