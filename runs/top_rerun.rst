@@ -128,6 +128,15 @@ the rest are inputs of upper local buffers, whose nets still span up to
 220 um. Skew of clk_core's 12,403 registers is 245.3 ps at SS, 195.2 ps at
 TT and 160.9 ps at FF (top-10: 316.1 ps at SS).
 
+Power-sequence simulation
+-------------------------
+
+``make power-sequence-netlist NETLIST="build/top/6_final.v
+build/partition/6_final.v" POWER_DIR=build/power_top11`` ran on top-11's
+final netlist with partition-4's in all eight placements and passed
+(POWER-SEQUENCE PASS): 3,634 descriptors accepted and 3,634 verdicts, 1,918
+of them bypass verdicts, through off, on and off again, in 4 min 54 s.
+
 Sign-off run
 ------------
 

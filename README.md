@@ -28,8 +28,8 @@ levels after five written exclusions (`make coverage`, in CI), top logic cells
 the partition's views one corner a session, the scan shift simulation
 (partition in CI, top on its placed netlist), gate-level runs (24 of 24 at
 each level), partition IR drop 0.50% (maps in `doc/images/partition_ir_*.png`),
-and the power-sequence simulation on the final netlists of top-10 and the
-eight partitions (313 s; not run again on top-11).
+and the power-sequence simulation on the final netlists of top-11 and the
+eight partitions (partition-4; 4 min 54 s).
 
 - Partition (run partition-4): its sign-off run, recorded again in
   `runs/signoff.csv`, ends SIGNOFF OPEN with 26 checks passed; open are setup
