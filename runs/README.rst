@@ -40,11 +40,18 @@ top-11       top         edf962c    clock tree       -349.1    -12,372    -117.9
 top-11       top         edf962c    global route     -312.5    -27,423    -157.4 0         none  58.3%
 top-11       top         edf962c    routed, extr.    -224.3    -19,885    -153.2 0         0     58.3%
 top-11       top         9b4b7b4    repaired, extr.  -203.9    -6,410     -75.6  0         0     58.6%
-top-11       top         9b4b7b4    repaired, s-off  -205.3    -6,522     -108.6 0         none  58.6%
+top-11       top         9b4b7b4    repaired, s-off  -205.3    -6,522     -108.6 0         0     58.6%
+partition-5  partition   bf91d59    repaired, extr.  +2.5      0          +12.2  0         0     55.3%
+partition-5  partition   bf91d59    repaired, s-off  +5.6      0          +8.0   0         0     55.3%
 ============ =========== ========== ================ ========= ========== ====== ========= ===== =====================
 
-"extr." stands for OpenROAD's timing on the kit's extraction. A commit marked with * is the RTL of that commit run by flow scripts that were
-committed later (in 0b96a79 and da7cddb), so the run cannot be repeated
+"extr." stands for OpenROAD's timing on the kit's extraction. The DRC column of
+sign-off rows counts judged markers in the windows that the sign-off command
+draws: at the top 875 of 4,374 (top-11, in a run of its own); top-10's figure
+came from its full sign-off run.
+
+A commit marked with * is the RTL of that commit run by flow scripts that
+were committed later (in 0b96a79 and da7cddb), so the run cannot be repeated
 exactly from it.
 
 Records of the runs that decided something:
@@ -54,7 +61,8 @@ Records of the runs that decided something:
 - `workload_depths.rst`: the queue depths that hold two descriptors a cycle.
 - `top_placement.rst`: the first placements of the top.
 - `top_clock_tree.rst`: the top's clock trees (top-8 to top-10).
-- `partition_route.rst`: the partition's second route (partition-5).
+- `partition_route.rst`: the partition's second route and its repairs
+  (partition-5, the built partition since its fifth repair).
 - `top_route.rst`: the top's detailed route, repair, flat timing, clock
   check and power-sequence run on its final netlist (top-10).
 - `top_rerun.rst`: the top rebuilt from a floorplan whose rows are cut at the

@@ -70,5 +70,46 @@ and ``clone11948``, an INVx1 that the setup repair cloned: it drives 32.2 fF
 with 501 ps of slew and takes 245.8 ps. The repair had timed the nets that it
 changed on wire-load models (EST-0027), which do not see such a load. Both
 levels' repairs now time changed nets on placement estimates instead. This
-layout is not the built partition: the top and the partition's sign-off still
-use partition-4.
+layout was not made the built partition.
+
+Fifth repair: the built partition
+---------------------------------
+
+The fifth repair ran with commit bf91d59's scripts on partition-5's routed
+database, through ``make partition-eco`` and the later make targets, whose
+stamps matched every stage before the repair. Two starts stopped at once:
+
+- EST-0104 (inconsistent parasitics state) at the first ``repair_design``:
+  the fill had come out of the database after the parasitics were read.
+  Estimates and the extracted parasitics are now read again after that.
+- GRT-0703 at the setup repair's first move, a buffer removal, whose merge
+  of the two nets' global routes found no segment at a pin. The setup repair
+  now removes no buffers.
+
+The third start ran on 8 threads beside the top's DRC deck: 41 min 14 s, a
+peak of 20.1 GB. The setup repair resized 30 cells (25 to a faster
+threshold), put in 8 buffers and swapped pins on 9 cells (+20.5 ps on its
+estimates); the hold repair put in 26 buffers (+15.0 ps). The 99 new or
+resized cells were placed with a free site on either side, and 211 nets of
+changed cells and 522 of their neighbours were routed again: 0 markers. The
+final stage, extraction, GDS and the three views followed in under three
+minutes. The views' LEF is identical to partition-4's.
+
+On the extracted final layout (OpenROAD with the kit's rules) setup is
++2.5 ps at SS and hold +12.2 ps at FF, 29,697 cells, 55.3%.
+
+The sign-off run (``signoff run signoff/conntrack_partition.toml -j 4
+--record``, 28 min 27 s, peak 6.6 GB) gave setup +5.6 ps and hold +8.0 ps.
+Slack failed only on the pending row for setup, which nothing failed under
+any more; the row was removed and the run repeated (figures in
+``runs/signoff.csv``). Open: clock-pin slew at TT, 76.4 ps against 60 on 8
+pins of ``g_way[1].read_register``, against 117.4 ps on 45 pins for
+partition-4. Every other check passed, DRC among them.
+
+``make clock-check CLOCK_LEVELS=partition`` on the final layout: skew
+155.0 ps at SS, 119.6 ps at TT and 98.4 ps at FF; worst clock-pin slew
+80.2 ps at SS, 76.4 ps at TT and 76.0 ps at FF, on the same pin, so the
+leaf net's wire sets it rather than its driver.
+
+Partition-5 is now the built partition (``build/partition``), and the one
+that the committed flow rebuilds. The top's run top-12 uses its views.
