@@ -6,35 +6,42 @@
 # threshold: on top-11 the repair on the global routes put 45 of the tree's
 # buffers, the root and the north spine among them, into SLVT, and the
 # routed north strip came out 132 ps earlier than the south (port registers
-# 115.2 ps from their mean at SS). Every cell that drives a clock net is held
-# while a repair runs, and released after it.
-proc clock_network_cells {} {
-  set cells {}
+# 115.2 ps from their mean at SS). Every cell that drives a clock net from
+# clock inputs only is held while a repair runs. A clock gate cannot be held,
+# since the repair must be free to buffer its enable (RSZ-3006 on top-12), so
+# it is watched and gets its own master back afterwards.
+proc hold_clock_network {} {
+  set ::held_clock_cells {}
+  set ::watched_clock_cells {}
   foreach inst [[ord::get_db_block] getInsts] {
     if {[[$inst getMaster] isBlock]} continue
+    set drives_clock 0
+    set clock_inputs_only 1
     foreach term [$inst getITerms] {
-      if {[$term isOutputSignal] && [$term getNet] ne "NULL" && [[$term getNet] getSigType] eq "CLOCK"} {
-        lappend cells $inst
-        break
+      set net [$term getNet]
+      if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
+      if {[$term isOutputSignal]} {
+        if {[$net getSigType] eq "CLOCK"} {
+          set drives_clock 1
+        }
+      } elseif {[$term isInputSignal] && [$net getSigType] ne "CLOCK"} {
+        set clock_inputs_only 0
       }
     }
+    if {!$drives_clock} continue
+    if {$clock_inputs_only} {
+      $inst setDoNotTouch 1
+      dict set ::held_clock_cells [$inst getName] [[$inst getMaster] getName]
+    } else {
+      dict set ::watched_clock_cells [$inst getName] [[$inst getMaster] getName]
+    }
   }
-  return $cells
+  puts "repair: [dict size $::held_clock_cells] clock network cells held,\
+    [dict size $::watched_clock_cells] clock gates watched"
 }
 
-proc hold_clock_network {} {
-  set cells [clock_network_cells]
-  foreach inst $cells {
-    $inst setDoNotTouch 1
-  }
-  set ::held_clock_cells {}
-  foreach inst $cells {
-    dict set ::held_clock_cells [$inst getName] [[$inst getMaster] getName]
-  }
-  puts "repair: [llength $cells] clock network cells held"
-}
-
-# releases the held cells, and fails if a repair changed one of them
+# releases the held cells, and fails if a repair changed one of them; a
+# watched gate whose master changed gets its own back
 proc release_clock_network {} {
   set block [ord::get_db_block]
   set changed 0
@@ -49,5 +56,13 @@ proc release_clock_network {} {
   if {$changed > 0} {
     error "repair: $changed held clock network cells changed master"
   }
-  puts "repair: clock network cells released, none changed"
+  set restored 0
+  dict for {name master} $::watched_clock_cells {
+    set inst [$block findInst $name]
+    if {$inst ne "NULL" && [[$inst getMaster] getName] ne $master} {
+      $inst swapMaster [[ord::get_db] findMaster $master]
+      incr restored
+    }
+  }
+  puts "repair: clock network cells released, none changed; $restored clock gates given their own master back"
 }

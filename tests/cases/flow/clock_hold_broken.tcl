@@ -1,6 +1,6 @@
 # Bad case for the hold on the clock network during the top's repairs: a held
 # cell whose master changes must fail the release. Run on the partition's
-# placed database, with one port buffer's net taken as a clock net.
+# placed database, with one port buffer's nets taken as clock nets.
 source flow/lib/common.tcl
 source flow/conntrack_top/clock_hold.tcl
 
@@ -16,6 +16,7 @@ foreach inst [$block getInsts] {
 if {$buffer eq "NULL"} {
   error "case: no buffer in the placed database"
 }
+[[$buffer findITerm A] getNet] setSigType CLOCK
 [[$buffer findITerm Y] getNet] setSigType CLOCK
 hold_clock_network
 # what a repair that ignored the hold would do: the buffer to SLVT
