@@ -98,7 +98,9 @@ report_corners 6_eco_rebalanced
 hold_clock_network
 repair_design
 if {![info exists ::env(ECO_DESIGN_ONLY)]} {
-  repair_timing -setup -repair_tns 0 -max_iterations 100 -skip_last_gasp
+  # no buffer removal: merging two nets' global routes failed on the
+  # partition's routed database (GRT-0703)
+  repair_timing -setup -repair_tns 0 -max_iterations 100 -skip_last_gasp -skip_buffer_removal
   unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_R]
   # On top-10's routed database 11,493 endpoints missed hold, and 2,374
   # buffers (3% of the cells) left -182.7 ps; the buffer limit ends the repair
