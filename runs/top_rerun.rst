@@ -176,3 +176,32 @@ pending row for DRC, which nothing failed under any more; the row is gone.
 Whether the windows drawn cover the band where top-10's rows were uncut
 was not looked at.
 
+Static drop on VDD_TRK
+----------------------
+
+The sign-off run's current file for VDD_TRK shows where the drop builds up.
+Each partition's 79 mA (55.2 mW at 0.7 V) enters the top's grid along one
+column, at the partition's centre, on each of its M6 pins, and flows from
+there through the M7 straps, sideways along the M8 straps and up the M9
+straps to the six nearest VDD_TRK bumps, 18 to 65 um away. Summing I^2 R over
+the wires, with each layer's strap width, puts 33% of the loss on M6, 34% on
+M8 and 28% on M9.
+
+The same solver on top-12's floorplan database, with the partitions' power
+and the bumps of the sign-off configuration, reproduces the 6.44% and takes
+seconds, so grids can be compared before any placement:
+
+=============================================== ===========
+Partition grid                                  VDD_TRK drop
+=============================================== ===========
+as built (M7 10.8 um, M8 10.8 um, M9 25 um)      6.44%
+M9 straps at 12.5 um                             6.28%
+M9 at 12.5 um and M7 at 5.4 um                   5.46%
+=============================================== ===========
+
+M8 cannot be wider than 2 um (PDN-0107), and two tries with M8 at a 5.4 um
+pitch left the partitions' pins unconnected in the solver (PSM-0069); neither
+was traced further. Halving the pitch of M7 and M9 alone does not come near
+the 1.6% that the top is given. The grid needs far more sideways
+conductance between the partitions' centres and the bump columns than M8 at
+2 um on a 10.8 um pitch gives. Nothing of this is in the flow yet.

@@ -27,18 +27,16 @@ levels after five written exclusions (`make coverage`, in CI), top logic cells
 34,982 against 42,000, both levels routed with zero router markers, GDS and
 the partition's views one corner a session, the scan shift simulation
 (partition in CI, top on its placed netlist), gate-level runs (24 of 24 at
-each level), partition IR drop 0.50% (maps in `doc/images/partition_ir_*.png`),
+each level), partition IR drop 0.49% (maps in `doc/images/partition_ir_*.png`),
 and the power-sequence simulation on the final netlists of top-11 and the
 eight partitions (partition-4; 4 min 54 s).
 
-- Partition (run partition-4): its sign-off run, recorded again in
-  `runs/signoff.csv`, ends SIGNOFF OPEN with 26 checks passed; open are setup
-  (-22.9 ps) and clock-pin slew at TT (117 ps against 60), both in
-  `signoff/pending`. The partition's committed flow now rebuilds to a
-  repaired layout with 0 markers (run partition-5's fourth repair,
-  `runs/partition_route.rst`), but that layout misses setup by 219.4 ps; the
-  repair's timing of changed nets is fixed since and has not run again. The
-  built partition is still partition-4's.
+- Partition (run partition-5, `runs/partition_route.rst`): rebuilt by the
+  committed flow, repaired on its routed database with 0 markers, GDS and
+  views. Its sign-off run, recorded in `runs/signoff.csv`, ends SIGNOFF OPEN
+  with 27 checks passed: setup +5.6 ps and hold +8.0 ps, DRC, LVS, IR (0.49%
+  on VDD_TRK) and the rest pass. Open is clock-pin slew at TT, 76.4 ps
+  against 60 on 8 pins, in `signoff/pending`.
 - Top (run top-11, `runs/top_rerun.rst`): rebuilt from a floorplan whose rows
   are now cut at the partitions. Routed with 0 markers in 56 min on 14
   threads, repaired (setup -203.9 ps, hold -75.6 ps on OpenROAD's
