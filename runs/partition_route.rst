@@ -111,5 +111,8 @@ partition-4. Every other check passed, DRC among them.
 80.2 ps at SS, 76.4 ps at TT and 76.0 ps at FF, on the same pin, so the
 leaf net's wire sets it rather than its driver.
 
+``make scan-shift SCAN_LEVELS=partition`` on the final netlist passed: one
+chain of 4,699 flops, 5,211 shift cycles, 512 bits compared.
+
 Partition-5 is now the built partition (``build/partition``), and the one
 that the committed flow rebuilds. The top's run top-12 uses its views.
