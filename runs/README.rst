@@ -67,6 +67,9 @@ Records of the runs that decided something:
   check and power-sequence run on its final netlist (top-10).
 - `top_rerun.rst`: the top rebuilt from a floorplan whose rows are cut at the
   partitions, to its repaired layout and sign-off run (top-11).
+- `top_partition5.rst`: the top rebuilt on partition-5 with its clock network
+  held through the repairs, to its routed layout (top-12, stopped in its
+  repair on the routed database).
 
 Worst setup paths of partition-3, top-2 and top-10, and the worst hold path of
 top-10 at its clock tree, are in `excerpts/` (OpenROAD reports, cut to one path).
