@@ -157,6 +157,10 @@ TOP_ROUTE_THREADS ?= 14
 $(TOP_OUT)/5_route.odb $(TOP_OUT)/6_eco.odb: private FLOW_THREADS := $(TOP_ROUTE_THREADS)
 $(TOP_OUT)/5_route.odb $(TOP_OUT)/6_eco.odb: private FLOW_TIMEOUT := 10800
 
+# The partition's repair on the routed database took 41 min on partition-5,
+# and its sixth repair (2,423 nets routed again) ran past the hour.
+$(PARTITION_OUT)/6_eco.odb: private FLOW_TIMEOUT := 7200
+
 # views of the partition, one corner a session, from constraints without drivers
 $(PARTITION_OUT)/abstract.stamp: $(FLOW_LIBRARY) flow/lib/abstract.tcl flow/conntrack_partition/setup.tcl \
   $(wildcard constraints/conntrack_partition/*.sdc) FORCE

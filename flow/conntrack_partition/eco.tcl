@@ -28,10 +28,25 @@ global_route -start_incremental
 # The fillers came out in the database, behind the estimator's back, and the
 # repair refuses to start with nets left to update (EST-0104, partition-5's
 # fifth repair). Estimates again, then the extracted parasitics once more.
-estimate_parasitics -placement
-foreach corner {slow fast} {
-  read_spef -corner $corner $out_dir/5_route.$corner_files($corner).spef
+proc retime {} {
+  global out_dir corner_files
+  estimate_parasitics -placement
+  foreach corner {slow fast} {
+    read_spef -corner $corner $out_dir/5_route.$corner_files($corner).spef
+  }
 }
+retime
+
+# Clock nets over 62 ps at a load at the slow corner get a second driver.
+# Sign-off judges clock-pin slew against 60 ps at the typical corner, where
+# partition-5's worst pin read 0.95 of its slow-corner slew; partition-5 met
+# the limit on all but one leaf net (80.2 ps at SS). A limit of 50 ps
+# (partition-6) split 9 nets, and its final layout came out at -44.9 ps of
+# setup, against +2.5 ps for partition-5. The new nets are timed on
+# estimates from here.
+set rewired_nets [split_slow_clock_nets 62.0]
+retime
+
 repair_design
 # No buffer removal: merging the routes of the two nets that a removed buffer
 # joins fails on the routed database (GRT-0703 in partition-5's fifth repair,
@@ -66,6 +81,11 @@ foreach inst [$block getInsts] {
     }
   }
 }
+dict for {name net} $rewired_nets {
+  if {[$block findNet $name] ne "NULL"} {
+    dict set changed_nets $name $net
+  }
+}
 set touched [dict size $changed_nets]
 
 set changed_nets [add_neighbour_nets $changed_nets $before]
@@ -78,19 +98,8 @@ dict for {name net} $changed_nets {
 puts "eco: $touched nets of changed cells and [expr {[dict size $changed_nets] - $touched}] of their neighbours routed again"
 global_route -end_incremental
 
-# Should the router still stop on a pin without access point, every signal
-# wire is removed and the whole block is routed again along its guides.
-if {[catch {detailed_route -output_drc $out_dir/6_eco.drc.rpt -verbose 1} message]} {
-  puts "eco: detailed routing stopped ($message); every signal net is routed again"
-  foreach net [$block getNets] {
-    if {[$net getSigType] in {POWER GROUND}} continue
-    set wire [$net getWire]
-    if {$wire ne "NULL"} {
-      odb::dbWire_destroy $wire
-    }
-  }
-  detailed_route -output_drc $out_dir/6_eco.drc.rpt -verbose 1
-}
+# a pin without access point gets the wires around it taken out
+eco_detailed_route $out_dir/6_eco.drc.rpt $out_dir/logs/eco.log
 set markers 0
 if {[file exists $out_dir/6_eco.drc.rpt]} {
   set channel [open $out_dir/6_eco.drc.rpt]

@@ -89,10 +89,272 @@ puts "eco: $removed delay buffers taken out of the partitions' clock chains"
 # the repair refuses to start with nets left to update (EST-0104, top-11).
 # Estimates again, then the extracted parasitics once more for every net that
 # the layout still has.
-estimate_parasitics -placement
-foreach corner {slow fast} {
-  read_spef -corner $corner $out_dir/5_route.$corner_files($corner).spef
+proc retime {} {
+  global out_dir corner_files
+  estimate_parasitics -placement
+  foreach corner {slow fast} {
+    read_spef -corner $corner $out_dir/5_route.$corner_files($corner).spef
+  }
 }
+retime
+
+# The strips' registers are balanced again on the extracted parasitics. The
+# clock tree stage balanced every group (a register tap, a clock gate or a
+# partition) to the latest on placement estimates, and on top-12's routed
+# layout the north strip's port registers came out at 1,129.1 ps, the south
+# strip's at 1,215.4 ps and the partitions' registers at about 1,210 ps
+# (clock pins 837 to 868 ps, 358 ps inside) at the slow corner. The target
+# is the partitions' mean arrival at their registers, which only pads can
+# change: each strip's feed first, by the median of its groups' shortfall,
+# then each group's own pads, added or taken out, until every group lies
+# within half a pad of the target.
+set channel [open [lindex [block_libs SS] 0]]
+set view [read $channel]
+close $channel
+set view_latencies {}
+foreach kind {min max} {
+  set pattern "timing_type : ${kind}_clock_tree_path;"
+  append pattern {[^v]*values\("([0-9.]+)"\);[^v]*values\("([0-9.]+)"\)}
+  if {![regexp $pattern $view -> rise fall]} {
+    error "eco: the slow view has no $kind clock tree path"
+  }
+  lappend view_latencies $rise $fall
+}
+set partition_latency [expr {[tcl::mathop::+ {*}$view_latencies] / 4.0}]
+unset view
+
+set partition_gate_names {}
+foreach partition [instances_of_master conntrack_partition] {
+  set pin_net [[$partition findITerm clk_core] getNet]
+  set inst [[$pin_net getFirstOutput] getInst]
+  while {![string match ICG* [[$inst getMaster] getName]]} {
+    set inst [[[[$inst findITerm A] getNet] getFirstOutput] getInst]
+  }
+  lappend partition_gate_names [$inst getName]
+}
+set hclk_net_name [[[$block findBTerm hclk] getNet] getName]
+proc is_group_head {inst} {
+  global partition_gate_names hclk_net_name
+  set name [$inst getName]
+  if {[string match clktap_* $name]} {
+    return 1
+  }
+  if {![string match ICG* [[$inst getMaster] getName]] || $name in $partition_gate_names} {
+    return 0
+  }
+  return [expr {[[[$inst findITerm CLK] getNet] getName] ne $hclk_net_name}]
+}
+proc head_input {inst} {
+  set term [$inst findITerm A]
+  if {$term eq "NULL"} {
+    set term [$inst findITerm CLK]
+  }
+  return $term
+}
+# each register of the strips under the tap or clock gate that heads its group
+set group_pins [dict create]
+set group_memo [dict create]
+foreach pin [all_registers -clock clk_core -clock_pins] {
+  set term [sta::sta_to_db_pin $pin]
+  set inst [$term getInst]
+  if {[[$inst getMaster] isBlock] || [string match ICG* [[$inst getMaster] getName]]} continue
+  set net [$term getNet]
+  set visited {}
+  set group ""
+  while {$net ne "NULL"} {
+    if {[dict exists $group_memo [$net getName]]} {
+      set group [dict get $group_memo [$net getName]]
+      break
+    }
+    lappend visited [$net getName]
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} break
+    set head [$driver getInst]
+    if {[is_group_head $head]} {
+      set group [$head getName]
+      break
+    }
+    set input [head_input $head]
+    if {$input eq "NULL"} break
+    set net [$input getNet]
+  }
+  foreach name $visited {
+    dict set group_memo $name $group
+  }
+  if {$group ne ""} {
+    dict lappend group_pins $group $pin
+  }
+}
+unset group_memo
+puts "eco: [dict size $group_pins] register groups on the strips"
+
+proc partition_target {} {
+  global partition_latency
+  set total 0.0
+  set count 0
+  foreach {name arrival} [partition_clock_arrivals] {
+    set total [expr {$total + $arrival + $partition_latency}]
+    incr count
+  }
+  return [expr {$total / $count}]
+}
+proc strip_group_arrivals {} {
+  global group_pins
+  set arrivals [dict create]
+  dict for {group pins} $group_pins {
+    set total 0.0
+    foreach pin $pins {
+      set total [expr {$total + [get_property $pin arrival_max_rise]}]
+    }
+    dict set arrivals $group [expr {$total / [llength $pins]}]
+  }
+  return $arrivals
+}
+proc group_side {group} {
+  lassign [[[ord::get_db_block] findInst $group] getLocation] x y
+  lassign [core_box] left bottom right top
+  return [expr {[ord::dbu_to_microns $y] > ($bottom + $top) / 2.0 ? "north" : "south"}]
+}
+# pads ahead of a head: the nearest first
+proc head_pads {head_name} {
+  set pads {}
+  set inst [[ord::get_db_block] findInst $head_name]
+  while 1 {
+    set driver [[[head_input $inst] getNet] getFirstOutput]
+    if {$driver eq "NULL" || ![string match clkpad_* [[$driver getInst] getName]]} break
+    set inst [$driver getInst]
+    lappend pads $inst
+  }
+  return $pads
+}
+proc remove_head_pad {head_name} {
+  global rewired_nets
+  set pads [head_pads $head_name]
+  if {[llength $pads] == 0} {
+    return 0
+  }
+  set pad [lindex $pads 0]
+  set head_term [head_input [[ord::get_db_block] findInst $head_name]]
+  set pad_net [$head_term getNet]
+  set feed [[$pad findITerm A] getNet]
+  $head_term disconnect
+  odb::dbInst_destroy $pad
+  odb::dbNet_destroy $pad_net
+  $head_term connect $feed
+  dict set rewired_nets [$feed getName] $feed
+  return 1
+}
+set eco_pad_count 0
+proc add_head_pad {head_name} {
+  global eco_pad_count rewired_nets
+  set block [ord::get_db_block]
+  set head [$block findInst $head_name]
+  set head_term [head_input $head]
+  set feed [$head_term getNet]
+  set name clkpad_eco_$eco_pad_count
+  incr eco_pad_count
+  set pad [odb::dbInst_create $block [[ord::get_db] findMaster BUFx4_ASAP7_75t_L] $name]
+  set net [odb::dbNet_create $block ${name}_net]
+  $net setSigType CLOCK
+  $head_term disconnect
+  [$pad findITerm A] connect $feed
+  [$pad findITerm Y] connect $net
+  $head_term connect $net
+  lassign [$head getLocation] x y
+  $pad setLocation $x $y
+  $pad setPlacementStatus PLACED
+  dict set rewired_nets [$feed getName] $feed
+}
+proc median {values} {
+  set sorted [lsort -real $values]
+  set count [llength $sorted]
+  return [expr {($count % 2) ? [lindex $sorted [expr {$count / 2}]] :
+    ([lindex $sorted [expr {$count / 2 - 1}]] + [lindex $sorted [expr {$count / 2}]]) / 2.0}]
+}
+proc report_strips {label arrivals target} {
+  foreach side {north south} {
+    set values {}
+    dict for {group arrival} $arrivals {
+      if {[group_side $group] eq $side} {
+        lappend values $arrival
+      }
+    }
+    puts [format "eco: %s, %s strip groups from %.1f to %.1f ps, median %.1f, target %.1f" $label $side \
+      [tcl::mathfunc::min {*}$values] [tcl::mathfunc::max {*}$values] [median $values] $target]
+  }
+}
+
+set target [partition_target]
+set arrivals [strip_group_arrivals]
+report_strips "before" $arrivals $target
+# one pad's delay, measured on the strip's feed
+set step 0.0
+foreach side {north south} {
+  set shortfalls {}
+  dict for {group arrival} $arrivals {
+    if {[group_side $group] eq $side} {
+      lappend shortfalls [expr {$target - $arrival}]
+    }
+  }
+  set feed_shift($side) [median $shortfalls]
+}
+# the pad goes into the feed of the strip that lacks more delay; should it
+# lack none, the pad comes out again below
+set side [expr {$feed_shift(north) > $feed_shift(south) ? "north" : "south"}]
+set before_median [median [dict values [dict filter $arrivals script {group arrival} {expr {[group_side $group] eq $side}}]]]
+add_head_pad clkspine_${side}_feed_1
+retime
+set arrivals [strip_group_arrivals]
+set after_median [median [dict values [dict filter $arrivals script {group arrival} {expr {[group_side $group] eq $side}}]]]
+set step [expr {abs($after_median - $before_median)}]
+puts [format "eco: one pad moves the %s strip by %.1f ps" $side $step]
+if {$step < 5.0} {
+  error "eco: a pad's step of [format %.1f $step] ps is too small to balance by"
+}
+set feed_shift($side) [expr {$feed_shift($side) - ($after_median - $before_median)}]
+foreach side {north south} {
+  set count [expr {int(round($feed_shift($side) / $step))}]
+  for {set index 0} {$index < abs($count)} {incr index} {
+    if {$count > 0} {
+      add_head_pad clkspine_${side}_feed_1
+    } elseif {![remove_head_pad clkspine_${side}_feed_1]} {
+      puts "eco: the $side strip's feed has no more pads"
+      break
+    }
+  }
+  puts "eco: $count pads at the $side strip's feed"
+}
+for {set round 0} {$round < 3} {incr round} {
+  retime
+  set target [partition_target]
+  set arrivals [strip_group_arrivals]
+  report_strips "round $round" $arrivals $target
+  set changed 0
+  dict for {group arrival} $arrivals {
+    set count [expr {int(round(($target - $arrival) / $step))}]
+    for {set index 0} {$index < abs($count)} {incr index} {
+      if {$count > 0} {
+        add_head_pad $group
+      } elseif {![remove_head_pad $group]} {
+        break
+      }
+      incr changed
+    }
+  }
+  puts "eco: round $round, $changed pads added or taken out"
+  if {$changed == 0} break
+}
+retime
+set arrivals [strip_group_arrivals]
+report_strips "balanced" $arrivals [partition_target]
+
+# Clock nets over 50 ps at a load at the slow corner get a second driver
+# (sign-off's limit is 60 ps at every corner; top-11 had 2 clock pins and 71
+# pins of the clock network over it at the typical corner).
+dict for {name net} [split_slow_clock_nets 50.0] {
+  dict set rewired_nets $name $net
+}
+retime
 report_corners 6_eco_rebalanced
 
 hold_clock_network
@@ -156,19 +418,8 @@ dict for {name net} $changed_nets {
 puts "eco: $touched nets of changed cells and [expr {[dict size $changed_nets] - $touched}] of their neighbours routed again"
 global_route -end_incremental
 
-# Should the router stop on a pin without access point (DRT-1231), every
-# signal wire is removed and the whole block is routed again along its guides.
-if {[catch {detailed_route -output_drc $out_dir/6_eco.drc.rpt -verbose 1} message]} {
-  puts "eco: detailed routing stopped ($message); every signal net is routed again"
-  foreach net [$block getNets] {
-    if {[$net getSigType] in {POWER GROUND}} continue
-    set wire [$net getWire]
-    if {$wire ne "NULL"} {
-      odb::dbWire_destroy $wire
-    }
-  }
-  detailed_route -output_drc $out_dir/6_eco.drc.rpt -verbose 1
-}
+# a pin without access point gets the wires around it taken out
+eco_detailed_route $out_dir/6_eco.drc.rpt $out_dir/logs/eco.log
 set markers 0
 if {[file exists $out_dir/6_eco.drc.rpt]} {
   set channel [open $out_dir/6_eco.drc.rpt]

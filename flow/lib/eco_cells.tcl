@@ -75,3 +75,183 @@ proc add_neighbour_nets {changed_nets before} {
   }
   return $changed_nets
 }
+
+# Clock nets whose slew at a load passes the limit on the extracted
+# parasitics get a second driver. A buffer's net gets a copy of the buffer,
+# fed from the buffer's own input, beside the half of the loads that lies
+# farther from it, so that those loads keep their number of stages from the
+# root; any other driver (a clock gate, a port) gets a new buffer there. On
+# partition-5's routed layout one leaf net, a BUFx12 with 9 loads over 40 um,
+# gave 80.2 ps at its clock pins at the slow corner (the limit is 60 at every
+# corner), from its wire; the clock tree stage, which splits a net at 45 ps on
+# placement estimates, had left it whole. Returns the nets whose wires no
+# longer match their pins.
+proc split_slow_clock_nets {limit} {
+  set block [ord::get_db_block]
+  set rewired {}
+  set index 0
+  set serial 0
+  # every net is judged before the first changes the netlist
+  set slow {}
+  foreach pin [get_pins -hierarchical -filter "direction == output" *] {
+    if {![sta::is_clock $pin]} continue
+    set driver [sta::sta_to_db_pin $pin]
+    set net [$driver getNet]
+    set sta_net [get_nets -quiet -of_objects $pin]
+    if {$net eq "NULL" || $sta_net eq ""} continue
+    set loads {}
+    set worst 0.0
+    foreach load_pin [get_pins -quiet -of_objects $sta_net -filter "direction == input"] {
+      lappend loads [sta::sta_to_db_pin $load_pin]
+      set worst [expr {max($worst, [get_property $load_pin slew_max])}]
+    }
+    if {$worst > $limit && [llength $loads] >= 2} {
+      lappend slow [list $driver $net $loads $worst]
+    }
+  }
+
+  foreach candidate $slow {
+    lassign $candidate driver net loads worst
+    # the loads in two halves along the axis on which they spread further
+    set xs {}
+    set ys {}
+    foreach term $loads {
+      set box [$term getBBox]
+      lappend xs [expr {([$box xMin] + [$box xMax]) / 2}]
+      lappend ys [expr {([$box yMin] + [$box yMax]) / 2}]
+    }
+    set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >=
+      [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 0 : 1}]
+    set items {}
+    foreach term $loads x $xs y $ys {
+      lappend items [list [expr {$axis == 0 ? $x : $y}] $x $y $term]
+    }
+    set items [lsort -integer -index 0 $items]
+    set half [expr {[llength $items] / 2}]
+    set driver_box [[$driver getInst] getBBox]
+    set driver_x [expr {([$driver_box xMin] + [$driver_box xMax]) / 2}]
+    set driver_y [expr {([$driver_box yMin] + [$driver_box yMax]) / 2}]
+    set best {}
+    set best_distance -1
+    foreach part [list [lrange $items 0 [expr {$half - 1}]] [lrange $items $half end]] {
+      set sum_x 0.0
+      set sum_y 0.0
+      foreach item $part {
+        set sum_x [expr {$sum_x + [lindex $item 1]}]
+        set sum_y [expr {$sum_y + [lindex $item 2]}]
+      }
+      set x [expr {round($sum_x / [llength $part])}]
+      set y [expr {round($sum_y / [llength $part])}]
+      set distance [expr {abs($x - $driver_x) + abs($y - $driver_y)}]
+      if {$distance > $best_distance} {
+        set best [list $part $x $y]
+        set best_distance $distance
+      }
+    }
+    lassign $best part x y
+
+    set inst [$driver getInst]
+    set input [$inst findITerm A]
+    while {[$block findInst clkbuf_slew_$serial] ne "NULL" || [$block findNet clknet_slew_$serial] ne "NULL"} {
+      incr serial
+    }
+    set name clkbuf_slew_$serial
+    set output [odb::dbNet_create $block clknet_slew_$serial]
+    $output setSigType CLOCK
+    incr index
+    if {[string match BUF* [[$inst getMaster] getName]] && $input ne "NULL"} {
+      set copy [odb::dbInst_create $block [$inst getMaster] $name]
+      [$copy findITerm A] connect [$input getNet]
+      dict set rewired [[$input getNet] getName] [$input getNet]
+      set kind "a copy of [[$inst getMaster] getName]"
+    } else {
+      set copy [odb::dbInst_create $block [[ord::get_db] findMaster BUFx12_ASAP7_75t_L] $name]
+      [$copy findITerm A] connect $net
+      set kind "a BUFx12 behind it"
+    }
+    [$copy findITerm Y] connect $output
+    foreach item $part {
+      set term [lindex $item 3]
+      $term disconnect
+      $term connect $output
+    }
+    dict set rewired [$net getName] $net
+    $copy setLocation [expr {$x - [[$copy getMaster] getWidth] / 2}] \
+      [expr {$y - [[$copy getMaster] getHeight] / 2}]
+    $copy setPlacementStatus PLACED
+    puts [format "eco: clock net %s, %.1f ps at %d loads: %s drives %d of them" [$net getName] $worst \
+      [llength $loads] $kind [llength $part]]
+  }
+  # A rerouted net keeps no non-default rule. On partition-6's first tries
+  # the global router dropped the clock root's double spacing to route it
+  # among the kept wires (GRT-0273), and the detailed router, which keeps the
+  # rule, came to 1,223 or 1,224 markers on either try, which did not fall;
+  # the rule is taken to be the cause.
+  dict for {name net} $rewired {
+    if {[$net getNonDefaultRule] ne "NULL"} {
+      puts "eco: $name is routed again without its rule [[$net getNonDefaultRule] getName]"
+      $net setNonDefaultRule NULL
+    }
+  }
+  puts "eco: $index clock nets split at [format %.1f $limit] ps"
+  return $rewired
+}
+
+# Detailed routing of the repair. The router can stop on a pin without an
+# access point (DRT-1231) that the repair did not touch: the first try of
+# partition-6's repair stopped in its second iteration on the scan enable of
+# a flop whose cell and nets were unchanged. The wires of every net of that
+# cell and of the cells within 2 um of it come out, and the router runs
+# again, up to five times. Should it still stop, every signal wire is removed
+# and the block is routed again along its guides (which, on that first try,
+# left 1,224 markers that did not fall in 20 iterations).
+proc eco_detailed_route {drc_report log_file} {
+  set block [ord::get_db_block]
+  set reach [ord::microns_to_dbu 2.0]
+  for {set try 1} {$try <= 5} {incr try} {
+    if {![catch {detailed_route -output_drc $drc_report -verbose 1} message]} {
+      return
+    }
+    set channel [open $log_file]
+    set text [read $channel]
+    close $channel
+    set found [regexp -all -inline -line {DRT-1231\] Pin (.+)/([^/ ]+) does not have access point} $text]
+    if {[llength $found] == 0} {
+      error "eco: detailed routing stopped, not on a pin access: $message"
+    }
+    set inst_name [lindex $found end-1]
+    set inst [$block findInst $inst_name]
+    if {$inst eq "NULL"} {
+      error "eco: detailed routing stopped on a pin of $inst_name, which the database does not hold"
+    }
+    set box [$inst getBBox]
+    set nets {}
+    foreach other [$block getInsts] {
+      set near [$other getBBox]
+      if {[$near xMax] < [$box xMin] - $reach || [$near xMin] > [$box xMax] + $reach ||
+          [$near yMax] < [$box yMin] - $reach || [$near yMin] > [$box yMax] + $reach} continue
+      foreach term [$other getITerms] {
+        set net [$term getNet]
+        if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+          dict set nets [$net getName] $net
+        }
+      }
+    }
+    dict for {name net} $nets {
+      set wire [$net getWire]
+      if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+      }
+    }
+    puts "eco: no access point on a pin of $inst_name (try $try); the wires of [dict size $nets] nets within 2 um come out"
+  }
+  puts "eco: detailed routing still stops; every signal net is routed again"
+  foreach net [$block getNets] {
+    if {[$net getSigType] in {POWER GROUND}} continue
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+  }
+  detailed_route -output_drc $drc_report -verbose 1
+}
