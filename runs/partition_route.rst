@@ -116,3 +116,44 @@ chain of 4,699 flops, 5,211 shift cycles, 512 bits compared.
 
 Partition-5 is now the built partition (``build/partition``), and the one
 that the committed flow rebuilds. The top's run top-12 uses its views.
+
+Sixth repair: clock nets split on extracted slew (partition-6)
+---------------------------------------------------------------
+
+Partition-5's one open item was clock-pin slew: a leaf net of
+``g_way[1].read_clk``, a BUFx12 with 9 loads over 40 um, read 80.2 ps at SS
+on the kit's extraction, where the clock tree stage, splitting nets at 45 ps
+on placement estimates, had left it whole. The repair on the routed
+database now reads the extracted slew at every load of every clock net and
+gives a net over a limit a second driver: a copy of its buffer, fed from the
+buffer's own input and placed beside the half of the loads farther from it,
+so that the moved loads keep their number of stages from the root.
+
+The whole partition was rebuilt from the committed flow on a new machine
+(stages to the routed layout took the same figures as partition-5: global
+route -1.0 ps, repaired +15.0 ps, routed and extracted -56.3 ps). At a limit
+of 50 ps at SS, 9 nets were split, among them the clock root's first leaf
+(51.4 ps). Two tries stopped:
+
+- The first, in the router's second iteration, on a pin without access
+  point (DRT-1231) on the scan enable of a flop whose cell and nets the
+  repair had not touched. Its fallback, every signal wire out and the block
+  routed again along its guides, came to 1,224 markers that did not fall in
+  20 iterations, and was stopped.
+- The second, with the wires of every net within 2 um of such a pin taken
+  out before the router runs again, came to 1,223 markers after its first
+  iteration and stopped on the same pin; it was stopped while the router
+  ran again. The global router had dropped the
+  clock root's double spacing to route it again among the kept wires
+  (GRT-0273); the split now takes the non-default rule off every net that it
+  reroutes.
+
+The third try routed with 9,550 markers after the first pass, then 1,092,
+745, 42, 14, 13, 13 and 0, in 40 min 29 s (peak 19.9 GB) on 8 threads, with no
+stop. 382 new or resized cells, 802 nets of changed cells and 1,621 of
+their neighbours routed again. The extracted final layout came out at
+setup -44.9 ps (TNS -633.9 ps) at SS and hold -10.4 ps at FF, against +2.5
+and +12.2 ps for partition-5: the worst path is launched through the copy
+of the root's first leaf, and ends at an SRAM input behind a hold buffer of
+163 ps that the repair put in. Splitting nets that met the limit cost more
+than it gained.

@@ -74,3 +74,36 @@ nets, and was in detailed routing when the machine it ran on was shut down.
 Its databases were lost with the machine; the figures above were read from
 its logs while it ran. Top-11 is still the top that was signed off, and
 top-12 has to be run again from synthesis.
+
+Balancing in the repair on the routed database
+----------------------------------------------
+
+The top's repair on the routed database (``flow/conntrack_top/eco.tcl``) now
+balances the strips as well as the partitions, on the extracted parasitics.
+After the partitions' chains lose pads to within half a pad of their median,
+the target is the partitions' mean arrival at their registers (clock pin
+plus the slow view's insertion delay). Each strip's feed gains or loses
+pads by the median shortfall of its groups, one pad's step being measured
+on the feed, and each register tap and clock gate then gains or loses its
+own pads, in up to three rounds, until it lies within half a pad of the
+target. Clock nets over 50 ps at a load at SS then get a second driver, as
+in the partition's repair.
+
+It has not run on a routed top. A trial of that part of the script on the
+clock tree database of a top built on partition-6's views, with placement
+estimates in place of extracted parasitics (a copy of the script outside the
+flow, 4 threads), ran through:
+
+- 23 pads came out of the partitions' chains (pins at 909.7 to 940.1 ps);
+  target 1,285.4 ps.
+- Before: north strip groups 1,259.6 to 1,328.3 ps (median 1,276.1), south
+  1,315.4 to 1,391.4 ps (median 1,329.0). One pad moved the north strip by
+  25.4 ps; the south feed lost 2 pads.
+- 131 pads went in or out in the first round, 1 in each of the next two.
+  Balanced: both strips' groups 1,272.7 to 1,298.1 ps.
+- 66 clock nets were split (up to 115.6 ps on estimates, on the local trees'
+  nets).
+- On those estimates setup went from -394.1 ps (TNS -17.7 ns) to -346.8 ps
+  (TNS -31.1 ns), and hold from -174.0 ps (TNS -258.2 ns) to -212.2 ps (TNS
+  -222.6 ns). Why setup TNS grew was not traced; the routed top will tell
+  whether the balance holds once extracted.
