@@ -43,6 +43,10 @@ top-11       top         9b4b7b4    repaired, extr.  -203.9    -6,410     -75.6 
 top-11       top         9b4b7b4    repaired, s-off  -205.3    -6,522     -108.6 0         0     58.6%
 partition-5  partition   bf91d59    repaired, extr.  +2.5      0          +12.2  0         0     55.3%
 partition-5  partition   bf91d59    repaired, s-off  +5.6      0          +8.0   0         0     55.3%
+partition-6  partition   c905a14*   repaired, extr.  -44.9     -633.9     -10.4  0         0     55.4%
+partition-6  partition   c905a14*   repaired, s-off  -44.9     -628.5     -10.4  0         0     55.4%
+partition-7  partition   c905a14    repaired, extr.  -9.5      -29.5      +1.9   0         0     55.4%
+partition-7  partition   c905a14    repaired, s-off  -9.5      -29.5      +1.9   0         0     55.4%
 ============ =========== ========== ================ ========= ========== ====== ========= ===== =====================
 
 "extr." stands for OpenROAD's timing on the kit's extraction. The DRC column of
@@ -52,7 +56,8 @@ came from its full sign-off run.
 
 A commit marked with * is the RTL of that commit run by flow scripts that
 were committed later (in 0b96a79 and da7cddb), so the run cannot be repeated
-exactly from it.
+exactly from it. Partition-6 (c905a14*) ran that commit's flow with the
+partition's split limit at 50 ps, where the commit has 62.
 
 Records of the runs that decided something:
 
@@ -62,7 +67,8 @@ Records of the runs that decided something:
 - `top_placement.rst`: the first placements of the top.
 - `top_clock_tree.rst`: the top's clock trees (top-8 to top-10).
 - `partition_route.rst`: the partition's second route and its repairs
-  (partition-5, the built partition since its fifth repair).
+  (partition-5 to partition-7; partition-7 is the one that the committed
+  flow builds).
 - `top_route.rst`: the top's detailed route, repair, flat timing, clock
   check and power-sequence run on its final netlist (top-10).
 - `top_rerun.rst`: the top rebuilt from a floorplan whose rows are cut at the
@@ -75,7 +81,10 @@ Worst setup paths of partition-3, top-2 and top-10, and the worst hold path of
 top-10 at its clock tree, are in `excerpts/` (OpenROAD reports, cut to one path).
 The worst setup and hold paths of the routed top-10 and top-11 in every mode
 and corner, from flat timing, are in `excerpts/top-10_flat_*.txt` and
-`excerpts/top-11_flat_*.txt`, cut by `scripts/timing_excerpt.py`.
+`excerpts/top-11_flat_*.txt`, cut by `scripts/timing_excerpt.py`. The worst
+setup and hold paths of partition-7's sign-off run in each mode and corner
+are in `excerpts/partition-7_signoff_*.txt`, cut by the same script from the
+run's setup and hold reports (in ns).
 
 RTL freeze
 ----------

@@ -157,3 +157,41 @@ and +12.2 ps for partition-5: the worst path is launched through the copy
 of the root's first leaf, and ends at an SRAM input behind a hold buffer of
 163 ps that the repair put in. Splitting nets that met the limit cost more
 than it gained.
+
+Partition-6's sign-off run (``signoff run signoff/conntrack_partition.toml
+-j 4 --record``, on 4 threads beside the next repair) found clock-pin slew
+within the limit at every corner, and failed on setup (-44.9 ps, 33
+endpoints), hold (-10.4 ps at FF, 4 endpoints) and data slew (351.6 ps
+against 320 at SS on 29 pins); DRC, LVS and the rest passed, IR 0.49%.
+
+Seventh repair: two nets split (partition-7)
+-------------------------------------------
+
+Sign-off judges clock-pin slew at TT, where partition-5's worst pin read
+0.95 of its SS slew, so the limit of the split went to 62 ps at SS on the
+kit's extraction. Two nets were over it: the leaf of ``g_way[1].read_clk``
+(80.1 ps, 9 loads, 4 moved) and a leaf of ``stage5_clk`` (62.1 ps, 3 loads,
+2 moved). The repair resized or put in 106 cells and routed 227 nets of
+changed cells and 559 of their neighbours again: 5,078 markers after the
+first pass, then 728, 568, 42, 6, 2 (five times) and 0, in 39 min 47 s
+(peak 19.5 GB) on 8 threads beside other runs. Final, extraction, GDS and
+the three views followed in 2 minutes.
+
+On the extracted final layout (OpenROAD) setup is -9.5 ps at SS (TNS
+-29.5 ps) and hold +1.9 ps at FF, 29,704 cells, 55.4%, SLVT 8.2%. The worst
+path, ``stage2_way_z[5]`` to ``stage3[126]``, touches neither new driver;
+it ends in a hold buffer of 82.7 ps. Partition-5's repair of the same
+routed layout met it.
+
+``make clock-check CLOCK_LEVELS=partition`` on the final layout: skew
+155.2 ps at SS, 119.7 ps at TT and 98.5 ps at FF; clock network slew
+100.7 ps at SS, 92.7 ps at TT (5 pins over 60) and 89.7 ps at FF, all at
+the input of ``clkbuf_slew_0``. The new driver sits beside its far loads,
+at the end of a wire from its parent net, so the split moved the long wire
+ahead of the driver rather than removing it. Placing the copy half way, or
+beside the original driver, is the next step; it has not been tried.
+
+``make scan-shift SCAN_LEVELS=partition`` on the final netlist passed.
+
+Partition-7 is now the built partition (``build/partition``) and the one
+that the committed flow rebuilds. No top has been built on its views.
