@@ -72,8 +72,9 @@ Every miss stands in `signoff/pending`, with the partition's utilization of
 55.4% against 52. The IR maps of the top are in `doc/images/top_ir_*.png`
 (from top-11's sign-off run).
 
-CI (`make test`) passed from an empty clone at commit 828eb30 in 27 min,
-beside the partition's repair and sign-off runs on the same machine.
+CI (`make test`) passed from an empty clone at commit afd7665 in 18 min
+49 s, beside the top's placement on the same machine; the commit after it
+changes only this paragraph.
 
 ## Use
 
