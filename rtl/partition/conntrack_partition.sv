@@ -36,7 +36,10 @@ module conntrack_partition
   // scan
   input  logic                         scan_en,
   input  logic                         test_mode,
+  // stitched to the first scan flop by the flow's scan insertion
+  /* verilator lint_off UNUSEDSIGNAL */
   input  logic                         scan_in,
+  /* verilator lint_on UNUSEDSIGNAL */
   output logic                         scan_out
 );
 

@@ -6,7 +6,10 @@ module partition_output_queue #(
 ) (
   input  logic             clk,
   input  logic             reset,
+  // read only when GATED is set
+  /* verilator lint_off UNUSEDSIGNAL */
   input  logic             test_enable,
+  /* verilator lint_on UNUSEDSIGNAL */
 
   // slots are reserved as a request enters the pipeline
   input  logic             reserve,

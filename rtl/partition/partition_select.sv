@@ -94,7 +94,10 @@ module partition_select
     return {16'h0000, 16'hFFFF} << scale;
   endfunction
 
+  // the entry's two spare bits are not read
+  /* verilator lint_off UNUSEDSIGNAL */
   function automatic sender_entry_t sender_view(entry_t entry, logic side);
+  /* verilator lint_on UNUSEDSIGNAL */
     sender_entry_t result;
     result.valid = entry.valid;
     result.state = entry.state;
