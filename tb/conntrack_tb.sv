@@ -171,7 +171,8 @@ module conntrack_tb;
   tcp_flow        traffic_flow;
   int             verdict_ready_mode;
   int             verdict_ready_percent;
-  bit             verdict0_held;
+  bit             verdict_held;
+  bit             held_output;
   bit             held_high;
   int             held_left;
   int             switch_share;
@@ -246,7 +247,7 @@ module conntrack_tb;
     return $urandom_range(0, 99) < percent;
   endfunction
 
-  // held verdict0: long stretches low, short ones high
+  // held verdict output: long stretches low, short ones high
   function automatic bit held_ready();
     if (held_left == 0) begin
       held_high = !held_high;
@@ -335,9 +336,11 @@ module conntrack_tb;
         window_accepted += accept0 + accept1;
       end
 
-      // watched connection waiting on verdict0
-      if (verdict0_held && verdict0_valid && !verdict0_ready && verdict1_ready)
+      // watched connection waiting on the held output
+      if (verdict_held && held_output == 0 && verdict0_valid && !verdict0_ready && verdict1_ready)
         board.held(verdict0_data);
+      if (verdict_held && held_output == 1 && verdict1_valid && !verdict1_ready && verdict0_ready)
+        board.held(verdict1_data);
 
       // verdict0 first in one edge
       if (verdict0_valid && verdict0_ready)
@@ -377,8 +380,8 @@ module conntrack_tb;
       end
     end
 
-    verdict0_ready <= verdict0_held ? held_ready() : choose_ready(verdict_ready_mode, verdict_ready_percent);
-    verdict1_ready <= choose_ready(verdict_ready_mode, verdict_ready_percent);
+    verdict0_ready <= verdict_held && held_output == 0 ? held_ready() : choose_ready(verdict_ready_mode, verdict_ready_percent);
+    verdict1_ready <= verdict_held && held_output == 1 ? held_ready() : choose_ready(verdict_ready_mode, verdict_ready_percent);
     evict_ready <= choose_ready(evict_ready_mode, evict_ready_percent);
     cycle = cycle + 1;
   end
@@ -2355,57 +2358,69 @@ module conntrack_tb;
   endtask
 
   // One connection's descriptors arrive in OFF, through a power-up, in ON, through a power-down and
-  // through a loss of power-good, while verdict0_ready is mostly low and verdict1_ready is high. Its
-  // verdicts must leave in acceptance order over both outputs. A round counts only where one of its
-  // verdicts was seen waiting on verdict0 while a younger one on the other side of the switch was owed.
+  // through a loss of power-good, while one verdict output is mostly low and the other is high, first
+  // verdict0 held and then verdict1. Its verdicts must leave in acceptance order over both outputs. A
+  // round counts only where one of its verdicts was seen waiting on the held output while a younger
+  // one on the other side of the switch was owed.
   task automatic phase_switch_order();
-    int straddles [3];
-    int rounds;
     verdict_ready_mode = READY_HIGH;
     evict_ready_mode = READY_HIGH;
     payload_max = 200;
     bubble_percent = 30;
     switch_share = 40;
     traffic_kind = TRAFFIC_SWITCH;
-    verdict0_held = 1;
+    switch_order_rounds(0, 8, 4);
+    switch_order_rounds(1, 12, 6);
+    board.watching = 0;
+    traffic_kind = TRAFFIC_NONE;
+  endtask
+
+  // Output 0 takes a lone candidate, so a verdict reaches output 1 only beside another stream's or
+  // while output 0 is full. A verdict held on verdict1 spans a power-up less often, so that half gets
+  // more rounds.
+  task automatic switch_order_rounds(bit output_index, int power_rounds, int loss_rounds);
+    int straddles [3];
+    int rounds;
+    string held;
+    held = $sformatf("verdict%0d", output_index);
+    held_output = output_index;
+    verdict_held = 1;
     straddles = '{0, 0, 0};
 
     // power cycles
     rounds = 0;
-    while (rounds < 8 && (straddles[0] == 0 || straddles[1] == 0)) begin
+    while (rounds < power_rounds && (straddles[0] == 0 || straddles[1] == 0)) begin
       start_switch_round();
       wait_cycles(300);
       power_up();
       wait_cycles(600);
       power_down();
       wait_cycles(300);
-      finish_switch_round(rounds, straddles);
+      finish_switch_round(held, rounds, straddles);
       rounds++;
     end
     if (straddles[0] == 0)
-      board.error($sformatf("order at the switch: no verdict waited on verdict0 across a power-up in %0d rounds", rounds));
+      board.error($sformatf("order at the switch: no verdict waited on %s across a power-up in %0d rounds", held, rounds));
     if (straddles[1] == 0)
-      board.error($sformatf("order at the switch: no verdict waited on verdict0 across a power-down in %0d rounds", rounds));
+      board.error($sformatf("order at the switch: no verdict waited on %s across a power-down in %0d rounds", held, rounds));
 
     // losses of power-good
     rounds = 0;
-    while (rounds < 4 && straddles[2] == 0) begin
+    while (rounds < loss_rounds && straddles[2] == 0) begin
       start_switch_round();
       power_up();
       wait_cycles(600);
       lose_power();
       wait_cycles(300);
       regulator_fault = 0;
-      finish_switch_round(rounds, straddles);
+      finish_switch_round(held, rounds, straddles);
       write_register(REG_CTRL, 32'h0);
       wait_cycles(100);
       rounds++;
     end
     if (straddles[2] == 0)
-      board.error($sformatf("order at the switch: no verdict waited on verdict0 across a power loss in %0d rounds", rounds));
-    verdict0_held = 0;
-    board.watching = 0;
-    traffic_kind = TRAFFIC_NONE;
+      board.error($sformatf("order at the switch: no verdict waited on %s across a power loss in %0d rounds", held, rounds));
+    verdict_held = 0;
   endtask
 
   task automatic start_switch_round();
@@ -2415,7 +2430,7 @@ module conntrack_tb;
   endtask
 
   // order of the watched connection, and which switches its held verdicts spanned
-  task automatic finish_switch_round(int round, ref int straddles [3]);
+  task automatic finish_switch_round(string held_name, int round, ref int straddles [3]);
     bit [1:0] outcome_of [longint];
     int lane_count [2];
     int changes;
@@ -2455,10 +2470,10 @@ module conntrack_tb;
         loss++;
     end
     if (lane_count[0] == 0 || lane_count[1] == 0)
-      board.error($sformatf("order at the switch: round %0d used only one output (%0d on verdict0, %0d on verdict1)",
-                            round, lane_count[0], lane_count[1]));
-    $display("order at the switch, round %0d: partition %0d, %0d verdicts, %0d on verdict0, %0d on verdict1, %0d changes of output, %0d cycles held, held across power-up %0d, power-down %0d, power loss %0d",
-             round, flow_hash(traffic_flow).partition, board.watch_log.size(), lane_count[0], lane_count[1], changes,
+      board.error($sformatf("order at the switch: %s held, round %0d used only one output (%0d on verdict0, %0d on verdict1)",
+                            held_name, round, lane_count[0], lane_count[1]));
+    $display("order at the switch, %s held, round %0d: partition %0d, %0d verdicts, %0d on verdict0, %0d on verdict1, %0d changes of output, %0d cycles held, held across power-up %0d, power-down %0d, power loss %0d",
+             held_name, round, flow_hash(traffic_flow).partition, board.watch_log.size(), lane_count[0], lane_count[1], changes,
              board.hold_cycles, up, down, loss);
     straddles[0] += up;
     straddles[1] += down;
@@ -3081,7 +3096,8 @@ module conntrack_tb;
     payload_max = 0;
     verdict_ready_mode = READY_HIGH;
     verdict_ready_percent = 100;
-    verdict0_held = 0;
+    verdict_held = 0;
+    held_output = 0;
     held_high = 0;
     held_left = 0;
     switch_share = 0;
@@ -3128,6 +3144,7 @@ module conntrack_tb;
     case (test_name)
       "aging": watchdog_ns = 120000;
       "resets": watchdog_ns = 200000;
+      "power": watchdog_ns = 120000;
       default: watchdog_ns = 80000;
     endcase
     $display("run %s, seed %0d, clk_core period %0.3f ns", test_name, seed, period_ns);
