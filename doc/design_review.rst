@@ -146,13 +146,13 @@ S5   Scan shift passes through the        Serious. The partition chains  test_mo
                                                                                                             written.               not written
 S6   With verdict0_ready low and          Serious. Verdicts of one       Bypass and lost verdicts take the  bench run power, phase fixed
      verdict1_ready high, a BYPASS        connection pass each other,    stream of the partition that the   order at the switch
-     verdict waits in the verdict0        which the interface forbids.   hash gives, in the order of its    (verdict0_ready low
-     buffer while the domain is off,                                     tag FIFO, and a stream stays on    with short releases,
-     and the next verdict of its                                         one output while one of its        one connection through
-     connection, answered at once,                                       verdicts sits in that output's     OFF, power-up, ON,
-     leaves on verdict1 ahead of it.                                     buffer.                            power-down and a loss
-     The same happens across the switch                                                                     of power-good)
-     from bypass to table and back.
+     verdict waits in the verdict0        which the interface forbids.   hash gives, in the order of its    (verdict0_ready, then
+     buffer while the domain is off,                                     tag FIFO, and a stream stays on    verdict1_ready, low
+     and the next verdict of its                                         one output while one of its        with short releases,
+     connection, answered at once,                                       verdicts sits in that output's     one connection through
+     leaves on verdict1 ahead of it.                                     buffer.                            OFF, power-up, ON,
+     The same happens across the switch                                                                     power-down and a loss
+     from bypass to table and back.                                                                         of power-good)
 ==== ==================================== ============================== ================================== ====================== ============
 
 Protocol models
