@@ -90,7 +90,8 @@ Records of the runs that decided something:
   held through the repairs, to its routed layout (top-12, stopped in its
   repair on the routed database).
 - `bench_switch_order.rst`: the bench's phase for verdict order across the
-  switch between bypass and table, and the faults that it catches.
+  switch between bypass and table, with each verdict output held in turn,
+  and the faults that it catches.
 - `partition_clock_tree.rst`: the partition's clock tree balanced to 28.9 ps
   of skew at SS on placement estimates (49.6 ps on global-route parasitics)
   from partition-7's detailed placement, to global route (partition-10).
