@@ -152,6 +152,17 @@ the ``verdict0`` half. Seed 1 fails with 144 errors, the first two being::
 The faulty copy is not committed, and the top's sign-off configuration does
 not carry it as a fault case.
 
+At 1c5c50a ``make lint`` passes without a warning. ``signoff run
+signoff/conntrack_top.toml --only bench`` and ``--only faults``, each with its
+own output folder, ended::
+
+    PASS  bench        16 of 16 items passed, 59 s
+    SIGNOFF PARTIAL conntrack_top (not signed off): 1 passed; not run: lock, design, coverage, ...
+    PASS  faults       1 of 1 items passed, 119 s
+
+The sign-off bench runs each run once on seed 1, so it does not see the
+failing seeds of run ``power``.
+
 Not checked
 -----------
 
