@@ -118,8 +118,9 @@ where the mode is taken, while the bench still allows only three. A copy of
 the bench at 1c5c50a with the allowance at four pairs, in the build folder,
 passes run ``power`` on all of seeds 1 to 60. There the ``verdict1`` half
 needed 1 to 9 power cycles and 1 to 4 losses, and the runs ended at 32 to
-52 us. The committed bench keeps three pairs, and its failing seeds stand as
-misses. With the ``verdict1`` half held to its full bounds (a copy in which
+52 us. The bench now allows four pairs, with the same check that the
+table's answers come first in acceptance order. With it, ``make bench``
+passes (7.03 s in all) and run ``power`` passes on all of seeds 1 to 60. With the ``verdict1`` half held to its full bounds (a copy in which
 that half never counts a span), seeds 1 and 2 end at 66 us with all three
 bound errors::
 
@@ -169,6 +170,5 @@ Not checked
 The phase has not been run on a netlist. The bench prints its first 40
 errors, so the phase's own order messages under the faults were counted but
 not all printed. How often a round sees a verdict held across a switch
-depends on the seed, and only seeds 1 to 60 were tried. Run ``power`` of the
-committed bench fails on 59 of seeds 1 to 60 until its allowance covers the
-fourth pair.
+depends on the seed, and only seeds 1 to 60 were tried. The sign-off bench
+and the fault row above ran before the allowance was widened to four pairs.

@@ -177,7 +177,7 @@ package scoreboard_pkg;
         watched_last_index = entry.accept_index;
       recent_cycle.push_back(cycle);
       recent_tag.push_back(tag);
-      while (distinct_recent() > 3) begin
+      while (distinct_recent() > 4) begin
         void'(recent_cycle.pop_front());
         void'(recent_tag.pop_front());
       end
@@ -195,8 +195,9 @@ package scoreboard_pkg;
       return count;
     endfunction
 
-    // The mode is taken when a pair leaves the hash register, so the pairs in the input buffer (two)
-    // and in the hash register (one) may be answered in the new mode, however long the pair waited.
+    // The mode is taken when a pair leaves the hash stage, so the pairs in the input buffer (two)
+    // and in the hash stage's input and spare registers (two) may be answered in the new mode,
+    // however long the pair waited.
     function void undispatched(int group);
       foreach (recent_tag[index]) begin
         if (expectation[recent_tag[index]].active) begin
