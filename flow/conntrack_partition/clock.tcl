@@ -12,14 +12,8 @@ foreach master $macro_masters {
   }
 }
 
-# The tree builder stops dividing a region once it holds fewer sinks than its
-# leaf limit (15 by default), which left leaf nets of 14 to 19 buffers across
-# 60 um and 141 ps of slew at the slow corner. It takes the design's fanout
-# limit in its place; the limit is lifted again before any repair reads it.
-set_max_fanout 12 [current_design]
 clock_tree_synthesis -root_buf BUFx12_ASAP7_75t_L -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L} \
-  -sink_clustering_enable -repair_clock_nets -macro_clustering_size 4 -macro_clustering_max_diameter 40
-set_max_fanout 100000 [current_design]
+  -sink_clustering_enable -repair_clock_nets
 
 # Each macro's clock pin takes the nearest leaf buffer of the tree below its
 # own clock net, one that clocks flops. The walk passes buffers only, so a
@@ -27,10 +21,7 @@ set_max_fanout 100000 [current_design]
 foreach {term root_net} $macro_clocks {
   set leaves {}
   set nets [list $root_net]
-  for {set level 0} {[llength $nets]} {incr level} {
-    if {$level == 32} {
-      error "clock: the tree under [$root_net getName] is over 32 buffers deep"
-    }
+  while {[llength $nets]} {
     set next {}
     foreach net $nets {
       foreach load [$net getITerms] {
@@ -93,22 +84,16 @@ foreach {term root_net} $macro_clocks {
   incr index
 }
 
-# The tree builder leaves some nets whose far loads see over 45 ps of slew at
-# the slow corner; the limit at the typical corner is 60 after routing. Each
-# such net is split once: a group of far loads gets a buffer at its centre, or
-# a BUFx12 half way where the group lies over 20 um from the driver, and a lone
-# far load a repeater half way. A net that was split before, or that a split
-# buffer drives, gets a larger driver instead of another stage, since chains
-# of splits made the latest registers of the tree. The clock port gets a
-# buffer a third of the way to the root, whose wire it drove from a BUFx4.
+# The tree builder leaves some mid-level buffers beside their clock gate, up
+# to 100 um from the flops that they drive, which gave 117 ps of clock-pin slew
+# at the typical corner after routing (the limit is 60). Each clock net whose
+# loads see more than 45 ps at the slow corner is split: a group of far loads
+# gets a buffer at its centre, a lone far load a repeater half way, and the
+# clock port a buffer beside it.
 set split_slew_limit 45.0
 set split_group_diameter [ord::microns_to_dbu 14.0]
 set split_near_distance [ord::microns_to_dbu 12.0]
-set split_far_distance [ord::microns_to_dbu 20.0]
-set split_sizes {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L}
 set split_index 0
-set split_nets {}
-set resized 0
 
 proc pin_centre {pin} {
   if {[get_property $pin is_port]} {
@@ -119,14 +104,8 @@ proc pin_centre {pin} {
   return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
 }
 
-# A resized driver leaves the estimates stale, and insert_buffer then stops
-# with EST-0104, so the estimates are made again first.
 proc insert_split_buffer {loads master x y} {
-  global split_index resized
-  if {$resized} {
-    estimate_parasitics -placement
-    set resized 0
-  }
+  global split_index
   lassign [core_box] core_x_min core_y_min core_x_max core_y_max
   set size [master_size $master]
   set x [expr {min(max([ord::dbu_to_microns $x], $core_x_min), $core_x_max - [lindex $size 0])}]
@@ -160,12 +139,7 @@ for {set pass 1} {$pass <= 6} {incr pass} {
   }
 
   foreach driver $drivers {
-    set is_port [get_property $driver is_port]
-    if {$is_port} {
-      set net [get_nets -quiet [[[sta::sta_to_db_port [get_ports [get_full_name $driver]]] getNet] getName]]
-    } else {
-      set net [get_nets -quiet -of_objects $driver]
-    }
+    set net [get_nets -quiet -of_objects $driver]
     if {$net eq ""} continue
     set loads {}
     set worst 0.0
@@ -176,31 +150,12 @@ for {set pass 1} {$pass <= 6} {incr pass} {
     if {$worst <= $split_slew_limit || [llength $loads] == 0} continue
     lassign [pin_centre $driver] driver_x driver_y
 
-    if {$is_port} {
-      if {[llength $loads] == 1} {
-        lassign [pin_centre [lindex $loads 0]] load_x load_y
-        set driver_x [expr {round($driver_x + ($load_x - $driver_x) / 3.0)}]
-        set driver_y [expr {round($driver_y + ($load_y - $driver_y) / 3.0)}]
-      }
+    if {[get_property $driver is_port]} {
       insert_split_buffer $loads BUFx12_ASAP7_75t_L $driver_x $driver_y
       incr splits
       puts [format "clock: pass %d, port %s at %.1f ps gets a buffer" $pass [get_full_name $driver] $worst]
       continue
     }
-
-    set driver_inst [[sta::sta_to_db_pin $driver] getInst]
-    set net_name [get_full_name $net]
-    if {[dict exists $split_nets $net_name] || [string match clkbuf_split_* [$driver_inst getName]]} {
-      set size [lsearch $split_sizes [[$driver_inst getMaster] getName]]
-      if {$size < 0 || $size == [llength $split_sizes] - 1} continue
-      set master [lindex $split_sizes [expr {$size + 1}]]
-      $driver_inst swapMaster [[ord::get_db] findMaster $master]
-      set resized 1
-      incr splits
-      puts [format "clock: pass %d, %s at %.1f ps, %s becomes %s" $pass $net_name $worst [$driver_inst getName] $master]
-      continue
-    }
-    dict set split_nets $net_name 1
 
     # far loads in groups of one diameter, the farthest first
     set far {}
@@ -215,10 +170,6 @@ for {set pass 1} {$pass <= 6} {incr pass} {
     set far_loads [llength $far]
     set groups 0
     while {[llength $far]} {
-      # each group takes its seed at least
-      if {$groups == $far_loads} {
-        error "clock: [get_full_name $net] still has far loads after $far_loads groups"
-      }
       lassign [lindex $far 0] - seed_x seed_y
       set pins {}
       set rest {}
@@ -237,11 +188,7 @@ for {set pass 1} {$pass <= 6} {incr pass} {
       set far $rest
       set x [expr {round($sum_x / [llength $pins])}]
       set y [expr {round($sum_y / [llength $pins])}]
-      if {abs($x - $driver_x) + abs($y - $driver_y) > $split_far_distance} {
-        set x [expr {round(($x + $driver_x) / 2.0)}]
-        set y [expr {round(($y + $driver_y) / 2.0)}]
-        set master BUFx12_ASAP7_75t_L
-      } elseif {[llength $pins] == 1} {
+      if {[llength $pins] == 1} {
         set x [expr {round(($x + $driver_x) / 2.0)}]
         set y [expr {round(($y + $driver_y) / 2.0)}]
         set master [expr {[llength $loads] == 1 ? "BUFx12_ASAP7_75t_L" : "BUFx8_ASAP7_75t_L"}]
@@ -252,147 +199,9 @@ for {set pass 1} {$pass <= 6} {incr pass} {
       incr groups
     }
     incr splits $groups
-    puts [format "clock: pass %d, %s at %.1f ps, %d far loads of %d in %d groups" $pass $net_name $worst \
+    puts [format "clock: pass %d, %s at %.1f ps, %d far loads of %d in %d groups" $pass [get_full_name $net] $worst \
       $far_loads [llength $loads] $groups]
   }
-  puts "clock: pass $pass, $splits buffers added or resized"
+  puts "clock: pass $pass, $splits buffers added"
   if {$splits == 0} break
-  if {$pass == 6} {
-    error "clock: six passes split clock nets and the sixth still added $splits buffers"
-  }
-}
-
-# The tree builder balances gated branches against free ones coarsely, and
-# the splits add a stage under some leaves only: the registers spread over
-# 120 ps at the slow corner. Early subtrees get a delay buffer at their input,
-# as high in the tree as their spread allows, until every register lies
-# within 30 ps of the latest. A leaf net's early registers share one buffer.
-# The buffers are legalized at once, since the legalizer's moves later had
-# widened the spread by 15 ps. A window of 20 ps ended later and wider, as
-# each round's buffers load the nets above them.
-set balance_window 30.0
-set balance_step 16.0
-set balance_index 0
-
-proc clock_output {inst} {
-  foreach name {Y GCLK} {
-    set term [$inst findITerm $name]
-    if {$term ne "NULL"} {
-      return [$term getNet]
-    }
-  }
-  return "NULL"
-}
-
-proc is_clock_input {term} {
-  set inst [$term getInst]
-  if {![regexp {^(BUF|ICG)} [[$inst getMaster] getName]]} {
-    return 0
-  }
-  return [expr {[[$term getMTerm] getName] in {A CLK}}]
-}
-
-# earliest and latest register
-proc subtree_range {inst} {
-  global latency ranges
-  if {[dict exists $ranges $inst]} {
-    return [dict get $ranges $inst]
-  }
-  set low 1e9
-  set high -1e9
-  set net [clock_output $inst]
-  if {$net ne "NULL"} {
-    foreach term [$net getITerms] {
-      if {[$term isOutputSignal]} continue
-      set name [[$term getInst] getName]
-      if {[dict exists $latency $name]} {
-        set low [expr {min($low, [dict get $latency $name])}]
-        set high [expr {max($high, [dict get $latency $name])}]
-      } elseif {[is_clock_input $term]} {
-        lassign [subtree_range [$term getInst]] child_low child_high
-        set low [expr {min($low, $child_low)}]
-        set high [expr {max($high, $child_high)}]
-      }
-    }
-  }
-  dict set ranges $inst [list $low $high]
-  return [list $low $high]
-}
-
-proc find_delays {inst} {
-  global latency delays target balance_window balance_step
-  set net [clock_output $inst]
-  if {$net eq "NULL"} return
-  set early {}
-  set early_high -1e9
-  foreach term [$net getITerms] {
-    if {[$term isOutputSignal]} continue
-    set name [[$term getInst] getName]
-    if {[dict exists $latency $name]} {
-      if {$target - [dict get $latency $name] > $balance_window} {
-        lappend early $term
-        set early_high [expr {max($early_high, [dict get $latency $name])}]
-      }
-    } elseif {[is_clock_input $term]} {
-      lassign [subtree_range [$term getInst]] low high
-      if {$high < -1e8 || $target - $low <= $balance_window} continue
-      if {$target - $high >= $balance_step} {
-        lappend delays [list $term]
-      } else {
-        find_delays [$term getInst]
-      }
-    }
-  }
-  if {[llength $early] && $target - $early_high >= $balance_step} {
-    lappend delays $early
-  }
-}
-
-detailed_placement
-for {set round 1} {$round <= 6} {incr round} {
-  estimate_parasitics -placement
-  set latency {}
-  foreach pin [all_registers -clock_pins] {
-    set term [sta::sta_to_db_pin $pin]
-    if {$term eq "NULL" || [[$term getInst] isBlock]} continue
-    set value [get_property $pin arrival_max_rise]
-    if {[string is double -strict $value] && abs($value) < 1e6} {
-      dict set latency [[$term getInst] getName] $value
-    }
-  }
-  set target [tcl::mathfunc::max {*}[dict values $latency]]
-  set ranges {}
-  set delays {}
-  foreach term [[[sta::sta_to_db_port [get_ports clk_core]] getNet] getITerms] {
-    find_delays [$term getInst]
-  }
-  if {[llength $delays] == 0} break
-
-  set clock_pins {}
-  foreach pin [get_pins -hierarchical *] {
-    if {[sta::is_clock $pin]} {
-      dict set clock_pins [sta::sta_to_db_pin $pin] $pin
-    }
-  }
-  foreach group $delays {
-    set pins {}
-    set sum_x 0.0
-    set sum_y 0.0
-    foreach term $group {
-      lappend pins [dict get $clock_pins $term]
-      lassign [instance_centre [$term getInst]] x y
-      set sum_x [expr {$sum_x + $x}]
-      set sum_y [expr {$sum_y + $y}]
-    }
-    set x [ord::dbu_to_microns [expr {round($sum_x / [llength $group])}]]
-    set y [ord::dbu_to_microns [expr {round($sum_y / [llength $group])}]]
-    insert_buffer -load_pins $pins -buffer_cell [expr {[llength $group] > 4 ? "BUFx4_ASAP7_75t_L" : "BUFx2_ASAP7_75t_L"}] \
-      -buffer_name clkbuf_delay_$balance_index -net_name clknet_delay_$balance_index -location [list $x $y]
-    incr balance_index
-  }
-  detailed_placement
-  puts [format "clock: balance round %d, latest register %.1f ps, %d delay buffers" $round $target [llength $delays]]
-  if {$round == 6} {
-    error "clock: six balance rounds and the sixth still added [llength $delays] delay buffers"
-  }
 }

@@ -41,6 +41,12 @@ dict for {name master} $chosen {
 }
 read_extracted
 
+# Setup paths still short on the extraction are sized up in place, without
+# new buffers. Partition-12's repair left one SRAM write-data path at -5.4
+# ps, behind a NOR2x1 of 149 ps at 168 ps of slew.
+repair_timing -setup -setup_margin 5 -skip_buffering -skip_gate_cloning -skip_buffer_removal -max_iterations 100
+puts [format "trim: setup at the slow corner %.1f ps after sizing" [sta::worst_slack -max -corner slow]]
+
 unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_R]
 repair_timing -hold -hold_margin 10 -max_buffer_percent 2
 apply_dont_use
