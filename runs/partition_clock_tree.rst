@@ -194,3 +194,66 @@ Open
 - The clock check ends CLOCK-CHECK FAIL on both databases, as on
   partition-7, only on the floorplan's utilization (55.20% and 55.29%
   against 52% +- 2); every clock item passed.
+
+Routed: partition-12
+--------------------
+
+Partition-12 is commit 01f1804's flow (this tree, the repair on the routed
+database and the last repair) from synthesis to sign-off, on 8 threads. Its
+synthesis and detailed placement are identical to partition-7's, and its
+clock tree and global route repeat partition-10's figures.
+
+============================ =========== ========== ======== =========
+Stage                        Setup WNS   Setup TNS  Hold WNS Markers
+============================ =========== ========== ======== =========
+clock tree                   +0.2 ps     0          +14.4 ps
+global route, repaired       +1.7 ps     0          +3.3 ps  0 overflow
+routed, extracted            -34.0 ps    -230.4 ps  +3.4 ps  0
+repaired, estimates          -5.3 ps     -5.3 ps    -6.0 ps  656
+last repair                  -5.4 ps     -5.4 ps    +9.7 ps  0
+sign-off                     -5.4 ps     -5.4 ps    +9.7 ps  0
+============================ =========== ========== ======== =========
+
+The routed layout is 22 ps better than partition-7's (-56.3 ps). The repair
+split three clock nets at 63.2 ps (79.0, 70.9 and 126.7 ps at SS). Its
+router stopped once on a pin without an access point (``stage2[86]``),
+took out the wires of 190 nets within 2 um and then stayed at 656 markers,
+mostly metal spacing of clock nets to the rails on M1 and M2. The last
+repair's router took them to 0.
+
+Sign-off ended SIGNOFF FAIL with 26 checks passed::
+
+    fail setup/func/SS: -0.005364 ns (at least 0), stage3_supersedes$_DFF_P_/QN to g_way[5].u_way.u_ram/wd_in[44]; 1 of 10578 endpoints miss, by 0.005364 ns in all
+    fail slew/func/TT: 6 pins over; worst _39643_/A1 0.322 ns (at most 0.32), _35918_/A2 0.322 ns (at most 0.32)
+    fail slew/func/FF: 16 pins over; worst _39643_/A1 0.3354 ns (at most 0.32), _35918_/A2 0.3354 ns (at most 0.32)
+
+The setup path passes a NOR2x1 of 149 ps at 168 ps of slew. The slew misses
+are the loads of an AND2x2 with 13 loads and of a BUFx10 with 49, over the
+limit at TT and FF only, which the flow does not time for slew. The clock
+check ends CLOCK-CHECK FAIL on 2 pins:
+
+============================== ============ ============
+Figure                         Partition-11 Partition-12
+============================== ============ ============
+SS latency min / mean / max    not kept     379.5 / 400.0 / 489.7
+skew at SS                     155.6 ps     110.2 ps
+skew at TT, FF                 not kept     95.6 ps, 86.0 ps
+worst clock network slew, TT   59.6 ps      125.2 ps
+============================== ============ ============
+
+The 125.2 ps is at the input of ``clkbuf_split_477468``. The tree stage put
+that buffer and three like it (``457466``, ``467467``, ``487469``) half way
+to their far loads, which lay over an SRAM, and the legalizer moved them to
+the SRAM's far edge at x = 113.0 um, 37 um from their driver
+``clkbuf_3_6_0_u_select.stage_clk`` at (76.2, 79.4). The repair's split
+then found every point on the line to those loads under the SRAM and put the
+second driver beside the first, so both halves keep the long wire. The same
+four buffers were among the 12 pins over 60 ps on partition-10's global
+routes. The skew of 110.2 ps comes from the registers behind them (the
+latest at 489.7 ps).
+
+The flow went back to partition-11's tree stage at commit 5d87a9e, so that
+it rebuilds a signed-off partition, and this tree stays a trial. Its next
+version must keep split buffers on the driver's side of a macro, judge the
+repair's split on the loads that fail rather than on the farther half, and
+repair slew at TT and FF after the last hold repair.
