@@ -60,6 +60,18 @@ top-14       top         424b57c    clock tree       -370.7    -12,367    -81.9 
 top-14       top         424b57c    global route     -153.5    -5,982     -57.6  0         none  58.3%
 top-15       top         5033aaa    clock tree       -156.9    -18,360    -91.4  none      none  58.4%
 top-15       top         5033aaa    global route     -190.7    -21,125    -66.6  0         none  58.4%
+partition-12 partition   01f1804    clock tree       +0.2      0          +14.4  none      none  55.2%
+partition-12 partition   01f1804    global route     +1.7      0          +3.3   0         none  55.3%
+partition-12 partition   01f1804    routed, extr.    -34.0     -230.4     +3.4   0         0     55.3%
+partition-12 partition   01f1804    last repair, ex. -5.4      -5.4       +9.7   0         0     55.4%
+partition-12 partition   01f1804    last repair, s-o -5.4      -5.4       +9.7   0         0     55.4%
+top-16       top         f844815    detailed place   -49.4     -672.8     none   none      none  58%
+top-17       top         44cb78e    detailed place   -21.2     -22.0      none   none      none  58%
+top-17       top         44cb78e    clock tree       -138.2    -18,960    -111.4 none      none  58.4%
+top-17       top         44cb78e    global route     -442.9    -16,884    -68.5  0         none  58.4%
+top-18       top         42ca5d9    detailed place   -31.9     -73.7      none   none      none  58%
+top-18       top         42ca5d9    clock tree       -233.8    -16,640    -78.2  none      none  58.4%
+top-18       top         42ca5d9    global route     -337.6    -12,291    -65.7  0         none  58.4%
 ============ =========== ========== ================ ========= ========== ====== ========= ===== =====================
 
 "extr." stands for OpenROAD's timing on the kit's extraction. The DRC column of
@@ -94,7 +106,8 @@ Records of the runs that decided something:
   and the faults that it catches.
 - `partition_clock_tree.rst`: the partition's clock tree balanced to 28.9 ps
   of skew at SS on placement estimates (49.6 ps on global-route parasitics)
-  from partition-7's detailed placement, to global route (partition-10).
+  from partition-7's detailed placement, to global route (partition-10),
+  and the same tree to sign-off, which it fails (partition-12).
 - `early_exceptions.rst`: the top's early check on its synthesized netlist,
   which fails on one exception once the partition's views exist.
 - `top_merged.rst`: the port registers, trunk tree and new grid in one
@@ -105,6 +118,9 @@ Records of the runs that decided something:
 - `top_clock_trunk.rst`: the top's clock tree rebuilt as a binary trunk of
   equal stages with equal local levels, on the placement of the top built on
   partition-7's views, to global routing (top-14).
+- `top_floorplan.rst`: the alarm handshake at the centre, the verdict merge
+  in a region and the slice registers fixed beside their pins, to global
+  routing on partition-11's views (top-16 to top-18, flow not taken).
 - `top_ir_grid.rst`: the top's power grid and bumps redrawn for the static-drop
   budget, with an estimate of the drop on its floorplan and placed database
   (no sign-off).
