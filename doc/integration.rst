@@ -17,8 +17,9 @@ domain: floorplan, clocking and power*. The design is not signed off. Every
 measured figure below names the run that gave it, and the runs' records are
 kept with the project. The last top that went through its repair and a
 sign-off run is top-11, built on the views of partition-4. The partition
-passes sign-off as partition-11. Figures of top-11 will change with the next
-routed top.
+passes sign-off as partition-13, which the flow builds from synthesis and
+which repeats partition-11 up to its last repair. Figures of top-11 will
+change with the next routed top.
 
 Pins
 ----
@@ -124,7 +125,7 @@ Inside each partition the registers are clocked 337.3 ps after the
 partition's ``clk_core`` pin at SS, 247.5 ps at TT and 197.8 ps at FF (run
 partition-7, mean arrival at sign-off). The project's clock check, which
 counts from the pin with its input transition, reads a mean of 361.5 ps at
-SS, 264.9 ps at TT and 211.3 ps at FF on partition-11.
+SS, 264.9 ps at TT and 211.4 ps at FF on partition-13.
 
 Supplies and bumps
 ------------------
@@ -172,11 +173,11 @@ partition pins, and on VDD).
 =================================== ============ ====================
 Figure                              Value        Run
 =================================== ============ ====================
-drop in the partition, VDD_TRK      0.49%        partition-11
+drop in the partition, VDD_TRK      0.49%        partition-13
 drop in the top, VDD_TRK            6.44%        top-11
 drop in the top, VDD                1.75%        top-11
 drop in the top, VSS                2.17%        top-11
-power of one partition              55.3 mW      partition-11
+power of one partition              55.3 mW      partition-13
 power of the block                  470.8 mW     top-11
 =================================== ============ ====================
 
@@ -345,7 +346,7 @@ on, and ``pwr_trk_good`` must be high before the first shift. After
 so ``verdict*_ready`` and ``evict_ready`` should be held low until then.
 
 The scan shift simulation (``make scan-shift``) passed through the
-partition's chain on partition-11's final netlist and through the top's
+partition's chain on partition-13's final netlist and through the top's
 chains on its placed netlist.
 
 Hand-off views
@@ -413,15 +414,15 @@ The views are read as follows.
   models, so figures that rest on them are estimates.
 
 The partition's views were written by ``make views-partition`` from
-partition-7's final database in 1 min 36 s, and again from partition-11's,
-the partition that passes sign-off. The top's have not been written
+partition-7's final database in 1 min 36 s, and again from partition-11's
+and from partition-13's, the partition handed off. The top's have not been written
 yet, because no routed top has existed since the target was added.
 
 Known limits and pending items
 ------------------------------
 
-The design is not signed off. The partition passes sign-off (partition-11,
-setup +1.6 ps at SS and hold +7.8 ps at FF), and its skew is 155.6 ps at SS.
+The design is not signed off. The partition passes sign-off (partition-13,
+setup +4.4 ps at SS and hold +7.8 ps at FF), and its skew is 155.6 ps at SS.
 Each miss below stands in ``signoff/pending`` with its figure and run.
 
 ================================ ======================================================================
@@ -443,7 +444,7 @@ flat timing                      setup -284.9 ps at SS, hold -108.6 ps at SS and
 Beyond those rows, these limits hold for the hand-off:
 
 - Top-11, the last top with a sign-off run, was built on the views of
-  partition-4, while the partition handed off is partition-11. The top's views
+  partition-4, while the partition handed off is partition-13. The top's views
   must come from a top routed on the partition that is handed off.
 - Top-11's sign-off run left out the DRC deck, which then ran on its own
   and passed on the 875 of the die's 4,374 windows that the sign-off command

@@ -72,6 +72,10 @@ top-17       top         44cb78e    global route     -442.9    -16,884    -68.5 
 top-18       top         42ca5d9    detailed place   -31.9     -73.7      none   none      none  58%
 top-18       top         42ca5d9    clock tree       -233.8    -16,640    -78.2  none      none  58.4%
 top-18       top         42ca5d9    global route     -337.6    -12,291    -65.7  0         none  58.4%
+partition-13 partition   5d87a9e    routed, extr.    -56.3     -2,919     +6.0   0         0     55.3%
+partition-13 partition   5d87a9e    repaired, extr.  -8.6      -24.8      +12.3  0         0     55.3%
+partition-13 partition   5d87a9e    last repair, ex. +4.4      0          +12.2  0         0     55.3%
+partition-13 partition   5d87a9e    last repair, s-o +4.4      0          +7.8   0         0     55.3%
 ============ =========== ========== ================ ========= ========== ====== ========= ===== =====================
 
 "extr." stands for OpenROAD's timing on the kit's extraction. The DRC column of
@@ -92,8 +96,8 @@ Records of the runs that decided something:
 - `top_placement.rst`: the first placements of the top.
 - `top_clock_tree.rst`: the top's clock trees (top-8 to top-10).
 - `partition_route.rst`: the partition's second route and its repairs
-  (partition-5 to partition-11; partition-11, signed off, is the one that
-  commit 453e061's flow builds).
+  (partition-5 to partition-11, signed off), and partition-13, signed off,
+  which the flow of commit 5d87a9e builds from synthesis.
 - `top_route.rst`: the top's detailed route, repair, flat timing, clock
   check and power-sequence run on its final netlist (top-10).
 - `top_rerun.rst`: the top rebuilt from a floorplan whose rows are cut at the

@@ -340,3 +340,56 @@ The partition's margins are thin: 1.6 ps of setup, and the worst clock
 network pin 0.4 ps under its limit. The skew of 155.6 ps, whose causes and
 a tree that cuts it to about 50 ps on global-route parasitics are in
 ``partition_clock_tree.rst``, is the next change.
+
+Partition-13: the flow rebuilds the signed-off partition
+--------------------------------------------------------
+
+After partition-12 (``partition_clock_tree.rst``) failed sign-off with the
+new clock tree, the flow went back to partition-11's tree stage (commit
+5d87a9e), and its last repair gained one step: setup paths within 5 ps of
+zero on the repaired layout's extraction are sized up in place, without new
+buffers. Partition-13 is that flow from synthesis to sign-off on 8 threads,
+in one make run from a build folder whose stages up to the detailed
+placement were partition-12's.
+
+Its synthesized netlist and detailed placement are byte for byte
+partition-11's (which reused partition-7's), and every stage up to the
+repair on the routed database repeats partition-11's figures: clock tree
+-4.1 ps and +7.6 ps, routed layout -56.3 ps with 29,629 cells, one clock
+net split at 80.1 ps, repaired layout -8.6 ps and +12.3 ps with 29,701
+cells and 0 markers. In the last repair the same 14 hold cells were made
+faster, and the sizing step then swapped 3 cells to SLVT::
+
+    [INFO RSZ-0094] Found 3 endpoints with setup violations.
+    [INFO RSZ-0051] Resized 3 instances: 0 up, 0 up match, 0 down, 3 VT
+    trim: setup at the slow corner 7.6 ps after sizing
+    6_trim: 14 hold cells made faster, 40 nets routed again, 0 router violations
+
+=============================== ============ ============
+Figure                          Partition-11 Partition-13
+=============================== ============ ============
+setup WNS at SS, sign-off       +1.6 ps      +4.4 ps
+hold WNS at FF, sign-off        +7.8 ps      +7.8 ps
+IR drop, VDD_TRK / VSS          0.49% / 0.35% 0.49% / 0.35%
+power                           55.6 mW      55.3 mW
+cells, SLVT share               29,701, 8.2% 29,701, 8.3%
+clock network slew at TT        59.6 ps      59.6 ps
+skew at SS                      155.6 ps     155.6 ps
+sign-off verdict                PASS         PASS
+=============================== ============ ============
+
+The sign-off run (``signoff run signoff/conntrack_partition.toml -j 8
+--record``, 12 min) ended::
+
+    figures: ... power_mw=55.342 period_ns=1.176 setup_slack_ns=0.004417 hold_slack_ns=0.007809 timed_endpoints=21444 exceptions=4 excepted_endpoints=0
+    SIGNOFF PASS conntrack_partition: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+``make clock-check CLOCK_LEVELS=partition`` ends CLOCK-CHECK PASS, with the
+worst clock network slew at TT 59.6 ps at ``clkbuf_0_clk_core/A``. Excerpts
+of the worst paths of each mode and corner are in
+``excerpts/partition-13_signoff_*.txt``. ``make views-partition`` wrote its
+hand-off views, and ``make scan-shift SCAN_LEVELS=partition`` passed on its
+final netlist (4,699 flops, 512 bits compared). The partition that the flow at
+this commit builds is therefore a signed-off one, and partition-13 takes
+partition-11's place as the partition handed off. Its skew of 155.6 ps and
+its clock slew margin of 0.4 ps are unchanged.

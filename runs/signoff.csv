@@ -2,18 +2,18 @@ name,figure,value
 conntrack_partition,bench_descriptors_per_kcycle,2000
 conntrack_partition,bench_latency_max_cycles,13
 conntrack_partition,bench_partition_segments_per_kcycle,500
-conntrack_partition,cell_area_um2,4290.38
+conntrack_partition,cell_area_um2,4286.26
 conntrack_partition,core_area_um2,28889.4
 conntrack_partition,die_area_um2,30382.4
 conntrack_partition,excepted_endpoints,0
 conntrack_partition,exceptions,4
-conntrack_partition,hold_slack_ns,0.009664
+conntrack_partition,hold_slack_ns,0.007809
 conntrack_partition,period_ns,1.176
-conntrack_partition,power_mw,55.6375
-conntrack_partition,setup_slack_ns,-0.005364
+conntrack_partition,power_mw,55.3423
+conntrack_partition,setup_slack_ns,0.004417
 conntrack_partition,synth_cells,23411
 conntrack_partition,timed_endpoints,21444
-conntrack_partition,wire_length_um,348090
+conntrack_partition,wire_length_um,344635
 conntrack_top,bench_descriptors_per_kcycle,2000
 conntrack_top,bench_latency_max_cycles,13
 conntrack_top,bench_partition_segments_per_kcycle,500

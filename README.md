@@ -10,25 +10,26 @@ descriptor with a bypass verdict while they are off.
 
 ![routed top level (run top-11), eight partitions in one row between the north and south strips](doc/images/top_routed.png)
 
-The design is **not signed off**. The partition passes sign-off (run
-partition-11, commit 453e061); the top does not. The top's figures come
-from run top-11 (commits c6270db to 9b4b7b4), built on partition-4 and the
-RTL frozen at commit 470885a. The runs are listed in `runs/README.rst`; this
-text is from the commit that merges the work run beside partition-11.
+The design is **not signed off**. The partition passes sign-off as run
+partition-13, which the flow at this commit builds from synthesis (flow of
+commit 5d87a9e); the top does not. The top's figures come from run top-11
+(commits c6270db to 9b4b7b4), built on partition-4 and the RTL frozen at
+commit 470885a. The runs are listed in `runs/README.rst`; this text is from
+the commit that records partition-13.
 
-![routed partition (run partition-11)](doc/images/partition_routed.png)
+![routed partition (run partition-13)](doc/images/partition_routed.png)
 
 ## Targets
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| partition setup at SS, 1.176 ns | 0 ps | +1.6 ps | partition-11, sign-off |
-| partition hold at FF | 0 ps | +7.8 ps | partition-11, sign-off |
-| partition IR drop | 0.8% | 0.49% | partition-11, sign-off |
-| partition outline | 30,400 um2 | 30,382 um2 | partition-11, sign-off |
-| partition utilization, placed | 52% within 1 | 52.93% | partition-7 placement, reused by partition-11 |
-| partition clock network slew at TT | 60 ps | 59.6 ps | partition-11, `make clock-check` |
-| SLVT share | 28% | 8.2% | partition-11 |
+| partition setup at SS, 1.176 ns | 0 ps | +4.4 ps | partition-13, sign-off |
+| partition hold at FF | 0 ps | +7.8 ps | partition-13, sign-off |
+| partition IR drop | 0.8% | 0.49% | partition-13, sign-off |
+| partition outline | 30,400 um2 | 30,382 um2 | partition-13, sign-off |
+| partition utilization, placed | 52% within 1 | 52.93% | partition-13 (placement identical to partition-7's) |
+| partition clock network slew at TT | 60 ps | 59.6 ps | partition-13, `make clock-check` |
+| SLVT share | 28% | 8.3% | partition-13 |
 | top setup at SS | 0 ps | -205.3 ps | top-11, sign-off |
 | top hold | 0 ps | -108.6 ps at SS | top-11, sign-off |
 | flat timing, setup and hold | 0 ps | -284.9 ps, -108.6 ps | top-11, `make flat-timing` |
@@ -44,13 +45,15 @@ text is from the commit that merges the work run beside partition-11.
 ## What is closed and what is open
 
 Closed: specification, interface, design review, Murphi models, the bench
-(12 runs, with the phase for verdict order at the switch), mutants at both
-levels, line and branch coverage 100% at both levels after five written
-exclusions, and the partition. Partition-11 (`runs/partition_route.rst`)
-repairs partition-7's routed layout with one clock net split and a last
-repair on the extracted parasitics, and its sign-off run ends SIGNOFF PASS
-with 28 checks. Its clock check passes every clock item, its scan shift
-passes on the final netlist, and `make views-partition` writes its hand-off
+(12 runs, with the phase for verdict order at the switch run with each
+verdict output held in turn; run `power` passes on seeds 1 to 60), mutants
+at both levels, line and branch coverage 100% at both levels after five
+written exclusions, lint, and the partition. Partition-13
+(`runs/partition_route.rst`) is the flow at this commit from synthesis: it
+repeats partition-11 up to the repair on the routed database, and its last
+repair also sizes up setup paths short on the extraction. Its sign-off run
+ends SIGNOFF PASS with 28 checks (setup +4.4 ps, hold +7.8 ps), its clock
+check passes every item, and `make views-partition` writes its hand-off
 views.
 
 Open is the top. Every miss stands in `signoff/pending` with its figure.
@@ -70,10 +73,19 @@ Open is the top. Every miss stands in `signoff/pending` with its figure.
   project's own estimate, which is not sign-off. Together, on
   partition-11's views, they reached global routing as top-15 with no
   overflow, setup -190.7 ps and hold -66.6 ps (`runs/top_merged.rst`).
-- The partition's skew is 155.6 ps at SS. A new tree (partition-10,
-  `runs/partition_clock_tree.rst`) cuts it to 49.6 ps on global-route
-  parasitics and has not been routed. The flow at this commit builds that
-  tree, so it no longer rebuilds partition-11 exactly.
+  This is the top that the flow at this commit builds.
+- Three floorplan trials on top-15 (top-16 to top-18,
+  `runs/top_floorplan.rst`) moved the alarm sender's capture registers to
+  the centre, fixed the slices' alarm and request valid registers beside
+  their pins and gave the verdict merge a region. The alarm paths, top-15's
+  worst, then passed and TNS at global route fell from -21.1 to -12.3 ns,
+  but a centre register's wire laid up and down the channels left WNS at
+  -337.6 ps. Their flow was not taken.
+- The partition's skew is 155.6 ps at SS. A new tree (partition-10) cut it to
+  49.6 ps on global-route parasitics, but routed to sign-off as partition-12
+  (`runs/partition_clock_tree.rst`) it failed on 5.4 ps of setup, on data
+  slew at TT and FF, and on 125.2 ps of clock slew at a split buffer behind
+  an SRAM (skew 110.2 ps). The flow went back to partition-11's tree.
 - Release 1.0 and a full `make signoff` from a clean checkout have not run.
 
 ## Use
