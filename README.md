@@ -99,9 +99,9 @@ needs, with OpenROAD, Yosys, Verilator and Icarus Verilog. CI runs
 It runs `signoff run --only lock,design,bench,mutants` on both levels, the
 partition flow through placement with its constraint, macro, supply,
 floorplan and scan checks (each also run on a bad case that it must fail),
-and `signoff run --early` on both levels. It passed from an empty clone at commit 4cd4d60 in 19 min 6 s on a 15-core
-machine that was also running a detailed route; the commit after it changes
-this file only.
+and `signoff run --early` on both levels. It passed from an empty clone at
+commit 4cd4d60 in 19 min 6 s on a 15-core machine that was also running a
+detailed route; the commits after it change this file only.
 
 Other targets:
 
