@@ -397,8 +397,10 @@ foreach inst [$block getInsts] {
   puts "clock: nested clock gate [$inst getName], [llength $leaf_inputs] leaf buffers"
 }
 
-# the trunk under a rule of double width and spacing on M4 to M7
-create_ndr -name clock_trunk -spacing {M4 *2 M5 *2 M6 *2 M7 *2} -width {M4 *2 M5 *2 M6 *2 M7 *2}
+# The trunk keeps double spacing on M4 to M7 at the default width. With
+# double width, the detailed router left 750 rect-only markers at the pins of
+# 79 trunk buffers on M4 to M6 and stopped converging (run top-19).
+create_ndr -name clock_trunk -spacing {M4 *2 M5 *2 M6 *2 M7 *2}
 foreach net [concat $trunk_nets [dict values $leaf_nets]] {
   $net setNonDefaultRule [$block findNonDefaultRule clock_trunk]
 }
