@@ -85,3 +85,68 @@ Not done: none of the three was routed, and their clock check, IR drop and
 flat timing were not run. The next change must keep repair buffers of nets
 into the centre registers out of the channels, and take the request
 slices' capture enables into a register at each slice.
+
+Top-20: select registers for the distribution registers
+--------------------------------------------------------
+
+Top-20 (branch ``top20``, commit e3902b3) is top-18's flow with two
+changes, built from synthesis on partition-13's views on 6 threads beside
+other runs. The dispatch unit now gives each partition and lane a select
+register, decoded from the pair before the lane register, and each request
+slice takes its capture enable from its own two select bits instead of
+comparing the lane's partition number. The select registers hold exactly
+what the compare gave one cycle later, so the slices capture in the same
+cycles. The latency stays at 13 cycles and the top's bench passes
+(``signoff run --only lock,design,bench``, 16 of 16 items), and so do its
+mutants (``--only design,bench,mutants``, 2 of 2 items, 13 min on 4
+cores). Equivalence was not rerun, since nothing was built past global
+route. ``flush_q`` is fixed in the north strip at the
+centre, above the alarm sender's rows, in line with its source in the
+control region.
+
+Run top-19, HEAD's flow on the same views, is the reference (``runs/top_partition13.rst``).
+
+=========================== =========== ===========
+Stage (WNS, TNS)            top-19      top-20
+=========================== =========== ===========
+detailed placement          -10.7 ps    -27.4 ps
+clock tree, setup           -164.6 ps   -171.1 ps
+clock tree, hold            -90.3 ps    -83.4 ps
+global route, first setup   -284.5 ps   -266.6 ps
+global route, setup         -218.1 ps   -144.3 ps
+global route, setup TNS     -20,167 ps  -12,656 ps
+global route, hold          -75.5 ps    -67.3 ps
+global routing time         8 min       11 min
+=========================== =========== ===========
+
+Grouped by start and end register on placement estimates (one OpenROAD
+session on each global-route database), top-19's worst classes are the
+alarm buckets to the alarm sender (-186.7 ps, 22 endpoints), the verdict
+merge's tag FIFO read pointers (-149.2 ps) and a request valid register to
+partition 7's pin (-121.4 ps). On top-20 none of the three fails by more than
+115 ps, the request slices' capture logic and clock gates no longer appear,
+and ``flush`` to ``flush_q`` passes. Its worst path on the global routes is
+new::
+
+    -144.3  u_evict_stage_2_0.in_valid -> evict_empty
+     -90.7  u_verdict_merge.g_stream[4].u_tag_fifo.read_pointer[0] -> g_stream[3].u_return_queue.count[1]
+     -80.4  reset -> req_valid[0]
+     -79.6  lane_request[43] -> u_request_slice_7.req_data_n[43]
+     -79.5  u_ingress_buffer.spare_valid[0] -> u_hash_stage.input_request_n[4]
+
+``evict_empty`` takes the valid bits of 13 return and path registers spread
+along the south strip in one cycle. Its register lies free at (871, 30), but
+the AND tree between the stages is strung out along the strip, and 11
+repeaters of 65 to 157 ps each carry the path (1,160 ps of data path).
+
+Top-21 (commit 7cdc294, reverted in 5a5edab) put ``evict_empty`` with the
+dispatch unit in the unit assignment, on the reading that it lay in the
+eviction region. It did not: the register was already free, and the run
+repeated top-20 byte for byte to global route. The fix belongs in the RTL,
+in a reduction of the valid bits by region, which changes when the drain
+status falls and needs the drain argument of the power sequencer made again.
+That was not done.
+
+Not done: neither run was routed, and the trunk rule's double width that
+stopped top-19's first detailed route is also in their flow. Top-20's RTL
+change is kept on its branch; the main RTL is unchanged.
