@@ -11,8 +11,7 @@ TOP_OUT := build/top
 PARTITION_MODES := func scan_shift
 TOP_MODES := func_on func_off scan_shift
 
-# The partition's views for the top come from its routed database once that
-# exists, with the extracted parasitics of each view's corner.
+# the partition's views come from its routed database once that exists
 PARTITION_ABSTRACT_SOURCE ?= $(PARTITION_OUT)/$(if $(wildcard $(PARTITION_OUT)/6_final.odb),6_final,3_dplace).odb
 abstract_spef = $(filter %/6_final.$(2).spef,$(basename $(1)).$(2).spef)
 PARTITION_ABSTRACT := $(PARTITION_OUT)/abstract
@@ -22,9 +21,8 @@ PARTITION_VIEWS := $(PARTITION_ABSTRACT)/conntrack_partition.lef \
 FLOW_LIBRARY := flow/lib/kit.tcl flow/lib/common.tcl
 CHECK_SCRIPTS := flow/lib/check_flow.tcl scripts/check_floorplan.tcl scripts/check_vt_share.tcl
 
-# A stage reruns when the content of its scripts or sources changes, not their
-# dates: each stamp holds the hashes of its inputs and is rewritten only when
-# they differ. Outputs of earlier stages are ordinary make dependencies.
+# a stamp holds the hashes of a stage's scripts and sources, so a stage reruns when their content
+# changes, not their dates
 define content_stamp
 	@mkdir -p $(@D)
 	@sha1sum $(filter-out FORCE,$^) > $@.next
@@ -40,7 +38,7 @@ define run_openroad
 	  { tail -40 $(2)/logs/$(4).log; false; }
 endef
 
-# a block's own script for a stage where it has one, else the library's
+# a block's own stage script, else the library's
 stage_script = $(firstword $(wildcard flow/$(1)/stage_$(2).tcl) flow/lib/$(2).tcl)
 
 # $(call block_rules,block,out,prefix,picture aspect,block lefs,block layouts)
@@ -104,7 +102,7 @@ $(2)/spef.stamp: $(FLOW_LIBRARY) flow/lib/built.tcl flow/lib/spef.tcl flow/$(1)/
 $(2)/5_route.SS.spef $(2)/5_route.TT.spef $(2)/5_route.FF.spef &: $(2)/5_route.odb $(2)/spef.stamp
 	$$(call run_openroad,$(1),$(2),flow/lib/spef.tcl,spef_5_route,SPEF_STAGE=5_route)
 
-# the block's own repair on the routed database, with its extracted parasitics
+# routed-database repair
 $(2)/eco.stamp: $(FLOW_LIBRARY) flow/lib/built.tcl flow/lib/eco_cells.tcl flow/$(1)/eco.tcl flow/$(1)/setup.tcl \
   $$(wildcard flow/$(1)/clock_hold.tcl) \
   $$(wildcard constraints/$(1)/*.sdc) FORCE
@@ -113,7 +111,7 @@ $(2)/eco.stamp: $(FLOW_LIBRARY) flow/lib/built.tcl flow/lib/eco_cells.tcl flow/$
 $(2)/6_eco.odb: $(2)/5_route.odb $(2)/5_route.SS.spef $(2)/eco.stamp
 	$$(call run_openroad,$(1),$(2),flow/$(1)/eco.tcl,eco)
 
-# hold cells on setup-critical paths, on the repaired layout's own extraction
+# hold trim on the repair's extraction
 $(2)/6_eco.SS.spef $(2)/6_eco.TT.spef $(2)/6_eco.FF.spef &: $(2)/6_eco.odb $(2)/spef.stamp
 	$$(call run_openroad,$(1),$(2),flow/lib/spef.tcl,spef_6_eco,SPEF_STAGE=6_eco)
 
@@ -162,22 +160,19 @@ $(eval $(call block_rules,conntrack_partition,$(PARTITION_OUT),partition,0.84))
 $(eval $(call block_rules,conntrack_top,$(TOP_OUT),top,0.17,$(PARTITION_ABSTRACT)/conntrack_partition.lef,\
   $(PARTITION_OUT)/6_final.gds))
 
-# the top reads the partition as a hardened block
+# partition as a hardened block
 $(TOP_OUT)/2_floorplan.odb: $(PARTITION_VIEWS)
 
-# The top's detailed routing, in its own stage and in the repair, runs alone
-# on the machine, on 14 threads (runs repeat exactly only at one count).
-# Each took over an hour on top-10 (8 threads), past the stage time-out.
+# the top's detailed routing runs alone on 14 threads, since on 8 it ran past the stage time-out
+# (top-10)
 TOP_ROUTE_THREADS ?= 14
 $(TOP_OUT)/5_route.odb $(TOP_OUT)/6_eco.odb: private FLOW_THREADS := $(TOP_ROUTE_THREADS)
 $(TOP_OUT)/5_route.odb $(TOP_OUT)/6_eco.odb: private FLOW_TIMEOUT := 10800
 
-# The partition's repair on the routed database took 41 min on partition-5,
-# and its sixth repair (2,423 nets routed again) ran past the hour.
+# the partition's repair on the routed database can run past the hour (partition-5)
 $(PARTITION_OUT)/6_eco.odb: private FLOW_TIMEOUT := 7200
 
-# Timing models and abstract of a level, one corner a session, from
-# constraints without drivers.
+# timing models and abstract, one corner a session
 # $(call abstract_rules,block,out,database)
 define abstract_rules
 $(2)/abstract.stamp: $(FLOW_LIBRARY) flow/lib/abstract.tcl flow/$(1)/setup.tcl \
@@ -200,8 +195,7 @@ $(eval $(call abstract_rules,conntrack_top,$(TOP_OUT),$(TOP_OUT)/6_final.odb))
 partition-abstract: $(PARTITION_VIEWS)
 top-abstract: $(TOP_OUT)/abstract/conntrack_top.lef $(foreach corner,SS TT FF,$(TOP_OUT)/abstract/conntrack_top_$(corner).lib)
 
-# Hand-off views of each level, from its final database, in a folder of their
-# own. The UPF keeps its folder, since the top file loads the domains by path.
+# hand-off views; the UPF keeps its folder, since the top file loads the domains by path
 VIEWS_OUT := build/views
 VIEW_CORNERS := SS TT FF
 
@@ -243,7 +237,7 @@ $(VIEWS_OUT)/$(1)/$(1)_%.sdc: $(2)/6_final.odb $(foreach corner,$(VIEW_CORNERS),
 $(VIEWS_OUT)/$(1)/upf/%.upf: upf/%.upf
 	$$(copy_view)
 
-# a view that came out empty fails the level
+# empty views fail
 views-$(4): $$($(4)_VIEWS)
 	@for view in $$^; do test -s $$$$view || { echo "view $$$$view is empty"; exit 1; }; done
 	@ls -l $$^
@@ -254,7 +248,7 @@ $(eval $(call view_rules,conntrack_top,$(TOP_OUT),$(TOP_MODES),top))
 
 views: views-partition views-top
 
-# $(call flow_checks,block,out,database,modes); the first mode also judges the layout
+# $(call flow_checks,block,out,database,modes)
 define flow_checks
 	@for mode in $(4); do \
 	  layout=$$([ $$mode = $(firstword $(4)) ] && echo CHECK_LAYOUT=1); \
@@ -272,7 +266,7 @@ define flow_checks
 	  [ $$status -eq 0 ] || exit 1
 endef
 
-# CI: the partition through placement, its constraints, floorplan and scan
+# CI through placement
 flow-ci: $(PARTITION_OUT)/3_dplace.odb flow-check-cases
 	$(call flow_checks,conntrack_partition,$(PARTITION_OUT),$(PARTITION_OUT)/3_dplace.odb,$(PARTITION_MODES))
 
@@ -280,7 +274,7 @@ flow-checks: $(PARTITION_OUT)/3_dplace.odb $(TOP_OUT)/3_dplace.odb
 	$(call flow_checks,conntrack_partition,$(PARTITION_OUT),$(PARTITION_OUT)/3_dplace.odb,$(PARTITION_MODES))
 	$(call flow_checks,conntrack_top,$(TOP_OUT),$(TOP_OUT)/3_dplace.odb,$(TOP_MODES))
 
-# every own check must fail on its bad case, with the reason it was made for
+# own checks on their bad cases
 CASES := tests/cases/flow
 define expect_failure
 	@echo "bad case $(1): expecting '$(2)'"

@@ -1,8 +1,8 @@
-# clock wires run on M5 and above, not at the platform's average layer
+# clock wires on M5 and above
 set_wire_rc -clock -layer M5
 
-# The macros' clock pins join the register tree once it is built, so that the
-# tree builder does not clock them apart from the flops that read them.
+# the macros' clock pins join the tree once it is built, so that the builder does not clock
+# them apart from the flops that read them
 set macro_clocks {}
 foreach master $macro_masters {
   foreach inst [instances_of_master $master] {
@@ -15,9 +15,8 @@ foreach master $macro_masters {
 clock_tree_synthesis -root_buf BUFx12_ASAP7_75t_L -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L} \
   -sink_clustering_enable -repair_clock_nets
 
-# Each macro's clock pin takes the nearest leaf buffer of the tree below its
-# own clock net, one that clocks flops. The walk passes buffers only, so a
-# macro never lands behind a clock gate.
+# each macro takes the nearest leaf buffer below its clock net that clocks flops. The walk
+# passes buffers only, so a macro never lands behind a clock gate.
 foreach {term root_net} $macro_clocks {
   set leaves {}
   set nets [list $root_net]
@@ -43,8 +42,7 @@ foreach {term root_net} $macro_clocks {
   dict set macro_leaves $term $leaves
 }
 
-# A leaf can lie far from the channels, whose flops sit behind clock gates, so
-# each macro gets a buffer of its own beside the pin, driven like that leaf.
+# a leaf can lie far from the channels, so each macro gets a buffer of its own beside the pin
 set block [ord::get_db_block]
 set index 0
 foreach {term root_net} $macro_clocks {
@@ -84,12 +82,8 @@ foreach {term root_net} $macro_clocks {
   incr index
 }
 
-# The tree builder leaves some mid-level buffers beside their clock gate, up
-# to 100 um from the flops that they drive, which gave 117 ps of clock-pin slew
-# at the typical corner after routing (the limit is 60). Each clock net whose
-# loads see more than 45 ps at the slow corner is split: a group of far loads
-# gets a buffer at its centre, a lone far load a repeater half way, and the
-# clock port a buffer beside it.
+# clock nets with more than 45 ps at a load at the slow corner are split, since the builder
+# leaves some buffers up to 100 um from their flops (117 ps of typical slew after routing)
 set split_slew_limit 45.0
 set split_group_diameter [ord::microns_to_dbu 14.0]
 set split_near_distance [ord::microns_to_dbu 12.0]
@@ -120,7 +114,7 @@ for {set pass 1} {$pass <= 6} {incr pass} {
   estimate_parasitics -placement
   set splits 0
 
-  # drivers whose own input is within the limit: clock buffers, gates and ports
+  # drivers within the slew limit
   set drivers {}
   foreach clock [all_clocks] {
     foreach source [get_property $clock sources] {
@@ -157,7 +151,7 @@ for {set pass 1} {$pass <= 6} {incr pass} {
       continue
     }
 
-    # far loads in groups of one diameter, the farthest first
+    # far loads grouped, farthest first
     set far {}
     foreach pin $loads {
       lassign [pin_centre $pin] x y

@@ -3,11 +3,8 @@ source flow/lib/built.tcl
 source flow/lib/eco_cells.tcl
 
 load_built_stage $out_dir/5_route.odb
-# Placement estimates first, so that the nets which the repair changes are
-# timed on their Steiner trees and layer RC, not on wire-load models
-# (EST-0027); the extracted parasitics stand for every other net. On
-# partition-5 the repair's clone of an inverter drove 32 fF with 501 ps of
-# slew once extracted, and setup went from -56.3 to -219.4 ps.
+# estimates first, so that the nets that the repair changes are timed on Steiner trees, not on
+# wire-load models (EST-0027); the extracted parasitics stand for every other net
 estimate_parasitics -placement
 foreach corner {slow fast} {
   read_spef -corner $corner $out_dir/5_route.$corner_files($corner).spef
@@ -22,9 +19,8 @@ foreach inst [$block getInsts] {
 }
 
 global_route -start_incremental
-# The fillers came out in the database, behind the estimator's back, and the
-# repair refuses to start with nets left to update (EST-0104, partition-5's
-# fifth repair). Estimates again, then the extracted parasitics once more.
+# the fillers go behind the estimator's back, and the repair refuses to start with nets left to
+# update (EST-0104), so estimates and parasitics are read again
 proc retime {} {
   global out_dir corner_files
   estimate_parasitics -placement
@@ -34,30 +30,21 @@ proc retime {} {
 }
 retime
 
-# Clock nets over 63.2 ps at a load at the slow corner get a second driver.
-# Sign-off and the clock check judge clock-network slew against 60 ps at the
-# typical corner, and on partition-5 and partition-7 a pin's typical slew was
-# at most 0.95 of its slow one, hence 60 / 0.95. A split net is routed again
-# among the kept wires and can come out worse: on partition-9 the leaf of
-# stage5_clk, 62.1 ps at its far loads before, read 105.2 ps there after its
-# split. A limit of 50 ps (partition-6) split 9 nets, and its final layout
-# came out at -44.9 ps of setup. The new nets are timed on estimates from
-# here.
+# clock nets over 63.2 ps at a load at the slow corner get a second driver, since sign-off's
+# 60 ps holds at the typical corner, where slew was at most 0.95 of the slow one. A limit of
+# 50 ps split 9 nets and cost setup (partition-6).
 set rewired_nets [split_slow_clock_nets 63.2]
 retime
 
 repair_design
-# No buffer removal: merging the routes of the two nets that a removed buffer
-# joins fails on the routed database (GRT-0703 in partition-5's fifth repair,
-# at its first move).
+# no buffer removal: merging the routes of two nets fails on the routed database (GRT-0703)
 repair_timing -setup -setup_margin 20 -skip_buffer_removal
 unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_R]
 repair_timing -hold -hold_margin 15 -max_buffer_percent 30
 apply_dont_use
 
-# Hold repair before the tree left HB4xp67 cells on paths that setup needs.
-# On partition-7's final layout, with its own parasitics, this step moved
-# setup from -9.5 ps to 0.0 ps and left every changed cell 15 ps of hold.
+# hold repair left HB4xp67 cells on setup-critical paths (-9.5 ps on partition-7), so they get
+# faster masters
 trim_hold_buffers 20.0 15.0
 
 # legal places for changed cells

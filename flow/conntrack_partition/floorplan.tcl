@@ -1,6 +1,6 @@
 lassign [core_box] core_left core_bottom core_right core_top
 
-# way macros: one row across the middle, in pairs that face a shared channel
+# way macros in facing pairs
 set ways [instances_of_master fakeram_256x128]
 lassign [master_size fakeram_256x128] way_width way_height
 set pairs [expr {[llength $ways] / 2}]
@@ -17,12 +17,12 @@ foreach {west east} $ways {
 }
 puts "floorplan: [llength $ways] way macros, channel [format %.2f $channel] um"
 
-# counter macro: south-west corner, pins facing the south band
+# counter macro, south-west corner
 set counter [instances_of_master fakeram7_256x32]
 lassign [master_size fakeram7_256x32] counter_width counter_height
 place_macro -macro_name [$counter getName] -location [list $core_left $core_bottom] -orientation MY
 
-# pins: requests and configuration north, results south, clock at the north centre
+# pin placement
 set die_width [lindex $die_area 2]
 set middle [expr {$die_width / 2}]
 set pin_layer [lindex $pin_layers 1]
@@ -34,7 +34,7 @@ spread_pins [lsort -dictionary [port_names {cfg_sweep_interval* cfg_alarm_thresh
   top [expr {$middle + 1}] [expr {$middle + 15}] $pin_layer
 spread_pins [lsort -dictionary [port_names {req1_valid req1_data*}]] top [expr {$middle + 16}] [expr {$die_width - 2}] $pin_layer
 
-# south pins start east of the counter macro
+# south pins east of the counter
 set south_start [expr {$core_left + $counter_width + 2}]
 spread_pins [lsort -dictionary [port_names {alarm_* idle scan_out verdict_*}]] \
   bottom $south_start [expr {$middle - 10}] $pin_layer

@@ -1,11 +1,11 @@
-# the partition runs on the switched rail, named as in the top's power intent
+# VDD_TRK is the switched rail of the top's power intent
 add_global_connection -net VDD_TRK -inst_pattern .* -pin_pattern {^VDD$} -power
 add_global_connection -net VSS -inst_pattern .* -pin_pattern {^VSS$} -ground
 global_connect
 
 set_voltage_domain -power VDD_TRK -ground VSS
 
-# rails on M1 and M2, straps on M5 and M6, pins on M6 for the top's M7 straps
+# core grid
 define_pdn_grid -name core -voltage_domains Core -pins M6
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
@@ -15,7 +15,7 @@ add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
 
-# macros: their M4 supply bars join the M5 straps that cross them
+# macro grid
 define_pdn_grid -name macros -macro -cells $macro_masters -halo $macro_halo -voltage_domains Core
 add_pdn_connect -grid macros -layers {M4 M5}
 

@@ -21,8 +21,7 @@ proc block_libs {corner} {
 set clock_period 1176
 set clock_gate_min_flops 4
 
-# floorplan: eight way macros and four channels across the core width, core
-# height set by the first synthesis for 52% utilization, 4 rows of margin
+# floorplan for 52% utilization
 set die_area {0 0 190.08 159.84}
 set core_area {2.16 2.16 187.92 157.68}
 set south_band 45.90

@@ -76,8 +76,7 @@ proc move_terms {terms net} {
   }
 }
 
-# Terms in groups of at most count whose extent in x and in y is at most
-# span: the longer side is halved at its median until both limits hold.
+# terms in groups of at most count within span, split at the median of the longer side
 proc clusters {terms count span} {
   if {[llength $terms] == 0} {
     return {}
@@ -113,8 +112,7 @@ proc centroid {terms} {
   return [list [expr {$sum_x / [llength $terms]}] [expr {$sum_y / [llength $terms]}]]
 }
 
-# one buffer for each cluster of terms, at its centre, fed by net; returns
-# the buffers' inputs
+# a buffer at each cluster's centre, fed by net; returns the buffers' inputs
 set local_count 0
 proc buffer_clusters {master net terms count span} {
   global local_count
@@ -151,11 +149,8 @@ set centre_x [expr {([lindex $quarter_xs 0] + [lindex $quarter_xs 3]) / 2.0}]
 puts [format "clock: trunk at y %.1f, strips at %.1f and %.1f, channel nodes at y %.1f, x %s" $north_y \
   $north_y $south_y $middle_y [lmap x $quarter_xs {format %.1f $x}]]
 
-# Each clock gate of the strips moves to the centre of its registers. Where
-# they spread over more than 70 um, the gate is cloned for each cluster of at
-# most 70 um, so that no gate's tree spans more than one leaf tap's bin. At
-# 100 um, a driver's net reached from the north strip 100 um down the centre
-# channel, with 85 ps of slew at the typical corner on placement estimates.
+# strip clock gates move to their registers and are cloned for each 70 um cluster, so that no
+# gate's tree spans more than one leaf tap's bin (85 ps of slew at 100 um)
 set clone_count 0
 set strip_gates {}
 foreach inst [$block getInsts] {
@@ -184,9 +179,7 @@ foreach inst [$block getInsts] {
 }
 puts "clock: [llength $strip_gates] clock gates in the strips, $clone_count of them clones"
 
-# Leaf taps: four a quarter in each strip, a quarter of the partition pitch
-# apart. Every clock gate and every other load of the port's net goes to the
-# nearest tap of its strip; loads in the channels go to the strip nearer them.
+# leaf taps and their loads
 set leaves {}
 foreach quarter $quarter_xs {
   foreach half_sign {-1 1} {
@@ -213,8 +206,7 @@ foreach term [sink_terms $clock_net] {
   dict lappend leaf_loads $side,[nearest_leaf [term_x $term]] $term
 }
 
-# Trunk: stages of at most 110 um, each a buffer at the start of its wire; a
-# branching node gets one buffer for each branch.
+# trunk stages of at most 110 um
 set stage_limit 110.0
 set trunk_nets {}
 proc chain {name from_net x0 y0 x1 y1} {
@@ -240,9 +232,8 @@ proc leaf_used {side first last} {
   return 0
 }
 
-# The port drives the first buffers of both halves, 28 um away: a root
-# buffer would add a stage to every path and share none that they do not
-# share already.
+# no root buffer: the port drives the first buffers of both halves, since a root would add a
+# stage to every path
 lappend trunk_nets $clock_net
 set leaf_nets [dict create]
 foreach half {west east} first_quarter {0 2} {
@@ -261,7 +252,7 @@ foreach half {west east} first_quarter {0 2} {
       [$gate findITerm CLK] connect $net
     }
 
-    # the strips' drop to mid-height, and equal branches north and south
+    # channel drop and strip branches
     set channel_net [chain clkspine_channel_q${quarter} $node_net $quarter_x $north_y $quarter_x $middle_y]
     foreach side {north south} strip_y [list $north_y $south_y] {
       set first [expr {4 * $quarter}]
@@ -283,9 +274,8 @@ foreach half {west east} first_quarter {0 2} {
 }
 puts "clock: [llength $trunk_nets] trunk nets, [dict size $leaf_nets] leaf taps"
 
-# A partition's clock gate sits at its partition's clock pin, with a buffer
-# beside it for the pin's 14 fF. With the gate at the channel node instead,
-# and its buffer driving the 101 um to the pin, the pin saw 229 ps of slew.
+# a partition's clock gate sits at its clock pin with a buffer for the pin's 14 fF; from the
+# channel node the 101 um wire gave 229 ps of slew
 foreach gate $partition_gates partition $partitions pin_x $pin_xs {
   set gated [[$gate findITerm GCLK] getNet]
   set pin_term [$partition findITerm clk_core]
@@ -296,11 +286,7 @@ foreach gate $partition_gates partition $partitions pin_x $pin_xs {
   $pin_term connect [output_net $out]
 }
 
-# Local trees, level by level from the registers up: leaf buffers of at most
-# 14 registers within 40 um; under each clock gate drivers beside it; the
-# other registers' drivers in runs of 10 within 60 um, each behind a pad
-# (clktap_*) in place of a clock gate; sub-taps of at most 16 clock gates or
-# pads within 40 um; and the leaf taps, which drive the sub-taps.
+# local trees, registers first
 set driver_count 0
 set group_heads {}
 dict for {key terms} $leaf_loads {
@@ -332,11 +318,8 @@ dict for {key terms} $leaf_loads {
   foreach term $gate_terms {
     set gate [$term getInst]
     set gated [[$gate findITerm GCLK] getNet]
-    # Drivers beside the gate, each for at most 12 leaf buffers within
-    # 50 um: one driver for 16 leaf buffers over 75 x 40 um saw 87 ps of slew
-    # at its loads at the typical corner on top-14's global routes. Four
-    # drivers of the larger size, for at most 8 each, loaded the gate to
-    # 80 ps of slew.
+    # drivers beside a gate take at most 12 leaf buffers within 50 um; 16 over 75 x 40 um gave
+    # 87 ps of slew (top-14)
     set leaf_inputs [buffer_clusters $leaf_buffer $gated [sink_terms $gated] 14 40.0]
     lassign [$gate getLocation] x y
     foreach cluster [clusters $leaf_inputs 12 50.0] {
@@ -349,11 +332,8 @@ dict for {key terms} $leaf_loads {
     lappend group_heads [$gate getName]
   }
 
-  # Sub-taps of heads in a channel stand at the strip's edge, and the leaf
-  # tap is split into taps of at most 8 sub-taps within 60 um, so that no
-  # tap's wire runs across its bin and up a channel. With one tap at the leaf
-  # point, a sub-tap 90 um up the centre channel saw 146 ps of slew at the
-  # typical corner on placement estimates (run top-14, third tree).
+  # sub-taps of channel heads stand at the strip's edge and leaf taps split at 8 sub-taps, so that
+  # no tap wire runs up a channel (146 ps of slew with one tap, top-14)
   set leaf_net [dict get $leaf_nets $key]
   set sub_inputs {}
   foreach cluster [clusters $head_terms 16 40.0] {
@@ -382,8 +362,7 @@ foreach term [sink_terms $clock_net] {
   }
 }
 
-# Clock gates fed by another clock gate, and those of hclk, get a driver and
-# leaf buffers too.
+# cascaded clock gates and hclk
 foreach inst [$block getInsts] {
   if {![string match ICG* [[$inst getMaster] getName]] || $inst in $partition_gates || $inst in $strip_gates} continue
   set feed [[$inst findITerm CLK] getNet]
@@ -397,7 +376,7 @@ foreach inst [$block getInsts] {
   puts "clock: nested clock gate [$inst getName], [llength $leaf_inputs] leaf buffers"
 }
 
-# the trunk under a rule of double width and spacing on M4 to M7
+# double-width trunk rule
 create_ndr -name clock_trunk -spacing {M4 *2 M5 *2 M6 *2 M7 *2} -width {M4 *2 M5 *2 M6 *2 M7 *2}
 foreach net [concat $trunk_nets [dict values $leaf_nets]] {
   $net setNonDefaultRule [$block findNonDefaultRule clock_trunk]
@@ -407,8 +386,7 @@ set hclk_net [[$block findBTerm hclk] getNet]
 clock_tree_synthesis -clk_nets [list [$hclk_net getName]] -root_buf BUFx12_ASAP7_75t_L \
   -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L} -sink_clustering_enable
 
-# the views' clock pin latency at the slow corner, mean of the earliest and
-# latest register, rise and fall
+# partition clock latency from its view
 set channel [open [lindex [block_libs SS] 0]]
 set view [read $channel]
 close $channel
@@ -561,7 +539,7 @@ if {[info exists ::env(CLOCK_DIAGNOSE)]} {
   exit
 }
 
-# One pad's step, measured on the earliest group.
+# one pad's delay
 set earliest [lindex $order 0]
 pad $earliest 1
 set before [lindex $order 1]
@@ -569,10 +547,8 @@ set arrivals [group_arrivals]
 set step [expr {[dict get $arrivals $earliest] - $before}]
 puts [format "clock: one %s adds %.1f ps" $pad_buffer $step]
 
-# The strips of each quarter are delayed by what the median of their groups
-# lacks against the partitions' registers, which come a whole view after
-# their pins: what both strips lack ahead of the drop down the channel, where
-# they share it, and the rest ahead of each strip's feed.
+# each quarter's strips are padded by their groups' median shortfall against the partitions'
+# registers, shared ahead of the channel drop, the rest ahead of each strip feed
 set partition_mean [expr {[tcl::mathop::+ {*}[lmap name $partition_names {dict get $arrivals $name}]] / 8.0}]
 proc median {values} {
   set sorted [lsort -real $values]
@@ -629,11 +605,9 @@ foreach quarter {0 1 2 3} {
 set arrivals [group_arrivals]
 report_groups "quarters padded" $arrivals
 
-# Each group, partitions too, then gets what it lacks against the latest
-# tenth of the groups, in up to five rounds (top-14 took 282, 39, 6, 8 and
-# no pads), and the stage fails on a group left over half a pad early. The
-# target stays that of the first round: recomputed, it rose with every round
-# (run top-14's first tree, 747 pads).
+# each group then gets what it lacks against the latest tenth, in up to five rounds, and the stage
+# fails on a group left over half a pad early. The target stays that of the first round, since it
+# rose with every recomputed round (top-14).
 set target [percentile [dict values $arrivals] 0.9]
 for {set round 0} {$round < 5} {incr round} {
   set padded 0

@@ -1,7 +1,3 @@
-# clock arrival of register groups
-# Without GROUTE the clock wires take M5's resistance and capacitance, as the
-# tree assumed. Partition registers count at their clock pin plus the slow
-# view's latency.
 source flow/lib/common.tcl
 source flow/lib/built.tcl
 
@@ -11,6 +7,7 @@ read_flow_constraints
 set_kit_rc
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock M4-$max_routing_layer
 set_propagated_clock [all_clocks]
+# without global routes the clock wires take M5's parasitics, as the tree assumed
 if {[info exists ::env(GROUTE)]} {
   estimate_parasitics -global_routing
 } else {
@@ -82,9 +79,7 @@ proc pad_delay {net} {
 
 lassign [core_box] core_left core_bottom core_right core_top
 set middle [expr {($core_bottom + $core_top) / 2.0}]
-# Port registers: those that a port reaches through logic alone, or that
-# reach a port so, leaving out the scan, reset and power controls, which the
-# constraints do not time as functional paths.
+# port registers, without the scan, reset and power controls, which are not timed as functional paths
 proc is_register {inst} {
   return [regexp {^(SDF|DFF)} [[$inst getMaster] getName]]
 }

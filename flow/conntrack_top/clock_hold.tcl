@@ -1,14 +1,6 @@
-# clock cells held in repairs
-
-# The timing repair treats the clock network up to a port budget's reference
-# pin as data path, and speeds it up by swapping its buffers to a faster
-# threshold: on top-11 the repair on the global routes put 45 of the tree's
-# buffers, the root and the north spine among them, into SLVT, and the
-# routed north strip came out 132 ps earlier than the south (port registers
-# 115.2 ps from their mean at SS). Every cell that drives a clock net from
-# clock inputs only is held while a repair runs. A clock gate cannot be held,
-# since the repair must be free to buffer its enable (RSZ-3006 on top-12), so
-# it is watched and gets its own master back afterwards.
+# the repair treats the clock network up to a port budget's reference pin as data path and swaps
+# its buffers to SLVT (132 ps between strips on top-11), so clock drivers are held while it runs.
+# Clock gates are only watched, since the repair must buffer their enables (RSZ-3006).
 proc hold_clock_network {} {
   set ::held_clock_cells {}
   set ::watched_clock_cells {}
@@ -39,8 +31,7 @@ proc hold_clock_network {} {
     [dict size $::watched_clock_cells] clock gates watched"
 }
 
-# releases the held cells, and fails if a repair changed one of them; a
-# watched gate whose master changed gets its own back
+# releases the held cells, fails if one changed, and gives watched gates their masters back
 proc release_clock_network {} {
   set block [ord::get_db_block]
   set changed 0

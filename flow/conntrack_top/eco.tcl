@@ -4,14 +4,10 @@ source flow/lib/eco_cells.tcl
 source flow/conntrack_top/clock_hold.tcl
 
 load_built_stage $out_dir/5_route.odb
-# the clock trunk on M6 and M7, as in global routing
+# clock trunk on M6 and M7
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock M6-$max_routing_layer
-# Placement estimates first, so that the nets which the repair changes are
-# timed on their Steiner trees and layer RC; the extracted parasitics then
-# stand for every other net. Without them the changed nets fell back to wire
-# load models (EST-0027), and on top-10 the repair's estimate of -117.7 ps
-# setup came out at -300.3 ps once extracted, with hold buffers on paths from
-# input ports.
+# estimates first, so that the nets that the repair changes are timed on Steiner trees, not on
+# wire-load models (EST-0027); the extracted parasitics stand for every other net
 estimate_parasitics -placement
 foreach corner {slow fast} {
   read_spef -corner $corner $out_dir/5_route.$corner_files($corner).spef
@@ -25,18 +21,11 @@ foreach inst [$block getInsts] {
   dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
 }
 
-# Repair is bounded here: on the top's present clock tree the library's
-# unbounded repair did not finish its first pass, and the worst paths are
-# the tree's, not the logic's.
 global_route -start_incremental
 
-# Each partition's clock comes through delay buffers (clkpad_*) ahead of its
-# clock gate. The tree balanced them on the placement before legalization,
-# and the partitions at the ends of the row, whose chains are longest, came
-# out over 100 ps later than the rest (run top-10, clock tree stage). Pads are
-# taken out of the latest partition's chain, one at a time, until every
-# partition's clock pin lies within half a pad of the median at the slow
-# corner.
+# the tree balanced the partitions' clock pads before legalization, and the ends of the row came
+# out 100 ps late (top-10), so pads come out of the latest chain until every pin lies within half
+# a pad of the median
 set rewired_nets {}
 proc partition_clock_arrivals {} {
   set arrivals {}
@@ -50,8 +39,7 @@ proc remove_gate_pad {partition_name} {
   global rewired_nets
   set block [ord::get_db_block]
   set pin_net [[[$block findInst $partition_name] findITerm clk_core] getNet]
-  # the partition's pin, back through the chain to the clock gate, whose
-  # clock input comes from the last pad
+  # back from the pin to the clock gate
   set inst [[$pin_net getFirstOutput] getInst]
   for {set depth 0} {![string match ICG* [[$inst getMaster] getName]]} {incr depth} {
     if {$depth == 200} {
@@ -94,10 +82,8 @@ dict for {name arrival} [partition_clock_arrivals] {
 }
 puts "eco: $removed delay buffers taken out of the partitions' clock chains"
 
-# The pads were taken out in the database, behind the estimator's back, and
-# the repair refuses to start with nets left to update (EST-0104, top-11).
-# Estimates again, then the extracted parasitics once more for every net that
-# the layout still has.
+# the pads go behind the estimator's back, and the repair refuses to start with nets left to
+# update (EST-0104), so estimates and parasitics are read again
 proc retime {} {
   global out_dir corner_files
   estimate_parasitics -placement
@@ -107,16 +93,9 @@ proc retime {} {
 }
 retime
 
-# The strips' registers are balanced again on the extracted parasitics. The
-# clock tree stage balanced every group (a register tap, a clock gate or a
-# partition) to the latest on placement estimates, and on top-12's routed
-# layout the north strip's port registers came out at 1,129.1 ps, the south
-# strip's at 1,215.4 ps and the partitions' registers at about 1,210 ps
-# (clock pins 837 to 868 ps, 358 ps inside) at the slow corner. The target
-# is the partitions' mean arrival at their registers, which only pads can
-# change: each strip feed first (one for each strip in each quarter of the
-# row), by the median of its groups' shortfall, then each group's own pads,
-# added or taken out, until every group lies within half a pad of the target.
+# the strips' registers are balanced again on the extracted parasitics, since the tree's
+# estimates left the north strip 86 ps early (top-12). Strip feeds move first by their groups'
+# median shortfall, then each group's pads, until every group lies within half a pad of the target.
 set channel [open [lindex [block_libs SS] 0]]
 set view [read $channel]
 close $channel
@@ -239,7 +218,7 @@ proc group_feed {group} {
     }
   }
 }
-# pads ahead of a head: the nearest first
+# pads ahead of a head, nearest first
 proc head_pads {head_name} {
   set pads {}
   set inst [[ord::get_db_block] findInst $head_name]
@@ -311,8 +290,7 @@ proc feed_median {feed arrivals} {
   return [median [lmap group [dict get $feed_groups $feed] {dict get $arrivals $group}]]
 }
 
-# The strips are fed by one branch of each strip in each quarter of the row
-# (one for each strip on the tree of run top-13).
+# strip feeds, one per strip in each quarter
 set feed_groups [dict create]
 dict for {group pins} $group_pins {
   set feed [group_feed $group]
@@ -326,7 +304,7 @@ puts "eco: [dict size $feed_groups] strip feeds"
 set target [partition_target]
 set arrivals [strip_group_arrivals]
 report_strips "before" $arrivals $target
-# one pad's delay, measured on the feed that lacks the most
+# one pad's delay
 set widest {}
 set widest_shift -1e9
 dict for {feed groups} $feed_groups {
@@ -383,16 +361,14 @@ retime
 set arrivals [strip_group_arrivals]
 set target [partition_target]
 report_strips "balanced" $arrivals $target
-# a group with no pad left to take out stays late, and counts here too
+# groups with no pad left count too
 set off_groups [dict filter $arrivals script {group arrival} {expr {round(($target - $arrival) / $step) != 0}}]
 if {[dict size $off_groups]} {
   error [format "eco: %d groups lie over half a pad (%.1f ps) from the target of %.1f ps after the rounds" \
     [dict size $off_groups] [expr {$step / 2.0}] $target]
 }
 
-# Clock nets over 50 ps at a load at the slow corner get a second driver
-# (sign-off's limit is 60 ps at every corner; top-11 had 2 clock pins and 71
-# pins of the clock network over it at the typical corner).
+# clock nets over 50 ps at a load at the slow corner get a second driver (sign-off allows 60 ps)
 dict for {name net} [split_slow_clock_nets 50.0] {
   dict set rewired_nets $name $net
 }
@@ -402,19 +378,16 @@ report_corners 6_eco_rebalanced
 hold_clock_network
 repair_design
 if {![info exists ::env(ECO_DESIGN_ONLY)]} {
-  # no buffer removal: merging two nets' global routes failed on the
-  # partition's routed database (GRT-0703)
+  # bounded repair, since the unbounded one did not finish its first pass on this tree, and no
+  # buffer removal, since merging two nets' global routes fails (GRT-0703)
   repair_timing -setup -repair_tns 0 -max_iterations 100 -skip_last_gasp -skip_buffer_removal
   unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_R]
-  # On top-10's routed database 11,493 endpoints missed hold, and 2,374
-  # buffers (3% of the cells) left -182.7 ps; the buffer limit ends the repair
-  # with an error (RSZ-0060), which leaves what was inserted.
+  # the buffer limit ends hold repair with an error (RSZ-0060) but keeps what was inserted
   if {[catch {repair_timing -hold -hold_margin 10 -max_buffer_percent 10 -max_iterations 100} message]} {
     puts "eco: hold repair stopped: $message"
   }
   apply_dont_use
-  # Slew and capacitance once more, on the hold buffers' nets: on top-10 a
-  # scan input behind them saw 2.9 ns of slew at sign-off.
+  # slew repair again on the hold buffers' nets (2.9 ns on a scan input, top-10)
   repair_design
 }
 release_clock_network

@@ -3,7 +3,7 @@ set die_width [lindex $die_area 2]
 set die_height [lindex $die_area 3]
 set middle [expr {$die_width / 2}]
 
-# partitions: one row between the strips, west to east by index
+# partitions in one row
 set partitions [instances_of_master conntrack_partition]
 lassign [master_size conntrack_partition] partition_width partition_height
 set count [llength $partitions]
@@ -20,16 +20,13 @@ foreach partition $partitions {
 }
 set north_strip_bottom [expr {$row_bottom + $partition_height}]
 
-# Rows are cut at the partitions here, before any cell is fixed. The tap
-# stage cuts rows only where no cell is placed yet: on run top-10 the eight
-# rows of the registers fixed at the centre below ran uncut through all eight
-# partitions, and their M2 rails shorted VDD to VDD_TRK.
+# rows are cut at the partitions before any cell is fixed, since the tap stage cuts only free rows
+# and uncut rows shorted VDD to VDD_TRK (top-10)
 cut_rows -endcap_master TAPCELL_ASAP7_75t_L -halo_width_x [lindex $macro_halo 0] \
   -halo_width_y [lindex $macro_halo 1]
 puts "floorplan: $count partitions from x [format %.2f $row_left], north strip [format %.2f [expr {$core_top - $north_strip_bottom}]] um"
 
-# pins: descriptors and clock north centre, verdicts south centre, evictions
-# east and control west, each on the strip of its logic
+# pin placement by unit
 set vertical [lindex $pin_layers 1]
 set horizontal [lindex $pin_layers 0]
 spread_pins clk_core top [expr {$middle - 0.2}] [expr {$middle + 0.2}] $vertical
@@ -47,12 +44,8 @@ spread_pins [lsort -dictionary [port_names {rst_core_n pwr_trk_en pwr_trk_good s
 
 # units and their regions
 
-# Synthesis flattens the top, so only registers keep a name, and a register
-# that drives another module's port is named after the net between them. A
-# register joins the unit of the port or partition pin that its logic
-# reaches, else that of its module, else that of all its inputs. A gate joins
-# the region that most of its loads lie in, and a clock gate the unit of its
-# registers.
+# synthesis flattens the top, so a register joins the unit of the port or partition pin that its
+# logic reaches, else its module's; a gate joins the region of most of its loads
 set unit_of_port {
   {evict_*} evict
   {verdict0_* verdict1_*} verdict
@@ -88,7 +81,7 @@ proc port_unit {name} {
   return ""
 }
 
-# a partition pin belongs to the slice on its own edge
+# partition pins by edge
 proc partition_pin_unit {term} {
   global partition_index
   set inst [$term getInst]
@@ -162,7 +155,7 @@ proc net_sources {net} {
   return $sources_of($net)
 }
 
-# the one unit named among the items of a given kind, else ""
+# the one unit among items of a kind
 proc single_unit {items kinds} {
   set units {}
   foreach item $items {
@@ -215,7 +208,7 @@ proc assign_units {fenced_units growing_units} {
     }
   }
 
-  # registers: ports, then partition pins, then module names
+  # registers by port, pin, module
   set open {}
   foreach inst $registers {
     set name [$inst getName]
@@ -241,10 +234,8 @@ proc assign_units {fenced_units growing_units} {
     }
   }
 
-  # The rest join a growing unit that all their registered inputs come from,
-  # unless they drive another fenced unit, so that the stages between units
-  # and after the slices stay free.
-  # each pass that changes anything settles at least one register
+  # the rest join a unit that all their registered inputs come from, unless they drive another
+  # fenced unit
   set most_passes [expr {[llength $open] + 1}]
   for {set changed 1; set pass 0} {$changed} {incr pass} {
     if {$pass == $most_passes} {
@@ -293,8 +284,7 @@ proc assign_units {fenced_units growing_units} {
     }
   }
 
-  # Gates join the one fenced unit that they drive, unless most of what they
-  # drive lies outside it, since the placer keeps other cells out of a region.
+  # gates join the one fenced unit that they drive, unless most of their loads lie outside it
   foreach inst $gates {
     set units {}
     set outside 0
@@ -359,17 +349,10 @@ proc unit_region {name left bottom right top} {
     $name [llength $unit_members($name)] [expr {$right - $left}] [expr {$top - $bottom}] $left $bottom $fill]
 }
 
-# The eviction merge gets a region at the east end of the south strip, where
-# its ports are, as wide as its cells need at 30%. The placer keeps other
-# cells out of a region only roughly: port and repair buffers end up inside,
-# and the legalizer moves them out by at most 100 rows (DPL-0036). So the
-# region leaves a band of 20 rows free along the core's south and east edges
-# and one of 40 rows along the partitions, which also holds the return slices
-# beside their pins. The ingress and the verdict merge need no region, since
-# their pins and the partitions hold them at the centre. Regions there pushed
-# the slices and the port buffers aside, and small regions for the slices
-# settled early in global placement, which the placer then took for
-# divergence (GPL-0307).
+# the eviction merge gets a region at the east end of the south strip. The placer fences a region
+# only roughly and the legalizer moves strays at most 100 rows (DPL-0036), so bands of 20 rows at
+# the core edges and 40 along the partitions stay free. Other regions pushed the port buffers aside
+# or stalled global placement (GPL-0307).
 set fill 0.30
 set slice_band 10.8
 set edge_band 5.4
@@ -379,24 +362,16 @@ set right [expr {$core_right - $edge_band}]
 set width [expr {[unit_area evict] / ($top - $bottom) / $fill}]
 unit_region evict [expr {$right - $width}] $bottom $right $top
 
-# The AHB slave, the register file and the power sequencer get a region at
-# the west end of the north strip, by their ports, so that the sequencer's
-# state, timer and partition idle registers stay together. Placed freely, the
-# idle registers went to the south centre between the eight partitions, and
-# the state logic crossed the partition row four times in one cycle.
+# the AHB slave, register file and sequencer get a region at the west end of the north strip;
+# placed freely, the sequencer's state logic crossed the partition row four times in one cycle
 set bottom [expr {$north_strip_bottom + [lindex $macro_halo 1] + $slice_band}]
 set top [expr {$core_top - $edge_band}]
 set left [expr {$core_left + $edge_band}]
 set width [expr {[unit_area control] / ($top - $bottom) / $fill}]
 unit_region control $left $bottom [expr {$left + $width}] $top
 
-# Registers at the centre: the copies of the sequencer's controls and the
-# reset, which reach every partition slice, and the relay of the eviction count
-# from the merge at the east end to the status counters at the west end,
-# 1,520 um apart. Placed freely, the placer pulls them towards the west end,
-# where their inputs are, and paths to the east slices then cross the strip
-# twice. They are fixed in the channel at the centre of the partition row, one
-# row each, about 800 um from either end.
+# registers that reach every slice and the eviction count relay are fixed at the centre of the
+# row, since the placer pulled them west and the paths to the east slices crossed the strip twice
 set centre_pattern {^(reset|dispatch_enable_q|bypass_enable_q|clamp_open_q|flush_q|trk_clock_enable_q|trk_reset_n_q|count_evicted_centre)\$}
 set centre_registers {}
 foreach inst [$block getInsts] {
@@ -428,11 +403,7 @@ foreach inst [lsort -command compare_instance_names $centre_registers] {
   incr centre_row
 }
 
-# Bumps: a 50 um grid of 32 columns from x = 35 um and five rows, one over
-# each strip and three over the partitions. The strip rows alternate VDD and
-# VSS from the west end. Over each partition the column nearest its centre
-# and the column two beside it carry VDD_TRK, the other two VSS: the centre
-# is where the sign-off analysis draws a partition's whole current.
+# bumps on a 50 um grid, VDD_TRK over each partition's centre, where sign-off draws its current
 set bump_pad 16.0
 set bump_rows {35.0 85.0 135.0 185.0 235.0}
 set bump_columns {}

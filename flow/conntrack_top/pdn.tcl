@@ -1,4 +1,4 @@
-# the strips run on the always-on rail, the partitions on the switched one
+# supplies by region
 add_global_connection -net VDD -inst_pattern .* -pin_pattern {^VDD$} -power
 add_global_connection -net VDD_TRK -inst_pattern {u_partition_.*} -pin_pattern {^VDD_TRK$} -power
 add_global_connection -net VSS -inst_pattern .* -pin_pattern {^VSS$} -ground
@@ -6,15 +6,13 @@ global_connect
 
 set_voltage_domain -power VDD -ground VSS -secondary_power VDD_TRK
 
-# M8 and M9 straps under the bumps as wide as the pads, so that each pad
-# lands on its own strap, and M8 in 2 um straps 1 um apart
+# M8 and M9 strap sizes
 set pad_strap $bump_pad
 set m8_width 2.0
 set m8_spacing 1.0
 
-# The strips' grid keeps out of the channels on M8. There the partitions'
-# M8 straps are bridged from one partition to the next, and a strip strap
-# in line with a bridge of another net would short it.
+# the strips' M8 keeps out of the channels, where a strip strap in line with a partition bridge
+# of another net would short it
 set channel_blockages {}
 set m8 [[ord::get_db_tech] findLayer M8]
 set ordered [lsort -command {apply {{a b} {
@@ -27,8 +25,7 @@ foreach west [lrange $ordered 0 end-1] east [lrange $ordered 1 end] {
     [$west_box yMin] [$east_box xMin] [$west_box yMax]]
 }
 
-# strips and channels: rails on M1 and M2, straps on M5 to M9, M9 on the
-# strip rows' bump columns
+# strip and channel grid
 set strap_pitch 10.8
 set first_column [lindex $bump_columns 0]
 define_pdn_grid -name strips -voltage_domains Core
@@ -42,9 +39,7 @@ add_pdn_stripe -grid strips -layer M8 -width $m8_width -spacing $m8_spacing \
 add_pdn_stripe -grid strips -layer M9 -width $pad_strap -spacing [expr {50.0 - $pad_strap}] -pitch 100.0 \
   -offset [expr {$first_column - [lindex $core_area 0]}] -nets {VDD VSS}
 
-# Logic in the channels draws VDD from the strips along M5 and M7 alone:
-# each channel gets up to three more VDD straps on M7, 2 um apart, in the
-# gaps between the strips' straps.
+# channel logic draws VDD along M5 and M7 alone, so each channel gets up to three more M7 straps
 set strip_straps {}
 for {set strap 0} {$strap * $strap_pitch < [lindex $core_area 2]} {incr strap} {
   set vdd [expr {[lindex $core_area 0] + 2.0 + $strap * $strap_pitch}]
@@ -81,9 +76,7 @@ add_pdn_connect -grid strips -layers {M6 M7} -cut_pitch {0.078 0.078}
 add_pdn_connect -grid strips -layers {M7 M8}
 add_pdn_connect -grid strips -layers {M8 M9} -cut_pitch {0.114 0.114}
 
-# Partitions: an M7 strap of each net beside every 5.4 um pin pair, with a
-# VDD_TRK strap over the centre column of the pins, where the sign-off
-# analysis draws the partition's current, and M8 straps of both nets in turn.
+# partition straps over the pin pairs
 set pin_pitch 5.4
 lassign [master_size conntrack_partition] partition_width partition_height
 set centre_offset [expr {$partition_width / 2 - $pin_pitch * floor($partition_width / 2 / $pin_pitch)}]
@@ -95,13 +88,8 @@ foreach partition $partitions {
     -nets {VDD_TRK VSS}
   add_pdn_stripe -grid $name -layer M8 -width $m8_width -spacing $m8_spacing \
     -pitch [expr {2 * ($m8_width + $m8_spacing)}] -offset 1.0 -nets {VSS VDD_TRK}
-  # M9: under each bump column a strap as wide as the pad, the column's
-  # source, and beside it straps of the same net out to the middle between
-  # columns, or to the partition's centre between the two middle columns,
-  # where sign-off draws the partition's current. Straps stand 3 um apart:
-  # pdngen drops a strap nearer to a pad strap, without a message. It takes
-  # the offset of a lone strap for its centre but fits offset plus width into
-  # the partition, so straps near its east edge narrow.
+  # pdngen drops a strap nearer than 3 um to a pad strap without a message, and narrows straps near
+  # a partition's east edge, so M9 straps stand 3 um apart
   set columns {}
   foreach column [dict get $partition_bump_columns $name] {
     lappend columns [list [lindex $column 0] [expr {[lindex $column 1] - $left}]]
@@ -146,9 +134,9 @@ foreach blockage $channel_blockages {
   odb::dbObstruction_destroy $blockage
 }
 
-# M8 straps across the channels: the eight grids form one mesh
+# M8 bridges across the channels
 bridge_strap_gaps VDD_TRK M8 20
 bridge_strap_gaps VSS M8 20
 
-# pins on the M9 straps, where the bumps land
+# pins on M9 for the bumps
 pins_on_straps {VDD VDD_TRK VSS} M9

@@ -7,12 +7,8 @@ set sdc_files {
   constraints/conntrack_top/func_off.sdc
   constraints/conntrack_top/scan_shift.sdc
 }
-# The functional SDC ties the scan inputs to 0. Left tied in the flow, they
-# were constants to the port buffering and the repair: on top-11 all ten
-# reached their flops and partition pins with no buffer, scan_in[0] with
-# 768 um of wire and 2.09 ns of slew. Freed like the scan controls, they get
-# port buffers and slew repair, and no timing (the scan mode's SDC times them
-# at sign-off).
+# the scan inputs are freed like the scan controls, since tied they got no port buffers
+# (2.09 ns of slew on scan_in[0], top-11); the scan mode's SDC times them at sign-off
 set scan_controls {scan_en test_mode scan_in*}
 set supply_nets {VDD VDD_TRK VSS}
 
@@ -31,8 +27,7 @@ proc block_libs {corner} {
 set clock_period 1176
 set clock_gate_min_flops 4
 
-# floorplan: a 6:1 strip, partitions in one row between a north and a south
-# strip, 4 rows of margin
+# floorplan, a 6:1 strip
 set die_area {0 0 1620 270}
 set core_area {1.08 1.08 1618.92 268.92}
 set south_strip 54.0
@@ -44,13 +39,11 @@ set pin_layers {M4 M5}
 set min_routing_layer M2
 set max_routing_layer M7
 set place_density 0.60
-# Without routability mode: the top's overflow sits in the gcells of the
-# partitions' pins under their blockage, which spreading cells cannot relieve,
-# and its inflation loop took 25 of the 29 minutes of placement.
+# no routability mode: the overflow sits under the partitions' pin blockage, which spreading
+# cannot relieve, and inflation took 25 of 29 minutes
 set place_options {}
 
-# scan: chain 0 on clk_core, chain 1 on hclk; partition chains pass through
-# the top's RTL from scan_in[2 + k] to scan_out[2 + k]
+# scan chains by clock
 set scan_chains {{scan_in[0] scan_out[0] clk_core} {scan_in[1] scan_out[1] hclk}}
 set scan_avoid_last {*_sync.meta*}
 set scan_passages {}

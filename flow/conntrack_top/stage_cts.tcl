@@ -1,6 +1,5 @@
-# The clock tree stage of the top without the library's timing repair, which
-# did not finish its first pass in seven minutes on this tree. Slew and
-# capacitance are repaired here, timing on the routed database.
+# the library's timing repair is left out, since it did not finish its first pass on this tree
+# in seven minutes; timing is repaired on the routed database
 source flow/lib/common.tcl
 source flow/lib/scan.tcl
 source flow/lib/built.tcl

@@ -1,11 +1,9 @@
-# Detailed routing of the top from its global routes, without the library's
-# timing repair, which is left to the routed database.
 source flow/lib/common.tcl
 source flow/lib/built.tcl
 
 load_built_stage $out_dir/5_groute.odb
 
-# fill and decap before detailed routing, of the neighbours' flavour
+# fill and decap
 set fill_cells {}
 foreach flavour {L R SL} {
   foreach cell {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {

@@ -1,11 +1,11 @@
 source flow/lib/common.tcl
 
-# one corner a session: with several loaded, every view gets the slow clock-to-output
+# one corner a session, since with several loaded every view gets the slow clock-to-output
 set corner $::env(ABSTRACT_CORNER)
 set code $corner_files($corner)
 load_stage $::env(ABSTRACT_SOURCE) $corner
 
-# a database with a clock tree keeps its port budgets against the tree
+# port budgets against a built tree
 set tree_built 0
 foreach inst [[ord::get_db_block] getInsts] {
   if {[string match clkbuf* [$inst getName]]} {

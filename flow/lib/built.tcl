@@ -1,4 +1,4 @@
-# a stage after the clock tree: both corners, port budgets against the built tree
+# later stages, both corners
 proc load_built_stage {odb} {
   global min_routing_layer max_routing_layer
   load_stage $odb {slow fast}
@@ -9,7 +9,7 @@ proc load_built_stage {odb} {
   set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock M4-$max_routing_layer
 }
 
-# setup at the slow corner, hold at the fast one, cells, utilization and SLVT share
+# timing, cells, utilization, SLVT share
 proc report_corners {name} {
   global out_dir
   set block [ord::get_db_block]

@@ -15,7 +15,7 @@ if {[info exists ::env(CHECK_EDIT)]} {
   source $::env(CHECK_EDIT)
 }
 
-# constraints of one mode: every name matches, every endpoint is timed
+# every name matches, every endpoint timed
 set sdc $::env(CHECK_SDC)
 utl::teeStringBegin
 set read_failed [catch {read_sdc $sdc} read_error]
@@ -29,12 +29,9 @@ if {$read_failed} {
   pass sdc "$sdc reads without warnings"
 }
 
-# OpenSTA passes no clock edge through an ICG whose SE is held at 1, so in shift
-# mode the registers behind clock gates and all that only they drive are
-# untimed here; sign-off times them. A gate that case analysis holds closed
-# (the domain-off mode's return registers) stops its registers, which then
-# launch nothing. A scan flop with SE held at 1 captures SI alone, so its D pin
-# is no endpoint in that mode.
+# OpenSTA passes no clock through an ICG whose SE is held at 1 (shift mode, timed at sign-off) or
+# that case analysis holds closed, so their registers are untimed here. A scan flop with SE at 1
+# has no D endpoint.
 proc collect_held_gates {} {
   global held_registers
   set held_registers {}
@@ -123,7 +120,7 @@ if {![info exists ::env(CHECK_LAYOUT)]} {
   exit [expr {$failures > 0}]
 }
 
-# macros: placed, fixed, on the manufacturing grid, inside the core, apart
+# macro placement
 set block [ord::get_db_block]
 set grid [[ord::get_db_tech] getManufacturingGrid]
 set core [$block getCoreArea]
@@ -164,7 +161,7 @@ if {$failures == $failures_before} {
   pass macros "[llength $macros] macros fixed, on grid, inside the core, apart"
 }
 
-# supplies: every supply pin on a net, every net reaches the grid
+# supply connections
 set open_pins 0
 foreach inst [$block getInsts] {
   foreach term [$inst getITerms] {

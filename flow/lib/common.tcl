@@ -6,7 +6,7 @@ set threads [expr {[info exists ::env(THREADS)] ? $::env(THREADS) : 8}]
 set_thread_count $threads
 suppress_message STA 1212
 
-# corners: slow for setup, fast for hold, typical for the abstract
+# corners
 array set corner_files {slow SS typical TT fast FF}
 
 proc read_kit {corners} {
@@ -37,9 +37,8 @@ proc load_stage {odb corners} {
   read_db $odb
 }
 
-# The flow times the main mode with the scan controls free, so that shift
-# paths get hold repair and the abstract keeps their arcs. The controls are
-# static in every mode, so paths from them are not repaired.
+# the main mode is timed with the scan controls free, so that shift paths get hold repair and the
+# abstract keeps their arcs; paths from the static controls are not repaired
 proc read_flow_constraints {} {
   global sdc_files scan_controls
   read_sdc [lindex $sdc_files 0]

@@ -11,7 +11,7 @@ set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock M4-$max_
 source flow/$block_dir/clock.tcl
 global_connect
 
-# port budgets follow the tree: the constraints are read again once it is built
+# port budgets against the tree
 set_propagated_clock [all_clocks]
 set ::clock_tree_built 1
 read_flow_constraints
@@ -21,9 +21,7 @@ report_corners 4_cts_tree
 repair_design
 repair_timing -setup
 
-# Sign-off times one corner a session, and hold inside a block reads 4 to 6 ps
-# worse in flat timing at the top, so hold is repaired with 15 ps to spare.
-# The kit's delay cells, kept out of mapping, serve here.
+# hold is repaired with 15 ps to spare, since it reads 4 to 6 ps worse in flat timing at the top
 unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_R]
 repair_timing -hold -hold_margin 15 -max_buffer_percent 30
 apply_dont_use

@@ -1,11 +1,5 @@
-# routed-database repair procedures
-
-# Legal places for the repair's new and resized cells, with every unchanged
-# cell where it was. Each changed cell keeps one free site on either side
-# while it is placed, so that it abuts no untouched cell: on partition-5 the
-# router found no access point on the scan input of a flop beside a new hold
-# buffer (DRT-1231), in three tries that rerouted only nets. The sites are
-# filled afterwards like any other gap.
+# changed cells keep a free site on either side while placed, since the router found no access
+# point beside a new hold buffer (DRT-1231)
 proc place_changed_cells {before} {
   set block [ord::get_db_block]
   set held {}
@@ -36,12 +30,8 @@ proc place_changed_cells {before} {
   check_placement -verbose
 }
 
-# The router can find no access point on an untouched pin beside a new or
-# moved cell (DRT-1231, seen in run partition-5 on a scan input). The nets of
-# every cell that abuts a changed cell, in its row or the rows above and
-# below, are routed again too. (Cells within two rows and 2 um gave 4,809
-# such nets on partition-5, whose routing had not converged in an hour on
-# four threads.)
+# the nets of cells next to a changed cell are routed again too, since the router can find no
+# access point on an untouched pin beside it (DRT-1231)
 proc add_neighbour_nets {changed_nets before} {
   set block [ord::get_db_block]
   set reach_y 0
@@ -100,22 +90,14 @@ proc worst_load_slew {pins} {
   return $worst
 }
 
-# Clock nets whose slew at a load passes the limit on the extracted
-# parasitics get a second driver. A buffer's net gets a copy of the buffer,
-# fed from the buffer's own input, on the way to the half of the loads that
-# lies farther from it, so that those loads keep their number of stages from
-# the root; any other driver (a clock gate, a port) gets a new buffer there. On
-# partition-5's routed layout one leaf net, a BUFx12 with 9 loads over 40 um,
-# gave 80.2 ps at its clock pins at the slow corner (the limit is 60 at every
-# corner), from its wire; the clock tree stage, which splits a net at 45 ps on
-# placement estimates, had left it whole. Returns the nets whose wires no
-# longer match their pins.
+# clock nets over the slew limit on extracted parasitics get a second driver, a copy of a buffer
+# or a new buffer for another driver, towards the far half of the loads. Returns the rewired nets.
 proc split_slow_clock_nets {limit} {
   set block [ord::get_db_block]
   set rewired {}
   set index 0
   set serial 0
-  # every net is judged before the first changes the netlist
+  # judge every net first
   set slow {}
   foreach pin [get_pins -hierarchical -filter "direction == output" *] {
     if {![sta::is_clock $pin]} continue
@@ -136,7 +118,7 @@ proc split_slow_clock_nets {limit} {
 
   foreach candidate $slow {
     lassign $candidate driver net loads worst driver_pin
-    # the loads in two halves along the axis on which they spread further
+    # loads split along the wider axis
     set xs {}
     set ys {}
     foreach term $loads {
@@ -204,14 +186,8 @@ proc split_slow_clock_nets {limit} {
     }
     dict set rewired [$net getName] $net
 
-    # The new driver goes where the worst slew of the three nets that it
-    # touches is least on placement estimates, at a point on the line from
-    # the old driver to the far loads that no macro covers (the old driver's
-    # own place always counts, since the legalizer puts the copy beside it).
-    # On partition-7 a copy beside the far loads hung a 55 um branch on its
-    # input net, whose slew rose from 31 to 101 ps, and on partition-8 the
-    # legalizer moved a copy from half way, over a macro, to 37 um from its
-    # input.
+    # the new driver goes to the point on the line to the far loads with the least slew on estimates,
+    # off the macros, since the legalizer moves a copy off a macro
     set pins [list [get_pins $name/A] [get_pins $name/Y] $driver_pin]
     set trials {}
     foreach fraction {0.0 0.25 0.5 0.75 1.0} {
@@ -225,9 +201,8 @@ proc split_slow_clock_nets {limit} {
       lappend trials [list $fraction [worst_load_slew $pins] $copy_x $copy_y]
     }
 
-    # Estimates read the long wire to far loads low (partition-7's leaf net
-    # of g_way[1]: 80 ps extracted, 35 ps estimated), so of the places
-    # within 5 ps of the best, the one nearest the loads wins.
+    # estimates read the long wire low (80 ps extracted, 35 estimated), so of the places within 5 ps
+    # of the best, the one nearest the loads wins
     set least [tcl::mathfunc::min {*}[lmap trial $trials {lindex $trial 1}]]
     foreach trial $trials {
       if {[lindex $trial 1] <= $least + 5.0} {
@@ -240,11 +215,8 @@ proc split_slow_clock_nets {limit} {
     puts [format "eco: clock net %s, %.1f ps at %d loads: %s drives %d of them, placed %.2f of the way to them (%.1f ps estimated)" \
       [$net getName] $worst [llength $loads] $kind [llength $part] $fraction $estimate]
   }
-  # A rerouted net keeps no non-default rule. On partition-6's first tries
-  # the global router dropped the clock root's double spacing to route it
-  # among the kept wires (GRT-0273), and the detailed router, which keeps the
-  # rule, came to 1,223 or 1,224 markers on either try, which did not fall;
-  # the rule is taken to be the cause.
+  # a rerouted net keeps no non-default rule, since the global router dropped the double spacing
+  # (GRT-0273) and detailed routing then did not converge
   dict for {name net} $rewired {
     if {[$net getNonDefaultRule] ne "NULL"} {
       puts "eco: $name is routed again without its rule [[$net getNonDefaultRule] getName]"
@@ -255,15 +227,8 @@ proc split_slow_clock_nets {limit} {
   return $rewired
 }
 
-# Detailed routing of the repair. The router can stop on a pin without an
-# access point (DRT-1231) that the repair did not touch: the first try of
-# partition-6's repair stopped in its second iteration on the scan enable of
-# a flop whose cell and nets were unchanged. The wires of every net of that
-# cell and of the cells within 2 um of it come out, and the router runs
-# again, up to five times. Should it still stop, every signal wire is removed
-# and the block is routed again along its guides (which, on that first try,
-# left 1,224 markers that did not fall in 20 iterations). That sixth run is
-# the last, and the stage fails if it stops too.
+# the router can stop on an untouched pin without access point (DRT-1231), so the nets within 2 um
+# come out and it runs again, up to five times, then once more from the guides before the stage fails
 proc eco_detailed_route {drc_report log_file} {
   set block [ord::get_db_block]
   set reach [ord::microns_to_dbu 2.0]
@@ -317,11 +282,8 @@ proc eco_detailed_route {drc_report log_file} {
   }
 }
 
-# Hold buffers on setup-critical paths get the fastest hold cell that keeps
-# the hold margin. Partition-7's four failing setup endpoints (down to
-# -9.5 ps) each ended in an HB4xp67 of about 83 ps at the slow corner, with
-# 31 to 73 ps of hold slack left at the fast corner. Returns the cells whose
-# master changed.
+# hold cells on setup-critical paths get the fastest hold cell that keeps the hold margin; returns
+# the cells whose master changed
 proc trim_hold_buffers {setup_margin hold_margin} {
   set candidates {}
   foreach size {1 2 3 4} {
@@ -333,7 +295,7 @@ proc trim_hold_buffers {setup_margin hold_margin} {
     }
   }
 
-  # paths are read first, since a slack query frees them; pins outlive them
+  # read paths first, since a slack query frees them
   set block [ord::get_db_block]
   set buffers {}
   foreach path [find_timing_paths -path_delay max -group_path_count 1000 -endpoint_path_count 1 \

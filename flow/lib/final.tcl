@@ -3,11 +3,8 @@ source flow/lib/built.tcl
 
 load_built_stage $out_dir/6_trim.odb
 
-# A few rows of the top run on under the partitions instead of being cut at
-# them, so their stretches in the channels between partitions had no tap,
-# and cells there lay up to 609 um from one (run top-10, sign-off's taps
-# check). Where a fill or decap cell lies more than the tap distance from any
-# tap in its row, it gives way to a tap.
+# rows that run on under the partitions have no tap in the channels (609 um, top-10), so fill
+# farther than the tap distance from a tap gives way to one
 set block [ord::get_db_block]
 set tap_master [[ord::get_db] findMaster TAPCELL_ASAP7_75t_L]
 set tap_x [dict create]

@@ -9,20 +9,19 @@ def_file, gds_file = sys.argv[1:3]
 platform = os.path.join(os.environ["FLOW_HOME"], "platforms", "asap7")
 flavours = ("L", "R", "SL")
 
-# macros without a layout stay empty and are taken as their LEF pins
+# macros without a layout
 macros = re.findall(r"set macro_masters \{(.*)\}", open("flow/lib/kit.tcl").read())[0].split()
 
 technology = db.Technology()
 technology.load(os.path.join(platform, "KLayout", "asap7.lyt"))
 options = technology.load_layout_options
 
-# The technology's LEF paths count from the DEF's folder, and a DEF read from
-# elsewhere loses its vias with only a warning, so every LEF is named in full.
+# every LEF is named in full, since a DEF read from elsewhere loses its vias with only a warning
 config = options.lefdef_config
 lefs = [os.path.join(platform, "lef", "asap7_tech_1x_201209.lef")]
 lefs += [os.path.join(platform, "lef", "asap7sc7p5t_28_%s_1x_220121a.lef" % flavour) for flavour in flavours]
 lefs += [os.path.join(platform, "lef", "%s.lef" % macro) for macro in macros]
-# hardened blocks: their abstract LEF, and their own GDS, named after the block's cell
+# hardened blocks
 lefs += [os.path.abspath(lef) for lef in os.environ.get("BLOCK_LEFS", "").split()]
 block_layouts = os.environ.get("BLOCK_GDS", "").split()
 config.lef_files = lefs
@@ -33,15 +32,14 @@ layout = db.Layout()
 layout.read(def_file, options)
 top_index = layout.cell(design).cell_index()
 
-# cells keep only the kit's drawing; vias stay as the DEF made them
+# kit drawing only
 for cell in layout.each_cell():
     if cell.cell_index() != top_index and not cell.name.startswith("VIA_"):
         cell.clear()
 for flavour in flavours:
     layout.read(os.path.join(platform, "gds", "asap7sc7p5t_28_%s_220121a.gds" % flavour))
 
-# A block's GDS holds the kit's cells too: those already read are kept, and
-# the block's own cell takes the place of the empty one from the DEF.
+# a block's GDS holds kit cells too; those already read are kept
 for block_gds in block_layouts:
     block_layout = db.Layout()
     block_layout.read(block_gds)

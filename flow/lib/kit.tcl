@@ -32,5 +32,5 @@ proc kit_lefs {} {
   return $files
 }
 
-# cells kept out of mapping and repair
+# kept out of mapping and repair
 set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*}

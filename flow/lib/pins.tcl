@@ -1,4 +1,4 @@
-# spread ports evenly over a stretch of one edge, in the given order, on tracks of the layer
+# ports spread along one edge
 proc spread_pins {names edge from to layer} {
   set die [[ord::get_db_block] getDieArea]
   set die_top [ord::dbu_to_microns [$die yMax]]

@@ -7,7 +7,7 @@ set_kit_rc
 apply_dont_use
 set_routing_layers -signal $min_routing_layer-$max_routing_layer
 
-# a quick placement without ports orders the scan chains
+# scan order from a quick placement
 global_placement -skip_io -density $place_density
 set chains [scan_stitch $scan_chains $scan_avoid_last]
 write_chain_report $out_dir/scan_chains.txt $chains

@@ -1,4 +1,4 @@
-# a block pin on every strap of the layer, for the bumps above
+# a pin on every strap
 proc pins_on_straps {nets layer} {
   set block [ord::get_db_block]
   foreach name $nets {
@@ -24,7 +24,7 @@ proc pins_on_straps {nets layer} {
   }
 }
 
-# join collinear horizontal straps of a net across gaps up to max_gap um wide
+# bridge strap gaps
 proc bridge_strap_gaps {name layer max_gap} {
   set net [[ord::get_db_block] findNet $name]
   set swire [lindex [$net getSWires] 0]

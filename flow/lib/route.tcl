@@ -3,8 +3,7 @@ source flow/lib/built.tcl
 
 load_built_stage $out_dir/5_groute.odb
 
-# Nets that repair changed were timed on estimates until they were routed
-# again, so timing is repaired once more on the final global routes.
+# repair once more on the final global routes
 estimate_parasitics -global_routing
 report_corners 5_route_start
 repair_timing -setup -setup_margin 15
@@ -18,9 +17,7 @@ check_placement -verbose
 estimate_parasitics -global_routing
 report_corners 5_route_repaired
 
-# Fill and decap go in before detailed routing, so that the router sees them
-# and no wire breaks spacing to a cell added afterwards. Each gap takes fill
-# of its neighbours' threshold flavour.
+# fill and decap go in before detailed routing, so that no wire breaks spacing to a later cell
 set fill_cells {}
 foreach flavour {L R SL} {
   foreach cell {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {

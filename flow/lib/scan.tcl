@@ -1,4 +1,4 @@
-# swap every flop for its scan twin; SI stays open until the chains are stitched
+# scan flops, SI left open
 proc scan_replace_flops {scan_enable} {
   set block [ord::get_db_block]
   set enable_net [[$block findBTerm $scan_enable] getNet]
@@ -26,7 +26,7 @@ proc scan_replace_flops {scan_enable} {
     [$scan_inst findITerm SE] connect $enable_net
   }
 
-  # clock gates that synthesis inferred open during shift; their SE was tied low
+  # clock gates open during shift
   set tie_nets {}
   foreach inst [$block getInsts] {
     if {![string match ICG* [[$inst getMaster] getName]]} continue
@@ -120,8 +120,7 @@ proc port_location {name} {
   error "scan: port $name is not placed"
 }
 
-# snake through bands that run along the long side of the core, from the band
-# nearest the scan input; an even band count brings the chain back to its start side
+# snake along the long side; an even band count returns to the start side
 proc order_by_location {insts start} {
   set core [[ord::get_db_block] getCoreArea]
   set width [expr {[$core xMax] - [$core xMin]}]
@@ -159,8 +158,7 @@ proc order_by_location {insts start} {
   return $ordered
 }
 
-# chains: {scan_in scan_out clock} triples; flops of each clock form one chain,
-# which ends on no flop whose name matches avoid_last
+# one chain for each clock
 proc scan_stitch {chains {avoid_last {}}} {
   set block [ord::get_db_block]
   array set by_clock {}
@@ -177,7 +175,7 @@ proc scan_stitch {chains {avoid_last {}}} {
     set ordered [order_by_location $by_clock($clock) [port_location $scan_in]]
     unset by_clock($clock)
 
-    # a chain must not end on a synchronizer's first stage
+    # no chain ends on a synchronizer
     for {set tries 0} {$tries < [llength $ordered] && [matches_any [[lindex $ordered end] getName] $avoid_last]} {incr tries} {
       set ordered [linsert [lrange $ordered 0 end-1] end-1 [lindex $ordered end]]
     }
@@ -219,7 +217,7 @@ proc matches_any {name patterns} {
   return 0
 }
 
-# a flop whose QN drives nothing gets a net of its own for the chain
+# spare QN net for the chain
 proc output_net {inst} {
   set term [$inst findITerm QN]
   set net [$term getNet]

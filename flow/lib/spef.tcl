@@ -4,7 +4,7 @@ source flow/lib/built.tcl
 set stage $::env(SPEF_STAGE)
 load_built_stage $out_dir/$stage.odb
 
-# the kit has one set of extraction rules, written once for each corner's views
+# the kit has one set of extraction rules, written for each corner's views
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 foreach code {SS TT FF} {

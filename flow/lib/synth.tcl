@@ -31,11 +31,11 @@ hierarchy -check -top $design
 synth -flatten -top $design -noabc
 opt_clean -purge
 
-# registers named after their outputs, for equivalence
+# register names for equivalence
 splitnets
 yosys rename -wire {t:$_*DFF*}
 
-# clock gates, scan enable tied low until scan insertion
+# clock gates, SE low until scan
 clockgate -pos ICGx1_ASAP7_75t_R ENA:CLK:GCLK -tie_lo SE -min_net_size $clock_gate_min_flops
 
 dfflibmap -liberty $lib_dir/asap7sc7p5t_SEQ_LVT_SS_nldm_220123.lib {*}$dont_use_args
@@ -53,8 +53,7 @@ abc -script $::env(FLOW_HOME)/scripts/abc_speed.script {*}$liberty_args {*}$dont
 splitnets
 opt_clean -purge
 
-# black-box instances keep the elaborated parameters, which the timer's
-# netlist reader refuses
+# black-box instances keep elaborated parameters, which the timer's netlist reader refuses
 foreach module $black_boxes {
   set dump [tee -q -s result.string dump t:$module]
   foreach {line name} [regexp -all -inline -line {^\s*parameter \\(\S+)} $dump] {

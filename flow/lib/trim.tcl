@@ -1,8 +1,5 @@
-# Last timing repair, on the repaired layout's own extracted parasitics. The
-# repair before it times the nets that it changes on placement estimates:
-# partition-7's four failing endpoints passed there with 20 ps to spare and
-# came out at -9.5 ps once extracted, and partition-8 came out with one hold
-# miss of -3.6 ps.
+# the last repair times its changes on estimates, so timing is repaired once more on the layout's
+# own extraction (partition-7 came out at -9.5 ps)
 source flow/lib/common.tcl
 source flow/lib/built.tcl
 source flow/lib/eco_cells.tcl
@@ -33,7 +30,7 @@ foreach name $trimmed {
   replace_cell [get_cells $name] [lindex [dict get $before $name] 0]
 }
 
-# the incremental router sees only the final edits
+# incremental route of the final edits
 remove_fillers
 global_route -start_incremental
 dict for {name master} $chosen {
@@ -41,9 +38,7 @@ dict for {name master} $chosen {
 }
 read_extracted
 
-# Setup paths still short on the extraction are sized up in place, without
-# new buffers. Partition-12's repair left one SRAM write-data path at -5.4
-# ps, behind a NOR2x1 of 149 ps at 168 ps of slew.
+# setup paths still short are sized in place, without new buffers
 repair_timing -setup -setup_margin 5 -skip_buffering -skip_gate_cloning -skip_buffer_removal -max_iterations 100
 puts [format "trim: setup at the slow corner %.1f ps after sizing" [sta::worst_slack -max -corner slow]]
 

@@ -2,7 +2,7 @@ source flow/lib/common.tcl
 
 read_db $::env(VIEW_SOURCE)
 
-# the instances of the final netlist, with their supply pins
+# instances with supply pins
 set physical_only {}
 foreach inst [[ord::get_db_block] getInsts] {
   set master [$inst getMaster]
