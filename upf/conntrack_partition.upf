@@ -13,8 +13,8 @@ create_supply_set SS_TRK -function {power VDD_TRK} -function {ground VSS}
 load_upf upf/conntrack_partition_domains.upf
 create_power_domain PD_TRK -update -supply {primary SS_TRK}
 
-# The board's regulator switches VDD_TRK, so the block has no switch. It has
-# no retention either, because the tables are cleared at every power-up.
+# the board's regulator switches VDD_TRK, so the block has no switch, and it has no retention,
+# since the tables are cleared at every power-up
 
 # power states
 add_power_state SS_TRK \

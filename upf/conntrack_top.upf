@@ -25,7 +25,7 @@ foreach partition {0 1 2 3 4 5 6 7} {
   connect_supply_net VDD_TRK -ports $instance/VDD_TRK
   connect_supply_net VSS -ports $instance/VSS
 
-  # the clamps run on the always-on rail
+  # clamps on the always-on rail
   set_isolation iso_north_$partition -domain PD_TRK_$partition -update \
     -isolation_supply SS_AON -elements [list $instance/req_credit]
   set_isolation iso_south_$partition -domain PD_TRK_$partition -update \
@@ -36,9 +36,8 @@ foreach partition {0 1 2 3 4 5 6 7} {
                     $instance/idle $instance/scan_out]
 }
 
-# The board's regulator switches VDD_TRK on pwr_trk_en, so the design has no
-# switch. It has no retention either, because the partitions clear their
-# tables at every power-up.
+# the board's regulator switches VDD_TRK on pwr_trk_en, so the design has no switch, and it has
+# no retention, since the partitions clear their tables at every power-up
 
 # power states
 add_power_state SS_AON \
@@ -54,8 +53,8 @@ foreach partition {0 1 2 3 4 5 6 7} {
     -state {OFF -logic_expr {SS_TRK == OFF}}
 }
 
-# Power state table. VDD is always on, and the eight partitions share
-# VDD_TRK, so they switch together.
+# power state table
+# the eight partitions share VDD_TRK, so they switch together
 add_port_state VDD -state {ON 0.63 0.70 0.77}
 add_port_state VDD_TRK -state {ON 0.63 0.70 0.77} -state {OFF off}
 add_port_state VSS -state {GROUND 0.0}

@@ -5,9 +5,9 @@ create_clock -name clk_core -period 1176 [get_ports clk_core]
 set_clock_uncertainty -setup 35 [get_clocks clk_core]
 set_clock_uncertainty -hold 8 [get_clocks clk_core]
 
-# functional mode holds the scan controls inactive
+# scan controls inactive
 set_case_analysis 0 [get_ports scan_en]
-# functional mode leaves clock gates and resets to the logic
+# clock gates and resets from the logic
 set_case_analysis 0 [get_ports test_mode]
 
 source [file join [file dirname [info script]] interfaces.sdc]

@@ -20,14 +20,14 @@ set period [get_property [get_clocks clk_core] period]
 set budget [expr {($period - 35) / 2.0}]
 set outside [at_mean_arrival clk_core]
 
-# requests, configuration and reset from the north strip
+# north strip ports
 set north_inputs [get_ports {req0_* req1_* cfg_* rst_trk_n}]
 set_input_delay {*}$outside -max $budget $north_inputs
 set_input_delay {*}$outside -min 0 $north_inputs
 set_output_delay {*}$outside -max $budget [get_ports req_credit]
 set_output_delay {*}$outside -min 0 [get_ports req_credit]
 
-# verdicts, evictions, alarms and drain status to the south strip
+# south strip ports
 set south_outputs [get_ports {verdict_valid verdict_data* evict_valid evict_data* alarm_* idle}]
 set_output_delay {*}$outside -max $budget $south_outputs
 set_output_delay {*}$outside -min 0 $south_outputs

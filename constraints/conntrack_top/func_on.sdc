@@ -10,9 +10,9 @@ create_clock -name hclk -period 2500 [get_ports hclk]
 set_clock_uncertainty -setup 75 [get_clocks hclk]
 set_clock_uncertainty -hold 8 [get_clocks hclk]
 
-# functional mode holds the scan controls inactive
+# scan controls inactive
 set_case_analysis 0 [get_ports scan_en]
-# functional mode leaves clamps, clock gates and resets to the logic
+# clamps, gates and resets from logic
 set_case_analysis 0 [get_ports test_mode]
 
 source [file join [file dirname [info script]] interfaces.sdc]

@@ -62,7 +62,7 @@ set_false_path -hold -from [get_clocks hclk] -to [get_clocks clk_core]
 set_max_delay 1176 -ignore_clock_latency -from [get_clocks clk_core] -to [get_clocks hclk]
 set_false_path -hold -from [get_clocks clk_core] -to [get_clocks hclk]
 
-# scan, west: chain 1 on hclk, the others on clk_core
+# scan, chain 1 on hclk
 set shift_budget [expr {($core_period - 35) / 2.0}]
 set core_scan_inputs [get_ports {scan_in[0] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7] scan_in[8] scan_in[9] scan_en test_mode}]
 set core_scan_outputs [get_ports {scan_out[0] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7] scan_out[8] scan_out[9]}]
