@@ -1,5 +1,3 @@
--- connection tracking against two TCP peers and an attacker
-
 const
   MODULUS: 8;
   HALF: 4;
@@ -16,13 +14,13 @@ const
   ISS_LOWER: 2;
   ISS_HIGHER: 5;
 
-  -- spec decisions, false gives the state table as first written
+  -- state table fixes, false gives the table as first written
   SYN_RETRANSMIT_FIX: true;
   SYNACK_RETRANSMIT_FIX: true;
   EARLY_FIN_FIX: true;
   BOTH_FINS_ACKED_FIX: true;
 
-  -- real behaviour that the spec rejects on purpose
+  -- real behaviour that the tracker rejects on purpose
   SIMULTANEOUS_OPEN: false;
 
 type
@@ -105,7 +103,7 @@ begin
   return sub(a, b) >= 1 & sub(a, b) <= HALF - 1;
 end;
 
--- windows from the spec, on the abstract window
+-- windows on the abstract window
 
 function seq_ok(s: side_t; sg: segment_t): boolean;
 begin

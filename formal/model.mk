@@ -1,5 +1,3 @@
-# murphi models of the connection protocol and the partition pipeline
-
 MODEL_DIR := build/formal
 MODEL_THREADS := 4
 MODEL_SECONDS := 300
@@ -20,7 +18,7 @@ pipeline_drain := $(call set_constant,VALUES,1)
 MODEL_RUNS := connection:connection_peers connection:connection_attacker \
   pipeline:pipeline_entries pipeline:pipeline_buckets pipeline:pipeline_drain
 
-# runs that must fail, each with the message of its counterexample
+# runs that must fail
 plan_syn_retransmit := $(call set_constant,SYN_RETRANSMIT_FIX,false)
 plan_synack_retransmit := $(call set_constant,SYNACK_RETRANSMIT_FIX,false)
 plan_early_fin := $(call set_constant,EARLY_FIN_FIX,false)
@@ -46,7 +44,7 @@ MODEL_PLAN_RUNS := connection:plan_syn_retransmit connection:plan_synack_retrans
 model_source = $(word 1,$(subst :, ,$(1)))
 model_run = $(word 2,$(subst :, ,$(1)))
 
-# one run: sed the constants, generate C, compile, check
+# one model run
 define model_target
 .PHONY: model-$(2)
 model-$(2):
@@ -72,5 +70,5 @@ model-plan:
 
 model-checked: $(foreach run,$(MODEL_RUNS),model-$(call model_run,$(run)))
 
-# the plan as written fails, and each failure is a counterexample in doc/models.rst
+# runs of the first design, all failing
 model-failing: $(foreach run,$(MODEL_PLAN_RUNS),model-$(call model_run,$(run)))

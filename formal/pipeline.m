@@ -1,5 +1,3 @@
--- partition read-modify-write pipeline, one set, cycle by cycle
-
 const
   WAYS: 2;
   CONNS: 2;
@@ -15,7 +13,7 @@ const
   -- bucket that the sweep marks as it starts the set
   SET_BUCKET: 0;
 
-  -- design decisions, all false gives the plan as written
+  -- pipeline fixes, all false gives the first design
   COMBINE_FIX: true;
   SWEEP_GUARD_FIX: true;
   SKIP_AFTER: 0;
