@@ -21,7 +21,7 @@ lint:
 	  sim/fakeram_256x128.v sim/fakeram7_256x32.v sim/cells/*.v \
 	  --top-module conntrack_top
 
-# function checks of both levels, as CI runs them
+# function checks, as in CI
 signoff-fast:
 	for level in $(LEVELS); do \
 	  signoff run signoff/$$level.toml --only lock,design,bench,mutants --out build/signoff/fast_$$level || exit 1; \
@@ -31,16 +31,14 @@ early: build/partition/3_dplace.odb build/top/1_synth.v
 	signoff run signoff/conntrack_partition.toml --early build/partition/3_dplace.odb --out build/signoff/early_partition
 	signoff run signoff/conntrack_top.toml --early build/top/1_synth.v --out build/signoff/early_top
 
-# the partition's chain through the placed netlist, as CI builds it
+# partition scan chain, as in CI
 scan-shift-ci: build/partition/3_dplace.odb
 	$(MAKE) scan-shift SCAN_LEVELS=partition SCAN_PARTITION_NETLIST=build/partition/3_dplace.odb
 	$(MAKE) scan-shift-bad SCAN_PARTITION_ODB=build/partition/3_dplace.odb
 
 test: signoff-fast coverage coverage-bad flow-ci scan-shift-ci early excerpt-bad
 
-# Every level from a clean checkout to GDS, its hand-off views, sign-off of
-# each, then the project's own checks on the final netlists. Each step runs
-# even when an earlier one fails, and the target fails if any did.
+# each step runs even when an earlier one fails, and the target fails if any did
 SIGNOFF_OUT := build/signoff
 signoff: partition-final partition-abstract partition-picture top-final top-picture
 	@status=0; \

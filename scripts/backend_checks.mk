@@ -1,6 +1,6 @@
 .PHONY: scan-shift scan-shift-bad flat-timing flat-timing-bad clock-check clock-check-bad excerpt-bad backend-checks
 
-# a level's latest clocked database: the routed one, else the one after the clock tree
+# latest clocked database of a level
 latest_database = $(if $(wildcard build/$(1)/6_final.odb),build/$(1)/6_final.odb,build/$(1)/4_cts.odb)
 
 # $(call expect_fail,name,pattern,command): the command must fail, and print the pattern
@@ -29,7 +29,7 @@ scan-shift:
 	  esac; \
 	done
 
-# one flop skipped in the partition's chain
+# bad case, one flop skipped
 scan-shift-bad:
 	$(call expect_fail,scan_shift_skip,chain scan_in/scan_out: FAIL,\
 	  SCAN_EDIT=tests/scan_shift/skip_flop.tcl scripts/scan_shift.sh build/scan_shift/partition_bad conntrack_partition \
@@ -45,8 +45,7 @@ flat-timing:
 	scripts/flat_timing.sh build/flat_timing/final $(FLAT_TOP_NETLIST) $(FLAT_PARTITION_NETLIST) \
 	  $(FLAT_TOP_SPEF) $(FLAT_PARTITION_SPEF)
 
-# The fourth placement's parasitics are missing, then the sixth's leave out
-# half of the partition's inner nets.
+# bad cases, parasitics missing or partial
 FLAT_PARTIAL_SPEF := build/flat_timing/partial/partition.SS.spef
 flat-timing-bad:
 	$(call expect_fail,flat_timing_missing,FAIL missing input build/flat_timing/missing,\
@@ -84,7 +83,7 @@ clock-check-bad:
 	  CLOCK_CORNERS=typical CLOCK_SLEW_LIMITS=typical=10 scripts/clock_check.sh build/clock_check/bad conntrack_partition \
 	  $(CLOCK_PARTITION_ODB) $(call clock_spef,$(CLOCK_PARTITION_ODB)))
 
-# the excerpt cutter on a report with setup paths only
+# bad case, setup paths only
 excerpt-bad:
 	$(call expect_fail,excerpt_no_hold,lacks setup or hold paths,\
 	  python3 scripts/timing_excerpt.py tests/timing_excerpt/setup_only.rpt setup-only)

@@ -22,7 +22,7 @@ proc microns {value} {
 set core [$block getCoreArea]
 set die [$block getDieArea]
 
-# utilization: standard cells and macros over the core, fill and decap aside
+# utilization
 proc utilization {block} {
   set used 0.0
   foreach inst [$block getInsts] {
@@ -34,10 +34,8 @@ proc utilization {block} {
   return [expr {100.0 * $used / ([$core dx] * double([$core dy]))}]
 }
 
-# The figure judged is the placed one, after placement repair and before the
-# clock tree, read from the placed database beside the one under check. The
-# tree, hold buffers and repair add 2.4 points after it on partition-7, and a
-# later database's figure is printed for information.
+# the placed figure is judged, since the tree and repairs add 2.4 points after it (partition-7);
+# a later database's figure is printed only
 set placed_odb [expr {[info exists ::env(CHECK_PLACED_ODB)] ? $::env(CHECK_PLACED_ODB) :
   [file join [file dirname $::env(CHECK_ODB)] 3_dplace.odb]}]
 if {[file normalize $placed_odb] eq [file normalize $::env(CHECK_ODB)]} {
@@ -65,7 +63,7 @@ if {[info exists placed_utilization]} {
   }
 }
 
-# keep-outs: no cell within the halo of a macro
+# macro keep-outs
 lassign $macro_halo halo_x halo_y
 set halo_x [ord::microns_to_dbu $halo_x]
 set halo_y [ord::microns_to_dbu $halo_y]
@@ -157,7 +155,7 @@ if {!$misplaced} {
   pass pins "$counted signal pins on the planned edges"
 }
 
-# macros in facing pairs: west MY, east R0, pin edges across a channel, pairs flush
+# macros in facing pairs
 if {[info exists facing_pairs]} {
   lassign $facing_pairs master channel_min channel_max
   set row {}
@@ -214,7 +212,7 @@ if {[info exists macro_orientations]} {
   }
 }
 
-# partitions in one row, west to east by index, a fixed gap apart
+# partitions in one row
 if {[info exists macro_row]} {
   lassign $macro_row master gap
   set insts [lsort -dictionary -command compare_instance_names [instances_of_master $master]]
@@ -239,8 +237,7 @@ if {[info exists macro_row]} {
   }
 }
 
-# scan chains: from each scan input through flops to its scan output
-# the scan input of the next flop, past buffers and inverters
+# scan chains
 proc next_hop {net {depth 64}} {
   foreach term [$net getITerms] {
     if {[[$term getMTerm] getName] eq "SI" && [string match SDFH* [[[$term getInst] getMaster] getName]]} {
@@ -358,7 +355,7 @@ if {$chained != $scan_flops} {
   pass scan "every one of $scan_flops flops is on a chain"
 }
 
-# routing layers: the settings and every wire against the specification's table
+# routing layers
 set limits_file signoff/$design.limits.toml
 set limits [read [open $limits_file]]
 if {![regexp {top_layer\s*=\s*"(\w+)"} $limits -> top_layer] ||
@@ -396,8 +393,7 @@ if {![regexp {top_layer\s*=\s*"(\w+)"} $limits -> top_layer] ||
         }
       }
     } elseif {[$net getWire] ne "NULL"} {
-      # A routed wire has no list of shapes in Tcl, only its encoded path;
-      # each point of the path is read on the layer it lies on.
+      # a routed wire has only its encoded path in Tcl, so each point is read on the layer it lies on
       set decoder [odb::dbWireDecoder]
       $decoder begin [$net getWire]
       while {[set step [$decoder next]] != $odb::dbWireDecoder_END_DECODE} {

@@ -1,7 +1,6 @@
 source flow/lib/kit.tcl
 
-# share of super-low-threshold cells among the standard cells of a placed
-# database or a netlist, against the specification's ceiling
+# SLVT share of the standard cells
 set ceiling 28.0
 foreach lef [kit_lefs] {
   read_lef $lef

@@ -3,7 +3,7 @@
 four-state:
 	scripts/four_state.sh build/checks/four_state
 
-# the same simulation without a reset must fail
+# bad case without a reset
 four-state-bad:
 	! scripts/four_state.sh build/checks/four_state_bad +skip_reset
 

@@ -1,7 +1,6 @@
 #!/bin/bash
 # usage: clock_check.sh OUTDIR BLOCK ODB [SPEF]
-# CORNER in the parasitics file name stands for the corner's code (SS, TT or FF);
-# without SPEF the parasitics are estimated from placement.
+# CORNER in SPEF stands for SS, TT or FF; without SPEF the parasitics come from placement
 set -uo pipefail
 
 out=$1
@@ -16,7 +15,7 @@ summary=$out/summary.txt
 modes=$(echo "set design $block; source flow/$block/setup.tcl; foreach file \$sdc_files {puts [file rootname [file tail \$file]]}" | tclsh)
 declare -A codes=([slow]=SS [typical]=TT [fast]=FF)
 
-# one session for each mode and corner, two at a time
+# sessions, two at a time
 for mode in $modes; do
   for corner in $corners; do
     echo "$mode $corner${spef:+ ${spef//CORNER/${codes[$corner]}}}"
@@ -28,10 +27,8 @@ done | xargs -P 2 -L 1 bash -c '
   grep "^clock_check:" '"$out"'/$0_$1.log || echo "clock_check: $0 $1: FAIL the session stopped, see '"$out"'/$0_$1.log"' \
   | tee -a "$summary"
 
-# The same database against the SLVT ceiling and the floorplan targets, the
-# utilization from the placed database beside it. A session that stops after
-# some passing lines still fails (the floorplan check once stopped on the
-# routed wires after its passes).
+# SLVT share and floorplan
+# a session that stops after some passing lines still fails
 CHECK_ODB=$odb timeout 600 openroad -no_init -exit scripts/check_vt_share.tcl > "$out/vt_share.log" 2>&1
 status=$?
 grep "^check_vt_share:" "$out/vt_share.log" | tee -a "$summary"

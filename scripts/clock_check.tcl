@@ -11,8 +11,8 @@ proc fail {text} {
   incr failures
 }
 
-# Clock-pin slew at the typical corner is held to 60 ps, the sign-off limit for
-# ASAP7. The limits of the Liberty and the constraints apply at every corner.
+# clock-pin slew at the typical corner is held to 60 ps, the sign-off limit for ASAP7; the
+# Liberty and SDC limits apply at every corner
 set slew_limits {typical 60}
 if {[info exists ::env(CLOCK_SLEW_LIMITS)]} {
   foreach item $::env(CLOCK_SLEW_LIMITS) {
@@ -36,7 +36,7 @@ if {[info exists ::env(CLOCK_SPEF)]} {
   read_spef $::env(CLOCK_SPEF)
 } else {
   set_kit_rc
-  # clock wires as the tree builder assumed them
+  # clock wires as the tree assumed
   set_wire_rc -clock -layer M5
   estimate_parasitics -placement
   puts "clock_check: $label: parasitics estimated from placement"
@@ -89,8 +89,8 @@ foreach clock [all_clocks] {
   puts $line
 }
 
-# OpenSTA passes no clock edge through a clock gate whose enable the mode holds
-# at 1, so shift mode reaches only the ungated registers.
+# OpenSTA passes no clock through a clock gate whose enable the mode holds at 1, so shift mode
+# reaches only the ungated registers
 set sinks [llength [all_registers -clock_pins]]
 if {$reached < $sinks} {
   puts "clock_check: $label: [expr {$sinks - $reached}] of $sinks register and macro clock pins reached by no clock"
@@ -126,7 +126,7 @@ if {[llength $over] > 0} {
   fail [format "slew %.1f at %s over the limit of %s (%d pins over)" $slew $name $limit [llength $over]]
 }
 
-# limits of the Liberty and the constraints, on clock network pins only
+# Liberty and SDC limits, clock pins
 sta::redirect_string_begin
 report_check_types -max_slew -violators
 set violations [sta::redirect_string_end]

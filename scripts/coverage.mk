@@ -1,4 +1,3 @@
-# line and branch coverage of the bench runs, by level
 COVERAGE_DIR ?= build/coverage
 COVERAGE_THRESHOLD ?= 90
 COVERAGE_JOBS ?= 4
@@ -12,7 +11,7 @@ coverage:
 	python3 scripts/coverage_report.py $(COVERAGE_DIR)/runs/merged.dat --exclusions $(COVERAGE_EXCLUSIONS) \
 	  --threshold $(COVERAGE_THRESHOLD) --uncovered $(COVERAGE_DIR)/uncovered.txt
 
-# one short run cannot reach the threshold, so the check must fail on it
+# bad case, one short run
 coverage-bad:
 	scripts/coverage_run.sh $(COVERAGE_DIR) $(COVERAGE_DIR)/runs_bad $(COVERAGE_JOBS) registers
 	python3 scripts/coverage_report.py $(COVERAGE_DIR)/runs_bad/merged.dat --exclusions $(COVERAGE_EXCLUSIONS) \

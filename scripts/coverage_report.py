@@ -12,8 +12,8 @@ LEVELS = {
 
 
 def read_points(path):
-    # A key holds fields as \x01 name \x02 value. Instances of a module share file, line, column and
-    # comment, so their counts add up and a point is reached when any instance reaches it.
+    # a key holds fields as \x01 name \x02 value; instances of a module share a point, so their
+    # counts add up
     points = defaultdict(int)
     with open(path) as data:
         for text in data:
@@ -32,7 +32,7 @@ def read_points(path):
 
 
 def read_exclusions(path):
-    # file, point kind, part of the source line and the reason, separated by tabs
+    # tab-separated file, kind, text, reason
     exclusions = []
     with open(path) as listing:
         for number, text in enumerate(listing, 1):

@@ -12,7 +12,7 @@ model_files="sim/fakeram_256x128.v sim/fakeram7_256x32.v $(ls sim/cells/*.v | so
 bench_files="tb/conntrack_tb_pkg.sv tb/reference_model.sv tb/scoreboard.sv tb/tcp_flow.sv tb/ahb_master.sv tb/regulator.sv tb/conntrack_tb.sv"
 binary=$build_dir/conntrack_tb
 
-# build again only when a source is newer than the binary
+# rebuild when a source is newer
 stale=1
 if [ -x "$binary" ] && [ -z "$(find $rtl_files $model_files $bench_files -newer "$binary")" ]; then
   stale=0

@@ -1,7 +1,6 @@
 #!/bin/bash
 # usage: flat_timing.sh OUTDIR TOP_NETLIST PARTITION_NETLIST TOP_SPEF PARTITION_SPEF...
-# CORNER in a parasitics file name stands for the corner's code (SS or FF). One
-# PARTITION_SPEF serves every placement; several are taken one per placement.
+# CORNER in SPEF stands for SS or FF; one PARTITION_SPEF serves every placement
 set -uo pipefail
 
 out=$1
@@ -51,7 +50,7 @@ for corner in $corners; do
   python3 scripts/flat_timing_stitch.py "$top" "$out/boundary_$corner.spef" "${pairs[@]}" \
     > "$out/stitch_$corner.log" 2>&1 || { cat "$out/stitch_$corner.log" | tee -a "$summary"; status=1; continue; }
 
-  # one session for each mode, two at a time
+  # sessions, two at a time
   for mode in $modes; do
     echo "$mode $corner"
   done | xargs -P 2 -L 1 bash -c '

@@ -47,18 +47,16 @@ if {[llength $partition_spefs] != [llength $placements]} {
   fail "[llength $placements] placements but [llength $partition_spefs] partition parasitics files"
 }
 
-# Parasitics of each placement under its instance, then of the top, then of
-# the nets that cross a placement's edge, whose joined networks replace the
-# halves read before.
+# parasitics of each placement, then the top, then the nets across a placement's edge, whose
+# joined networks replace the halves read before
 foreach placement $placements spef $partition_spefs {
   read_spef -path $placement $spef
 }
 read_spef $::env(FLAT_TOP_SPEF)
 read_spef $::env(FLAT_BOUNDARY_SPEF)
 
-# The constraints measure the clock arrival for the port budgets, so they
-# follow the parasitics, and the top's parasitics are read again after the
-# constraints set the port loads.
+# the constraints measure the clock arrival, so they follow the parasitics, and the top's are
+# read again after the constraints set the port loads
 set ::clock_tree_built 1
 read_sdc $sdc
 set_propagated_clock [all_clocks]

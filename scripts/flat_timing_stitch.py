@@ -1,15 +1,13 @@
 #!/usr/bin/env python3
 # usage: flat_timing_stitch.py TOP_SPEF OUTPUT INSTANCE=PARTITION_SPEF...
-# OpenSTA keeps one parasitic network for each flat net, so a net that crosses
-# a placement's edge keeps only the half, the top's or the placement's, that
-# was read last. This writes each such net whole, the top's half joined to the
-# placement's port net at the placement's pin, to be read after the others.
+# OpenSTA keeps one parasitic network per flat net, so a net across a placement's edge keeps
+# only the half read last; this writes each such net whole, to be read after the others
 import re
 import sys
 
 
 def read_spef(path):
-    # header lines, name map, units and the lines of each net
+    # header, name map, units, nets
     header = []
     names = {}
     nets = {}
@@ -55,7 +53,7 @@ SCALES = {'F': 1.0, 'PF': 1e-12, 'FF': 1e-15, 'OHM': 1.0, 'KOHM': 1e3, 'MOHM': 1
 
 
 def unit_ratio(units, top_units, keyword):
-    # factor from a placement's unit to the top's
+    # unit factor
     value, unit = units[keyword]
     top_value, top_unit = top_units[keyword]
     return float(value) * SCALES[unit.upper()] / (float(top_value) * SCALES[top_unit.upper()])

@@ -2,30 +2,28 @@
 
 POWER_DIR := build/power
 
-# off, on and off with traffic on the RTL
+# power sequence on the RTL
 power-sequence:
 	scripts/power_sequence.sh $(POWER_DIR)/sequence_rtl
 
-# A clamp forced open while the domain is off must fail the run, and fail
-# in the check rather than in the build.
+# a clamp forced open while the domain is off must fail in the check, not in the build
 power-sequence-bad:
 	! scripts/power_sequence.sh $(POWER_DIR)/sequence_bad +open_clamp
 	grep -q "^POWER-SEQUENCE FAIL" $(POWER_DIR)/sequence_bad/power_sequence.log
 
-# NETLIST names the top's netlist, or a file that lists netlists. The
-# partitions run as RTL unless the partition's netlist is named as well.
+# NETLIST names the top's netlist or a list of netlists; the partitions run as RTL unless named too
 power-sequence-netlist:
 	@test -n "$(NETLIST)" || (echo "power-sequence-netlist needs NETLIST=..."; false)
 	scripts/power_sequence.sh $(POWER_DIR)/sequence_netlist $(foreach item,$(NETLIST),--netlist $(item))
 
-# the same failure on the netlists, where it reaches the top outputs
+# bad case on the netlists
 power-sequence-netlist-bad:
 	@test -n "$(NETLIST)" || (echo "power-sequence-netlist-bad needs NETLIST=..."; false)
 	! scripts/power_sequence.sh $(POWER_DIR)/sequence_netlist_bad \
 	  $(foreach item,$(NETLIST),--netlist $(item)) +open_clamp
 	grep -q "^POWER-SEQUENCE FAIL" $(POWER_DIR)/sequence_netlist_bad/power_sequence.log
 
-# TOP_NETLIST and PARTITION_NETLIST are synthesized or final netlists
+# power intent against the netlists
 upf-check:
 	@test -n "$(TOP_NETLIST)" -a -n "$(PARTITION_NETLIST)" || \
 	  (echo "upf-check needs TOP_NETLIST=... and PARTITION_NETLIST=..."; false)

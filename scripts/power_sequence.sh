@@ -1,7 +1,6 @@
 #!/bin/bash
 # usage: power_sequence.sh OUTDIR [--netlist FILE]... [--define NAME[=VALUE]]... [plusargs...]
-# FILE is a netlist (.v) or a list of netlists, one a line. The partitions
-# run as RTL unless one of them holds conntrack_partition.
+# FILE is a netlist or a list of them; the partitions run as RTL unless one holds conntrack_partition
 set -euo pipefail
 
 out=$1
@@ -30,10 +29,9 @@ if [ -z "$netlists" ]; then
   modules=$(ls rtl/common/*.sv rtl/partition/*.sv rtl/top/*.sv | grep -v '_pkg.sv$')
   design="$packages $modules $macros sim/cells/*.v"
 else
-  # The kit's models exist for the R flavour only, and their flops change
-  # output in the same time step as their clock. Each flavour gets its own
-  # copy here, with 10 ps from clock to output, so that the buffers of a
-  # clock tree cannot let a flop see data launched by the same edge.
+  # each flavour gets its own copy of the kit's R-only models with 10 ps from clock to output,
+  # since their flops change output in the clock's time step and a tree's buffers would let a flop
+  # see data launched by the same edge
   cells="$out/cells"
   mkdir -p "$cells"
   for flavour in R L SL; do
@@ -50,8 +48,8 @@ else
     echo "module $cell; endmodule" >> "$cells/physical.v"
   done
 
-  # Without a netlist of their own the partitions run as RTL, since the run
-  # judges the top's clamps and bypass while the partitions are off.
+  # without their own netlist the partitions run as RTL, since the run judges the top's clamps and
+  # bypass while they are off
   partition=""
   if ! grep -q "^module conntrack_partition\b" $netlists; then
     partition="rtl/common/conntrack_pkg.sv rtl/partition/partition_pkg.sv

@@ -1,8 +1,6 @@
 #!/bin/bash
 # usage: scan_shift.sh OUTDIR BLOCK CHAIN_FILE PARTITION_CHAIN_FILE NETLIST... [+plusarg...]
-# A NETLIST ending in .odb is written out first, with the edit in SCAN_EDIT if set.
-# At the top, each placement is the partition's chain model unless the
-# partition's netlist is given as well.
+# an .odb NETLIST is written out first, with SCAN_EDIT if set
 set -euo pipefail
 
 out=$1
@@ -29,15 +27,15 @@ for file in "$chain_file" "${netlists[@]}"; do
   test -s "$file" || { echo "scan_shift: FAIL missing input $file"; exit 1; }
 done
 
-# expected chains, and every scan flop of the level on one of them
+# expected chains
 tclsh scripts/scan_shift_chains.tcl "$block" "$chain_file" "$partition_chain_file" > "$out/chains.args"
 chained=$(awk -F= '/^\+level_flops=/ {print $2}' "$out/chains.args")
 flops=$(awk -v top="$block" '$1 == "module" {inside = ($2 == top)} inside && $1 ~ /^SDFH/ {count++} END {print count + 0}' \
   "${netlists[@]}")
 echo "scan_shift: $block has $flops scan flops, its own chains list $chained"
 
-# The partition's own simulation proves its netlist against its chain file, so
-# the top takes each placement's chain from a model of that length by default.
+# the partition's own run proves its netlist against its chain file, so the top takes each
+# placement's chain from a model of that length
 models=()
 if [ "$block" = conntrack_top ] && ! grep -q "^module conntrack_partition" "${netlists[@]}"; then
   models+=(tests/scan_shift/partition_chain_model.sv)

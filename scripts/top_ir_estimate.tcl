@@ -25,7 +25,7 @@ set nets $::env(NETS)
 set lumped [expr {[info exists ::env(LUMPED)] && $::env(LUMPED)}]
 file mkdir $::env(OUT)
 
-# the sign-off command's resistances: ohms a square, and a cut
+# sign-off's sheet and via resistances
 set ohms {M1 1.268 V1 17.2 M2 0.832 V2 17.2 M3 0.654 V3 17.2 M4 0.487 V4 11.8 M5 0.463 V5 11.8
   M6 0.38 V6 8.2 M7 0.401 V7 8.2 M8 0.401 V8 6.3 M9 0.401 V9 6.3 Pad 0.401}
 dict for {layer value} $ohms {
@@ -39,8 +39,7 @@ foreach net [$block getNets] {
   }
 }
 
-# The strips' measured power, shared out by cell area: every placed cell with
-# a signal pin draws the same current a square micron.
+# the strips' measured power is shared out by cell area, the same current a square micron
 set scene [sta::cmd_scene]
 if {[info exists ::env(STRIP_MW)] && $::env(STRIP_MW) > 0} {
   set cells {}
@@ -86,9 +85,8 @@ if {$lumped} {
   }
   puts "estimate: [llength $partitions] partitions at [expr {$partition_watts * 1e3}] mW, drawn at their pins"
 } else {
-  # Each partition's pins become wires of the top, and its current is drawn
-  # where its own analysis draws it: at each via under its M6 pins.
-  # the loads' masters come from a LEF, so that the timer knows them too
+  # each partition's current is drawn at the vias under its M6 pins, as its own analysis draws
+  # it; the loads' masters come from a LEF, so that the timer knows them too
   set lef $::env(OUT)/loads.lef
   set stream [open $lef w]
   puts $stream "VERSION 5.8 ;\nBUSBITCHARS \"\[\]\" ;\nDIVIDERCHAR \"/\" ;"
@@ -145,8 +143,7 @@ if {$lumped} {
     [expr {$partition_watts * 1e3}] $count]
 }
 
-# Sources as sign-off makes them: a square as wide as the strap under each
-# point. Pins become plain wires, and a net without sources keeps its pins.
+# sources as sign-off makes them, a square as wide as the strap under each point
 set sources {}
 if {[info exists ::env(SOURCES)] && $::env(SOURCES) ne ""} {
   set sources [read_rows $::env(SOURCES)]

@@ -18,8 +18,8 @@ foreach lib [kit_libs TT] {
   read_liberty $lib
 }
 
-# The top is linked flat with the partition netlist, so the nets that leave
-# each partition can be followed to the clamps.
+# the top is linked flat with the partition netlist, so that partition outputs can be followed
+# to the clamps
 read_verilog $::env(PARTITION_NETLIST)
 if {$level eq "conntrack_top"} {
   read_verilog $::env(TOP_NETLIST)
@@ -82,10 +82,8 @@ proc unbuffered {net} {
   return [$net getName]
 }
 
-# Every net driven inside a partition and read outside it must reach only the
-# A input of clamp AND gates, whose B input is the enable of one strategy. A
-# buffer before the clamp would sit on the always-on rail with its input
-# floating while the partition is off, so it counts as a missing clamp.
+# a partition output read outside must reach only the A input of clamp AND gates, since a buffer
+# before the clamp floats while the partition is off and counts as a missing clamp
 proc check_partition {domain element signals} {
   global block
   set prefix "$element/"
@@ -153,9 +151,8 @@ if {$level eq "conntrack_top"} {
   }
 }
 
-# The full power intent uses supply and state commands that OpenROAD's reader
-# lacks, so a small reader of its own runs it in a safe interpreter and checks
-# that every name is defined before it is used.
+# the full power intent uses commands that OpenROAD's reader lacks, so a small reader runs it in
+# a safe interpreter and checks that every name is defined before use
 source scripts/upf_lint.tcl
 incr errors [upf_lint::check upf/$level.upf]
 
