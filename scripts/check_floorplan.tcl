@@ -393,7 +393,7 @@ if {![regexp {top_layer\s*=\s*"(\w+)"} $limits -> top_layer] ||
         }
       }
     } elseif {[$net getWire] ne "NULL"} {
-      # a routed wire has only its encoded path in Tcl, so each point is read on the layer it lies on
+      # a routed wire has only its encoded path in Tcl, so each point is read on its own layer
       set decoder [odb::dbWireDecoder]
       $decoder begin [$net getWire]
       while {[set step [$decoder next]] != $odb::dbWireDecoder_END_DECODE} {

@@ -1,6 +1,7 @@
 #!/bin/bash
 # usage: power_sequence.sh OUTDIR [--netlist FILE]... [--define NAME[=VALUE]]... [plusargs...]
-# FILE is a netlist or a list of them; the partitions run as RTL unless one holds conntrack_partition
+# FILE is a netlist or a list of them; the partitions run as RTL unless one holds
+# conntrack_partition
 set -euo pipefail
 
 out=$1

@@ -79,7 +79,7 @@ proc pad_delay {net} {
 
 lassign [core_box] core_left core_bottom core_right core_top
 set middle [expr {($core_bottom + $core_top) / 2.0}]
-# port registers, without the scan, reset and power controls, which are not timed as functional paths
+# port registers, without the scan, reset and power controls, which are not functional paths
 proc is_register {inst} {
   return [regexp {^(SDF|DFF)} [[$inst getMaster] getName]]
 }

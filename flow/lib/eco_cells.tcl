@@ -186,8 +186,8 @@ proc split_slow_clock_nets {limit} {
     }
     dict set rewired [$net getName] $net
 
-    # the new driver goes to the point on the line to the far loads with the least slew on estimates,
-    # off the macros, since the legalizer moves a copy off a macro
+    # the new driver goes to the point on the line to the far loads with the least slew on
+    # estimates, off the macros, since the legalizer moves a copy off a macro
     set pins [list [get_pins $name/A] [get_pins $name/Y] $driver_pin]
     set trials {}
     foreach fraction {0.0 0.25 0.5 0.75 1.0} {
@@ -228,7 +228,7 @@ proc split_slow_clock_nets {limit} {
 }
 
 # the router can stop on an untouched pin without access point (DRT-1231), so the nets within 2 um
-# come out and it runs again, up to five times, then once more from the guides before the stage fails
+# come out and it runs again, up to five times, then once from the guides, and then the stage fails
 proc eco_detailed_route {drc_report log_file} {
   set block [ord::get_db_block]
   set reach [ord::microns_to_dbu 2.0]
