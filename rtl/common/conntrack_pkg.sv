@@ -9,7 +9,7 @@ package conntrack_pkg;
   localparam int TAG_BITS = 16;
   localparam int SCAN_CHAINS = 10;
 
-  // queue depths shared by the top and the partition
+  // shared queue depths
   localparam int REQ_DEPTH = 12;
   localparam int VERDICT_RETURN_DEPTH = 6;
   localparam int EVICT_RETURN_DEPTH = 2;
@@ -41,7 +41,7 @@ package conntrack_pkg;
   localparam int FLAG_RST = 2;
   localparam int FLAG_ACK = 4;
 
-  // request from the top to a partition, without the tag, the window and the flags that no check uses
+  // request to a partition
   typedef struct packed {
     logic        wscale_valid;
     logic [3:0]  wscale;
@@ -61,7 +61,7 @@ package conntrack_pkg;
 
   localparam int REQ_BITS = $bits(request_t);
 
-  // way entry as stored in a 256x128 macro
+  // way entry in a macro
   typedef struct packed {
     logic [1:0]  spare;
     logic        initiator;
@@ -97,7 +97,7 @@ package conntrack_pkg;
   localparam logic [3:0] VERDICT_BYPASS      = 4'd8;
   localparam logic [3:0] VERDICT_MISS_INSIDE = 4'd9;
 
-  // verdict inside the domain, before the tag is attached
+  // verdict before the tag
   typedef struct packed {
     logic       alarm;
     logic [3:0] code;
@@ -114,7 +114,7 @@ package conntrack_pkg;
     logic [15:0] tag;
   } verdict_t;
 
-  // eviction record as a partition sends it
+  // eviction record from a partition
   typedef struct packed {
     logic        initiator;
     logic [3:0]  wscale_higher;

@@ -36,7 +36,7 @@ module conntrack_partition
   // scan
   input  logic                         scan_en,
   input  logic                         test_mode,
-  // stitched to the first scan flop by the flow's scan insertion
+  // stitched by scan insertion
   /* verilator lint_off UNUSEDSIGNAL */
   input  logic                         scan_in,
   /* verilator lint_on UNUSEDSIGNAL */
@@ -177,7 +177,7 @@ module conntrack_partition
     end
   end
 
-  // stage 1, the macros read the set and the bucket
+  // stage 1, macro read
   clock_gate u_stage1_gate (
     .clk         (clk_core),
     .enable      (issue),
@@ -348,7 +348,7 @@ module conntrack_partition
       .rdata (read_data)
     );
 
-    // read register and signature compare beside the macro
+    // read register and signature compare
     assign match = read_data.valid & (read_data.signature == stage1.signature);
 
     clock_gate u_read_gate (

@@ -84,7 +84,7 @@ module partition_check
   assign advance = (advance_offset != 32'd0) & ~advance_offset[31];
   assign next_sender_accepted = advance ? request.seq_end : entry.next_sender;
 
-  // side that sent the first or the second fin
+  // sides of the two fins
   assign fin_side = entry.state == STATE_FIN_HIGHER;
   assign closing_side = entry.state == STATE_CLOSING_HIGHER;
   assign acknowledges_receiver = request.flag_ack & (request.ack == entry.next_receiver);
@@ -228,7 +228,7 @@ module partition_check
   assign count_saturated = (selection.count == 32'hFFFF_FFFF) ? selection.count : selection.count + 1'b1;
   assign count_next = increment ? count_saturated : selection.count;
 
-  // count after this segment against the threshold
+  // count against the threshold
   always_ff @(posedge clk) begin
     threshold <= cfg_alarm_threshold;
     threshold_less_one <= threshold - 1'b1;

@@ -45,7 +45,7 @@ package partition_pkg;
     logic [7:0]     set;
   } decoded_request_t;
 
-  // selected entry seen from the sender of the segment
+  // selected entry, sender's view
   typedef struct packed {
     logic        valid;
     logic [3:0]  state;
@@ -70,7 +70,7 @@ package partition_pkg;
     logic [31:0]           count;
   } selection_t;
 
-  // check result, kept for forwarding and write-back
+  // check result for forwarding, write-back
   typedef struct packed {
     entry_t              entry;
     logic [7:0]          set;

@@ -89,7 +89,7 @@ module partition_select
     return result;
   endfunction
 
-  // largest window that the receiver's scale allows
+  // largest window for the scale
   function automatic logic [31:0] window_of(logic [3:0] scale);
     return {16'h0000, 16'hFFFF} << scale;
   endfunction

@@ -111,7 +111,7 @@ module partition_sweep
       failures <= '0;
       stage <= STAGE_IDLE;
     end else begin
-      // clear, one set per cycle in every macro
+      // clear, one set a cycle
       if (clearing) begin
         position_set <= position_set + 1'b1;
         if (position_set == SET_BITS'(SETS - 1)) begin

@@ -93,9 +93,8 @@ module ahb_slave (
     end
   end
 
-  // The index loads in every cycle, so that no port enables it. Only a
-  // transfer's data phase reads it, and the address phase that follows
-  // loads it at the edge that ends that data phase.
+  // the index loads in every cycle, so that no port enables it. Only a data phase reads it, and
+  // the next address phase loads it at the edge that ends that data phase.
   always_ff @(posedge clk) begin
     register_index <= address_index;
   end

@@ -28,8 +28,8 @@ module alarm_sender
 
   assign launch = ~request & ~acknowledge_sync & (|pending);
 
-  // Sticky flag and last bucket per partition. The pulses are taken without
-  // an input register, one gate before a flip-flop, so they may arrive late.
+  // sticky flag and last bucket per partition, taken without an input register, one gate before
+  // a flip-flop, so the pulses may arrive late
   always_ff @(posedge clk) begin
     if (reset) begin
       pending <= '0;

@@ -45,7 +45,7 @@ module config_sender
     end
   end
 
-  // The hold has no reset and changes only with a snapshot, so that a
+  // the hold has no reset and changes only with a snapshot, so that a
   // reset of this side never changes data that the core may be sampling.
   always_ff @(posedge clk) begin
     if (snapshot) begin

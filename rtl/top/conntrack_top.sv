@@ -74,7 +74,7 @@ module conntrack_top
   logic [1:0]                     count_lost;
   logic                           count_evicted_east;
 
-  // copies at the centre of the strip
+  // copies at the strip's centre
   logic                           reset;
   logic                           dispatch_enable_q;
   logic                           bypass_enable_q;
@@ -152,8 +152,8 @@ module conntrack_top
   logic [PART_EVICT_BITS-1:0]                   stage_0_0_data;
   logic                                         stage_0_1_credit;
 
-  // The reserved descriptor bits and the first two scan inputs (chains of
-  // the top, inserted after synthesis) have no load in RTL.
+  // the reserved descriptor bits and the first two scan inputs (chains of the top, inserted after
+  // synthesis) have no load in RTL
   /* verilator lint_off UNUSEDSIGNAL */
   logic [1:0] reserved_desc0;
   logic [1:0] reserved_desc1;
@@ -987,7 +987,7 @@ module conntrack_top
     .count_lost     (count_lost)
   );
 
-  // Partitions 0 to 3 lie more than 700 um from the east edge, so their
+  // partitions 0 to 3 lie more than 700 um from the east edge, so their
   // eviction paths get registers on the way, two for partition 0.
 
   evict_path_stage u_evict_stage_0_0 (
@@ -1068,7 +1068,7 @@ module conntrack_top
     .count_evicted (count_evicted_east)
   );
 
-  // The eviction count crosses the strip from the east end to the status
+  // the eviction count crosses the strip from the east end to the status
   // counters at the west end, too far for one cycle, so it is relayed here.
   always_ff @(posedge clk_core) begin
     if (reset) begin

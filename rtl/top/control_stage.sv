@@ -1,7 +1,7 @@
 module control_stage (
   input  logic        clk_core,
 
-  // from the sequencer at the west end
+  // from the west-end sequencer
   input  logic        core_reset,
   input  logic        dispatch_enable,
   input  logic        bypass_enable,
@@ -10,7 +10,7 @@ module control_stage (
   input  logic        trk_clock_enable,
   input  logic        trk_reset_n,
 
-  // copies at the centre of the strip
+  // copies at the strip's centre
   output logic        core_reset_q,
   output logic        dispatch_enable_q,
   output logic        bypass_enable_q,

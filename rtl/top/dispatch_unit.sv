@@ -14,7 +14,7 @@ module dispatch_unit
   input  logic [1:0][TAG_BITS-1:0]          pair_tag,
   output logic                              pair_take,
 
-  // returns from the partitions and the merge
+  // returns from partitions and merge
   input  logic [PARTITIONS-1:0]             credit_return,
   input  logic [PARTITIONS-1:0]             tag_pop,
   input  logic [PARTITIONS-1:0]             answer_lost,
@@ -82,10 +82,8 @@ module dispatch_unit
     assign tag_room_two[p] = tag_count[p] < TAG_COUNT_BITS'(TAG_DEPTH - 1);
   end
 
-  // A descriptor without credit parks in its partition's skid buffer. The
-  // pair moves only as a whole, so it waits when a descriptor would need an
-  // occupied skid buffer, a tag slot is missing, or a partition still
-  // answers lost tags.
+  // a descriptor without credit parks in its partition's skid buffer. The pair moves only as a
+  // whole, so it waits for a free skid buffer, a tag slot, and the end of lost-tag answers.
   assign table_fit = ~target_any | (~parked & ~answer_lost & ((target_both & tag_room_two & credit_some) | (~target_both & tag_room_one)));
   assign bypass_fit = ~target_any | (target_both & tag_room_two) | (~target_both & tag_room_one);
 
@@ -104,9 +102,8 @@ module dispatch_unit
 
   assign park_into = {PARTITIONS{table_take}} & ((target[0] & {PARTITIONS{park[0]}}) | (target[1] & {PARTITIONS{park[1]}}));
 
-  // A parked descriptor goes as soon as its partition has a credit. It is
-  // released from the distribution register beside the partition, so it
-  // needs no broadcast lane and never waits behind new pairs.
+  // a parked descriptor goes as soon as its partition has a credit, from the distribution register
+  // beside the partition, so it needs no broadcast lane and never waits behind new pairs
   assign release_now = parked & credit_some;
 
   // credits, skid buffers and tag counts
@@ -159,9 +156,8 @@ module dispatch_unit
     end
   end
 
-  // The lane and push data load with every valid pair, taken or not, so
-  // that their clock gates are enabled from the pair register. Only the
-  // valid bits follow the decision.
+  // the lane and push data load with every valid pair, taken or not, so that their clock gates are
+  // enabled from the pair register. Only the valid bits follow the decision.
   assign pair_present = |pair_valid;
 
   always_ff @(posedge clk_core) begin
@@ -182,9 +178,8 @@ module dispatch_unit
 
   assign tags_empty = tag_count == '0;
 
-  // Every descriptor from dispatch to its verdict holds a counted tag, so
-  // zero counts cover the skid buffers, lanes, distribution registers, tag
-  // fifos and verdict return queues.
+  // every descriptor from dispatch to its verdict holds a counted tag, so zero counts cover the
+  // skid buffers, lanes, distribution registers, tag fifos and return queues
   always_ff @(posedge clk_core) begin
     if (reset) begin
       datapath_empty <= 1'b0;

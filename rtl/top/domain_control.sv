@@ -114,7 +114,7 @@ module domain_control
   logic       fault;
   logic       sequencer_off;
 
-  // Each window outlasts the other side's reset synchronizer (eight clk_core
+  // each window outlasts the other side's reset synchronizer (eight clk_core
   // cycles against two of hclk, four hclk cycles against two of clk_core), so
   // a request left in a synchronizer across the other side's reset is never
   // taken.
@@ -315,9 +315,8 @@ module domain_control
     .hold_bucket  (alarm_hold_bucket)
   );
 
-  // Test mode forces the domain powered, open, clocked and out of reset, so
-  // that scan shift data in the sequencer never reaches the regulator or the
-  // partitions. The resets are forced inside reset_domain.
+  // test mode forces the domain powered, open, clocked and out of reset, so that scan data in the
+  // sequencer never reaches the regulator or the partitions (the resets inside reset_domain)
   assign pwr_trk_en       = regulator_enable | test_mode;
   assign clamp_open       = partition_clamp_open | test_mode;
   assign trk_clock_enable = clock_enable | test_mode;

@@ -8,12 +8,12 @@ module evict_merge
   input  logic                                      clamp_open,
   input  logic                                      flush,
 
-  // records at the end of each partition's path
+  // records at each path's end
   input  logic [PARTITIONS-1:0]                     record_valid,
   input  logic [PARTITIONS-1:0][PART_EVICT_BITS-1:0] record_data,
   output logic [PARTITIONS-1:0]                     credit_pulse,
 
-  // valid bits of the return and path registers
+  // return and path valid bits
   input  logic [PATH_REGISTERS-1:0]                 path_valid,
   output logic                                      evict_empty,
 
@@ -68,7 +68,7 @@ module evict_merge
     );
   end
 
-  // The choice and the space in the output buffer come from registers, so
+  // the choice and the space in the output buffer come from registers, so
   // evict_ready reaches only the buffer's read pointer.
   round_robin_arbiter #(
     .WIDTH (PARTITIONS)

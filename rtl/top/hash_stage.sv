@@ -73,7 +73,7 @@ module hash_stage
     assign request[lane].wscale_valid = descriptor[221];
   end
 
-  // A new key is taken only when no descriptor hashed with the old one
+  // a new key is taken only when no descriptor hashed with the old one
   // waits for its verdict or in an output buffer, because both keys can put
   // one connection in different streams of the merge.
   always_ff @(posedge clk_core) begin
@@ -90,10 +90,9 @@ module hash_stage
     end
   end
 
-  // The pair is held in two registers as the input buffer holds its pair.
-  // The hash loads the input register whenever ready is high, and the older
-  // pair waits in the spare, so dispatch's decision reaches data inputs and
-  // the valid bits but no clock gate.
+  // the pair is held in two registers as the input buffer holds its pair: the input register loads
+  // whenever ready is high and the older pair waits in the spare, so dispatch's decision reaches
+  // data inputs and valid bits but no clock gate
   assign head_take = hash_ready & ~key_pending;
 
   assign input_full = |input_valid;
@@ -122,7 +121,7 @@ module hash_stage
     end
   end
 
-  // The request is stored inverted because the kit's scan flops have only an
+  // the request is stored inverted because the kit's scan flops have only an
   // inverted output, so the lane register after it needs no inverter.
   always_ff @(posedge clk_core) begin
     if (hash_ready) begin

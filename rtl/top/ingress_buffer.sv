@@ -27,16 +27,15 @@ module ingress_buffer #(
   logic                  spare_full_next;
   logic                  loaded;
 
-  // The ports load the input register alone, whenever ready is high. The
-  // spare holds the older pair, which moves there from the input register
-  // when the head is not taken, so every data enable comes from registers.
+  // the ports load the input register alone, whenever ready is high, and the spare holds the older
+  // pair, so every data enable comes from registers
   assign input_full = |input_valid;
   assign spare_full = |spare_valid;
   assign head_valid = spare_full ? spare_valid : input_valid;
   assign head_data = spare_full ? spare_data : input_data;
 
-  // Ready is a register and cannot see the valid ports, so it counts on a
-  // pair arriving in every cycle in which it is high.
+  // ready is a register and cannot see the valid ports, so it counts on a pair in every cycle in
+  // which it is high
   assign spare_full_next = ~head_take & (spare_full | input_full);
   assign input_full_next = ready | (input_full & spare_full);
 

@@ -16,7 +16,7 @@ module output_buffer #(
   output logic [1:0]            entry_valid,
   output logic [1:0][WIDTH-1:0] entry_data,
 
-  // the entry taken at the last edge
+  // entry taken at the last edge
   output logic                  sent,
   output logic [WIDTH-1:0]      sent_data
 );
@@ -26,9 +26,7 @@ module output_buffer #(
   logic [1:0] read_pointer_q;
   logic       full;
 
-  // The ready port loads the read pointer and nothing else. Valid, space and
-  // data follow from the pointers and the two entries, so the writer sees
-  // space from registers only.
+  // the ready port loads the read pointer alone, so the writer sees space from registers only
   assign full = write_pointer == (read_pointer ^ 2'b10);
   assign space = ~full;
   assign out_valid = write_pointer != read_pointer;
@@ -48,8 +46,8 @@ module output_buffer #(
     end
   end
 
-  // Every free entry loads the write data, so that its clock gate is enabled
-  // from the pointers alone. Only the entry at the write pointer counts.
+  // every free entry loads the write data, so that its clock gate is enabled from the pointers
+  // alone; only the entry at the write pointer counts
   for (genvar index = 0; index < 2; index++) begin : g_entry
     always_ff @(posedge clk_core) begin
       if (!entry_valid[index]) begin

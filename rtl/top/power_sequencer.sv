@@ -47,7 +47,7 @@ module power_sequencer
   localparam logic [8:0] CLEAR_CYCLES    = 9'd320;
   localparam logic [8:0] DRAIN_CYCLES    = 9'd8;
 
-  // The clamp, reset and clock controls pass two more registers on their way
+  // the clamp, reset and clock controls pass two more registers on their way
   // to the partitions than the regulator enable, so the enable is held three
   // cycles after the clock stops to keep the power-down order at the pins.
   localparam logic [8:0] HALT_CYCLES     = 9'd3;
@@ -74,7 +74,7 @@ module power_sequencer
     .q   (power_good_sync)
   );
 
-  // drain status register at the west end
+  // drain status, west end
   always_ff @(posedge clk) begin
     idle_q  <= partition_idle;
     empty_q <= datapath_empty;
@@ -99,7 +99,7 @@ module power_sequencer
     timer_next = timer;
     case (state)
       OFF: begin
-        // Start only from a regulator that is seen off, so that a power-good
+        // start only from a regulator that is seen off, so that a power-good
         // left over from the last power-up is never counted as a new one.
         if (enable && key_current && !blocked && !power_good_sync) begin
           state_next = POWER_UP;
@@ -183,9 +183,8 @@ module power_sequencer
     end
   end
 
-  // Controls are registered from the next state. In the power-down steps a
-  // control can only turn off, so an abort before ON never starts a clock
-  // or releases the partition reset.
+  // controls are registered from the next state, and in the power-down steps a control can only
+  // turn off, so an abort before ON never starts a clock or releases the partition reset
   assign open_next     = (state_next == ON) | (state_next == DRAIN);
   assign released_next = open_next | (state_next == CLEAR);
   assign clocked_next  = released_next | (state_next == RESET);

@@ -72,7 +72,7 @@ module register_file
     end
   end
 
-  // A write of ENABLE = 0 is kept until a snapshot carries it, so the core
+  // a write of ENABLE = 0 is kept until a snapshot carries it, so the core
   // sees the clear even when ENABLE is set again before the next snapshot.
   always_ff @(posedge clk) begin
     if (reset) begin

@@ -18,7 +18,7 @@ module request_slice
   input  logic [1:0][REQ_BITS-1:0]       lane_request,
   input  logic                           release_parked,
 
-  // configuration, passed on to the next slice
+  // configuration, passed to the next slice
   input  logic [SWEEP_INTERVAL_BITS-1:0] cfg_sweep_interval_in,
   input  logic [7:0]                     cfg_age_limit_in,
   input  logic [31:0]                    cfg_alarm_threshold_in,
@@ -44,8 +44,8 @@ module request_slice
   logic [1:0]               waiting;
   logic [1:0][REQ_BITS-1:0] req_data_n;
 
-  // Control registers beside the partition. Every slice has equal copies,
-  // which synthesis must keep apart so that each stays beside its partition.
+  // control registers beside the partition; synthesis must keep the equal copies of every slice
+  // apart, so that each stays beside its partition
   (* keep *)
   always_ff @(posedge clk_core) begin
     if (reset) begin
@@ -59,7 +59,7 @@ module request_slice
     end
   end
 
-  // These registers sit in scan chain 0, so test mode is applied again after
+  // these registers sit in scan chain 0, so test mode is applied again after
   // them to keep the partition chains open and out of reset during shift.
   assign clamp_enable = clamp_q | test_mode;
   assign rst_trk_n = reset_n_q | test_mode;
@@ -88,10 +88,10 @@ module request_slice
     end
   end
 
-  // Distribution register. A parked descriptor waits in its slot until the
-  // release, and dispatch sends nothing else to this partition meanwhile.
-  // The request is stored inverted because the kit's scan flops have only an
-  // inverted output, which then drives the partition's pins directly.
+  // distribution register
+  // a parked descriptor waits in its slot until the release, and dispatch sends nothing else to
+  // this partition meanwhile. The request is stored inverted, since the kit's scan flops have only
+  // an inverted output, which then drives the partition's pins directly.
   for (genvar lane = 0; lane < 2; lane++) begin : g_slot
     assign capture[lane] = lane_valid[lane] & (lane_partition[lane] == PARTITION);
 

@@ -20,7 +20,7 @@ module return_queue #(
   logic [POINTER_BITS-1:0]     read_pointer;
   logic [POINTER_BITS:0]       count;
 
-  // Entries are stored inverted because the kit's scan flops have only an
+  // entries are stored inverted because the kit's scan flops have only an
   // inverted output, so the register ahead of the queue drives them without
   // an inverter.
   for (genvar i = 0; i < DEPTH; i++) begin : g_entry

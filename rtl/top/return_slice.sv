@@ -6,7 +6,7 @@ module return_slice
   input  logic                         clamp_open,
   input  logic                         test_mode,
 
-  // south edge of the partition, before the clamps
+  // south edge, before the clamps
   input  logic                         verdict_valid,
   input  logic [PART_VERDICT_BITS-1:0] verdict_data,
   output logic                         verdict_credit,
@@ -18,7 +18,7 @@ module return_slice
   input  logic                         idle,
   input  logic                         scan_out,
 
-  // credits from the queues in the top
+  // credits from the top's queues
   input  logic                         verdict_credit_pulse,
   input  logic                         evict_credit_pulse,
 
@@ -121,7 +121,7 @@ module return_slice
     end
   end
 
-  // The idle flag is delayed one cycle more than the eviction path's empty
+  // the idle flag is delayed one cycle more than the eviction path's empty
   // flag, so a record that leaves the partition as it turns idle is always
   // seen by one of the two.
   always_ff @(posedge clk_core) begin

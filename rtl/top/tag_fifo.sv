@@ -37,9 +37,8 @@ module tag_fifo #(
   assign write_both = write0 & write1;
   assign second_pointer = wrap({1'b0, write_pointer} + 1'b1);
 
-  // Two writes land on neighbouring entries, so every even entry takes one
-  // of two words and every odd entry the other. This keeps the steering to
-  // two multiplexers per fifo instead of one per entry.
+  // two writes land on neighbouring entries, so even entries take one word and odd entries the
+  // other, which keeps the steering to two multiplexers per fifo
   assign first_data = write0 ? write0_data : write1_data;
   assign even_data = write_pointer[0] ? write1_data : first_data;
   assign odd_data = write_pointer[0] ? first_data : write1_data;

@@ -102,8 +102,8 @@ module verdict_merge
       .head_data  (queue_head[p])
     );
 
-    // A table tag waits for its partition's verdict, unless the partition
-    // was lost. Bypass tags are answered at once.
+    // a table tag waits for its partition's verdict unless the partition was lost; bypass tags are
+    // answered at once
     assign head_table[p] = ~fifo_head[p][TAG_BITS] & ~answer_lost[p];
     assign head_valid[p] = fifo_ready[p] & (~head_table[p] | queue_ready[p]);
     assign stream_verdict[p] = {~fifo_head[p][TAG_BITS] & answer_lost[p],
@@ -131,9 +131,9 @@ module verdict_merge
   assign eligible[0] = head_valid & ~bound[1] & {PARTITIONS{space[0]}};
   assign eligible[1] = head_valid & ~bound[0] & {PARTITIONS{space[1]}};
 
-  // Output 0 takes the round-robin choice, except that it turns to a stream
-  // bound to it when its choice is the only candidate of output 1. Output 1
-  // then takes its own choice, or its next one when that is output 0's.
+  // output 0 takes the round-robin choice, but turns to a stream bound to it when its choice is
+  // output 1's only candidate. Output 1 then takes its own choice, or its next one when that is
+  // output 0's.
   round_robin_arbiter #(
     .WIDTH (PARTITIONS)
   ) u_first0 (
@@ -222,7 +222,7 @@ module verdict_merge
   assign verdict1_valid = out_valid[1];
   assign verdict1_data = {2'b00, out_data[1][VERDICT_BITS-1:0]};
 
-  // pops to dispatch, credits to the partitions, counter events
+  // pops, credits and counter events
   assign sent_bypass[0] = sent[0] & (sent_data[0][19:16] == VERDICT_BYPASS);
   assign sent_bypass[1] = sent[1] & (sent_data[1][19:16] == VERDICT_BYPASS);
   assign sent_lost[0] = sent[0] & sent_data[0][21];
