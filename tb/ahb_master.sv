@@ -18,7 +18,7 @@ module ahb_master (
 
   localparam int WAIT_LIMIT = 2000;
 
-  // A '<=' in a task called from an initial block is run as '=' by the
+  // a '<=' in a task called from an initial block is run as '=' by the
   // simulator, so outputs changed at an edge could reach the slave at that edge.
   localparam realtime DRIVE_DELAY = 0.1ns;
 

@@ -10,7 +10,7 @@ module conntrack_tb;
   localparam real HCLK_HALF_NS = 1.25;
   localparam int PASS_PER_INTERVAL = 2048;
 
-  // phases of the domain as the bench knows them
+  // domain phases
   localparam int PHASE_OFF = 0;
   localparam int PHASE_UP = 1;
   localparam int PHASE_ON = 2;
@@ -275,7 +275,7 @@ module conntrack_tb;
       if (core_high_edges > 2)
         core_low_edges = 0;
     end
-    // The core is in reset from the fifth edge, and this block sees the values from before each
+    // the core is in reset from the fifth edge, and this block sees the values from before each
     // edge, so the reset shows first at the sixth.
     core_quiet = core_low_edges >= 6 && !test_mode;
 
@@ -945,7 +945,7 @@ module conntrack_tb;
       shadow_enable = value & 32'h1;
   endtask
 
-  // A core-side register may answer ERROR for a few hclk cycles after rst_core_n rises, while the
+  // a core-side register may answer ERROR for a few hclk cycles after rst_core_n rises, while the
   // core's reset is still seen across the clocks, so such a read is retried.
   task automatic read_register(bit [11:0] address, output bit [31:0] value);
     int status;
@@ -1641,7 +1641,7 @@ module conntrack_tb;
     check_alarm_registers("thresholds with one high bit", 0);
   endtask
 
-  // The sweep marks each bucket once in a pass, in the order of the sets. One counted event per bucket
+  // the sweep marks each bucket once in a pass, in the order of the sets. One counted event per bucket
   // and partition every 2,000 cycles while the sweep runs, five times in less than a pass, shows where
   // each count started again from 0, which the threshold of 2 makes visible as a missing alarm flag.
   task automatic phase_mark_order();
@@ -1873,7 +1873,7 @@ module conntrack_tb;
       board.error("M7: the first ACKs did not straddle the sweep's visit");
   endtask
 
-  // Counted probes of the bucket after the set, one every two cycles around the expected mark. A primer
+  // counted probes of the bucket after the set, one every two cycles around the expected mark. A primer
   // makes the count before the mark at least 2, which is the threshold, so the first probe that counts
   // from 0 is the first one without the alarm flag after one with it.
   task automatic probe_mark(input int partition, input int set, input longint expected, input int span,
@@ -2058,7 +2058,7 @@ module conntrack_tb;
         board.error($sformatf("bench: member %0d of set %0d is not in way %0d", index % 8, group_set[index / 8],
                               index % 8));
 
-    // The sweep has not moved since the power-up, so a pass from set 0 way 0 reaches set 63 after
+    // the sweep has not moved since the power-up, so a pass from set 0 way 0 reaches set 63 after
     // 2,048 cycles and comes back to it 8,192 cycles later.
     write_register(REG_SWEEP_INTERVAL, 32'd4);
     start = cycle;
@@ -2357,7 +2357,7 @@ module conntrack_tb;
     current_group = 0;
   endtask
 
-  // One connection's descriptors arrive in OFF, through a power-up, in ON, through a power-down and
+  // one connection's descriptors arrive in OFF, through a power-up, in ON, through a power-down and
   // through a loss of power-good, while one verdict output is mostly low and the other is high, first
   // verdict0 held and then verdict1. Its verdicts must leave in acceptance order over both outputs. A
   // round counts only where one of its verdicts was seen waiting on the held output while a younger
@@ -2375,7 +2375,7 @@ module conntrack_tb;
     traffic_kind = TRAFFIC_NONE;
   endtask
 
-  // Output 0 takes a lone candidate, so a verdict reaches output 1 only beside another stream's or
+  // output 0 takes a lone candidate, so a verdict reaches output 1 only beside another stream's or
   // while output 0 is full. A verdict held on verdict1 spans a power-up less often, so that half gets
   // more rounds.
   task automatic switch_order_rounds(bit output_index, int power_rounds, int loss_rounds);
@@ -2535,7 +2535,7 @@ module conntrack_tb;
     check_count_registers("after core resets");
     traffic_enable = 1;
 
-    // The traffic turns uncounted before hresetn, so that no new alarm sets ALARM_PENDING
+    // the traffic turns uncounted before hresetn, so that no new alarm sets ALARM_PENDING
     // again while the core still runs on its old copies.
     wait_cycles($urandom_range(200, 900));
     wait_neutral();
@@ -2984,7 +2984,7 @@ module conntrack_tb;
 
 
 
-  // The directed phases run as processes of their own, because one process that holds every run
+  // the directed phases run as processes of their own, because one process that holds every run
   // makes a C++ function too large to compile in reasonable time.
   string phase_name;
   event  phase_start;

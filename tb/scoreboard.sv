@@ -195,7 +195,7 @@ package scoreboard_pkg;
       return count;
     endfunction
 
-    // The mode is taken when a pair leaves the hash stage, so the pairs in the input buffer (two)
+    // the mode is taken when a pair leaves the hash stage, so the pairs in the input buffer (two)
     // and in the hash stage's input and spare registers (two) may be answered in the new mode,
     // however long the pair waited.
     function void undispatched(int group);
