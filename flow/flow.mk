@@ -18,6 +18,7 @@ PARTITION_ABSTRACT := $(PARTITION_OUT)/abstract
 PARTITION_VIEWS := $(PARTITION_ABSTRACT)/conntrack_partition.lef \
   $(foreach corner,SS TT FF,$(PARTITION_ABSTRACT)/conntrack_partition_$(corner).lib)
 
+# shared stage inputs
 FLOW_LIBRARY := flow/lib/kit.tcl flow/lib/common.tcl
 CHECK_SCRIPTS := flow/lib/check_flow.tcl scripts/check_floorplan.tcl scripts/check_vt_share.tcl
 
@@ -38,11 +39,12 @@ define run_openroad
 	  { tail -40 $(2)/logs/$(4).log; false; }
 endef
 
-# a block's own stage script, else the library's
+# own stage script, else the library's
 stage_script = $(firstword $(wildcard flow/$(1)/stage_$(2).tcl) flow/lib/$(2).tcl)
 
 # $(call block_rules,block,out,prefix,picture aspect,block lefs,block layouts)
 define block_rules
+# synthesis
 $(2)/synth.stamp: designs/$(1).json $$(shell python3 scripts/design_files.py designs/$(1).json) \
   flow/lib/kit.tcl flow/lib/synth.tcl flow/$(1)/setup.tcl FORCE
 	$$(content_stamp)
@@ -53,6 +55,7 @@ $(2)/1_synth.v: $(2)/synth.stamp
 	@BLOCK=$(1) OUT_DIR=$(2) timeout $(FLOW_TIMEOUT) yosys -c flow/lib/synth.tcl > $(2)/logs/synth.log 2>&1 || \
 	  { tail -40 $(2)/logs/synth.log; false; }
 
+# floorplan
 $(2)/floorplan.stamp: $(FLOW_LIBRARY) flow/lib/floorplan.tcl flow/lib/scan.tcl flow/lib/pins.tcl flow/lib/power.tcl \
   flow/$(1)/setup.tcl flow/$(1)/floorplan.tcl flow/$(1)/pdn.tcl FORCE
 	$$(content_stamp)
@@ -60,6 +63,7 @@ $(2)/floorplan.stamp: $(FLOW_LIBRARY) flow/lib/floorplan.tcl flow/lib/scan.tcl f
 $(2)/2_floorplan.odb: $(2)/1_synth.v $(2)/floorplan.stamp
 	$$(call run_openroad,$(1),$(2),flow/lib/floorplan.tcl,floorplan)
 
+# global placement
 $(2)/place.stamp: $(FLOW_LIBRARY) flow/lib/place.tcl flow/lib/scan.tcl flow/$(1)/setup.tcl \
   $$(wildcard constraints/$(1)/*.sdc) FORCE
 	$$(content_stamp)
@@ -67,6 +71,7 @@ $(2)/place.stamp: $(FLOW_LIBRARY) flow/lib/place.tcl flow/lib/scan.tcl flow/$(1)
 $(2)/3_place.odb: $(2)/2_floorplan.odb $(2)/place.stamp
 	$$(call run_openroad,$(1),$(2),flow/lib/place.tcl,place)
 
+# detailed placement
 $(2)/dplace.stamp: $(FLOW_LIBRARY) flow/lib/dplace.tcl flow/$(1)/setup.tcl \
   $$(wildcard constraints/$(1)/*.sdc) FORCE
 	$$(content_stamp)
@@ -74,6 +79,7 @@ $(2)/dplace.stamp: $(FLOW_LIBRARY) flow/lib/dplace.tcl flow/$(1)/setup.tcl \
 $(2)/3_dplace.odb: $(2)/3_place.odb $(2)/dplace.stamp
 	$$(call run_openroad,$(1),$(2),flow/lib/dplace.tcl,dplace)
 
+# clock tree
 $(2)/cts.stamp: $(FLOW_LIBRARY) flow/lib/built.tcl $$(call stage_script,$(1),cts) flow/lib/scan.tcl flow/$(1)/setup.tcl \
   flow/$(1)/clock.tcl $$(wildcard constraints/$(1)/*.sdc) $(patsubst %.lef,%_SS.lib,$(5)) FORCE
 	$$(content_stamp)
@@ -81,6 +87,7 @@ $(2)/cts.stamp: $(FLOW_LIBRARY) flow/lib/built.tcl $$(call stage_script,$(1),cts
 $(2)/4_cts.odb: $(2)/3_dplace.odb $(2)/cts.stamp
 	$$(call run_openroad,$(1),$(2),$$(call stage_script,$(1),cts),cts)
 
+# global routing
 $(2)/groute.stamp: $(FLOW_LIBRARY) flow/lib/built.tcl $$(call stage_script,$(1),groute) flow/$(1)/setup.tcl \
   $$(wildcard flow/$(1)/route.tcl) $$(wildcard flow/$(1)/clock_hold.tcl) $$(wildcard constraints/$(1)/*.sdc) FORCE
 	$$(content_stamp)
@@ -88,6 +95,7 @@ $(2)/groute.stamp: $(FLOW_LIBRARY) flow/lib/built.tcl $$(call stage_script,$(1),
 $(2)/5_groute.odb: $(2)/4_cts.odb $(2)/groute.stamp
 	$$(call run_openroad,$(1),$(2),$$(call stage_script,$(1),groute),groute)
 
+# detailed routing
 $(2)/route.stamp: $(FLOW_LIBRARY) flow/lib/built.tcl $$(call stage_script,$(1),route) flow/$(1)/setup.tcl \
   $$(wildcard flow/$(1)/route.tcl) $$(wildcard constraints/$(1)/*.sdc) FORCE
 	$$(content_stamp)
@@ -95,6 +103,7 @@ $(2)/route.stamp: $(FLOW_LIBRARY) flow/lib/built.tcl $$(call stage_script,$(1),r
 $(2)/5_route.odb: $(2)/5_groute.odb $(2)/route.stamp
 	$$(call run_openroad,$(1),$(2),$$(call stage_script,$(1),route),route)
 
+# extraction
 $(2)/spef.stamp: $(FLOW_LIBRARY) flow/lib/built.tcl flow/lib/spef.tcl flow/$(1)/setup.tcl \
   $$(wildcard constraints/$(1)/*.sdc) FORCE
 	$$(content_stamp)
@@ -111,7 +120,7 @@ $(2)/eco.stamp: $(FLOW_LIBRARY) flow/lib/built.tcl flow/lib/eco_cells.tcl flow/$
 $(2)/6_eco.odb: $(2)/5_route.odb $(2)/5_route.SS.spef $(2)/eco.stamp
 	$$(call run_openroad,$(1),$(2),flow/$(1)/eco.tcl,eco)
 
-# hold trim on the repair's extraction
+# repaired extraction and hold trim
 $(2)/6_eco.SS.spef $(2)/6_eco.TT.spef $(2)/6_eco.FF.spef &: $(2)/6_eco.odb $(2)/spef.stamp
 	$$(call run_openroad,$(1),$(2),flow/lib/spef.tcl,spef_6_eco,SPEF_STAGE=6_eco)
 
@@ -122,6 +131,7 @@ $(2)/trim.stamp: $(FLOW_LIBRARY) flow/lib/built.tcl flow/lib/eco_cells.tcl flow/
 $(2)/6_trim.odb: $(2)/6_eco.odb $(2)/6_eco.SS.spef $(2)/trim.stamp
 	$$(call run_openroad,$(1),$(2),flow/lib/trim.tcl,trim)
 
+# final layout
 $(2)/final.stamp: $(FLOW_LIBRARY) flow/lib/built.tcl flow/lib/final.tcl flow/$(1)/setup.tcl \
   $$(wildcard constraints/$(1)/*.sdc) FORCE
 	$$(content_stamp)
@@ -132,6 +142,7 @@ $(2)/6_final.odb $(2)/6_final.def $(2)/6_final.v &: $(2)/6_trim.odb $(2)/final.s
 $(2)/6_final.SS.spef $(2)/6_final.TT.spef $(2)/6_final.FF.spef &: $(2)/6_final.odb $(2)/spef.stamp
 	$$(call run_openroad,$(1),$(2),flow/lib/spef.tcl,spef_6_final,SPEF_STAGE=6_final)
 
+# GDS from the DEF
 $(2)/gds.stamp: flow/lib/kit.tcl flow/lib/gds.py FORCE
 	$$(content_stamp)
 
@@ -143,6 +154,7 @@ $(2)/6_final.gds: $(2)/6_final.def $(2)/gds.stamp $(6)
 $(2)/6_final.png: $(2)/6_final.odb scripts/layout_picture.sh scripts/layout_picture.py
 	scripts/layout_picture.sh $(2)/6_final.odb $$@ 1200 $(4) $(5)
 
+# stage targets
 $(3)-synth: $(2)/1_synth.v
 $(3)-floorplan: $(2)/2_floorplan.odb
 $(3)-place: $(2)/3_place.odb
@@ -171,7 +183,6 @@ $(TOP_OUT)/5_route.odb $(TOP_OUT)/6_eco.odb: private FLOW_TIMEOUT := 10800
 # the partition's repair on the routed database can run past the hour (partition-5)
 $(PARTITION_OUT)/6_eco.odb: private FLOW_TIMEOUT := 7200
 
-# timing models and abstract, one corner a session
 # $(call abstract_rules,block,out,database)
 define abstract_rules
 $(2)/abstract.stamp: $(FLOW_LIBRARY) flow/lib/abstract.tcl flow/$(1)/setup.tcl \

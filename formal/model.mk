@@ -70,5 +70,5 @@ model-plan:
 
 model-checked: $(foreach run,$(MODEL_RUNS),model-$(call model_run,$(run)))
 
-# runs of the first design, all failing
+# first-design runs, all failing
 model-failing: $(foreach run,$(MODEL_PLAN_RUNS),model-$(call model_run,$(run)))

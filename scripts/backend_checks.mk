@@ -3,7 +3,7 @@
 # latest clocked database of a level
 latest_database = $(if $(wildcard build/$(1)/6_final.odb),build/$(1)/6_final.odb,build/$(1)/4_cts.odb)
 
-# $(call expect_fail,name,pattern,command): the command must fail, and print the pattern
+# $(call expect_fail,name,pattern,command)
 define expect_fail
 	@echo "bad case $(1): expecting '$(2)'"
 	@mkdir -p build/checks/cases

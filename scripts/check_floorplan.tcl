@@ -1,5 +1,6 @@
 source flow/lib/common.tcl
 
+# pass and fail lines
 set failures 0
 proc fail {item text} {
   global failures
@@ -10,6 +11,7 @@ proc pass {item text} {
   puts "check_floorplan: pass $item: $text"
 }
 
+# database under check
 load_stage $::env(CHECK_ODB) slow
 if {[info exists ::env(CHECK_EDIT)]} {
   source $::env(CHECK_EDIT)
@@ -262,7 +264,7 @@ proc next_hop {net {depth 64}} {
   }
   return ""
 }
-# a port reached over buffers, inverters and clamp gates
+# port behind buffers and clamps
 proc reaches_port {net port depth} {
   foreach bterm [$net getBTerms] {
     if {[$bterm getName] eq $port} {
@@ -318,7 +320,7 @@ foreach chain $scan_chains {
     incr chained $length
   }
 }
-# a pin reached from a net over buffers, such as the flow's port buffers
+# pin behind port buffers
 proc reaches_pin {net pin depth} {
   if {[$pin getNet] eq $net} {
     return 1

@@ -3,6 +3,7 @@
 # CORNER in SPEF stands for SS, TT or FF; without SPEF the parasitics come from placement
 set -uo pipefail
 
+# script arguments
 out=$1
 block=$2
 odb=$3

@@ -1,5 +1,6 @@
 source flow/lib/common.tcl
 
+# mode, corner and result lines
 set mode $::env(CLOCK_MODE)
 set corner $::env(CLOCK_CORNER)
 set label "$mode $corner"
@@ -21,6 +22,7 @@ if {[info exists ::env(CLOCK_SLEW_LIMITS)]} {
   }
 }
 
+# database, constraints and parasitics
 set sdc [lsearch -inline $sdc_files */$mode.sdc]
 foreach file [concat $::env(CLOCK_ODB) $sdc [expr {[info exists ::env(CLOCK_SPEF)] ? $::env(CLOCK_SPEF) : {}}]] {
   if {$file eq "" || ![file readable $file]} {

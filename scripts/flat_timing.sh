@@ -3,6 +3,7 @@
 # CORNER in SPEF stands for SS or FF; one PARTITION_SPEF serves every placement
 set -uo pipefail
 
+# script arguments
 out=$1
 top_netlist=$2
 partition_netlist=$3
@@ -15,6 +16,7 @@ mkdir -p "$out"
 summary=$out/summary.txt
 : > "$summary"
 
+# inputs of each corner
 declare -A codes=([slow]=SS [fast]=FF)
 status=0
 for corner in $corners; do

@@ -103,6 +103,7 @@ proc worst_endpoint {side} {
 puts "flat_timing: $label: setup wns [format %.1f $setup_wns] tns [format %.1f $setup_tns] at [worst_endpoint max]"
 puts "flat_timing: $label: hold wns [format %.1f $hold_wns] tns [format %.1f $hold_tns] at [worst_endpoint min]"
 
+# final verdict
 set failures {}
 if {[llength $unannotated] > 0} {
   set by_level {}

@@ -4,6 +4,7 @@
 # conntrack_partition
 set -euo pipefail
 
+# script arguments
 out=$1
 shift
 netlists=""
@@ -25,6 +26,7 @@ rm -f "$out/power_sequence.log"
 
 macros="sim/fakeram_256x128.v sim/fakeram7_256x32.v"
 
+# RTL, or netlists with cell models
 if [ -z "$netlists" ]; then
   packages="rtl/common/conntrack_pkg.sv $(ls rtl/*/*_pkg.sv | grep -v '/conntrack_pkg.sv$')"
   modules=$(ls rtl/common/*.sv rtl/partition/*.sv rtl/top/*.sv | grep -v '_pkg.sv$')

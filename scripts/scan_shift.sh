@@ -10,6 +10,7 @@ partition_chain_file=$4
 shift 4
 mkdir -p "$out"
 
+# netlists and plusargs
 netlists=()
 plusargs=()
 for item in "$@"; do
@@ -42,7 +43,7 @@ if [ "$block" = conntrack_top ] && ! grep -q "^module conntrack_partition" "${ne
   plusargs+=("+partition_chain_length=$(awk '{sum += $4} END {print sum + 0}' "$partition_chain_file")")
 fi
 
-# cell models from the Liberty functions, unless hand-written in sim/cells
+# cell models from Liberty functions
 libs=()
 for group in AO OA SIMPLE INVBUF SEQ; do
   for vt in LVT RVT SLVT; do
@@ -53,7 +54,7 @@ own_cells=$(basename -a -s .v sim/cells/*.v | tr '\n' ' ')
 yosys -q -p "$(printf 'read_liberty -ignore_miss_func %s; ' "${libs[@]}") delete $own_cells; write_verilog -noattr $out/cells.v" \
   > "$out/cells.log" 2>&1 || { tail -5 "$out/cells.log"; exit 1; }
 
-# physical-only cells have no function and get empty modules
+# empty modules for physical-only cells
 defined=$(cat "$out/cells.v" sim/cells/*.v sim/fakeram_256x128.v sim/fakeram7_256x32.v "${models[@]}" "${netlists[@]}" \
   | awk '$1 == "module" {sub(/\(.*/, "", $2); print $2}' | sort -u)
 used=$(awk '/^ [A-Za-z][A-Za-z0-9_]* +[^ ]+ +\(/ {print $1}' "${netlists[@]}" | sort -u)

@@ -9,6 +9,7 @@ UNIT is the report's time unit, ps (OpenROAD on ASAP7, the default) or ns
 import re
 import sys
 
+# worst setup and hold paths
 report, title = sys.argv[1], sys.argv[2]
 unit = sys.argv[3] if len(sys.argv) > 3 else "ps"
 if unit not in ("ps", "ns"):

@@ -27,9 +27,10 @@ if {$level eq "conntrack_top"} {
 link_design $level
 set block [ord::get_db_block]
 
-# domains and strategies, through OpenROAD's own reader
+# domains and strategies from OpenROAD's reader
 read_upf -file upf/${level}_domains.upf
 
+# domain elements exist
 set domain_elements [dict create]
 foreach domain [$block getPowerDomains] {
   dict set domain_elements [$domain getName] [$domain getElements]
@@ -65,7 +66,7 @@ foreach strategy [$block getIsolations] {
   }
 }
 
-# the net behind the buffers that placement puts on a clamp enable
+# clamp enable behind placement buffers
 proc unbuffered {net} {
   for {set depth 0} {$depth < 16} {incr depth} {
     set driver ""
@@ -136,6 +137,7 @@ proc check_partition {domain element signals} {
   puts "$element: $bits output bits leave the partition, clamps by enable: $clamps"
 }
 
+# partition outputs of every domain
 if {$level eq "conntrack_top"} {
   foreach {domain elements} $domain_elements {
     if {[lsearch -exact $elements "."] >= 0} {

@@ -54,7 +54,6 @@ foreach partition {0 1 2 3 4 5 6 7} {
 }
 
 # power state table
-# the eight partitions share VDD_TRK, so they switch together
 add_port_state VDD -state {ON 0.63 0.70 0.77}
 add_port_state VDD_TRK -state {ON 0.63 0.70 0.77} -state {OFF off}
 add_port_state VSS -state {GROUND 0.0}

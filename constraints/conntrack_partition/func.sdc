@@ -7,7 +7,7 @@ set_clock_uncertainty -hold 8 [get_clocks clk_core]
 
 # scan controls inactive
 set_case_analysis 0 [get_ports scan_en]
-# clock gates and resets from the logic
+# gates and resets from logic
 set_case_analysis 0 [get_ports test_mode]
 
 source [file join [file dirname [info script]] interfaces.sdc]

@@ -12,6 +12,7 @@ foreach master $macro_masters {
   }
 }
 
+# register tree
 clock_tree_synthesis -root_buf BUFx12_ASAP7_75t_L -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L} \
   -sink_clustering_enable -repair_clock_nets
 
@@ -109,6 +110,7 @@ proc insert_split_buffer {loads master x y} {
   incr split_index
 }
 
+# split passes, up to six
 set_propagated_clock [all_clocks]
 for {set pass 1} {$pass <= 6} {incr pass} {
   estimate_parasitics -placement

@@ -11,6 +11,7 @@ foreach corner {slow fast} {
 }
 report_corners 6_eco_start
 
+# cells as routed
 set block [ord::get_db_block]
 remove_fillers
 set before {}
@@ -36,6 +37,7 @@ retime
 set rewired_nets [split_slow_clock_nets 63.2]
 retime
 
+# timing repair
 repair_design
 # no buffer removal: merging the routes of two nets fails on the routed database (GRT-0703)
 repair_timing -setup -setup_margin 20 -skip_buffer_removal
@@ -50,6 +52,7 @@ trim_hold_buffers 20.0 15.0
 # legal places for changed cells
 place_changed_cells $before
 
+# fill and decap
 set fill_cells {}
 foreach flavour {L R SL} {
   foreach cell {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {

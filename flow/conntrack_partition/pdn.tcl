@@ -1,4 +1,4 @@
-# VDD_TRK is the switched rail of the top's power intent
+# supplies, named as in the top
 add_global_connection -net VDD_TRK -inst_pattern .* -pin_pattern {^VDD$} -power
 add_global_connection -net VSS -inst_pattern .* -pin_pattern {^VSS$} -ground
 global_connect

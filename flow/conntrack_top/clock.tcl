@@ -1,6 +1,7 @@
 set_wire_rc -clock -layer M5
 set block [ord::get_db_block]
 set db [ord::get_db]
+# buffer masters
 set trunk_buffer [$db findMaster BUFx12_ASAP7_75t_L]
 set tap_buffer [$db findMaster BUFx16f_ASAP7_75t_L]
 set leaf_tap_buffer [$db findMaster BUFx24_ASAP7_75t_L]
@@ -30,6 +31,7 @@ if {[llength $partition_gates] != 8 || $clock_port eq ""} {
 lassign [$clock_port getFirstPinLocation] found port_x port_y
 lassign [core_box] core_left core_bottom core_right core_top
 
+# netlist helpers
 proc place_at {inst x y} {
   $inst setLocation [dbu $x] [dbu $y]
   $inst setPlacementStatus PLACED
@@ -76,7 +78,7 @@ proc move_terms {terms net} {
   }
 }
 
-# terms in groups of at most count within span, split at the median of the longer side
+# clusters by median split
 proc clusters {terms count span} {
   if {[llength $terms] == 0} {
     return {}
@@ -112,7 +114,7 @@ proc centroid {terms} {
   return [list [expr {$sum_x / [llength $terms]}] [expr {$sum_y / [llength $terms]}]]
 }
 
-# a buffer at each cluster's centre, fed by net; returns the buffers' inputs
+# a buffer for each cluster
 set local_count 0
 proc buffer_clusters {master net terms count span} {
   global local_count
@@ -206,7 +208,7 @@ foreach term [sink_terms $clock_net] {
   dict lappend leaf_loads $side,[nearest_leaf [term_x $term]] $term
 }
 
-# trunk stages of at most 110 um
+# trunk stages, 110 um at most
 set stage_limit 110.0
 set trunk_nets {}
 proc chain {name from_net x0 y0 x1 y1} {
@@ -301,6 +303,7 @@ dict for {key terms} $leaf_loads {
     }
   }
   set head_terms {}
+  # other registers get drivers in runs of 10, each behind a pad (clktap_*) in place of a clock gate
   if {[llength $register_terms] > 0} {
     set leaf_inputs [buffer_clusters $leaf_buffer $clock_net $register_terms 14 40.0]
     set run 0
@@ -352,6 +355,7 @@ dict for {key terms} $leaf_loads {
     move_terms $cluster [output_net $tap]
   }
 }
+# partition gates as group heads
 foreach gate $partition_gates {
   lappend group_heads [$gate getName]
 }
@@ -382,6 +386,7 @@ foreach net [concat $trunk_nets [dict values $leaf_nets]] {
   $net setNonDefaultRule [$block findNonDefaultRule clock_trunk]
 }
 
+# hclk tree
 set hclk_net [[$block findBTerm hclk] getNet]
 clock_tree_synthesis -clk_nets [list [$hclk_net getName]] -root_buf BUFx12_ASAP7_75t_L \
   -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L} -sink_clustering_enable
@@ -514,6 +519,7 @@ proc pad {head count} {
   }
   $term connect $net
 }
+# tree as built
 set_propagated_clock [all_clocks]
 set arrivals [group_arrivals]
 report_groups "built" $arrivals
@@ -521,6 +527,7 @@ set order [lsort -real -stride 2 -index 1 $arrivals]
 foreach {group arrival} [concat [lrange $order 0 9] [lrange $order end-9 end]] {
   puts [format "clock: built, %-40s %6d registers at %.1f ps" $group [llength [dict get $group_pins $group]] $arrival]
 }
+# diagnosis run, then exit
 if {[info exists ::env(CLOCK_DIAGNOSE)]} {
   set strip_order {}
   foreach {group arrival} $order {

@@ -17,6 +17,7 @@ if {[info exists ::env(GROUTE)]} {
 set block [ord::get_db_block]
 proc um {dbu} { return [ord::dbu_to_microns $dbu] }
 
+# a partition's registers count at its pin plus the slow view's latency
 set channel [open [lindex [block_libs SS] 0]]
 set view [read $channel]
 close $channel
@@ -79,7 +80,7 @@ proc pad_delay {net} {
 
 lassign [core_box] core_left core_bottom core_right core_top
 set middle [expr {($core_bottom + $core_top) / 2.0}]
-# port registers, without the scan, reset and power controls, which are not functional paths
+# port registers, controls aside
 proc is_register {inst} {
   return [regexp {^(SDF|DFF)} [[$inst getMaster] getName]]
 }
@@ -125,6 +126,7 @@ foreach direction {forward backward} {
   }
 }
 puts "clock_groups: [dict size $port_pins] port registers"
+# arrivals by group
 set groups [dict create]
 set pads {}
 set pad_delays {}

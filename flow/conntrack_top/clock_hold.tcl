@@ -31,7 +31,7 @@ proc hold_clock_network {} {
     [dict size $::watched_clock_cells] clock gates watched"
 }
 
-# releases the held cells, fails if one changed, and gives watched gates their masters back
+# release after a repair
 proc release_clock_network {} {
   set block [ord::get_db_block]
   set changed 0

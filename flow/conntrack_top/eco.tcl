@@ -14,6 +14,7 @@ foreach corner {slow fast} {
 }
 report_corners 6_eco_start
 
+# cells as routed
 set block [ord::get_db_block]
 remove_fillers
 set before {}
@@ -39,7 +40,7 @@ proc remove_gate_pad {partition_name} {
   global rewired_nets
   set block [ord::get_db_block]
   set pin_net [[[$block findInst $partition_name] findITerm clk_core] getNet]
-  # back from the pin to the clock gate
+  # walk back to the clock gate
   set inst [[$pin_net getFirstOutput] getInst]
   for {set depth 0} {![string match ICG* [[$inst getMaster] getName]]} {incr depth} {
     if {$depth == 200} {
@@ -61,6 +62,7 @@ proc remove_gate_pad {partition_name} {
   dict set rewired_nets [$feed getName] $feed
   return 1
 }
+# pad removal
 set removed 0
 for {set round 0} {1} {incr round} {
   set arrivals [partition_clock_arrivals]
@@ -111,6 +113,7 @@ foreach kind {min max} {
 set partition_latency [expr {[tcl::mathop::+ {*}$view_latencies] / 4.0}]
 unset view
 
+# partition clock gates
 set partition_gate_names {}
 foreach partition [instances_of_master conntrack_partition] {
   set pin_net [[$partition findITerm clk_core] getNet]
@@ -218,7 +221,7 @@ proc group_feed {group} {
     }
   }
 }
-# pads ahead of a head, nearest first
+# pads ahead of a head
 proc head_pads {head_name} {
   set pads {}
   set inst [[ord::get_db_block] findInst $head_name]
@@ -290,7 +293,7 @@ proc feed_median {feed arrivals} {
   return [median [lmap group [dict get $feed_groups $feed] {dict get $arrivals $group}]]
 }
 
-# strip feeds, one per strip in each quarter
+# strip feeds of the groups
 set feed_groups [dict create]
 dict for {group pins} $group_pins {
   set feed [group_feed $group]
@@ -301,6 +304,7 @@ dict for {group pins} $group_pins {
 }
 puts "eco: [dict size $feed_groups] strip feeds"
 
+# target and first arrivals
 set target [partition_target]
 set arrivals [strip_group_arrivals]
 report_strips "before" $arrivals $target
@@ -325,6 +329,7 @@ if {$step < 5.0} {
   error "eco: a pad's step of [format %.1f $step] ps is too small to balance by"
 }
 set feed_shift($widest) [expr {$feed_shift($widest) - ($after_median - $before_median)}]
+# feed pads
 dict for {feed groups} $feed_groups {
   set count [expr {int(round($feed_shift($feed) / $step))}]
   for {set index 0} {$index < abs($count)} {incr index} {
@@ -337,6 +342,7 @@ dict for {feed groups} $feed_groups {
   }
   puts "eco: $count pads at $feed"
 }
+# group pads, up to three rounds
 for {set round 0} {$round < 3} {incr round} {
   retime
   set target [partition_target]
@@ -361,7 +367,7 @@ retime
 set arrivals [strip_group_arrivals]
 set target [partition_target]
 report_strips "balanced" $arrivals $target
-# groups with no pad left count too
+# groups without pads count too
 set off_groups [dict filter $arrivals script {group arrival} {expr {round(($target - $arrival) / $step) != 0}}]
 if {[dict size $off_groups]} {
   error [format "eco: %d groups lie over half a pad (%.1f ps) from the target of %.1f ps after the rounds" \
@@ -395,6 +401,7 @@ release_clock_network
 # legal places for changed cells
 place_changed_cells $before
 
+# fill and decap
 set fill_cells {}
 foreach flavour {L R SL} {
   foreach cell {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {

@@ -155,7 +155,7 @@ proc net_sources {net} {
   return $sources_of($net)
 }
 
-# the one unit among items of a kind
+# single unit of a kind
 proc single_unit {items kinds} {
   set units {}
   foreach item $items {
@@ -307,6 +307,7 @@ proc assign_units {fenced_units growing_units} {
   }
 }
 
+# units and their areas
 assign_units {evict control} {evict}
 set block [ord::get_db_block]
 array unset unit_members
@@ -410,6 +411,7 @@ set bump_columns {}
 for {set column 0} {$column < 32} {incr column} {
   lappend bump_columns [expr {35.0 + 50.0 * $column}]
 }
+# strip bumps
 set bumps {}
 set index 0
 foreach x $bump_columns {
@@ -417,6 +419,7 @@ foreach x $bump_columns {
   lappend bumps [list $strip_net $x [lindex $bump_rows 0]] [list $strip_net $x [lindex $bump_rows 4]]
   incr index
 }
+# partition bumps
 foreach partition $partitions {
   set box [$partition getBBox]
   set left [ord::dbu_to_microns [$box xMin]]
@@ -442,6 +445,7 @@ foreach partition $partitions {
   }
 }
 puts "floorplan: [llength $bumps] bumps, [llength [lsearch -all -index 0 $bumps VDD_TRK]] of them VDD_TRK"
+# bump list
 set stream [open $out_dir/bumps.tsv w]
 puts $stream "net\tx_um\ty_um"
 foreach bump $bumps {

@@ -69,6 +69,7 @@ foreach west [lrange $ordered 0 end-1] east [lrange $ordered 1 end] {
   }
 }
 
+# strip grid vias
 add_pdn_connect -grid strips -layers {M1 M2}
 add_pdn_connect -grid strips -layers {M2 M5}
 add_pdn_connect -grid strips -layers {M5 M6}
@@ -130,6 +131,7 @@ foreach partition $partitions {
 
 pdngen
 
+# M8 blockages lifted
 foreach blockage $channel_blockages {
   odb::dbObstruction_destroy $blockage
 }

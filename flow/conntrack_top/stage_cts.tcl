@@ -10,15 +10,18 @@ set_kit_rc
 apply_dont_use
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock M4-$max_routing_layer
 
+# clock tree
 source flow/$block_dir/clock.tcl
 global_connect
 
+# port budgets against the tree
 set_propagated_clock [all_clocks]
 set ::clock_tree_built 1
 read_flow_constraints
 estimate_parasitics -placement
 report_corners 4_cts_tree
 
+# slew repair and legal placement
 repair_design
 detailed_placement
 check_placement -verbose

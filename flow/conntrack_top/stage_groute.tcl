@@ -6,6 +6,7 @@ load_built_stage $out_dir/4_cts.odb
 # the clock trunk goes on M6 and M7, since with M4 allowed it took the strips' signal layers
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock M6-$max_routing_layer
 
+# global routing
 set_global_routing_layer_adjustment $min_routing_layer-$max_routing_layer 0.25
 global_route -congestion_iterations 100 -congestion_report_file $out_dir/5_groute.congestion.rpt -verbose
 estimate_parasitics -global_routing
@@ -17,6 +18,7 @@ hold_clock_network
 repair_design
 repair_timing -setup -repair_tns 0 -max_iterations 200 -skip_last_gasp
 release_clock_network
+# legal placement, routes updated
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $out_dir/5_groute.congestion.rpt

@@ -14,6 +14,7 @@ filler_placement $fill_cells
 check_placement -verbose
 global_connect
 
+# detailed routing
 detailed_route -output_drc $out_dir/5_route.drc.rpt -output_maze $out_dir/5_route.maze.log \
   -drc_report_iter_step 5 -verbose 1
 set markers 0

@@ -20,6 +20,7 @@ set ::abstract_view 1
 read_flow_constraints
 set_kit_rc
 
+# parasitics
 set spef [file rootname $::env(ABSTRACT_SOURCE)].$code.spef
 if {[file exists $spef]} {
   read_spef $spef
@@ -32,6 +33,7 @@ if {$tree_built} {
 set_clock_latency -source 0 [all_clocks]
 puts "abstract: $corner corner, [expr {$tree_built ? "propagated" : "ideal"}] clocks, setup [format %.1f [sta::worst_slack -max]] hold [format %.1f [sta::worst_slack -min]]"
 
+# timing model and abstract LEF
 file mkdir $out_dir/abstract
 write_timing_model -library_name ${design}_$code -cell_name $design $out_dir/abstract/${design}_$code.lib
 if {$corner eq "slow"} {

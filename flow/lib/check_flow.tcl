@@ -10,6 +10,7 @@ proc pass {item text} {
   puts "check: pass $item: $text"
 }
 
+# database under check
 load_stage $::env(CHECK_ODB) slow
 if {[info exists ::env(CHECK_EDIT)]} {
   source $::env(CHECK_EDIT)
@@ -84,6 +85,7 @@ proc excused_by_held_gates {pin_name shift_mode} {
   return 1
 }
 
+# unconstrained endpoints
 set scan_enables [get_pins -quiet -of_objects [get_cells -quiet -filter "ref_name =~ SDFH*" *] -filter "lib_pin_name == SE"]
 set shift_mode [expr {[llength $scan_enables] && [sta::pin_sim_logic_value [lindex $scan_enables 0]] eq "1"}]
 collect_held_gates

@@ -8,6 +8,7 @@ set_kit_rc
 apply_dont_use
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock M4-$max_routing_layer
 
+# clock tree
 source flow/$block_dir/clock.tcl
 global_connect
 
@@ -18,6 +19,7 @@ read_flow_constraints
 estimate_parasitics -placement
 report_corners 4_cts_tree
 
+# repairs on the tree
 repair_design
 repair_timing -setup
 
@@ -29,6 +31,7 @@ detailed_placement
 check_placement -verbose
 global_connect
 
+# stage reports
 estimate_parasitics -placement
 report_stage_timing 4_cts
 report_corners 4_cts

@@ -6,12 +6,14 @@ set_kit_rc
 apply_dont_use
 set_routing_layers -signal $min_routing_layer-$max_routing_layer
 
+# tie cells and repairs
 repair_tie_fanout TIELOx1_ASAP7_75t_L/L
 repair_tie_fanout TIEHIx1_ASAP7_75t_L/H
 estimate_parasitics -placement
 repair_design
 repair_timing -setup
 
+# legal placement
 detailed_placement
 optimize_mirroring
 check_placement -verbose

@@ -282,8 +282,7 @@ proc eco_detailed_route {drc_report log_file} {
   }
 }
 
-# hold cells on setup-critical paths get the fastest hold cell that keeps the hold margin; returns
-# the cells whose master changed
+# faster hold cells on setup paths
 proc trim_hold_buffers {setup_margin hold_margin} {
   set candidates {}
   foreach size {1 2 3 4} {

@@ -12,6 +12,7 @@ global_placement -skip_io -density $place_density
 set chains [scan_stitch $scan_chains $scan_avoid_last]
 write_chain_report $out_dir/scan_chains.txt $chains
 
+# timing-driven placement
 remove_buffers
 buffer_ports
 global_placement -density $place_density -timing_driven {*}$place_options -pad_left 1 -pad_right 1

@@ -3,13 +3,14 @@ source flow/lib/built.tcl
 
 load_built_stage $out_dir/5_groute.odb
 
-# repair once more on the final global routes
+# repair on the final global routes
 estimate_parasitics -global_routing
 report_corners 5_route_start
 repair_timing -setup -setup_margin 15
 unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_R]
 repair_timing -hold -hold_margin 15 -max_buffer_percent 30
 apply_dont_use
+# legal placement, routes updated
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $out_dir/5_route.congestion.rpt
@@ -28,6 +29,7 @@ filler_placement $fill_cells
 check_placement -verbose
 global_connect
 
+# detailed routing
 detailed_route -output_drc $out_dir/5_route.drc.rpt -output_maze $out_dir/5_route.maze.log \
   -drc_report_iter_step 5 -verbose 1
 set markers 0

@@ -26,7 +26,7 @@ proc scan_replace_flops {scan_enable} {
     [$scan_inst findITerm SE] connect $enable_net
   }
 
-  # clock gates open during shift
+  # clock gates open during shift; synthesis tied their SE low
   set tie_nets {}
   foreach inst [$block getInsts] {
     if {![string match ICG* [[$inst getMaster] getName]]} continue
@@ -120,7 +120,7 @@ proc port_location {name} {
   error "scan: port $name is not placed"
 }
 
-# snake along the long side; an even band count returns to the start side
+# snake order along the long side
 proc order_by_location {insts start} {
   set core [[ord::get_db_block] getCoreArea]
   set width [expr {[$core xMax] - [$core xMin]}]
@@ -217,7 +217,7 @@ proc matches_any {name patterns} {
   return 0
 }
 
-# spare QN net for the chain
+# an unloaded QN gets its own net
 proc output_net {inst} {
   set term [$inst findITerm QN]
   set net [$term getNet]

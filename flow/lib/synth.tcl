@@ -5,6 +5,7 @@ source flow/$::env(BLOCK)/setup.tcl
 set out_dir $::env(OUT_DIR)
 file mkdir $out_dir
 
+# cell arguments
 set slow_libs [kit_libs SS]
 set dont_use_args {}
 foreach cell $dont_use_cells {
@@ -20,6 +21,7 @@ foreach lib $slow_libs {
   read_liberty -overwrite -setattr liberty_cell -lib $lib
 }
 
+# elaboration
 set slang_args [list -D SYNTHESIS --top $design --ignore-assertions]
 foreach module $black_boxes {
   lappend slang_args --blackboxed-module $module
@@ -28,6 +30,7 @@ read_slang {*}$slang_args {*}$rtl_files
 setattr -unset init
 hierarchy -check -top $design
 
+# generic synthesis
 synth -flatten -top $design -noabc
 opt_clean -purge
 
@@ -38,9 +41,11 @@ yosys rename -wire {t:$_*DFF*}
 # clock gates, SE low until scan
 clockgate -pos ICGx1_ASAP7_75t_R ENA:CLK:GCLK -tie_lo SE -min_net_size $clock_gate_min_flops
 
+# flop mapping
 dfflibmap -liberty $lib_dir/asap7sc7p5t_SEQ_LVT_SS_nldm_220123.lib {*}$dont_use_args
 opt
 
+# abc against the clock period
 set constraint_file $out_dir/abc.constr
 set channel [open $constraint_file w]
 puts $channel "set_driving_cell BUFx2_ASAP7_75t_L"
@@ -61,9 +66,11 @@ foreach module $black_boxes {
   }
 }
 
+# ties and port buffers
 hilomap -singleton -hicell TIEHIx1_ASAP7_75t_L H -locell TIELOx1_ASAP7_75t_L L
 insbuf -buf BUFx2_ASAP7_75t_L A Y
 
+# reports and netlist
 tee -o $out_dir/synth_check.txt check -assert -mapped
 tee -o $out_dir/synth_stat.txt stat {*}$liberty_args
 write_verilog -noattr -noexpr -nohex -nodec $out_dir/1_synth.v

@@ -30,7 +30,7 @@ foreach name $trimmed {
   replace_cell [get_cells $name] [lindex [dict get $before $name] 0]
 }
 
-# incremental route of the final edits
+# the incremental router sees only the final edits
 remove_fillers
 global_route -start_incremental
 dict for {name master} $chosen {
@@ -38,7 +38,7 @@ dict for {name master} $chosen {
 }
 read_extracted
 
-# setup paths still short are sized in place, without new buffers
+# sizing only, no new buffers
 repair_timing -setup -setup_margin 5 -skip_buffering -skip_gate_cloning -skip_buffer_removal -max_iterations 100
 puts [format "trim: setup at the slow corner %.1f ps after sizing" [sta::worst_slack -max -corner slow]]
 
@@ -46,6 +46,7 @@ unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_R]
 repair_timing -hold -hold_margin 10 -max_buffer_percent 2
 apply_dont_use
 
+# changed cells placed and routed
 place_changed_cells $before
 
 set changed_nets {}
@@ -68,6 +69,7 @@ dict for {name net} $changed_nets {
 puts "trim: [dict size $changed_nets] nets of changed cells routed again"
 global_route -end_incremental
 
+# fill and decap
 set fill_cells {}
 foreach flavour {L R SL} {
   foreach cell {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
