@@ -103,7 +103,7 @@ begin
   return sub(a, b) >= 1 & sub(a, b) <= HALF - 1;
 end;
 
--- windows on the abstract window
+-- windows over the abstract window
 
 function seq_ok(s: side_t; sg: segment_t): boolean;
 begin
