@@ -41,7 +41,7 @@ package conntrack_pkg;
   localparam int FLAG_RST = 2;
   localparam int FLAG_ACK = 4;
 
-  // request to a partition
+  // request to a partition, without the fields that no check uses
   typedef struct packed {
     logic        wscale_valid;
     logic [3:0]  wscale;

@@ -316,7 +316,7 @@ module domain_control
   );
 
   // test mode forces the domain powered, open, clocked and out of reset, so that scan data in the
-  // sequencer never reaches the regulator or the partitions (the resets inside reset_domain)
+  // sequencer never reaches the regulator or the partitions; the resets are forced in reset_domain
   assign pwr_trk_en       = regulator_enable | test_mode;
   assign clamp_open       = partition_clamp_open | test_mode;
   assign trk_clock_enable = clock_enable | test_mode;
