@@ -11,20 +11,19 @@ TOP_OUT := build/top
 PARTITION_MODES := func scan_shift
 TOP_MODES := func_on func_off scan_shift
 
-# The partition's views for the top come from its routed database once that
-# exists, with the extracted parasitics of each view's corner.
+# the partition's views come from its routed database once that exists
 PARTITION_ABSTRACT_SOURCE ?= $(PARTITION_OUT)/$(if $(wildcard $(PARTITION_OUT)/6_final.odb),6_final,3_dplace).odb
 abstract_spef = $(filter %/6_final.$(2).spef,$(basename $(1)).$(2).spef)
 PARTITION_ABSTRACT := $(PARTITION_OUT)/abstract
 PARTITION_VIEWS := $(PARTITION_ABSTRACT)/conntrack_partition.lef \
   $(foreach corner,SS TT FF,$(PARTITION_ABSTRACT)/conntrack_partition_$(corner).lib)
 
+# shared stage inputs
 FLOW_LIBRARY := flow/lib/kit.tcl flow/lib/common.tcl
 CHECK_SCRIPTS := flow/lib/check_flow.tcl scripts/check_floorplan.tcl scripts/check_vt_share.tcl
 
-# A stage reruns when the content of its scripts or sources changes, not their
-# dates: each stamp holds the hashes of its inputs and is rewritten only when
-# they differ. Outputs of earlier stages are ordinary make dependencies.
+# a stamp holds the hashes of a stage's scripts and sources, so a stage reruns when their content
+# changes, not their dates
 define content_stamp
 	@mkdir -p $(@D)
 	@sha1sum $(filter-out FORCE,$^) > $@.next
@@ -40,11 +39,12 @@ define run_openroad
 	  { tail -40 $(2)/logs/$(4).log; false; }
 endef
 
-# a block's own script for a stage where it has one, else the library's
+# own stage script, else the library's
 stage_script = $(firstword $(wildcard flow/$(1)/stage_$(2).tcl) flow/lib/$(2).tcl)
 
 # $(call block_rules,block,out,prefix,picture aspect,block lefs,block layouts)
 define block_rules
+# synthesis
 $(2)/synth.stamp: designs/$(1).json $$(shell python3 scripts/design_files.py designs/$(1).json) \
   flow/lib/kit.tcl flow/lib/synth.tcl flow/$(1)/setup.tcl FORCE
 	$$(content_stamp)
@@ -55,6 +55,7 @@ $(2)/1_synth.v: $(2)/synth.stamp
 	@BLOCK=$(1) OUT_DIR=$(2) timeout $(FLOW_TIMEOUT) yosys -c flow/lib/synth.tcl > $(2)/logs/synth.log 2>&1 || \
 	  { tail -40 $(2)/logs/synth.log; false; }
 
+# floorplan
 $(2)/floorplan.stamp: $(FLOW_LIBRARY) flow/lib/floorplan.tcl flow/lib/scan.tcl flow/lib/pins.tcl flow/lib/power.tcl \
   flow/$(1)/setup.tcl flow/$(1)/floorplan.tcl flow/$(1)/pdn.tcl FORCE
 	$$(content_stamp)
@@ -62,6 +63,7 @@ $(2)/floorplan.stamp: $(FLOW_LIBRARY) flow/lib/floorplan.tcl flow/lib/scan.tcl f
 $(2)/2_floorplan.odb: $(2)/1_synth.v $(2)/floorplan.stamp
 	$$(call run_openroad,$(1),$(2),flow/lib/floorplan.tcl,floorplan)
 
+# global placement
 $(2)/place.stamp: $(FLOW_LIBRARY) flow/lib/place.tcl flow/lib/scan.tcl flow/$(1)/setup.tcl \
   $$(wildcard constraints/$(1)/*.sdc) FORCE
 	$$(content_stamp)
@@ -69,6 +71,7 @@ $(2)/place.stamp: $(FLOW_LIBRARY) flow/lib/place.tcl flow/lib/scan.tcl flow/$(1)
 $(2)/3_place.odb: $(2)/2_floorplan.odb $(2)/place.stamp
 	$$(call run_openroad,$(1),$(2),flow/lib/place.tcl,place)
 
+# detailed placement
 $(2)/dplace.stamp: $(FLOW_LIBRARY) flow/lib/dplace.tcl flow/$(1)/setup.tcl \
   $$(wildcard constraints/$(1)/*.sdc) FORCE
 	$$(content_stamp)
@@ -76,6 +79,7 @@ $(2)/dplace.stamp: $(FLOW_LIBRARY) flow/lib/dplace.tcl flow/$(1)/setup.tcl \
 $(2)/3_dplace.odb: $(2)/3_place.odb $(2)/dplace.stamp
 	$$(call run_openroad,$(1),$(2),flow/lib/dplace.tcl,dplace)
 
+# clock tree
 $(2)/cts.stamp: $(FLOW_LIBRARY) flow/lib/built.tcl $$(call stage_script,$(1),cts) flow/lib/scan.tcl flow/$(1)/setup.tcl \
   flow/$(1)/clock.tcl $$(wildcard constraints/$(1)/*.sdc) $(patsubst %.lef,%_SS.lib,$(5)) FORCE
 	$$(content_stamp)
@@ -83,6 +87,7 @@ $(2)/cts.stamp: $(FLOW_LIBRARY) flow/lib/built.tcl $$(call stage_script,$(1),cts
 $(2)/4_cts.odb: $(2)/3_dplace.odb $(2)/cts.stamp
 	$$(call run_openroad,$(1),$(2),$$(call stage_script,$(1),cts),cts)
 
+# global routing
 $(2)/groute.stamp: $(FLOW_LIBRARY) flow/lib/built.tcl $$(call stage_script,$(1),groute) flow/$(1)/setup.tcl \
   $$(wildcard flow/$(1)/route.tcl) $$(wildcard flow/$(1)/clock_hold.tcl) $$(wildcard constraints/$(1)/*.sdc) FORCE
 	$$(content_stamp)
@@ -90,6 +95,7 @@ $(2)/groute.stamp: $(FLOW_LIBRARY) flow/lib/built.tcl $$(call stage_script,$(1),
 $(2)/5_groute.odb: $(2)/4_cts.odb $(2)/groute.stamp
 	$$(call run_openroad,$(1),$(2),$$(call stage_script,$(1),groute),groute)
 
+# detailed routing
 $(2)/route.stamp: $(FLOW_LIBRARY) flow/lib/built.tcl $$(call stage_script,$(1),route) flow/$(1)/setup.tcl \
   $$(wildcard flow/$(1)/route.tcl) $$(wildcard constraints/$(1)/*.sdc) FORCE
 	$$(content_stamp)
@@ -97,6 +103,7 @@ $(2)/route.stamp: $(FLOW_LIBRARY) flow/lib/built.tcl $$(call stage_script,$(1),r
 $(2)/5_route.odb: $(2)/5_groute.odb $(2)/route.stamp
 	$$(call run_openroad,$(1),$(2),$$(call stage_script,$(1),route),route)
 
+# extraction
 $(2)/spef.stamp: $(FLOW_LIBRARY) flow/lib/built.tcl flow/lib/spef.tcl flow/$(1)/setup.tcl \
   $$(wildcard constraints/$(1)/*.sdc) FORCE
 	$$(content_stamp)
@@ -104,7 +111,7 @@ $(2)/spef.stamp: $(FLOW_LIBRARY) flow/lib/built.tcl flow/lib/spef.tcl flow/$(1)/
 $(2)/5_route.SS.spef $(2)/5_route.TT.spef $(2)/5_route.FF.spef &: $(2)/5_route.odb $(2)/spef.stamp
 	$$(call run_openroad,$(1),$(2),flow/lib/spef.tcl,spef_5_route,SPEF_STAGE=5_route)
 
-# the block's own repair on the routed database, with its extracted parasitics
+# routed-database repair
 $(2)/eco.stamp: $(FLOW_LIBRARY) flow/lib/built.tcl flow/lib/eco_cells.tcl flow/$(1)/eco.tcl flow/$(1)/setup.tcl \
   $$(wildcard flow/$(1)/clock_hold.tcl) \
   $$(wildcard constraints/$(1)/*.sdc) FORCE
@@ -113,7 +120,7 @@ $(2)/eco.stamp: $(FLOW_LIBRARY) flow/lib/built.tcl flow/lib/eco_cells.tcl flow/$
 $(2)/6_eco.odb: $(2)/5_route.odb $(2)/5_route.SS.spef $(2)/eco.stamp
 	$$(call run_openroad,$(1),$(2),flow/$(1)/eco.tcl,eco)
 
-# hold cells on setup-critical paths, on the repaired layout's own extraction
+# repaired extraction and hold trim
 $(2)/6_eco.SS.spef $(2)/6_eco.TT.spef $(2)/6_eco.FF.spef &: $(2)/6_eco.odb $(2)/spef.stamp
 	$$(call run_openroad,$(1),$(2),flow/lib/spef.tcl,spef_6_eco,SPEF_STAGE=6_eco)
 
@@ -124,6 +131,7 @@ $(2)/trim.stamp: $(FLOW_LIBRARY) flow/lib/built.tcl flow/lib/eco_cells.tcl flow/
 $(2)/6_trim.odb: $(2)/6_eco.odb $(2)/6_eco.SS.spef $(2)/trim.stamp
 	$$(call run_openroad,$(1),$(2),flow/lib/trim.tcl,trim)
 
+# final layout
 $(2)/final.stamp: $(FLOW_LIBRARY) flow/lib/built.tcl flow/lib/final.tcl flow/$(1)/setup.tcl \
   $$(wildcard constraints/$(1)/*.sdc) FORCE
 	$$(content_stamp)
@@ -134,6 +142,7 @@ $(2)/6_final.odb $(2)/6_final.def $(2)/6_final.v &: $(2)/6_trim.odb $(2)/final.s
 $(2)/6_final.SS.spef $(2)/6_final.TT.spef $(2)/6_final.FF.spef &: $(2)/6_final.odb $(2)/spef.stamp
 	$$(call run_openroad,$(1),$(2),flow/lib/spef.tcl,spef_6_final,SPEF_STAGE=6_final)
 
+# GDS from the DEF
 $(2)/gds.stamp: flow/lib/kit.tcl flow/lib/gds.py FORCE
 	$$(content_stamp)
 
@@ -145,6 +154,7 @@ $(2)/6_final.gds: $(2)/6_final.def $(2)/gds.stamp $(6)
 $(2)/6_final.png: $(2)/6_final.odb scripts/layout_picture.sh scripts/layout_picture.py
 	scripts/layout_picture.sh $(2)/6_final.odb $$@ 1200 $(4) $(5)
 
+# stage targets
 $(3)-synth: $(2)/1_synth.v
 $(3)-floorplan: $(2)/2_floorplan.odb
 $(3)-place: $(2)/3_place.odb
@@ -162,22 +172,17 @@ $(eval $(call block_rules,conntrack_partition,$(PARTITION_OUT),partition,0.84))
 $(eval $(call block_rules,conntrack_top,$(TOP_OUT),top,0.17,$(PARTITION_ABSTRACT)/conntrack_partition.lef,\
   $(PARTITION_OUT)/6_final.gds))
 
-# the top reads the partition as a hardened block
+# partition as a hardened block
 $(TOP_OUT)/2_floorplan.odb: $(PARTITION_VIEWS)
 
-# The top's detailed routing, in its own stage and in the repair, runs alone
-# on the machine, on 14 threads (runs repeat exactly only at one count).
-# Each took over an hour on top-10 (8 threads), past the stage time-out.
+# the top's detailed routing runs alone on 14 threads, since on 8 it ran past the time-out (top-10)
 TOP_ROUTE_THREADS ?= 14
 $(TOP_OUT)/5_route.odb $(TOP_OUT)/6_eco.odb: private FLOW_THREADS := $(TOP_ROUTE_THREADS)
 $(TOP_OUT)/5_route.odb $(TOP_OUT)/6_eco.odb: private FLOW_TIMEOUT := 10800
 
-# The partition's repair on the routed database took 41 min on partition-5,
-# and its sixth repair (2,423 nets routed again) ran past the hour.
+# the partition's repair on the routed database can run past the hour (partition-5)
 $(PARTITION_OUT)/6_eco.odb: private FLOW_TIMEOUT := 7200
 
-# Timing models and abstract of a level, one corner a session, from
-# constraints without drivers.
 # $(call abstract_rules,block,out,database)
 define abstract_rules
 $(2)/abstract.stamp: $(FLOW_LIBRARY) flow/lib/abstract.tcl flow/$(1)/setup.tcl \
@@ -200,8 +205,7 @@ $(eval $(call abstract_rules,conntrack_top,$(TOP_OUT),$(TOP_OUT)/6_final.odb))
 partition-abstract: $(PARTITION_VIEWS)
 top-abstract: $(TOP_OUT)/abstract/conntrack_top.lef $(foreach corner,SS TT FF,$(TOP_OUT)/abstract/conntrack_top_$(corner).lib)
 
-# Hand-off views of each level, from its final database, in a folder of their
-# own. The UPF keeps its folder, since the top file loads the domains by path.
+# hand-off views; the UPF keeps its folder, since the top file loads the domains by path
 VIEWS_OUT := build/views
 VIEW_CORNERS := SS TT FF
 
@@ -243,7 +247,7 @@ $(VIEWS_OUT)/$(1)/$(1)_%.sdc: $(2)/6_final.odb $(foreach corner,$(VIEW_CORNERS),
 $(VIEWS_OUT)/$(1)/upf/%.upf: upf/%.upf
 	$$(copy_view)
 
-# a view that came out empty fails the level
+# empty views fail
 views-$(4): $$($(4)_VIEWS)
 	@for view in $$^; do test -s $$$$view || { echo "view $$$$view is empty"; exit 1; }; done
 	@ls -l $$^
@@ -254,7 +258,7 @@ $(eval $(call view_rules,conntrack_top,$(TOP_OUT),$(TOP_MODES),top))
 
 views: views-partition views-top
 
-# $(call flow_checks,block,out,database,modes); the first mode also judges the layout
+# $(call flow_checks,block,out,database,modes)
 define flow_checks
 	@for mode in $(4); do \
 	  layout=$$([ $$mode = $(firstword $(4)) ] && echo CHECK_LAYOUT=1); \
@@ -272,7 +276,7 @@ define flow_checks
 	  [ $$status -eq 0 ] || exit 1
 endef
 
-# CI: the partition through placement, its constraints, floorplan and scan
+# CI through placement
 flow-ci: $(PARTITION_OUT)/3_dplace.odb flow-check-cases
 	$(call flow_checks,conntrack_partition,$(PARTITION_OUT),$(PARTITION_OUT)/3_dplace.odb,$(PARTITION_MODES))
 
@@ -280,7 +284,7 @@ flow-checks: $(PARTITION_OUT)/3_dplace.odb $(TOP_OUT)/3_dplace.odb
 	$(call flow_checks,conntrack_partition,$(PARTITION_OUT),$(PARTITION_OUT)/3_dplace.odb,$(PARTITION_MODES))
 	$(call flow_checks,conntrack_top,$(TOP_OUT),$(TOP_OUT)/3_dplace.odb,$(TOP_MODES))
 
-# every own check must fail on its bad case, with the reason it was made for
+# own checks on their bad cases
 CASES := tests/cases/flow
 define expect_failure
 	@echo "bad case $(1): expecting '$(2)'"

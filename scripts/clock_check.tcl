@@ -1,5 +1,6 @@
 source flow/lib/common.tcl
 
+# mode, corner and result lines
 set mode $::env(CLOCK_MODE)
 set corner $::env(CLOCK_CORNER)
 set label "$mode $corner"
@@ -11,8 +12,8 @@ proc fail {text} {
   incr failures
 }
 
-# Clock-pin slew at the typical corner is held to 60 ps, the sign-off limit for
-# ASAP7. The limits of the Liberty and the constraints apply at every corner.
+# clock-pin slew at the typical corner is held to 60 ps, the sign-off limit for ASAP7; the
+# Liberty and SDC limits apply at every corner
 set slew_limits {typical 60}
 if {[info exists ::env(CLOCK_SLEW_LIMITS)]} {
   foreach item $::env(CLOCK_SLEW_LIMITS) {
@@ -21,6 +22,7 @@ if {[info exists ::env(CLOCK_SLEW_LIMITS)]} {
   }
 }
 
+# database, constraints and parasitics
 set sdc [lsearch -inline $sdc_files */$mode.sdc]
 foreach file [concat $::env(CLOCK_ODB) $sdc [expr {[info exists ::env(CLOCK_SPEF)] ? $::env(CLOCK_SPEF) : {}}]] {
   if {$file eq "" || ![file readable $file]} {
@@ -36,7 +38,7 @@ if {[info exists ::env(CLOCK_SPEF)]} {
   read_spef $::env(CLOCK_SPEF)
 } else {
   set_kit_rc
-  # clock wires as the tree builder assumed them
+  # clock wires as the tree assumed
   set_wire_rc -clock -layer M5
   estimate_parasitics -placement
   puts "clock_check: $label: parasitics estimated from placement"
@@ -89,8 +91,8 @@ foreach clock [all_clocks] {
   puts $line
 }
 
-# OpenSTA passes no clock edge through a clock gate whose enable the mode holds
-# at 1, so shift mode reaches only the ungated registers.
+# OpenSTA passes no clock through a clock gate whose enable the mode holds at 1, so shift mode
+# reaches only the ungated registers
 set sinks [llength [all_registers -clock_pins]]
 if {$reached < $sinks} {
   puts "clock_check: $label: [expr {$sinks - $reached}] of $sinks register and macro clock pins reached by no clock"
@@ -126,7 +128,7 @@ if {[llength $over] > 0} {
   fail [format "slew %.1f at %s over the limit of %s (%d pins over)" $slew $name $limit [llength $over]]
 }
 
-# limits of the Liberty and the constraints, on clock network pins only
+# Liberty and SDC limits, clock pins
 sta::redirect_string_begin
 report_check_types -max_slew -violators
 set violations [sta::redirect_string_end]

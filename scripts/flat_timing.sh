@@ -1,9 +1,9 @@
 #!/bin/bash
 # usage: flat_timing.sh OUTDIR TOP_NETLIST PARTITION_NETLIST TOP_SPEF PARTITION_SPEF...
-# CORNER in a parasitics file name stands for the corner's code (SS or FF). One
-# PARTITION_SPEF serves every placement; several are taken one per placement.
+# CORNER in SPEF stands for SS or FF; one PARTITION_SPEF serves every placement
 set -uo pipefail
 
+# script arguments
 out=$1
 top_netlist=$2
 partition_netlist=$3
@@ -16,6 +16,7 @@ mkdir -p "$out"
 summary=$out/summary.txt
 : > "$summary"
 
+# inputs of each corner
 declare -A codes=([slow]=SS [fast]=FF)
 status=0
 for corner in $corners; do
@@ -51,7 +52,7 @@ for corner in $corners; do
   python3 scripts/flat_timing_stitch.py "$top" "$out/boundary_$corner.spef" "${pairs[@]}" \
     > "$out/stitch_$corner.log" 2>&1 || { cat "$out/stitch_$corner.log" | tee -a "$summary"; status=1; continue; }
 
-  # one session for each mode, two at a time
+  # sessions, two at a time
   for mode in $modes; do
     echo "$mode $corner"
   done | xargs -P 2 -L 1 bash -c '

@@ -1,8 +1,6 @@
 #!/bin/bash
 # usage: scan_shift.sh OUTDIR BLOCK CHAIN_FILE PARTITION_CHAIN_FILE NETLIST... [+plusarg...]
-# A NETLIST ending in .odb is written out first, with the edit in SCAN_EDIT if set.
-# At the top, each placement is the partition's chain model unless the
-# partition's netlist is given as well.
+# an .odb NETLIST is written out first, with SCAN_EDIT if set
 set -euo pipefail
 
 out=$1
@@ -12,6 +10,7 @@ partition_chain_file=$4
 shift 4
 mkdir -p "$out"
 
+# netlists and plusargs
 netlists=()
 plusargs=()
 for item in "$@"; do
@@ -29,22 +28,22 @@ for file in "$chain_file" "${netlists[@]}"; do
   test -s "$file" || { echo "scan_shift: FAIL missing input $file"; exit 1; }
 done
 
-# expected chains, and every scan flop of the level on one of them
+# expected chains
 tclsh scripts/scan_shift_chains.tcl "$block" "$chain_file" "$partition_chain_file" > "$out/chains.args"
 chained=$(awk -F= '/^\+level_flops=/ {print $2}' "$out/chains.args")
 flops=$(awk -v top="$block" '$1 == "module" {inside = ($2 == top)} inside && $1 ~ /^SDFH/ {count++} END {print count + 0}' \
   "${netlists[@]}")
 echo "scan_shift: $block has $flops scan flops, its own chains list $chained"
 
-# The partition's own simulation proves its netlist against its chain file, so
-# the top takes each placement's chain from a model of that length by default.
+# the partition's own run proves its netlist against its chain file, so the top takes each
+# placement's chain from a model of that length
 models=()
 if [ "$block" = conntrack_top ] && ! grep -q "^module conntrack_partition" "${netlists[@]}"; then
   models+=(tests/scan_shift/partition_chain_model.sv)
   plusargs+=("+partition_chain_length=$(awk '{sum += $4} END {print sum + 0}' "$partition_chain_file")")
 fi
 
-# cell models from the Liberty functions, unless hand-written in sim/cells
+# cell models from Liberty functions
 libs=()
 for group in AO OA SIMPLE INVBUF SEQ; do
   for vt in LVT RVT SLVT; do
@@ -55,7 +54,7 @@ own_cells=$(basename -a -s .v sim/cells/*.v | tr '\n' ' ')
 yosys -q -p "$(printf 'read_liberty -ignore_miss_func %s; ' "${libs[@]}") delete $own_cells; write_verilog -noattr $out/cells.v" \
   > "$out/cells.log" 2>&1 || { tail -5 "$out/cells.log"; exit 1; }
 
-# physical-only cells have no function and get empty modules
+# empty modules for physical-only cells
 defined=$(cat "$out/cells.v" sim/cells/*.v sim/fakeram_256x128.v sim/fakeram7_256x32.v "${models[@]}" "${netlists[@]}" \
   | awk '$1 == "module" {sub(/\(.*/, "", $2); print $2}' | sort -u)
 used=$(awk '/^ [A-Za-z][A-Za-z0-9_]* +[^ ]+ +\(/ {print $1}' "${netlists[@]}" | sort -u)

@@ -18,8 +18,8 @@ foreach lib [kit_libs TT] {
   read_liberty $lib
 }
 
-# The top is linked flat with the partition netlist, so the nets that leave
-# each partition can be followed to the clamps.
+# the top is linked flat with the partition netlist, so that partition outputs can be followed
+# to the clamps
 read_verilog $::env(PARTITION_NETLIST)
 if {$level eq "conntrack_top"} {
   read_verilog $::env(TOP_NETLIST)
@@ -27,9 +27,10 @@ if {$level eq "conntrack_top"} {
 link_design $level
 set block [ord::get_db_block]
 
-# domains and strategies, through OpenROAD's own reader
+# domains and strategies from OpenROAD's reader
 read_upf -file upf/${level}_domains.upf
 
+# domain elements exist
 set domain_elements [dict create]
 foreach domain [$block getPowerDomains] {
   dict set domain_elements [$domain getName] [$domain getElements]
@@ -65,7 +66,7 @@ foreach strategy [$block getIsolations] {
   }
 }
 
-# the net behind the buffers that placement puts on a clamp enable
+# clamp enable behind placement buffers
 proc unbuffered {net} {
   for {set depth 0} {$depth < 16} {incr depth} {
     set driver ""
@@ -82,10 +83,8 @@ proc unbuffered {net} {
   return [$net getName]
 }
 
-# Every net driven inside a partition and read outside it must reach only the
-# A input of clamp AND gates, whose B input is the enable of one strategy. A
-# buffer before the clamp would sit on the always-on rail with its input
-# floating while the partition is off, so it counts as a missing clamp.
+# a partition output read outside must reach only the A input of clamp AND gates, since a buffer
+# before the clamp floats while the partition is off and counts as a missing clamp
 proc check_partition {domain element signals} {
   global block
   set prefix "$element/"
@@ -138,6 +137,7 @@ proc check_partition {domain element signals} {
   puts "$element: $bits output bits leave the partition, clamps by enable: $clamps"
 }
 
+# partition outputs of every domain
 if {$level eq "conntrack_top"} {
   foreach {domain elements} $domain_elements {
     if {[lsearch -exact $elements "."] >= 0} {
@@ -153,9 +153,8 @@ if {$level eq "conntrack_top"} {
   }
 }
 
-# The full power intent uses supply and state commands that OpenROAD's reader
-# lacks, so a small reader of its own runs it in a safe interpreter and checks
-# that every name is defined before it is used.
+# the full power intent uses commands that OpenROAD's reader lacks, so a small reader runs it in
+# a safe interpreter and checks that every name is defined before use
 source scripts/upf_lint.tcl
 incr errors [upf_lint::check upf/$level.upf]
 

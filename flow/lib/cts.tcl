@@ -8,22 +8,22 @@ set_kit_rc
 apply_dont_use
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock M4-$max_routing_layer
 
+# clock tree
 source flow/$block_dir/clock.tcl
 global_connect
 
-# port budgets follow the tree: the constraints are read again once it is built
+# port budgets against the tree
 set_propagated_clock [all_clocks]
 set ::clock_tree_built 1
 read_flow_constraints
 estimate_parasitics -placement
 report_corners 4_cts_tree
 
+# repairs on the tree
 repair_design
 repair_timing -setup
 
-# Sign-off times one corner a session, and hold inside a block reads 4 to 6 ps
-# worse in flat timing at the top, so hold is repaired with 15 ps to spare.
-# The kit's delay cells, kept out of mapping, serve here.
+# hold is repaired with 15 ps to spare, since it reads 4 to 6 ps worse in flat timing at the top
 unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_R]
 repair_timing -hold -hold_margin 15 -max_buffer_percent 30
 apply_dont_use
@@ -31,6 +31,7 @@ detailed_placement
 check_placement -verbose
 global_connect
 
+# stage reports
 estimate_parasitics -placement
 report_stage_timing 4_cts
 report_corners 4_cts

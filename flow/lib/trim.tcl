@@ -1,8 +1,5 @@
-# Last timing repair, on the repaired layout's own extracted parasitics. The
-# repair before it times the nets that it changes on placement estimates:
-# partition-7's four failing endpoints passed there with 20 ps to spare and
-# came out at -9.5 ps once extracted, and partition-8 came out with one hold
-# miss of -3.6 ps.
+# the last repair times its changes on estimates, so timing is repaired once more on the layout's
+# own extraction (partition-7 came out at -9.5 ps)
 source flow/lib/common.tcl
 source flow/lib/built.tcl
 source flow/lib/eco_cells.tcl
@@ -41,9 +38,7 @@ dict for {name master} $chosen {
 }
 read_extracted
 
-# Setup paths still short on the extraction are sized up in place, without
-# new buffers. Partition-12's repair left one SRAM write-data path at -5.4
-# ps, behind a NOR2x1 of 149 ps at 168 ps of slew.
+# sizing only, no new buffers
 repair_timing -setup -setup_margin 5 -skip_buffering -skip_gate_cloning -skip_buffer_removal -max_iterations 100
 puts [format "trim: setup at the slow corner %.1f ps after sizing" [sta::worst_slack -max -corner slow]]
 
@@ -51,6 +46,7 @@ unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_R]
 repair_timing -hold -hold_margin 10 -max_buffer_percent 2
 apply_dont_use
 
+# changed cells placed and routed
 place_changed_cells $before
 
 set changed_nets {}
@@ -73,6 +69,7 @@ dict for {name net} $changed_nets {
 puts "trim: [dict size $changed_nets] nets of changed cells routed again"
 global_route -end_incremental
 
+# fill and decap
 set fill_cells {}
 foreach flavour {L R SL} {
   foreach cell {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
