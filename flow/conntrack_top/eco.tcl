@@ -308,60 +308,93 @@ puts "eco: [dict size $feed_groups] strip feeds"
 set target [partition_target]
 set arrivals [strip_group_arrivals]
 report_strips "before" $arrivals $target
-# one pad's delay
-set widest {}
-set widest_shift -1e9
-dict for {feed groups} $feed_groups {
-  set feed_shift($feed) [expr {$target - [feed_median $feed $arrivals]}]
-  if {$feed_shift($feed) > $widest_shift} {
-    set widest $feed
-    set widest_shift $feed_shift($feed)
-  }
-}
-set before_median [feed_median $widest $arrivals]
-add_head_pad $widest
-retime
-set arrivals [strip_group_arrivals]
-set after_median [feed_median $widest $arrivals]
-set step [expr {abs($after_median - $before_median)}]
-puts [format "eco: one pad moves %s by %.1f ps" $widest $step]
-if {$step < 5.0} {
-  error "eco: a pad's step of [format %.1f $step] ps is too small to balance by"
-}
-set feed_shift($widest) [expr {$feed_shift($widest) - ($after_median - $before_median)}]
-# feed pads
-dict for {feed groups} $feed_groups {
-  set count [expr {int(round($feed_shift($feed) / $step))}]
-  for {set index 0} {$index < abs($count)} {incr index} {
-    if {$count > 0} {
-      add_head_pad $feed
-    } elseif {![remove_head_pad $feed]} {
-      puts "eco: $feed has no more pads"
-      break
+
+# Pads stacked ahead of one buffer each add more than the first: on run
+# top-19 one pad moved a feed by 7.4 ps and eight more by 218 ps. So every
+# round measures the step of the pads that it changed, and the next round
+# counts by that step.
+proc median_step {moves counts fallback} {
+  set steps {}
+  foreach move $moves count $counts {
+    if {$count != 0 && abs($move / $count) >= 5.0} {
+      lappend steps [expr {abs($move / double($count))}]
     }
   }
-  puts "eco: $count pads at $feed"
+  return [expr {[llength $steps] ? [median $steps] : $fallback}]
 }
-# group pads, up to three rounds
-for {set round 0} {$round < 3} {incr round} {
+
+# feed pads, up to five rounds
+set step 20.0
+dict for {feed groups} $feed_groups {
+  set feed_step($feed) $step
+}
+for {set round 0} {$round < 5} {incr round} {
+  set changed 0
+  dict for {feed groups} $feed_groups {
+    set feed_before($feed) [feed_median $feed $arrivals]
+    set count [expr {int(round(($target - $feed_before($feed)) / $feed_step($feed)))}]
+    set feed_count($feed) 0
+    for {set index 0} {$index < abs($count)} {incr index} {
+      if {$count > 0} {
+        add_head_pad $feed
+      } elseif {![remove_head_pad $feed]} {
+        puts "eco: $feed has no more pads"
+        break
+      }
+      incr feed_count($feed) [expr {$count > 0 ? 1 : -1}]
+      incr changed
+    }
+  }
+  puts "eco: feed round $round, $changed pads added or taken out"
+  if {$changed == 0} break
   retime
   set target [partition_target]
   set arrivals [strip_group_arrivals]
-  report_strips "round $round" $arrivals $target
+  dict for {feed groups} $feed_groups {
+    set feed_step($feed) [median_step [list [expr {[feed_median $feed $arrivals] - $feed_before($feed)}]] \
+      [list $feed_count($feed)] $feed_step($feed)]
+  }
+  report_strips "feed round $round" $arrivals $target
+}
+if {$round == 5} {
+  error "eco: strip feeds still moving after five rounds"
+}
+
+# group pads, up to four rounds, from the feeds' median step
+set step [median [lmap feed [dict keys $feed_groups] {set feed_step($feed)}]]
+for {set round 0} {$round < 4} {incr round} {
   set changed 0
+  set group_before $arrivals
+  set group_count [dict create]
   dict for {group arrival} $arrivals {
     set count [expr {int(round(($target - $arrival) / $step))}]
+    set done 0
     for {set index 0} {$index < abs($count)} {incr index} {
       if {$count > 0} {
         add_head_pad $group
       } elseif {![remove_head_pad $group]} {
         break
       }
+      incr done [expr {$count > 0 ? 1 : -1}]
       incr changed
     }
+    dict set group_count $group $done
   }
-  puts "eco: round $round, $changed pads added or taken out"
+  puts [format "eco: group round %d, %d pads added or taken out at a step of %.1f ps" $round $changed $step]
   if {$changed == 0} break
+  retime
+  set target [partition_target]
+  set arrivals [strip_group_arrivals]
+  set moves {}
+  set counts {}
+  dict for {group count} $group_count {
+    if {$count != 0} {
+      lappend moves [expr {[dict get $arrivals $group] - [dict get $group_before $group]}]
+      lappend counts $count
+    }
+  }
+  set step [median_step $moves $counts $step]
+  report_strips "group round $round" $arrivals $target
 }
 retime
 set arrivals [strip_group_arrivals]
