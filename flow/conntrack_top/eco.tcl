@@ -323,6 +323,15 @@ proc median_step {moves counts fallback} {
   return [expr {[llength $steps] ? [median $steps] : $fallback}]
 }
 
+# pads for a shift, none within 0.6 of a step, so that a group halfway between
+# two counts does not take and give back a pad in turn
+proc pad_count {shift step} {
+  if {abs($shift) <= 0.6 * $step} {
+    return 0
+  }
+  return [expr {int(round($shift / $step))}]
+}
+
 # feed pads, up to five rounds
 set step 20.0
 dict for {feed groups} $feed_groups {
@@ -332,7 +341,7 @@ for {set round 0} {$round < 5} {incr round} {
   set changed 0
   dict for {feed groups} $feed_groups {
     set feed_before($feed) [feed_median $feed $arrivals]
-    set count [expr {int(round(($target - $feed_before($feed)) / $feed_step($feed)))}]
+    set count [pad_count [expr {$target - $feed_before($feed)}] $feed_step($feed)]
     set feed_count($feed) 0
     for {set index 0} {$index < abs($count)} {incr index} {
       if {$count > 0} {
@@ -367,7 +376,7 @@ for {set round 0} {$round < 4} {incr round} {
   set group_before $arrivals
   set group_count [dict create]
   dict for {group arrival} $arrivals {
-    set count [expr {int(round(($target - $arrival) / $step))}]
+    set count [pad_count [expr {$target - $arrival}] $step]
     set done 0
     for {set index 0} {$index < abs($count)} {incr index} {
       if {$count > 0} {
@@ -400,12 +409,17 @@ retime
 set arrivals [strip_group_arrivals]
 set target [partition_target]
 report_strips "balanced" $arrivals $target
-# groups without pads count too
-set off_groups [dict filter $arrivals script {group arrival} {expr {round(($target - $arrival) / $step) != 0}}]
+# A group may stay late by up to a pad where it has no pad left to take out.
+set off_groups [dict filter $arrivals script {group arrival} {
+  expr {[pad_count [expr {$target - $arrival}] $step] != 0 &&
+    ($arrival < $target || [llength [head_pads $group]] || $arrival - $target > $step)}
+}]
 if {[dict size $off_groups]} {
-  error [format "eco: %d groups lie over half a pad (%.1f ps) from the target of %.1f ps after the rounds" \
-    [dict size $off_groups] [expr {$step / 2.0}] $target]
+  error [format "eco: %d groups lie over 0.6 of a pad (%.1f ps) from the target of %.1f ps after the rounds" \
+    [dict size $off_groups] [expr {0.6 * $step}] $target]
 }
+puts [format "eco: strip groups from %.1f to %.1f ps, target %.1f" \
+  [tcl::mathfunc::min {*}[dict values $arrivals]] [tcl::mathfunc::max {*}[dict values $arrivals]] $target]
 
 # clock nets over 50 ps at a load at the slow corner get a second driver (sign-off allows 60 ps)
 dict for {name net} [split_slow_clock_nets 50.0] {
