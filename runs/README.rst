@@ -76,6 +76,10 @@ partition-13 partition   5d87a9e    routed, extr.    -56.3     -2,919     +6.0  
 partition-13 partition   5d87a9e    repaired, extr.  -8.6      -24.8      +12.3  0         0     55.3%
 partition-13 partition   5d87a9e    last repair, ex. +4.4      0          +12.2  0         0     55.3%
 partition-13 partition   5d87a9e    last repair, s-o +4.4      0          +7.8   0         0     55.3%
+top-19       top         424183e    global route     -218.1    -20,167    -75.5  0         none  58.4%, first start
+top-19       top         ebd518f    global route     -229.1    -24,344    -84.4  0         none  58.4%
+top-19       top         ebd518f    routed, extr.    -178.0    -18,287    -79.3  0         0     58.4%
+top-20       top         e3902b3    global route     -144.3    -12,656    -67.3  0         none  58.4%, branch top20
 ============ =========== ========== ================ ========= ========== ====== ========= ===== =====================
 
 "extr." stands for OpenROAD's timing on the kit's extraction. The DRC column of
@@ -125,6 +129,8 @@ Records of the runs that decided something:
 - `top_floorplan.rst`: the alarm handshake at the centre, the verdict merge
   in a region and the slice registers fixed beside their pins, to global
   routing on partition-11's views (top-16 to top-18, flow not taken).
+- `top_partition13.rst`: the main flow's top on partition-13's views, the
+  first top with the trunk tree and the new grid to be routed (top-19).
 - `top_ir_grid.rst`: the top's power grid and bumps redrawn for the static-drop
   budget, with an estimate of the drop on its floorplan and placed database
   (no sign-off).

@@ -104,7 +104,8 @@ route. ``flush_q`` is fixed in the north strip at the
 centre, above the alarm sender's rows, in line with its source in the
 control region.
 
-Run top-19, HEAD's flow on the same views, is the reference (``runs/top_partition13.rst``).
+The first start of run top-19, the main flow of commit 424183e on the same
+views, is the reference (``runs/top_partition13.rst``).
 
 =========================== =========== ===========
 Stage (WNS, TNS)            top-19      top-20
