@@ -59,6 +59,7 @@ set unit_of_port {
   {desc0_* desc1_*} ingress
 }
 set unit_of_module {
+  {^u_domain_control\.u_alarm_sender\.(?:pending|last_bucket)\[} alarm
   {^u_domain_control\.} control
   {^u_evict_merge\.} evict
   {^u_verdict_merge\.} verdict
@@ -427,6 +428,56 @@ foreach inst [lsort -command compare_instance_names $centre_registers] {
   puts [format "floorplan: %s fixed at (%.3f %.3f) %s" [$inst getName] $centre_x $y [$inst getOrient]]
   incr centre_row
 }
+
+# The alarm sender's sticky flags and last buckets load the return slices'
+# alarm registers under all eight partitions in one cycle. In the control
+# region at the west end they lay up to 1,500 um from partition 7's slice, and
+# the worst setup path of run top-15 at global route ran there (-190.7 ps,
+# 1,100 ps of wire and repeaters). They are fixed in two columns at the foot
+# of the centre channel, about 800 um at most from any slice; the handshake
+# registers that read them stay in the control region.
+set alarm_registers {}
+foreach inst [$block getInsts] {
+  if {[regexp {^u_domain_control\.u_alarm_sender\.(pending|last_bucket)\[} [$inst getName]]} {
+    lappend alarm_registers $inst
+  }
+}
+if {[llength $alarm_registers] != 72} {
+  error "floorplan: expected 72 alarm registers, found [llength $alarm_registers]"
+}
+set channel_x [expr {$row_left + ($count / 2) * $pitch - $partition_gap / 2.0}]
+set alarm_width 0.0
+foreach inst $alarm_registers {
+  set alarm_width [expr {max($alarm_width, [ord::dbu_to_microns [[$inst getMaster] getWidth]])}]
+}
+set alarm_columns [list [expr {$channel_x - 0.3 - $alarm_width}] [expr {$channel_x + 0.3}]]
+set alarm_first_row [expr {int(ceil(($row_bottom + 2.0 - $core_bottom) / 0.27))}]
+set index 0
+foreach inst [lsort -command compare_instance_names $alarm_registers] {
+  set x [lindex $alarm_columns [expr {$index % 2}]]
+  set x [expr {$core_left + 0.054 * round(($x - $core_left) / 0.054)}]
+  set y [expr {$core_bottom + 0.27 * ($alarm_first_row + $index / 2)}]
+  set orient ""
+  foreach row [$block getRows] {
+    set box [$row getBBox]
+    if {[$box yMin] == [ord::microns_to_dbu $y] && [$box xMin] <= [ord::microns_to_dbu $x] &&
+        [$box xMax] >= [ord::microns_to_dbu [expr {$x + $alarm_width}]]} {
+      set orient [$row getOrient]
+    }
+  }
+  if {$orient eq ""} {
+    error "floorplan: no row holds [$inst getName] at ([format %.3f $x] [format %.3f $y])"
+  }
+  $inst setOrient $orient
+  if {[$inst getGroup] ne "NULL"} {
+    [$inst getGroup] removeInst $inst
+  }
+  $inst setLocation [ord::microns_to_dbu $x] [ord::microns_to_dbu $y]
+  $inst setPlacementStatus FIRM
+  incr index
+}
+puts [format "floorplan: %d alarm registers fixed in the centre channel from (%.3f %.3f)" $index \
+  [lindex $alarm_columns 0] [expr {$core_bottom + 0.27 * $alarm_first_row}]]
 
 # Bumps: a 50 um grid of 32 columns from x = 35 um and five rows, one over
 # each strip and three over the partitions. The strip rows alternate VDD and
