@@ -59,7 +59,7 @@ set unit_of_port {
   {desc0_* desc1_*} ingress
 }
 set unit_of_module {
-  {^u_domain_control\.u_alarm_sender\.(?:pending|last_bucket)\[} alarm
+  {^u_domain_control\.(?:u_alarm_sender\.|alarm_hold_|alarm_request)} alarm
   {^u_domain_control\.} control
   {^u_evict_merge\.} evict
   {^u_verdict_merge\.} verdict
@@ -318,7 +318,7 @@ proc assign_units {fenced_units growing_units} {
   }
 }
 
-assign_units {evict control} {evict}
+assign_units {evict control alarm} {evict}
 set block [ord::get_db_block]
 array unset unit_members
 foreach inst [$block getInsts] {
@@ -391,6 +391,20 @@ set left [expr {$core_left + $edge_band}]
 set width [expr {[unit_area control] / ($top - $bottom) / $fill}]
 unit_region control $left $bottom [expr {$left + $width}] $top
 
+# The core side of the alarm handshake (sticky flags, last buckets, the held
+# copies and the request) gets a region at the foot of the centre channel.
+# Its flags and buckets load the return slices' alarm registers under all
+# eight partitions in one cycle: in the control region at the west end they
+# lay up to 1,500 um from partition 7's slice, and the worst setup path of run
+# top-15 at global route ran there (-190.7 ps, 1,100 ps of wire and
+# repeaters). At the centre no slice is more than about 800 um away, and only
+# the crossings to hclk, which have a whole period, run to the west end.
+set channel_left [expr {$row_left + ($count / 2) * $pitch - $partition_gap + [lindex $macro_halo 0]}]
+set channel_right [expr {$row_left + ($count / 2) * $pitch - [lindex $macro_halo 0]}]
+set bottom [expr {$row_bottom + 2.0}]
+set height [expr {[unit_area alarm] / ($channel_right - $channel_left - 1.0) / $fill}]
+unit_region alarm [expr {$channel_left + 0.5}] $bottom [expr {$channel_right - 0.5}] [expr {$bottom + $height}]
+
 # Registers at the centre: the copies of the sequencer's controls and the
 # reset, which reach every partition slice, and the relay of the eviction count
 # from the merge at the east end to the status counters at the west end,
@@ -429,55 +443,58 @@ foreach inst [lsort -command compare_instance_names $centre_registers] {
   incr centre_row
 }
 
-# The alarm sender's sticky flags and last buckets load the return slices'
-# alarm registers under all eight partitions in one cycle. In the control
-# region at the west end they lay up to 1,500 um from partition 7's slice, and
-# the worst setup path of run top-15 at global route ran there (-190.7 ps,
-# 1,100 ps of wire and repeaters). They are fixed in two columns at the foot
-# of the centre channel, about 800 um at most from any slice; the handshake
-# registers that read them stay in the control region.
-set alarm_registers {}
-foreach inst [$block getInsts] {
-  if {[regexp {^u_domain_control\.u_alarm_sender\.(pending|last_bucket)\[} [$inst getName]]} {
-    lappend alarm_registers $inst
-  }
-}
-if {[llength $alarm_registers] != 72} {
-  error "floorplan: expected 72 alarm registers, found [llength $alarm_registers]"
-}
-set channel_x [expr {$row_left + ($count / 2) * $pitch - $partition_gap / 2.0}]
-set alarm_width 0.0
-foreach inst $alarm_registers {
-  set alarm_width [expr {max($alarm_width, [ord::dbu_to_microns [[$inst getMaster] getWidth]])}]
-}
-set alarm_columns [list [expr {$channel_x - 0.3 - $alarm_width}] [expr {$channel_x + 0.3}]]
-set alarm_first_row [expr {int(ceil(($row_bottom + 2.0 - $core_bottom) / 0.27))}]
-set index 0
-foreach inst [lsort -command compare_instance_names $alarm_registers] {
-  set x [lindex $alarm_columns [expr {$index % 2}]]
-  set x [expr {$core_left + 0.054 * round(($x - $core_left) / 0.054)}]
-  set y [expr {$core_bottom + 0.27 * ($alarm_first_row + $index / 2)}]
-  set orient ""
-  foreach row [$block getRows] {
-    set box [$row getBBox]
-    if {[$box yMin] == [ord::microns_to_dbu $y] && [$box xMin] <= [ord::microns_to_dbu $x] &&
-        [$box xMax] >= [ord::microns_to_dbu [expr {$x + $alarm_width}]]} {
-      set orient [$row getOrient]
+# Each return slice's alarm registers (the valid flag and the bucket) are
+# fixed in one row under their partition's alarm pins. Their loads now lie at
+# the centre, and placed freely they followed them: on run top-15 every
+# slice's alarm flag lay in the north strip, up to 1,400 um from its pin,
+# behind the 533 ps that the partition's own view gives the pin.
+set row_height 0.27
+foreach partition $partitions {
+  set index $partition_index([$partition getName])
+  set slice_registers {}
+  set pin_x {}
+  foreach term [$partition getITerms] {
+    if {[string match alarm_* [[$term getMTerm] getName]]} {
+      lassign [$term getAvgXY] found x y
+      lappend pin_x [ord::dbu_to_microns $x]
     }
   }
-  if {$orient eq ""} {
-    error "floorplan: no row holds [$inst getName] at ([format %.3f $x] [format %.3f $y])"
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[regexp "^u_return_slice_${index}\\.alarm_valid_q" $name] ||
+        ([regexp {^alarm_bucket\\?\[([0-9]+)\\?\]} $name -> bit] && $bit / 8 == $index)} {
+      lappend slice_registers $inst
+    }
   }
-  $inst setOrient $orient
-  if {[$inst getGroup] ne "NULL"} {
-    [$inst getGroup] removeInst $inst
+  if {[llength $slice_registers] != 9 || [llength $pin_x] != 9} {
+    error "floorplan: slice $index has [llength $slice_registers] alarm registers and [llength $pin_x] alarm pins, not 9"
   }
-  $inst setLocation [ord::microns_to_dbu $x] [ord::microns_to_dbu $y]
-  $inst setPlacementStatus FIRM
-  incr index
+  set x [expr {[tcl::mathfunc::min {*}$pin_x] - 2.0}]
+  set y [expr {$core_bottom + $row_height * floor(($row_bottom - [lindex $macro_halo 1] - $core_bottom) / $row_height) - 2 * $row_height}]
+  foreach inst [lsort -command compare_instance_names $slice_registers] {
+    set x [expr {$core_left + 0.054 * round(($x - $core_left) / 0.054)}]
+    set width [ord::dbu_to_microns [[$inst getMaster] getWidth]]
+    set orient ""
+    foreach row [$block getRows] {
+      set box [$row getBBox]
+      if {[$box yMin] == [ord::microns_to_dbu $y] && [$box xMin] <= [ord::microns_to_dbu $x] &&
+          [$box xMax] >= [ord::microns_to_dbu [expr {$x + $width}]]} {
+        set orient [$row getOrient]
+      }
+    }
+    if {$orient eq ""} {
+      error "floorplan: no row holds [$inst getName] at ([format %.3f $x] [format %.3f $y])"
+    }
+    $inst setOrient $orient
+    if {[$inst getGroup] ne "NULL"} {
+      [$inst getGroup] removeInst $inst
+    }
+    $inst setLocation [ord::microns_to_dbu $x] [ord::microns_to_dbu $y]
+    $inst setPlacementStatus FIRM
+    set x [expr {$x + $width + 0.5}]
+  }
+  puts [format "floorplan: slice %d alarm registers fixed at y %.3f from x %.3f" $index $y [expr {[tcl::mathfunc::min {*}$pin_x] - 2.0}]]
 }
-puts [format "floorplan: %d alarm registers fixed in the centre channel from (%.3f %.3f)" $index \
-  [lindex $alarm_columns 0] [expr {$core_bottom + 0.27 * $alarm_first_row}]]
 
 # Bumps: a 50 um grid of 32 columns from x = 35 um and five rows, one over
 # each strip and three over the partitions. The strip rows alternate VDD and
