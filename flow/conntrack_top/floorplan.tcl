@@ -318,7 +318,7 @@ proc assign_units {fenced_units growing_units} {
   }
 }
 
-assign_units {evict control alarm} {evict}
+assign_units {evict control alarm verdict} {evict}
 set block [ord::get_db_block]
 array unset unit_members
 foreach inst [$block getInsts] {
@@ -366,11 +366,9 @@ proc unit_region {name left bottom right top} {
 # and the legalizer moves them out by at most 100 rows (DPL-0036). So the
 # region leaves a band of 20 rows free along the core's south and east edges
 # and one of 40 rows along the partitions, which also holds the return slices
-# beside their pins. The ingress and the verdict merge need no region, since
-# their pins and the partitions hold them at the centre. Regions there pushed
-# the slices and the port buffers aside, and small regions for the slices
-# settled early in global placement, which the placer then took for
-# divergence (GPL-0307).
+# beside their pins. The ingress needs no region, since its pins and the
+# partitions hold it at the centre. Small regions for the slices settled early
+# in global placement, which the placer then took for divergence (GPL-0307).
 set fill 0.30
 set slice_band 10.8
 set edge_band 5.4
@@ -390,6 +388,17 @@ set top [expr {$core_top - $edge_band}]
 set left [expr {$core_left + $edge_band}]
 set width [expr {[unit_area control] / ($top - $bottom) / $fill}]
 unit_region control $left $bottom [expr {$left + $width}] $top
+
+# The verdict merge gets a region at the centre of the south strip, by its
+# ports, with the same bands as the eviction merge. Placed freely, a third of
+# it went up the centre channel and into the north strip on run top-15, and
+# its worst path crossed the partition row four times (-155.9 ps on
+# placement estimates, from a tag FIFO's read pointer to another stream's
+# count).
+set bottom [expr {$core_bottom + $edge_band}]
+set top [expr {$row_bottom - [lindex $macro_halo 1] - $slice_band}]
+set width [expr {[unit_area verdict] / ($top - $bottom) / $fill}]
+unit_region verdict [expr {$middle - $width / 2}] $bottom [expr {$middle + $width / 2}] $top
 
 # The core side of the alarm handshake (sticky flags, last buckets, the held
 # copies and the request) gets a region at the foot of the centre channel.
@@ -443,35 +452,11 @@ foreach inst [lsort -command compare_instance_names $centre_registers] {
   incr centre_row
 }
 
-# Each return slice's alarm registers (the valid flag and the bucket) are
-# fixed in one row under their partition's alarm pins. Their loads now lie at
-# the centre, and placed freely they followed them: on run top-15 every
-# slice's alarm flag lay in the north strip, up to 1,400 um from its pin,
-# behind the 533 ps that the partition's own view gives the pin.
-set row_height 0.27
-foreach partition $partitions {
-  set index $partition_index([$partition getName])
-  set slice_registers {}
-  set pin_x {}
-  foreach term [$partition getITerms] {
-    if {[string match alarm_* [[$term getMTerm] getName]]} {
-      lassign [$term getAvgXY] found x y
-      lappend pin_x [ord::dbu_to_microns $x]
-    }
-  }
-  foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {[regexp "^u_return_slice_${index}\\.alarm_valid_q" $name] ||
-        ([regexp {^alarm_bucket\\?\[([0-9]+)\\?\]} $name -> bit] && $bit / 8 == $index)} {
-      lappend slice_registers $inst
-    }
-  }
-  if {[llength $slice_registers] != 9 || [llength $pin_x] != 9} {
-    error "floorplan: slice $index has [llength $slice_registers] alarm registers and [llength $pin_x] alarm pins, not 9"
-  }
-  set x [expr {[tcl::mathfunc::min {*}$pin_x] - 2.0}]
-  set y [expr {$core_bottom + $row_height * floor(($row_bottom - [lindex $macro_halo 1] - $core_bottom) / $row_height) - 2 * $row_height}]
-  foreach inst [lsort -command compare_instance_names $slice_registers] {
+# registers fixed side by side in one row from x
+proc fix_in_row {insts x y} {
+  global core_left
+  set block [ord::get_db_block]
+  foreach inst [lsort -command compare_instance_names $insts] {
     set x [expr {$core_left + 0.054 * round(($x - $core_left) / 0.054)}]
     set width [ord::dbu_to_microns [[$inst getMaster] getWidth]]
     set orient ""
@@ -493,7 +478,52 @@ foreach partition $partitions {
     $inst setPlacementStatus FIRM
     set x [expr {$x + $width + 0.5}]
   }
-  puts [format "floorplan: slice %d alarm registers fixed at y %.3f from x %.3f" $index $y [expr {[tcl::mathfunc::min {*}$pin_x] - 2.0}]]
+}
+
+proc partition_pin_xs {partition pattern} {
+  set xs {}
+  foreach term [$partition getITerms] {
+    if {[string match $pattern [[$term getMTerm] getName]]} {
+      lassign [$term getAvgXY] found x y
+      lappend xs [ord::dbu_to_microns $x]
+    }
+  }
+  return $xs
+}
+
+# The slice registers that take a partition's alarm and drive its request
+# valid pins are fixed in a row beside those pins, two rows outside the halo.
+# Their other ends lie at the centre, and placed freely they followed them:
+# on run top-15 every slice's alarm flag lay in the north strip, up to 1,400
+# um from its pin and behind the 533 ps that the partition's view gives the
+# pin, and the request valid registers of partitions 0 and 7 sat 700 um from
+# theirs (-145.1 ps on placement estimates).
+set row_height 0.27
+set south_row [expr {$core_bottom + $row_height * floor(($row_bottom - [lindex $macro_halo 1] - $core_bottom) / $row_height) - 2 * $row_height}]
+set north_row [expr {$core_bottom + $row_height * ceil(($north_strip_bottom + [lindex $macro_halo 1] - $core_bottom) / $row_height) + 2 * $row_height}]
+foreach partition $partitions {
+  set index $partition_index([$partition getName])
+  set alarm_registers {}
+  set valid_registers {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[regexp "^u_return_slice_${index}\\.alarm_valid_q" $name] ||
+        ([regexp {^alarm_bucket\\?\[([0-9]+)\\?\]} $name -> bit] && $bit / 8 == $index)} {
+      lappend alarm_registers $inst
+    } elseif {[regexp {^req_valid\\?\[([0-9]+)\\?\]} $name -> bit] && $bit / 2 == $index} {
+      lappend valid_registers $inst
+    }
+  }
+  set alarm_pins [partition_pin_xs $partition alarm_*]
+  set valid_pins [concat [partition_pin_xs $partition req0_valid] [partition_pin_xs $partition req1_valid]]
+  if {[llength $alarm_registers] != 9 || [llength $alarm_pins] != 9 || [llength $valid_registers] != 2 || [llength $valid_pins] != 2} {
+    error "floorplan: slice $index has [llength $alarm_registers] alarm registers for [llength $alarm_pins] pins\
+      and [llength $valid_registers] request valid registers for [llength $valid_pins] pins"
+  }
+  fix_in_row $alarm_registers [expr {[tcl::mathfunc::min {*}$alarm_pins] - 2.0}] $south_row
+  fix_in_row $valid_registers [expr {[tcl::mathfunc::min {*}$valid_pins] - 1.0}] $north_row
+  puts [format "floorplan: slice %d alarm registers fixed at (%.3f %.3f), request valid registers at (%.3f %.3f)" $index \
+    [expr {[tcl::mathfunc::min {*}$alarm_pins] - 2.0}] $south_row [expr {[tcl::mathfunc::min {*}$valid_pins] - 1.0}] $north_row]
 }
 
 # Bumps: a 50 um grid of 32 columns from x = 35 um and five rows, one over
