@@ -401,18 +401,20 @@ set width [expr {[unit_area verdict] / ($top - $bottom) / $fill}]
 unit_region verdict [expr {$middle - $width / 2}] $bottom [expr {$middle + $width / 2}] $top
 
 # The core side of the alarm handshake (sticky flags, last buckets, the held
-# copies and the request) gets a region at the foot of the centre channel.
+# copies and the request) gets a region at the head of the centre channel.
 # Its flags and buckets load the return slices' alarm registers under all
 # eight partitions in one cycle: in the control region at the west end they
 # lay up to 1,500 um from partition 7's slice, and the worst setup path of run
 # top-15 at global route ran there (-190.7 ps, 1,100 ps of wire and
-# repeaters). At the centre no slice is more than about 800 um away, and only
-# the crossings to hclk, which have a whole period, run to the west end.
+# repeaters). At the centre no slice is more than about 800 um away. The held
+# copies cross to hclk with a whole period but 260 ps of the register file's
+# logic behind them, and from the foot of the channel they missed it by 49 ps
+# on run top-16, so the region stands at the channel's north end.
 set channel_left [expr {$row_left + ($count / 2) * $pitch - $partition_gap + [lindex $macro_halo 0]}]
 set channel_right [expr {$row_left + ($count / 2) * $pitch - [lindex $macro_halo 0]}]
-set bottom [expr {$row_bottom + 2.0}]
+set top [expr {$north_strip_bottom - 2.0}]
 set height [expr {[unit_area alarm] / ($channel_right - $channel_left - 1.0) / $fill}]
-unit_region alarm [expr {$channel_left + 0.5}] $bottom [expr {$channel_right - 0.5}] [expr {$bottom + $height}]
+unit_region alarm [expr {$channel_left + 0.5}] [expr {$top - $height}] [expr {$channel_right - 0.5}] $top
 
 # Registers at the centre: the copies of the sequencer's controls and the
 # reset, which reach every partition slice, and the relay of the eviction count
