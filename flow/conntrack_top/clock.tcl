@@ -630,12 +630,14 @@ set arrivals [group_arrivals]
 report_groups "quarters padded" $arrivals
 
 # Each group, partitions too, then gets what it lacks against the latest
-# tenth of the groups, in up to five rounds (top-14 took 282, 39, 6, 8 and
-# no pads), and the stage fails on a group left over half a pad early. The
+# tenth of the groups, in up to eight rounds, and the stage fails on a group
+# left over half a pad early. Top-14 took 282, 39, 6, 8 and no pads. On
+# top-17 the fifth round still padded five groups, and a gate that the rounds
+# had left alone fell 17.2 ps early as pads went in beside it on its net. The
 # target stays that of the first round: recomputed, it rose with every round
 # (run top-14's first tree, 747 pads).
 set target [percentile [dict values $arrivals] 0.9]
-for {set round 0} {$round < 5} {incr round} {
+for {set round 0} {$round < 8} {incr round} {
   set padded 0
   dict for {group arrival} $arrivals {
     set count [expr {int(round(($target - $arrival) / $step))}]
@@ -651,7 +653,7 @@ for {set round 0} {$round < 5} {incr round} {
 report_groups "trimmed" $arrivals
 dict for {group arrival} $arrivals {
   if {$target - $arrival > $step / 2.0} {
-    error [format "clock: %s still %.1f ps before the target of %.1f ps after five rounds" $group [expr {$target - $arrival}] $target]
+    error [format "clock: %s still %.1f ps before the target of %.1f ps after eight rounds" $group [expr {$target - $arrival}] $target]
   }
 }
 set order [lsort -real -stride 2 -index 1 $arrivals]
