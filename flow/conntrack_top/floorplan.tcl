@@ -59,7 +59,7 @@ set unit_of_port {
   {desc0_* desc1_*} ingress
 }
 set unit_of_module {
-  {^u_domain_control\.(?:u_alarm_sender\.|alarm_hold_|alarm_request)} alarm
+  {^u_domain_control\.u_alarm_sender\.(?:pending|last_bucket)\\?\[} alarm
   {^u_domain_control\.} control
   {^u_evict_merge\.} evict
   {^u_verdict_merge\.} verdict
@@ -318,7 +318,7 @@ proc assign_units {fenced_units growing_units} {
   }
 }
 
-assign_units {evict control alarm verdict} {evict}
+assign_units {evict control verdict} {evict}
 set block [ord::get_db_block]
 array unset unit_members
 foreach inst [$block getInsts] {
@@ -400,21 +400,6 @@ set top [expr {$row_bottom - [lindex $macro_halo 1] - $slice_band}]
 set width [expr {[unit_area verdict] / ($top - $bottom) / $fill}]
 unit_region verdict [expr {$middle - $width / 2}] $bottom [expr {$middle + $width / 2}] $top
 
-# The core side of the alarm handshake (sticky flags, last buckets, the held
-# copies and the request) gets a region at the head of the centre channel.
-# Its flags and buckets load the return slices' alarm registers under all
-# eight partitions in one cycle: in the control region at the west end they
-# lay up to 1,500 um from partition 7's slice, and the worst setup path of run
-# top-15 at global route ran there (-190.7 ps, 1,100 ps of wire and
-# repeaters). At the centre no slice is more than about 800 um away. The held
-# copies cross to hclk with a whole period but 260 ps of the register file's
-# logic behind them, and from the foot of the channel they missed it by 49 ps
-# on run top-16, so the region stands at the channel's north end.
-set channel_left [expr {$row_left + ($count / 2) * $pitch - $partition_gap + [lindex $macro_halo 0]}]
-set channel_right [expr {$row_left + ($count / 2) * $pitch - [lindex $macro_halo 0]}]
-set top [expr {$north_strip_bottom - 2.0}]
-set height [expr {[unit_area alarm] / ($channel_right - $channel_left - 1.0) / $fill}]
-unit_region alarm [expr {$channel_left + 0.5}] [expr {$top - $height}] [expr {$channel_right - 0.5}] $top
 
 # Registers at the centre: the copies of the sequencer's controls and the
 # reset, which reach every partition slice, and the relay of the eviction count
@@ -527,6 +512,32 @@ foreach partition $partitions {
   puts [format "floorplan: slice %d alarm registers fixed at (%.3f %.3f), request valid registers at (%.3f %.3f)" $index \
     [expr {[tcl::mathfunc::min {*}$alarm_pins] - 2.0}] $south_row [expr {[tcl::mathfunc::min {*}$valid_pins] - 1.0}] $north_row]
 }
+
+# The alarm sender's sticky flags and last buckets load the return slices'
+# alarm registers under all eight partitions in one cycle. In the control
+# region at the west end they lay up to 1,500 um from partition 7's slice, and
+# the worst setup path of run top-15 at global route ran there (-190.7 ps,
+# 1,100 ps of wire and repeaters). They are fixed in four rows of 18 in the
+# north strip at the centre, above the request slices' band, about 800 um at
+# most from any slice and from the handshake registers in the control region.
+# A region for the whole handshake in the centre channel (run top-17) took
+# the channel's routing and left the held copies' crossing to hclk short.
+set alarm_registers {}
+foreach inst [$block getInsts] {
+  if {[regexp {^u_domain_control\.u_alarm_sender\.(pending|last_bucket)\\?\[} [$inst getName]]} {
+    lappend alarm_registers $inst
+  }
+}
+if {[llength $alarm_registers] != 72} {
+  error "floorplan: expected 72 alarm sender registers, found [llength $alarm_registers]"
+}
+set alarm_registers [lsort -command compare_instance_names $alarm_registers]
+set alarm_row [expr {$north_row + ceil(($slice_band + 1.0) / $row_height) * $row_height}]
+for {set row 0} {$row < 4} {incr row} {
+  fix_in_row [lrange $alarm_registers [expr {$row * 18}] [expr {$row * 18 + 17}]] [expr {$middle - 15.0}] \
+    [expr {$alarm_row + $row * $row_height}]
+}
+puts [format "floorplan: 72 alarm sender registers fixed in four rows from (%.3f %.3f)" [expr {$middle - 15.0}] $alarm_row]
 
 # Bumps: a 50 um grid of 32 columns from x = 35 um and five rows, one over
 # each strip and three over the partitions. The strip rows alternate VDD and
