@@ -408,15 +408,15 @@ unit_region verdict [expr {$middle - $width / 2}] $bottom [expr {$middle + $widt
 # where their inputs are, and paths to the east slices then cross the strip
 # twice. They are fixed in the channel at the centre of the partition row, one
 # row each, about 800 um from either end.
-set centre_pattern {^(reset|dispatch_enable_q|bypass_enable_q|clamp_open_q|flush_q|trk_clock_enable_q|trk_reset_n_q|count_evicted_centre)\$}
+set centre_pattern {^(reset|dispatch_enable_q|bypass_enable_q|clamp_open_q|trk_clock_enable_q|trk_reset_n_q|count_evicted_centre)\$}
 set centre_registers {}
 foreach inst [$block getInsts] {
   if {[regexp $centre_pattern [$inst getName]]} {
     lappend centre_registers $inst
   }
 }
-if {[llength $centre_registers] != 8} {
-  error "floorplan: expected eight registers at the centre, found [llength $centre_registers]"
+if {[llength $centre_registers] != 7} {
+  error "floorplan: expected seven registers at the centre, found [llength $centre_registers]"
 }
 set centre_x [expr {$row_left + ($count / 2) * $pitch - $partition_gap / 2.0 - 0.5}]
 set centre_x [expr {$core_left + 0.054 * round(($centre_x - $core_left) / 0.054)}]
@@ -538,6 +538,24 @@ for {set row 0} {$row < 4} {incr row} {
     [expr {$alarm_row + $row * $row_height}]
 }
 puts [format "floorplan: 72 alarm sender registers fixed in four rows from (%.3f %.3f)" [expr {$middle - 15.0}] $alarm_row]
+
+# The flush copy for the verdict and eviction merges is fixed in the north
+# strip at the centre, above the alarm sender's rows, in line with its source
+# in the control region. Fixed in the channel at mid-height on run top-18, its
+# wire was buffered on the straight line over the partitions, the repeaters
+# were legalized into the channels, and the net ran up and down four channels
+# (-337.6 ps at global route).
+set flush_registers {}
+foreach inst [$block getInsts] {
+  if {[regexp {^flush_q\$} [$inst getName]]} {
+    lappend flush_registers $inst
+  }
+}
+if {[llength $flush_registers] != 1} {
+  error "floorplan: expected one register flush_q, found [llength $flush_registers]"
+}
+fix_in_row $flush_registers [expr {$middle - 15.0}] [expr {$alarm_row + 4 * $row_height}]
+puts [format "floorplan: flush_q fixed at (%.3f %.3f)" [expr {$middle - 15.0}] [expr {$alarm_row + 4 * $row_height}]]
 
 # Bumps: a 50 um grid of 32 columns from x = 35 um and five rows, one over
 # each strip and three over the partitions. The strip rows alternate VDD and
