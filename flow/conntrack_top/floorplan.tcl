@@ -58,12 +58,7 @@ set unit_of_port {
   {verdict0_* verdict1_*} verdict
   {desc0_* desc1_*} ingress
 }
-
-# evict_empty gathers valid bits from the whole south strip for the dispatch
-# unit at the centre, so it stays out of the eviction region at the east end,
-# where the paths from the western path stages missed by 144 ps (run top-20).
 set unit_of_module {
-  {^evict_empty\$} ingress
   {^u_domain_control\.u_alarm_sender\.(?:pending|last_bucket)\\?\[} alarm
   {^u_domain_control\.} control
   {^u_evict_merge\.} evict
