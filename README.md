@@ -8,14 +8,16 @@ partition (72 SRAMs), and answered with one verdict each. The partitions run
 on the switched rail VDD_TRK. The always-on top logic answers every
 descriptor with a bypass verdict while they are off.
 
-![routed top level (run top-11), eight partitions in one row between the north and south strips](doc/images/top_routed.png)
+![routed top level (run top-19, before its repair), eight partitions in one row between the north and south strips](doc/images/top_routed.png)
 
 The design is **not signed off**. The partition passes sign-off as run
 partition-13, which the flow at this commit builds from synthesis (flow of
-commit 5d87a9e); the top does not. The top's figures come from run top-11
-(commits c6270db to 9b4b7b4), built on partition-4 and the RTL frozen at
-commit 470885a. The runs are listed in `runs/README.rst`; this text is from
-the commit that records partition-13.
+commit 5d87a9e). The top does not: its signed-off figures still come from
+run top-11 (commits c6270db to 9b4b7b4), built on partition-4 and the RTL
+frozen at commit 470885a. Run top-19, the flow at this commit on
+partition-13's views, is routed and repaired but has no sign-off run yet;
+its figures below are OpenROAD's. The runs are listed in `runs/README.rst`;
+this text is from the commit that records top-19's repair.
 
 ![routed partition (run partition-13)](doc/images/partition_routed.png)
 
@@ -32,6 +34,9 @@ the commit that records partition-13.
 | SLVT share | 28% | 8.3% | partition-13 |
 | top setup at SS | 0 ps | -205.3 ps | top-11, sign-off |
 | top hold | 0 ps | -108.6 ps at SS | top-11, sign-off |
+| top setup at SS, routed on partition-13 | 0 ps | -178.0 ps | top-19 before its repair, OpenROAD on the extraction |
+| top hold at FF, routed on partition-13 | 0 ps | -79.3 ps | top-19 before its repair, OpenROAD on the extraction |
+| top clk_core registers' skew at SS | about 120 ps (60 ps from the mean, aim) | 136.3 ps | top-19 before its repair, clock check |
 | flat timing, setup and hold | 0 ps | -284.9 ps, -108.6 ps | top-11, `make flat-timing` |
 | port registers from their mean at SS | 58.8 ps | 115.2 ps | top-11, sign-off |
 | top clock network slew at TT | 60 ps | 260.7 ps | top-11, `make clock-check` |
@@ -58,35 +63,38 @@ views.
 
 Open is the top. Every miss stands in `signoff/pending` with its figure.
 
-- Top-11 (`runs/top_rerun.rst`) is the last top routed and signed off, on
-  partition-4 and the frozen RTL. Its misses are setup, hold, port skew,
-  clock slew, IR drop, slew at one scan input and levels.
-- Since top-11, three changes have run only to global routing or
-  placement, on partition-7's views. The top's port inputs now load one
-  register each and no clock gate takes its enable from a port (RTL changed
-  under the freeze for the reports named in `runs/top_port_registers.rst`;
-  bench, mutants and equivalence to global route pass). The clock tree is a
-  binary trunk of equal stages (top-14, `runs/top_clock_trunk.rst`): every
-  register within 57.9 ps of the mean at 761 ps on global-route parasitics,
-  setup -153.5 ps there. The power grid is drawn to the IR budget with VSS
-  bumps as sources (`runs/top_ir_grid.rst`): 1.13% on VDD_TRK in the
-  project's own estimate, which is not sign-off. Together, on
-  partition-11's views, they reached global routing as top-15 with no
-  overflow, setup -190.7 ps and hold -66.6 ps (`runs/top_merged.rst`).
-  This is the top that the flow at this commit builds.
-- Three floorplan trials on top-15 (top-16 to top-18,
-  `runs/top_floorplan.rst`) moved the alarm sender's capture registers to
-  the centre, fixed the slices' alarm and request valid registers beside
-  their pins and gave the verdict merge a region. The alarm paths, top-15's
-  worst, then passed and TNS at global route fell from -21.1 to -12.3 ns,
-  but a centre register's wire laid up and down the channels left WNS at
-  -337.6 ps. Their flow was not taken.
-- The partition's skew is 155.6 ps at SS. A new tree (partition-10) cut it to
-  49.6 ps on global-route parasitics, but routed to sign-off as partition-12
-  (`runs/partition_clock_tree.rst`) it failed on 5.4 ps of setup, on data
-  slew at TT and FF, and on 125.2 ps of clock slew at a split buffer behind
-  an SRAM (skew 110.2 ps). The flow went back to partition-11's tree.
+- Top-11 (`runs/top_rerun.rst`) is the last top signed off, on partition-4
+  and the frozen RTL. Its misses are setup, hold, port skew, clock slew, IR
+  drop, slew at one scan input and levels.
+- Top-19 (`runs/top_partition13.rst`) is the flow at this commit on
+  partition-13's views: port inputs taken into registers (RTL changed under
+  the freeze for the reports named in `runs/top_port_registers.rst`), the
+  binary trunk clock tree (`runs/top_clock_trunk.rst`) and the power grid
+  drawn to the IR budget (`runs/top_ir_grid.rst`). It is the first top with
+  these to be routed. Its first detailed route stopped on rect-only markers
+  at the trunk buffers' pins, so the trunk rule now keeps double spacing at
+  the default width; the second routed clean. On the extraction setup is
+  -178.0 ps and hold -79.3 ps before the repair, and the top's registers lie
+  within 136.3 ps of each other at SS (top-11: 245.3 ps). The repair's
+  rebalancing of the strips' clock groups needed two fixes before it held
+  every group between 775.6 and 811.9 ps.
+- Its worst paths are structural: the eviction status `evict_empty` gathers
+  valid bits from the whole south strip in one cycle, the request lanes run
+  from the centre to the strip's ends, and the verdict merge's tag FIFOs
+  feed counts across its streams.
+- Trials to global route on partition-13's views (`runs/top_floorplan.rst`)
+  cut setup there from -218.1 to -144.3 ps (top-20): select registers per
+  partition from dispatch for the request slices' capture enables, the
+  alarm sender's capture registers at the centre, slice registers fixed
+  beside their pins and the verdict merge in a region. That flow and RTL
+  are kept on a merged branch and not taken.
+- The partition's skew is 155.6 ps at SS. A new tree (partition-10) cut it
+  to 49.6 ps on global-route parasitics, but routed to sign-off as
+  partition-12 (`runs/partition_clock_tree.rst`) it failed on setup, data
+  slew and clock slew. The flow went back to partition-11's tree.
 - Release 1.0 and a full `make signoff` from a clean checkout have not run.
+  Built in series on this machine, the two levels and their sign-off take
+  longer than one working session.
 
 ## Use
 
@@ -100,8 +108,9 @@ It runs `signoff run --only lock,design,bench,mutants` on both levels, the
 partition flow through placement with its constraint, macro, supply,
 floorplan and scan checks (each also run on a bad case that it must fail),
 and `signoff run --early` on both levels. It passed from an empty clone at
-commit 4cd4d60 in 19 min 6 s on a 15-core machine that was also running a
-detailed route; the commits after it change this file only.
+commit 5e03b45 in 19 min 11 s on a 15-core machine that was also running the
+top's repair; the commits after it change records, pictures and this file
+only.
 
 Other targets:
 
