@@ -94,9 +94,16 @@ clock slew at TT: 149.0 ps at the clock input of ``_57576_``, with 27 pins
 over 60 ps. The SLVT share (7.4%) and every floorplan item pass, the scan
 chains among them.
 
+After the rebalancing, OpenROAD read setup -199.2 ps and hold -87.7 ps on
+the extraction (``6_eco_rebalanced``). The repair then put in its setup,
+hold and slew buffers, and its detailed route of 13,908 nets of changed
+cells and 10,765 of their neighbours left 39,339, 2,380, 41,374 and 4,211
+markers after its first four iterations. It was still running when this
+record was written.
+
 Not done
 --------
 
-The repair's results, the sign-off run, the clock check, flat timing, the
+The repair's end results, the sign-off run, the clock check, flat timing, the
 views, the power-sequence simulation on the final netlists and the IR maps
 of this top are not in this record.
