@@ -15,9 +15,10 @@ partition-13, which the flow at this commit builds from synthesis (flow of
 commit 5d87a9e). The top does not: its signed-off figures still come from
 run top-11 (commits c6270db to 9b4b7b4), built on partition-4 and the RTL
 frozen at commit 470885a. Run top-19, the flow at this commit on
-partition-13's views, is routed and repaired but has no sign-off run yet;
-its figures below are OpenROAD's. The runs are listed in `runs/README.rst`;
-this text is from the commit that records top-19's repair.
+partition-13's views, is routed, and its repair was still running at this
+commit; it has no sign-off run, and its figures below are OpenROAD's and
+the clock check's. The runs are listed in `runs/README.rst`; this text is
+from the commit that records top-19's route.
 
 ![routed partition (run partition-13)](doc/images/partition_routed.png)
 
