@@ -243,21 +243,29 @@ proc eco_detailed_route {drc_report log_file} {
     if {[llength $found] == 0} {
       error "eco: detailed routing stopped, not on a pin access: $message"
     }
-    set inst_name [lindex $found end-1]
-    set inst [$block findInst $inst_name]
-    if {$inst eq "NULL"} {
-      error "eco: detailed routing stopped on a pin of $inst_name, which the database does not hold"
+    # every instance named in the log, since parallel workers each stop on their own pin
+    set inst_names {}
+    foreach {line inst_name pin_name} $found {
+      if {$inst_name ni $inst_names} {
+        lappend inst_names $inst_name
+      }
     }
-    set box [$inst getBBox]
     set nets {}
-    foreach other [$block getInsts] {
-      set near [$other getBBox]
-      if {[$near xMax] < [$box xMin] - $reach || [$near xMin] > [$box xMax] + $reach ||
-          [$near yMax] < [$box yMin] - $reach || [$near yMin] > [$box yMax] + $reach} continue
-      foreach term [$other getITerms] {
-        set net [$term getNet]
-        if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
-          dict set nets [$net getName] $net
+    foreach inst_name $inst_names {
+      set inst [$block findInst $inst_name]
+      if {$inst eq "NULL"} {
+        error "eco: detailed routing stopped on a pin of $inst_name, which the database does not hold"
+      }
+      set box [$inst getBBox]
+      foreach other [$block getInsts] {
+        set near [$other getBBox]
+        if {[$near xMax] < [$box xMin] - $reach || [$near xMin] > [$box xMax] + $reach ||
+            [$near yMax] < [$box yMin] - $reach || [$near yMin] > [$box yMax] + $reach} continue
+        foreach term [$other getITerms] {
+          set net [$term getNet]
+          if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+            dict set nets [$net getName] $net
+          }
         }
       }
     }
@@ -267,7 +275,7 @@ proc eco_detailed_route {drc_report log_file} {
         odb::dbWire_destroy $wire
       }
     }
-    puts "eco: no access point on a pin of $inst_name (try $try); the wires of [dict size $nets] nets within 2 um come out"
+    puts "eco: no access point on pins of [join $inst_names {, }] (try $try); the wires of [dict size $nets] nets within 2 um come out"
   }
   puts "eco: detailed routing still stops; every signal net is routed again"
   foreach net [$block getNets] {
