@@ -64,12 +64,12 @@ $(2)/2_floorplan.odb: $(2)/1_synth.v $(2)/floorplan.stamp
 	$$(call run_openroad,$(1),$(2),flow/lib/floorplan.tcl,floorplan)
 
 # global placement
-$(2)/place.stamp: $(FLOW_LIBRARY) flow/lib/place.tcl flow/lib/scan.tcl flow/$(1)/setup.tcl \
+$(2)/place.stamp: $(FLOW_LIBRARY) $$(call stage_script,$(1),place) flow/lib/scan.tcl flow/$(1)/setup.tcl \
   $$(wildcard constraints/$(1)/*.sdc) FORCE
 	$$(content_stamp)
 
 $(2)/3_place.odb: $(2)/2_floorplan.odb $(2)/place.stamp
-	$$(call run_openroad,$(1),$(2),flow/lib/place.tcl,place)
+	$$(call run_openroad,$(1),$(2),$$(call stage_script,$(1),place),place)
 
 # detailed placement
 $(2)/dplace.stamp: $(FLOW_LIBRARY) flow/lib/dplace.tcl flow/$(1)/setup.tcl \

@@ -614,11 +614,12 @@ foreach quarter {0 1 2 3} {
 set arrivals [group_arrivals]
 report_groups "quarters padded" $arrivals
 
-# each group then gets what it lacks against the latest tenth, in up to five rounds, and the stage
-# fails on a group left over half a pad early. The target stays that of the first round, since it
-# rose with every recomputed round (top-14).
+# each group, partitions too, then gets what it lacks against the latest tenth, in up to eight
+# rounds, and the stage fails on a group left over half a pad early. The fifth round still padded
+# five groups on top-17. The target stays that of the first round, since it rose with every
+# recomputed round (top-14).
 set target [percentile [dict values $arrivals] 0.9]
-for {set round 0} {$round < 5} {incr round} {
+for {set round 0} {$round < 8} {incr round} {
   set padded 0
   dict for {group arrival} $arrivals {
     set count [expr {int(round(($target - $arrival) / $step))}]
@@ -634,7 +635,7 @@ for {set round 0} {$round < 5} {incr round} {
 report_groups "trimmed" $arrivals
 dict for {group arrival} $arrivals {
   if {$target - $arrival > $step / 2.0} {
-    error [format "clock: %s still %.1f ps before the target of %.1f ps after five rounds" $group [expr {$target - $arrival}] $target]
+    error [format "clock: %s still %.1f ps before the target of %.1f ps after eight rounds" $group [expr {$target - $arrival}] $target]
   }
 }
 set order [lsort -real -stride 2 -index 1 $arrivals]

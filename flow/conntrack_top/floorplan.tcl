@@ -52,6 +52,7 @@ set unit_of_port {
   {desc0_* desc1_*} ingress
 }
 set unit_of_module {
+  {^u_domain_control\.u_alarm_sender\.(?:pending|last_bucket)\\?\[} alarm
   {^u_domain_control\.} control
   {^u_evict_merge\.} evict
   {^u_verdict_merge\.} verdict
@@ -308,7 +309,7 @@ proc assign_units {fenced_units growing_units} {
 }
 
 # units and their areas
-assign_units {evict control} {evict}
+assign_units {evict control verdict} {evict}
 set block [ord::get_db_block]
 array unset unit_members
 foreach inst [$block getInsts] {
@@ -371,17 +372,24 @@ set left [expr {$core_left + $edge_band}]
 set width [expr {[unit_area control] / ($top - $bottom) / $fill}]
 unit_region control $left $bottom [expr {$left + $width}] $top
 
+# the verdict merge gets a region at the centre of the south strip, by its ports, with the
+# eviction merge's bands; placed freely a third of it went into the north strip (top-15)
+set bottom [expr {$core_bottom + $edge_band}]
+set top [expr {$row_bottom - [lindex $macro_halo 1] - $slice_band}]
+set width [expr {[unit_area verdict] / ($top - $bottom) / $fill}]
+unit_region verdict [expr {$middle - $width / 2}] $bottom [expr {$middle + $width / 2}] $top
+
 # registers that reach every slice and the eviction count relay are fixed at the centre of the
 # row, since the placer pulled them west and the paths to the east slices crossed the strip twice
-set centre_pattern {^(reset|dispatch_enable_q|bypass_enable_q|clamp_open_q|flush_q|trk_clock_enable_q|trk_reset_n_q|count_evicted_centre)\$}
+set centre_pattern {^(reset|dispatch_enable_q|bypass_enable_q|clamp_open_q|trk_clock_enable_q|trk_reset_n_q|count_evicted_centre)\$}
 set centre_registers {}
 foreach inst [$block getInsts] {
   if {[regexp $centre_pattern [$inst getName]]} {
     lappend centre_registers $inst
   }
 }
-if {[llength $centre_registers] != 8} {
-  error "floorplan: expected eight registers at the centre, found [llength $centre_registers]"
+if {[llength $centre_registers] != 7} {
+  error "floorplan: expected seven registers at the centre, found [llength $centre_registers]"
 }
 set centre_x [expr {$row_left + ($count / 2) * $pitch - $partition_gap / 2.0 - 0.5}]
 set centre_x [expr {$core_left + 0.054 * round(($centre_x - $core_left) / 0.054)}]
@@ -403,6 +411,112 @@ foreach inst [lsort -command compare_instance_names $centre_registers] {
   puts [format "floorplan: %s fixed at (%.3f %.3f) %s" [$inst getName] $centre_x $y [$inst getOrient]]
   incr centre_row
 }
+
+# registers fixed side by side in one row from x
+proc fix_in_row {insts x y} {
+  global core_left
+  set block [ord::get_db_block]
+  foreach inst [lsort -command compare_instance_names $insts] {
+    set x [expr {$core_left + 0.054 * round(($x - $core_left) / 0.054)}]
+    set width [ord::dbu_to_microns [[$inst getMaster] getWidth]]
+    set orient ""
+    foreach row [$block getRows] {
+      set box [$row getBBox]
+      if {[$box yMin] == [ord::microns_to_dbu $y] && [$box xMin] <= [ord::microns_to_dbu $x] &&
+          [$box xMax] >= [ord::microns_to_dbu [expr {$x + $width}]]} {
+        set orient [$row getOrient]
+      }
+    }
+    if {$orient eq ""} {
+      error "floorplan: no row holds [$inst getName] at ([format %.3f $x] [format %.3f $y])"
+    }
+    $inst setOrient $orient
+    if {[$inst getGroup] ne "NULL"} {
+      [$inst getGroup] removeInst $inst
+    }
+    $inst setLocation [ord::microns_to_dbu $x] [ord::microns_to_dbu $y]
+    $inst setPlacementStatus FIRM
+    set x [expr {$x + $width + 0.5}]
+  }
+}
+
+proc partition_pin_xs {partition pattern} {
+  set xs {}
+  foreach term [$partition getITerms] {
+    if {[string match $pattern [[$term getMTerm] getName]]} {
+      lassign [$term getAvgXY] found x y
+      lappend xs [ord::dbu_to_microns $x]
+    }
+  }
+  return $xs
+}
+
+# the slice registers at a partition's alarm and request valid pins are fixed in a row beside
+# those pins, two rows outside the halo; placed freely they followed their other ends to the
+# centre, up to 1,400 um from the pin (top-15, -145.1 ps on placement estimates)
+set row_height 0.27
+set south_row [expr {$core_bottom + $row_height * floor(($row_bottom - [lindex $macro_halo 1] - $core_bottom) / $row_height) - 2 * $row_height}]
+set north_row [expr {$core_bottom + $row_height * ceil(($north_strip_bottom + [lindex $macro_halo 1] - $core_bottom) / $row_height) + 2 * $row_height}]
+foreach partition $partitions {
+  set index $partition_index([$partition getName])
+  set alarm_registers {}
+  set valid_registers {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[regexp "^u_return_slice_${index}\\.alarm_valid_q" $name] ||
+        ([regexp {^alarm_bucket\\?\[([0-9]+)\\?\]} $name -> bit] && $bit / 8 == $index)} {
+      lappend alarm_registers $inst
+    } elseif {[regexp {^req_valid\\?\[([0-9]+)\\?\]} $name -> bit] && $bit / 2 == $index} {
+      lappend valid_registers $inst
+    }
+  }
+  set alarm_pins [partition_pin_xs $partition alarm_*]
+  set valid_pins [concat [partition_pin_xs $partition req0_valid] [partition_pin_xs $partition req1_valid]]
+  if {[llength $alarm_registers] != 9 || [llength $alarm_pins] != 9 || [llength $valid_registers] != 2 || [llength $valid_pins] != 2} {
+    error "floorplan: slice $index has [llength $alarm_registers] alarm registers for [llength $alarm_pins] pins\
+      and [llength $valid_registers] request valid registers for [llength $valid_pins] pins"
+  }
+  fix_in_row $alarm_registers [expr {[tcl::mathfunc::min {*}$alarm_pins] - 2.0}] $south_row
+  fix_in_row $valid_registers [expr {[tcl::mathfunc::min {*}$valid_pins] - 1.0}] $north_row
+  puts [format "floorplan: slice %d alarm registers fixed at (%.3f %.3f), request valid registers at (%.3f %.3f)" $index \
+    [expr {[tcl::mathfunc::min {*}$alarm_pins] - 2.0}] $south_row [expr {[tcl::mathfunc::min {*}$valid_pins] - 1.0}] $north_row]
+}
+
+# the alarm sender's sticky flags and last buckets load every slice's alarm registers in one
+# cycle, so they are fixed in four rows of 18 in the north strip at the centre, at most about
+# 800 um from any slice (top-15: -190.7 ps from the control region at the west end). A region
+# for the whole handshake in the centre channel took the channel's routing (top-17).
+set alarm_registers {}
+foreach inst [$block getInsts] {
+  if {[regexp {^u_domain_control\.u_alarm_sender\.(pending|last_bucket)\\?\[} [$inst getName]]} {
+    lappend alarm_registers $inst
+  }
+}
+if {[llength $alarm_registers] != 72} {
+  error "floorplan: expected 72 alarm sender registers, found [llength $alarm_registers]"
+}
+set alarm_registers [lsort -command compare_instance_names $alarm_registers]
+set alarm_row [expr {$north_row + ceil(($slice_band + 1.0) / $row_height) * $row_height}]
+for {set row 0} {$row < 4} {incr row} {
+  fix_in_row [lrange $alarm_registers [expr {$row * 18}] [expr {$row * 18 + 17}]] [expr {$middle - 15.0}] \
+    [expr {$alarm_row + $row * $row_height}]
+}
+puts [format "floorplan: 72 alarm sender registers fixed in four rows from (%.3f %.3f)" [expr {$middle - 15.0}] $alarm_row]
+
+# the flush copy for the merges is fixed in the north strip at the centre, above the alarm
+# sender's rows; fixed in the channel at mid-height its repeaters were legalized into four
+# channels (top-18, -337.6 ps at global route)
+set flush_registers {}
+foreach inst [$block getInsts] {
+  if {[regexp {^flush_q\$} [$inst getName]]} {
+    lappend flush_registers $inst
+  }
+}
+if {[llength $flush_registers] != 1} {
+  error "floorplan: expected one register flush_q, found [llength $flush_registers]"
+}
+fix_in_row $flush_registers [expr {$middle - 15.0}] [expr {$alarm_row + 4 * $row_height}]
+puts [format "floorplan: flush_q fixed at (%.3f %.3f)" [expr {$middle - 15.0}] [expr {$alarm_row + 4 * $row_height}]]
 
 # bumps on a 50 um grid, VDD_TRK over each partition's centre, where sign-off draws its current
 set bump_pad 16.0

@@ -99,8 +99,7 @@ module conntrack_top
   logic                           pair_take;
 
   // dispatch and the broadcast lanes
-  logic [1:0]                     lane_valid;
-  logic [1:0][2:0]                lane_partition;
+  logic [PARTITIONS-1:0][1:0]     lane_select;
   logic [1:0]                     lane_park;
   logic [1:0][REQ_BITS-1:0]       lane_request;
   logic [PARTITIONS-1:0]          release_parked;
@@ -280,8 +279,7 @@ module conntrack_top
     .credit_return   (credit_return),
     .tag_pop         (tag_pop),
     .answer_lost     (answer_lost),
-    .lane_valid      (lane_valid),
-    .lane_partition  (lane_partition),
+    .lane_select     (lane_select),
     .lane_park       (lane_park),
     .lane_request    (lane_request),
     .release_parked  (release_parked),
@@ -295,9 +293,7 @@ module conntrack_top
   );
 
   // partition 0
-  request_slice #(
-    .PARTITION (3'd0)
-  ) u_request_slice_0 (
+  request_slice u_request_slice_0 (
     .clk_core               (clk_core),
     .reset                  (reset),
     .clamp_open             (clamp_open_q),
@@ -305,8 +301,7 @@ module conntrack_top
     .trk_reset_n            (trk_reset_n_q),
     .test_mode              (test_mode),
     .test_enable            (test_enable),
-    .lane_valid             (lane_valid),
-    .lane_partition         (lane_partition),
+    .lane_select            (lane_select[0]),
     .lane_park              (lane_park),
     .lane_request           (lane_request),
     .release_parked         (release_parked[0]),
@@ -378,9 +373,7 @@ module conntrack_top
   );
 
   // partition 1
-  request_slice #(
-    .PARTITION (3'd1)
-  ) u_request_slice_1 (
+  request_slice u_request_slice_1 (
     .clk_core               (clk_core),
     .reset                  (reset),
     .clamp_open             (clamp_open_q),
@@ -388,8 +381,7 @@ module conntrack_top
     .trk_reset_n            (trk_reset_n_q),
     .test_mode              (test_mode),
     .test_enable            (test_enable),
-    .lane_valid             (lane_valid),
-    .lane_partition         (lane_partition),
+    .lane_select            (lane_select[1]),
     .lane_park              (lane_park),
     .lane_request           (lane_request),
     .release_parked         (release_parked[1]),
@@ -461,9 +453,7 @@ module conntrack_top
   );
 
   // partition 2
-  request_slice #(
-    .PARTITION (3'd2)
-  ) u_request_slice_2 (
+  request_slice u_request_slice_2 (
     .clk_core               (clk_core),
     .reset                  (reset),
     .clamp_open             (clamp_open_q),
@@ -471,8 +461,7 @@ module conntrack_top
     .trk_reset_n            (trk_reset_n_q),
     .test_mode              (test_mode),
     .test_enable            (test_enable),
-    .lane_valid             (lane_valid),
-    .lane_partition         (lane_partition),
+    .lane_select            (lane_select[2]),
     .lane_park              (lane_park),
     .lane_request           (lane_request),
     .release_parked         (release_parked[2]),
@@ -544,9 +533,7 @@ module conntrack_top
   );
 
   // partition 3
-  request_slice #(
-    .PARTITION (3'd3)
-  ) u_request_slice_3 (
+  request_slice u_request_slice_3 (
     .clk_core               (clk_core),
     .reset                  (reset),
     .clamp_open             (clamp_open_q),
@@ -554,8 +541,7 @@ module conntrack_top
     .trk_reset_n            (trk_reset_n_q),
     .test_mode              (test_mode),
     .test_enable            (test_enable),
-    .lane_valid             (lane_valid),
-    .lane_partition         (lane_partition),
+    .lane_select            (lane_select[3]),
     .lane_park              (lane_park),
     .lane_request           (lane_request),
     .release_parked         (release_parked[3]),
@@ -627,9 +613,7 @@ module conntrack_top
   );
 
   // partition 4
-  request_slice #(
-    .PARTITION (3'd4)
-  ) u_request_slice_4 (
+  request_slice u_request_slice_4 (
     .clk_core               (clk_core),
     .reset                  (reset),
     .clamp_open             (clamp_open_q),
@@ -637,8 +621,7 @@ module conntrack_top
     .trk_reset_n            (trk_reset_n_q),
     .test_mode              (test_mode),
     .test_enable            (test_enable),
-    .lane_valid             (lane_valid),
-    .lane_partition         (lane_partition),
+    .lane_select            (lane_select[4]),
     .lane_park              (lane_park),
     .lane_request           (lane_request),
     .release_parked         (release_parked[4]),
@@ -710,9 +693,7 @@ module conntrack_top
   );
 
   // partition 5
-  request_slice #(
-    .PARTITION (3'd5)
-  ) u_request_slice_5 (
+  request_slice u_request_slice_5 (
     .clk_core               (clk_core),
     .reset                  (reset),
     .clamp_open             (clamp_open_q),
@@ -720,8 +701,7 @@ module conntrack_top
     .trk_reset_n            (trk_reset_n_q),
     .test_mode              (test_mode),
     .test_enable            (test_enable),
-    .lane_valid             (lane_valid),
-    .lane_partition         (lane_partition),
+    .lane_select            (lane_select[5]),
     .lane_park              (lane_park),
     .lane_request           (lane_request),
     .release_parked         (release_parked[5]),
@@ -793,9 +773,7 @@ module conntrack_top
   );
 
   // partition 6
-  request_slice #(
-    .PARTITION (3'd6)
-  ) u_request_slice_6 (
+  request_slice u_request_slice_6 (
     .clk_core               (clk_core),
     .reset                  (reset),
     .clamp_open             (clamp_open_q),
@@ -803,8 +781,7 @@ module conntrack_top
     .trk_reset_n            (trk_reset_n_q),
     .test_mode              (test_mode),
     .test_enable            (test_enable),
-    .lane_valid             (lane_valid),
-    .lane_partition         (lane_partition),
+    .lane_select            (lane_select[6]),
     .lane_park              (lane_park),
     .lane_request           (lane_request),
     .release_parked         (release_parked[6]),
@@ -876,9 +853,7 @@ module conntrack_top
   );
 
   // partition 7
-  request_slice #(
-    .PARTITION (3'd7)
-  ) u_request_slice_7 (
+  request_slice u_request_slice_7 (
     .clk_core               (clk_core),
     .reset                  (reset),
     .clamp_open             (clamp_open_q),
@@ -886,8 +861,7 @@ module conntrack_top
     .trk_reset_n            (trk_reset_n_q),
     .test_mode              (test_mode),
     .test_enable            (test_enable),
-    .lane_valid             (lane_valid),
-    .lane_partition         (lane_partition),
+    .lane_select            (lane_select[7]),
     .lane_park              (lane_park),
     .lane_request           (lane_request),
     .release_parked         (release_parked[7]),

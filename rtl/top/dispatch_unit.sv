@@ -20,8 +20,7 @@ module dispatch_unit
   input  logic [PARTITIONS-1:0]             answer_lost,
 
   // broadcast lanes
-  output logic [1:0]                        lane_valid,
-  output logic [1:0][2:0]                   lane_partition,
+  output logic [PARTITIONS-1:0][1:0]        lane_select,
   output logic [1:0]                        lane_park,
   output logic [1:0][REQ_BITS-1:0]          lane_request,
   output logic [PARTITIONS-1:0]             release_parked,
@@ -146,13 +145,24 @@ module dispatch_unit
   // lane and push registers
   always_ff @(posedge clk_core) begin
     if (reset) begin
-      lane_valid <= '0;
       release_parked <= '0;
       push_valid <= '0;
     end else begin
-      lane_valid <= {2{table_take}} & pair_valid;
       release_parked <= release_now;
       push_valid <= {2{pair_take}} & pair_valid;
+    end
+  end
+
+  // one select register per partition and lane, so that each distribution register's capture
+  // enable and clock gate load a register beside the partition, not a compare at the centre
+  for (genvar p = 0; p < PARTITIONS; p++) begin : g_select
+    (* keep *)
+    always_ff @(posedge clk_core) begin
+      if (reset) begin
+        lane_select[p] <= '0;
+      end else begin
+        lane_select[p] <= {table_take & target[1][p], table_take & target[0][p]};
+      end
     end
   end
 
@@ -162,7 +172,6 @@ module dispatch_unit
 
   always_ff @(posedge clk_core) begin
     if (pair_present) begin
-      lane_partition <= pair_partition;
       lane_park <= park;
       lane_request <= pair_request;
     end

@@ -1,8 +1,6 @@
 module request_slice
   import conntrack_pkg::*;
-#(
-  parameter logic [2:0] PARTITION = 3'd0
-) (
+(
   input  logic                           clk_core,
   input  logic                           reset,
   input  logic                           clamp_open,
@@ -12,8 +10,7 @@ module request_slice
   input  logic                           test_enable,
 
   // broadcast lanes
-  input  logic [1:0]                     lane_valid,
-  input  logic [1:0][2:0]                lane_partition,
+  input  logic [1:0]                     lane_select,
   input  logic [1:0]                     lane_park,
   input  logic [1:0][REQ_BITS-1:0]       lane_request,
   input  logic                           release_parked,
@@ -93,7 +90,7 @@ module request_slice
   // this partition meanwhile. The request is stored inverted, since the kit's scan flops have only
   // an inverted output, which then drives the partition's pins directly.
   for (genvar lane = 0; lane < 2; lane++) begin : g_slot
-    assign capture[lane] = lane_valid[lane] & (lane_partition[lane] == PARTITION);
+    assign capture[lane] = lane_select[lane];
 
     always_ff @(posedge clk_core) begin
       if (reset) begin
