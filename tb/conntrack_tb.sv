@@ -22,6 +22,7 @@ module conntrack_tb;
   localparam int READY_HIGH = 0;
   localparam int READY_RANDOM = 1;
   localparam int READY_LOW = 2;
+  localparam int READY_TOGGLE = 3;
 
   // background traffic
   localparam int TRAFFIC_NONE = 0;
@@ -178,6 +179,12 @@ module conntrack_tb;
   int             switch_share;
   int             evict_ready_mode;
   int             evict_ready_percent;
+  bit             ready_toggle;
+  bit             stop_armed;
+  longint         drain_start_cycle;
+  longint         enable_fall_cycle;
+  longint         ready_low_start;
+  int             ready_low_length;
   bit             window_open;
   longint         window_cycles;
   longint         window_accepted;
@@ -244,6 +251,10 @@ module conntrack_tb;
       return 1;
     if (mode == READY_LOW)
       return 0;
+    if (mode == READY_TOGGLE) begin
+      ready_toggle = !ready_toggle;
+      return ready_toggle;
+    end
     return $urandom_range(0, 99) < percent;
   endfunction
 
@@ -348,7 +359,7 @@ module conntrack_tb;
       if (verdict1_valid && verdict1_ready)
         board.verdict(1, verdict1_data, cycle);
       if (evict_valid && evict_ready)
-        board.eviction(evict_data);
+        board.eviction(evict_data, cycle);
 
       hold_check0 = rst_core_n && verdict0_valid && !verdict0_ready;
       hold_check1 = rst_core_n && verdict1_valid && !verdict1_ready;
@@ -361,6 +372,22 @@ module conntrack_tb;
       hold_check0 = 0;
       hold_check1 = 0;
       hold_check_evict = 0;
+    end
+
+    // drain start and pwr_trk_en fall of a stop
+    // desc*_ready stays low for at least 8 cycles in DRAIN, longer than any stall of a stop's short burst.
+    if (stop_armed && rst_core_n) begin
+      if (!desc0_ready) begin
+        if (ready_low_length == 0)
+          ready_low_start = cycle;
+        ready_low_length++;
+        if (ready_low_length == 8 && drain_start_cycle < 0)
+          drain_start_cycle = ready_low_start;
+      end
+      else
+        ready_low_length = 0;
+      if (!pwr_trk_en && enable_fall_cycle < 0)
+        enable_fall_cycle = cycle;
     end
 
     // next pair
@@ -2295,6 +2322,7 @@ module conntrack_tb;
       push_pair(flow.step(0), 1, random_segment(ACK, 0), 1);
     end
     drain();
+    run_phase("evictions at the stop");
 
     // power-down while evict_ready is low
     for (int index = 0; index < 3; index++) begin
@@ -2478,6 +2506,273 @@ module conntrack_tb;
     straddles[0] += up;
     straddles[1] += down;
     straddles[2] += loss;
+  endtask
+
+  // evict_ready across a stop
+  localparam int STOP_READY_HIGH = 0;
+  localparam int STOP_READY_HELD = 1;
+  localparam int STOP_READY_TOGGLE = 2;
+
+  // CTRL.ENABLE is cleared while eviction records of partitions 0 and 1, the farthest from the east end, and
+  // of up to two others are on their way to evict_*. The drain is aimed to start 0 to 30 cycles after the
+  // last evicting pair is accepted, with evict_ready high, held low across the stop, and toggling. The pairs
+  // of the last four cycles before the drain may be bypassed, so the last evicting SYN that reaches the
+  // table is at least about four cycles ahead of the drain.
+  task automatic phase_evictions_at_stop();
+    string variant_name [3];
+    int group_partition [$];
+    int group_set [$];
+    tcp_flow members [$];
+    tcp_flow chosen [$];
+    int settle_sum;
+    int settle_count;
+    int reached;
+    int in_flight;
+    int late_records;
+    int late_verdicts;
+    longint records_before;
+    bit reached_band [4];
+    variant_name = '{"high", "held low", "toggling"};
+    if (phase == PHASE_ON)
+      power_down();
+
+    // two sets in every partition, eight members and one evicting SYN each
+    for (int index = 0; index < 16; index++) begin
+      group_partition.push_back(index / 2);
+      group_set.push_back(free_set(index / 2, 0, 255, group_partition, group_set));
+    end
+    gather_members(16, 9, group_partition, group_set, members);
+
+    traffic_enable = 0;
+    verdict_ready_mode = READY_RANDOM;
+    verdict_ready_percent = 70;
+    settle_sum = 0;
+    settle_count = 0;
+    for (int variant = 0; variant < 3; variant++) begin
+      string offsets;
+      int caught;
+      int most_records;
+      int most_verdicts;
+      offsets = "";
+      caught = 0;
+      most_records = 0;
+      most_verdicts = 0;
+      reached_band = '{default: 0};
+      for (int target = 0; target <= 30; target++) begin
+        stop_round(members, variant, variant_name[variant], target, (variant * 31 + target) % 6, settle_sum,
+                   settle_count, reached, in_flight, late_records, late_verdicts);
+        offsets = {offsets, $sformatf(" %0d", reached)};
+        if (reached >= 4 && reached < 28)
+          reached_band[(reached - 4) / 6] = 1;
+        caught += in_flight;
+        if (late_records > most_records)
+          most_records = late_records;
+        if (late_verdicts > most_verdicts)
+          most_verdicts = late_verdicts;
+      end
+      $display("evictions at the stop, evict_ready %s: drain started%s cycles after the last evicting SYN; %0d records still to leave at the start of the drain; at most %0d records and %0d table verdicts left after the drain ended",
+               variant_name[variant], offsets, caught, most_records, most_verdicts);
+      foreach (reached_band[band])
+        if (!reached_band[band])
+          board.error($sformatf("bench: evictions at the stop, evict_ready %s: no drain began %0d to %0d cycles after the last evicting SYN",
+                                variant_name[variant], 4 + 6 * band, 9 + 6 * band));
+      if (caught == 0)
+        board.error($sformatf("bench: evictions at the stop, evict_ready %s: no record was in flight at a stop",
+                              variant_name[variant]));
+    end
+
+    // traffic and evictions after the stops
+    for (int index = 0; index < 4; index++)
+      for (int member = 0; member < 9; member++) begin
+        members[(index < 2 ? index : 12 + index) * 9 + member].restart();
+        chosen.push_back(members[(index < 2 ? index : 12 + index) * 9 + member]);
+      end
+    power_up();
+    establish(chosen, 4, 9, 8);
+    evict_ready_mode = READY_RANDOM;
+    evict_ready_percent = 50;
+    traffic_kind = TRAFFIC_MIX;
+    bubble_percent = 30;
+    traffic_enable = 1;
+    records_before = board.evict_total;
+    wait_cycles(100);
+    for (int index = 0; index < 4; index++)
+      push_single(chosen[index * 9 + 8].step(0));
+    wait_cycles(600);
+    drain();
+    if (board.evict_total - records_before != 4)
+      board.error($sformatf("evictions after the stops: %0d eviction records, expected 4", board.evict_total - records_before));
+    evict_ready_percent = 60;
+  endtask
+
+  // one stop: fill, an evicting burst of one to four pairs and the clear of CTRL.ENABLE. The write reaches
+  // the core within 16 hclk cycles, so its delay to the drain is learnt from the rounds before, and the
+  // offset reached is measured.
+  task automatic stop_round(tcp_flow members [$], int variant, string name, int target, int rotation,
+                            ref int settle_sum, ref int settle_count, output int reached, output int in_flight,
+                            output int late_records, output int late_verdicts);
+    int partitions [4];
+    tcp_flow chosen [$];
+    bit [15:0] tags [$];
+    bit evicting [$];
+    int lead;
+    int burst_pairs;
+    int waited;
+    int arrival_start;
+    int records;
+    int distinct;
+    longint write_cycle;
+    longint last_syn;
+    longint recent_limit;
+    longint previous;
+    longint bound;
+    string where;
+    partitions = '{0, 1, 2 + rotation, 2 + (rotation + 3) % 6};
+    foreach (partitions[slot])
+      for (int set = 0; set < 2; set++)
+        for (int member = 0; member < 9; member++) begin
+          members[(partitions[slot] * 2 + set) * 9 + member].restart();
+          chosen.push_back(members[(partitions[slot] * 2 + set) * 9 + member]);
+        end
+    power_up();
+    establish(chosen, 8, 9, 8);
+
+    // burst and stop
+    where = $sformatf("evictions at the stop, evict_ready %s, aimed offset %0d", name, target);
+    burst_pairs = 4 - target % 4;
+    lead = target + 1 + burst_pairs - (settle_count > 0 ? settle_sum / settle_count : 16);
+    phase = PHASE_DOWN;
+    void'(new_group(GROUP_DOWN));
+    arrival_start = board.evict_arrival.size();
+    drain_start_cycle = -1;
+    enable_fall_cycle = -1;
+    ready_low_length = 0;
+    stop_armed = 1;
+    case (variant)
+      STOP_READY_HELD: evict_ready_mode = READY_LOW;
+      STOP_READY_TOGGLE: evict_ready_mode = READY_TOGGLE;
+      default: evict_ready_mode = READY_HIGH;
+    endcase
+    write_cycle = -1;
+    fork
+      begin
+        if (lead > 0)
+          wait_cycles(lead);
+        write_cycle = cycle;
+        write_register(REG_CTRL, 32'h0);
+      end
+      begin
+        if (lead < 0)
+          wait_cycles(-lead);
+        push_pair(neutral_segment(), 1, neutral_segment(), 1);
+        tags.push_back(last_tag[0]);
+        tags.push_back(last_tag[1]);
+        evicting.push_back(0);
+        evicting.push_back(0);
+
+        // the other two partitions first, partitions 0 and 1 in the last two pairs
+        for (int step = 4 - burst_pairs; step < 4; step++) begin
+          push_pair(chosen[((step < 2 ? 4 : 0) + step % 2) * 9 + 8].step(0), 1,
+                    chosen[((step < 2 ? 6 : 2) + step % 2) * 9 + 8].step(0), 1);
+          tags.push_back(last_tag[0]);
+          tags.push_back(last_tag[1]);
+          evicting.push_back(1);
+          evicting.push_back(1);
+        end
+      end
+    join
+    if (variant == STOP_READY_HELD) begin
+      while (cycle < write_cycle + 300)
+        @(posedge clk_core);
+      evict_ready_mode = READY_HIGH;
+    end
+    waited = 0;
+    while (enable_fall_cycle < 0 && waited < 8000) begin
+      @(posedge clk_core);
+      waited++;
+    end
+    if (enable_fall_cycle < 0)
+      board.error($sformatf("%s: pwr_trk_en still high 8000 cycles after the stop", where));
+    wait_state(SEQ_OFF, 8000, where);
+    stop_armed = 0;
+    phase = PHASE_OFF;
+    current_group = 0;
+    evict_ready_mode = READY_HIGH;
+    drain();
+    reached = -1;
+    in_flight = 0;
+    late_records = 0;
+    late_verdicts = 0;
+    if (drain_start_cycle < 0) begin
+      board.error($sformatf("%s: desc*_ready never held low for 8 cycles", where));
+      return;
+    end
+
+    // the pairs of the last four acceptance cycles before the drain may get either mode
+    distinct = 0;
+    previous = -1;
+    recent_limit = -1;
+    for (int index = tags.size() - 1; index >= 0; index--) begin
+      longint accepted;
+      accepted = board.expectation[tags[index]].accept_cycle;
+      if (accepted < drain_start_cycle && accepted != previous) begin
+        distinct++;
+        previous = accepted;
+        if (distinct == 4)
+          recent_limit = accepted;
+      end
+    end
+
+    // ISOLATE is at least five cycles ahead of OFF, and pwr_trk_en is seen low an edge later. The drain
+    // ends on a datapath seen empty before ISOLATE, so after that edge at most the record in the output
+    // register and the verdicts in the two output buffers may still leave.
+    bound = enable_fall_cycle - 7;
+    records = 0;
+    late_verdicts = 0;
+    last_syn = -1;
+    foreach (tags[index]) begin
+      observed_t seen;
+      longint accepted;
+      seen = board.observed[tags[index]];
+      accepted = board.expectation[tags[index]].accept_cycle;
+      if (!seen.resolved)
+        continue;
+      if (accepted >= drain_start_cycle && seen.outcome != OUTCOME_BYPASS)
+        board.error($sformatf("%s: tag %04h accepted in cycle %0d, after the drain began in cycle %0d, got a table verdict",
+                              where, tags[index], accepted, drain_start_cycle));
+      if (accepted < recent_limit && seen.outcome != OUTCOME_TABLE)
+        board.error($sformatf("%s: tag %04h accepted %0d cycles before the drain was not answered by the table",
+                              where, tags[index], drain_start_cycle - accepted));
+      if (seen.outcome == OUTCOME_TABLE) begin
+        if (seen.cycle >= bound)
+          late_verdicts++;
+        if (evicting[index]) begin
+          records++;
+          if (accepted > last_syn)
+            last_syn = accepted;
+        end
+      end
+    end
+    late_records = 0;
+    for (int index = arrival_start; index < board.evict_arrival.size(); index++) begin
+      if (board.evict_arrival[index] >= bound)
+        late_records++;
+      if (board.evict_arrival[index] >= drain_start_cycle)
+        in_flight++;
+    end
+    if (board.evict_arrival.size() - arrival_start != records)
+      board.error($sformatf("%s: %0d eviction records for %0d evicting SYNs answered by the table", where,
+                            board.evict_arrival.size() - arrival_start, records));
+    if (late_records > 1)
+      board.error($sformatf("%s: the sequencer left DRAIN with %0d eviction records still to leave evict_*, expected at most 1",
+                            where, late_records));
+    if (late_verdicts > 4)
+      board.error($sformatf("%s: the sequencer left DRAIN with %0d table verdicts still to leave, expected at most 4",
+                            where, late_verdicts));
+    if (last_syn >= 0)
+      reached = int'(drain_start_cycle - last_syn);
+    settle_sum += int'(drain_start_cycle - write_cycle);
+    settle_count++;
   endtask
 
   // alarm probe
@@ -3062,6 +3357,14 @@ module conntrack_tb;
 
   initial forever begin
     @(phase_start);
+    if (phase_name == "evictions at the stop") begin
+      phase_evictions_at_stop();
+      -> phase_done;
+    end
+  end
+
+  initial forever begin
+    @(phase_start);
     if (phase_name == "sweep visits") begin
       phase_sweep_visits();
       -> phase_done;
@@ -3103,6 +3406,12 @@ module conntrack_tb;
     switch_share = 0;
     evict_ready_mode = READY_HIGH;
     evict_ready_percent = 100;
+    ready_toggle = 0;
+    stop_armed = 0;
+    drain_start_cycle = -1;
+    enable_fall_cycle = -1;
+    ready_low_start = 0;
+    ready_low_length = 0;
     window_open = 0;
     window_cycles = 0;
     window_accepted = 0;
@@ -3144,7 +3453,7 @@ module conntrack_tb;
     case (test_name)
       "aging": watchdog_ns = 120000;
       "resets": watchdog_ns = 200000;
-      "power": watchdog_ns = 120000;
+      "power": watchdog_ns = 400000;
       default: watchdog_ns = 80000;
     endcase
     $display("run %s, seed %0d, clk_core period %0.3f ns", test_name, seed, period_ns);

@@ -100,6 +100,7 @@ package scoreboard_pkg;
     longint        accepted_total;
     longint        verdict_total;
     longint        evict_total;
+    longint        evict_arrival [$];
     longint        outstanding;
     longint        latency_max;
     longint        latency_max_partition [8];
@@ -352,11 +353,12 @@ package scoreboard_pkg;
         hold_log.push_back(item);
     endfunction
 
-    // eviction record
-    function void eviction(bit [127:0] record);
+    // eviction record, in the order of its partition's records
+    function void eviction(bit [127:0] record, longint cycle);
       int found;
       evict_total++;
       evict_since_reset++;
+      evict_arrival.push_back(cycle);
       found = -1;
       foreach (evict_queue[index]) begin
         if (evict_queue[index].record == record && evict_queue[index].status != EVICT_FORBIDDEN) begin
@@ -368,6 +370,15 @@ package scoreboard_pkg;
         error($sformatf("unexpected eviction record %032h (partition %0d set %0d state %0d signature %010h)",
                         record, record[42:40], record[50:43], record[54:51], record[39:0]));
         return;
+      end
+      for (int index = 0; index < found; index++) begin
+        if (evict_queue[index].record[42:40] == record[42:40] &&
+            (evict_queue[index].status == EVICT_REQUIRED || evict_queue[index].status == EVICT_PENDING)) begin
+          error($sformatf("eviction record of partition %0d set %0d (inserting tag %04h) left before the older record of set %0d (inserting tag %04h)",
+                          record[42:40], record[50:43], evict_queue[found].tag, evict_queue[index].record[50:43],
+                          evict_queue[index].tag));
+          break;
+        end
       end
       evict_queue.delete(found);
     endfunction
