@@ -75,8 +75,8 @@ Interface                        Clock      Input delay Output delay Left inside
 
 For example, a descriptor input has 1,176 - 530 - 35 = 611 ps from the port
 to its first register, setup included. ``desc0_ready`` and ``desc1_ready``
-are driven by one flip-flop, and the verdict outputs come from two-entry
-output buffers.
+are driven by one flip-flop, and the verdict and eviction outputs come from
+two-entry output buffers.
 
 The asynchronous inputs ``rst_core_n``, ``hresetn`` and ``pwr_trk_good`` have
 no budget. Their wires are bounded to 1,176 ps from the pin, and they have no

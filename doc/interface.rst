@@ -251,6 +251,10 @@ Verdict outputs     verdicts of one          They leave in acceptance order and 
                                              its verdicts sits in that output's buffer.
 Verdict outputs     verdicts of different    The order is free.
                     connections
+Eviction output     records of one           They leave in the order that the partition made
+                    partition                them.
+Eviction output     records of different     The order is free.
+                    partitions
 Outputs             a verdict and an         The order between ``verdict*`` and ``evict_*``
                     eviction record          is free.
 Hash key            a write of HASH_KEY_LO   The core copy of the key changes only while the

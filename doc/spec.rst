@@ -55,8 +55,8 @@ Verdict merge    south strip, centre       Holds a return queue per partition wi
                                            streams round-robin onto ``verdict0`` and
                                            ``verdict1``, each with a two-entry output buffer.
 Eviction merge   south strip, east end     Holds an eviction queue per partition and merges
-                                           the streams round-robin into one output register
-                                           that drives ``evict_*``.
+                                           the streams round-robin into a two-entry output
+                                           buffer that drives ``evict_*``.
 Bypass           centre                    Turns each descriptor into a BYPASS verdict with
                                            its own tag while the domain is not ON.
 Register file    west end                  AHB-Lite slave and registers on ``hclk``, with

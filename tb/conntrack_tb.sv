@@ -2724,8 +2724,8 @@ module conntrack_tb;
     end
 
     // ISOLATE is at least five cycles ahead of OFF, and pwr_trk_en is seen low an edge later. The drain
-    // ends on a datapath seen empty before ISOLATE, so after that edge at most the record in the output
-    // register and the verdicts in the two output buffers may still leave.
+    // ends on a datapath seen empty before ISOLATE, so after that edge only the records in the eviction
+    // output buffer and the verdicts in the two verdict output buffers may still leave.
     bound = enable_fall_cycle - 7;
     records = 0;
     late_verdicts = 0;
@@ -2763,8 +2763,8 @@ module conntrack_tb;
     if (board.evict_arrival.size() - arrival_start != records)
       board.error($sformatf("%s: %0d eviction records for %0d evicting SYNs answered by the table", where,
                             board.evict_arrival.size() - arrival_start, records));
-    if (late_records > 1)
-      board.error($sformatf("%s: the sequencer left DRAIN with %0d eviction records still to leave evict_*, expected at most 1",
+    if (late_records > 2)
+      board.error($sformatf("%s: the sequencer left DRAIN with %0d eviction records still to leave evict_*, expected at most 2",
                             where, late_records));
     if (late_verdicts > 4)
       board.error($sformatf("%s: the sequencer left DRAIN with %0d table verdicts still to leave, expected at most 4",
