@@ -150,6 +150,8 @@ module conntrack_top
   logic                                         stage_0_0_valid;
   logic [PART_EVICT_BITS-1:0]                   stage_0_0_data;
   logic                                         stage_0_1_credit;
+  logic [4:0]                                   stage_empty;
+  logic [1:0]                                   return_pair_empty;
 
   // the reserved descriptor bits and the first two scan inputs (chains of the top, inserted after
   // synthesis) have no load in RTL
@@ -971,6 +973,7 @@ module conntrack_top
     .in_data    (return_evict_data[0]),
     .out_valid  (stage_0_0_valid),
     .out_data   (stage_0_0_data),
+    .path_empty (stage_empty[0]),
     .credit_in  (stage_0_1_credit),
     .credit_out (evict_credit_pulse[0])
   );
@@ -982,6 +985,7 @@ module conntrack_top
     .in_data    (stage_0_0_data),
     .out_valid  (east_evict_valid[0]),
     .out_data   (east_evict_data[0]),
+    .path_empty (stage_empty[1]),
     .credit_in  (east_credit_pulse[0]),
     .credit_out (stage_0_1_credit)
   );
@@ -993,6 +997,7 @@ module conntrack_top
     .in_data    (return_evict_data[1]),
     .out_valid  (east_evict_valid[1]),
     .out_data   (east_evict_data[1]),
+    .path_empty (stage_empty[2]),
     .credit_in  (east_credit_pulse[1]),
     .credit_out (evict_credit_pulse[1])
   );
@@ -1004,6 +1009,7 @@ module conntrack_top
     .in_data    (return_evict_data[2]),
     .out_valid  (east_evict_valid[2]),
     .out_data   (east_evict_data[2]),
+    .path_empty (stage_empty[3]),
     .credit_in  (east_credit_pulse[2]),
     .credit_out (evict_credit_pulse[2])
   );
@@ -1015,6 +1021,7 @@ module conntrack_top
     .in_data    (return_evict_data[3]),
     .out_valid  (east_evict_valid[3]),
     .out_data   (east_evict_data[3]),
+    .path_empty (stage_empty[4]),
     .credit_in  (east_credit_pulse[3]),
     .credit_out (evict_credit_pulse[3])
   );
@@ -1023,9 +1030,26 @@ module conntrack_top
   assign east_evict_data[PARTITIONS-1:4] = return_evict_data[PARTITIONS-1:4];
   assign evict_credit_pulse[PARTITIONS-1:4] = east_credit_pulse[PARTITIONS-1:4];
 
+  // eviction status of partitions 4 and 5, and 6 and 7
+  always_ff @(posedge clk_core) begin
+    if (reset) begin
+      return_pair_empty[0] <= 1'b0;
+    end else begin
+      return_pair_empty[0] <= ~return_evict_valid[4] & ~return_evict_valid[5];
+    end
+  end
+
+  always_ff @(posedge clk_core) begin
+    if (reset) begin
+      return_pair_empty[1] <= 1'b0;
+    end else begin
+      return_pair_empty[1] <= ~return_evict_valid[6] & ~return_evict_valid[7];
+    end
+  end
+
   // eviction merge, east edge
   evict_merge #(
-    .PATH_REGISTERS (PARTITIONS + 5)
+    .PATH_GROUPS (7)
   ) u_evict_merge (
     .clk_core      (clk_core),
     .reset         (reset),
@@ -1034,7 +1058,7 @@ module conntrack_top
     .record_valid  (east_evict_valid),
     .record_data   (east_evict_data),
     .credit_pulse  (east_credit_pulse),
-    .path_valid    ({return_evict_valid, stage_0_0_valid, east_evict_valid[3:0]}),
+    .path_empty    ({return_pair_empty, stage_empty}),
     .evict_empty   (evict_empty),
     .evict_valid   (evict_valid),
     .evict_ready   (evict_ready),
@@ -1049,6 +1073,16 @@ module conntrack_top
       count_evicted_centre <= 1'b0;
     end else begin
       count_evicted_centre <= count_evicted_east;
+    end
+  end
+
+  // the clamps close without a flush only at the end of a drain. A record still
+  // between a partition and the merge's queues then would be lost, or would
+  // leave the partition's eviction credits one too high at the next power-up.
+  always_ff @(posedge clk_core) begin
+    if (!reset && clamp_open_q && !clamp_open && !flush) begin
+      assert (return_evict_valid == '0 && !stage_0_0_valid && east_evict_valid == '0 && u_evict_merge.queue_ready == '0)
+        else $error("drain ended with an eviction record between a partition and the eviction merge's queues");
     end
   end
 

@@ -1,7 +1,7 @@
 module evict_merge
   import conntrack_pkg::*;
 #(
-  parameter int PATH_REGISTERS = 13
+  parameter int PATH_GROUPS = 7
 ) (
   input  logic                                      clk_core,
   input  logic                                      reset,
@@ -13,8 +13,8 @@ module evict_merge
   input  logic [PARTITIONS-1:0][PART_EVICT_BITS-1:0] record_data,
   output logic [PARTITIONS-1:0]                     credit_pulse,
 
-  // return and path valid bits
-  input  logic [PATH_REGISTERS-1:0]                 path_valid,
+  // path status by group, one cycle old
+  input  logic [PATH_GROUPS-1:0]                    path_empty,
   output logic                                      evict_empty,
 
   // eviction output
@@ -124,7 +124,7 @@ module evict_merge
       count_evicted <= 1'b0;
     end else begin
       credit_pulse <= grant;
-      evict_empty <= ~(|queue_ready) & ~(|path_valid);
+      evict_empty <= ~(|queue_ready) & (&path_empty);
       count_evicted <= sent;
     end
   end

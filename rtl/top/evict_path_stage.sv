@@ -9,6 +9,7 @@ module evict_path_stage
   input  logic [PART_EVICT_BITS-1:0] in_data,
   output logic                       out_valid,
   output logic [PART_EVICT_BITS-1:0] out_data,
+  output logic                       path_empty,
 
   // credits west
   input  logic                       credit_in,
@@ -22,6 +23,16 @@ module evict_path_stage
     end else begin
       out_valid <= in_valid;
       credit_out <= credit_in;
+    end
+  end
+
+  // status of this stage and the register ahead of it, kept beside the stage
+  // so that the eviction merge combines a few registers and not every valid bit
+  always_ff @(posedge clk_core) begin
+    if (reset) begin
+      path_empty <= 1'b0;
+    end else begin
+      path_empty <= ~in_valid & ~out_valid;
     end
   end
 

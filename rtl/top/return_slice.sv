@@ -121,9 +121,10 @@ module return_slice
     end
   end
 
-  // the idle flag is delayed one cycle more than the eviction path's empty
-  // flag, so a record that leaves the partition as it turns idle is always
-  // seen by one of the two.
+  // the idle flag passes as many registers on its way to the sequencer as the
+  // eviction path's status, and the partition's own idle register adds one, so
+  // a record that leaves the partition as it turns idle is always seen by one
+  // of the two.
   always_ff @(posedge clk_core) begin
     if (reset) begin
       idle_delay <= '0;
