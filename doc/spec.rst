@@ -549,34 +549,38 @@ are taken. The verdict and eviction credits that ``rst_trk_n`` loads at the
 next power-up then match the empty queues.
 
 The drain ends on status that reaches the sequencer through registers, so
-each part of the datapath is seen as it was some cycles before the decision.
+the sequencer sees each part of the datapath as it was some cycles (the age)
+before the cycle in which it decides.
 
-=================================== ============================================== ======
-Status                              Registers on the way to the sequencer          Age
-=================================== ============================================== ======
-partition queues and stages         ``idle`` in the partition, three in the return 5
+=================================== ================================================= ============
+Status                              Registers on the way to the sequencer             Age (cycles)
+=================================== ================================================= ============
+partition queues and stages         ``idle`` in the partition, three in the return    5
                                     slice, one in the sequencer
-return registers and path stages    one beside each path stage or pair of return   4
-                                    registers, ``evict_empty``, ``datapath_empty``,
-                                    one in the sequencer
-return queues of the eviction merge ``evict_empty``, ``datapath_empty``, one in    3
-                                    the sequencer
-tag counts                          ``datapath_empty``, one in the sequencer       2
-=================================== ============================================== ======
+return registers and path stages    one in each path stage of partitions 0 to 3 or    4
+                                    beside each pair of partitions 4 to 7,
+                                    ``evict_empty``, ``datapath_empty``, one in the
+                                    sequencer
+return queues of the eviction merge ``evict_empty``, ``datapath_empty``, one in the   3
+                                    sequencer
+tag counts                          ``datapath_empty``, one in the sequencer          2
+=================================== ================================================= ============
 
 A partition whose ``idle`` is high emits no record until a new request
 reaches it, because records are pushed only by the check stage, which
-``idle`` covers, and the aging sweep pushes none. A record leaves the
-partition's eviction queue for the return register in one edge, and each
-stage of the path is seen no earlier than the one before it, so a record is
-seen in the partition or further on the path and can pass no gap between two
-snapshots. A request that reaches a partition after the partition's snapshot
-takes at least five cycles to its return register, and its tag is counted
-until its verdict leaves the return queue, so the tag counts, three cycles
-younger, still hold it. The 8 cycles of DRAIN put every snapshot after the
-last dispatch. When the sequencer leaves DRAIN, no descriptor and no record
-is therefore left between a partition and the return queues. An assertion in
-the top checks this at the end of every drain in the testbench runs.
+``idle`` covers, and the aging sweep pushes none. Each part of the eviction
+path is seen at the same age as the part before it or younger, and a record
+moves at most one part further in a cycle, so no record can pass between two
+snapshots unseen. A record that leaves the partition's eviction queue in the
+cycle after the partition's snapshot, for example, was still in the
+partition at that snapshot. A request that reaches a partition after the
+partition's snapshot takes at least five cycles to its return register, and
+its tag is counted until its verdict leaves the return queue, so the tag
+counts, three cycles younger, still hold it. The 8 cycles of DRAIN put every
+snapshot after the last dispatch. When the sequencer leaves DRAIN, no
+descriptor and no record is therefore left between a partition and the
+return queues. An assertion in the top checks this at the end of every drain
+in the testbench runs.
 
 If the synchronized ``pwr_trk_good`` falls in any state but OFF, the
 sequencer goes to ISOLATE at once. A flush pulse goes out with the closing of
