@@ -2330,6 +2330,42 @@ module conntrack_tb;
       end
     join
     drain();
+
+    // power-down while a partition holds records for want of credits
+    begin
+      int partition;
+      int base_set;
+      power_up();
+      fills.delete();
+      partition = $urandom_range(0, 7);
+      base_set = $urandom_range(0, 255);
+      for (int index = 0; index < 6; index++)
+        for (int member = 0; member < 9; member++)
+          fills.push_back(flow_to(partition, (base_set + 37 * index) % 256, 0, 0));
+      for (int step = 0; step < 3; step++)
+        for (int index = 0; index < 6; index++)
+          for (int member = 0; member < 8; member++)
+            push_single(fills[index * 9 + member].step(0));
+      drain();
+      evict_ready_mode = READY_LOW;
+      for (int index = 0; index < 6; index++)
+        push_single(fills[index * 9 + 8].step(0));
+      wait_queue_empty(2000);
+      wait_cycles(100);
+      if (board.pending_evictions() < 5)
+        board.error($sformatf("bench: %0d eviction records pending before the power-down, expected 6", board.pending_evictions()));
+      fork
+        power_down();
+        begin
+          wait_cycles(1500);
+          read_status(value);
+          if (value[2:0] != SEQ_DRAIN)
+            board.error($sformatf("power-down finished (state %0d) while partition %0d held records", value[2:0], partition));
+          evict_ready_mode = READY_RANDOM;
+        end
+      join
+      drain();
+    end
     run_phase("order at the switch");
     check_count_registers("power");
   endtask
