@@ -115,11 +115,11 @@ No.  Failing case                         Assessment                     Fix    
 S1   At power-down a descriptor can still Serious. Verdicts are attached The drain ends only when every     bench run power        fixed
      sit in a distribution register while to the wrong descriptors       idle is high and the top's skid    (power-down with a
      every idle is high. The drain ends,  without any error, and         buffers, lanes, distribution       descriptor injected at
-     the descriptor is dropped, and its   eviction records can be        registers, tag FIFOs, return       offsets 0 to 15, and
-     tag stays in the tag FIFO, so every  overwritten.                   queues and eviction path are       with evict_ready low)
-     later verdict of that partition                                     empty. The partition idle is
-     carries the wrong tag after the next                                sampled one register later.
-     power-up. Records held by a low
+     the descriptor is dropped, and its   eviction records can be        registers, tag FIFOs, return       offsets 0 to 15, with
+     tag stays in the tag FIFO, so every  overwritten.                   queues and eviction path are       evict_ready low, and
+     later verdict of that partition                                     empty. The partition idle is       with records held in
+     carries the wrong tag after the next                                sampled one register later.        a partition), drain
+     power-up. Records held by a low                                                                        assertion in the top
      evict_ready also stay in the
      eviction queue, so the eviction
      credits reloaded at the next
