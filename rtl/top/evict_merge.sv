@@ -51,11 +51,15 @@ module evict_merge
     flush_q <= flush;
   end
 
+  // the queues keep their read multiplexer, which selects from two entries
+  // and is driven by a grant from registers, since a head register would add
+  // a full record of flops to each
   for (genvar p = 0; p < PARTITIONS; p++) begin : g_queue
     return_queue #(
-      .DEPTH        (EVICT_RETURN_DEPTH),
-      .POINTER_BITS (2),
-      .WIDTH        (PART_EVICT_BITS)
+      .DEPTH         (EVICT_RETURN_DEPTH),
+      .POINTER_BITS  (2),
+      .WIDTH         (PART_EVICT_BITS),
+      .HEAD_REGISTER (1'b0)
     ) u_return_queue (
       .clk_core   (clk_core),
       .reset      (reset_q),

@@ -27,6 +27,11 @@ module tag_fifo #(
   logic [WIDTH-1:0]            first_data;
   logic [WIDTH-1:0]            even_data;
   logic [WIDTH-1:0]            odd_data;
+  logic [POINTER_BITS-1:0]     step_pointer;
+  logic [POINTER_BITS:0]       stay_count;
+  logic [WIDTH-1:0]            stay_head;
+  logic [WIDTH-1:0]            step_head;
+  logic [WIDTH-1:0]            reset_head;
 
   // pointers wrap at the depth, which must be even
   function automatic logic [POINTER_BITS-1:0] wrap(logic [POINTER_BITS:0] value);
@@ -55,8 +60,47 @@ module tag_fifo #(
     end
   end
 
-  assign head_data = entries[read_pointer];
-  assign not_empty = count != '0;
+  // head and not_empty are registers, so read_pointer drives no multiplexer
+  // in the cycle. Both candidate heads come from registers and this cycle's
+  // writes, and the late read only picks one of them.
+  assign step_pointer = wrap({1'b0, read_pointer} + 1'b1);
+  assign stay_count = count + (POINTER_BITS + 1)'(write0) + (POINTER_BITS + 1)'(write1);
+
+  always_comb begin
+    stay_head = entries[read_pointer];
+    step_head = entries[step_pointer];
+    reset_head = entries[0];
+
+    // an entry loaded at this edge is the head at once
+    if (write_any && write_pointer == read_pointer) begin
+      stay_head = first_data;
+    end else if (write_both && second_pointer == read_pointer) begin
+      stay_head = write1_data;
+    end
+    if (write_any && write_pointer == step_pointer) begin
+      step_head = first_data;
+    end else if (write_both && second_pointer == step_pointer) begin
+      step_head = write1_data;
+    end
+    if (write_any && write_pointer == '0) begin
+      reset_head = first_data;
+    end else if (write_both && second_pointer == '0) begin
+      reset_head = write1_data;
+    end
+  end
+
+  always_ff @(posedge clk_core) begin
+    if (reset) begin
+      head_data <= reset_head;
+      not_empty <= 1'b0;
+    end else if (read) begin
+      head_data <= step_head;
+      not_empty <= stay_count != (POINTER_BITS + 1)'(1);
+    end else begin
+      head_data <= stay_head;
+      not_empty <= stay_count != '0;
+    end
+  end
 
   // pointers and fill level
   always_ff @(posedge clk_core) begin
@@ -67,7 +111,7 @@ module tag_fifo #(
     end else begin
       write_pointer <= wrap({1'b0, write_pointer} + (POINTER_BITS + 1)'(write0) + (POINTER_BITS + 1)'(write1));
       read_pointer <= wrap({1'b0, read_pointer} + (POINTER_BITS + 1)'(read));
-      count <= count + (POINTER_BITS + 1)'(write0) + (POINTER_BITS + 1)'(write1) - (POINTER_BITS + 1)'(read);
+      count <= stay_count - (POINTER_BITS + 1)'(read);
     end
   end
 
