@@ -37,7 +37,8 @@ module return_queue #(
 
   // head and not_empty are registers, so read_pointer drives no multiplexer
   // in the cycle. Both candidate heads come from registers and this cycle's
-  // write, and the late read only picks one of them.
+  // write, and the late read only picks one of them. The head register
+  // stands for the entry at read_pointer, which leaves one multiplexer.
   if (HEAD_REGISTER) begin : g_head
     logic [POINTER_BITS-1:0] step_pointer;
     logic [POINTER_BITS:0]   stay_count;
@@ -51,7 +52,7 @@ module return_queue #(
     assign stay_count = count + (POINTER_BITS + 1)'(write);
 
     // an entry written at this edge is the head at once
-    assign stay_head_n = (write && write_pointer == read_pointer) ? ~write_data : entries_n[read_pointer];
+    assign stay_head_n = (write && write_pointer == read_pointer) ? ~write_data : head_n;
     assign step_head_n = (write && write_pointer == step_pointer) ? ~write_data : entries_n[step_pointer];
     assign restart_head_n = (write && write_pointer == '0) ? ~write_data : entries_n[0];
 

@@ -62,12 +62,13 @@ module tag_fifo #(
 
   // head and not_empty are registers, so read_pointer drives no multiplexer
   // in the cycle. Both candidate heads come from registers and this cycle's
-  // writes, and the late read only picks one of them.
+  // writes, and the late read only picks one of them. The head register
+  // stands for the entry at read_pointer, which leaves one multiplexer.
   assign step_pointer = wrap({1'b0, read_pointer} + 1'b1);
   assign stay_count = count + (POINTER_BITS + 1)'(write0) + (POINTER_BITS + 1)'(write1);
 
   always_comb begin
-    stay_head = entries[read_pointer];
+    stay_head = head_data;
     step_head = entries[step_pointer];
     reset_head = entries[0];
 
