@@ -10,6 +10,7 @@ all: test
 include flow/flow.mk
 include tb/bench.mk
 include formal/model.mk
+include formal/equivalence.mk
 include scripts/checks.mk
 include scripts/power.mk
 include scripts/backend_checks.mk
