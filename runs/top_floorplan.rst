@@ -151,3 +151,75 @@ That was not done.
 Not done: neither run was routed, and the trunk rule's double width that
 stopped top-19's first detailed route is also in their flow. Top-20's RTL
 change is kept on its branch; the main RTL is unchanged.
+
+Top-22a: head registers in the verdict merge's queues
+-----------------------------------------------------
+
+On run top-22a (commit 9b629ee) at global route, the worst setup classes
+after the eviction status all lie in the verdict merge and all start at a
+tag FIFO's read pointer. Grouped by start and end register on placement
+estimates (slack in ps, then endpoints)::
+
+    -96.1  32  u_verdict_merge.u_tag_fifo.read_pointer[] -> u_verdict_merge.u_tag_fifo.read_pointer[]
+    -93.5  31  u_verdict_merge.u_tag_fifo.read_pointer[] -> u_verdict_merge.u_return_queue.count[]
+    -91.7   4  u_verdict_merge.u_tag_fifo.read_pointer[] -> u_verdict_merge.u_output_buffer.write_pointer[]
+    -86.6  15  u_verdict_merge.u_tag_fifo.read_pointer[] -> u_verdict_merge.priority_mask[]
+    -78.1  46  u_verdict_merge.u_tag_fifo.read_pointer[] -> u_verdict_merge.u_tag_fifo.count[]
+    -74.2  24  u_verdict_merge.u_tag_fifo.read_pointer[] -> u_verdict_merge.u_return_queue.read_pointer[]
+    -64.1   7  u_verdict_merge.u_tag_fifo.read_pointer[] -> tag_pop[]
+    -24.9  22  u_verdict_merge.u_tag_fifo.read_pointer[] -> u_verdict_merge.entry_data[]
+
+The head of each tag FIFO is a 20-to-1 multiplexer on the read pointer, and
+its output passes the head test, the four arbiters and the grant before it
+returns to the pointers and counts as the pop. The return queues have the
+same structure on six entries.
+
+The tag FIFO and the verdict return queue now hold their head and
+``not_empty`` in registers, which show exactly what ``entries[read_pointer]``
+and ``count != 0`` showed. The head register stands for the entry at the
+read pointer, so only the entry after it is multiplexed, from registers, and
+a write in the same cycle bypasses to the next head where it loads that
+entry (empty queue, reset and flush). The pop then only picks one of two
+candidates. The eviction queues keep their multiplexer (``HEAD_REGISTER``
+off), because it selects from two entries on a grant from registers and a
+head register would add 125 flops to each. A first version multiplexed both
+``entries[read_pointer]`` and ``entries[read_pointer + 1]`` and synthesized
+to 46,505 cells, above the size bar.
+
+``make equivalence`` proves with Yosys that both modules, with the
+parameters of all three instances, show the same ports in every cycle as at
+9b629ee (6 s). ``make equivalence-bad`` passes only when the proof fails on
+two wrong copies. The top's bench passes (16 of 16 items, latency 13
+cycles, 2,000 descriptors and 500 partition segments per kilocycle) and so
+do its mutants (27 of 30 and 16 of 20 caught, 16 min on 3 cores). No
+survivor lies in the queues. ``make coverage`` reaches every line and
+branch of the top after one more exclusion: the second write of a pair
+never loads the entry at the read pointer, because dispatch sends a pair to
+one tag FIFO only while it holds at most ``TAG_DEPTH - 2`` tags.
+
+Synthesis of the top (``make top-synth``) and OpenSTA on the synthesized
+netlists at SS with ideal clocks and no wires, worst arrival from each
+class of start register in the verdict merge:
+
+================================== =============== ===============
+Figure                             top-22a         head registers
+================================== =============== ===============
+cells                              39,302          42,443
+flip-flops                         13,285          13,477
+logic cells (sign-off size check)  not run         39,841 of 42,000
+tag FIFO read pointers             749.3 ps, 21    665.5 ps, 15
+tag FIFO counts                    738.2 ps, 19    299.2 ps, 6
+return queue counts                688.6 ps, 21    287.3 ps, 6
+tag FIFO head registers            none            693.5 ps, 22
+output buffer registers            737.3 ps, 20    733.7 ps, 23
+priority masks                     646.6 ps, 17    621.1 ps, 20
+================================== =============== ===============
+
+Arrivals are given with the number of logic cells on the path. The output
+buffers' read pointers, through the bound streams and the arbiters, now
+lead in the verdict merge on the synthesized netlist, 3.6 ps below their
+figure before.
+
+Not done: the change was not placed or routed, so its classes on placement
+estimates are not known. Gate-level simulation and the sign-off
+equivalence of netlists were not run on it.

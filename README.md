@@ -53,7 +53,7 @@ from the commit that records top-19's route.
 Closed: specification, interface, design review, Murphi models, the bench
 (12 runs, with the phase for verdict order at the switch run with each
 verdict output held in turn; run `power` passes on seeds 1 to 60), mutants
-at both levels, line and branch coverage 100% at both levels after five
+at both levels, line and branch coverage 100% at both levels after six
 written exclusions, lint, and the partition. Partition-13
 (`runs/partition_route.rst`) is the flow at this commit from synthesis: it
 repeats partition-11 up to the repair on the routed database, and its last
