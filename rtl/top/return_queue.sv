@@ -35,10 +35,11 @@ module return_queue #(
 
   assign restart = reset | flush;
 
-  // head and not_empty are registers, so read_pointer drives no multiplexer
-  // in the cycle. Both candidate heads come from registers and this cycle's
-  // write, and the late read only picks one of them. The head register
-  // stands for the entry at read_pointer, which leaves one multiplexer.
+  // head and not_empty are registers, so no read multiplexer lies between
+  // the pointers and the reader's logic. Both candidate heads come from
+  // registers and this cycle's write, and the late read only picks one of
+  // them. The head register stands for the entry at read_pointer, so only
+  // the entry after it is multiplexed.
   if (HEAD_REGISTER) begin : g_head
     logic [POINTER_BITS-1:0] step_pointer;
     logic [POINTER_BITS:0]   stay_count;

@@ -60,10 +60,11 @@ module tag_fifo #(
     end
   end
 
-  // head and not_empty are registers, so read_pointer drives no multiplexer
-  // in the cycle. Both candidate heads come from registers and this cycle's
-  // writes, and the late read only picks one of them. The head register
-  // stands for the entry at read_pointer, which leaves one multiplexer.
+  // head and not_empty are registers, so no read multiplexer lies between
+  // the pointers and the reader's logic. Both candidate heads come from
+  // registers and this cycle's writes, and the late read only picks one of
+  // them. The head register stands for the entry at read_pointer, so only
+  // the entry after it is multiplexed.
   assign step_pointer = wrap({1'b0, read_pointer} + 1'b1);
   assign stay_count = count + (POINTER_BITS + 1)'(write0) + (POINTER_BITS + 1)'(write1);
 
