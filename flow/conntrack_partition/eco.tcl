@@ -65,9 +65,8 @@ global_connect
 # changed cells' nets routed again
 set changed_nets {}
 foreach inst [$block getInsts] {
-  set name [$inst getName]
   if {[string match FILLER* [[$inst getMaster] getName]] || [string match DECAP* [[$inst getMaster] getName]]} continue
-  if {[dict exists $before $name] && [dict get $before $name] eq [list [[$inst getMaster] getName] [$inst getLocation]]} continue
+  if {[unchanged $before $inst]} continue
   foreach term [$inst getITerms] {
     set net [$term getNet]
     if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {

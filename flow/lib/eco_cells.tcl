@@ -1,3 +1,19 @@
+# masters of another threshold voltage have the same footprint and pins, so a swapped cell keeps its
+# place and wires
+proc footprint {master_name} {
+  regsub {_ASAP7_75t_(L|R|SL)$} $master_name {} base
+  return $base
+}
+
+proc unchanged {before inst} {
+  set name [$inst getName]
+  if {![dict exists $before $name]} {
+    return 0
+  }
+  lassign [dict get $before $name] master location
+  return [expr {[footprint $master] eq [footprint [[$inst getMaster] getName]] && $location eq [$inst getLocation]}]
+}
+
 # changed cells keep a free site on either side while placed, since the router found no access
 # point beside a new hold buffer (DRT-1231)
 proc place_changed_cells {before} {
@@ -6,7 +22,7 @@ proc place_changed_cells {before} {
   set changed {}
   foreach inst [$block getInsts] {
     set name [$inst getName]
-    if {[dict exists $before $name] && [lindex [dict get $before $name] 0] eq [[$inst getMaster] getName]} {
+    if {[dict exists $before $name] && [footprint [lindex [dict get $before $name] 0]] eq [footprint [[$inst getMaster] getName]]} {
       if {[$inst getPlacementStatus] eq "PLACED"} {
         $inst setPlacementStatus LOCKED
         lappend held $inst
@@ -38,9 +54,8 @@ proc add_neighbour_nets {changed_nets before} {
   set reach_x 0
   set boxes {}
   foreach inst [$block getInsts] {
-    set name [$inst getName]
     if {[regexp {^(FILLER|DECAP)} [[$inst getMaster] getName]]} continue
-    if {[dict exists $before $name] && [dict get $before $name] eq [list [[$inst getMaster] getName] [$inst getLocation]]} continue
+    if {[unchanged $before $inst]} continue
     set box [$inst getBBox]
     lappend boxes [list [expr {[$box xMin] - $reach_x}] [expr {[$box yMin] - $reach_y}] \
       [expr {[$box xMax] + $reach_x}] [expr {[$box yMax] + $reach_y}]]
