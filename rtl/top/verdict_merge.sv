@@ -51,10 +51,10 @@ module verdict_merge
   logic [1:0]                                   out_valid;
   logic [1:0][ENTRY_BITS-1:0]                   out_data;
   logic [1:0]                                   out_ready;
-  logic [1:0][1:0]                              entry_valid;
-  logic [1:0][1:0][ENTRY_BITS-1:0]              entry_data;
   logic [1:0]                                   sent;
   logic [1:0][ENTRY_BITS-1:0]                   sent_data;
+  logic [1:0][PARTITIONS-1:0][1:0]              held;
+  logic [1:0][PARTITIONS-1:0]                   sent_stream;
   logic [1:0][PARTITIONS-1:0]                   bound;
   logic [1:0][PARTITIONS-1:0]                   eligible;
   logic [1:0][PARTITIONS-1:0]                   priority_mask;
@@ -66,6 +66,9 @@ module verdict_merge
   logic [PARTITIONS-1:0] first1;
   logic [PARTITIONS-1:0] second1;
   logic                  fallback0;
+  logic                  single1;
+  logic                  conflict;
+  logic [1:0][PARTITIONS-1:0] priority_next;
   logic [1:0]            sent_bypass;
   logic [1:0]            sent_lost;
 
@@ -120,11 +123,23 @@ module verdict_merge
     end
   end
 
-  // streams with a verdict in an output buffer stay on that output
+  // streams with a verdict in an output buffer stay on that output. The
+  // verdicts of each stream in each buffer are counted in registers and
+  // counted off from the registered sent, so the ready inputs still load only
+  // the read pointers. The entry taken at the last edge is subtracted here,
+  // which leaves one gate between a read pointer and the arbiters.
   for (genvar output_index = 0; output_index < 2; output_index++) begin : g_bound
     for (genvar p = 0; p < PARTITIONS; p++) begin : g_partition
-      assign bound[output_index][p] = (entry_valid[output_index][0] & (entry_data[output_index][0][ENTRY_BITS-1:VERDICT_BITS] == 3'(p)))
-                                    | (entry_valid[output_index][1] & (entry_data[output_index][1][ENTRY_BITS-1:VERDICT_BITS] == 3'(p)));
+      assign sent_stream[output_index][p] = sent[output_index] & (sent_data[output_index][ENTRY_BITS-1:VERDICT_BITS] == 3'(p));
+      assign bound[output_index][p] = held[output_index][p][1] | (held[output_index][p][0] & ~sent_stream[output_index][p]);
+
+      always_ff @(posedge clk_core) begin
+        if (reset) begin
+          held[output_index][p] <= '0;
+        end else begin
+          held[output_index][p] <= held[output_index][p] + 2'(grant[output_index][p]) - 2'(sent_stream[output_index][p]);
+        end
+      end
     end
   end
 
@@ -150,35 +165,56 @@ module verdict_merge
     .grant         (bound_first0)
   );
 
-  round_robin_arbiter #(
+  round_robin_pair #(
     .WIDTH (PARTITIONS)
-  ) u_first1 (
+  ) u_choice1 (
     .request       (eligible[1]),
     .priority_mask (priority_mask[1]),
-    .grant         (first1)
+    .first         (first1),
+    .second        (second1)
   );
 
-  round_robin_arbiter #(
-    .WIDTH (PARTITIONS)
-  ) u_second1 (
-    .request       (eligible[1] & ~first1),
-    .priority_mask (priority_mask[1]),
-    .grant         (second1)
-  );
+  // output 1 has at most one candidate, which is first0 whenever first0 is
+  // free, so this stands in for a test against first0. A fallback choice is
+  // bound to output 0 and never meets first1.
+  always_comb begin
+    logic seen;
 
-  assign fallback0 = (|(first0 & ~bound[0])) & ~(|(eligible[1] & ~first0)) & (|(eligible[0] & bound[0]));
+    seen = 1'b0;
+    single1 = 1'b1;
+    for (int p = 0; p < PARTITIONS; p++) begin
+      single1 = single1 & ~(seen & eligible[1][p]);
+      seen = seen | eligible[1][p];
+    end
+  end
+
+  assign fallback0 = (|(first0 & ~bound[0])) & single1 & (|(eligible[0] & bound[0]));
+  assign conflict = ~fallback0 & (|(first1 & first0));
   assign grant[0] = fallback0 ? bound_first0 : first0;
-  assign grant[1] = (|(first1 & grant[0])) ? second1 : first1;
+  assign grant[1] = conflict ? second1 : first1;
 
   assign pop = grant[0] | grant[1];
   assign queue_pop = pop & head_table;
+
+  // next pointer above the grant, from the one-hot grant without a subtract
+  always_comb begin
+    for (int output_index = 0; output_index < 2; output_index++) begin
+      logic below;
+
+      below = 1'b0;
+      for (int p = 0; p < PARTITIONS; p++) begin
+        priority_next[output_index][p] = below;
+        below = below | grant[output_index][p];
+      end
+    end
+  end
 
   always_ff @(posedge clk_core) begin
     for (int output_index = 0; output_index < 2; output_index++) begin
       if (reset) begin
         priority_mask[output_index] <= '1;
       end else if (|grant[output_index]) begin
-        priority_mask[output_index] <= ~(grant[output_index] | (grant[output_index] - PARTITIONS'(1)));
+        priority_mask[output_index] <= priority_next[output_index];
       end
     end
   end
@@ -209,8 +245,6 @@ module verdict_merge
       .out_valid   (out_valid[output_index]),
       .out_data    (out_data[output_index]),
       .out_ready   (out_ready[output_index]),
-      .entry_valid (entry_valid[output_index]),
-      .entry_data  (entry_data[output_index]),
       .sent        (sent[output_index]),
       .sent_data   (sent_data[output_index])
     );
