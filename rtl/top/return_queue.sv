@@ -90,7 +90,11 @@ module return_queue #(
       if (read) begin
         read_pointer <= (read_pointer == POINTER_BITS'(DEPTH - 1)) ? '0 : read_pointer + POINTER_BITS'(1);
       end
-      count <= count + (POINTER_BITS + 1)'(write) - (POINTER_BITS + 1)'(read);
+      if (read) begin
+        count <= count + (POINTER_BITS + 1)'(write) - (POINTER_BITS + 1)'(1);
+      end else begin
+        count <= count + (POINTER_BITS + 1)'(write);
+      end
     end
   end
 

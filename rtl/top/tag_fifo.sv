@@ -104,7 +104,8 @@ module tag_fifo #(
   end
 
   // pointers and fill level. The entry after the head is addressed from a
-  // register of its own, so no increment lies ahead of its multiplexer.
+  // register of its own, so no increment lies ahead of its multiplexer, and
+  // the read only selects between values made from registers.
   always_ff @(posedge clk_core) begin
     if (reset) begin
       write_pointer <= '0;
@@ -113,9 +114,14 @@ module tag_fifo #(
       count <= '0;
     end else begin
       write_pointer <= wrap({1'b0, write_pointer} + (POINTER_BITS + 1)'(write0) + (POINTER_BITS + 1)'(write1));
-      read_pointer <= wrap({1'b0, read_pointer} + (POINTER_BITS + 1)'(read));
-      step_pointer <= wrap({1'b0, read_pointer} + (POINTER_BITS + 1)'(read) + (POINTER_BITS + 1)'(1));
-      count <= stay_count - (POINTER_BITS + 1)'(read);
+      if (read) begin
+        read_pointer <= step_pointer;
+        step_pointer <= wrap({1'b0, read_pointer} + (POINTER_BITS + 1)'(2));
+        count <= stay_count - (POINTER_BITS + 1)'(1);
+      end else begin
+        step_pointer <= wrap({1'b0, read_pointer} + (POINTER_BITS + 1)'(1));
+        count <= stay_count;
+      end
     end
   end
 

@@ -34,7 +34,7 @@ module verdict_merge
 );
 
   localparam int VERDICT_BITS = 22;
-  localparam int ENTRY_BITS = VERDICT_BITS + 3;
+  localparam int ENTRY_BITS = VERDICT_BITS + PARTITIONS;
   localparam int FIFO_BITS = TAG_BITS + 1;
 
   logic [PARTITIONS-1:0]                        fifo_ready;
@@ -127,17 +127,19 @@ module verdict_merge
   // verdicts of each stream in each buffer are counted in registers and
   // counted off from the registered sent, so the ready inputs still load only
   // the read pointers. The entry taken at the last edge is subtracted here,
-  // which leaves one gate between a read pointer and the arbiters.
+  // so a read pointer reaches the arbiters through the sent test alone.
   for (genvar output_index = 0; output_index < 2; output_index++) begin : g_bound
     for (genvar p = 0; p < PARTITIONS; p++) begin : g_partition
-      assign sent_stream[output_index][p] = sent[output_index] & (sent_data[output_index][ENTRY_BITS-1:VERDICT_BITS] == 3'(p));
+      assign sent_stream[output_index][p] = sent[output_index] & sent_data[output_index][VERDICT_BITS + p];
       assign bound[output_index][p] = held[output_index][p][1] | (held[output_index][p][0] & ~sent_stream[output_index][p]);
 
       always_ff @(posedge clk_core) begin
         if (reset) begin
           held[output_index][p] <= '0;
+        end else if (grant[output_index][p]) begin
+          held[output_index][p] <= held[output_index][p] - 2'(sent_stream[output_index][p]) + 2'(1);
         end else begin
-          held[output_index][p] <= held[output_index][p] + 2'(grant[output_index][p]) - 2'(sent_stream[output_index][p]);
+          held[output_index][p] <= held[output_index][p] - 2'(sent_stream[output_index][p]);
         end
       end
     end
@@ -146,8 +148,8 @@ module verdict_merge
   assign eligible[0] = head_valid & ~bound[1] & {PARTITIONS{space[0]}};
   assign eligible[1] = head_valid & ~bound[0] & {PARTITIONS{space[1]}};
 
-  // output 0 takes the round-robin choice, but turns to a stream bound to it when its choice is
-  // output 1's only candidate. Output 1 then takes its own choice, or its next one when that is
+  // output 0 takes the round-robin choice, but turns to the first stream bound to it when output 1
+  // has one candidate at most. Output 1 then takes its own choice, or its next one when that is
   // output 0's.
   round_robin_arbiter #(
     .WIDTH (PARTITIONS)
@@ -174,9 +176,9 @@ module verdict_merge
     .second        (second1)
   );
 
-  // output 1 has at most one candidate, which is first0 whenever first0 is
-  // free, so this stands in for a test against first0. A fallback choice is
-  // bound to output 0 and never meets first1.
+  // the turn needs no test of first0: a free first0 is output 1's only
+  // candidate, and a bound first0 is the first bound stream anyway. A bound
+  // stream is never output 1's choice, so only first0 can meet first1.
   always_comb begin
     logic seen;
 
@@ -188,7 +190,7 @@ module verdict_merge
     end
   end
 
-  assign fallback0 = (|(first0 & ~bound[0])) & single1 & (|(eligible[0] & bound[0]));
+  assign fallback0 = single1 & (|(eligible[0] & bound[0]));
   assign conflict = ~fallback0 & (|(first1 & first0));
   assign grant[0] = fallback0 ? bound_first0 : first0;
   assign grant[1] = conflict ? second1 : first1;
@@ -219,13 +221,13 @@ module verdict_merge
     end
   end
 
-  // selected verdict and its stream
+  // selected verdict, with its stream one-hot
   for (genvar output_index = 0; output_index < 2; output_index++) begin : g_select
     always_comb begin
-      write_data[output_index] = '0;
+      write_data[output_index] = {grant[output_index], VERDICT_BITS'(0)};
       for (int p = 0; p < PARTITIONS; p++) begin
         if (grant[output_index][p]) begin
-          write_data[output_index] = write_data[output_index] | {3'(p), stream_verdict[p]};
+          write_data[output_index][VERDICT_BITS-1:0] = write_data[output_index][VERDICT_BITS-1:0] | stream_verdict[p];
         end
       end
     end
