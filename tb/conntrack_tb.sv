@@ -3255,6 +3255,50 @@ module conntrack_tb;
       end
     end
     $display("starvation: largest latency of a burst partition %0d cycles", board.latency_max);
+
+    // output 1 alone. Two verdicts of partition 0 fill verdict0, which then stays low, so every
+    // other verdict leaves on verdict1, whose round-robin must reach a burst partition among five
+    // busy ones. A fair choice sends the burst's 8 verdicts within about 60 cycles; one that skips
+    // partition 5 holds them until the busy partitions' 240 verdicts have left.
+    verdict_held = 1;
+    held_output = 0;
+    held_high = 0;
+    held_left = 1000000;
+    push_pair(others[0][0].data(0, 0), 1, others[0][1].data(1, 0), 1);
+    wait_cycles(40);
+    parked_tags.delete();
+    for (int index = 0; index < 4; index++) begin
+      push_pair(others[5][index].data(0, 0), 1, others[5][index + 6].data(1, 0), 1);
+      parked_tags.push_back(last_tag[0]);
+      parked_tags.push_back(last_tag[1]);
+    end
+    for (int index = 0; index < 120; index++) begin
+      int first;
+      int second;
+      do
+        first = $urandom_range(1, 7);
+      while (first == 5);
+      do
+        second = $urandom_range(1, 7);
+      while (second == 5);
+      push_pair(others[first][$urandom_range(0, 11)].data(0, 0), 1, others[second][$urandom_range(0, 11)].data(1, 0), 1);
+    end
+    wait_cycles(600);
+    verdict_held = 0;
+    drain();
+    begin
+      longint waited_most;
+      waited_most = 0;
+      foreach (parked_tags[index]) begin
+        if (!board.observed[parked_tags[index]].resolved)
+          board.error($sformatf("starvation: tag %04h of partition 5 got no verdict with verdict0 stopped", parked_tags[index]));
+        else if (board.observed[parked_tags[index]].latency > waited_most)
+          waited_most = board.observed[parked_tags[index]].latency;
+      end
+      if (waited_most > 150)
+        board.error($sformatf("starvation: with verdict0 stopped a tag of burst partition 5 waited %0d cycles", waited_most));
+      $display("starvation: with verdict0 stopped, largest latency of burst partition 5 %0d cycles", waited_most);
+    end
     check_count_registers("starvation");
   endtask
 
