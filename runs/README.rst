@@ -128,7 +128,9 @@ Records of the runs that decided something:
   partition-7's views, to global routing (top-14).
 - `top_floorplan.rst`: the alarm handshake at the centre, the verdict merge
   in a region and the slice registers fixed beside their pins, to global
-  routing on partition-11's views (top-16 to top-18, flow not taken).
+  routing on partition-11's views (top-16 to top-18, flow not taken), and
+  the verdict merge's head registers and bound-stream registers, measured on
+  the synthesized netlist (top-22a, top-22b).
 - `top_partition13.rst`: the main flow's top on partition-13's views, the
   first top with the trunk tree and the new grid to be routed (top-19).
 - `top_ir_grid.rst`: the top's power grid and bumps redrawn for the static-drop

@@ -223,3 +223,81 @@ figure before.
 Not done: the change was not placed or routed, so its classes on placement
 estimates are not known. Gate-level simulation and the sign-off
 equivalence of netlists were not run on it.
+
+Top-22b: registers for the bound streams and a shallower choice
+---------------------------------------------------------------
+
+After the head registers, the longest arrival in the verdict merge on the
+synthesized netlist ran from an output buffer's read pointer through the
+entry compares that found the bound streams, the four arbiters, the
+fallback and the grant to the pop, and on into the next heads and pointers
+(733.7 ps, 23 cells). OpenSTA on that netlist showed about 280 ps from the
+read pointer to ``bound`` alone, and the tag FIFO heads reached the same
+arbiters through the head test about 55 ps later.
+
+The merge now counts the verdicts of each stream in each output buffer in
+2-bit registers, loaded by the grant and counted off by the buffer's
+registered ``sent``. A stream is bound while its count, less the entry taken
+at the last edge, is not zero, so the binding is exactly as before and the
+ready inputs still load only the read pointers. The buffer entries carry
+their stream one-hot, and ``sent`` is the low bit of the read pointer
+against its copy from the last edge. Output 1's first and second choices
+come from one pass over the requests (``round_robin_pair``), the arbiters
+use prefix ORs instead of increments, output 0 turns to a bound stream
+whenever output 1 has one candidate at most, and the next priority mask is
+an OR of the grant's lower bits. A one-off Yosys SAT miter, not kept in
+the repository, proves these grants and masks equal to top-22a's for all
+inputs of the choice, and fails on two wrong copies. The tag FIFO
+addresses the entry after its head from a register of its own, and the
+queues' counts are loaded by the pop from values made ahead.
+``make equivalence`` still proves both queues against their versions
+without head registers.
+
+The top's bench passes with 16 of 16 items, latency 13 cycles, 2,000
+descriptors and 500 partition segments per kilocycle. The mutants check
+passes with 27 of 30 and 16 of 20 caught (18 min on 3 cores). Its mutant 0
+survived (a stuck mask bit in output 1's choice), so the run starvation
+now stops ``verdict0`` behind two verdicts of partition 0 and bounds the
+latency of a burst to partition 5 on ``verdict1`` at 150 cycles. The design
+gives 53 cycles and that mutant 606, run alone on the mutants' bench; the
+mutants check was not run again with the new test. ``make coverage``
+reaches every line and branch of the top with no new exclusion.
+
+Worst arrival from each class of start register in the verdict merge, from
+``make top-synth`` and OpenSTA at SS with ideal clocks and no wires. The
+last row is the merge alone, mapped with the same ABC script at a delay
+target of 300 ps:
+
+================================== ================ ================
+Figure                             head registers   bound registers
+================================== ================ ================
+cells                              42,443           42,600
+flip-flops                         13,477           13,573
+logic cells (sign-off size check)  39,841 of 42,000 39,962 of 42,000
+tag FIFO read pointers             665.5 ps, 15     430.8 ps, 9
+tag FIFO next-entry pointers       none             494.2 ps, 12
+tag FIFO counts                    299.2 ps, 6      376.8 ps, 9
+return queue counts                287.3 ps, 6      310.6 ps, 6
+tag FIFO head registers            693.5 ps, 22     710.4 ps, 20
+output buffer registers            733.7 ps, 23     730.4 ps, 21
+held counts                        none             678.6 ps, 20
+priority masks                     621.1 ps, 20     657.8 ps, 18
+merge alone, worst arrival         652.7 ps         607.0 ps
+================================== ================ ================
+
+Arrivals are given with the number of logic cells on the path. The aim of
+100 ps less on the top's netlist was not met. The worst class moved by
+3.3 ps, and the heads and masks lost 17 to 37 ps. Paths outside the merge
+reach 773.8 ps on the same netlist (``u_return_slice_7`` valid registers)
+and 752.6 ps (``u_hash_stage.input_request_n``), and 772.9 ps and 754.0 ps
+on the head registers' netlist. This suggests that ABC's area recovery
+lets the merge's paths grow towards the top's worst cone, so that the
+measurement follows that cone more than the merge's own depth. The merge
+alone, mapped for delay, is 45.7 ps shorter, and its worst path now starts
+at an output buffer's write pointer (the space test) instead of the read
+pointer.
+
+Not done: the change was not placed or routed, so its classes on placement
+estimates are not known, and whether they gain more than the synthesized
+netlist shows is open. Gate-level simulation and the sign-off equivalence
+of netlists were not run on it.
