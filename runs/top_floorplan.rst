@@ -254,13 +254,14 @@ queues' counts are loaded by the pop from values made ahead.
 without head registers.
 
 The top's bench passes with 16 of 16 items, latency 13 cycles, 2,000
-descriptors and 500 partition segments per kilocycle. The mutants check
-passes with 27 of 30 and 16 of 20 caught (18 min on 3 cores). Its mutant 0
-survived (a stuck mask bit in output 1's choice), so the run starvation
-now stops ``verdict0`` behind two verdicts of partition 0 and bounds the
-latency of a burst to partition 5 on ``verdict1`` at 150 cycles. The design
-gives 53 cycles and that mutant 606, run alone on the mutants' bench; the
-mutants check was not run again with the new test. ``make coverage``
+descriptors and 500 partition segments per kilocycle. In the first
+mutants run (27 of 30 and 16 of 20 caught) mutant 0 survived, a stuck mask
+bit in output 1's choice. The run starvation now stops ``verdict0`` behind
+two verdicts of partition 0 and bounds the latency of a burst to partition
+5 on ``verdict1`` at 150 cycles. The design gives 53 cycles and that mutant
+606. With this test the mutants check passes with 28 of 30 and 16 of 20
+caught (17 min on 3 cores), mutant 0 caught by the run starvation, and no
+survivor lies in the verdict merge or its queues. ``make coverage``
 reaches every line and branch of the top with no new exclusion.
 
 Worst arrival from each class of start register in the verdict merge, from
