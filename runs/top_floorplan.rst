@@ -1,4 +1,4 @@
-Top: alarm handshake, verdict merge and slice registers (top-16 to top-18)
+Top: alarm handshake, verdict merge and slice registers (top-16 to top-22)
 ==========================================================================
 
 Top-15's worst paths at global route were read for the first time (one
@@ -146,13 +146,74 @@ eviction region. It did not: the register was already free, and the run
 repeated top-20 byte for byte to global route. The fix belongs in the RTL,
 in a reduction of the valid bits by region, which changes when the drain
 status falls and needs the drain argument of the power sequencer made again.
-That was not done.
+Top-22 below makes it.
 
-Not done: neither run was routed, and the trunk rule's double width that
-stopped top-19's first detailed route is also in their flow. Top-20's RTL
-change is kept on its branch; the main RTL is unchanged.
+Neither run was routed, and the trunk rule's double width that stopped
+top-19's first detailed route is also in their flow.
 
-Top-22a: head registers in the verdict merge's queues
+Top-22a: top-20 on the main flow
+--------------------------------
+
+Run top-22a (commit 9b629ee) is the main flow of commit 6590d7d with
+top-20's RTL and floorplan taken in: the request slices' select registers,
+the alarm sender's rows at the centre, the slice registers beside their
+pins, the verdict merge's region and ``flush_q`` in the north strip. The
+trunk rule keeps double spacing at the default width, as on top-19's second
+start. It was built from synthesis to global route on partition-13's views
+on 4 threads, beside top-19's repair.
+
+Its clock tree stage repeats top-20's (setup -171.1 ps, hold -83.4 ps). At
+global route setup is -153.7 ps (TNS -13.4 ns) and hold -78.7 ps, with no
+overflow, against -144.3 ps on top-20. The difference is the trunk rule's
+width. The worst path is again the eviction status::
+
+    -153.71 max u_evict_stage_2_0.in_valid -> evict_empty
+     -93.35 max u_verdict_merge.g_stream[4].u_tag_fifo.read_pointer[0] -> u_verdict_merge.g_stream[3].u_return_queue.count[1]
+     -92.91 max reset -> req_valid[0]
+     -92.34 max lane_request[43] -> u_request_slice_7.req_data_n[43]
+
+Eviction status by region
+-------------------------
+
+``evict_empty`` no longer takes 13 valid bits in one cycle. Each eviction
+path stage keeps a status register of its own, set when neither the stage
+nor the register ahead of it holds a record, and one register beside each
+pair of partitions 4 and 5, and 6 and 7, does the same for their return
+registers. The eviction merge combines these seven registers and its
+queues into ``evict_empty`` a cycle later. The drain therefore sees the path
+one cycle older than before. The power sequence section of doc/spec.rst
+gives the age of each status at the sequencer's decision and the argument
+that no record passes between two of them unseen: the partitions' status is
+the oldest, at 5 cycles, and each later part of the path is seen at the same
+age or younger.
+
+An assertion at the end of the top's RTL fires when the clamps close
+without a flush while a return register, a path stage or an eviction queue
+holds a record. Run power has two new cases: a drain with one partition's
+records held back by its credits (``evict_ready`` low for 1,500 cycles),
+and the phase evictions at the stop, which clears CTRL.ENABLE 4 to 37
+cycles after the last evicting pair, with ``evict_ready`` high, held low
+across the stop and toggling (93 stops), and checks that every record
+arrives once and in its partition's order. The phase was written from the
+specification first. On the RTL of 9b629ee it failed 6 stops, each with two
+records in the eviction output buffer when the drain ended. The
+specification still named one output register there, while the port
+registers' change had given the eviction output a two-entry buffer like the
+verdict outputs (``runs/top_port_registers.rst``). That text and the
+integration notes now name the buffer, the phase allows its two records,
+and the interface states the order of eviction records. Shown failing on
+purpose: with ``drained`` made to ignore ``empty_q`` the assertion fires and
+the phase fails 35 stops, and with ``drained`` made to ignore the partitions'
+idle bits, which the bench before this change did not catch, the new drain
+case fails on the assertion. A partition status two cycles younger, which
+breaks the argument above, passed the bench, so that corner rests on the
+argument alone.
+
+The top's bench passes 16 of 16 items (latency 13 cycles), its mutants
+27 of 30 and 16 of 20, ``make four-state`` passes, and ``make coverage``
+reaches every line and branch of both levels.
+
+Top-22b: head registers in the verdict merge's queues
 -----------------------------------------------------
 
 On run top-22a (commit 9b629ee) at global route, the worst setup classes
@@ -220,11 +281,36 @@ buffers' read pointers, through the bound streams and the arbiters, now
 lead in the verdict merge on the synthesized netlist, 3.6 ps below their
 figure before.
 
-Not done: the change was not placed or routed, so its classes on placement
-estimates are not known. Gate-level simulation and the sign-off
-equivalence of netlists were not run on it.
+Run top-22b (commit a02ed8b) is top-22a with the eviction status by region
+and these head registers, from synthesis on 4 threads. The verdict merge's
+region grew from 191.4 to 217.6 um at the same 30% fill. At the clock tree
+setup is -98.1 ps (TNS -3.7 ns) against -171.1 ps (TNS -11.1 ns) on
+top-22a, and hold -89.0 ps. Grouped on placement estimates after the
+clock tree::
 
-Top-22b: registers for the bound streams and a shallower choice
+    top-22a                                                            top-22b
+    -183.0  u_evict_stage_N_0.in_valid -> evict_empty                  gone
+    -175.3  tag_fifo.read_pointer[] -> tag_fifo.read_pointer[]         -100.3 from the head registers
+    -155.6  tag_fifo.read_pointer[] -> tag_fifo.count[]                -134.7 from the head registers
+    -152.0  tag_fifo.read_pointer[] -> output_buffer.write_pointer[]   -147.9 from the head registers
+    -135.6  tag_fifo.read_pointer[] -> return_queue.count[]            -128.9 from the head registers
+
+The worst class of top-22b is a single path from an output buffer entry to
+``count_lost`` (-158.6 ps). Global routing did not finish: its first pass
+needed 59 min of congestion rounds, took the trunk rule off two leaf nets
+(``clkspine_north_leaf_7_1_net``, ``clkspine_south_leaf_6_1_net``) to end
+without overflow at -235.7 ps (top-22a: -276.1 ps), and the stage then ran
+out of its hour in the repair. The south leaf's driver stands at the verdict
+merge's west edge (709, 28 um), and the merge's queues grew at 30% fill,
+so the merge's region is now filled to 25%. That reading rests on the leaf
+net's place, not on a
+congestion map, which the stage writes only when overflow is left, and it
+does not explain the north leaf.
+
+Gate-level simulation and the sign-off equivalence of netlists were not run
+on it.
+
+Top-22c: registers for the bound streams and a shallower choice
 ---------------------------------------------------------------
 
 After the head registers, the longest arrival in the verdict merge on the
