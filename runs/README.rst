@@ -80,6 +80,10 @@ top-19       top         424183e    global route     -218.1    -20,167    -75.5 
 top-19       top         ebd518f    global route     -229.1    -24,344    -84.4  0         none  58.4%
 top-19       top         ebd518f    routed, extr.    -178.0    -18,287    -79.3  0         0     58.4%
 top-20       top         e3902b3    global route     -144.3    -12,656    -67.3  0         none  58.4%, branch top20
+top-22a      top         9b629ee    clock tree       -171.1    -11,084    -83.4  none      none  58.4%
+top-22a      top         9b629ee    global route     -153.7    -13,443    -78.7  0         none  58.4%
+top-22b      top         a02ed8b    clock tree       -98.1     -3,701     -89.0  none      none  58.5%
+top-22b      top         a02ed8b    global route     -235.7    -18,536    -78.4  0         none  58.5%, first pass, stage out of time
 ============ =========== ========== ================ ========= ========== ====== ========= ===== =====================
 
 "extr." stands for OpenROAD's timing on the kit's extraction. The DRC column of
