@@ -53,7 +53,6 @@
       "rtl/top/return_queue.sv",
       "rtl/top/return_slice.sv",
       "rtl/top/round_robin_arbiter.sv",
-      "rtl/top/round_robin_pair.sv",
       "rtl/top/status_counters.sv",
       "rtl/top/status_request.sv",
       "rtl/top/status_response.sv",

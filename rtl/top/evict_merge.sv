@@ -38,6 +38,8 @@ module evict_merge
   logic                                       sent;
 
   /* verilator lint_off UNUSEDSIGNAL */
+  logic [1:0]                                 entry_valid;
+  logic [1:0][127:0]                          entry_data;
   logic [127:0]                               sent_data;
   /* verilator lint_on UNUSEDSIGNAL */
 
@@ -113,6 +115,8 @@ module evict_merge
     .out_valid   (evict_valid),
     .out_data    (evict_data),
     .out_ready   (evict_ready),
+    .entry_valid (entry_valid),
+    .entry_data  (entry_data),
     .sent        (sent),
     .sent_data   (sent_data)
   );

@@ -12,6 +12,10 @@ module output_buffer #(
   output logic [WIDTH-1:0]      out_data,
   input  logic                  out_ready,
 
+  // entries held, for the writer
+  output logic [1:0]            entry_valid,
+  output logic [1:0][WIDTH-1:0] entry_data,
+
   // entry taken at the last edge
   output logic                  sent,
   output logic [WIDTH-1:0]      sent_data
@@ -19,10 +23,8 @@ module output_buffer #(
 
   logic [1:0] write_pointer;
   logic [1:0] read_pointer;
-  logic       read_entry_q;
+  logic [1:0] read_pointer_q;
   logic       full;
-  logic [1:0] entry_valid;
-  logic [1:0][WIDTH-1:0] entry_data;
 
   // the ready port loads the read pointer alone, so the writer sees space from registers only
   assign full = write_pointer == (read_pointer ^ 2'b10);
@@ -36,11 +38,11 @@ module output_buffer #(
     if (reset) begin
       write_pointer <= '0;
       read_pointer <= '0;
-      read_entry_q <= 1'b0;
+      read_pointer_q <= '0;
     end else begin
       write_pointer <= write_pointer + 2'(write);
       read_pointer <= read_pointer + 2'(out_valid & out_ready);
-      read_entry_q <= read_pointer[0];
+      read_pointer_q <= read_pointer;
     end
   end
 
@@ -54,9 +56,8 @@ module output_buffer #(
     end
   end
 
-  // an entry taken at an edge is written again at the next edge at the earliest. The read
-  // pointer steps by one at most, so its low bit alone shows a step.
-  assign sent = read_pointer[0] != read_entry_q;
-  assign sent_data = entry_data[read_entry_q];
+  // an entry taken at an edge is written again at the next edge at the earliest
+  assign sent = read_pointer != read_pointer_q;
+  assign sent_data = entry_data[read_pointer_q[0]];
 
 endmodule

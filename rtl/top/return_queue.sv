@@ -90,11 +90,7 @@ module return_queue #(
       if (read) begin
         read_pointer <= (read_pointer == POINTER_BITS'(DEPTH - 1)) ? '0 : read_pointer + POINTER_BITS'(1);
       end
-      if (read) begin
-        count <= count + (POINTER_BITS + 1)'(write) - (POINTER_BITS + 1)'(1);
-      end else begin
-        count <= count + (POINTER_BITS + 1)'(write);
-      end
+      count <= count + (POINTER_BITS + 1)'(write) - (POINTER_BITS + 1)'(read);
     end
   end
 

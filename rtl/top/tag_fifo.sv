@@ -65,6 +65,7 @@ module tag_fifo #(
   // registers and this cycle's writes, and the late read only picks one of
   // them. The head register stands for the entry at read_pointer, so only
   // the entry after it is multiplexed.
+  assign step_pointer = wrap({1'b0, read_pointer} + 1'b1);
   assign stay_count = count + (POINTER_BITS + 1)'(write0) + (POINTER_BITS + 1)'(write1);
 
   always_comb begin
@@ -103,25 +104,16 @@ module tag_fifo #(
     end
   end
 
-  // pointers and fill level. The entry after the head is addressed from a
-  // register of its own, so no increment lies ahead of its multiplexer, and
-  // the read only selects between values made from registers.
+  // pointers and fill level
   always_ff @(posedge clk_core) begin
     if (reset) begin
       write_pointer <= '0;
       read_pointer <= '0;
-      step_pointer <= POINTER_BITS'(1);
       count <= '0;
     end else begin
       write_pointer <= wrap({1'b0, write_pointer} + (POINTER_BITS + 1)'(write0) + (POINTER_BITS + 1)'(write1));
-      if (read) begin
-        read_pointer <= step_pointer;
-        step_pointer <= wrap({1'b0, read_pointer} + (POINTER_BITS + 1)'(2));
-        count <= stay_count - (POINTER_BITS + 1)'(1);
-      end else begin
-        step_pointer <= wrap({1'b0, read_pointer} + (POINTER_BITS + 1)'(1));
-        count <= stay_count;
-      end
+      read_pointer <= wrap({1'b0, read_pointer} + (POINTER_BITS + 1)'(read));
+      count <= stay_count - (POINTER_BITS + 1)'(read);
     end
   end
 

@@ -34,7 +34,7 @@ module verdict_merge
 );
 
   localparam int VERDICT_BITS = 22;
-  localparam int ENTRY_BITS = VERDICT_BITS + PARTITIONS;
+  localparam int ENTRY_BITS = VERDICT_BITS + 3;
   localparam int FIFO_BITS = TAG_BITS + 1;
 
   logic [PARTITIONS-1:0]                        fifo_ready;
@@ -51,10 +51,10 @@ module verdict_merge
   logic [1:0]                                   out_valid;
   logic [1:0][ENTRY_BITS-1:0]                   out_data;
   logic [1:0]                                   out_ready;
+  logic [1:0][1:0]                              entry_valid;
+  logic [1:0][1:0][ENTRY_BITS-1:0]              entry_data;
   logic [1:0]                                   sent;
   logic [1:0][ENTRY_BITS-1:0]                   sent_data;
-  logic [1:0][PARTITIONS-1:0][1:0]              held;
-  logic [1:0][PARTITIONS-1:0]                   sent_stream;
   logic [1:0][PARTITIONS-1:0]                   bound;
   logic [1:0][PARTITIONS-1:0]                   eligible;
   logic [1:0][PARTITIONS-1:0]                   priority_mask;
@@ -66,9 +66,6 @@ module verdict_merge
   logic [PARTITIONS-1:0] first1;
   logic [PARTITIONS-1:0] second1;
   logic                  fallback0;
-  logic                  single1;
-  logic                  conflict;
-  logic [1:0][PARTITIONS-1:0] priority_next;
   logic [1:0]            sent_bypass;
   logic [1:0]            sent_lost;
 
@@ -123,33 +120,19 @@ module verdict_merge
     end
   end
 
-  // streams with a verdict in an output buffer stay on that output. The
-  // verdicts of each stream in each buffer are counted in registers and
-  // counted off from the registered sent, so the ready inputs still load only
-  // the read pointers. The entry taken at the last edge is subtracted here,
-  // so a read pointer reaches the arbiters through the sent test alone.
+  // streams with a verdict in an output buffer stay on that output
   for (genvar output_index = 0; output_index < 2; output_index++) begin : g_bound
     for (genvar p = 0; p < PARTITIONS; p++) begin : g_partition
-      assign sent_stream[output_index][p] = sent[output_index] & sent_data[output_index][VERDICT_BITS + p];
-      assign bound[output_index][p] = held[output_index][p][1] | (held[output_index][p][0] & ~sent_stream[output_index][p]);
-
-      always_ff @(posedge clk_core) begin
-        if (reset) begin
-          held[output_index][p] <= '0;
-        end else if (grant[output_index][p]) begin
-          held[output_index][p] <= held[output_index][p] - 2'(sent_stream[output_index][p]) + 2'(1);
-        end else begin
-          held[output_index][p] <= held[output_index][p] - 2'(sent_stream[output_index][p]);
-        end
-      end
+      assign bound[output_index][p] = (entry_valid[output_index][0] & (entry_data[output_index][0][ENTRY_BITS-1:VERDICT_BITS] == 3'(p)))
+                                    | (entry_valid[output_index][1] & (entry_data[output_index][1][ENTRY_BITS-1:VERDICT_BITS] == 3'(p)));
     end
   end
 
   assign eligible[0] = head_valid & ~bound[1] & {PARTITIONS{space[0]}};
   assign eligible[1] = head_valid & ~bound[0] & {PARTITIONS{space[1]}};
 
-  // output 0 takes the round-robin choice, but turns to the first stream bound to it when output 1
-  // has one candidate at most. Output 1 then takes its own choice, or its next one when that is
+  // output 0 takes the round-robin choice, but turns to a stream bound to it when its choice is
+  // output 1's only candidate. Output 1 then takes its own choice, or its next one when that is
   // output 0's.
   round_robin_arbiter #(
     .WIDTH (PARTITIONS)
@@ -167,67 +150,46 @@ module verdict_merge
     .grant         (bound_first0)
   );
 
-  round_robin_pair #(
+  round_robin_arbiter #(
     .WIDTH (PARTITIONS)
-  ) u_choice1 (
+  ) u_first1 (
     .request       (eligible[1]),
     .priority_mask (priority_mask[1]),
-    .first         (first1),
-    .second        (second1)
+    .grant         (first1)
   );
 
-  // the turn needs no test of first0: a free first0 is output 1's only
-  // candidate, and a bound first0 is the first bound stream anyway. A bound
-  // stream is never output 1's choice, so only first0 can meet first1.
-  always_comb begin
-    logic seen;
+  round_robin_arbiter #(
+    .WIDTH (PARTITIONS)
+  ) u_second1 (
+    .request       (eligible[1] & ~first1),
+    .priority_mask (priority_mask[1]),
+    .grant         (second1)
+  );
 
-    seen = 1'b0;
-    single1 = 1'b1;
-    for (int p = 0; p < PARTITIONS; p++) begin
-      single1 = single1 & ~(seen & eligible[1][p]);
-      seen = seen | eligible[1][p];
-    end
-  end
-
-  assign fallback0 = single1 & (|(eligible[0] & bound[0]));
-  assign conflict = ~fallback0 & (|(first1 & first0));
+  assign fallback0 = (|(first0 & ~bound[0])) & ~(|(eligible[1] & ~first0)) & (|(eligible[0] & bound[0]));
   assign grant[0] = fallback0 ? bound_first0 : first0;
-  assign grant[1] = conflict ? second1 : first1;
+  assign grant[1] = (|(first1 & grant[0])) ? second1 : first1;
 
   assign pop = grant[0] | grant[1];
   assign queue_pop = pop & head_table;
-
-  // next pointer above the grant, from the one-hot grant without a subtract
-  always_comb begin
-    for (int output_index = 0; output_index < 2; output_index++) begin
-      logic below;
-
-      below = 1'b0;
-      for (int p = 0; p < PARTITIONS; p++) begin
-        priority_next[output_index][p] = below;
-        below = below | grant[output_index][p];
-      end
-    end
-  end
 
   always_ff @(posedge clk_core) begin
     for (int output_index = 0; output_index < 2; output_index++) begin
       if (reset) begin
         priority_mask[output_index] <= '1;
       end else if (|grant[output_index]) begin
-        priority_mask[output_index] <= priority_next[output_index];
+        priority_mask[output_index] <= ~(grant[output_index] | (grant[output_index] - PARTITIONS'(1)));
       end
     end
   end
 
-  // selected verdict, with its stream one-hot
+  // selected verdict and its stream
   for (genvar output_index = 0; output_index < 2; output_index++) begin : g_select
     always_comb begin
-      write_data[output_index] = {grant[output_index], VERDICT_BITS'(0)};
+      write_data[output_index] = '0;
       for (int p = 0; p < PARTITIONS; p++) begin
         if (grant[output_index][p]) begin
-          write_data[output_index][VERDICT_BITS-1:0] = write_data[output_index][VERDICT_BITS-1:0] | stream_verdict[p];
+          write_data[output_index] = write_data[output_index] | {3'(p), stream_verdict[p]};
         end
       end
     end
@@ -247,6 +209,8 @@ module verdict_merge
       .out_valid   (out_valid[output_index]),
       .out_data    (out_data[output_index]),
       .out_ready   (out_ready[output_index]),
+      .entry_valid (entry_valid[output_index]),
+      .entry_data  (entry_data[output_index]),
       .sent        (sent[output_index]),
       .sent_data   (sent_data[output_index])
     );
