@@ -84,6 +84,9 @@ top-22a      top         9b629ee    clock tree       -171.1    -11,084    -83.4 
 top-22a      top         9b629ee    global route     -153.7    -13,443    -78.7  0         none  58.4%
 top-22b      top         a02ed8b    clock tree       -98.1     -3,701     -89.0  none      none  58.5%
 top-22b      top         a02ed8b    global route     -235.7    -18,536    -78.4  0         none  58.5%, first pass, stage out of time
+top-22c      top         462d9ee    clock tree       -180.9    -27,665    -76.6  none      none  58.5%, not taken
+top-22c      top         462d9ee    global route     -170.2    -30,462    -68.2  0         none  58.5%, not taken
+top-22d      top         c1aaf3f    clock tree       -210.4    -21,560    -84.3  none      none  58.5%, not taken
 ============ =========== ========== ================ ========= ========== ====== ========= ===== =====================
 
 "extr." stands for OpenROAD's timing on the kit's extraction. The DRC column of
@@ -133,8 +136,9 @@ Records of the runs that decided something:
 - `top_floorplan.rst`: the alarm handshake at the centre, the verdict merge
   in a region and the slice registers fixed beside their pins, to global
   routing on partition-11's views (top-16 to top-18, flow not taken), and
-  the verdict merge's head registers and bound-stream registers, measured on
-  the synthesized netlist (top-22a, top-22b).
+  top-20's flow on the main flow, the eviction status by region, and the
+  verdict merge's head registers and bound-stream registers (top-22a to
+  top-22e).
 - `top_partition13.rst`: the main flow's top on partition-13's views, the
   first top with the trunk tree and the new grid to be routed (top-19).
 - `top_ir_grid.rst`: the top's power grid and bumps redrawn for the static-drop

@@ -384,7 +384,28 @@ alone, mapped for delay, is 45.7 ps shorter, and its worst path now starts
 at an output buffer's write pointer (the space test) instead of the read
 pointer.
 
-Not done: the change was not placed or routed, so its classes on placement
-estimates are not known, and whether they gain more than the synthesized
-netlist shows is open. Gate-level simulation and the sign-off equivalence
-of netlists were not run on it.
+Placed, the change lost. Run top-22c (commit 462d9ee, this RTL with the
+merge's region at 25%) and run top-22d (commit c1aaf3f, at 30%) were built
+from synthesis to the clock tree, and top-22c on to global route, against
+top-22b's RTL:
+
+=========================== ========== ========== ========== ==========
+Run (clock tree)            Setup WNS  Setup TNS  Hold WNS   Fill
+=========================== ========== ========== ========== ==========
+top-22b, head registers     -98.1 ps   -3.7 ns    -89.0 ps   30%
+top-22c, bound registers    -180.9 ps  -27.7 ns   -76.6 ps   25%
+top-22d, bound registers    -210.4 ps  -21.6 ns   -84.3 ps   30%
+=========================== ========== ========== ========== ==========
+
+Top-22c's global routing ended without overflow after 13 congestion rounds
+(6 min), at -170.2 ps and TNS -30.5 ns. The worst paths of both runs are a
+select register to a request slice's clock gate (-234.2 and -210.4 ps) and
+an output buffer's read pointer to ``count_lost`` (-199.1 and -194.2 ps):
+``sent`` now comes from the read pointer against its copy, so the count
+registers, which the placer put by their loads at the west end (x = 5 to
+18 um on top-22d, 800 um from the merge), see the pointer logic in their
+cycle. On top-22b too an output buffer entry to ``count_lost`` is the worst
+class at the clock tree (-158.6 ps); the counts need a relay at the centre,
+as the eviction count has. The RTL of the verdict merge, its output buffers,
+queues and arbiter went back to top-22b's. The starvation test stays, and
+the bench passes on top-22b's RTL with it (16 of 16 items).
