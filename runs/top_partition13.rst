@@ -94,16 +94,47 @@ clock slew at TT: 149.0 ps at the clock input of ``_57576_``, with 27 pins
 over 60 ps. The SLVT share (7.4%) and every floorplan item pass, the scan
 chains among them.
 
+Repair on the routed database
+-----------------------------
+
 After the rebalancing, OpenROAD read setup -199.2 ps and hold -87.7 ps on
-the extraction (``6_eco_rebalanced``). The repair then put in its setup,
-hold and slew buffers, and its detailed route of 13,908 nets of changed
-cells and 10,765 of their neighbours left 39,339, 2,380, 41,374 and 4,211
-markers after its first four iterations. It was still running when this
-record was written.
+the extraction (``6_eco_rebalanced``). The repair then resized 1,315 cells
+(1,309 of them to another threshold voltage), put in 454 hold buffers and
+its slew buffers, placed 7,110 new or resized cells with a free site on
+either side, and routed 13,908 nets of changed cells and 10,765 of their
+neighbours again.
+
+Its detailed route stopped twice in the third iteration on pins that the
+router found without an access point (DRT-1231), both times on one of two
+flops, ``east_evict_data[285]`` and ``east_evict_data[251]``, and the fallback
+took out only the wires near the last one named. It now takes out the wires
+within 2 um of every pin that the router names. The fourth start (commit
+6590d7d, 14 threads) stopped once on both flops, took out 199 nets near
+them, and its second try ran through: 41,571, 4,214, 3,143, 1,888 and 1,842
+markers after the first five iterations, then 1,842 for 60 more. The
+markers lie in three crowded places: the south strip at the centre (where
+the verdict merge lies), the south strip at the east end (the eviction
+merge) and the north strip at the centre::
+
+    597 Recheck, 498 Lef58EolKeepOut, 301 Short, 240 Metal Spacing,
+    111 Lef58CutSpacingTable, 92 Lef58SpacingEndOfLine, 3 Cut Short
+    (1,095 on M2, 497 on M3)
+
+On the repair's extraction setup is -164.9 ps and hold -51.4 ps
+(``6_trim_start``). The last repair sized setup paths to -79.0 ps, put in
+its hold buffers, placed 1,814 new or resized cells and routed 3,577 nets
+again, and its detailed route from the 1,842 markers was in its second
+iteration when the stage ran out of its hour.
+
+Every one of the 1,309 resized cells of the repair moved with a free site
+on either side and had its nets routed again, though the kit's three
+threshold-voltage flavours of a cell have the same footprint and pins (the
+LEFs differ only in the implant layers, on all 424 pairs). From commit
+567ed05 on, a swapped cell keeps its place and wires. Whether the
+stall came from these moves was not shown.
 
 Not done
 --------
 
-The repair's end results, the sign-off run, the clock check, flat timing, the
-views, the power-sequence simulation on the final netlists and the IR maps
-of this top are not in this record.
+The sign-off run, flat timing, the views, the power-sequence simulation on
+the final netlists and the IR maps of this top are not in this record.
