@@ -175,10 +175,11 @@ $(eval $(call block_rules,conntrack_top,$(TOP_OUT),top,0.17,$(PARTITION_ABSTRACT
 # partition as a hardened block
 $(TOP_OUT)/2_floorplan.odb: $(PARTITION_VIEWS)
 
-# the top's detailed routing runs alone on 14 threads, since on 8 it ran past the time-out (top-10)
+# the top's detailed routing runs alone on 14 threads, since on 8 it ran past the time-out (top-10
+# route, top-19 last repair)
 TOP_ROUTE_THREADS ?= 14
-$(TOP_OUT)/5_route.odb $(TOP_OUT)/6_eco.odb: private FLOW_THREADS := $(TOP_ROUTE_THREADS)
-$(TOP_OUT)/5_route.odb $(TOP_OUT)/6_eco.odb: private FLOW_TIMEOUT := 10800
+$(TOP_OUT)/5_route.odb $(TOP_OUT)/6_eco.odb $(TOP_OUT)/6_trim.odb: private FLOW_THREADS := $(TOP_ROUTE_THREADS)
+$(TOP_OUT)/5_route.odb $(TOP_OUT)/6_eco.odb $(TOP_OUT)/6_trim.odb: private FLOW_TIMEOUT := 10800
 
 # the partition's repair on the routed database can run past the hour (partition-5)
 $(PARTITION_OUT)/6_eco.odb: private FLOW_TIMEOUT := 7200
