@@ -409,3 +409,34 @@ class at the clock tree (-158.6 ps); the counts need a relay at the centre,
 as the eviction count has. The RTL of the verdict merge, its output buffers,
 queues and arbiter went back to top-22b's. The starvation test stays, and
 the bench passes on top-22b's RTL with it (16 of 16 items).
+
+Top-22e: head registers with the merge's region at 25%
+------------------------------------------------------
+
+Run top-22e (commit da4279b on branch ``trial22e``) is top-22b's RTL with
+the verdict merge's region filled to 25% (264.0 by 36.7 um), from synthesis
+to global route on 4 threads. Its RTL and stages up to global route are
+those of the main flow at the commit that takes top-22 in; the flows differ
+only in the repair stages. At the clock tree setup is -101.3 ps (TNS
+-4.1 ns) and hold -85.1 ps, as on top-22b at 30%. Global routing ended
+without overflow after 19 congestion rounds in 8.5 min, with the trunk rule
+kept on every net, and after its repair setup is -111.5 ps (TNS -9.7 ns)
+and hold -80.1 ps, the best of the main flow's tops at this stage
+(top-22a: -153.7 ps, top-19: -229.1 ps).
+
+Its worst classes on placement estimates at global route::
+
+    -69.2    4  u_verdict_merge.fifo_head[] -> u_verdict_merge.u_output_buffer.write_pointer[]
+    -68.6   95  u_ingress_buffer.spare_valid[] -> u_hash_stage.input_request_n[]
+    -64.4   28  u_verdict_merge.fifo_head[] -> u_verdict_merge.fifo_head[]
+    -60.4   15  u_verdict_merge.fifo_head[] -> u_verdict_merge.priority_mask[]
+    -47.9    5  u_ingress_buffer.spare_valid[] -> u_hash_stage.input_partition[]
+    -27.7    1  u_domain_control.u_alarm_sender.pending[] -> _N_
+
+On global-route parasitics the worst setup path is the ingress buffer's
+spare valid bit to the hash stage's input registers (-111.5 ps), and the
+worst hold path a hash stage tag to a verdict merge head register
+(-112.0 ps), through the head's bypass of the tag FIFO's write data.
+
+Not done: top-22e was not routed. Its detailed route needs the machine's
+memory to itself (about 28 GB), and top-19's last repair held it.
