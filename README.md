@@ -14,11 +14,13 @@ The design is **not signed off**. The partition passes sign-off as run
 partition-13, which the flow at this commit builds from synthesis (flow of
 commit 5d87a9e). The top does not: its signed-off figures still come from
 run top-11 (commits c6270db to 9b4b7b4), built on partition-4 and the RTL
-frozen at commit 470885a. Run top-19, the flow at this commit on
-partition-13's views, is routed, and its repair was still running at this
-commit; it has no sign-off run, and its figures below are OpenROAD's and
-the clock check's. The runs are listed in `runs/README.rst`; this text is
-from the commit that records top-19's route.
+frozen at commit 470885a. Run top-19 (flow of commit 6590d7d on
+partition-13's views) is routed, but its repair left 1,842 router markers,
+and it has no sign-off run. The top's RTL and floorplan at this commit are
+those of run top-22e, which reached global route at -111.5 ps and has not
+been routed. The figures below are OpenROAD's and the clock check's where
+no sign-off run is named. The runs are listed in `runs/README.rst`; this
+text is from the commit that records top-22e.
 
 ![routed partition (run partition-13)](doc/images/partition_routed.png)
 
@@ -37,6 +39,7 @@ from the commit that records top-19's route.
 | top hold | 0 ps | -108.6 ps at SS | top-11, sign-off |
 | top setup at SS, routed on partition-13 | 0 ps | -178.0 ps | top-19 before its repair, OpenROAD on the extraction |
 | top hold at FF, routed on partition-13 | 0 ps | -79.3 ps | top-19 before its repair, OpenROAD on the extraction |
+| top setup at SS, global route, flow at this commit | 0 ps | -111.5 ps | top-22e, OpenROAD |
 | top clk_core registers' skew at SS | about 120 ps (60 ps from the mean, aim) | 136.3 ps | top-19 before its repair, clock check |
 | flat timing, setup and hold | 0 ps | -284.9 ps, -108.6 ps | top-11, `make flat-timing` |
 | port registers from their mean at SS | 58.8 ps | 115.2 ps | top-11, sign-off |
@@ -67,28 +70,32 @@ Open is the top. Every miss stands in `signoff/pending` with its figure.
 - Top-11 (`runs/top_rerun.rst`) is the last top signed off, on partition-4
   and the frozen RTL. Its misses are setup, hold, port skew, clock slew, IR
   drop, slew at one scan input and levels.
-- Top-19 (`runs/top_partition13.rst`) is the flow at this commit on
+- Top-19 (`runs/top_partition13.rst`) is the flow of commit 6590d7d on
   partition-13's views: port inputs taken into registers (RTL changed under
   the freeze for the reports named in `runs/top_port_registers.rst`), the
   binary trunk clock tree (`runs/top_clock_trunk.rst`) and the power grid
   drawn to the IR budget (`runs/top_ir_grid.rst`). It is the first top with
-  these to be routed. Its first detailed route stopped on rect-only markers
-  at the trunk buffers' pins, so the trunk rule now keeps double spacing at
-  the default width; the second routed clean. On the extraction setup is
-  -178.0 ps and hold -79.3 ps before the repair, and the top's registers lie
-  within 136.3 ps of each other at SS (top-11: 245.3 ps). The repair's
-  rebalancing of the strips' clock groups needed two fixes before it held
-  every group between 775.6 and 811.9 ps.
-- Its worst paths are structural: the eviction status `evict_empty` gathers
-  valid bits from the whole south strip in one cycle, the request lanes run
-  from the centre to the strip's ends, and the verdict merge's tag FIFOs
-  feed counts across its streams.
-- Trials to global route on partition-13's views (`runs/top_floorplan.rst`)
-  cut setup there from -218.1 to -144.3 ps (top-20): select registers per
-  partition from dispatch for the request slices' capture enables, the
-  alarm sender's capture registers at the centre, slice registers fixed
-  beside their pins and the verdict merge in a region. That flow and RTL
-  are kept on a merged branch and not taken.
+  these to be routed. On the extraction setup is -178.0 ps and hold
+  -79.3 ps before the repair, and the top's registers lie within 136.3 ps
+  of each other at SS (top-11: 245.3 ps). The repair's detailed route
+  stalled at 1,842 markers in the crowded merge regions and at the north
+  strip's centre, and its last repair ran out of its hour. A cell swapped to
+  another threshold voltage now keeps its place and wires, and the top's
+  last repair has three hours on 14 threads; neither has run on a top yet.
+- Top-22 (`runs/top_floorplan.rst`) is the RTL and floorplan at this
+  commit, with the RTL changed under the freeze for the reports named
+  there. It takes in the trial top-20 (select registers per partition from
+  dispatch for the request slices' capture enables, the alarm sender's
+  capture registers at the centre, slice registers fixed beside their pins,
+  the verdict merge in a region), and adds the eviction status by region
+  with its drain argument and bench cases, and head registers in the
+  verdict merge's queues, proved equal at their ports by `make
+  equivalence`. Run top-22e reached global route at -111.5 ps (TNS
+  -9.7 ns), against -229.1 ps for top-19. It has not been routed. Its worst
+  classes lie in the verdict merge's arbitration and between the ingress
+  buffer and the hash stage. A trial with the merge's bound streams in
+  registers (top-22c, top-22d) lost about 80 ps at the clock tree and was
+  not taken.
 - The partition's skew is 155.6 ps at SS. A new tree (partition-10) cut it
   to 49.6 ps on global-route parasitics, but routed to sign-off as
   partition-12 (`runs/partition_clock_tree.rst`) it failed on setup, data
