@@ -373,10 +373,12 @@ set width [expr {[unit_area control] / ($top - $bottom) / $fill}]
 unit_region control $left $bottom [expr {$left + $width}] $top
 
 # the verdict merge gets a region at the centre of the south strip, by its ports, with the
-# eviction merge's bands; placed freely a third of it went into the north strip (top-15)
+# eviction merge's bands; placed freely a third of it went into the north strip (top-15). It is
+# filled to 25% only, since its queues' multiplexers at 30% kept global routing in overflow for
+# an hour under the trunk (top-22b).
 set bottom [expr {$core_bottom + $edge_band}]
 set top [expr {$row_bottom - [lindex $macro_halo 1] - $slice_band}]
-set width [expr {[unit_area verdict] / ($top - $bottom) / $fill}]
+set width [expr {[unit_area verdict] / ($top - $bottom) / 0.25}]
 unit_region verdict [expr {$middle - $width / 2}] $bottom [expr {$middle + $width / 2}] $top
 
 # registers that reach every slice and the eviction count relay are fixed at the centre of the
