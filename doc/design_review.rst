@@ -140,7 +140,7 @@ S4   A flood on one connection writes the Serious. Stale entries stay    An olde
      port. Aging and the zeroing of       attack.                        goes to the sweep. Sweep visits    within 6 write cycles,
      counters stop for the whole                                         are atomic, and an entry is        3 with the fixes)
      partition.                                                          skipped after 16 failed attempts.
-S5   Scan shift passes through the        Serious. The partition chains  test_mode forces pwr_trk_en high,  bench run test_mode.   fixed; scan
+S5   Scan shift passes through the        Serious. The partition chains  test_mode forces pwr_trk_en high,  bench run test_mode.   fixed. Scan
      register that drives pwr_trk_en and  lose power during test and the and pwr_trk_good must be high      The scan shift         shift
      can switch VDD_TRK off in mid-shift. test fails.                    before the first shift.            simulation is not yet  simulation
                                                                                                             written.               not written
