@@ -90,15 +90,15 @@ way entry           valid, owner, value (modulo 2), age (0 or 1)
 segments            SYN, data, reset and a rejected segment, from either
                     connection
 request queue       one entry, written in write cycles, read in read cycles
-selection           hit, else first invalid way, else highest age; forwarded
-                    from the check register (the write of the next write
-                    cycle) and from the write of the last write cycle
+selection           hit, else first invalid way, else highest age, with
+                    forwarding from the check register (the write of the next
+                    write cycle) and from the write of the last write cycle
 counters            one or two buckets, saturating at 2, forwarded by bucket
-                    from the same two writes; the pending-zero flag is read
-                    and cleared at the check
-sweep               visits way 0, way 1 and so on; reads and writes on way
-                    ports that the write cycle leaves idle; marks the set's
-                    bucket pending-zero when it reads way 0
+                    from the same two writes. The pending-zero flag is read
+                    and cleared at the check.
+sweep               visits way 0, way 1 and so on. It reads and writes on way
+                    ports that the write cycle leaves idle, and marks the
+                    set's bucket pending-zero when it reads way 0.
 reference           the same segments applied one at a time at their check,
                     and each sweep write applied at that write, after the
                     check of the same cycle
@@ -202,13 +202,13 @@ of one partition. In one pass each gets an ACK at one of the offsets -8 to +7
 cycles around the sweep's visit of its entry, located by the pending-zero mark
 of the next set's bucket. Every first ACK may get ACCEPT or MISS, and a second
 ACK of each connection 64 cycles after its visit must get MISS. The sixteen
-trials share one pass, where trials in set 0 would take sixteen passes (about
+trials share one pass. Trials in set 0 would take sixteen passes (about
 130,000 more cycles).
 
 M8. A connection that receives a segment every two cycles writes its way in
 every write cycle, so the sweep never finds that way's port idle. In the
 model the sweep waits 6 write cycles and more for a burst of 5 segments, and
-an endless stream stops it for good. In the partition the port is shared by
+an endless stream stops it permanently. In the partition the port is shared by
 every set, so the sweep stops at the first entry of that way, aging stops for
 the whole partition and no counter window ends. Bench case: with
 ``SWEEP_INTERVAL`` 4 and ``AGE_LIMIT`` 2, connection B is inserted and left
