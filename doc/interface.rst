@@ -169,7 +169,7 @@ evict_data           out   125     south  eviction record without the partition 
 evict_credit         in    1       south  one eviction queue slot freed in the top
 alarm_valid          out   1       south  a bucket's count reached the threshold
 alarm_bucket         out   8       south  bucket of that alarm
-idle                 out   1       south  registered; low during the clear and while any queue or
+idle                 out   1       south  registered, low during the clear and while any queue or
                                             output register holds something
 scan_out             out   1       south  scan chain output
 ==================== ===== ======= ====== ==========================================================
@@ -317,9 +317,9 @@ A master must not start an AHB transfer before the slave leaves reset, three
 that completes normally. Descriptors are accepted from the first cycle after
 the core leaves reset, and they get BYPASS verdicts until the domain is on.
 
-``test_mode`` serves scan only. While it is 1 the partitions' outputs pass
-the open clamps without a reset behind them, so after it falls the outputs
-are undefined until both resets have acted, and ``verdict*_ready`` and
+``test_mode`` serves scan only. While it is 1, the partitions' outputs pass
+the open clamps without a reset behind them. After it falls, the outputs are
+undefined until both resets have acted, and ``verdict*_ready`` and
 ``evict_ready`` should be held low until then.
 
 A reset of ``rst_core_n`` alone returns the core datapath and the sequencer
@@ -328,12 +328,12 @@ reset. Descriptors accepted before the reset get no verdict, and the core's
 counters and STATUS.FAULT return to 0. The ``hclk`` registers keep their
 values. An alarm in flight to the ``hclk`` domain is lost. Once both domains
 are out of reset, the core copies of the configuration take one full refresh
-(STATUS bit 5) before the sequencer may leave OFF, and if CTRL.ENABLE is
-still set the domain then powers up again.
+(STATUS bit 5) before the sequencer may leave OFF. If CTRL.ENABLE is still
+set, the domain then powers up again.
 
 A reset of ``hresetn`` alone returns every register to its reset value and
 clears ALARM_PENDING. The core keeps its copies, and the domain keeps running,
-until the next refresh. That refresh carries the reset values, so the domain
+until the next refresh. That refresh carries the reset values. The domain
 then powers down because CTRL.ENABLE is 0, and the key returns to 0 at OFF.
 
 The handshakes between the domains are return-to-zero requests and
