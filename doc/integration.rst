@@ -8,8 +8,8 @@ and the VDD_TRK regulator on its west side. It holds eight placements of the
 hardened ``conntrack_partition`` in one row and the always-on logic in a
 north and a south strip. It has two supplies, the always-on VDD and the
 switched VDD_TRK, and a common VSS. Every port is on VDD. Signals use M1 to
-M7 and the pins lie on M4 and M5, while M8 and M9 carry power, so no chip
-signal crosses the block.
+M7, and the pins lie on M4 and M5. M8 and M9 carry power, so no chip signal
+crosses the block.
 
 The ports and registers are specified in *Connection-tracking domain:
 interface*, and the floorplan, clocking and power in *Connection-tracking
@@ -114,8 +114,8 @@ port registers, mean of 1,058                  1,148.3 ps            top-12, fro
 
 Top-12 was lost with its machine before its repair ended, so its figure is
 the routed, extracted layout before repair. On top-11 the port registers lay
-up to 115.2 ps from their mean at SS, against 58.8 ps allowed, which is open
-(see `Known limits and pending items`_). No figure for ``hclk`` has been
+up to 115.2 ps from their mean at SS, against 58.8 ps allowed. This item is
+open (see `Known limits and pending items`_). No figure for ``hclk`` has been
 recorded. The top's Liberty view carries the arrival on ``clk_core`` and
 ``hclk`` as the minimum and maximum clock tree paths of those pins, so a
 chip-level clock tree can be balanced against it once that view has been
@@ -257,15 +257,15 @@ clocks stopped, ``pwr_trk_en`` falls and STATUS.FAULT is set. The sequencer
 starts again only after CTRL.ENABLE has been written with 0 and set again.
 
 A reset of ``rst_core_n`` returns the sequencer to OFF at once. The clamps
-close and ``pwr_trk_en`` falls without a drain, and ``pwr_trk_en`` stays low
-while the core is in reset unless ``test_mode`` is 1.
+close and ``pwr_trk_en`` falls without a drain. ``pwr_trk_en`` stays low
+while the core is in reset, unless ``test_mode`` is 1.
 
 While the domain is off, the block answers every descriptor with a BYPASS
 verdict and drives no output from the partitions. The power-sequence
 simulation (``make power-sequence-netlist``) ran an off, on and off sequence
 with traffic on top-11's final netlist and partition-4's in all eight
-placements, with the partition outputs forced unknown while off, and passed:
-3,634 descriptors and 3,634 verdicts, 1,918 of them BYPASS.
+placements, with the partition outputs forced unknown while off. It passed
+with 3,634 descriptors and 3,634 verdicts, 1,918 of them BYPASS.
 
 Clamps
 ------
@@ -290,7 +290,7 @@ The clamps are open only while the sequencer is in ON or DRAIN, so during a
 power-up they stay closed for at least 400 cycles after the synchronized
 ``pwr_trk_good``. ``test_mode`` forces them open. The block's ports never
 depend on an unpowered partition, so the chip needs no isolation of its own
-at the block's ports, and the block's inputs may toggle while VDD_TRK is off.
+at the block's ports. The block's inputs may toggle while VDD_TRK is off.
 
 Resets
 ------
@@ -314,7 +314,7 @@ The core datapath is in reset from the fifth ``clk_core`` edge after
 ``rst_core_n`` falls until the fifth edge after it rises, and the ``hclk``
 logic from the third ``hclk`` edge after ``hresetn`` falls until the third
 edge after it rises. The resets may be asserted alone or together, in any
-order, and the effect of each alone is given in *Connection-tracking domain:
+order. The effect of each alone is given in *Connection-tracking domain:
 interface*, section Resets. Two points matter to the system. Descriptors
 accepted before ``rst_core_n`` falls get no verdict, and an AHB master must
 not start a transfer to the block until three ``hclk`` edges after
@@ -391,7 +391,7 @@ The views are read as follows.
   out paths inside the partitions. A flat reading of the block's timing needs
   both netlists, each partition's SPEF read under its instance
   (``read_spef -path u_partition_k``), the top's SPEF, and the nets that cross
-  a partition's edge joined into one network, since OpenSTA keeps one
+  a partition's edge joined into one network, because OpenSTA keeps one
   network for each flat net. ``make flat-timing`` does this with
   ``scripts/flat_timing_stitch.py``.
 - The SDC of each mode is the committed SDC read on the final database at
@@ -414,9 +414,10 @@ The views are read as follows.
   models, so figures that rest on them are estimates.
 
 The partition's views were written by ``make views-partition`` from
-partition-7's final database in 1 min 36 s, and again from partition-11's
-and from partition-13's, the partition handed off. The top's have not been written
-yet, because no routed top has existed since the target was added.
+partition-7's final database in 1 min 36 s. They were written again from
+partition-11's database and from that of partition-13, the partition handed
+off. The top's views have not been written yet, because no routed top has
+existed since the target was added.
 
 Known limits and pending items
 ------------------------------
