@@ -38,7 +38,7 @@ Left for standard cells                    15,808 - 11,587 = 4,221 um2
 At the planned 22,000 cells this is an average of 0.19 um2 a cell
 (estimate), between a ``NAND2xp5`` (0.058 um2) and a ``DFFHQNx1`` (0.29 um2).
 The macros take 38% of the outline, so the standard cells fill only about 22%
-of the area around them (4,221 of 18,813 um2), which leaves room for the
+of the area around them (4,221 of 18,813 um2). This leaves room for the
 wide buses between the macros.
 
 Utilization
@@ -48,8 +48,8 @@ Utilization is the placed figure. It is the area of the standard cells after
 placement and its timing repair, tap cells included, and of the macros, over
 the core area (185.76 x 155.52 um, 28,889 um2, inside a 2.16 um margin). It
 is read from the placed database, before the clock tree. The target is 52%,
-within one point, and the floorplan check (``scripts/check_floorplan.tcl``)
-fails outside it or when the placed database is missing.
+within one point. The floorplan check (``scripts/check_floorplan.tcl``) fails
+outside that range or when the placed database is missing.
 
 The clock tree, the hold buffers and the repair on the routed database add
 cells after placement. The check prints the figure of a later database beside
@@ -94,8 +94,9 @@ Bands
 ~~~~~
 
 The 160 - 84 = 76 um above and below the macro row form two bands of standard
-cells, about 30 um to the north and 46 um to the south. The north band holds the request queue, the scheduler and the aging
-sweep, next to the request pins. The south band is the taller one. It holds
+cells, about 30 um to the north and 46 um to the south. The north band holds
+the request queue, the scheduler and the aging sweep, next to the request
+pins. The south band is the taller one. It holds
 the selection tree, the hazard unit, the check and update, the output
 registers and the counter macro (``fakeram7_256x32``, in the south-west
 corner), next to the read-data mouths and the output pins.
@@ -182,8 +183,8 @@ The centres of partitions 0 and 7 (103 um and 1,517 um) are 707 um from the
 dispatch and the merge at 810 um. The broadcast lanes, the request credits and
 the verdict returns each cross this distance in one full cycle, between a
 register at the centre and a register beside the partition, so every
-partition sees the same latency. The cycle is 1,176 ps less 35 ps of setup
-uncertainty, 1,141 ps for clock-to-output, wire and setup. About 330 ps of
+partition sees the same latency. The cycle of 1,176 ps less 35 ps of setup
+uncertainty leaves 1,141 ps for clock-to-output, wire and setup. About 330 ps of
 repeated M6 and M7 wire covers 700 um at SS (estimate), which leaves room
 for the eight loads on each broadcast lane.
 
@@ -218,7 +219,7 @@ channels between partitions 0 and 1, 2 and 3, 4 and 5, and 6 and 7
 nodes are the tap points of the row. Each feeds the clock gates of its two
 partitions, 101 um away at their pins, and a drop down its channel to
 mid-height (y = 135 um). There the branch splits into equal halves of 107 um
-to the middle of the north and the south strip, and in each strip it splits
+to the middle of the north and the south strip. In each strip it splits
 twice more, by 101 um and 50.5 um, to four leaf taps.
 
 =================================== ========= ======
@@ -254,10 +255,10 @@ M6 at double width              5.9 ohm   0.176 fF  0.60 kohm  17.8 fF   5.3 ps
 The capacitance of M6 at double width and spacing is taken as M6's own, the
 wider wire's area capacitance standing against the lower coupling. A
 ``BUFx12`` driving about 20 fF has an own delay of about 40 ps at SS. On the
-clock tree stage's estimates a stage of 101 um takes 60 to 61 ps at SS, with
-27 ps of slew at the driver and 62 to 66 ps at the next buffer's input at the
-typical corner, over the limit of 60 ps, since the estimate takes the wire at
-M5's resistance. On the global routes, with the trunk on M6 and M7, a stage
+clock tree stage's estimates a stage of 101 um takes 60 to 61 ps at SS. Its
+slew is 27 ps at the driver and 62 to 66 ps at the next buffer's input at the
+typical corner. That is over the limit of 60 ps, because the estimate takes
+the wire at M5's resistance. On the global routes, with the trunk on M6 and M7, a stage
 takes about 48 ps, and no trunk pin is over the limit. For a line of repeaters
 the delay per length is least at a spacing of sqrt(2 d / (r c)), with d the
 buffer's own delay. That spacing is 155 um on M5 and 277 um on M6 at double
@@ -328,15 +329,15 @@ Partitions' clock pins, global route     8      430.8  432.4  434.2  1.7
 The figures are from run top-14 (run record *Top: clock trunk*), on the clock
 tree stage's placement estimates with clock wires at M5's resistance, and on
 its global routes with the trunk on M6 and M7. A partition counts at its pin
-plus 357.7 ps, and "from mean" is the largest distance from the mean of the
-row (of all registers for the first two). Every register of both levels lies
+plus 357.7 ps. "From mean" is the largest distance from the mean of the row
+(of all registers for the first two). Every register of both levels lies
 within 60 ps of the mean of all, the partitions' taken at their mean latency.
 Inside a partition the slow view's clock tree paths spread from 266 to 454 ps.
 On the global routes the insertion delay is 761 ps on average, inside the 700
 to 800 ps aimed at. On the placement estimates, which take every clock wire at
 M5's resistance, it is 905 ps. The partitions' registers come about 30 ps
-after the strips' mean on the global routes, because the strips have about 240
-um more trunk wire after their channel node than the partitions and the
+after the strips' mean on the global routes. The strips have about 240 um
+more trunk wire after their channel node than the partitions, and the
 estimates that balanced them overstate its delay. The repair on the routed
 database balances the strips to the partitions again, feed by feed, on the
 extracted parasitics.
@@ -397,8 +398,8 @@ three rows. Over partitions 0 to 3 this puts VDD_TRK on the columns at
 x = 85 + 100j um, and over partitions 4 to 7 on those at x = 35 + 100j um.
 The nearest column lies 18 to 24 um from the centre, which is where the
 sign-off analysis draws a partition's whole current (section Expected drop).
-This gives 32 VDD, 48 VDD_TRK and 80 VSS bumps, 6 VDD_TRK and 6 VSS bumps
-over each partition. The floorplan writes the list, and the sources of the
+This gives 32 VDD, 48 VDD_TRK and 80 VSS bumps, with 6 VDD_TRK and 6 VSS
+bumps over each partition. The floorplan writes the list, and the sources of the
 top's sign-off configuration are generated from it
 (``scripts/power_sources.py``).
 
@@ -430,17 +431,17 @@ partitions  M9    up to     3 um      beside each pad strap, of its net, out to 
                                       centre between its two middle columns
 =========== ===== ========= ========= ===================================================
 
-M8 may be at most 2 um wide, and wide M8 wires need 1 um between them, so
-straps of 2 um at a 3 um step give each net a third of the layer, or
-0.401 x 3 = 1.2 ohm a square across the grid. Current crosses the partitions
+M8 may be at most 2 um wide, and wide M8 wires need 1 um between them.
+Straps of 2 um at a 3 um step therefore give each net a third of the layer,
+or 0.401 x 3 = 1.2 ohm a square across the grid. Current crosses the partitions
 sideways on M8 and within the width of each M9 strap, since M7 and M9 run
 north to south. M9 is therefore drawn as wide as the pads under the pads, so
-that each pad covers its strap and is its source, and nearly all the rest of
-a partition is M9 of the nearer column's net, in straps 3 um apart that M8
+that each pad covers its strap and is its source. Nearly all the rest of a
+partition is M9 of the nearer column's net, in straps 3 um apart that M8
 joins to the pad strap. Between the two middle columns the nets meet at the
 partition's centre, so that both have M9 within 1.5 um of it. The grid tool
-drops, without a message, a strap that stands 1 or 2 um from a pad strap, and
-it fits each strap's offset plus its width into the partition, so straps
+drops, without a message, a strap that stands 1 or 2 um from a pad strap. It
+also fits each strap's offset plus its width into the partition, so straps
 over a partition's east edge narrow (the pad strap to 12.7 um over
 partition 0 and to 14.8 um over partition 1). Vias between M6 and M7 are
 arrays at a 0.078 um cut pitch, and between M8 and M9 at 0.114 um, as the
@@ -502,12 +503,11 @@ nearest M9 of its net, then on M9 to the pad.
 On M8 at 1.2 ohm a square, a band of width L that drains to one side drops
 1.2 x 2.6 uA/um2 x L x L / 2. Each net's M9 covers the half of the
 partition nearer its columns, in bands about 50 um wide, so L is at most
-about 25 um within a partition, 1.0 mV. Only the west edge of partition 0
+about 25 um within a partition, which gives 1.0 mV. Only the west edge of partition 0
 and the east edge of partition 7 lie 46 um from the nearest VDD_TRK M9,
 which gives 3.3 mV. On M9, about 0.5 ohm a square with its gaps, a column's
 band carries its 40 mA to three pads, 50 um apart, over at most 25 um, which
-gives about 2 mV. The M7
-straps and the via arrays add well under 1 mV. VDD_TRK should therefore drop
+gives about 2 mV. The M7 straps and the via arrays add well under 1 mV. VDD_TRK should therefore drop
 about 3 mV (0.4%) over most of the row and 6 mV (0.9%) at its ends, within
 11.2 mV. VSS takes the same current over the partitions on the other two
 columns, and the strips' current besides, which the strips' own VSS pads
@@ -554,5 +554,5 @@ has the runs.
 All three nets are within 1.6% both ways. The worst VDD_TRK point, with the
 current where the partition draws it, is the west edge of partition 0, as
 expected above. With the current drawn as sign-off draws it, the worst point
-is the centre of partition 4. VDD's
-worst point lies in the channel at the centre of the row.
+is the centre of partition 4. VDD's worst point lies in the channel at the
+centre of the row.
