@@ -100,7 +100,7 @@ output's buffer, so verdicts of one partition never pass each other between
 
 The hash keeps a key fence. It takes a new key only when no descriptor that
 was hashed with the old key waits for its verdict or sits in an output
-buffer, and until then the input buffer holds its descriptors. A connection's
+buffer. Until then the input buffer holds its descriptors. A connection's
 verdicts therefore never sit in two streams at once.
 
 ``datapath_empty`` is high when every tag count is 0 and the eviction
@@ -253,8 +253,9 @@ wscale_valid    1      146
 
 The tag, the window and the flags PSH, URG, ECE and CWR stay in the top. The
 partition reduces the window scale to ``min(wscale, 14)``, or to 0 when
-``wscale_valid`` is 0, as it queues the request. A partition verdict (``verdict_data``, 5 bits) is the code in bits 3:0 and the
-alarm flag in bit 4. A partition eviction record (``evict_data``, 125 bits)
+``wscale_valid`` is 0, as it queues the request. A partition verdict
+(``verdict_data``, 5 bits) is the code in bits 3:0 and the alarm flag in
+bit 4. A partition eviction record (``evict_data``, 125 bits)
 is the eviction record above without the partition field.
 
 Way entry (128 bits, one word of a ``fakeram_256x128``):
@@ -355,8 +356,8 @@ The flags give exactly one class, tested in this order:
 State table
 -----------
 
-States of a valid entry: SYN_SENT (1), SYN_RECEIVED (2), ESTABLISHED (3),
-FIN_LOWER (4) and FIN_HIGHER (5) after one side's FIN, and three closing
+A valid entry has the states SYN_SENT (1), SYN_RECEIVED (2), ESTABLISHED
+(3), FIN_LOWER (4) and FIN_HIGHER (5) after one side's FIN, and three closing
 states after both FINs. CLOSING_BOTH (8) means that neither FIN has been
 acknowledged. CLOSING_LOWER (6) and CLOSING_HIGHER (7) mean that only the
 named side's FIN is still unacknowledged. "Initiator" means
@@ -374,7 +375,7 @@ BAD         none                                                    BAD_FLAGS
 SYN         insert: SYN_SENT, initiator = side, next_s = seq + 1 +  INSERT
             payload_len, next_r = 0, wscale_s from the option,
             wscale_r = 0, age 0
-other       none; ``direction`` 1 gives MISS_INSIDE                 MISS
+other       none. ``direction`` 1 gives MISS_INSIDE                 MISS
 =========== ======================================================= ===========
 
 A hit, by state and class. Every accepted segment also clears the age and
@@ -407,9 +408,9 @@ FIN_x               ACK        checks                                        ACC
 FIN_x               FIN        from side x, checks: none                     ACCEPT
                                from side s, the other, checks: CLOSING_s
                                if it acknowledges x, else CLOSING_BOTH
-CLOSING_BOTH        ACK, FIN   checks; from side s acknowledging the other   ACCEPT
-                               side: CLOSING_s; otherwise none
-CLOSING_x           ACK, FIN   checks; from the other side acknowledging x:  DELETE
+CLOSING_BOTH        ACK, FIN   checks. From side s acknowledging the other   ACCEPT
+                               side: CLOSING_s, otherwise none
+CLOSING_x           ACK, FIN   checks. From the other side acknowledging x:  DELETE
                                delete
                                otherwise none                                ACCEPT
 ESTABLISHED and     SYN        none                                          BAD_STATE
@@ -454,11 +455,11 @@ A pass takes ``256 x WAYS x SWEEP_INTERVAL`` cycles (see `Aging`_), so at an
 interval of 2^20 a count is a rate over 2.5 s. The window of bucket ``s``
 starts when the sweep reaches set ``s``, so the windows of different buckets
 are offset by up to one pass. A bucket that is not accessed keeps its old
-count in the macro, but its next access counts from 0, so a stale count is
+count in the macro. Its next access counts from 0, so a stale count is
 never seen. A partition counts at most one event every two cycles, which is
-``1,024 x SWEEP_INTERVAL`` events in a pass, so a counter can saturate within
-its window only at an interval of 2^22 or more. An interval of 0 stops the
-sweep, and the counters then count until they saturate.
+``1,024 x SWEEP_INTERVAL`` events in a pass. A counter can therefore saturate
+within its window only at an interval of 2^22 or more. An interval of 0 stops
+the sweep, and the counters then count until they saturate.
 
 Aging
 -----
@@ -567,16 +568,16 @@ tag counts                          ``datapath_empty``, one in the sequencer    
 =================================== ================================================= ============
 
 A partition whose ``idle`` is high emits no record until a new request
-reaches it, because records are pushed only by the check stage, which
-``idle`` covers, and the aging sweep pushes none. Each part of the eviction
-path is seen at the same age as the part before it or younger, and a record
-moves at most one part further in a cycle, so no record can pass between two
-snapshots unseen. A record that leaves the partition's eviction queue in the
+reaches it. Records are pushed only by the check stage, which ``idle``
+covers, and the aging sweep pushes none. Each part of the eviction path is
+seen at the same age as the part before it or younger. A record moves at most
+one part further in a cycle, so no record can pass between two snapshots
+unseen. A record that leaves the partition's eviction queue in the
 cycle after the partition's snapshot, for example, was still in the
 partition at that snapshot. A request that reaches a partition after the
-partition's snapshot takes at least five cycles to its return register, and
-its tag is counted until its verdict leaves the return queue, so the tag
-counts, three cycles younger, still hold it. The 8 cycles of DRAIN put every
+partition's snapshot takes at least five cycles to its return register. Its
+tag is counted until its verdict leaves the return queue, so the tag counts,
+three cycles younger, still hold it. The 8 cycles of DRAIN put every
 snapshot after the last dispatch. When the sequencer leaves DRAIN, no
 descriptor and no record is therefore left between a partition and the
 return queues. An assertion in the top checks this at the end of every drain
@@ -613,9 +614,9 @@ Reset           Minimum length               Clears
 ``rst_trk_n``   16 ``clk_core`` cycles       one partition (sequencer driven)
 =============== ============================ ===================================
 
-No port accepts a transfer while the logic behind it is in reset:
-``desc0_ready`` and ``desc1_ready`` are low and ``verdict*_valid`` and
-``evict_valid`` are low while the core is in reset. The effect of a reset of
+No port accepts a transfer while the logic behind it is in reset.
+``desc0_ready``, ``desc1_ready``, ``verdict*_valid`` and ``evict_valid`` are
+low while the core is in reset. The effect of a reset of
 one domain alone is given in *Connection-tracking domain: interface*, section
 Resets.
 
@@ -680,8 +681,8 @@ The forwarded sequence update from A is a loop of two cycles (check at
 ``T + 1``, selection of the next segment at ``T + 2``), which must close at
 SS.
 
-Every segment that hits or inserts writes its way back, also when it is
-rejected, in which case the content is unchanged. A miss without an insert
+Every segment that hits or inserts writes its way back. A rejected segment
+also writes it back, with the content unchanged. A miss without an insert
 writes nothing. A write-back is dropped when the next segment, read two
 cycles later, hits or inserts the same set and way, because that segment
 writes the newer entry two cycles later. The dropped write frees the way's
@@ -775,16 +776,15 @@ because its check decides whether it displaces a live entry. A request that
 sends no record frees its slot at the check (``R + 3``), so such requests
 hold at most two slots at full rate. A record's credit comes back from the
 eviction merge at the east end over a loop of about 12 cycles (estimate).
-Two credits per partition give each partition one record every 6 cycles,
-which is 1.3 records a cycle over eight partitions, above the one record a
+Two credits per partition give each partition one record every 6 cycles.
+Over eight partitions that is 1.3 records a cycle, above the one record a
 cycle of the single eviction output.
 
 Size
 ----
 
 Both levels are counted in cells after synthesis, the top without its
-partitions. The partition is built
-with ``WAYS`` = 8.
+partitions. The partition is built with ``WAYS`` = 8.
 
 ========================== ============ ============= ===========
 Level                      Cells        Logic cells   Flip-flops
