@@ -300,23 +300,35 @@ entries of other sets unaged while one connection is busy.
 What the models leave out
 -------------------------
 
-The connection model leaves out the window scale, windows wider than two
-sequence numbers, more than one data unit from each peer, reordering between
-the peers and the tracker, segments of the attacker that reach a peer, reuse
-of a 4-tuple after a close, a reset from a responder still in SYN_RCVD, peers
-that give up retransmitting, aging, the ``direction`` bit (MISS and
-MISS_INSIDE are taken as one) and SYN segments with payload. The attacker
-run checks entries one segment at a time. An accepted in-window segment from
-an attacker changes the entry as the specification says, and its effect on
-the peers is not followed.
+The connection model leaves out the following:
 
-The pipeline model leaves out sets other than the one modelled (their
-write-backs also take way ports), three or more connections in one set (so an
-insert never displaces a victim, and evictions and the half-open count are
-not covered), both request lanes and a queue deeper than one, the verdict and
-eviction credits, pacing by ``SWEEP_INTERVAL`` (the sweep always wants the
-next entry), thresholds and alarms, ages above 1 and counts above 2. Data
-values are modulo 2, so a lost update is seen at once but not a lost pair.
-Two buckets are checked with one bucket per connection and data values left
-out, and the drain liveness is checked without data values, because the full
-state space did not fit in five minutes.
+- the window scale, and windows wider than two sequence numbers
+- more than one data unit from each peer
+- reordering between the peers and the tracker
+- segments of the attacker that reach a peer
+- reuse of a 4-tuple after a close
+- a reset from a responder still in SYN_RCVD
+- peers that give up retransmitting
+- aging
+- the ``direction`` bit (MISS and MISS_INSIDE are taken as one)
+- SYN segments with payload.
+
+The attacker run checks entries one segment at a time. An accepted in-window
+segment from an attacker changes the entry as the specification says, and its
+effect on the peers is not followed.
+
+The pipeline model leaves out the following:
+
+- sets other than the one modelled (their write-backs also take way ports)
+- three or more connections in one set (so an insert never displaces a
+  victim, and evictions and the half-open count are not covered)
+- both request lanes and a queue deeper than one
+- the verdict and eviction credits
+- pacing by ``SWEEP_INTERVAL`` (the sweep always wants the next entry)
+- thresholds and alarms
+- ages above 1 and counts above 2.
+
+Data values are modulo 2, so a lost update is seen at once but not a lost
+pair. Two buckets are checked with one bucket per connection and data values
+left out, and the drain liveness is checked without data values, because the
+full state space did not fit in five minutes.
