@@ -475,9 +475,9 @@ A visit of set ``s``, way ``w`` reads the entry at a write-cycle edge ``t`` at
 which no segment writes way ``w``. At ``t + 2`` it writes the entry back with
 its age raised by 1 (saturating at 255). The entry is deleted when
 ``AGE_LIMIT`` is not 0 and its new age is at or above ``AGE_LIMIT``. The write
-is abandoned, and the visit tried again from ``t + 4``, when a segment writes
-way ``w`` at ``t + 2`` or when a segment of set ``s`` was read at ``t - 3``,
-``t - 1`` or ``t + 1``. Every segment therefore sees the entry either before
+is abandoned when a segment writes way ``w`` at ``t + 2`` or when a segment of
+set ``s`` was read at ``t - 3``, ``t - 1`` or ``t + 1``. The visit is then
+tried again from ``t + 4``. Every segment therefore sees the entry either before
 or after a visit (atomic visits). After 16 failed attempts the entry is
 skipped until the next pass.
 
