@@ -4,8 +4,8 @@ Connection-tracking domain: floorplan, clocking and power
 The domain is a strip of 1,620 um by 270 um between the parser on the north
 side and the forwarding block on the south side. The eight partitions sit in
 one row across its middle. The always-on logic fills a strip above the row and
-a strip below it, with the dispatch and the verdict merge at the centre, the
-eviction merge at the east end, and the AHB slave, register file and
+a strip below it. The dispatch and the verdict merge are placed at the centre,
+the eviction merge at the east end, and the AHB slave, register file and
 sequencer at the west end. The layout follows the data flow. Descriptors
 enter on the north edge and flow south through the partitions, verdicts leave
 on the south edge, and evictions leave on the east edge.
@@ -304,8 +304,8 @@ slow view's minimum and maximum clock tree paths, rise and fall (265.7, 286.8,
 therefore clocked at its pin's arrival plus 357.7 ps.
 
 On the clock tree stage's estimates, the trunk reaches a channel node in 18 ps
-at the port and 6 x 60 ps, and a partition's pin after one more stage, the
-gate (about 60 ps with its input wire) and its buffer (36 ps). That is about
+at the port and 6 x 60 ps. It reaches a partition's pin after one more stage,
+the gate (about 60 ps with its input wire) and its buffer (36 ps). That is about
 535 ps at the pin and about 893 ps at its registers. The strips' registers
 come four trunk stages (about 65 ps each) and the five cells of the local tree
 after the channel node, 757 to 863 ps before any pad. The strips of a quarter
@@ -513,8 +513,8 @@ about 3 mV (0.4%) over most of the row and 6 mV (0.9%) at its ends, within
 columns, and the strips' current besides, which the strips' own VSS pads
 take close by. VDD carries 42 mA. With a pad strap every 100 um in each
 strip and M8 as over the partitions, its sideways drop in the strips is
-under 1 mV, and the logic in the channels draws VDD along up to four M7
-straps from both strips.
+under 1 mV. The logic in the channels draws VDD along up to four M7 straps
+from both strips.
 
 Sign-off draws each partition's whole current at the centre of each of its
 pins, all on the partition's centre column, and so asks more of the grid.
