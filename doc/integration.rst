@@ -117,9 +117,9 @@ the routed, extracted layout before repair. On top-11 the port registers lay
 up to 115.2 ps from their mean at SS, against 58.8 ps allowed. This item is
 open (see `Known limits and pending items`_). No figure for ``hclk`` has been
 recorded. The top's Liberty view carries the arrival on ``clk_core`` and
-``hclk`` as the minimum and maximum clock tree paths of those pins, so a
-chip-level clock tree can be balanced against it once that view has been
-written from a routed top.
+``hclk`` as the minimum and maximum clock tree paths of those pins. A
+chip-level clock tree can therefore be balanced against it once that view
+has been written from a routed top.
 
 Inside each partition the registers are clocked 337.3 ps after the
 partition's ``clk_core`` pin at SS, 247.5 ps at TT and 197.8 ps at FF (run
@@ -311,9 +311,9 @@ Reset             Minimum length         Clears
 ================= ====================== ===========================================
 
 The core datapath is in reset from the fifth ``clk_core`` edge after
-``rst_core_n`` falls until the fifth edge after it rises, and the ``hclk``
-logic from the third ``hclk`` edge after ``hresetn`` falls until the third
-edge after it rises. The resets may be asserted alone or together, in any
+``rst_core_n`` falls until the fifth edge after it rises. The ``hclk``
+logic is in reset from the third ``hclk`` edge after ``hresetn`` falls until
+the third edge after it rises. The resets may be asserted alone or together, in any
 order. The effect of each alone is given in *Connection-tracking domain:
 interface*, section Resets. Two points matter to the system. Descriptors
 accepted before ``rst_core_n`` falls get no verdict, and an AHB master must
