@@ -133,8 +133,8 @@ is given in the specification, section Power sequence.
 
 The last four descriptor pairs accepted before a power-down or a loss of
 ``pwr_trk_good`` (the input buffer's two and the hash stage's two) may be
-answered in either mode, bypass or table, and order within a connection is
-kept either way.
+answered in either mode, bypass or table. Order within a connection is kept
+either way.
 
 Partition ports
 ---------------
