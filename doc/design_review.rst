@@ -140,10 +140,10 @@ S4   A flood on one connection writes the Serious. Stale entries stay    An olde
      port. Aging and the zeroing of       attack.                        goes to the sweep. Sweep visits    within 6 write cycles,
      counters stop for the whole                                         are atomic, and an entry is        3 with the fixes)
      partition.                                                          skipped after 16 failed attempts.
-S5   Scan shift passes through the        Serious. The partition chains  test_mode forces pwr_trk_en high,  bench run test_mode.   fixed. Scan
-     register that drives pwr_trk_en and  lose power during test and the and pwr_trk_good must be high      The scan shift         shift
-     can switch VDD_TRK off in mid-shift. test fails.                    before the first shift.            simulation is not yet  simulation
-                                                                                                            written.               not written
+S5   Scan shift passes through the        Serious. The partition chains  test_mode forces pwr_trk_en high,  bench run test_mode.   fixed
+     register that drives pwr_trk_en and  lose power during test and the and pwr_trk_good must be high      The scan shift
+     can switch VDD_TRK off in mid-shift. test fails.                    before the first shift.            simulation does not
+                                                                                                            check pwr_trk_en.
 S6   With verdict0_ready low and          Serious. Verdicts of one       Bypass and lost verdicts take the  bench run power, phase fixed
      verdict1_ready high, a BYPASS        connection pass each other,    stream of the partition that the   order at the switch
      verdict waits in the verdict0        which the interface forbids.   hash gives, in the order of its    (verdict0_ready, then

@@ -416,8 +416,8 @@ The views are read as follows.
 The partition's views were written by ``make views-partition`` from
 partition-7's final database in 1 min 36 s. They were written again from
 partition-11's database and from that of partition-13, the partition handed
-off. The top's views have not been written yet, because no routed top has
-existed since the target was added.
+off. The top's views have not been written yet. Top-19, the only top routed
+since the target was added, did not reach its final stage.
 
 Known limits and pending items
 ------------------------------
