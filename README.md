@@ -128,5 +128,6 @@ Other targets:
 | `make model` | the Murphi models (outside CI) |
 | `make partition-dplace`, `make top-dplace` | synthesis, floorplan and placement |
 | `make four-state`, `make power-sequence` | the project's own simulations |
+| `make equivalence` | proves the verdict merge's queues with head registers equal at their ports to their versions without (`make equivalence-bad` must fail) |
 | `make views` | the hand-off views of both levels in `build/views/` (needs routed layouts); `make views-partition` for the partition alone |
 | `make signoff` | the full sign-off of both levels (needs routed layouts) |
