@@ -112,13 +112,13 @@ needs, with OpenROAD, Yosys, Verilator and Icarus Verilog. CI runs
 
     make test
 
-It runs `signoff run --only lock,design,bench,mutants` on both levels, the
-partition flow through placement with its constraint, macro, supply,
-floorplan and scan checks (each also run on a bad case that it must fail),
+It runs `signoff run --only lock,design,bench,mutants` on both levels,
+coverage, the queues' equivalence proof, the partition flow through
+placement with its constraint, macro, supply, floorplan and scan checks
+(each of the project's checks also run on a bad case that it must fail),
 and `signoff run --early` on both levels. It passed from an empty clone at
-commit 5e03b45 in 19 min 11 s on a 15-core machine that was also running the
-top's repair; the commits after it change records, pictures and this file
-only.
+commit 8569cd4 in 21 min 15 s on a 15-core machine that was also running
+the top's last repair.
 
 Other targets:
 
