@@ -117,7 +117,7 @@ coverage, the queues' equivalence proof, the partition flow through
 placement with its constraint, macro, supply, floorplan and scan checks
 (each of the project's checks also run on a bad case that it must fail),
 and `signoff run --early` on both levels. It passed from an empty clone at
-commit 8569cd4 in 21 min 15 s on a 15-core machine that was also running
+commit 724cd68 in 30 min 17 s on a 15-core machine that was also running
 the top's last repair.
 
 Other targets:
