@@ -124,7 +124,14 @@ On the repair's extraction setup is -164.9 ps and hold -51.4 ps
 (``6_trim_start``). The last repair sized setup paths to -79.0 ps, put in
 its hold buffers, placed 1,814 new or resized cells and routed 3,577 nets
 again, and its detailed route from the 1,842 markers was in its second
-iteration when the stage ran out of its hour.
+iteration when the stage ran out of its hour. Started again with a 3 h limit
+on 12 threads (``FLOW_TIMEOUT=10800 FLOW_THREADS=12`` on the command line),
+the same last repair routed to 8,286 and then 309 markers, so most of the
+repair's 1,842 cleared once their nets were routed again. It then stopped
+on a pin without access point (``u_evict_merge.g_queue[5].u_return_queue.
+entries_n[132]``), took out 164 nets and started its detailed route again.
+That run was stopped 5 minutes later to give the machine's memory to
+top-22e's detailed route, so top-19 has no final stage.
 
 Every one of the 1,309 resized cells of the repair moved with a free site
 on either side and had its nets routed again, though the kit's three
@@ -136,5 +143,7 @@ stall came from these moves was not shown.
 Not done
 --------
 
-The sign-off run, flat timing, the views, the power-sequence simulation on
-the final netlists and the IR maps of this top are not in this record.
+Top-19 did not reach its final stage, so it has no sign-off run, flat
+timing, views, power-sequence simulation on its final netlist or IR maps.
+The top's RTL and floorplan moved on to top-22 (``runs/top_floorplan.rst``),
+and these belong to that top now.
