@@ -128,8 +128,9 @@ iteration when the stage ran out of its hour. Started again with a 3 h limit
 on 12 threads (``FLOW_TIMEOUT=10800 FLOW_THREADS=12`` on the command line),
 the same last repair routed to 8,286 and then 309 markers, so most of the
 repair's 1,842 cleared once their nets were routed again. It then stopped
-on a pin without access point (``u_evict_merge.g_queue[5].u_return_queue.
-entries_n[132]``), took out 164 nets and started its detailed route again.
+on a pin without access point, on the flop
+``u_evict_merge.g_queue[5].u_return_queue.entries_n[132]``, took out 164
+nets and started its detailed route again.
 That run was stopped 5 minutes later to give the machine's memory to
 top-22e's detailed route, so top-19 has no final stage.
 
