@@ -79,7 +79,9 @@ Open is the top. Every miss stands in `signoff/pending` with its figure.
   -79.3 ps before the repair, and the top's registers lie within 136.3 ps
   of each other at SS (top-11: 245.3 ps). The repair's detailed route
   stalled at 1,842 markers in the crowded merge regions and at the north
-  strip's centre, and its last repair ran out of its hour. A cell swapped to
+  strip's centre. Its last repair cleared most of them (309 after two
+  iterations) but ran out of its hour, and its second start was stopped to
+  free the machine for top-22e's route, so top-19 has no final stage. A cell swapped to
   another threshold voltage now keeps its place and wires, and the top's
   last repair has three hours on 14 threads; neither has run on a top yet.
 - Top-22 (`runs/top_floorplan.rst`) is the RTL and floorplan at this
