@@ -213,6 +213,28 @@ The top's bench passes 16 of 16 items (latency 13 cycles), its mutants
 27 of 30 and 16 of 20, ``make four-state`` passes, and ``make coverage``
 reaches every line and branch of both levels.
 
+Run power was also run on seeds 1 to 60 with the bench of commit 724cd68
+(the RTL of top-22e). It passes on 53 of them and fails on 7, each on a
+bench check, with no assertion of the RTL firing:
+
+- Seeds 24, 32, 40, 42 and 60: the phase evictions at the stop did not
+  reach one of its six-cycle bands of stop offset (for example "no drain
+  began 16 to 21 cycles after the last evicting SYN"). Its learning of the
+  write's delay misses a band on these seeds.
+- Seed 14: the phase for verdict order at the switch found no verdict
+  waiting on ``verdict1`` across a power-up in its 12 rounds.
+- Seed 4: the older power-down case with ``evict_ready`` low expects the
+  drain still running 1,500 cycles later because records are held, but
+  the drain had ended ("power-down finished (state 0) while eviction
+  records were still held"). The drain assertion did not fire, so no
+  record was left in a return queue or on the path, and the held records
+  were in the eviction output buffer. The case was written when that
+  output was one register. It needs at least three records pending to
+  hold the drain.
+
+These stay as failing seeds until the bench reaches its bands on every
+seed and the older case asks for three records.
+
 Top-22b: head registers in the verdict merge's queues
 -----------------------------------------------------
 

@@ -55,7 +55,9 @@ text is from the commit that records top-22e.
 
 Closed: specification, interface, design review, Murphi models, the bench
 (12 runs, with the phase for verdict order at the switch run with each
-verdict output held in turn; run `power` passes on seeds 1 to 60), mutants
+verdict output held in turn; run `power` passes on the sign-off seed but
+fails 7 of seeds 1 to 60 on bench checks since its new eviction cases,
+listed in `runs/top_floorplan.rst`), mutants
 at both levels, line and branch coverage 100% at both levels after six
 written exclusions, lint, and the partition. Partition-13
 (`runs/partition_route.rst`) is the flow at this commit from synthesis: it
@@ -75,14 +77,14 @@ Open is the top. Every miss stands in `signoff/pending` with its figure.
   the freeze for the reports named in `runs/top_port_registers.rst`), the
   binary trunk clock tree (`runs/top_clock_trunk.rst`) and the power grid
   drawn to the IR budget (`runs/top_ir_grid.rst`). It is the first top with
-  these to be routed. On the extraction setup is -178.0 ps and hold
-  -79.3 ps before the repair, and the top's registers lie within 136.3 ps
-  of each other at SS (top-11: 245.3 ps). The repair's detailed route
-  stalled at 1,842 markers in the crowded merge regions and at the north
-  strip's centre. Its last repair cleared most of them (309 after two
-  iterations) but ran out of its hour, and its second start was stopped to
-  free the machine for top-22e's route, so top-19 has no final stage. A cell swapped to
-  another threshold voltage now keeps its place and wires, and the top's
+  these to be routed. On the extraction setup is -178.0 ps and hold -79.3 ps
+  before the repair, and the top's registers lie within 136.3 ps of each
+  other at SS (top-11: 245.3 ps). The repair's detailed route stalled at
+  1,842 markers in the crowded merge regions and at the north strip's
+  centre. Its last repair cleared most of them (309 after two iterations)
+  but ran out of its hour, and its second start was stopped to free the
+  machine for top-22e's route, so top-19 has no final stage. A cell swapped
+  to another threshold voltage now keeps its place and wires, and the top's
   last repair has three hours on 14 threads; neither has run on a top yet.
 - Top-22 (`runs/top_floorplan.rst`) is the RTL and floorplan at this
   commit, with the RTL changed under the freeze for the reports named
