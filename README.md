@@ -122,7 +122,8 @@ placement with its constraint, macro, supply, floorplan and scan checks
 (each of the project's checks also run on a bad case that it must fail),
 and `signoff run --early` on both levels. It passed from an empty clone at
 commit 724cd68 in 30 min 17 s on a 15-core machine that was also running
-the top's last repair.
+the top's last repair. The commits after it change records and this file
+only.
 
 Other targets:
 
