@@ -460,5 +460,8 @@ spare valid bit to the hash stage's input registers (-111.5 ps), and the
 worst hold path a hash stage tag to a verdict merge head register
 (-112.0 ps), through the head's bypass of the tag FIFO's write data.
 
-Not done: top-22e was not routed. Its detailed route needs the machine's
-memory to itself (about 28 GB), and top-19's last repair held it.
+Top-22e's detailed route (``make top-route``, 14 threads) needs the
+machine's memory to itself (about 27 GB), so it started only when top-19's
+last repair was stopped. It left 24,417 markers after its first iteration,
+against 23,566 on top-19's second start, and was still running at this
+commit. Nothing after global route is recorded for top-22e.

@@ -18,9 +18,10 @@ frozen at commit 470885a. Run top-19 (flow of commit 6590d7d on
 partition-13's views) is routed, but its repair left 1,842 router markers,
 and it has no sign-off run. The top's RTL and floorplan at this commit are
 those of run top-22e, which reached global route at -111.5 ps and has not
-been routed. The figures below are OpenROAD's and the clock check's where
-no sign-off run is named. The runs are listed in `runs/README.rst`; this
-text is from the commit that records top-22e.
+been routed. Its detailed route was running at this commit. The figures
+below are OpenROAD's and the clock check's where no sign-off run is named.
+The runs are listed in `runs/README.rst`; this text is from the commit that
+records top-22e.
 
 ![routed partition (run partition-13)](doc/images/partition_routed.png)
 
