@@ -89,6 +89,7 @@ top-22c      top         462d9ee    global route     -170.2    -30,462    -68.2 
 top-22d      top         c1aaf3f    clock tree       -210.4    -21,560    -84.3  none      none  58.5%, not taken
 top-22e      top         da4279b    clock tree       -101.3    -4,076     -85.1  none      none  58.5%
 top-22e      top         da4279b    global route     -111.5    -9,697     -80.1  0         none  58.5%
+top-22e      top         da4279b    routed, extr.    -138.4    -10,325    -84.9  0         0     58.5%
 ============ =========== ========== ================ ========= ========== ====== ========= ===== =====================
 
 "extr." stands for OpenROAD's timing on the kit's extraction. The DRC column of

@@ -462,6 +462,15 @@ worst hold path a hash stage tag to a verdict merge head register
 
 Top-22e's detailed route (``make top-route``, 14 threads) needs the
 machine's memory to itself (about 27 GB), so it started only when top-19's
-last repair was stopped. It left 24,417 markers after its first iteration,
-against 23,566 on top-19's second start, and was still running at this
-commit. Nothing after global route is recorded for top-22e.
+last repair was stopped. It routed clean in 57 min (24,417, 3,018, 1,918, 30
+and 0 markers after its five iterations, peak 28.5 GB). On the kit's
+extraction setup is -138.4 ps (TNS -10.3 ns) and hold -84.9 ps, against
+-178.0 ps (TNS -18.3 ns) and -79.3 ps on top-19 before its repair::
+
+    -138.45 max lane_request[189] -> u_request_slice_7.req_data_n[189]
+    -128.82 max lane_request[241] -> u_request_slice_7.req_data_n[241]
+    -117.52 min u_verdict_merge.g_stream[4].u_tag_fifo.entries[133] -> u_verdict_merge.g_stream[0].u_tag_fifo.entries[48]
+
+The worst paths are the request lanes from the centre to the slice of
+partition 7 at the east end. The repair, final stage and sign-off of
+top-22e have not run.

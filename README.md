@@ -17,8 +17,8 @@ run top-11 (commits c6270db to 9b4b7b4), built on partition-4 and the RTL
 frozen at commit 470885a. Run top-19 (flow of commit 6590d7d on
 partition-13's views) is routed, but its repair left 1,842 router markers,
 and it has no sign-off run. The top's RTL and floorplan at this commit are
-those of run top-22e, which reached global route at -111.5 ps and has not
-been routed. Its detailed route was running at this commit. The figures
+those of run top-22e, which routed clean at -138.4 ps setup and -84.9 ps
+hold on the extraction before any repair. The figures
 below are OpenROAD's and the clock check's where no sign-off run is named.
 The runs are listed in `runs/README.rst`; this text is from the commit that
 records top-22e.
@@ -40,7 +40,8 @@ records top-22e.
 | top hold | 0 ps | -108.6 ps at SS | top-11, sign-off |
 | top setup at SS, routed on partition-13 | 0 ps | -178.0 ps | top-19 before its repair, OpenROAD on the extraction |
 | top hold at FF, routed on partition-13 | 0 ps | -79.3 ps | top-19 before its repair, OpenROAD on the extraction |
-| top setup at SS, global route, flow at this commit | 0 ps | -111.5 ps | top-22e, OpenROAD |
+| top setup at SS, routed, flow at this commit | 0 ps | -138.4 ps | top-22e before its repair, OpenROAD on the extraction |
+| top hold at FF, routed, flow at this commit | 0 ps | -84.9 ps | top-22e before its repair, OpenROAD on the extraction |
 | top clk_core registers' skew at SS | about 120 ps (60 ps from the mean, aim) | 136.3 ps | top-19 before its repair, clock check |
 | flat timing, setup and hold | 0 ps | -284.9 ps, -108.6 ps | top-11, `make flat-timing` |
 | port registers from their mean at SS | 58.8 ps | 115.2 ps | top-11, sign-off |
@@ -96,7 +97,8 @@ Open is the top. Every miss stands in `signoff/pending` with its figure.
   with its drain argument and bench cases, and head registers in the
   verdict merge's queues, proved equal at their ports by `make
   equivalence`. Run top-22e reached global route at -111.5 ps (TNS
-  -9.7 ns), against -229.1 ps for top-19. It has not been routed. Its worst
+  -9.7 ns), against -229.1 ps for top-19, and routed clean at -138.4 ps
+  (top-19: -178.0 ps) before any repair. Its worst
   classes lie in the verdict merge's arbitration and between the ingress
   buffer and the hash stage. A trial with the merge's bound streams in
   registers (top-22c, top-22d) lost about 80 ps at the clock tree and was
