@@ -88,21 +88,21 @@ Open is the top. Every miss stands in `signoff/pending` with its figure.
   machine for top-22e's route, so top-19 has no final stage. A cell swapped
   to another threshold voltage now keeps its place and wires, and the top's
   last repair has three hours on 14 threads; neither has run on a top yet.
-- Top-22 (`runs/top_floorplan.rst`) is the RTL and floorplan at this
-  commit, with the RTL changed under the freeze for the reports named
-  there. It takes in the trial top-20 (select registers per partition from
-  dispatch for the request slices' capture enables, the alarm sender's
-  capture registers at the centre, slice registers fixed beside their pins,
-  the verdict merge in a region), and adds the eviction status by region
-  with its drain argument and bench cases, and head registers in the
-  verdict merge's queues, proved equal at their ports by `make
-  equivalence`. Run top-22e reached global route at -111.5 ps (TNS
-  -9.7 ns), against -229.1 ps for top-19, and routed clean at -138.4 ps
-  (top-19: -178.0 ps) before any repair. Its worst
-  classes lie in the verdict merge's arbitration and between the ingress
-  buffer and the hash stage. A trial with the merge's bound streams in
-  registers (top-22c, top-22d) lost about 80 ps at the clock tree and was
-  not taken.
+- Top-22 (`runs/top_floorplan.rst`) is the RTL and floorplan at this commit,
+  with the RTL changed under the freeze for the reports named there. It
+  takes in the trial top-20 (select registers per partition from dispatch
+  for the request slices' capture enables, the alarm sender's capture
+  registers at the centre, slice registers fixed beside their pins, the
+  verdict merge in a region), and adds the eviction status by region with
+  its drain argument and bench cases, and head registers in the verdict
+  merge's queues, proved equal at their ports by `make equivalence`. Run
+  top-22e reached global route at -111.5 ps (TNS -9.7 ns), against -229.1 ps
+  for top-19, and routed clean at -138.4 ps (top-19: -178.0 ps) before any
+  repair. At global route its worst classes lie in the verdict merge's
+  arbitration and between the ingress buffer and the hash stage; routed, the
+  request lanes to partition 7's slice lead. A trial with the merge's bound
+  streams in registers (top-22c, top-22d) lost about 80 ps at the clock tree
+  and was not taken.
 - The partition's skew is 155.6 ps at SS. A new tree (partition-10) cut it
   to 49.6 ps on global-route parasitics, but routed to sign-off as
   partition-12 (`runs/partition_clock_tree.rst`) it failed on setup, data
