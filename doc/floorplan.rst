@@ -156,7 +156,7 @@ verdicts and tags from the dispatch to the merge, and the sequencer's
 controls) pass through the 12 um channels and the 8 um ends, not over the
 partitions.
 
-The north strip carries the two broadcast lanes, about 2 x 171 wires, along
+The north strip carries the two broadcast lanes, about 2 x 156 wires, along
 its length. M6 alone gives 55 / 0.064 = 859 tracks in the strip. At its east
 end the south strip carries the eviction paths of the seven other partitions,
 7 x 126 = 882 wires, which needs both M4 (1,145 tracks) and M6.
@@ -480,8 +480,9 @@ Total at 1.25 times workload power              3.0%       21.0 mV   18.9 mV
 =============================================== ========== ========= =========
 
 The currents come from the sign-off runs' power on the workload. A partition
-draws 55.3 mW (partition-7), 50.5 mW of it in its nine macros, and the strips
-29.2 mW (top-11's 470.8 mW less its eight partitions).
+draws 55.3 mW (partition-7, and the same in partition-13's sign-off), 50.5 mW
+of it in its nine macros, and the strips 29.2 mW (top-11's 470.8 mW less its
+eight partitions).
 
 ========= ============================ ========= ======== ======= ==========
 Net       Load                         Power     Current  Bumps   Each bump

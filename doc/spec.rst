@@ -702,11 +702,11 @@ four segments a cycle, twice the offered rate. With connections spread evenly,
 each partition receives one request every four cycles, half of its rate.
 
 The distribution must still carry two requests a cycle to any two partitions,
-or both to one. Two broadcast lanes do this with about 2 x 151 wires along the
-north strip (request of 147 bits, valid and target partition). A lane for
-each partition and each input would need 16 x 151. Each lane carries one
-request a cycle and the request queue takes both lanes in one cycle, so two
-lanes give 2,000 per kilocycle. The queue depths below make a stall of the
+or both to one. Two broadcast lanes do this with about 2 x 156 wires along the
+north strip (request of 147 bits, a park bit and a select wire to each
+partition). A lane for each partition and each input would need 16 x 148.
+Each lane carries one request a cycle and the request queue takes both lanes
+in one cycle, so two lanes give 2,000 per kilocycle. The queue depths below make a stall of the
 pair rare.
 
 Queue depths
@@ -793,11 +793,11 @@ Level                      Cells        Logic cells   Flip-flops
 ``conntrack_top`` (own)    40,571       38,510        12,231
 ========================== ============ ============= ===========
 
-The partition at 8 ways is the nearest to the architecture's 22,000 cells and
+The partition at 8 ways is the nearest to the estimate of 22,000 cells and
 holds 2,048 connections, so ``WAYS`` stays 8. Builds with 6 and 7 ways pass
 lint and were not synthesized.
 
-The top is well above the architecture's estimate of 14,000 instances and
+The top is well above the first estimate of 14,000 instances and
 inside the specification's ceiling of 42,000 logic cells at synthesis (1.5 x
 28,000). The estimate left out the storage, about 12,000 flip-flops in the
 input buffer (896), the distribution registers (2,352), the tag FIFOs and the
