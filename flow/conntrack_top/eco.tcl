@@ -369,9 +369,10 @@ if {$round == 5} {
   error "eco: strip feeds still moving after five rounds"
 }
 
-# group pads, up to four rounds, from the feeds' median step
+# group pads, up to six rounds (the fourth still moved 6 pads on top-22e), from the feeds'
+# median step
 set step [median [lmap feed [dict keys $feed_groups] {set feed_step($feed)}]]
-for {set round 0} {$round < 4} {incr round} {
+for {set round 0} {$round < 6} {incr round} {
   set changed 0
   set group_before $arrivals
   set group_count [dict create]
@@ -415,6 +416,10 @@ set off_groups [dict filter $arrivals script {group arrival} {
     ($arrival < $target || [llength [head_pads $group]] || $arrival - $target > $step)}
 }]
 if {[dict size $off_groups]} {
+  dict for {group arrival} $off_groups {
+    puts [format "eco: %s under %s at %.1f ps with %d pads" $group [group_feed $group] $arrival \
+      [llength [head_pads $group]]]
+  }
   error [format "eco: %d groups lie over 0.6 of a pad (%.1f ps) from the target of %.1f ps after the rounds" \
     [dict size $off_groups] [expr {0.6 * $step}] $target]
 }
