@@ -410,11 +410,17 @@ retime
 set arrivals [strip_group_arrivals]
 set target [partition_target]
 report_strips "balanced" $arrivals $target
-# A group may stay late by up to a pad where it has no pad left to take out.
+# A group may stay late by up to 1.5 pads where it has no pad left to take out, since the
+# measured step moves by several picoseconds from round to round (25.4 to 30.7 ps on top-22e).
 set off_groups [dict filter $arrivals script {group arrival} {
   expr {[pad_count [expr {$target - $arrival}] $step] != 0 &&
-    ($arrival < $target || [llength [head_pads $group]] || $arrival - $target > $step)}
+    ($arrival < $target || [llength [head_pads $group]] || $arrival - $target > 1.5 * $step)}
 }]
+dict for {group arrival} $arrivals {
+  if {$arrival - $target > 0.6 * $step && ![dict exists $off_groups $group]} {
+    puts [format "eco: %s under %s at %.1f ps, late with no pad to take out" $group [group_feed $group] $arrival]
+  }
+}
 if {[dict size $off_groups]} {
   dict for {group arrival} $off_groups {
     puts [format "eco: %s under %s at %.1f ps with %d pads" $group [group_feed $group] $arrival \
