@@ -1,9 +1,9 @@
 .PHONY: scan-shift scan-shift-bad flat-timing flat-timing-bad clock-check clock-check-bad excerpt-bad backend-checks
 
-# latest clocked database of a level
+# latest clocked database
 latest_database = $(if $(wildcard build/$(1)/6_final.odb),build/$(1)/6_final.odb,build/$(1)/4_cts.odb)
 
-# $(call expect_fail,name,pattern,command)
+# bad case that must fail
 define expect_fail
 	@echo "bad case $(1): expecting '$(2)'"
 	@mkdir -p build/checks/cases
@@ -47,6 +47,7 @@ flat-timing:
 
 # bad cases, parasitics missing or partial
 FLAT_PARTIAL_SPEF := build/flat_timing/partial/partition.SS.spef
+
 flat-timing-bad:
 	$(call expect_fail,flat_timing_missing,FAIL missing input build/flat_timing/missing,\
 	  FLAT_CORNERS=slow FLAT_MODES=func_on scripts/flat_timing.sh build/flat_timing/bad_missing \
@@ -77,7 +78,7 @@ clock-check:
 	  esac; \
 	done; exit $$status
 
-# a limit of 10 ps at the typical corner, below any measured slew
+# bad case, a slew limit of 10 ps at the typical corner, below any measured slew
 clock-check-bad:
 	$(call expect_fail,clock_slew_limit,FAIL slew .* over the limit of 10 ,\
 	  CLOCK_CORNERS=typical CLOCK_SLEW_LIMITS=typical=10 scripts/clock_check.sh build/clock_check/bad conntrack_partition \
@@ -94,6 +95,7 @@ backend-checks: scan-shift scan-shift-bad flat-timing flat-timing-bad clock-chec
 IR_PARTITION_RUN ?= build/signoff/partition_final
 IR_TOP_RUN ?= build/signoff/top_final
 IR_SUPPLY_V ?= 0.7
+
 .PHONY: ir-maps
 ir-maps:
 	python3 scripts/ir_map.py $(IR_PARTITION_RUN)/ir/VDD_TRK.voltage.csv doc/images/partition_ir_vdd_trk.png $(IR_SUPPLY_V) supply 800

@@ -18,6 +18,7 @@ if {[info exists ::env(CHECK_EDIT)]} {
 }
 set block [ord::get_db_block]
 set tech [ord::get_db_tech]
+
 proc microns {value} {
   return [format %.3f [ord::dbu_to_microns $value]]
 }
@@ -36,8 +37,8 @@ proc utilization {block} {
   return [expr {100.0 * $used / ([$core dx] * double([$core dy]))}]
 }
 
-# the placed figure is judged, since the tree and repairs add 2.4 points after it (partition-7);
-# a later database's figure is printed only
+# judge the utilization at placement, since the tree and repairs add 2.4 points after it (run
+# partition-7), and only print a later database's figure
 set placed_odb [expr {[info exists ::env(CHECK_PLACED_ODB)] ? $::env(CHECK_PLACED_ODB) :
   [file join [file dirname $::env(CHECK_ODB)] 3_dplace.odb]}]
 if {[file normalize $placed_odb] eq [file normalize $::env(CHECK_ODB)]} {
@@ -75,6 +76,7 @@ foreach inst [$block getInsts] {
     lappend macros $inst
   }
 }
+
 set intruders 0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
@@ -95,8 +97,7 @@ if {!$intruders} {
   pass keepout "no cell within [lindex $macro_halo 0] x [lindex $macro_halo 1] um of [llength $macros] macros"
 }
 
-# rows: none runs under a macro, since a row's rails would short to the
-# macro's own supply there
+# no row under a macro, since a row's rails would short to the macro's own supply there
 set crossing 0
 foreach row [$block getRows] {
   set box [$row getBBox]
@@ -130,6 +131,7 @@ proc pin_edge {bterm} {
   }
   return unplaced
 }
+
 set misplaced 0
 set counted 0
 foreach bterm [$block getBTerms] {
@@ -202,6 +204,8 @@ if {[info exists facing_pairs]} {
     pass macros "[expr {[llength $row] / 2}] facing pairs of $master, MY west and R0 east, flush across the core"
   }
 }
+
+# macro orientations
 if {[info exists macro_orientations]} {
   foreach {master allowed} $macro_orientations {
     foreach inst [instances_of_master $master] {
@@ -264,6 +268,7 @@ proc next_hop {net {depth 64}} {
   }
   return ""
 }
+
 # port behind buffers and clamps
 proc reaches_port {net port depth} {
   foreach bterm [$net getBTerms] {
@@ -285,6 +290,7 @@ proc reaches_port {net port depth} {
   }
   return 0
 }
+
 set scan_flops 0
 set plain_flops 0
 foreach inst [$block getInsts] {
@@ -298,6 +304,7 @@ foreach inst [$block getInsts] {
 if {$plain_flops} {
   fail scan "$plain_flops flops without scan"
 }
+
 set chained 0
 foreach chain $scan_chains {
   lassign $chain scan_in scan_out clock
@@ -320,6 +327,7 @@ foreach chain $scan_chains {
     incr chained $length
   }
 }
+
 # pin behind port buffers
 proc reaches_pin {net pin depth} {
   if {[$pin getNet] eq $net} {
@@ -339,6 +347,7 @@ proc reaches_pin {net pin depth} {
   }
   return 0
 }
+
 foreach passage $scan_passages {
   lassign $passage scan_in block_pin block_out scan_out
   set in_net [[$block findBTerm $scan_in] getNet]
@@ -351,6 +360,7 @@ foreach passage $scan_passages {
     pass scan "$scan_in passes through $inst_name to $scan_out"
   }
 }
+
 if {$chained != $scan_flops} {
   fail scan "chains hold $chained of $scan_flops scan flops"
 } else {
@@ -384,6 +394,7 @@ if {![regexp {top_layer\s*=\s*"(\w+)"} $limits -> top_layer] ||
       }
     }
   }
+
   set supply_layers {}
   foreach net [$block getNets] {
     if {[$net isSpecial]} {
@@ -395,7 +406,7 @@ if {![regexp {top_layer\s*=\s*"(\w+)"} $limits -> top_layer] ||
         }
       }
     } elseif {[$net getWire] ne "NULL"} {
-      # a routed wire has only its encoded path in Tcl, so each point is read on its own layer
+      # read each point of a routed wire on its own layer, since Tcl sees only the encoded path
       set decoder [odb::dbWireDecoder]
       $decoder begin [$net getWire]
       while {[set step [$decoder next]] != $odb::dbWireDecoder_END_DECODE} {
@@ -408,6 +419,7 @@ if {![regexp {top_layer\s*=\s*"(\w+)"} $limits -> top_layer] ||
       }
     }
   }
+
   foreach layer [dict keys $supply_layers] {
     if {[[$tech findLayer $layer] getRoutingLevel] > $supply_level} {
       fail layers "supply wires on $layer above $top_supply_layer"

@@ -23,6 +23,7 @@ foreach inst [[ord::get_db_block] getInsts] {
     incr slvt
   }
 }
+
 if {$cells == 0} {
   puts "check_vt_share: FAIL no standard cells found"
   exit 1

@@ -1,6 +1,4 @@
 #!/bin/bash
-# usage: clock_check.sh OUTDIR BLOCK ODB [SPEF]
-# CORNER in SPEF stands for SS, TT or FF; without SPEF the parasitics come from placement
 set -uo pipefail
 
 # script arguments
@@ -35,6 +33,7 @@ status=$?
 grep "^check_vt_share:" "$out/vt_share.log" | tee -a "$summary"
 [ $status -eq 0 ] || grep -q "^check_vt_share: FAIL" "$out/vt_share.log" ||
   echo "check_vt_share: FAIL the session ended with status $status, see $out/vt_share.log" | tee -a "$summary"
+
 BLOCK=$block OUT_DIR=$out THREADS=1 CHECK_ODB=$odb timeout 600 openroad -no_init -exit scripts/check_floorplan.tcl > "$out/floorplan.log" 2>&1
 status=$?
 grep "^check_floorplan:" "$out/floorplan.log" | tee -a "$summary"

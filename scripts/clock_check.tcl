@@ -12,8 +12,8 @@ proc fail {text} {
   incr failures
 }
 
-# clock-pin slew at the typical corner is held to 60 ps, the sign-off limit for ASAP7; the
-# Liberty and SDC limits apply at every corner
+# clock pins are held to 60 ps of slew at the typical corner, the sign-off limit for ASAP7, and to
+# the Liberty and SDC limits at every corner
 set slew_limits {typical 60}
 if {[info exists ::env(CLOCK_SLEW_LIMITS)]} {
   foreach item $::env(CLOCK_SLEW_LIMITS) {
@@ -128,7 +128,7 @@ if {[llength $over] > 0} {
   fail [format "slew %.1f at %s over the limit of %s (%d pins over)" $slew $name $limit [llength $over]]
 }
 
-# Liberty and SDC limits, clock pins
+# Liberty and SDC slew limits
 sta::redirect_string_begin
 report_check_types -max_slew -violators
 set violations [sta::redirect_string_end]

@@ -12,7 +12,7 @@ LEVELS = {
 
 
 def read_points(path):
-    # a key holds fields as \x01 name \x02 value; instances of a module share a point, so their
+    # a key holds fields as \x01 name \x02 value, and instances of a module share a point, so their
     # counts add up
     points = defaultdict(int)
     with open(path) as data:

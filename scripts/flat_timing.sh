@@ -1,6 +1,4 @@
 #!/bin/bash
-# usage: flat_timing.sh OUTDIR TOP_NETLIST PARTITION_NETLIST TOP_SPEF PARTITION_SPEF...
-# CORNER in SPEF stands for SS or FF; one PARTITION_SPEF serves every placement
 set -uo pipefail
 
 # script arguments

@@ -47,23 +47,23 @@ if {[llength $partition_spefs] != [llength $placements]} {
   fail "[llength $placements] placements but [llength $partition_spefs] partition parasitics files"
 }
 
-# parasitics of each placement, then the top, then the nets across a placement's edge, whose
-# joined networks replace the halves read before
+# parasitics of the placements, then the top, then the joined nets across placement edges, which
+# replace the halves read before
 foreach placement $placements spef $partition_spefs {
   read_spef -path $placement $spef
 }
 read_spef $::env(FLAT_TOP_SPEF)
 read_spef $::env(FLAT_BOUNDARY_SPEF)
 
-# the constraints measure the clock arrival, so they follow the parasitics, and the top's are
-# read again after the constraints set the port loads
+# read the constraints after the parasitics, since they measure the clock arrival, and read the
+# top's parasitics again after the constraints set the port loads
 set ::clock_tree_built 1
 read_sdc $sdc
 set_propagated_clock [all_clocks]
 read_spef $::env(FLAT_TOP_SPEF)
 read_spef $::env(FLAT_BOUNDARY_SPEF)
 
-# every net annotated; a driver without loads needs no parasitics
+# unannotated drivers with loads
 report_parasitic_annotation -report_unannotated > $report.annotation
 set channel [open $report.annotation]
 set annotation [split [read $channel] \n]
@@ -92,6 +92,7 @@ report_checks -path_delay max -group_path_count 5 -format full_clock_expanded -f
 report_checks -path_delay min -group_path_count 5 -format full_clock_expanded >> $report
 report_tns >> $report
 report_wns >> $report
+
 set setup_wns [sta::time_sta_ui [sta::worst_slack_cmd max]]
 set setup_tns [sta::time_sta_ui [sta::total_negative_slack_cmd max]]
 set hold_wns [sta::time_sta_ui [sta::worst_slack_cmd min]]
@@ -103,7 +104,7 @@ proc worst_endpoint {side} {
 puts "flat_timing: $label: setup wns [format %.1f $setup_wns] tns [format %.1f $setup_tns] at [worst_endpoint max]"
 puts "flat_timing: $label: hold wns [format %.1f $hold_wns] tns [format %.1f $hold_tns] at [worst_endpoint min]"
 
-# final verdict
+# verdict
 set failures {}
 if {[llength $unannotated] > 0} {
   set by_level {}

@@ -1,7 +1,4 @@
 #!/usr/bin/env python3
-# usage: flat_timing_stitch.py TOP_SPEF OUTPUT INSTANCE=PARTITION_SPEF...
-# OpenSTA keeps one parasitic network per flat net, so a net across a placement's edge keeps
-# only the half read last; this writes each such net whole, to be read after the others
 import re
 import sys
 
@@ -53,7 +50,6 @@ SCALES = {'F': 1.0, 'PF': 1e-12, 'FF': 1e-15, 'OHM': 1.0, 'KOHM': 1e3, 'MOHM': 1
 
 
 def unit_ratio(units, top_units, keyword):
-    # unit factor
     value, unit = units[keyword]
     top_value, top_unit = top_units[keyword]
     return float(value) * SCALES[unit.upper()] / (float(top_value) * SCALES[top_unit.upper()])
@@ -124,6 +120,8 @@ def main():
             loaded[path] = by_port
         port_nets[instance] = loaded[path]
 
+    # write each net across a placement's edge whole, to be read after the others, since OpenSTA keeps
+    # one parasitic network per flat net and would otherwise keep only the half read last
     joined = 0
     with open(output_path, 'w') as output:
         for line in header:
@@ -153,7 +151,7 @@ def main():
                 total += inner_total
                 renamed = {}
 
-                # the port node becomes the placement's pin; inner nodes join the top net's nodes
+                # the port node becomes the placement's pin and inner nodes join the top net's nodes
                 def rename(name):
                     if name == port:
                         return f'{instance}:{port}'

@@ -1,5 +1,4 @@
 #!/bin/bash
-# usage: four_state.sh OUTDIR [plusargs...]
 set -euo pipefail
 
 out=$1

@@ -84,6 +84,8 @@ def main():
             drop = grid[pixel_line // block][pixel_column // block]
             row.extend((255, 255, 255) if drop is None else colour(drop / largest if largest > 0 else 0))
         rows.append(row)
+
+    # scale bar
     for _ in range(bar):
         row = []
         for column in range(width):

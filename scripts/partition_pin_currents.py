@@ -1,13 +1,3 @@
-"""Where the partition's own IR analysis draws its current from its M6 pins.
-
-usage: partition_pin_currents.py IR_FOLDER TSV
-
-IR_FOLDER is the ir/ folder of the partition's sign-off run. That analysis
-holds every M6 pin at the supply, so each net's whole current leaves its pins
-through the M5 to M6 vias. The TSV has one row per via: net, x and y of its
-M6 node in the partition's own coordinates (um), and its current (A).
-"""
-
 import csv
 import sys
 
@@ -20,6 +10,8 @@ def pin_currents(path):
         if header[:7] != ["Node0 Layer", "Node0 X location", "Node0 Y location", "Node1 Layer",
                           "Node1 X location", "Node1 Y location", "Current"]:
             raise SystemExit(f"{path}: unexpected header {header}")
+        # the partition's sign-off analysis holds every M6 pin at the supply, so each net's whole
+        # current leaves through the M5 to M6 vias
         for row in reader:
             if {row[0], row[3]} != {"M5", "M6"}:
                 continue

@@ -6,12 +6,12 @@ POWER_DIR := build/power
 power-sequence:
 	scripts/power_sequence.sh $(POWER_DIR)/sequence_rtl
 
-# a clamp forced open while the domain is off must fail in the check, not in the build
+# bad case, a clamp open while the domain is off, to fail in the check and not the build
 power-sequence-bad:
 	! scripts/power_sequence.sh $(POWER_DIR)/sequence_bad +open_clamp
 	grep -q "^POWER-SEQUENCE FAIL" $(POWER_DIR)/sequence_bad/power_sequence.log
 
-# NETLIST names the top's netlist or a list of netlists; the partitions run as RTL unless named too
+# power sequence on netlists, the partitions as RTL unless NETLIST names theirs too
 power-sequence-netlist:
 	@test -n "$(NETLIST)" || (echo "power-sequence-netlist needs NETLIST=..."; false)
 	scripts/power_sequence.sh $(POWER_DIR)/sequence_netlist $(foreach item,$(NETLIST),--netlist $(item))

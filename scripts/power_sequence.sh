@@ -1,7 +1,4 @@
 #!/bin/bash
-# usage: power_sequence.sh OUTDIR [--netlist FILE]... [--define NAME[=VALUE]]... [plusargs...]
-# FILE is a netlist or a list of them; the partitions run as RTL unless one holds
-# conntrack_partition
 set -euo pipefail
 
 # script arguments
@@ -32,9 +29,8 @@ if [ -z "$netlists" ]; then
   modules=$(ls rtl/common/*.sv rtl/partition/*.sv rtl/top/*.sv | grep -v '_pkg.sv$')
   design="$packages $modules $macros sim/cells/*.v"
 else
-  # each flavour gets its own copy of the kit's R-only models with 10 ps from clock to output,
-  # since their flops change output in the clock's time step and a tree's buffers would let a flop
-  # see data launched by the same edge
+  # copy the kit's R-only models for each flavour with 10 ps from clock to output, since their flops
+  # switch in the clock's own time step and a flop behind tree buffers would see data of the same edge
   cells="$out/cells"
   mkdir -p "$cells"
   for flavour in R L SL; do
@@ -51,8 +47,8 @@ else
     echo "module $cell; endmodule" >> "$cells/physical.v"
   done
 
-  # without their own netlist the partitions run as RTL, since the run judges the top's clamps and
-  # bypass while they are off
+  # partitions without a netlist run as RTL, since the run judges the top's clamps and bypass while
+  # they are off
   partition=""
   if ! grep -q "^module conntrack_partition\b" $netlists; then
     partition="rtl/common/conntrack_pkg.sv rtl/partition/partition_pkg.sv
@@ -62,6 +58,7 @@ else
   defines+=("-DNETLIST")
 fi
 
+# compile and run
 start=$(date +%s)
 iverilog -g2012 -o "$out/power_sequence.vvp" -s power_sequence_tb "${defines[@]}" \
   $design tests/power_sequence/power_sequence_tb.sv 2> "$out/compile.log" || {

@@ -1,14 +1,3 @@
-"""Writes the [power] sources of the top's sign-off configuration from its bumps.
-
-usage: power_sources.py BUMPS_TSV TOML
-
-BUMPS_TSV is the bump list that the top's floorplan writes (build/top/bumps.tsv):
-net, x and y of each bump's centre in um. Each bump lands on an M9 strap as
-wide as its pad, and sign-off makes each source point a square as wide as the
-strap under it, so one point at the bump's centre stands for the whole pad.
-The [power] table, the last in TOML, is replaced with the generated one.
-"""
-
 import sys
 
 HEADER = """\
@@ -26,12 +15,17 @@ def main():
     nets = {}
     for net, x, y in rows:
         nets.setdefault(net, []).append((float(x), float(y)))
+
+    # replace the last table, [power]
     text = open(toml_path).read()
     start = text.find("\n# Bumps on the 50 um grid")
     if start < 0:
         start = text.find("\n[power]")
     if start < 0 or "\n[" in text[text.find("[power]", start) + 1:]:
         raise SystemExit(f"{toml_path}: [power] must be the last table")
+
+    # each bump lands on an M9 strap as wide as its pad, and sign-off makes each source point a
+    # square as wide as the strap under it, so one point at the bump's centre stands for the pad
     lines = [HEADER]
     for net in sorted(nets):
         points = sorted(nets[net], key=lambda point: (point[1], point[0]))

@@ -1,6 +1,4 @@
 #!/bin/bash
-# usage: scan_shift.sh OUTDIR BLOCK CHAIN_FILE PARTITION_CHAIN_FILE NETLIST... [+plusarg...]
-# an .odb NETLIST is written out first, with SCAN_EDIT if set
 set -euo pipefail
 
 out=$1

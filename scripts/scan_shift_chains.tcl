@@ -1,4 +1,3 @@
-# usage: tclsh scripts/scan_shift_chains.tcl BLOCK CHAIN_FILE [PARTITION_CHAIN_FILE]
 lassign $argv block chain_file partition_chain_file
 set design $block
 source flow/$block/setup.tcl
@@ -23,6 +22,7 @@ proc port_bit {name} {
   return 0
 }
 
+# chains of this level
 set lengths [read_chains $chain_file]
 set level_flops 0
 foreach chain $scan_chains {
@@ -38,7 +38,7 @@ foreach chain $scan_chains {
 }
 puts "+level_flops=$level_flops"
 
-# chains that pass through a hardened block take the block's own chain length
+# chains through a hardened block take its own chain length
 if {[llength $scan_passages] > 0} {
   set block_lengths [read_chains $partition_chain_file]
   foreach passage $scan_passages {

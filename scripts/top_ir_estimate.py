@@ -1,15 +1,3 @@
-"""Estimated static drop of the top's supply nets (no sign-off).
-
-usage: top_ir_estimate.py ODB OUT [--toml FILE] [--lumped] [--nets NETS] [--strip-mw MW] [--limit PCT]
-
-Runs top_ir_estimate.tcl on ODB with the power sources of the sign-off
-configuration, each partition's current drawn where the partition's own IR
-analysis draws it (or, with --lumped, as sign-off draws it), and the placed
-cells of the strips at a share of the strips' power by their area. Prints the worst drop of each
-net over the cells' and loads' supply pins, as sign-off reads it, and fails
-(exit 1) where a net drops more than the limit.
-"""
-
 import argparse
 import csv
 import os
@@ -17,8 +5,8 @@ import subprocess
 import sys
 import tomllib
 
-# partition-7's own run and the strips of run top-11 (470.8 mW in all, less
-# eight partitions of partition-4 at 55.2 mW)
+# partition power from run partition-7, strip power from run top-11 (470.8 mW in all, less eight
+# partitions at partition-4's 55.2 mW)
 PARTITION_MW = 55.345
 STRIP_MW = 29.2
 SUPPLY_V = 0.7
@@ -58,6 +46,7 @@ def main():
     parser.add_argument("--limit", type=float, default=1.6)
     args = parser.parse_args()
 
+    # estimate in OpenROAD, not sign-off
     os.makedirs(args.out, exist_ok=True)
     sources = os.path.join(args.out, "sources.tsv")
     counts = write_sources(args.toml, sources)
@@ -68,6 +57,7 @@ def main():
     with open(log, "w") as stream:
         result = subprocess.run(["openroad", "-no_splash", "-no_init", "-threads", "2", "-exit",
                                  os.environ.get("ESTIMATE_TCL", "scripts/top_ir_estimate.tcl")], env=environment, stdout=stream, stderr=subprocess.STDOUT)
+
     text = open(log).read()
     if result.returncode or "Error" in text:
         sys.stdout.write(text[-3000:])
@@ -75,6 +65,8 @@ def main():
     for line in text.splitlines():
         if line.startswith("estimate:") or "PSM-007" in line:
             print(line)
+
+    # worst drop of each net
     failed = []
     for net in args.nets.split():
         drop, row = worst(os.path.join(args.out, f"{net}.voltage.csv"), net)

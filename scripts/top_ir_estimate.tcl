@@ -1,5 +1,3 @@
-# static drop estimate, not sign-off
-
 proc read_rows {path} {
   set stream [open $path]
   gets $stream
@@ -31,6 +29,8 @@ set ohms {M1 1.268 V1 17.2 M2 0.832 V2 17.2 M3 0.654 V3 17.2 M4 0.487 V4 11.8 M5
 dict for {layer value} $ohms {
   [$tech findLayer $layer] setResistance $value
 }
+
+# supply voltages
 foreach net [$block getNets] {
   if {[$net getSigType] eq "POWER"} {
     set_pdnsim_net_voltage -net [$net getName] -voltage $volts
@@ -39,7 +39,7 @@ foreach net [$block getNets] {
   }
 }
 
-# the strips' measured power is shared out by cell area, the same current a square micron
+# strips' measured power shared by cell area
 set scene [sta::cmd_scene]
 if {[info exists ::env(STRIP_MW)] && $::env(STRIP_MW) > 0} {
   set cells {}
@@ -85,8 +85,8 @@ if {$lumped} {
   }
   puts "estimate: [llength $partitions] partitions at [expr {$partition_watts * 1e3}] mW, drawn at their pins"
 } else {
-  # each partition's current is drawn at the vias under its M6 pins, as its own analysis draws
-  # it; the loads' masters come from a LEF, so that the timer knows them too
+  # draw each partition's current at the vias under its M6 pins, as its own analysis draws it, with
+  # the loads' masters read from a LEF so that the timer knows them too
   set lef $::env(OUT)/loads.lef
   set stream [open $lef w]
   puts $stream "VERSION 5.8 ;\nBUSBITCHARS \"\[\]\" ;\nDIVIDERCHAR \"/\" ;"
@@ -98,6 +98,7 @@ if {$lumped} {
   puts $stream "END LIBRARY"
   close $stream
   read_lef -library $lef
+
   set side [um 0.1]
   foreach net_name {VDD_TRK VSS} {
     set load_master($net_name) [[ord::get_db] findMaster load_$net_name]
@@ -109,6 +110,7 @@ if {$lumped} {
       set partition_amps [expr {$partition_amps + [lindex $row 3]}]
     }
   }
+
   set scale [expr {$partition_watts / $volts / $partition_amps}]
   set count 0
   foreach inst $partitions {
@@ -202,6 +204,7 @@ foreach net_name $nets {
   puts "estimate: $net_name fed at [llength $points] points"
 }
 
+# analysis, an estimate and not sign-off
 foreach net_name $nets {
   analyze_power_grid -net $net_name -voltage_file $::env(OUT)/$net_name.voltage.csv
 }

@@ -1,5 +1,3 @@
-# usage: LEVEL=conntrack_top|conntrack_partition TOP_NETLIST=... PARTITION_NETLIST=...
-#        openroad -no_init -exit scripts/upf_check.tcl
 source flow/lib/kit.tcl
 
 set level $::env(LEVEL)
@@ -18,8 +16,8 @@ foreach lib [kit_libs TT] {
   read_liberty $lib
 }
 
-# the top is linked flat with the partition netlist, so that partition outputs can be followed
-# to the clamps
+# link the top flat with the partition netlist, so that partition outputs can be followed to the
+# clamps
 read_verilog $::env(PARTITION_NETLIST)
 if {$level eq "conntrack_top"} {
   read_verilog $::env(TOP_NETLIST)
@@ -153,8 +151,8 @@ if {$level eq "conntrack_top"} {
   }
 }
 
-# the full power intent uses commands that OpenROAD's reader lacks, so a small reader runs it in
-# a safe interpreter and checks that every name is defined before use
+# run the full power intent in a small reader with a safe interpreter, since it uses commands that
+# OpenROAD's reader lacks, and check that every name is defined before use
 source scripts/upf_lint.tcl
 incr errors [upf_lint::check upf/$level.upf]
 

@@ -22,6 +22,7 @@ namespace eval upf_lint {
     create_pst           {-supplies}
     add_pst_state        {-pst -state}
   }
+
   set flags {-reuse -update -include_scope -no_shift}
   variable flags
 
@@ -337,7 +338,7 @@ namespace eval upf_lint {
     return $errors
   }
 
-  # output ports of the partition that the strategies of one domain name
+  # ports isolated in one domain
   proc isolated_ports {domain} {
     variable values
     if {[info exists values(isolated,$domain)]} {
