@@ -37,7 +37,8 @@ scan-shift-ci: build/partition/3_dplace.odb
 	$(MAKE) scan-shift SCAN_LEVELS=partition SCAN_PARTITION_NETLIST=build/partition/3_dplace.odb
 	$(MAKE) scan-shift-bad SCAN_PARTITION_ODB=build/partition/3_dplace.odb
 
-test: signoff-fast coverage coverage-bad equivalence equivalence-bad flow-ci scan-shift-ci early excerpt-bad
+test: signoff-fast coverage coverage-bad equivalence equivalence-bad flow-ci scan-shift-ci early excerpt-bad \
+  stopped-session-bad
 
 # each step runs even when an earlier one fails, and the target fails if any did
 SIGNOFF_OUT := build/signoff

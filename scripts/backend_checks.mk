@@ -1,4 +1,5 @@
-.PHONY: scan-shift scan-shift-bad flat-timing flat-timing-bad clock-check clock-check-bad excerpt-bad backend-checks
+.PHONY: scan-shift scan-shift-bad flat-timing flat-timing-bad clock-check clock-check-bad excerpt-bad stopped-session-bad \
+  backend-checks
 
 # latest clocked database
 latest_database = $(if $(wildcard build/$(1)/6_final.odb),build/$(1)/6_final.odb,build/$(1)/4_cts.odb)
@@ -83,6 +84,25 @@ clock-check-bad:
 	$(call expect_fail,clock_slew_limit,FAIL slew .* over the limit of 10 ,\
 	  CLOCK_CORNERS=typical CLOCK_SLEW_LIMITS=typical=10 scripts/clock_check.sh build/clock_check/bad conntrack_partition \
 	  $(CLOCK_PARTITION_ODB) $(call clock_spef,$(CLOCK_PARTITION_ODB)))
+
+# bad cases, sessions that stop before their verdict with status 0 and 1
+stopped-session-bad:
+	@mkdir -p build/checks/stopped
+	@: > build/checks/stopped/empty.odb
+	$(call expect_fail,clock_check_stopped,FAIL the session stopped with status 0 before its verdict,\
+	  env PATH=$(CURDIR)/tests/stopped_session:$$PATH CLOCK_CORNERS=slow \
+	  scripts/clock_check.sh build/checks/stopped/clock conntrack_partition build/checks/stopped/empty.odb)
+	$(call expect_fail,clock_check_floorplan_stopped,check_floorplan: FAIL the session ended with status 0 before its verdict,\
+	  env PATH=$(CURDIR)/tests/stopped_session:$$PATH CLOCK_CORNERS=slow \
+	  scripts/clock_check.sh build/checks/stopped/clock_floorplan conntrack_partition build/checks/stopped/empty.odb)
+	$(call expect_fail,clock_check_no_modes,FAIL no modes read,\
+	  env PATH=$(CURDIR)/tests/stopped_session:$$PATH CLOCK_CORNERS=slow \
+	  scripts/clock_check.sh build/checks/stopped/no_modes no_such_block build/checks/stopped/empty.odb)
+	@printf 'conntrack_partition u_partition_0 ();\n' > build/checks/stopped/top.v
+	$(call expect_fail,flat_timing_stopped,FAIL the session stopped with status 1 before its verdict,\
+	  env PATH=$(CURDIR)/tests/stopped_session:$$PATH STOPPED_STATUS=1 FLAT_CORNERS=slow FLAT_MODES=func_on \
+	  scripts/flat_timing.sh build/checks/stopped/flat build/checks/stopped/top.v build/checks/stopped/top.v \
+	  tests/stopped_session/minimal.spef tests/stopped_session/minimal.spef)
 
 # bad case, setup paths only
 excerpt-bad:

@@ -437,4 +437,5 @@ if {![regexp {top_layer\s*=\s*"(\w+)"} $limits -> top_layer] ||
   }
 }
 
+puts "check_floorplan: done, $failures failures"
 exit [expr {$failures > 0}]

@@ -58,7 +58,10 @@ for corner in $corners; do
     FLAT_TOP_SPEF='"$top"' FLAT_PARTITION_SPEF="'"${spefs[*]}"'" FLAT_BOUNDARY_SPEF='"$out/boundary_$corner.spef"' \
     FLAT_REPORT='"$out"'/$0_$1.rpt timeout 1800 sta -no_init -no_splash -threads 2 -exit scripts/flat_timing.tcl \
       > '"$out"'/$0_$1.log 2>&1
-    grep "^flat_timing:" '"$out"'/$0_$1.log || echo "flat_timing: $0 $1: FAIL the session stopped, see '"$out"'/$0_$1.log"' \
+    code=$?
+    grep "^flat_timing:" '"$out"'/$0_$1.log
+    grep -q "^flat_timing: .*: FAIL" '"$out"'/$0_$1.log || { [ $code -eq 0 ] && grep -q "^flat_timing: .*: pass, " '"$out"'/$0_$1.log; } ||
+      echo "flat_timing: $0 $1: FAIL the session stopped with status $code before its verdict, see '"$out"'/$0_$1.log"' \
     | tee -a "$summary"
 done
 

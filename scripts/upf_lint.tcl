@@ -23,8 +23,7 @@ namespace eval upf_lint {
     add_pst_state        {-pst -state}
   }
 
-  set flags {-reuse -update -include_scope -no_shift}
-  variable flags
+  variable flags {-reuse -update -include_scope -no_shift}
 
   proc error_at {command message} {
     variable errors
