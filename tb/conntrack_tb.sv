@@ -176,6 +176,8 @@ module conntrack_tb;
   bit             held_output;
   bit             held_high;
   int             held_left;
+  bit             catch_armed;
+  bit             catch_seen;
   int             switch_share;
   int             evict_ready_mode;
   int             evict_ready_percent;
@@ -266,6 +268,20 @@ module conntrack_tb;
     end
     held_left--;
     return held_high;
+  endfunction
+
+  // While a catch is armed, a verdict of the watched connection is kept on the held output and the
+  // others pass one at a time. A pop is followed by a cycle low, so that a watched verdict that
+  // comes up behind a popped one is seen before ready rises again.
+  function automatic bit held_choice(bit valid, bit [23:0] data, bit ready);
+    bit watched;
+    if (!catch_armed)
+      return held_ready();
+    watched = board.watching && board.expectation[data[15:0]].active
+              && board.expectation[data[15:0]].connection == board.watched;
+    if (valid && watched)
+      catch_seen = 1;
+    return valid && !ready && !watched;
   endfunction
 
   always @(posedge clk_core) begin
@@ -407,8 +423,10 @@ module conntrack_tb;
       end
     end
 
-    verdict0_ready <= verdict_held && held_output == 0 ? held_ready() : choose_ready(verdict_ready_mode, verdict_ready_percent);
-    verdict1_ready <= verdict_held && held_output == 1 ? held_ready() : choose_ready(verdict_ready_mode, verdict_ready_percent);
+    verdict0_ready <= verdict_held && held_output == 0 ? held_choice(verdict0_valid, verdict0_data, verdict0_ready)
+                                                       : choose_ready(verdict_ready_mode, verdict_ready_percent);
+    verdict1_ready <= verdict_held && held_output == 1 ? held_choice(verdict1_valid, verdict1_data, verdict1_ready)
+                                                       : choose_ready(verdict_ready_mode, verdict_ready_percent);
     evict_ready <= choose_ready(evict_ready_mode, evict_ready_percent);
     cycle = cycle + 1;
   end
@@ -2325,14 +2343,18 @@ module conntrack_tb;
     run_phase("evictions at the stop");
 
     // power-down while evict_ready is low
-    for (int index = 0; index < 3; index++) begin
-      int partition;
-      int set;
-      partition = $urandom_range(0, 7);
-      set = $urandom_range(0, 255);
-      for (int member = 0; member < 9; member++) begin
-        flow = flow_to(partition, set, 0, 0);
-        fills.push_back(flow);
+    // Three free sets each get one evicting SYN. The eviction output buffer takes two records, so the
+    // third is left in its return queue and holds the drain.
+    begin
+      int held_partition [$];
+      int held_set [$];
+      for (int index = 0; index < 3; index++) begin
+        held_partition.push_back($urandom_range(0, 7));
+        held_set.push_back(free_set(held_partition[index], 0, 255, held_partition, held_set));
+        for (int member = 0; member < 9; member++) begin
+          flow = flow_to(held_partition[index], held_set[index], 0, 0);
+          fills.push_back(flow);
+        end
       end
     end
     for (int step = 0; step < 3; step++)
@@ -2345,15 +2367,16 @@ module conntrack_tb;
       push_single(fills[index * 9 + 8].step(0));
     wait_queue_empty(2000);
     wait_cycles(100);
-    if (board.pending_evictions() == 0)
-      board.error("bench: no eviction pending before the power-down");
+    if (board.pending_evictions() < 3)
+      board.error($sformatf("bench: %0d eviction records pending before the power-down, expected 3", board.pending_evictions()));
     fork
       power_down();
       begin
         wait_cycles(1500);
         read_status(value);
         if (value[2:0] != SEQ_DRAIN)
-          board.error($sformatf("power-down finished (state %0d) while eviction records were still held", value[2:0]));
+          board.error($sformatf("power-down finished (state %0d) while %0d eviction records were still held", value[2:0],
+                                board.pending_evictions()));
         evict_ready_mode = READY_RANDOM;
       end
     join
@@ -2441,7 +2464,7 @@ module conntrack_tb;
 
   // output 0 takes a lone candidate, so a verdict reaches output 1 only beside another stream's or
   // while output 0 is full. A verdict held on verdict1 spans a power-up less often, so that half gets
-  // more rounds.
+  // more rounds, and each power-up is spanned on purpose by a catch.
   task automatic switch_order_rounds(bit output_index, int power_rounds, int loss_rounds);
     int straddles [3];
     int rounds;
@@ -2456,7 +2479,10 @@ module conntrack_tb;
     while (rounds < power_rounds && (straddles[0] == 0 || straddles[1] == 0)) begin
       start_switch_round();
       wait_cycles(300);
-      power_up();
+      fork
+        power_up();
+        catch_across_power_up();
+      join
       wait_cycles(600);
       power_down();
       wait_cycles(300);
@@ -2485,6 +2511,32 @@ module conntrack_tb;
     if (straddles[2] == 0)
       board.error($sformatf("order at the switch: no verdict waited on %s across a power loss in %0d rounds", held, rounds));
     verdict_held = 0;
+  endtask
+
+  // A watched BYPASS verdict is kept on the held output from about 100 cycles before ON until 100
+  // cycles after STATUS shows ON. Once one is kept, its stream is bound to that output, and so is the
+  // stream of a verdict queued behind it. The traffic then turns to the watched connection alone and
+  // thins, so that neither stream fills its tag FIFO and stops the input before a descriptor is
+  // accepted in ON.
+  task automatic catch_across_power_up();
+    int bubbles;
+    int share;
+    longint last_rise;
+    bubbles = bubble_percent;
+    share = switch_share;
+    last_rise = good_rise_cycle;
+    wait (good_rise_cycle != last_rise);
+    wait_cycles(300);
+    catch_seen = 0;
+    catch_armed = 1;
+    wait (catch_seen || phase == PHASE_ON);
+    bubble_percent = 97;
+    switch_share = 100;
+    wait (phase == PHASE_ON);
+    wait_cycles(100);
+    catch_armed = 0;
+    bubble_percent = bubbles;
+    switch_share = share;
   endtask
 
   task automatic start_switch_round();
@@ -2548,12 +2600,15 @@ module conntrack_tb;
   localparam int STOP_READY_HIGH = 0;
   localparam int STOP_READY_HELD = 1;
   localparam int STOP_READY_TOGGLE = 2;
+  localparam int STOP_RETRIES = 24;
 
   // CTRL.ENABLE is cleared while eviction records of partitions 0 and 1, the farthest from the east end, and
   // of up to two others are on their way to evict_*. The drain is aimed to start 0 to 30 cycles after the
   // last evicting pair is accepted, with evict_ready high, held low across the stop, and toggling. The pairs
   // of the last four cycles before the drain may be bypassed, so the last evicting SYN that reaches the
-  // table is at least about four cycles ahead of the drain.
+  // table is at least about four cycles ahead of the drain. The write's delay to the drain varies over
+  // about 16 cycles with the phase of the configuration handshake, so a six-cycle band of offset missed
+  // by the 31 aimed stops gets further stops aimed at its centre, each after a random wait.
   task automatic phase_evictions_at_stop();
     string variant_name [3];
     int group_partition [$];
@@ -2566,6 +2621,8 @@ module conntrack_tb;
     int in_flight;
     int late_records;
     int late_verdicts;
+    int error_sum;
+    int error_count;
     longint records_before;
     bit reached_band [4];
     variant_name = '{"high", "held low", "toggling"};
@@ -2589,15 +2646,43 @@ module conntrack_tb;
       int caught;
       int most_records;
       int most_verdicts;
+      int retries;
       offsets = "";
       caught = 0;
       most_records = 0;
       most_verdicts = 0;
+      retries = 0;
+      error_sum = 0;
+      error_count = 0;
       reached_band = '{default: 0};
-      for (int target = 0; target <= 30; target++) begin
-        stop_round(members, variant, variant_name[variant], target, (variant * 31 + target) % 6, settle_sum,
+      for (int round = 0; round < 31 + STOP_RETRIES; round++) begin
+        int target;
+        int shift;
+        int band;
+        target = round;
+        shift = 0;
+
+        // retry aimed at the first band missed
+        if (round > 30) begin
+          band = 0;
+          while (band < 4 && reached_band[band])
+            band++;
+          if (band == 4)
+            break;
+          target = 6 + 6 * band - (error_count > 0 ? error_sum / error_count : 0);
+          if (target < 0)
+            target = 0;
+          shift = $urandom_range(0, 19);
+          retries++;
+        end
+
+        stop_round(members, variant, variant_name[variant], target, shift, (variant * 31 + round) % 6, settle_sum,
                    settle_count, reached, in_flight, late_records, late_verdicts);
         offsets = {offsets, $sformatf(" %0d", reached)};
+        if (reached >= 0) begin
+          error_sum += reached - target;
+          error_count++;
+        end
         if (reached >= 4 && reached < 28)
           reached_band[(reached - 4) / 6] = 1;
         caught += in_flight;
@@ -2606,12 +2691,12 @@ module conntrack_tb;
         if (late_verdicts > most_verdicts)
           most_verdicts = late_verdicts;
       end
-      $display("evictions at the stop, evict_ready %s: drain started%s cycles after the last evicting SYN; %0d records still to leave at the start of the drain; at most %0d records and %0d table verdicts left after the drain ended",
-               variant_name[variant], offsets, caught, most_records, most_verdicts);
+      $display("evictions at the stop, evict_ready %s: drain started%s cycles after the last evicting SYN (%0d stops aimed again at a band missed); %0d records still to leave at the start of the drain; at most %0d records and %0d table verdicts left after the drain ended",
+               variant_name[variant], offsets, retries, caught, most_records, most_verdicts);
       foreach (reached_band[band])
         if (!reached_band[band])
-          board.error($sformatf("bench: evictions at the stop, evict_ready %s: no drain began %0d to %0d cycles after the last evicting SYN",
-                                variant_name[variant], 4 + 6 * band, 9 + 6 * band));
+          board.error($sformatf("bench: evictions at the stop, evict_ready %s: no drain began %0d to %0d cycles after the last evicting SYN in %0d stops",
+                                variant_name[variant], 4 + 6 * band, 9 + 6 * band, 31 + retries));
       if (caught == 0)
         board.error($sformatf("bench: evictions at the stop, evict_ready %s: no record was in flight at a stop",
                               variant_name[variant]));
@@ -2644,7 +2729,7 @@ module conntrack_tb;
   // one stop: fill, an evicting burst of one to four pairs and the clear of CTRL.ENABLE. The write reaches
   // the core within 16 hclk cycles, so its delay to the drain is learnt from the rounds before, and the
   // offset reached is measured.
-  task automatic stop_round(tcp_flow members [$], int variant, string name, int target, int rotation,
+  task automatic stop_round(tcp_flow members [$], int variant, string name, int target, int shift, int rotation,
                             ref int settle_sum, ref int settle_count, output int reached, output int in_flight,
                             output int late_records, output int late_verdicts);
     int partitions [4];
@@ -2674,6 +2759,7 @@ module conntrack_tb;
     establish(chosen, 8, 9, 8);
 
     // burst and stop
+    wait_cycles(shift);
     where = $sformatf("evictions at the stop, evict_ready %s, aimed offset %0d", name, target);
     burst_pairs = 4 - target % 4;
     lead = target + 1 + burst_pairs - (settle_count > 0 ? settle_sum / settle_count : 16);
