@@ -214,7 +214,7 @@ The top's bench passes 16 of 16 items (latency 13 cycles), its mutants
 reaches every line and branch of both levels.
 
 Run power was also run on seeds 1 to 60 with the bench of commit 724cd68
-(the RTL of top-22e). It passes on 53 of them and fails on 7, each on a
+(the RTL of top-22e). It passed on 53 of them and failed on 7, each on a
 bench check, with no assertion of the RTL firing:
 
 - Seeds 24, 32, 40, 42 and 60: the phase evictions at the stop did not
@@ -232,8 +232,75 @@ bench check, with no assertion of the RTL firing:
   output was one register. It needs at least three records pending to
   hold the drain.
 
-These stay as failing seeds until the bench reaches its bands on every
-seed and the older case asks for three records.
+The bench of commit a5a1d4a reaches these conditions on purpose. The RTL
+and the checks' bounds are unchanged.
+
+- The core copy of CTRL follows each round of the configuration
+  handshake, so the delay from the write to the drain varied from 11 to 27
+  cycles over the 60 seeds. A band that the 31 aimed stops miss now gets
+  up to 24 more stops. Each is aimed at the band's centre less the mean
+  error of the offsets reached so far, and starts after a random wait of 0
+  to 19 cycles. A band still missed fails the run, and the message gives
+  the number of stops.
+- In each power cycle of the phase order at the switch, the held output
+  keeps back a verdict of the watched connection from 300 cycles after
+  power-good rises (about 100 cycles before ON) until 100 cycles after
+  STATUS shows ON, and lets other verdicts pass. Once one is kept, the
+  traffic is thinned to the watched connection alone, on each lane in 3%
+  of cycles. A kept verdict binds its stream to the held output, and so
+  does a verdict of another stream queued behind it, and a full tag FIFO
+  in either would stop the input before ON.
+- The older case fills three free sets, one evicting SYN each, and fails
+  when fewer than three records are pending before the power-down. It
+  asked for one before. Seed 4 had drawn one set twice.
+
+=============================================== =========== ===========
+Run power, seeds 1 to 60                        724cd68     a5a1d4a
+=============================================== =========== ===========
+seeds passed                                    53          60
+failed on a band of stop offset                 5           0
+failed on order at the switch                   1           0
+failed on the held drain                        1           0
+variants that needed stops aimed again          (none)      5 of 180
+most stops aimed again in one variant           (none)      5
+first power cycle spans a power-up, verdict1    20          60
+simulated time                                  127-153 us  127-140 us
+=============================================== =========== ===========
+
+The first 31 stops of each variant are the same as before, so seeds 24,
+32, 40, 42 and 60 repeat their misses and reach the band on the stops aimed
+again. Seed 40's ``evict_ready`` held low needed five::
+
+    drain started 5 5 -1 -1 -1 15 4 -1 4 6 8 8 8 8 25 13 24 23 26 29 26 25 26 27 32 27 35 26 25 28 24 26 11 22 23 20 cycles after the last evicting SYN (5 stops aimed again at a band missed)
+
+``make bench`` passes all 12 runs at a5a1d4a (13.65 s in all, run power
+4.84 s on seed 1), and seed 1 is the sign-off seed.
+
+Each changed check was seen to fail on a temporary edit in the worktree,
+built in a folder of its own and reverted before the commit:
+
+- With the stops aimed again 40 cycles past the band, seeds 24, 32 and 40
+  fail, for example "no drain began 22 to 27 cycles after the last
+  evicting SYN in 55 stops".
+- With a register added after the eviction output buffer, so that three
+  records can wait outside the queues, seeds 1 and 4 fail on "power-down
+  finished (state 0) while 3 eviction records were still held" and on
+  nothing else.
+- With the third set drawn equal to the second, every seed tried (1, 4,
+  14, 24) fails on "2 eviction records pending before the power-down,
+  expected 3" and then on the held drain.
+- The fault of the sign-off configuration (bypass and lost verdicts that
+  ignore their stream's binding) still fails run power on seeds 1, 4, 14
+  and 24.
+
+The check for a span of a power-up was not changed, and it failed on seed
+14 at 724cd68. Two copies of the RTL that take no descriptor in ON while a
+verdict waits, one at dispatch and one at the input, did not make it fail
+with the catch, presumably because pairs accepted before ON take the table
+at dispatch. With the one at the input, the span of a power-down failed on
+seeds 1, 4, 14 and 24, and the span of a power loss on seeds 1 and 4. The
+mutants and the sign-off command's bench and fault checks were not run
+again on this bench, and the other 11 runs were run on seed 1 only.
 
 Top-22b: head registers in the verdict merge's queues
 -----------------------------------------------------

@@ -2344,7 +2344,7 @@ module conntrack_tb;
 
     // power-down while evict_ready is low
     // Three free sets each get one evicting SYN. The eviction output buffer takes two records, so the
-    // third is left in its return queue and holds the drain.
+    // third is left in its eviction queue and holds the drain.
     begin
       int held_partition [$];
       int held_set [$];

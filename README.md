@@ -57,9 +57,9 @@ records top-22e.
 
 Closed: specification, interface, design review, Murphi models, the bench
 (12 runs, with the phase for verdict order at the switch run with each
-verdict output held in turn; run `power` passes on the sign-off seed but
-fails 7 of seeds 1 to 60 on bench checks since its new eviction cases,
-listed in `runs/top_floorplan.rst`), mutants
+verdict output held in turn; run `power` passes on seeds 1 to 60 since
+commit a5a1d4a, where 7 had failed on bench checks, listed in
+`runs/top_floorplan.rst`), mutants
 at both levels, line and branch coverage 100% at both levels after six
 written exclusions, lint, and the partition. Partition-13
 (`runs/partition_route.rst`) is the flow at this commit from synthesis: it
