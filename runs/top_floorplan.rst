@@ -273,6 +273,11 @@ again. Seed 40's ``evict_ready`` held low needed five::
 
     drain started 5 5 -1 -1 -1 15 4 -1 4 6 8 8 8 8 25 13 24 23 26 29 26 25 26 27 32 27 35 26 25 28 24 26 11 22 23 20 cycles after the last evicting SYN (5 stops aimed again at a band missed)
 
+Seeds 61 to 180 pass as well with the same bench. There 21 of 360
+variants needed stops aimed again, at most 7 in one, the first power cycle
+of the ``verdict1`` half spanned a power-up on all 120 seeds, and the runs
+ended at 127 to 145 us of the watchdog's 400 us.
+
 ``make bench`` passes all 12 runs at a5a1d4a (13.65 s in all, run power
 4.84 s on seed 1), and seed 1 is the sign-off seed.
 
