@@ -90,6 +90,8 @@ top-22d      top         c1aaf3f    clock tree       -210.4    -21,560    -84.3 
 top-22e      top         da4279b    clock tree       -101.3    -4,076     -85.1  none      none  58.5%
 top-22e      top         da4279b    global route     -111.5    -9,697     -80.1  0         none  58.5%
 top-22e      top         da4279b    routed, extr.    -138.4    -10,325    -84.9  0         0     58.5%
+top-22e      top         0d003a9    repaired, extr.  -106.6    -2,691     -59.9  0         1,061 58.6%
+top-22e      top         0d003a9    final, extr.     -22.1     -119       -39.4  0         351   58.6%
 ============ =========== ========== ================ ========= ========== ====== ========= ===== =====================
 
 "extr." stands for OpenROAD's timing on the kit's extraction. The DRC column of

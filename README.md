@@ -8,20 +8,19 @@ partition (72 SRAMs), and answered with one verdict each. The partitions run
 on the switched rail VDD_TRK. The always-on top logic answers every
 descriptor with a bypass verdict while they are off.
 
-![routed top level (run top-19, before its repair), eight partitions in one row between the north and south strips](doc/images/top_routed.png)
+![routed top level (run top-22e after its last repair, 351 router markers left), eight partitions in one row between the north and south strips](doc/images/top_routed.png)
 
 The design is **not signed off**. The partition passes sign-off as run
 partition-13, which the flow at this commit builds from synthesis (flow of
 commit 5d87a9e). The top does not: its signed-off figures still come from
 run top-11 (commits c6270db to 9b4b7b4), built on partition-4 and the RTL
-frozen at commit 470885a. Run top-19 (flow of commit 6590d7d on
-partition-13's views) is routed, but its repair left 1,842 router markers,
-and it has no sign-off run. The top's RTL and floorplan at this commit are
-those of run top-22e, which routed clean at -138.4 ps setup and -84.9 ps
-hold on the extraction before any repair. The figures
-below are OpenROAD's and the clock check's where no sign-off run is named.
-The runs are listed in `runs/README.rst`; this text is from the commit that
-records top-22e.
+frozen at commit 470885a. The top's RTL, floorplan and flow at this commit
+are those of run top-22e on partition-13's views. Through its repair, last
+repair and final stage it reads -22.1 ps setup and -39.4 ps hold on the
+extraction, with 351 router markers left in one crowded spot of the north
+strip. The figures below are OpenROAD's and the clock check's where no
+sign-off run is named. The runs are listed in `runs/README.rst`; this text
+is from the commit that records top-22e's final stage.
 
 ![routed partition (run partition-13)](doc/images/partition_routed.png)
 
@@ -38,10 +37,9 @@ records top-22e.
 | SLVT share | 28% | 8.3% | partition-13 |
 | top setup at SS | 0 ps | -205.3 ps | top-11, sign-off |
 | top hold | 0 ps | -108.6 ps at SS | top-11, sign-off |
-| top setup at SS, routed on partition-13 | 0 ps | -178.0 ps | top-19 before its repair, OpenROAD on the extraction |
-| top hold at FF, routed on partition-13 | 0 ps | -79.3 ps | top-19 before its repair, OpenROAD on the extraction |
-| top setup at SS, routed, flow at this commit | 0 ps | -138.4 ps | top-22e before its repair, OpenROAD on the extraction |
-| top hold at FF, routed, flow at this commit | 0 ps | -84.9 ps | top-22e before its repair, OpenROAD on the extraction |
+| top setup at SS, flow at this commit | 0 ps | -22.1 ps | top-22e final stage, OpenROAD on the extraction |
+| top hold at FF, flow at this commit | 0 ps | -39.4 ps | top-22e final stage, OpenROAD on the extraction |
+| top router markers | 0 | 351 | top-22e final stage |
 | top clk_core registers' skew at SS | about 120 ps (60 ps from the mean, aim) | 136.3 ps | top-19 before its repair, clock check |
 | flat timing, setup and hold | 0 ps | -284.9 ps, -108.6 ps | top-11, `make flat-timing` |
 | port registers from their mean at SS | 58.8 ps | 115.2 ps | top-11, sign-off |
@@ -74,35 +72,29 @@ Open is the top. Every miss stands in `signoff/pending` with its figure.
 - Top-11 (`runs/top_rerun.rst`) is the last top signed off, on partition-4
   and the frozen RTL. Its misses are setup, hold, port skew, clock slew, IR
   drop, slew at one scan input and levels.
-- Top-19 (`runs/top_partition13.rst`) is the flow of commit 6590d7d on
-  partition-13's views: port inputs taken into registers (RTL changed under
-  the freeze for the reports named in `runs/top_port_registers.rst`), the
-  binary trunk clock tree (`runs/top_clock_trunk.rst`) and the power grid
-  drawn to the IR budget (`runs/top_ir_grid.rst`). It is the first top with
-  these to be routed. On the extraction setup is -178.0 ps and hold -79.3 ps
-  before the repair, and the top's registers lie within 136.3 ps of each
-  other at SS (top-11: 245.3 ps). The repair's detailed route stalled at
-  1,842 markers in the crowded merge regions and at the north strip's
-  centre. Its last repair cleared most of them (309 after two iterations)
-  but ran out of its hour, and its second start was stopped to free the
-  machine for top-22e's route, so top-19 has no final stage. A cell swapped
-  to another threshold voltage now keeps its place and wires, and the top's
-  last repair has three hours on 14 threads; neither has run on a top yet.
-- Top-22 (`runs/top_floorplan.rst`) is the RTL and floorplan at this commit,
-  with the RTL changed under the freeze for the reports named there. It
-  takes in the trial top-20 (select registers per partition from dispatch
-  for the request slices' capture enables, the alarm sender's capture
-  registers at the centre, slice registers fixed beside their pins, the
-  verdict merge in a region), and adds the eviction status by region with
-  its drain argument and bench cases, and head registers in the verdict
-  merge's queues, proved equal at their ports by `make equivalence`. Run
-  top-22e reached global route at -111.5 ps (TNS -9.7 ns), against -229.1 ps
-  for top-19, and routed clean at -138.4 ps (top-19: -178.0 ps) before any
-  repair. At global route its worst classes lie in the verdict merge's
-  arbitration and between the ingress buffer and the hash stage; routed, the
-  request lanes to partition 7's slice lead. A trial with the merge's bound
-  streams in registers (top-22c, top-22d) lost about 80 ps at the clock tree
-  and was not taken.
+- Top-19 (`runs/top_partition13.rst`, flow of commit 6590d7d) was the
+  first top routed on partition-13's views with the port registers
+  (`runs/top_port_registers.rst`), the binary trunk clock tree
+  (`runs/top_clock_trunk.rst`) and the power grid drawn to the IR budget
+  (`runs/top_ir_grid.rst`). Its repair stalled at 1,842 router markers, and
+  it was stopped for top-22e, so it has no final stage.
+- Top-22 (`runs/top_floorplan.rst`) is the RTL, floorplan and flow at this
+  commit, with the RTL changed under the freeze for the reports named there.
+  It takes in the trial top-20 (select registers per partition for the
+  request slices' capture enables, the alarm sender's capture registers at
+  the centre, slice registers beside their pins, the verdict merge in a
+  region), and adds the eviction status by region with its drain argument
+  and bench cases, and head registers in the verdict merge's queues, proved
+  equal at their ports by `make equivalence`. Run top-22e routed clean at
+  -138.4 ps, and its repair and last repair took it to -22.1 ps setup and
+  -39.4 ps hold on the extraction. Its last repair left 351 router markers
+  in the north strip where the ingress buffer and the hash stage sit, which
+  is also where the second setup class lies (the ingress buffer's spare
+  valid bit to the hash stage's inputs). The first class is the request
+  lanes to partition 7's slice, and the worst hold path lies in the alarm
+  sender. On the repair's extraction about 240 return-queue registers were
+  clocked 100 to 140 ps late, because the repair splits slow clock nets
+  after it balances the strips; the fix to that order has not run.
 - The partition's skew is 155.6 ps at SS. A new tree (partition-10) cut it
   to 49.6 ps on global-route parasitics, but routed to sign-off as
   partition-12 (`runs/partition_clock_tree.rst`) it failed on setup, data
@@ -124,7 +116,7 @@ coverage, the queues' equivalence proof, the partition flow through
 placement with its constraint, macro, supply, floorplan and scan checks
 (each of the project's checks also run on a bad case that it must fail),
 and `signoff run --early` on both levels. It passed from an empty clone at
-commit 724cd68 in 30 min 17 s on a 15-core machine that was also running
+commit 6888cdc in 34 min 9 s on a 15-core machine that was also running
 the top's last repair. The commits after it change records and this file
 only.
 
