@@ -613,4 +613,22 @@ split ahead of the balance, so that the balance measures the tree as it
 stays, and splits a clock gate's net with a copy of the gate. It has not
 run.
 
+``make clock-check CLOCK_LEVELS=top`` on the final stage fails on clock
+slew at TT in every mode (105.9 ps at ``clkdriver_25/A``, 24 pins over 60)
+and gives a skew of 187.3 ps at SS, against 136.3 ps on top-19 before its
+repair. The latest registers are the same return-queue group::
+
+    clock_check: func_on slow: clk_core, 13087 registers latency min 743.3 mean 806.1 max 930.6 skew 187.3, 8 macros latency min 415.0 mean 432.5 max 441.3
+    clock_check: func_on typical: FAIL slew 105.9 at clkdriver_25/A over the limit of 60 (24 pins over)
+
+``make flat-timing`` on the final netlists and extractions of top-22e and
+partition-13 fails on the same two paths and figures as the final stage's
+report, which times the partitions by their views. Scan shift passes at
+both corners::
+
+    flat_timing: func_on slow: setup wns -22.1 tns -118.9 at u_request_slice_7.req_data_n[175]$_DFFE_PP_/D
+    flat_timing: func_on slow: hold wns -43.2 tns -48.5 at u_domain_control.u_alarm_sender.last_bucket[25]$_DFFE_PP_/SI
+    flat_timing: func_on fast: hold wns -39.4 tns -130.5 at u_domain_control.u_alarm_sender.last_bucket[25]$_DFFE_PP_/SI
+    flat_timing: scan_shift fast: hold wns 10.4 tns 0.0 at slice_sweep_interval[104]$_DFF_P_/D
+
 The sign-off run of top-22e is recorded below.
