@@ -631,4 +631,55 @@ both corners::
     flat_timing: func_on fast: hold wns -39.4 tns -130.5 at u_domain_control.u_alarm_sender.last_bucket[25]$_DFFE_PP_/SI
     flat_timing: scan_shift fast: hold wns 10.4 tns 0.0 at slice_sweep_interval[104]$_DFF_P_/D
 
-The sign-off run of top-22e is recorded below.
+``make power-sequence-netlist NETLIST="build/top/6_final.v
+build/partition/6_final.v"`` ran on top-22e's final netlist with
+partition-13's in all eight placements and passed in 4 min 12 s. Through
+off, on and off again, 3,631 descriptors were accepted and answered (1,918
+bypass verdicts), with no unknown sample at the core or AHB outputs and no
+clamp sample in error::
+
+    unknown samples: core outputs 0, AHB outputs 0; clamp samples in error 0
+    POWER-SEQUENCE PASS
+
+Sign-off run of top-22e
+~~~~~~~~~~~~~~~~~~~~~~~
+
+``signoff run signoff/conntrack_top.toml -j 4 --record --only ...`` ran on
+top-22e's final layout with every check but the DRC deck, the bench, the
+mutants and the faults (the bench and mutants passed on the bench of this
+commit in a run of their own, 16 of 16 and 2 of 2 items). The DRC deck ran
+beside it in a run of its own. Power, IR and levels ran again in a third
+run, because the first had no sign-off run of the partition under its build
+folder and counted the partitions with no power: its VDD_TRK map read
+0.00 mV on 8 points. With partition-13's run there, each partition counts
+with its own run's 55.34 mW.
+
+================ ======= ===========================================================
+Check            Verdict Figure or first miss
+================ ======= ===========================================================
+slack            open    setup -22.1 ps at SS (9 of 30,268 endpoints, TNS -0.12 ns),
+                         ``lane_request[175]`` to ``u_request_slice_7``; hold
+                         -43.2 ps at SS (2 endpoints) at the scan input of
+                         ``u_alarm_sender.last_bucket[25]``
+electrical       open    slew up to 383 ps at the scan enables of return-queue
+                         registers, 82 pins over 320 ps at SS
+clocks           pass    port registers from their mean and clock-pin slew pass
+ir               pass    VDD 0.72%, VDD_TRK 0.74% (limit 1.6%)
+power            pass    partitions at 55.34 mW each
+lvs              pass    metal and vias traced to the cells' pins
+placement, grid, pass
+macros, corners,
+parasitics, sdc,
+constrained,
+exceptions,
+crossings,
+structure, size,
+design, lock
+================ ======= ===========================================================
+
+The clock items pass for the first time at the top: top-11 had port
+registers 115.2 ps from their mean against 58.8 and clock-pin slew of
+66.6 ps. The IR drop passes for the first time too, with the grid of
+``runs/top_ir_grid.rst`` (top-11: 6.44% on VDD_TRK). The pending rows for
+clocks and IR are gone, since the command fails a row that nothing fails
+under.

@@ -12,15 +12,13 @@ descriptor with a bypass verdict while they are off.
 
 The design is **not signed off**. The partition passes sign-off as run
 partition-13, which the flow at this commit builds from synthesis (flow of
-commit 5d87a9e). The top does not: its signed-off figures still come from
-run top-11 (commits c6270db to 9b4b7b4), built on partition-4 and the RTL
-frozen at commit 470885a. The top's RTL, floorplan and flow at this commit
-are those of run top-22e on partition-13's views. Through its repair, last
-repair and final stage it reads -22.1 ps setup and -39.4 ps hold on the
-extraction, with 351 router markers left in one crowded spot of the north
-strip. The figures below are OpenROAD's and the clock check's where no
-sign-off run is named. The runs are listed in `runs/README.rst`; this text
-is from the commit that records top-22e's final stage.
+commit 5d87a9e). The top does not. Its RTL, floorplan and flow at this
+commit are those of run top-22e on partition-13's views. Its sign-off run misses
+setup by 22.1 ps on 9 endpoints and hold by 43.2 ps on 2, with 351 router
+markers left in one crowded spot of the north strip; its IR drop, clock
+items, power, LVS and constraints pass. The figures below name their runs.
+The runs are listed in `runs/README.rst`; this text is from the commit that
+records top-22e's sign-off run.
 
 ![routed partition (run partition-13)](doc/images/partition_routed.png)
 
@@ -35,17 +33,15 @@ is from the commit that records top-22e's final stage.
 | partition utilization, placed | 52% within 1 | 52.93% | partition-13 (placement identical to partition-7's) |
 | partition clock network slew at TT | 60 ps | 59.6 ps | partition-13, `make clock-check` |
 | SLVT share | 28% | 8.3% | partition-13 |
-| top setup at SS | 0 ps | -205.3 ps | top-11, sign-off |
-| top hold | 0 ps | -108.6 ps at SS | top-11, sign-off |
-| top setup at SS, flow at this commit | 0 ps | -22.1 ps | top-22e final stage, OpenROAD on the extraction |
-| top hold at FF, flow at this commit | 0 ps | -39.4 ps | top-22e final stage, OpenROAD on the extraction |
-| top router markers | 0 | 351 | top-22e final stage |
-| top clk_core registers' skew at SS | about 120 ps (60 ps from the mean, aim) | 136.3 ps | top-19 before its repair, clock check |
-| flat timing, setup and hold | 0 ps | -284.9 ps, -108.6 ps | top-11, `make flat-timing` |
-| port registers from their mean at SS | 58.8 ps | 115.2 ps | top-11, sign-off |
-| top clock network slew at TT | 60 ps | 260.7 ps | top-11, `make clock-check` |
-| top IR drop | 1.6% | 6.44% on VDD_TRK | top-11, sign-off |
-| top outline | 437,400 um2 | 437,400 um2 | top-11 |
+| top setup at SS | 0 ps | -22.1 ps (9 endpoints) | top-22e, sign-off |
+| top hold | 0 ps | -43.2 ps at SS (2 endpoints) | top-22e, sign-off |
+| top router markers | 0 | 351 | top-22e, final stage |
+| top clk_core registers' skew at SS | about 120 ps (60 ps from the mean, aim) | 187.3 ps | top-22e, `make clock-check` |
+| flat timing, setup and hold | 0 ps | -22.1 ps, -43.2 ps | top-22e, `make flat-timing` |
+| port registers from their mean, clock-pin slew | 58.8 ps, 60 ps | pass | top-22e, sign-off |
+| top clock network slew at TT | 60 ps | 105.9 ps | top-22e, `make clock-check` |
+| top IR drop | 1.6% | 0.74% on VDD_TRK, 0.72% on VDD | top-22e, sign-off |
+| top outline | 437,400 um2 | 437,400 um2 | top-22e |
 | top logic cells | 42,000 | 34,982 | frozen RTL |
 | descriptors per 1,000 cycles | 2,000 | 2,000 | bench, CI |
 | descriptor to verdict | 14 cycles | 13 cycles | bench, CI |
@@ -69,9 +65,9 @@ views.
 
 Open is the top. Every miss stands in `signoff/pending` with its figure.
 
-- Top-11 (`runs/top_rerun.rst`) is the last top signed off, on partition-4
-  and the frozen RTL. Its misses are setup, hold, port skew, clock slew, IR
-  drop, slew at one scan input and levels.
+- Top-11 (`runs/top_rerun.rst`), on partition-4 and the frozen RTL, was
+  the top's sign-off run before top-22e. It missed setup by 205.3 ps, hold
+  by 108.6 ps, and port skew, clock slew, IR drop, slew and levels.
 - Top-19 (`runs/top_partition13.rst`, flow of commit 6590d7d) was the
   first top routed on partition-13's views with the port registers
   (`runs/top_port_registers.rst`), the binary trunk clock tree
@@ -87,7 +83,11 @@ Open is the top. Every miss stands in `signoff/pending` with its figure.
   and bench cases, and head registers in the verdict merge's queues, proved
   equal at their ports by `make equivalence`. Run top-22e routed clean at
   -138.4 ps, and its repair and last repair took it to -22.1 ps setup and
-  -39.4 ps hold on the extraction. Its last repair left 351 router markers
+  -43.2 ps hold at sign-off. Its sign-off run (DRC apart) misses slack,
+  routing and slew at 82 scan enables; IR drop (0.74% on VDD_TRK with each
+  partition drawing its own run's 55.3 mW), the clock items, power, LVS and
+  the constraints pass, and its final netlist passes the power sequence.
+  Its last repair left 351 router markers
   in the north strip where the ingress buffer and the hash stage sit, which
   is also where the second setup class lies (the ingress buffer's spare
   valid bit to the hash stage's inputs). The first class is the request
