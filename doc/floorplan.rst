@@ -557,3 +557,42 @@ current where the partition draws it, is the west edge of partition 0, as
 expected above. With the current drawn as sign-off draws it, the worst point
 is the centre of partition 4. VDD's worst point lies in the channel at the
 centre of the row.
+
+Measured drop
+~~~~~~~~~~~~~
+
+The sign-off runs of partition-13 and top-22e measure the drops below, each
+partition drawing its own run's 55.34 mW at the top. Both levels are within
+their shares, and their sum is within the 2.4% at workload power.
+
+========= ================ ================= ============= ==========
+Net       Partition-13     Top-22e           Top's share   Sum
+========= ================ ================= ============= ==========
+VDD_TRK   0.49%            0.74%             1.6%          1.23%
+VSS       0.35%            1.10%             1.6%          1.45%
+VDD       (not present)    0.72%             1.6%          0.72%
+========= ================ ================= ============= ==========
+
+.. figure:: images/top_ir_vdd_trk.png
+
+   Static drop on VDD_TRK at the partitions' pins, run top-22e, sign-off
+   (5.18 mV at most)
+
+.. figure:: images/top_ir_vdd.png
+
+   Static drop on VDD, run top-22e, sign-off (5.05 mV at most)
+
+.. figure:: images/top_ir_vss.png
+
+   Static drop on VSS, run top-22e, sign-off (7.67 mV at most)
+
+.. figure:: images/partition_ir_vdd_trk.png
+
+   Static drop on VDD_TRK in the partition, run partition-13, sign-off
+
+.. figure:: images/partition_ir_vss.png
+
+   Static drop on VSS in the partition, run partition-13, sign-off
+
+The VDD_TRK map at the top has one point a partition, since sign-off draws
+each partition's current at its supply pins.

@@ -663,9 +663,11 @@ slack            open    setup -22.1 ps at SS (9 of 30,268 endpoints, TNS -0.12 
                          ``u_alarm_sender.last_bucket[25]``
 electrical       open    slew up to 383 ps at the scan enables of return-queue
                          registers, 82 pins over 320 ps at SS
+levels           fail    partition-13's run predates comment-only RTL edits
 clocks           pass    port registers from their mean and clock-pin slew pass
-ir               pass    VDD 0.72%, VDD_TRK 0.74% (limit 1.6%)
-power            pass    partitions at 55.34 mW each
+ir               pass    VSS 1.10%, VDD_TRK 0.74%, VDD 0.72% (limit 1.6%)
+power            pass    474.7 mW, partitions at 55.34 mW each
+routing          pass    no marker, no open or short
 lvs              pass    metal and vias traced to the cells' pins
 placement, grid, pass
 macros, corners,
@@ -676,6 +678,18 @@ crossings,
 structure, size,
 design, lock
 ================ ======= ===========================================================
+
+The routing check found no marker, although the last repair's router ended
+at 351 by its own count. The check refines the tiles where markers come up
+and leaves out the false markers at tile edges; whether the router's 351
+are of that kind was not looked at. The DRC deck had not finished when this
+was written.
+
+The levels check fails because partition-13's sign-off run (SIGNOFF PASS)
+was made before the comment-only edits of the partition's RTL in commits
+8b77691 and 692e0bf, and the check finds the RTL changed since. The
+partition's sign-off has to run again on this RTL. The goals check could
+not judge the bench's figures, since the bench was not in this run.
 
 The clock items pass for the first time at the top: top-11 had port
 registers 115.2 ps from their mean against 58.8 and clock-pin slew of

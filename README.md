@@ -14,9 +14,9 @@ The design is **not signed off**. The partition passes sign-off as run
 partition-13, which the flow at this commit builds from synthesis (flow of
 commit 5d87a9e). The top does not. Its RTL, floorplan and flow at this
 commit are those of run top-22e on partition-13's views. Its sign-off run misses
-setup by 22.1 ps on 9 endpoints and hold by 43.2 ps on 2, with 351 router
-markers left in one crowded spot of the north strip; its IR drop, clock
-items, power, LVS and constraints pass. The figures below name their runs.
+setup by 22.1 ps on 9 endpoints and hold by 43.2 ps on 2, and slew at 82
+scan enables; its routing, IR drop, clock items, power, LVS and constraints
+pass. Its DRC deck has not finished. The figures below name their runs.
 The runs are listed in `runs/README.rst`; this text is from the commit that
 records top-22e's sign-off run.
 
@@ -35,12 +35,12 @@ records top-22e's sign-off run.
 | SLVT share | 28% | 8.3% | partition-13 |
 | top setup at SS | 0 ps | -22.1 ps (9 endpoints) | top-22e, sign-off |
 | top hold | 0 ps | -43.2 ps at SS (2 endpoints) | top-22e, sign-off |
-| top router markers | 0 | 351 | top-22e, final stage |
+| top router markers | 0 | 0 (the router's own count: 351) | top-22e, sign-off |
 | top clk_core registers' skew at SS | about 120 ps (60 ps from the mean, aim) | 187.3 ps | top-22e, `make clock-check` |
 | flat timing, setup and hold | 0 ps | -22.1 ps, -43.2 ps | top-22e, `make flat-timing` |
 | port registers from their mean, clock-pin slew | 58.8 ps, 60 ps | pass | top-22e, sign-off |
 | top clock network slew at TT | 60 ps | 105.9 ps | top-22e, `make clock-check` |
-| top IR drop | 1.6% | 0.74% on VDD_TRK, 0.72% on VDD | top-22e, sign-off |
+| top IR drop | 1.6% | 1.10% on VSS, 0.74% on VDD_TRK, 0.72% on VDD | top-22e, sign-off |
 | top outline | 437,400 um2 | 437,400 um2 | top-22e |
 | top logic cells | 42,000 | 34,982 | frozen RTL |
 | descriptors per 1,000 cycles | 2,000 | 2,000 | bench, CI |
@@ -83,14 +83,16 @@ Open is the top. Every miss stands in `signoff/pending` with its figure.
   and bench cases, and head registers in the verdict merge's queues, proved
   equal at their ports by `make equivalence`. Run top-22e routed clean at
   -138.4 ps, and its repair and last repair took it to -22.1 ps setup and
-  -43.2 ps hold at sign-off. Its sign-off run (DRC apart) misses slack,
-  routing and slew at 82 scan enables; IR drop (0.74% on VDD_TRK with each
-  partition drawing its own run's 55.3 mW), the clock items, power, LVS and
-  the constraints pass, and its final netlist passes the power sequence.
-  Its last repair left 351 router markers
-  in the north strip where the ingress buffer and the hash stage sit, which
-  is also where the second setup class lies (the ingress buffer's spare
-  valid bit to the hash stage's inputs). The first class is the request
+  -43.2 ps hold at sign-off. Its sign-off run (DRC apart) misses slack and
+  slew at 82 scan enables, and levels, since partition-13's sign-off run
+  predates comment-only edits of the partition's RTL. Routing, IR drop
+  (1.10% on VSS, 0.74% on VDD_TRK, with each partition drawing its own run's
+  55.34 mW), the clock items, power, LVS and the constraints pass, and its
+  final netlist passes the power sequence. The router's own count ended at
+  351 markers in the north strip where the ingress buffer and the hash stage
+  sit, which the sign-off's routing check does not find. The second setup
+  class lies there too (the ingress buffer's spare valid bit to the hash
+  stage's inputs). The first class is the request
   lanes to partition 7's slice, and the worst hold path lies in the alarm
   sender. On the repair's extraction about 240 return-queue registers were
   clocked 100 to 140 ps late, because the repair splits slow clock nets
