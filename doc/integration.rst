@@ -174,16 +174,16 @@ partition pins, and on VDD).
 Figure                              Value        Run
 =================================== ============ ====================
 drop in the partition, VDD_TRK      0.49%        partition-13
-drop in the top, VDD_TRK            6.44%        top-11
-drop in the top, VDD                1.75%        top-11
-drop in the top, VSS                2.17%        top-11
+drop in the top, VDD_TRK            0.74%        top-22e
+drop in the top, VDD                0.72%        top-22e
+drop in the top, VSS                1.10%        top-22e
 power of one partition              55.3 mW      partition-13
-power of the block                  470.8 mW     top-11
+power of the block                  474.7 mW     top-22e
 =================================== ============ ====================
 
 The power figures are those of the sign-off runs at the bench's workload,
-and rest on estimates of the SRAMs' power. The top's drop on VDD_TRK is
-open.
+and rest on estimates of the SRAMs' power. Every drop is within its share,
+with each partition drawing its own run's 55.34 mW at its pins.
 
 Power sequence
 --------------
