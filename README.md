@@ -8,17 +8,19 @@ partition (72 SRAMs), and answered with one verdict each. The partitions run
 on the switched rail VDD_TRK. The always-on top logic answers every
 descriptor with a bypass verdict while they are off.
 
-![routed top level (run top-22e after its last repair, 351 router markers left), eight partitions in one row between the north and south strips](doc/images/top_routed.png)
+![routed top level (run top-22e, final stage), eight partitions in one row between the north and south strips](doc/images/top_routed.png)
 
 The design is **not signed off**. The partition passes sign-off as run
 partition-13, which the flow at this commit builds from synthesis (flow of
 commit 5d87a9e). The top does not. Its RTL, floorplan and flow at this
-commit are those of run top-22e on partition-13's views. Its sign-off run misses
-setup by 22.1 ps on 9 endpoints and hold by 43.2 ps on 2, and slew at 82
-scan enables; its routing, IR drop, clock items, power, LVS and constraints
-pass. Its DRC deck has not finished. The figures below name their runs.
-The runs are listed in `runs/README.rst`; this text is from the commit that
-records top-22e's sign-off run.
+commit are those of run top-22e on partition-13's views. Its sign-off run
+misses setup by 22.1 ps on 9 endpoints, hold by 43.2 ps on 2, slew at 82
+scan enables, and levels, since partition-13's sign-off run predates
+comment-only edits of the partition's RTL. Its routing, IR drop, clock
+items, power, LVS and constraints pass, and its DRC deck had not finished
+at this commit. The figures below name their runs. The runs are listed in
+`runs/README.rst`; this text is from the commit that records top-22e's
+sign-off run.
 
 ![routed partition (run partition-13)](doc/images/partition_routed.png)
 
