@@ -92,6 +92,7 @@ top-22e      top         da4279b    global route     -111.5    -9,697     -80.1 
 top-22e      top         da4279b    routed, extr.    -138.4    -10,325    -84.9  0         0     58.5%
 top-22e      top         0d003a9    repaired, extr.  -106.6    -2,691     -59.9  0         1,061 58.6%
 top-22e      top         0d003a9    final, extr.     -22.1     -119       -39.4  0         351   58.6%
+top-22e      top         0d003a9    final, sign-off  -22.1     -119       -43.2  0         0     58.6%, hold at SS, DRC deck apart
 ============ =========== ========== ================ ========= ========== ====== ========= ===== =====================
 
 "extr." stands for OpenROAD's timing on the kit's extraction. The DRC column of
