@@ -664,6 +664,7 @@ slack            open    setup -22.1 ps at SS (9 of 30,268 endpoints, TNS -0.12 
 electrical       open    slew up to 383 ps at the scan enables of return-queue
                          registers, 82 pins over 320 ps at SS
 levels           fail    partition-13's run predates comment-only RTL edits
+drc              fail    M9.W.5, 145 markers of M9 wider than 2 um
 clocks           pass    port registers from their mean and clock-pin slew pass
 ir               pass    VSS 1.10%, VDD_TRK 0.74%, VDD 0.72% (limit 1.6%)
 power            pass    474.7 mW, partitions at 55.34 mW each
@@ -682,8 +683,18 @@ design, lock
 The routing check found no marker, although the last repair's router ended
 at 351 by its own count. The check refines the tiles where markers come up
 and leaves out the false markers at tile edges; whether the router's 351
-are of that kind was not looked at. The DRC deck had not finished when this
-was written.
+are of that kind was not looked at.
+
+The DRC deck ran beside it in a run of its own (``--only drc -j 4``,
+1 h 30 min) and fails on one judged rule, in the 875 of the die's 4,374
+windows that the command draws::
+
+    fail rule/M9.W.5: 145 of 'Max. width of M9 : 2000nm' at (785.00, 26.08) in conntrack_top, (885.00, 26.08) in conntrack_top, (835.00, 26.08) in conntrack_top and 142 more; stock blocks have none
+
+The M9 pad straps of the grid drawn to the IR budget
+(``runs/top_ir_grid.rst``) are as wide as the 16 um pads, and M9 allows
+2 um at most. Top-11's grid had narrower M9 and passed this rule. The straps
+have to be cut into straps of 2 um at most, with the drop checked again.
 
 The levels check fails because partition-13's sign-off run (SIGNOFF PASS)
 was made before the comment-only edits of the partition's RTL in commits

@@ -17,8 +17,8 @@ commit are those of run top-22e on partition-13's views. Its sign-off run
 misses setup by 22.1 ps on 9 endpoints, hold by 43.2 ps on 2, slew at 82
 scan enables, and levels, since partition-13's sign-off run predates
 comment-only edits of the partition's RTL. Its routing, IR drop, clock
-items, power, LVS and constraints pass, and its DRC deck had not finished
-at this commit. The figures below name their runs. The runs are listed in
+items, power, LVS and constraints pass. Its DRC deck fails on M9 wider
+than 2 um (145 markers), the 16 um pad straps of the new power grid. The figures below name their runs. The runs are listed in
 `runs/README.rst`; this text is from the commit that records top-22e's
 sign-off run.
 
