@@ -693,8 +693,9 @@ windows that the command draws::
 
 The M9 pad straps of the grid drawn to the IR budget
 (``runs/top_ir_grid.rst``) are as wide as the 16 um pads, and M9 allows
-2 um at most. Top-11's grid had narrower M9 and passed this rule. The straps
-have to be cut into straps of 2 um at most, with the drop checked again.
+2 um at most. Top-11's DRC run, on the older grid, found no judged marker.
+The straps have to be cut into straps of 2 um at most, with the drop
+checked again.
 
 The levels check fails because partition-13's sign-off run (SIGNOFF PASS)
 was made before the comment-only edits of the partition's RTL in commits

@@ -85,18 +85,18 @@ Open is the top. Every miss stands in `signoff/pending` with its figure.
   and bench cases, and head registers in the verdict merge's queues, proved
   equal at their ports by `make equivalence`. Run top-22e routed clean at
   -138.4 ps, and its repair and last repair took it to -22.1 ps setup and
-  -43.2 ps hold at sign-off. Its sign-off run (DRC apart) misses slack and
-  slew at 82 scan enables, and levels, since partition-13's sign-off run
-  predates comment-only edits of the partition's RTL. Routing, IR drop
-  (1.10% on VSS, 0.74% on VDD_TRK, with each partition drawing its own run's
-  55.34 mW), the clock items, power, LVS and the constraints pass, and its
-  final netlist passes the power sequence. The router's own count ended at
-  351 markers in the north strip where the ingress buffer and the hash stage
-  sit, which the sign-off's routing check does not find. The second setup
-  class lies there too (the ingress buffer's spare valid bit to the hash
-  stage's inputs). The first class is the request
-  lanes to partition 7's slice, and the worst hold path lies in the alarm
-  sender. On the repair's extraction about 240 return-queue registers were
+  -43.2 ps hold at sign-off. Its sign-off run misses slack, slew at 82 scan
+  enables, DRC (M9 pad straps wider than 2 um), and levels, since
+  partition-13's sign-off run predates comment-only edits of the
+  partition's RTL. Routing, IR drop (1.10% on VSS, 0.74% on VDD_TRK, with
+  each partition drawing its own run's 55.34 mW), the clock items, power,
+  LVS and the constraints pass, and its final netlist passes the power
+  sequence. The router's own count ended at 351 markers in the north strip
+  where the ingress buffer and the hash stage sit, which the sign-off's
+  routing check does not find. The second setup class lies there too (the
+  ingress buffer's spare valid bit to the hash stage's inputs). The first
+  class is the request lanes to partition 7's slice, and the worst hold
+  path lies in the alarm sender. On the repair's extraction about 240 return-queue registers were
   clocked 100 to 140 ps late, because the repair splits slow clock nets
   after it balances the strips; the fix to that order has not run.
 - The partition's skew is 155.6 ps at SS. A new tree (partition-10) cut it
