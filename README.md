@@ -120,9 +120,9 @@ coverage, the queues' equivalence proof, the partition flow through
 placement with its constraint, macro, supply, floorplan and scan checks
 (each of the project's checks also run on a bad case that it must fail),
 and `signoff run --early` on both levels. It passed from an empty clone at
-commit 6888cdc in 34 min 9 s on a 15-core machine that was also running
-the top's last repair. The commits after it change records and this file
-only.
+commit ecd917c in 24 min 58 s on a 15-core machine that was also running
+the top's DRC deck and the partition's sign-off. The commits after it
+change records, this file and rows of `signoff/pending` only.
 
 Other targets:
 
