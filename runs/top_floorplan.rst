@@ -281,7 +281,7 @@ ended at 127 to 145 us of the watchdog's 400 us.
 ``make bench`` passes all 12 runs at a5a1d4a (13.65 s in all, run power
 4.84 s on seed 1), and seed 1 is the sign-off seed.
 
-Each changed check was seen to fail on a temporary edit in the worktree,
+Each changed check was seen to fail on a temporary edit of the sources,
 built in a folder of its own and reverted before the commit:
 
 - With the stops aimed again 40 cycles past the band, seeds 24, 32 and 40
