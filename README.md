@@ -10,9 +10,12 @@ descriptor with a bypass verdict while they are off.
 
 ![routed top level (run top-22e, final stage), eight partitions in one row between the north and south strips](doc/images/top_routed.png)
 
-The design is **not signed off**. The partition passes sign-off as run
+The design is **not signed off**. The partition passed sign-off as run
 partition-13, which the flow at this commit builds from synthesis (flow of
-commit 5d87a9e). The top does not. Its RTL, floorplan and flow at this
+commit 5d87a9e). Its sign-off run at this commit fails one check, the
+gate-level run of the top's bench in test mode, on the drain assertion that
+the top's RTL gained with top-22 (see `signoff/pending`). The top does not
+pass. Its RTL, floorplan and flow at this
 commit are those of run top-22e on partition-13's views. Its sign-off run
 misses setup by 22.1 ps on 9 endpoints, hold by 43.2 ps on 2, slew at 82
 scan enables, and levels, since partition-13's sign-off run predates
