@@ -66,9 +66,12 @@ repeats partition-11 up to the repair on the routed database, and its last
 repair also sizes up setup paths short on the extraction. Its sign-off run
 ends SIGNOFF PASS with 28 checks (setup +4.4 ps, hold +7.8 ps), its clock
 check passes every item, and `make views-partition` writes its hand-off
-views.
+views. Run again at this commit on the same layout, its sign-off fails only
+gatesim, as above; the assertion is the top's, and the partition's layout
+and netlist are unchanged.
 
-Open is the top. Every miss stands in `signoff/pending` with its figure.
+Open are the top and the partition's gatesim item. Every miss stands in
+`signoff/pending` with its figure.
 
 - Top-11 (`runs/top_rerun.rst`), on partition-4 and the frozen RTL, was
   the top's sign-off run before top-22e. It missed setup by 205.3 ps, hold
