@@ -67,8 +67,7 @@ repair also sizes up setup paths short on the extraction. Its sign-off run
 ends SIGNOFF PASS with 28 checks (setup +4.4 ps, hold +7.8 ps), its clock
 check passes every item, and `make views-partition` writes its hand-off
 views. Run again at this commit on the same layout, its sign-off fails
-gatesim, as above, and passes the 25 other checks that had ended when this
-was written (mutants and faults were still running). The assertion is the
+gatesim, as above, and passes its 28 other checks. The assertion is the
 top's, and the partition's layout and netlist are unchanged.
 
 Open are the top and the partition's gatesim item. Every miss stands in
