@@ -1076,11 +1076,15 @@ module conntrack_top
     end
   end
 
-  // the clamps close without a flush only at the end of a drain. A record still
-  // between a partition and the merge's queues then would be lost, or would
-  // leave the partition's eviction credits one too high at the next power-up.
+  // the clamps close without a flush only at the end of a drain, or when test
+  // mode, which holds them open, ends. A record still between a partition and
+  // the merge's queues at a drain's end would be lost, or would leave the
+  // partition's eviction credits one too high at the next power-up.
+  logic test_mode_q;
+
   always_ff @(posedge clk_core) begin
-    if (!reset && clamp_open_q && !clamp_open && !flush) begin
+    test_mode_q <= test_mode;
+    if (!reset && clamp_open_q && !clamp_open && !flush && !test_mode_q) begin
       assert (return_evict_valid == '0 && !stage_0_0_valid && east_evict_valid == '0 && u_evict_merge.queue_ready == '0)
         else $error("drain ended with an eviction record between a partition and the eviction merge's queues");
     end
