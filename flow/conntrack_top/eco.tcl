@@ -95,6 +95,14 @@ proc retime {} {
 }
 retime
 
+# Clock nets over 50 ps at a load at the slow corner get a second driver (sign-off allows 60 ps).
+# This comes ahead of the strips' balance, which measures the tree as it stays; split after it on
+# top-22e, one gate's registers came out 100 ps late.
+dict for {name net} [split_slow_clock_nets 50.0 1] {
+  dict set rewired_nets $name $net
+}
+retime
+
 # the strips' registers are balanced again on the extracted parasitics, since the tree's
 # estimates left the north strip 86 ps early (top-12). Strip feeds move first by their groups'
 # median shortfall, then each group's pads, until every group lies within half a pad of the target.
@@ -432,10 +440,6 @@ if {[dict size $off_groups]} {
 puts [format "eco: strip groups from %.1f to %.1f ps, target %.1f" \
   [tcl::mathfunc::min {*}[dict values $arrivals]] [tcl::mathfunc::max {*}[dict values $arrivals]] $target]
 
-# clock nets over 50 ps at a load at the slow corner get a second driver (sign-off allows 60 ps)
-dict for {name net} [split_slow_clock_nets 50.0] {
-  dict set rewired_nets $name $net
-}
 retime
 report_corners 6_eco_rebalanced
 

@@ -107,7 +107,9 @@ proc worst_load_slew {pins} {
 
 # clock nets over the slew limit on extracted parasitics get a second driver, a copy of a buffer
 # or a new buffer for another driver, towards the far half of the loads. Returns the rewired nets.
-proc split_slow_clock_nets {limit} {
+# with gate_copies, a clock gate's net is split by a copy of the gate, since a buffer behind the
+# gate loads it and delays both halves (top-22e: 92 ps through an ICGx1, its registers 100 ps late)
+proc split_slow_clock_nets {limit {gate_copies 0}} {
   set block [ord::get_db_block]
   set rewired {}
   set index 0
@@ -188,12 +190,21 @@ proc split_slow_clock_nets {limit} {
       [$copy findITerm A] connect [$input getNet]
       dict set rewired [[$input getNet] getName] [$input getNet]
       set kind "a copy of [[$inst getMaster] getName]"
+    } elseif {$gate_copies && [string match ICG* [[$inst getMaster] getName]]} {
+      set copy [odb::dbInst_create $block [$inst getMaster] $name]
+      foreach term [$inst getITerms] {
+        if {[$term isOutputSignal] || [$term getNet] eq "NULL"} continue
+        if {[[$term getNet] getSigType] in {POWER GROUND}} continue
+        [$copy findITerm [[$term getMTerm] getName]] connect [$term getNet]
+        dict set rewired [[$term getNet] getName] [$term getNet]
+      }
+      set kind "a copy of [[$inst getMaster] getName]"
     } else {
       set copy [odb::dbInst_create $block [[ord::get_db] findMaster BUFx12_ASAP7_75t_L] $name]
       [$copy findITerm A] connect $net
       set kind "a BUFx12 behind it"
     }
-    [$copy findITerm Y] connect $output
+    [$copy findITerm [expr {[$copy findITerm Y] ne "NULL" ? "Y" : "GCLK"}]] connect $output
     foreach item $part {
       set term [lindex $item 3]
       $term disconnect
@@ -203,9 +214,12 @@ proc split_slow_clock_nets {limit} {
 
     # the new driver goes to the point on the line to the far loads with the least slew on
     # estimates, off the macros, since the legalizer moves a copy off a macro
-    set pins [list [get_pins $name/A] [get_pins $name/Y] $driver_pin]
+    set pins [list [get_pins $name/[expr {[$copy findITerm A] ne "NULL" ? "A" : "CLK"}]] \
+      [get_pins $name/[expr {[$copy findITerm Y] ne "NULL" ? "Y" : "GCLK"}]] $driver_pin]
     set trials {}
-    foreach fraction {0.0 0.25 0.5 0.75 1.0} {
+    # a gate's copy stays within half the way, near its enable's driver
+    set fractions [expr {[$copy findITerm A] ne "NULL" ? {0.0 0.25 0.5 0.75 1.0} : {0.0 0.25 0.5}}]
+    foreach fraction $fractions {
       set copy_x [expr {round($driver_x + $fraction * ($x - $driver_x))}]
       set copy_y [expr {round($driver_y + $fraction * ($y - $driver_y))}]
       if {$fraction > 0 && [point_under_macro $copy_x $copy_y]} continue
