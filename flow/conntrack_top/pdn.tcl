@@ -6,10 +6,12 @@ global_connect
 
 set_voltage_domain -power VDD -ground VSS -secondary_power VDD_TRK
 
-# M8 and M9 strap sizes
-set pad_strap $bump_pad
+# M8 and M9 strap sizes. M9 allows 2 um at most, so a pad lands on a band of 2 um straps 1 um apart
 set m8_width 2.0
 set m8_spacing 1.0
+set m9_width 2.0
+set m9_pitch 5.0
+set pad_straps [expr {int(floor(($bump_pad + $m9_pitch - $m9_width) / $m9_pitch))}]
 
 # the strips' M8 keeps out of the channels, where a strip strap in line with a partition bridge
 # of another net would short it
@@ -36,8 +38,11 @@ add_pdn_stripe -grid strips -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -of
 add_pdn_stripe -grid strips -layer M7 -width 0.544 -spacing 0.48 -pitch $strap_pitch -offset 2.0 -nets {VDD VSS}
 add_pdn_stripe -grid strips -layer M8 -width $m8_width -spacing $m8_spacing \
   -pitch [expr {2 * ($m8_width + $m8_spacing)}] -offset 1.0 -nets {VDD VSS}
-add_pdn_stripe -grid strips -layer M9 -width $pad_strap -spacing [expr {50.0 - $pad_strap}] -pitch 100.0 \
-  -offset [expr {$first_column - [lindex $core_area 0]}] -nets {VDD VSS}
+for {set strap 0} {$strap < $pad_straps} {incr strap} {
+  set shift [expr {($strap - ($pad_straps - 1) / 2.0) * $m9_pitch}]
+  add_pdn_stripe -grid strips -layer M9 -width $m9_width -spacing [expr {50.0 - $m9_width}] -pitch 100.0 \
+    -offset [expr {$first_column - [lindex $core_area 0] + $shift}] -nets {VDD VSS}
+}
 
 # channel logic draws VDD along M5 and M7 alone, so each channel gets up to three more M7 straps
 set strip_straps {}
@@ -89,8 +94,10 @@ foreach partition $partitions {
     -nets {VDD_TRK VSS}
   add_pdn_stripe -grid $name -layer M8 -width $m8_width -spacing $m8_spacing \
     -pitch [expr {2 * ($m8_width + $m8_spacing)}] -offset 1.0 -nets {VSS VDD_TRK}
-  # pdngen drops a strap nearer than 3 um to a pad strap without a message, and narrows straps near
-  # a partition's east edge, so M9 straps stand 3 um apart
+  # each bump column's net takes the M9 straps from its column to half way to the next column, or to
+  # the partition's centre; pdngen drops a strap nearer than 3 um to another net's strap without a
+  # message, and narrows straps near a partition's east edge, so the bands stand 3 um apart and 1 um
+  # inside the edges
   set columns {}
   foreach column [dict get $partition_bump_columns $name] {
     lappend columns [list [lindex $column 0] [expr {[lindex $column 1] - $left}]]
@@ -107,21 +114,13 @@ foreach partition $partitions {
   set gap 3.0
   foreach column $columns low [lrange $bounds 0 end-1] high [lrange $bounds 1 end] {
     lassign $column net x
-    set width [expr {min($pad_strap, 0.08 * floor(($partition_width - $x) / 0.08))}]
-    add_pdn_stripe -grid $name -layer M9 -width $width -pitch 50.0 -spacing 1.0 -number_of_straps 1 -offset $x \
-      -nets $net
-    foreach {from to} [list [expr {$low + $gap / 2}] [expr {$x - $width / 2 - $gap}] \
-      [expr {$x + $width / 2 + $gap}] [expr {$high - $gap / 2}]] {
-      while {$to - $from >= 1.0} {
-        set wing [expr {0.08 * floor(min($to - $from, 2 * ($partition_width - $to)) / 0.08)}]
-        if {$wing < 1.0} {
-          set to [expr {$to - 0.5}]
-          continue
-        }
-        add_pdn_stripe -grid $name -layer M9 -width $wing -pitch 50.0 -spacing 1.0 -number_of_straps 1 \
-          -offset [expr {$to - $wing / 2}] -nets $net
-        set to [expr {$to - $wing - $gap}]
-      }
+    set from [expr {max($low + $gap / 2, 1.0)}]
+    set to [expr {min($high - $gap / 2, $partition_width - 1.0)}]
+    set first [expr {int(ceil(($from + $m9_width / 2 - $x) / $m9_pitch))}]
+    set last [expr {int(floor(($to - $m9_width / 2 - $x) / $m9_pitch))}]
+    for {set strap $first} {$strap <= $last} {incr strap} {
+      add_pdn_stripe -grid $name -layer M9 -width $m9_width -pitch 50.0 -spacing 1.0 -number_of_straps 1 \
+        -offset [expr {$x + $strap * $m9_pitch}] -nets $net
     }
   }
   add_pdn_connect -grid $name -layers {M6 M7} -cut_pitch {0.078 0.078}
