@@ -109,25 +109,37 @@ proc worst_load_slew {pins} {
 # or a new buffer for another driver, towards the far half of the loads. Returns the rewired nets.
 # with gate_copies, a clock gate's net is split by a copy of the gate, since a buffer behind the
 # gate loads it and delays both halves (top-22e: 92 ps through an ICGx1, its registers 100 ps late)
-proc split_slow_clock_nets {limit {gate_copies 0}} {
+# with signals, the same is done for signal nets behind a buffer or inverter, by a copy of it, for
+# scan enables that the last repair leaves over the limit on the extraction (top-22e: 383 ps at 82
+# return-queue registers, 40 ps at their driver)
+proc split_slow_clock_nets {limit {gate_copies 0} {signals 0}} {
   set block [ord::get_db_block]
   set rewired {}
   set index 0
   set serial 0
+  set prefix [expr {$signals ? "slew" : "clk"}]
+  set what [expr {$signals ? "signal" : "clock"}]
   # judge every net first
   set slow {}
   foreach pin [get_pins -hierarchical -filter "direction == output" *] {
-    if {![sta::is_clock $pin]} continue
+    if {[sta::is_clock $pin] == $signals} continue
     set driver [sta::sta_to_db_pin $pin]
     set net [$driver getNet]
     set sta_net [get_nets -quiet -of_objects $pin]
     if {$net eq "NULL" || $sta_net eq ""} continue
+    # a signal net is split only behind a buffer or inverter, and not at a block's pins
+    if {$signals && ([$net getSigType] ne "SIGNAL" ||
+        ![string match {[BI][UN][FV]*} [[[$driver getInst] getMaster] getName]])} continue
     set loads {}
     set worst 0.0
+    set block_loads 0
     foreach load_pin [get_pins -quiet -of_objects $sta_net -filter "direction == input"] {
-      lappend loads [sta::sta_to_db_pin $load_pin]
+      set load [sta::sta_to_db_pin $load_pin]
+      lappend loads $load
+      incr block_loads [[[$load getInst] getMaster] isBlock]
       set worst [expr {max($worst, [get_property $load_pin slew_max])}]
     }
+    if {$signals && $block_loads} continue
     if {$worst > $limit && [llength $loads] >= 2} {
       lappend slow [list $driver $net $loads $worst $pin]
     }
@@ -175,22 +187,24 @@ proc split_slow_clock_nets {limit {gate_copies 0}} {
 
     set inst [$driver getInst]
     set input [$inst findITerm A]
-    for {set tries 0} {[$block findInst clkbuf_slew_$serial] ne "NULL" || [$block findNet clknet_slew_$serial] ne "NULL"} {incr tries} {
+    for {set tries 0} {[$block findInst ${prefix}buf_slew_$serial] ne "NULL" || [$block findNet ${prefix}net_slew_$serial] ne "NULL"} {incr tries} {
       if {$tries == 10000} {
-        error "eco: no free name for a clock net's second driver after clkbuf_slew_$serial"
+        error "eco: no free name for a $what net's second driver after ${prefix}buf_slew_$serial"
       }
       incr serial
     }
-    set name clkbuf_slew_$serial
-    set output [odb::dbNet_create $block clknet_slew_$serial]
-    $output setSigType CLOCK
+    set name ${prefix}buf_slew_$serial
+    set output [odb::dbNet_create $block ${prefix}net_slew_$serial]
+    $output setSigType [expr {$signals ? "SIGNAL" : "CLOCK"}]
     incr index
-    if {[string match BUF* [[$inst getMaster] getName]] && $input ne "NULL"} {
+    set master_name [[$inst getMaster] getName]
+    set copy_driver [expr {[string match BUF* $master_name] || ($signals && [string match INV* $master_name])}]
+    if {$copy_driver && $input ne "NULL"} {
       set copy [odb::dbInst_create $block [$inst getMaster] $name]
       [$copy findITerm A] connect [$input getNet]
       dict set rewired [[$input getNet] getName] [$input getNet]
       set kind "a copy of [[$inst getMaster] getName]"
-    } elseif {$gate_copies && [string match ICG* [[$inst getMaster] getName]]} {
+    } elseif {!$signals && $gate_copies && [string match ICG* [[$inst getMaster] getName]]} {
       set copy [odb::dbInst_create $block [$inst getMaster] $name]
       foreach term [$inst getITerms] {
         if {[$term isOutputSignal] || [$term getNet] eq "NULL"} continue
@@ -241,8 +255,8 @@ proc split_slow_clock_nets {limit {gate_copies 0}} {
     $copy setLocation [expr {$copy_x - [[$copy getMaster] getWidth] / 2}] \
       [expr {$copy_y - [[$copy getMaster] getHeight] / 2}]
     $copy setPlacementStatus PLACED
-    puts [format "eco: clock net %s, %.1f ps at %d loads: %s drives %d of them, placed %.2f of the way to them (%.1f ps estimated)" \
-      [$net getName] $worst [llength $loads] $kind [llength $part] $fraction $estimate]
+    puts [format "eco: %s net %s, %.1f ps at %d loads: %s drives %d of them, placed %.2f of the way to them (%.1f ps estimated)" \
+      $what [$net getName] $worst [llength $loads] $kind [llength $part] $fraction $estimate]
   }
   # a rerouted net keeps no non-default rule, since the global router dropped the double spacing
   # (GRT-0273) and detailed routing then did not converge
@@ -252,7 +266,62 @@ proc split_slow_clock_nets {limit {gate_copies 0}} {
       $net setNonDefaultRule NULL
     }
   }
-  puts "eco: $index clock nets split at [format %.1f $limit] ps"
+  puts "eco: $index $what nets split at [format %.1f $limit] ps"
+  return $rewired
+}
+
+proc split_slow_signal_nets {limit} {
+  return [split_slow_clock_nets $limit 0 1]
+}
+
+# scan inputs that hold repair leaves under the margin get a chain of hold buffers of their own in
+# front of the pin, counted at the given delay of one buffer at the fast corner, as long as the
+# pin's setup slack covers the chain at the slow corner's delay. Returns the rewired nets.
+proc pad_scan_hold {margin reserve master fast_delay slow_delay} {
+  set block [ord::get_db_block]
+  set rewired {}
+  set serial 0
+  set buffers 0
+  # the endpoints are taken before any other timing query, which leaves the paths stale
+  set endpoints {}
+  foreach path [find_timing_paths -path_delay min -group_path_count 1000 -endpoint_path_count 1 -slack_max $margin] {
+    lappend endpoints [get_property $path endpoint]
+  }
+  set short {}
+  foreach pin $endpoints {
+    if {[get_property $pin lib_pin_name] ne "SI"} continue
+    lappend short [list $pin [get_property $pin slack_min] [get_property $pin slack_max]]
+  }
+  foreach item $short {
+    lassign $item pin hold setup
+    set count [expr {int(ceil(($margin - $hold) / $fast_delay))}]
+    if {$setup - $count * $slow_delay < $reserve} {
+      puts [format "eco: scan input %s, hold %.1f ps, left with %.1f ps of setup slack" [get_full_name $pin] $hold $setup]
+      continue
+    }
+    set term [sta::sta_to_db_pin $pin]
+    set net [$term getNet]
+    dict set rewired [$net getName] $net
+    lassign [[$term getInst] getLocation] x y
+    for {set index 0} {$index < $count} {incr index} {
+      while {[$block findInst holdscan_$serial] ne "NULL" || [$block findNet holdscan_net_$serial] ne "NULL"} {
+        incr serial
+      }
+      set buffer [odb::dbInst_create $block $master holdscan_$serial]
+      set output [odb::dbNet_create $block holdscan_net_$serial]
+      $term disconnect
+      [$buffer findITerm A] connect $net
+      [$buffer findITerm Y] connect $output
+      $term connect $output
+      $buffer setLocation $x $y
+      $buffer setPlacementStatus PLACED
+      set net $output
+      incr buffers
+    }
+    puts [format "eco: scan input %s, hold %.1f ps, setup %.1f ps, hold buffers %d of %s" [get_full_name $pin] $hold $setup \
+      $count [$master getName]]
+  }
+  puts "eco: $buffers hold buffers at scan inputs"
   return $rewired
 }
 

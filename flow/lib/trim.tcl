@@ -46,6 +46,12 @@ unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_R]
 repair_timing -hold -hold_margin 10 -max_buffer_percent 2
 apply_dont_use
 
+# the block's own edits on the extraction; nets that they rewire are routed again
+set rewired_nets {}
+if {[file exists flow/$block_dir/trim.tcl]} {
+  source flow/$block_dir/trim.tcl
+}
+
 # changed cells placed and routed
 place_changed_cells $before
 
@@ -64,6 +70,9 @@ dict for {name net} $changed_nets {
   if {$wire ne "NULL"} {
     odb::dbWire_destroy $wire
   }
+}
+dict for {name net} $rewired_nets {
+  dict set changed_nets $name $net
 }
 puts "trim: [dict size $changed_nets] nets of changed cells routed again"
 global_route -end_incremental
