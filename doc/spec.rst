@@ -68,7 +68,7 @@ Clock gates      north strip, beside each  Stop each partition's clock while it 
 ================ ========================= ==================================================
 
 Dispatch moves a pair as a whole. A pair moves only when every partition
-``p`` that it targets meets all of these conditions:
+``p`` that it targets meets the three conditions below.
 
 - ``p`` has no parked descriptor and no lost tags being answered.
 - The tag FIFO of ``p`` holds at most ``TAG_DEPTH - 1`` tags, or
@@ -156,7 +156,8 @@ Formats
 All fields are packed with the first row of each table in the least
 significant bits.
 
-Descriptor (224 bits, ``desc0_data`` and ``desc1_data``):
+A descriptor has 224 bits and is carried on ``desc0_data`` and
+``desc1_data``.
 
 =============== ====== =========
 Field           Bits   Position
@@ -177,14 +178,15 @@ wscale_valid    1      221
 reserved        2      223:222
 =============== ====== =========
 
-The flag bits are those of the TCP header: FIN (bit 0), SYN (1), RST (2),
-PSH (3), ACK (4), URG (5), ECE (6) and CWR (7). ``direction`` is 1 for a
-segment that arrives from the protected network and 0 for one from outside.
-``wscale`` is the window-scale option of a SYN or SYN-ACK, valid when
-``wscale_valid`` is 1. ``window`` and PSH, URG, ECE and CWR are not used by
-the checks. The reserved bits are ignored.
+The flag bits are those of the TCP header, in the order FIN (bit 0), SYN (1),
+RST (2), PSH (3), ACK (4), URG (5), ECE (6) and CWR (7). ``direction`` is 1
+for a segment that arrives from the protected network and 0 for one from
+outside. ``wscale`` is the window-scale option of a SYN or SYN-ACK, valid
+when ``wscale_valid`` is 1. ``window`` and PSH, URG, ECE and CWR are not used
+by the checks. The reserved bits are ignored.
 
-Verdict (24 bits, ``verdict0_data`` and ``verdict1_data``):
+A verdict has 24 bits and is carried on ``verdict0_data`` and
+``verdict1_data``.
 
 =========== ====== ========= ===================================================
 Field       Bits   Position  Meaning
@@ -195,6 +197,9 @@ alarm       1      20        the destination bucket is in alarm
 lost        1      21        the partition was lost before it answered
 reserved    2      23:22     always 0
 =========== ====== ========= ===================================================
+
+The verdict codes are listed below. A counted code adds to the bucket's
+counter (see `Invalid-segment counters and alarms`_).
 
 ======= ============== ========= ===============================================
 Code    Name           Counted   Meaning
@@ -213,7 +218,7 @@ Code    Name           Counted   Meaning
 
 A lost verdict has code BYPASS and ``lost`` set.
 
-Eviction record (128 bits, ``evict_data``):
+An eviction record has 128 bits and is carried on ``evict_data``.
 
 ================== ====== ==========
 Field              Bits   Position
@@ -229,8 +234,8 @@ wscale_higher      4      126:123
 initiator          1      127
 ================== ====== ==========
 
-Request from the top to a partition (147 bits, ``req0_data`` and
-``req1_data``):
+A request from the top to a partition has 147 bits and is carried on
+``req0_data`` and ``req1_data``.
 
 =============== ====== =========
 Field           Bits   Position
@@ -258,7 +263,7 @@ partition reduces the window scale to ``min(wscale, 14)``, or to 0 when
 bit 4. A partition eviction record (``evict_data``, 125 bits)
 is the eviction record above without the partition field.
 
-Way entry (128 bits, one word of a ``fakeram_256x128``):
+A way entry has 128 bits and fills one word of a ``fakeram_256x128``.
 
 ================== ====== ==========
 Field              Bits   Position
@@ -288,7 +293,9 @@ sender is the lower endpoint. The canonical tuple is
 ``x0 = {higher, lower}`` (96 bits, higher endpoint in bits 95:48), which is
 the same for both directions of a connection.
 
-The keyed hash has two rounds over 96 bits with the 64-bit key ``K``::
+The keyed hash has two rounds over 96 bits with the 64-bit key ``K``.
+
+::
 
     k1 = {K[31:0], K[63:0]}
     k2 = rotl96(k1, 32)
@@ -324,8 +331,8 @@ Windows
 
 Sequence arithmetic is modulo 2^32. For a segment from side ``s`` to side
 ``r``, the window is ``W = 0xFFFF << min(wscale_r, 14)``, the largest window
-that the receiver's scale allows. With ``next_s`` and ``next_r`` the entry's
-next expected sequences:
+that the receiver's scale allows. The checks below use the entry's next
+expected sequences ``next_s`` and ``next_r``.
 
 - The sequence is in the window when ``(seq - next_s + W) mod 2^32 <= 2W``.
 - The acknowledgment is in the window when the ACK flag is clear, or when
@@ -344,9 +351,11 @@ than the endpoints.
 Segment classes
 ---------------
 
-The flags give exactly one class, tested in this order:
+The flags give exactly one class. The classes are tested in the order
+below.
 
-1. BAD: SYN with RST, SYN with FIN, or none of SYN, ACK, RST and FIN.
+1. BAD, which is SYN with RST, SYN with FIN, or none of SYN, ACK, RST and
+   FIN.
 2. RST.
 3. SYN (SYN without ACK).
 4. SYN-ACK.
@@ -366,7 +375,8 @@ sequence check, then the acknowledgment check. The first to fail gives
 BAD_SEQ or BAD_ACK, and the entry is not changed. "Acknowledges x" means that
 the ACK flag is set and ``ack == next_x``.
 
-A miss (no valid way with the segment's signature):
+The first table gives the outcome of a miss, in which no valid way holds the
+segment's signature.
 
 =========== ======================================================= ===========
 Class       Outcome                                                 Verdict
@@ -378,8 +388,9 @@ SYN         insert: SYN_SENT, initiator = side, next_s = seq + 1 +  INSERT
 other       none. ``direction`` 1 gives MISS_INSIDE                 MISS
 =========== ======================================================= ===========
 
-A hit, by state and class. Every accepted segment also clears the age and
-updates ``next_s`` by the rule above.
+The second table gives the outcome of a hit by state and class. Every
+accepted segment also clears the age and updates ``next_s`` by the rule
+above.
 
 =================== ========== ============================================= ==========
 State               Class      Outcome                                       Verdict
@@ -501,6 +512,166 @@ SWEEP_INTERVAL   One pass      Timeout at AGE_LIMIT = 255
 A timeout of minutes needs an interval of about 2^20 (a pass of 2.5 s and
 10.7 min at a limit of 255).
 
+Pipeline and latency
+--------------------
+
+Cycles are counted from the edge that accepts a descriptor (edge 1) to the
+edge that presents its verdict.
+
+============================================ ==============
+Stage                                        Edge
+============================================ ==============
+Input buffer                                 1
+Hash register (key fence)                    2
+Lane registers of dispatch                   3
+Distribution register beside the partition   4
+(also the skid buffer), tag written
+Partition request queue                      5
+SRAM samples the address (read cycle)        6 or 7
+Read register and signature compare          7 or 8
+Selection and forwarding                     8 or 9
+Check, update and verdict register           9 or 10
+Return register beside the partition         10 or 11
+Verdict return queue and merge               11 or 12
+Output buffer                                12 or 13
+============================================ ==============
+
+The latency without contention is at most 13 cycles against a limit of 14,
+so one cycle is spare. The bench run latency measures 13. A stage added
+anywhere on this path must be taken from that cycle. A bypassed descriptor's
+tag is written with a bypass mark at edge 4, and its BYPASS verdict can enter
+an output buffer at edge 5.
+
+Inside the partition a segment's steps are counted from its read edge ``R``
+(6 or 7 above). Read and write cycles alternate, so ``R + 2`` and ``R + 4``
+are read edges and ``R + 1``, ``R + 3`` and ``R + 5`` are write edges.
+
+========== ======================================================================
+Edge       Step
+========== ======================================================================
+R          All nine macros sample the set address (ways) and the bucket
+           (counters).
+R + 1      Read registers and signature match beside each macro.
+R + 2      Selection, with entries and counter values forwarded.
+R + 3      Check and update. Verdict, eviction record and alarm pulse are
+           registered.
+R + 4      Write-back register.
+R + 5      Write of at most one way and the counter.
+========== ======================================================================
+
+Forwarding and write-back
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A segment read at edge ``T`` finds every write up to ``T - 1`` in the macros.
+The segments read at ``T - 2`` (A) and ``T - 4`` (Z) are still in flight and
+are forwarded into its selection way by way. For each way, A's entry is used
+when A hit or inserted the same set and way, else Z's entry under the same
+condition, else the macro data. Counter values are forwarded by bucket in the
+same order. A taken pending-zero mark gives a count of 0.
+
+The forwarded sequence update from A is a loop of two cycles (check at
+``T + 1``, selection of the next segment at ``T + 2``), which must close at
+SS.
+
+Every segment that hits or inserts writes its way back. A rejected segment
+also writes it back, with the content unchanged. A miss without an insert
+writes nothing. A write-back is dropped when the next segment, read two
+cycles later, hits or inserts the same set and way, because that segment
+writes the newer entry two cycles later. The dropped write frees the way's
+port for the sweep.
+
+The sweep reads and writes in write cycles, through way ports that no
+segment writes in that cycle (see `Aging`_).
+
+Throughput
+----------
+
+The parser offers two descriptors a cycle, so the top must accept 2,000 per
+kilocycle. A partition takes one segment every two cycles, including
+back-to-back segments of one connection, because each segment needs one read
+cycle and one write cycle of the single-port macros. Eight partitions serve
+four segments a cycle, twice the offered rate. With connections spread evenly,
+each partition receives one request every four cycles, half of its rate.
+
+The distribution must still carry two requests a cycle to any two partitions,
+or both to one. Two broadcast lanes do this with about 2 x 156 wires along the
+north strip (request of 147 bits, a park bit and a select wire to each
+partition). A lane for each partition and each input would need 16 x 148.
+Each lane carries one request a cycle and the request queue takes both lanes
+in one cycle, so two lanes give 2,000 per kilocycle. The queue depths below
+make a stall of the pair rare.
+
+Queue depths
+------------
+
+=================================== ======= ==================================
+Queue                               Depth   Owner
+=================================== ======= ==================================
+Partition request queue             12      partition, with credits held by the top
+Partition verdict queue             4       partition, with slots reserved at issue
+Partition eviction queue            2       partition, with slots reserved at issue
+Top verdict return queue            6       top, with credits held by the partition
+Top eviction return queue           2       top, with credits held by the partition
+Tag FIFO per partition              20      top
+Skid buffer per partition           1       top
+=================================== ======= ==================================
+
+The request queue must cover the credit loop between dispatch and the
+partition. A credit leaves the counter at dispatch and can be taken again six
+cycles later.
+
+========== ======================================================================
+Edge       Step
+========== ======================================================================
+3          Dispatch takes a credit and loads the lane register.
+4          Distribution register beside the partition.
+5          Request queue.
+6          Earliest read cycle. The entry leaves the queue.
+7          ``req_credit`` pulses and is registered beside the partition.
+8          The credit crosses up to 700 um to the centre and updates the counter.
+9          Dispatch can take the credit again.
+========== ======================================================================
+
+At the partition's full rate of one request every two cycles, three credits
+are in transit (6 / 2). The rest of the queue holds the bursts of random
+traffic, in which two descriptors of one partition can arrive in one cycle
+and in several cycles running. The tag FIFO holds the tag of every
+descriptor between dispatch and the exit of its verdict from the merge, so
+it must hold a burst to one partition as well. Random traffic brings bursts
+of 19 to 21 descriptors to one partition within 40 cycles. The final depths
+of 12 and 20 were set from the burst statistics and measured by the bench
+run workload over seeds 1 to 8.
+
+================ ============ ==================================================
+Request queue    Tag FIFO     Descriptors per kilocycle, seeds 1 to 8
+================ ============ ==================================================
+10               16           1,998 or 1,999 on five seeds, 2,000 on three
+12               16           no better than 10 and 16
+10               20           1,999 on three seeds
+12               20           2,000 on every seed
+================ ============ ==================================================
+
+A request takes a slot in the partition's verdict queue when it enters the
+pipeline at ``R``, and the slot is freed when the verdict leaves the
+partition, at ``R + 3`` at the earliest. At full rate two slots are in use.
+The other two hold verdicts that wait for credits from the top.
+
+A credit of the top's verdict return queue is taken when a verdict leaves
+the partition. It comes back through the return register, the return queue,
+the move to an output buffer, the credit register and the register beside
+the partition, about seven cycles later. Four credits cover that loop at
+full rate, and the two spare let verdicts wait at the merge before the
+partition's verdict queue fills.
+
+Every request also reserves a slot in the partition's eviction queue,
+because its check decides whether it displaces a live entry. A request that
+sends no record frees its slot at the check (``R + 3``), so such requests
+hold at most two slots at full rate. A record's credit comes back from the
+eviction merge at the east end over a loop of about 12 cycles (estimate).
+Two credits per partition give each partition one record every 6 cycles.
+Over eight partitions that is 1.3 records a cycle, above the one record a
+cycle of the single eviction output.
+
 Power sequence
 --------------
 
@@ -619,166 +790,6 @@ No port accepts a transfer while the logic behind it is in reset.
 low while the core is in reset. The effect of a reset of
 one domain alone is given in *Connection-tracking domain: interface*, section
 Resets.
-
-Pipeline and latency
---------------------
-
-Cycles are counted from the edge that accepts a descriptor (edge 1) to the
-edge that presents its verdict.
-
-============================================ ==============
-Stage                                        Edge
-============================================ ==============
-Input buffer                                 1
-Hash register (key fence)                    2
-Lane registers of dispatch                   3
-Distribution register beside the partition   4
-(also the skid buffer), tag written
-Partition request queue                      5
-SRAM samples the address (read cycle)        6 or 7
-Read register and signature compare          7 or 8
-Selection and forwarding                     8 or 9
-Check, update and verdict register           9 or 10
-Return register beside the partition         10 or 11
-Verdict return queue and merge               11 or 12
-Output buffer                                12 or 13
-============================================ ==============
-
-The latency without contention is at most 13 cycles against a limit of 14,
-so one cycle is spare. The bench run latency measures 13. A stage added
-anywhere on this path must be taken from that cycle. A bypassed descriptor's
-tag is written with a bypass mark at edge 4, and its BYPASS verdict can enter
-an output buffer at edge 5.
-
-Inside the partition a segment's steps are counted from its read edge ``R``
-(6 or 7 above). Read and write cycles alternate, so ``R + 2`` and ``R + 4``
-are read edges and ``R + 1``, ``R + 3`` and ``R + 5`` are write edges.
-
-========== ======================================================================
-Edge       Step
-========== ======================================================================
-R          All nine macros sample the set address (ways) and the bucket
-           (counters).
-R + 1      Read registers and signature match beside each macro.
-R + 2      Selection, with entries and counter values forwarded.
-R + 3      Check and update. Verdict, eviction record and alarm pulse are
-           registered.
-R + 4      Write-back register.
-R + 5      Write of at most one way and the counter.
-========== ======================================================================
-
-Forwarding and write-back
-~~~~~~~~~~~~~~~~~~~~~~~~~
-
-A segment read at edge ``T`` finds every write up to ``T - 1`` in the macros.
-The segments read at ``T - 2`` (A) and ``T - 4`` (Z) are still in flight and
-are forwarded into its selection way by way. For each way, A's entry is used
-when A hit or inserted the same set and way, else Z's entry under the same
-condition, else the macro data. Counter values are forwarded by bucket in the
-same order. A taken pending-zero mark gives a count of 0.
-
-The forwarded sequence update from A is a loop of two cycles (check at
-``T + 1``, selection of the next segment at ``T + 2``), which must close at
-SS.
-
-Every segment that hits or inserts writes its way back. A rejected segment
-also writes it back, with the content unchanged. A miss without an insert
-writes nothing. A write-back is dropped when the next segment, read two
-cycles later, hits or inserts the same set and way, because that segment
-writes the newer entry two cycles later. The dropped write frees the way's
-port for the sweep.
-
-The sweep reads and writes in write cycles, through way ports that no
-segment writes in that cycle (see `Aging`_).
-
-Throughput
-----------
-
-The parser offers two descriptors a cycle, so the top must accept 2,000 per
-kilocycle. A partition takes one segment every two cycles, including
-back-to-back segments of one connection, because each segment needs one read
-cycle and one write cycle of the single-port macros. Eight partitions serve
-four segments a cycle, twice the offered rate. With connections spread evenly,
-each partition receives one request every four cycles, half of its rate.
-
-The distribution must still carry two requests a cycle to any two partitions,
-or both to one. Two broadcast lanes do this with about 2 x 156 wires along the
-north strip (request of 147 bits, a park bit and a select wire to each
-partition). A lane for each partition and each input would need 16 x 148.
-Each lane carries one request a cycle and the request queue takes both lanes
-in one cycle, so two lanes give 2,000 per kilocycle. The queue depths below make a stall of the
-pair rare.
-
-Queue depths
-------------
-
-=================================== ======= ==================================
-Queue                               Depth   Owner
-=================================== ======= ==================================
-Partition request queue             12      partition, with credits held by the top
-Partition verdict queue             4       partition, with slots reserved at issue
-Partition eviction queue            2       partition, with slots reserved at issue
-Top verdict return queue            6       top, with credits held by the partition
-Top eviction return queue           2       top, with credits held by the partition
-Tag FIFO per partition              20      top
-Skid buffer per partition           1       top
-=================================== ======= ==================================
-
-The request queue must cover the credit loop between dispatch and the
-partition. A credit leaves the counter at dispatch and can be taken again six
-cycles later.
-
-========== ======================================================================
-Edge       Step
-========== ======================================================================
-3          Dispatch takes a credit and loads the lane register.
-4          Distribution register beside the partition.
-5          Request queue.
-6          Earliest read cycle. The entry leaves the queue.
-7          ``req_credit`` pulses and is registered beside the partition.
-8          The credit crosses up to 700 um to the centre and updates the counter.
-9          Dispatch can take the credit again.
-========== ======================================================================
-
-At the partition's full rate of one request every two cycles, three credits
-are in transit (6 / 2). The rest of the queue holds the bursts of random
-traffic, in which two descriptors of one partition can arrive in one cycle
-and in several cycles running. The tag FIFO holds the tag of every
-descriptor between dispatch and the exit of its verdict from the merge, so
-it must hold a burst to one partition as well. Random traffic brings bursts
-of 19 to 21 descriptors to one partition within 40 cycles. The burst
-statistics set the final depths of 12 and 20, measured by the bench run
-workload over seeds 1 to 8:
-
-================ ============ ==================================================
-Request queue    Tag FIFO     Descriptors per kilocycle, seeds 1 to 8
-================ ============ ==================================================
-10               16           1,998 or 1,999 on five seeds, 2,000 on three
-12               16           no better than 10 and 16
-10               20           1,999 on three seeds
-12               20           2,000 on every seed
-================ ============ ==================================================
-
-A request takes a slot in the partition's verdict queue when it enters the
-pipeline at ``R``, and the slot is freed when the verdict leaves the
-partition, at ``R + 3`` at the earliest. At full rate two slots are in use.
-The other two hold verdicts that wait for credits from the top.
-
-A credit of the top's verdict return queue is taken when a verdict leaves
-the partition. It comes back through the return register, the return queue,
-the move to an output buffer, the credit register and the register beside
-the partition, about seven cycles later. Four credits cover that loop at
-full rate, and the two spare let verdicts wait at the merge before the
-partition's verdict queue fills.
-
-Every request also reserves a slot in the partition's eviction queue,
-because its check decides whether it displaces a live entry. A request that
-sends no record frees its slot at the check (``R + 3``), so such requests
-hold at most two slots at full rate. A record's credit comes back from the
-eviction merge at the east end over a loop of about 12 cycles (estimate).
-Two credits per partition give each partition one record every 6 cycles.
-Over eight partitions that is 1.3 records a cycle, above the one record a
-cycle of the single eviction output.
 
 Size
 ----
