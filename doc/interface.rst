@@ -1,6 +1,13 @@
 Connection-tracking domain: interface
 =====================================
 
+The connection-tracking domain has two levels, ``conntrack_top`` and the
+table partition ``conntrack_partition`` that it places eight times. This
+document gives the ports of both levels, the register map, the AHB
+transfers, the order of transfers and the outcome of every collision, the
+power control and the resets. The function is given in *Connection-tracking
+domain: specification*.
+
 Top ports
 ---------
 
@@ -54,96 +61,14 @@ scan_out           out   10                west     scan chain outputs
 Scan chain 0 holds the top's ``clk_core`` registers, chain 1 its ``hclk``
 registers, and chain 2 + k the registers of ``u_partition_k``.
 
-Register map
-------------
-
-The AHB-Lite slave decodes ``ahb_haddr[11:0]``. Every register is 32 bits,
-and only word transfers are supported. A transfer of another size gets an
-ERROR response. An unmapped address reads 0 and ignores writes.
-
-======= ================== ====== ============================================================
-Offset  Name               Access Fields
-======= ================== ====== ============================================================
-0x000   CTRL               RW     [0] ENABLE: domain on request
-0x004   STATUS             RO     [2:0] sequencer state (0 OFF, 1 POWER_UP, 2 RESET, 3 CLEAR,
-                                  4 ON, 5 DRAIN, ISOLATE, HALT_RESET or HALT_CLOCK),
-                                  [3] synchronized pwr_trk_good, [4] FAULT,
-                                  [5] core configuration refreshed
-0x008   HASH_KEY_LO        RW     key bits 31:0
-0x00C   HASH_KEY_HI        RW     key bits 63:32
-0x010   SWEEP_INTERVAL     RW     [23:0] cycles between sweep visits
-0x014   AGE_LIMIT          RW     [7:0] passes before an idle entry is deleted
-0x018   ALARM_THRESHOLD    RW     [31:0] invalid events per window that raise an alarm
-0x01C   IRQ_ENABLE         RW     [0] enables irq_alarm
-0x020   ALARM_PENDING      RW1C   [7:0] one bit per partition, set by its alarm
-0x024   ALARM_BUCKET_LO    RO     last alarm bucket of partitions 0 to 3, a byte each
-0x028   ALARM_BUCKET_HI    RO     last alarm bucket of partitions 4 to 7, a byte each
-0x030   DESC_COUNT         RO     descriptors accepted
-0x034   BYPASS_COUNT       RO     BYPASS verdicts sent, lost ones included
-0x038   LOST_COUNT         RO     lost verdicts sent
-0x03C   EVICT_COUNT        RO     eviction records sent
-======= ================== ====== ============================================================
-
-Every RW register resets to 0. ``irq_alarm`` is high while
-``ALARM_PENDING`` is not 0 and IRQ_ENABLE[0] is 1. The four counters wrap
-at 2^32.
-
-AHB transfers
--------------
-
-The slave decodes neither ``ahb_haddr[1:0]`` nor the difference between SEQ
-and NONSEQ. A transfer of a size other than a word gets the two-cycle ERROR
-response at any address. An unmapped address reads 0 and ignores writes. The
-first address phase is allowed on the third ``hclk`` edge after ``hresetn``
-rises.
-
-Every other register answers without wait states. STATUS and the four
-counters live in the core domain, so a read of them (a core read) waits
-for the core. A normal core read has 4 wait states, and at most about 20
-around a reset. A core read gets the two-cycle ERROR response when the core
-is unavailable at its address phase or in any wait cycle before the answer.
-The core is unavailable while the synchronized ``rst_core_n`` is low and for
-4 ``hclk`` cycles after it rises.
-
-The configuration registers are copied to the core continuously, and a write
-reaches the core copies within 16 ``hclk`` cycles. STATUS bit 5 is 0 from
-either reset until the first refresh after it. The key copy loads only while
-the sequencer is in OFF, and a power-up uses the key of the last refresh
-before it.
-
-Alarms cross to ``hclk`` through a sticky pending bit and the last bucket of
-each partition, held in the core domain, so no alarm is lost. An alarm that
-is in flight when the core resets is lost.
-
-Power control
--------------
-
-``pwr_trk_en`` enables the VDD_TRK regulator, and ``pwr_trk_good`` reports
-that VDD_TRK is in its operating range. The sequencer leaves OFF only while
-the synchronized ``pwr_trk_good`` is low, so ``pwr_trk_good`` must fall after
-``pwr_trk_en`` falls and before the next power-up is wanted.
-
-A loss of ``pwr_trk_good`` closes the clamps 5 to 6 ``clk_core`` cycles after
-the pin falls. ``pwr_trk_good`` must fall at least 8 ``clk_core`` cycles
-before VDD_TRK leaves its operating range.
-
-``pwr_trk_en`` falls in the cycle in which the sequencer returns to OFF, after
-the partition clocks have stopped at the partitions' pins. The power sequence
-is given in the specification, section Power sequence.
-
-The last four descriptor pairs accepted before a power-down or a loss of
-``pwr_trk_good`` (the input buffer's two and the hash stage's two) may be
-answered in either mode, bypass or table. Order within a connection is kept
-either way.
-
 Partition ports
 ---------------
 
 Every port of ``conntrack_partition`` is sampled or driven on ``clk_core``,
 and the scan ports are used only in shift. The request, verdict and eviction
-formats are given in the specification, section Formats. The partition has no
-signal pin on its west or east edge. Each credit port carries one pulse of
-one cycle for each credit.
+formats are given in *Connection-tracking domain: specification*, section
+Formats. The partition has no signal pin on its west or east edge. Each
+credit port carries one pulse of one cycle for each credit.
 
 ==================== ===== ======= ====== ==========================================================
 Port                 Dir   Width   Edge   Function
@@ -181,6 +106,66 @@ verdict credits with 6 and the eviction credits with 2, the depths of the
 top's empty queues. The partition returns no request credit at reset,
 because the top loads its counter with 12 when the clamps open.
 ``req_credit`` pulses in the cycle after an entry leaves the request queue.
+
+Register map
+------------
+
+The AHB-Lite slave decodes ``ahb_haddr[11:0]``. Every register is 32 bits
+wide, and only word transfers are supported. An unmapped address reads 0 and
+ignores writes.
+
+======= ================== ====== ============================================================
+Offset  Name               Access Fields
+======= ================== ====== ============================================================
+0x000   CTRL               RW     [0] ENABLE: domain on request
+0x004   STATUS             RO     [2:0] sequencer state (0 OFF, 1 POWER_UP, 2 RESET, 3 CLEAR,
+                                  4 ON, 5 DRAIN, ISOLATE, HALT_RESET or HALT_CLOCK),
+                                  [3] synchronized pwr_trk_good, [4] FAULT,
+                                  [5] core configuration refreshed
+0x008   HASH_KEY_LO        RW     key bits 31:0
+0x00C   HASH_KEY_HI        RW     key bits 63:32
+0x010   SWEEP_INTERVAL     RW     [23:0] cycles between sweep visits
+0x014   AGE_LIMIT          RW     [7:0] passes before an idle entry is deleted
+0x018   ALARM_THRESHOLD    RW     [31:0] invalid events per window that raise an alarm
+0x01C   IRQ_ENABLE         RW     [0] enables irq_alarm
+0x020   ALARM_PENDING      RW1C   [7:0] one bit per partition, set by its alarm
+0x024   ALARM_BUCKET_LO    RO     last alarm bucket of partitions 0 to 3, a byte each
+0x028   ALARM_BUCKET_HI    RO     last alarm bucket of partitions 4 to 7, a byte each
+0x030   DESC_COUNT         RO     descriptors accepted
+0x034   BYPASS_COUNT       RO     BYPASS verdicts sent, lost ones included
+0x038   LOST_COUNT         RO     lost verdicts sent
+0x03C   EVICT_COUNT        RO     eviction records sent
+======= ================== ====== ============================================================
+
+Every RW register resets to 0. ``irq_alarm`` is high while
+``ALARM_PENDING`` is not 0 and IRQ_ENABLE[0] is 1. The four counters wrap
+at 2^32.
+
+AHB transfers
+-------------
+
+The slave decodes neither ``ahb_haddr[1:0]`` nor the difference between SEQ
+and NONSEQ. A transfer of a size other than a word gets the two-cycle ERROR
+response at any address. The first address phase is allowed on the third
+``hclk`` edge after ``hresetn`` rises.
+
+STATUS and the four counters live in the core domain, so a read of them (a
+core read) waits for the core. A normal core read has 4 wait states, and at
+most about 20 around a reset. Every other register answers without wait
+states. A core read gets the two-cycle ERROR response when the core is
+unavailable at its address phase or in any wait cycle before the answer.
+The core is unavailable while the synchronized ``rst_core_n`` is low and for
+4 ``hclk`` cycles after it rises.
+
+The configuration registers are copied to the core continuously, and a write
+reaches the core copies within 16 ``hclk`` cycles. STATUS bit 5 is 0 from
+either reset until the first refresh after it. The key copy loads only while
+the sequencer is in OFF, and a power-up uses the key of the last refresh
+before it.
+
+Alarms cross to ``hclk`` through a sticky pending bit and the last bucket of
+each partition, held in the core domain, so no alarm is lost. An alarm that
+is in flight when the core resets is lost.
 
 Ordering and collisions
 -----------------------
@@ -283,6 +268,28 @@ STATUS, counters    a read and a core reset  A read ends with the two-cycle ERRO
                                              phase or in any wait cycle before the answer.
 =================== ======================== ================================================
 
+Power control
+-------------
+
+``pwr_trk_en`` enables the VDD_TRK regulator, and ``pwr_trk_good`` reports
+that VDD_TRK is in its operating range. The sequencer leaves OFF only while
+the synchronized ``pwr_trk_good`` is low, so ``pwr_trk_good`` must fall after
+``pwr_trk_en`` falls and before the next power-up is wanted.
+
+A loss of ``pwr_trk_good`` closes the clamps 5 to 6 ``clk_core`` cycles after
+the pin falls. ``pwr_trk_good`` must fall at least 8 ``clk_core`` cycles
+before VDD_TRK leaves its operating range.
+
+``pwr_trk_en`` falls in the cycle in which the sequencer returns to OFF, after
+the partition clocks have stopped at the partitions' pins. The power sequence
+is given in *Connection-tracking domain: specification*, section Power
+sequence.
+
+The last four descriptor pairs accepted before a power-down or a loss of
+``pwr_trk_good`` (the input buffer's two and the hash stage's two) may be
+answered in either mode, bypass or table. Order within a connection is kept
+either way.
+
 Resets
 ------
 
@@ -292,8 +299,8 @@ the third edge after it rises, because the input passes a two-flop
 synchronizer and a register. The core datapath is in reset from the fifth
 ``clk_core`` edge after ``rst_core_n`` falls until the fifth edge after it
 rises, because its reset passes two more registers on the way to the centre of
-the north strip. The minimum reset lengths are given in the specification,
-section Resets.
+the north strip. The minimum reset lengths are given in *Connection-tracking
+domain: specification*, section Resets.
 
 ======================================== ==================================================
 Port                                     While the logic behind it is in reset
