@@ -5,11 +5,19 @@ The architecture of the connection-tracking domain was reviewed against the
 requirements before any design work. Each finding was worked through a
 concrete case, step by step, and shown to fail. The architecture was then
 changed as stated below. Each finding names the testbench run (by its
-``+test=`` value), model check or script that checks it. The connection model
-is a Murphi model of the connection state machine against every segment
-class. The pipeline model is a Murphi model of the partition's
-read-modify-write pipeline, cycle by cycle, at one set, two ways and two
-connections.
+``+test=`` value), model check or script that checks it.
+
+The connection model is a Murphi model of the connection state machine
+against every segment class. The pipeline model is a Murphi model of the
+partition's read-modify-write pipeline, cycle by cycle, at one set, two ways
+and two connections. Both are described in *Connection-tracking domain:
+protocol models*.
+
+First reading
+-------------
+
+The first reading of the architecture against the requirements found the
+cases below.
 
 ==== ======================================== ========= ======================================== ==========================
 No.  Failing case                             Severity  Fix                                      Covered by
