@@ -16,10 +16,11 @@ interface*, and the floorplan, clocking and power in *Connection-tracking
 domain: floorplan, clocking and power*. The design is not signed off. Every
 measured figure below names the run that gave it, and the runs' records are
 kept with the project. The last top that went through its repair and a
-sign-off run is top-11, built on the views of partition-4. The partition
+sign-off run is top-22e, built on the views of partition-13. The partition
 passes sign-off as partition-13, which the flow builds from synthesis and
-which repeats partition-11 up to its last repair. Figures of top-11 will
-change with the next routed top.
+which repeats partition-11 up to its last repair. The top's RTL and flow
+have changed since top-22e, so its figures will change with the next routed
+top.
 
 Pins
 ----
@@ -94,38 +95,56 @@ registers, not as it reaches the ``clk_core`` pin. Each SDC names as its
 reference the register nearest the mean clock arrival of the block's
 registers. The parser, the forwarding block and the flow cache must
 therefore clock their port registers with the same latency behind the common
-clock as the block's registers have behind ``clk_core``. A difference comes
-off the budget of one side, setup on one side and hold on the other.
+clock as the block's registers have behind ``clk_core``, and the AHB fabric
+likewise behind ``hclk``. A difference comes off the budget of one side,
+setup on one side and hold on the other.
 
-The latency is about one clock period at SS. It is set by the top's clock
-tree, which is balanced to the partitions' registers, and it moves with each
-routed run.
+At SS the ``clk_core`` port registers are clocked about two thirds of a clock
+period after the pin. The latency is set by the top's clock tree, which is
+balanced to the partitions' registers, and it moves with each routed run.
 
-============================================== =========== ========= ===========================
-Clock arrival behind the ``clk_core`` pin      SS          FF        Run
-============================================== =========== ========= ===========================
-reference register of ``func_on``              1,194.5 ps  742.7 ps  top-11, flat timing
-reference register of ``func_off``             1,189.7 ps  742.9 ps  top-11, flat timing
-port registers of the north strip (parser)     1,022.9 ps            top-11
-port registers of the south strip (forwarding  1,170.0 ps            top-11
-block and flow cache)
-port registers, mean of 1,058                  1,148.3 ps            top-12, from its logs
-============================================== =========== ========= ===========================
+=============================================== ============ ============ ============ ====================
+Clock arrival behind the clock pin              SS           TT           FF           Run
+=============================================== ============ ============ ============ ====================
+``clk_core`` port registers, ``func_on``        756.7 ps     578.8 ps     476.3 ps     top-22e, sign-off
+``clk_core`` port registers, ``func_off``       757.5 ps     579.3 ps     476.7 ps     top-22e, sign-off
+``clk_core`` reference register, ``func_on``    not shown    not timed    482.0 ps     top-22e, flat timing
+``clk_core`` reference register, ``func_off``   not shown    not timed    481.9 ps     top-22e, flat timing
+``clk_core`` port registers, north strip        not measured not measured not measured top-22e
+``clk_core`` port registers, south strip        not measured not measured not measured top-22e
+``hclk`` port registers, both modes             185.6 ps     134.2 ps     106.0 ps     top-22e, sign-off
+``hclk`` reference register, both modes         198.2 ps     not timed    112.9 ps     top-22e, flat timing
+=============================================== ============ ============ ============ ====================
 
-Top-12 was lost with its machine before its repair ended, so its figure is
-the routed, extracted layout before repair. On top-11 the port registers lay
-up to 115.2 ps from their mean at SS, against 58.8 ps allowed. This item is
-open (see `Known limits and pending items`_). No figure for ``hclk`` has been
-recorded. The top's Liberty view carries the arrival on ``clk_core`` and
-``hclk`` as the minimum and maximum clock tree paths of those pins. A
-chip-level clock tree can therefore be balanced against it once that view
-has been written from a routed top.
+A row of port registers gives their mean, over the 763 port registers on
+``clk_core`` and the 252 on ``hclk``. The north strip's port registers face
+the parser, and the south strip's the forwarding block and the flow cache.
+The flat timing's reference registers for ``clk_core`` at FF lie inside the
+partitions, ``u_partition_2/entry_age[30]`` in ``func_on`` and
+``u_partition_7/evict_data[85]`` in ``func_off``.
 
-Inside each partition the registers are clocked 337.3 ps after the
-partition's ``clk_core`` pin at SS, 247.5 ps at TT and 197.8 ps at FF (run
-partition-7, mean arrival at sign-off). The project's clock check, which
-counts from the pin with its input transition, reads a mean of 361.5 ps at
-SS, 264.9 ps at TT and 211.4 ps at FF on partition-13.
+The flat timing runs at SS and FF only, and its reports at SS hold no path
+through a ``clk_core`` port, so they do not show that clock's reference
+register there. No figure for the port registers of each strip exists for
+top-22e. The latest is top-12's, measured on its routed layout before its
+repair, with the north strip's at 1,129.1 ps and the south strip's at
+1,215.4 ps at SS, under a clock tree that the flow no longer builds.
+
+On top-22e the ``clk_core`` port registers lie up to 51.4 ps from their mean
+at SS, against 58.8 ps allowed, and the ``hclk`` port registers up to 11.6 ps
+from theirs, against 125 ps, so both items pass at sign-off. The top's
+Liberty view carries the arrival on ``clk_core`` and ``hclk`` as the minimum
+and maximum clock tree paths of those pins. A chip-level clock tree can
+therefore be balanced against it once that view has been written from a
+routed top.
+
+Inside each partition the port registers are clocked on average 337.6 ps
+after the partition's ``clk_core`` pin at SS, 247.7 ps at TT and 198.0 ps at
+FF (run partition-13, sign-off, mean of 1,977 port registers). The project's
+clock check, which counts from the pin with its input transition, reads a
+mean of 361.5 ps at SS, 264.9 ps at TT and 211.4 ps at FF over the
+partition's registers on partition-13. On top-22e the same check places the
+partitions' ``clk_core`` pins 415.0 to 441.3 ps behind the block's pin at SS.
 
 Supplies and bumps
 ------------------
@@ -263,9 +282,11 @@ while the core is in reset, unless ``test_mode`` is 1.
 While the domain is off, the block answers every descriptor with a BYPASS
 verdict and drives no output from the partitions. The power-sequence
 simulation (``make power-sequence-netlist``) ran an off, on and off sequence
-with traffic on top-11's final netlist and partition-4's in all eight
+with traffic on top-22e's final netlist and partition-13's in all eight
 placements, with the partition outputs forced unknown while off. It passed
-with 3,634 descriptors and 3,634 verdicts, 1,918 of them BYPASS.
+with 3,631 descriptors accepted and answered, 1,918 of them with BYPASS, and
+with no unknown sample at the core or AHB outputs and no clamp sample in
+error.
 
 Clamps
 ------
@@ -328,10 +349,10 @@ The block has full scan in ten chains, with its ports on the west edge.
 ========= =============================== ======================================
 Chain     Registers                       Length
 ========= =============================== ======================================
-0         top, ``clk_core``               12,403 (the top's ``clk_core``
-                                          registers, run top-11)
-1         top, ``hclk``                   not in a recorded run
-2 to 9    ``u_partition_0`` to            4,699 each (run partition-7)
+0         top, ``clk_core``               13,087 (the top's ``clk_core``
+                                          registers, run top-22e)
+1         top, ``hclk``                   397 (run top-22e)
+2 to 9    ``u_partition_0`` to            4,699 each (run partition-13)
           ``u_partition_7``, ``clk_core``
 ========= =============================== ======================================
 
@@ -416,41 +437,66 @@ The views are read as follows.
 The partition's views were written by ``make views-partition`` from
 partition-7's final database in 1 min 36 s. They were written again from
 partition-11's database and from that of partition-13, the partition handed
-off. The top's views have not been written yet. Top-19, the only top routed
-since the target was added, did not reach its final stage.
+off. The top's views have not been written yet. Top-22e, the first top to
+reach its final stage since the target was added, has not had them written,
+and the top's RTL has changed since that run.
 
 Known limits and pending items
 ------------------------------
 
 The design is not signed off. The partition passes sign-off (partition-13,
 setup +4.4 ps at SS and hold +7.8 ps at FF), and its skew is 155.6 ps at SS.
-Each miss below stands in ``signoff/pending`` with its figure and run.
+The top's last sign-off run is top-22e. Each miss below stands in
+``signoff/pending`` with its figure and run.
 
 ================================ ======================================================================
 Item                             Figure (run)
 ================================ ======================================================================
-top setup and hold               setup -205.3 ps at SS, from ``evict_ready``, whose register is
-                                 clocked 175 ps before the mean, and hold -108.6 ps at SS at scan inputs
-                                 (top-11)
-top electrical                   slew up to 2.09 ns at a scan input, and one hold buffer drives 26.6 fF
-                                 against 23.0 (top-11)
-top clocks                       port registers up to 115.2 ps from their mean at SS against 58.8,
-                                 and clock-pin slew 66.6 ps at TT on 2 pins against 60 (top-11)
-top clock network                skew 245.3 ps at SS, and slew 260.7 ps at TT inside the tree (top-11)
-top static drop                  6.44% on VDD_TRK, 2.17% on VSS, 1.75% on VDD against 1.6% (top-11)
-flat timing                      setup -284.9 ps at SS, hold -108.6 ps at SS and -86.3 ps at FF,
-                                 and ``scan_shift`` hold -25.4 ps at FF (top-11 with partition-4)
+top setup and hold               setup -22.1 ps at SS on 9 of 30,268 endpoints (TNS -0.12 ns), from
+                                 ``lane_request[175]`` to ``u_request_slice_7.req_data_n[175]`` across
+                                 800 um of the north strip, and hold -43.2 ps at SS on 2 endpoints,
+                                 at the scan input of ``u_domain_control.u_alarm_sender.last_bucket[25]``
+                                 from ``pending[6]`` (top-22e, final stage)
+top electrical                   slew up to 383 ps at the scan enables of the eviction merge's
+                                 return-queue registers, 82 pins over 320 ps at SS and 119 at FF
+                                 (top-22e)
+top levels                       the top has no sign-off run on the RTL at this commit. Its drain
+                                 assertion now skips the cycle after test mode, so the top runs
+                                 again from synthesis. Top-22e's run failed levels, since
+                                 partition-13's sign-off run predated comment-only edits of the
+                                 partition's RTL (top-22e)
+top DRC                          M9.W.5, 145 markers of M9 wider than 2 um in the 875 windows drawn,
+                                 first at (785.00, 26.08). The M9 pad straps of the grid drawn to
+                                 the IR budget are as wide as the 16 um pads and have to be cut into
+                                 straps of 2 um at most (top-22e, DRC deck in a run of its own)
+flat timing                      setup -22.1 ps at SS, hold -43.2 ps at SS and -39.4 ps at FF in both
+                                 functional modes, at the paths of the sign-off's slack, while
+                                 ``scan_shift`` passes (top-22e with partition-13)
+top clock skew and slew          skew 187.3 ps at SS, and clock slew 105.9 ps at TT at
+                                 ``clkdriver_25/A`` with 24 clock network pins over 60 ps. The latest
+                                 registers are the eviction merge's return queues behind clock gate
+                                 ``_62671_`` (top-22e, clock check). The partition passes every
+                                 clock item (partition-13)
 ================================ ======================================================================
+
+The top's static drop, port registers and clock-pin slew passed at top-22e's
+sign-off, so they have no rows.
 
 Beyond those rows, these limits hold for the hand-off:
 
-- Top-11, the last top with a sign-off run, was built on the views of
-  partition-4, while the partition handed off is partition-13. The top's views
-  must come from a top routed on the partition that is handed off.
-- Top-11's sign-off run left out the DRC deck, which then ran on its own
-  and passed on the 875 of the die's 4,374 windows that the sign-off command
-  draws.
-- The balancing of the top's strips in its repair on the routed database
-  has run only on a clock tree database with placement estimates.
-- The top's sign-off reads the partition's report, which is not a pass, so
-  the top's levels check is open too.
+- Top-22e was built on the views of partition-13, the partition handed off,
+  but the top's RTL and flow have changed since. The top's views must come
+  from a top built from the RTL that is handed off.
+- Top-22e's sign-off run left out the bench, coverage, mutants, gate-level
+  simulation, equivalence, RTL and fault checks, and its DRC deck ran in a
+  run of its own on the 875 of the die's 4,374 windows that the sign-off
+  command draws. The bench and the mutants passed in a run of their own, and
+  the goals check could not judge the bench's figures.
+- The router of top-22e's last repair ended at 351 markers by its own count,
+  in the north strip where the ingress buffer and the hash stage sit. The
+  sign-off's routing check finds no marker there, and whether the router's
+  markers are false ones at tile edges was not looked at.
+- On the extraction of top-22e's repair about 240 return-queue registers
+  were clocked 100 to 140 ps late, because the repair splits slow clock nets
+  after it balances the strips. The flow at this commit splits them ahead of
+  the balance, and that order has not run.
