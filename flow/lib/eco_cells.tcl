@@ -231,8 +231,12 @@ proc split_slow_clock_nets {limit {gate_copies 0} {signals 0}} {
     set pins [list [get_pins $name/[expr {[$copy findITerm A] ne "NULL" ? "A" : "CLK"}]] \
       [get_pins $name/[expr {[$copy findITerm Y] ne "NULL" ? "Y" : "GCLK"}]] $driver_pin]
     set trials {}
-    # a gate's copy stays within half the way, near its enable's driver
+    # a gate's copy stays within half the way, near its enable's driver. A signal net's copy tries
+    # three places, since each trial estimates the whole block (35 s a net on the top)
     set fractions [expr {[$copy findITerm A] ne "NULL" ? {0.0 0.25 0.5 0.75 1.0} : {0.0 0.25 0.5}}]
+    if {$signals} {
+      set fractions {0.0 0.5 1.0}
+    }
     foreach fraction $fractions {
       set copy_x [expr {round($driver_x + $fraction * ($x - $driver_x))}]
       set copy_y [expr {round($driver_y + $fraction * ($y - $driver_y))}]
