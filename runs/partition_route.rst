@@ -393,3 +393,27 @@ final netlist (4,699 flops, 512 bits compared). The partition that the flow at
 this commit builds is therefore a signed-off one, and partition-13 takes
 partition-11's place as the partition handed off. Its skew of 155.6 ps and
 its clock slew margin of 0.4 ps are unchanged.
+
+Partition-13 signed off again at the top's changed RTL
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The partition's sign-off compares the RTL of both levels with its run, and
+its gatesim check runs the top's bench in test mode on the partition's
+netlists. Run again on partition-13's layout at commit ff06086, it failed
+gatesim with seeds 2, 3 and all ones. The drain assertion that the top's RTL
+gained with top-22 fired when ``test_mode`` fell. Test mode holds the clamps
+open, so their close as it ends is no drain end, and the partition, released
+from reset in test mode, held records from its random start. The RTL bench
+starts its registers at zero and did not see it. The assertion now skips the
+cycle after test mode (commit 1573e61). The partition's layout and netlist
+are unchanged.
+
+``signoff run signoff/conntrack_partition.toml -j 4 --record`` on
+partition-13's layout at commit 52051ce took 29 min and ended::
+
+    PASS  gatesim      24 of 24 items passed, 1597 s
+    figures: ... power_mw=55.342 period_ns=1.176 setup_slack_ns=0.004417 hold_slack_ns=0.007809 timed_endpoints=21444 exceptions=4 excepted_endpoints=0
+    SIGNOFF PASS conntrack_partition: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+Its figures equal those of the first run, and the figures that it recorded
+in ``signoff.csv`` are unchanged.
