@@ -94,6 +94,9 @@ top-22e      top         da4279b    routed, extr.    -138.4    -10,325    -84.9 
 top-22e      top         0d003a9    repaired, extr.  -106.6    -2,691     -59.9  0         1,061 58.6%
 top-22e      top         0d003a9    final, extr.     -22.1     -119       -39.4  0         351   58.6%
 top-22e      top         0d003a9    final, sign-off  -22.1     -119       -43.2  0         0     58.6%, hold at SS, DRC deck apart
+top-23       top         87bd53a    clock tree       -142.8    -19,265    -67.7  none      none  58.5%
+top-23       top         87bd53a    global route     -129.7    -30,631    -66.4  0         none  58.5%
+top-23       top         87bd53a    routed, extr.    -181.7    -23,526    -65.3  0         0     58.5%
 ============ =========== ========== ================ ========= ========== ====== ========= ===== =====================
 
 "extr." stands for OpenROAD's timing on the kit's extraction. The DRC column of
@@ -146,6 +149,10 @@ Records of the runs that decided something:
   top-20's flow on the main flow, the eviction status by region, and the
   verdict merge's head registers and bound-stream registers (top-22a to
   top-22e).
+- `top_closure.rst`: the top from synthesis on the changed drain assertion,
+  with M9 pad straps of 2 um, the repair's clock split ahead of its balance,
+  and the last repair's hold buffers at scan inputs and split slow nets
+  (top-23).
 - `top_partition13.rst`: the main flow's top on partition-13's views, the
   first top with the trunk tree and the new grid to be routed (top-19).
 - `top_ir_grid.rst`: the top's power grid and bumps redrawn for the static-drop

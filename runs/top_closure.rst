@@ -1,0 +1,94 @@
+Top: pad straps, clock split order and the last repair (top-23)
+================================================================
+
+Top-23 is the top built from synthesis on the RTL, floorplan and flow of
+commit 87bd53a, with the repair flow of commit 2df6ada, on partition-13's
+views. It carries four changes against top-22e, each made for a miss of
+top-22e's sign-off run or its own checks.
+
+Changes
+-------
+
+The drain assertion at the end of the top's RTL fired in the partition's
+gatesim check when ``test_mode`` fell (``runs/partition_route.rst``). It now
+skips the cycle after test mode. The edit changes no logic, but the
+synthesized netlist came out with 41,708 to 42,423 cells in three trials of
+the same intent against 42,130 (the assertion under ``SYNTHESIS`` alone, the
+test mode register beside it, and the assertion as committed). Yosys names
+its processes by source line and ABC's result follows the order of the
+netlist, so the top is built again from synthesis.
+
+The M9 pad straps of the grid drawn to the IR budget were as wide as the
+16 um pads, and M9 allows 2 um (top-22e's DRC deck: M9.W.5, 145 markers).
+Each strip pad now lands on three straps of 2 um, and each partition column
+on a band of 2 um straps 3 um apart. pdngen dropped every other strap
+without a message at gaps of 1 and 1.5 um, so the gap is 3 um. The floorplan
+of commit 87bd53a has 466 M9 straps, all 2.0 um wide but two of 1.0 um at
+the die's east edge that the grid had before.
+
+The repair on the routed database split slow clock nets after it balanced
+the strips, and on a clock gate's net it put a BUFx12 behind the gate. On
+top-22e that slowed ICGx1 ``_62671_`` to 92 ps, and about 240 return-queue
+registers were clocked 100 to 140 ps late (skew 187.3 ps at SS). The split
+now comes ahead of the balance, and a clock gate's net is split by a copy of
+the gate within half the way to its far loads.
+
+The last repair now sources ``flow/conntrack_top/trim.tcl`` after its hold
+repair, with two steps on the extraction.
+
+- Scan inputs within 10 ps of a hold miss get hold buffers of their own,
+  counted at 30 ps each, while their setup slack covers the buffers at
+  90 ps each with 200 ps to spare. Top-22e's hold repair left -43.2 ps at
+  ``u_alarm_sender.last_bucket[25]/SI``, between the north strip's clock
+  groups of two spine quarters, with 947 ps of setup slack.
+- Signal nets over 300 ps at a load behind a buffer or inverter get a copy
+  of it for the far half of their loads. Top-22e's repair buffered the
+  return queues' scan enables on estimates, and its last repair left
+  383 ps at 82 of their pins, with 40 ps at the driving BUFx24.
+
+Both steps were tried on top-22e's final layout and extraction (one
+OpenROAD session, not written back). The first put 13 HB4xp67 at 12 scan
+inputs, two of them at ``last_bucket[25]/SI``. The second split 34 nets at
+the 290 ps then set, the worst the return queues' scan enable net
+``net60725`` (406.2 ps at 68 loads, 87.9 ps estimated after the split).
+Each split tried five places at 35 s a net, so a signal net's copy now
+tries three.
+
+Top-23 to the routed database
+-----------------------------
+
+Placement, clock tree and global route ran on 4 threads in 17 min,
+detailed route on 14 threads in 59 min. Global route ended without
+overflow. Detailed route ended with no marker after seven iterations
+(23,856, 3,146, 1,731, 43, 6, 6 and 0), with a peak of 27.4 GB.
+
+=========================== ========== ========== ========== ==========
+Stage (setup at SS, hold    Top-22e    Top-22e    Top-23     Top-23
+FF, OpenROAD)               setup WNS  hold WNS   setup WNS  hold WNS
+=========================== ========== ========== ========== ==========
+clock tree                  -101.3 ps  -85.1 ps   -142.8 ps  -67.7 ps
+global route                -111.5 ps  -80.1 ps   -129.7 ps  -66.4 ps
+routed, on the extraction   -138.4 ps  -84.9 ps   -181.7 ps  -65.3 ps
+=========================== ========== ========== ========== ==========
+
+Setup is worse than top-22e's at every stage (TNS at global route -30.6 ns
+against -9.7 ns), and hold better. On placement estimates at global route
+the worst classes are::
+
+    -214.4    1  u_verdict_merge.entry_data[] -> count_lost[]
+    -113.5   13  u_verdict_merge.fifo_head[] -> _N_
+    -111.1    4  u_verdict_merge.fifo_head[] -> u_verdict_merge.u_output_buffer.write_pointer[]
+    -107.6   27  u_verdict_merge.fifo_head[] -> u_verdict_merge.u_tag_fifo.count[]
+    -104.4   15  u_verdict_merge.fifo_head[] -> u_verdict_merge.priority_mask[]
+    -101.2    1  u_dispatch_unit.credits_loaded -> _N__clone_8
+     -99.4    1  reset -> count_lost[]
+
+against -69.2 ps for the verdict merge's head registers on top-22e. The RTL
+of the verdict merge is unchanged, so the difference is the new netlist's
+placement. The count registers ``count_bypass`` and ``count_lost`` are the
+verdict merge's, but synthesis names them by the top's nets, so the
+floorplan's rule by module does not fence them in the merge's region, and
+they drive the status counters in the control region. The placer put them
+between the two. Branch ``countregion`` (commit c62a9ad) fences them in the
+merge's region. It has run to the floorplan only, where the region holds
+15,496 cells against 15,462.
