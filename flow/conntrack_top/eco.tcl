@@ -96,9 +96,10 @@ proc retime {} {
 retime
 
 # Clock nets over 50 ps at a load at the slow corner get a second driver (sign-off allows 60 ps).
-# This comes ahead of the strips' balance, which measures the tree as it stays; split after it on
-# top-22e, one gate's registers came out 100 ps late.
-dict for {name net} [split_slow_clock_nets 50.0 1] {
+# Nets below the strips' feeds and taps are split ahead of the strips' balance, which measures the
+# tree as it stays; split after it on top-22e, one gate's registers came out 100 ps late. The feeds
+# and taps, whose pads the balance moves, are split after it.
+dict for {name net} [split_slow_clock_nets 50.0 1 0 {clkspine_* clktap_*}] {
   dict set rewired_nets $name $net
 }
 retime
@@ -239,6 +240,8 @@ proc head_pads {head_name} {
     }
     set driver [[[head_input $inst] getNet] getFirstOutput]
     if {$driver eq "NULL" || ![string match clkpad_* [[$driver getInst] getName]]} break
+    # a pad shared with a split head's copy stays
+    if {[llength [[$driver getNet] getITerms]] != 2} break
     set inst [$driver getInst]
     lappend pads $inst
   }
@@ -440,6 +443,9 @@ if {[dict size $off_groups]} {
 puts [format "eco: strip groups from %.1f to %.1f ps, target %.1f" \
   [tcl::mathfunc::min {*}[dict values $arrivals]] [tcl::mathfunc::max {*}[dict values $arrivals]] $target]
 
+dict for {name net} [split_slow_clock_nets 50.0 1] {
+  dict set rewired_nets $name $net
+}
 retime
 report_corners 6_eco_rebalanced
 

@@ -112,7 +112,8 @@ proc worst_load_slew {pins} {
 # with signals, the same is done for signal nets behind a buffer or inverter, by a copy of it, for
 # scan enables that the last repair leaves over the limit on the extraction (top-22e: 383 ps at 82
 # return-queue registers, 40 ps at their driver)
-proc split_slow_clock_nets {limit {gate_copies 0} {signals 0}} {
+# drivers whose names match a pattern in skip are left as they are.
+proc split_slow_clock_nets {limit {gate_copies 0} {signals 0} {skip {}}} {
   set block [ord::get_db_block]
   set rewired {}
   set index 0
@@ -127,6 +128,11 @@ proc split_slow_clock_nets {limit {gate_copies 0} {signals 0}} {
     set net [$driver getNet]
     set sta_net [get_nets -quiet -of_objects $pin]
     if {$net eq "NULL" || $sta_net eq ""} continue
+    set skipped 0
+    foreach pattern $skip {
+      set skipped [expr {$skipped || [string match $pattern [[$driver getInst] getName]]}]
+    }
+    if {$skipped} continue
     # a signal net is split only behind a buffer or inverter, and not at a block's pins
     if {$signals && ([$net getSigType] ne "SIGNAL" ||
         ![string match {[BI][UN][FV]*} [[[$driver getInst] getMaster] getName]])} continue
