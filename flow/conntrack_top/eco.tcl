@@ -421,11 +421,11 @@ retime
 set arrivals [strip_group_arrivals]
 set target [partition_target]
 report_strips "balanced" $arrivals $target
-# A group may stay late by up to 1.5 pads where it has no pad left to take out, since the
-# measured step moves by several picoseconds from round to round (25.4 to 30.7 ps on top-22e).
+# A late group with no pad left to take out is listed and left, since the balance cannot move it;
+# its lateness is the tree's below the group head (top-23: 6 clock gates' groups 46 to 52 ps late).
 set off_groups [dict filter $arrivals script {group arrival} {
   expr {[pad_count [expr {$target - $arrival}] $step] != 0 &&
-    ($arrival < $target || [llength [head_pads $group]] || $arrival - $target > 1.5 * $step)}
+    ($arrival < $target || [llength [head_pads $group]])}
 }]
 dict for {group arrival} $arrivals {
   if {$arrival - $target > 0.6 * $step && ![dict exists $off_groups $group]} {
