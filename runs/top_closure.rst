@@ -92,3 +92,26 @@ they drive the status counters in the control region. The placer put them
 between the two. Branch ``countregion`` (commit c62a9ad) fences them in the
 merge's region. It has run to the floorplan only, where the region holds
 15,496 cells against 15,462.
+
+Repair on the routed database
+-----------------------------
+
+The repair (``make build/top/6_eco.odb``, 14 threads) stopped twice before
+the run that went through.
+
+- With every slow clock net split ahead of the balance (commit 2df6ada), it
+  stopped after 20 min on ``group clktap_north_14_0 is under no strip
+  feed``. A strip feed had been split, and the balance walks from each
+  group up to a buffer named as a feed, so the groups under the feed's copy
+  had none. Splitting a feed or a tap ahead of the balance also leaves a
+  pad ahead of both copies, which the balance could take out from under
+  one. Nets below the feeds and taps are now split ahead of the balance,
+  and the feeds and taps after it, as before, and a pad that drives more
+  than its own head is not counted as the head's (commit b5be59e).
+- It then stopped after 15 min with 6 groups 46 to 52 ps late and no pad to
+  take out, over the 1.5 pads that the balance allowed such groups. Every
+  feed was balanced and the last group round moved no pad. The groups are
+  clock gates under the south strip's feed of the second quarter
+  (``_61794_`` at 837.5 ps against a target of 785.8 ps). A late group
+  with no pad is now listed and left, however late, since the balance
+  cannot move it (commit 27c10a1). 45 groups were listed on this start.
