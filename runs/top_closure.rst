@@ -115,3 +115,49 @@ the run that went through.
   (``_61794_`` at 837.5 ps against a target of 785.8 ps). A late group
   with no pad is now listed and left, however late, since the balance
   cannot move it (commit 27c10a1). 45 groups were listed on this start.
+
+Trial top-24 to global route
+----------------------------
+
+Trial top-24 (branch ``trial24``, commit 43241f0) is the flow at commit
+27c10a1 with two changes for the next build, run from synthesis to global
+route on 4 threads beside top-23's repair, in 23 min.
+
+- The count registers fenced in the verdict merge's region (branch
+  ``countregion``, commit c62a9ad).
+- The dispatch unit's lane registers (``lane_request`` and ``lane_park``)
+  held in two equal copies, one for each half of the north strip, each in a
+  region in the middle of its half (branch ``lanecopies``, commits a71c6bc
+  and f8f188a). The farthest partition pin then lies about 400 um from its
+  copy, against 800 um from the centre. Latency is unchanged, and ``make
+  bench`` passes 12 of 12 runs with a latency of 13 cycles.
+
+Its synthesized netlist has 42,863 cells, 296 more registers than
+top-23's. Global route ended without overflow.
+
+=========================== ========== ========== ========== ==========
+Stage (setup at SS, hold    Top-23     Top-23     Top-24     Top-24
+FF, OpenROAD)               setup WNS  hold WNS   setup WNS  hold WNS
+=========================== ========== ========== ========== ==========
+clock tree                  -142.8 ps  -67.7 ps   -193.4 ps  -100.3 ps
+global route                -129.7 ps  -66.4 ps   -108.4 ps  -86.8 ps
+=========================== ========== ========== ========== ==========
+
+Setup TNS at global route is -11.6 ns against top-23's -30.6 ns and
+top-22e's -9.7 ns. On placement estimates the count class is gone, and the
+verdict merge's head registers lead (-159.8 ps), with the ingress buffer's
+spare valid bit to the hash stage next::
+
+    -159.8    7  u_verdict_merge.fifo_head[] -> _N_
+    -130.7    4  u_verdict_merge.fifo_head[] -> u_verdict_merge.u_output_buffer.write_pointer[]
+    -129.1   19  u_verdict_merge.fifo_head[] -> u_verdict_merge.u_return_queue.count[]
+    -124.8    3  u_ingress_buffer.spare_valid[] -> u_hash_stage.input_partition[]
+     -86.7    1  lane_request_east[] -> u_domain_control.lost_count[]
+
+The lane paths to the far slices did not show on placement estimates on
+top-22e either; they came up on its extraction after routing. So the lane
+copies can be judged only on a routed top. Their region sits in the north
+strip between x = 400 and 410 um and 1,209 and 1,219 um, and the 294 feed
+wires from the centre to each copy run beside the lane wires back to the
+inner slices, through the spot where top-22e's router ended with 351
+markers. Neither was looked at on this trial.
