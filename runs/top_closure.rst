@@ -168,7 +168,7 @@ enable, not at a register::
     Startpoint: u_verdict_merge.fifo_head[135]$_DFFE_PP_
     Endpoint: _63686_ (rising clock gating-check end-point clocked by clk_core)
                      1262.4 1262.4   clock network delay (propagated)
-    ...  18 cells, 810 ps ...
+    ...  17 cells, 810 ps from the register's output ...
                             2164.6 ^ _63686_/ENA (ICGx1_ASAP7_75t_R)
                       932.9 2108.9   clock network delay (propagated)
                       -69.1 2004.8   library setup time
@@ -176,7 +176,7 @@ enable, not at a register::
 
 Synthesis gates every group of at least four registers that share an
 enable (``clockgate`` in the synthesis script). In the verdict merge such
-an enable is 18 cells deep from the head registers, and the gate is clocked
+an enable is 17 cells deep from the head registers, and the gate is clocked
 329.5 ps ahead of the launching register and has 69.1 ps of setup, so the
 path loses about 400 ps against one that ends at a register's data pin.
 Leaving the verdict merge's registers ungated, with their enables as data
