@@ -19,10 +19,12 @@ module dispatch_unit
   input  logic [PARTITIONS-1:0]             tag_pop,
   input  logic [PARTITIONS-1:0]             answer_lost,
 
-  // broadcast lanes
+  // broadcast lanes, one copy for each half of the strip
   output logic [PARTITIONS-1:0][1:0]        lane_select,
-  output logic [1:0]                        lane_park,
-  output logic [1:0][REQ_BITS-1:0]          lane_request,
+  output logic [1:0]                        lane_park_west,
+  output logic [1:0]                        lane_park_east,
+  output logic [1:0][REQ_BITS-1:0]          lane_request_west,
+  output logic [1:0][REQ_BITS-1:0]          lane_request_east,
   output logic [PARTITIONS-1:0]             release_parked,
 
   // tags to the merge
@@ -170,10 +172,21 @@ module dispatch_unit
   // enabled from the pair register. Only the valid bits follow the decision.
   assign pair_present = |pair_valid;
 
+  // the lane registers are held twice, one copy in the middle of each half of the strip, so that
+  // no lane runs from the centre to an end. Synthesis must keep the equal copies apart.
+  (* keep *)
   always_ff @(posedge clk_core) begin
     if (pair_present) begin
-      lane_park <= park;
-      lane_request <= pair_request;
+      lane_park_west <= park;
+      lane_request_west <= pair_request;
+    end
+  end
+
+  (* keep *)
+  always_ff @(posedge clk_core) begin
+    if (pair_present) begin
+      lane_park_east <= park;
+      lane_request_east <= pair_request;
     end
   end
 
