@@ -57,6 +57,7 @@ set unit_of_module {
   {^u_evict_merge\.} evict
   {^u_verdict_merge\.} verdict
   {^u_(?:ingress_buffer|hash_stage|dispatch_unit)\.} ingress
+  {^lane_(?:request|park)_(west|east)\\?\[} lane
   {^u_request_slice_([0-9]+)\.} request
   {^u_return_slice_([0-9]+)\.} return
 }
@@ -380,6 +381,21 @@ set bottom [expr {$core_bottom + $edge_band}]
 set top [expr {$row_bottom - [lindex $macro_halo 1] - $slice_band}]
 set width [expr {[unit_area verdict] / ($top - $bottom) / 0.25}]
 unit_region verdict [expr {$middle - $width / 2}] $bottom [expr {$middle + $width / 2}] $top
+
+# each copy of the lane registers gets a region in the middle of its half of the north strip, with
+# the bands of the control region, so that no lane runs more than about 400 um to a slice. One
+# copy at the centre missed setup by 22.1 ps on the lanes to partition 7's slice (top-22e).
+set bottom [expr {$north_strip_bottom + [lindex $macro_halo 1] + $slice_band}]
+set top [expr {$core_top - $edge_band}]
+foreach {name first last} {lane_west 0 3 lane_east 4 7} {
+  set found [expr {[info exists unit_members($name)] ? [llength $unit_members($name)] : 0}]
+  if {$found != 296} {
+    error "floorplan: expected 296 lane registers in $name, found $found"
+  }
+  set centre [expr {$row_left + ($first * $pitch + $last * $pitch + $partition_width) / 2.0}]
+  set width [expr {[unit_area $name] / ($top - $bottom) / $fill}]
+  unit_region $name [expr {$centre - $width / 2}] $bottom [expr {$centre + $width / 2}] $top
+}
 
 # registers that reach every slice and the eviction count relay are fixed at the centre of the
 # row, since the placer pulled them west and the paths to the east slices crossed the strip twice
