@@ -142,7 +142,8 @@ x = 8 + 202k um, y = 55 um, so the channel between partitions 3 and 4
 ================= ============== ==========================================================
 Region            Size           Contents
 ================= ============== ==========================================================
-North strip       1,620 x 55 um  ingress, hash and dispatch at the centre, distribution
+North strip       1,620 x 55 um  ingress, hash and dispatch at the centre, a copy of the
+                                 lane registers in the middle of each half, distribution
                                  registers, ``req_credit`` clamps and clock gates beside
                                  each partition, register file and sequencer at the west end
 Partition row     1,620 x 160 um eight partitions, 12 um channels between them
@@ -180,13 +181,18 @@ Far-partition wire
 ~~~~~~~~~~~~~~~~~~
 
 The centres of partitions 0 and 7 (103 um and 1,517 um) are 707 um from the
-dispatch and the merge at 810 um. The broadcast lanes, the request credits and
-the verdict returns each cross this distance in one full cycle, between a
-register at the centre and a register beside the partition, so every
-partition sees the same latency. The cycle of 1,176 ps less 35 ps of setup
-uncertainty leaves 1,141 ps for clock-to-output, wire and setup. About 330 ps of
-repeated M6 and M7 wire covers 700 um at SS (estimate), which leaves room
-for the eight loads on each broadcast lane.
+dispatch and the merge at 810 um. The request credits and the verdict returns
+each cross this distance in one full cycle, between a register at the centre
+and a register beside the partition, so every partition sees the same latency.
+The cycle of 1,176 ps less 35 ps of setup uncertainty leaves 1,141 ps for
+clock-to-output, wire and setup. About 330 ps of repeated M6 and M7 wire
+covers 700 um at SS (estimate).
+
+The broadcast lanes cross the same distance in two cycles. The hash register
+at the centre loads a copy of the lane registers in the middle of each half of
+the strip (406 um and 1,214 um), and each copy loads the distribution
+registers of its four partitions, at most about 400 um away. With one copy at
+the centre the lanes to partition 7 missed setup by 22.1 ps (run top-22e).
 
 Top routing
 ~~~~~~~~~~~

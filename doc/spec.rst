@@ -40,7 +40,9 @@ Hash             north strip, centre       Forms the canonical 4-tuple and the k
                                            the destination bucket.
 Dispatch         north strip, centre       Holds a request credit counter per partition,
                                            drives two broadcast lanes and pushes each
-                                           descriptor's tag.
+                                           descriptor's tag. Its lane registers are held
+                                           twice, one copy in the middle of each half of
+                                           the strip for its four partitions.
 Distribution     north strip, beside each  Captures the lanes addressed to its partition, so
                  partition                 that every partition sees the same latency, and
                                            holds the partition's one-deep skid buffer.
