@@ -45,7 +45,8 @@ spread_pins [lsort -dictionary [port_names {rst_core_n pwr_trk_en pwr_trk_good s
 # units and their regions
 
 # synthesis flattens the top, so a register joins the unit of the port or partition pin that its
-# logic reaches, else its module's; a gate joins the region of most of its loads
+# logic reaches, else its module's (the verdict merge's counts take the top's net names); a gate joins
+# the region of most of its loads
 set unit_of_port {
   {evict_*} evict
   {verdict0_* verdict1_*} verdict
@@ -56,6 +57,7 @@ set unit_of_module {
   {^u_domain_control\.} control
   {^u_evict_merge\.} evict
   {^u_verdict_merge\.} verdict
+  {^count_(?:bypass|lost)\\?\[} verdict
   {^u_(?:ingress_buffer|hash_stage|dispatch_unit)\.} ingress
   {^lane_(?:request|park)_(west|east)\\?\[} lane
   {^u_request_slice_([0-9]+)\.} request
