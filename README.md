@@ -18,8 +18,9 @@ was made on RTL, a power grid and a repair flow that have changed since,
 each for one of its misses: setup by 22.1 ps on 9 endpoints, hold by
 43.2 ps on 2, slew at 82 scan enables, DRC on M9 pad straps wider than
 2 um, and levels. Its routing, IR drop, clock items, power, LVS and
-constraints passed. Run top-23 builds the top at this commit
-(`runs/top_closure.rst`); the figures below name their runs, which are
+constraints passed. Run top-23 (`runs/top_closure.rst`) builds the top
+with the flow of commit 27c10a1, and this commit adds two changes judged on
+trial top-24 to global route. The figures below name their runs, which are
 listed in `runs/README.rst`.
 
 ![routed partition (run partition-13)](doc/images/partition_routed.png)
@@ -76,15 +77,21 @@ Open is the top. Every miss stands in `signoff/pending` with its figure.
   `make clock-check` gave 187.3 ps of skew at SS and 105.9 ps of clock slew
   at TT, from about 240 return-queue registers clocked late behind a clock
   gate that the repair's clock split had loaded.
-- Top-23 (`runs/top_closure.rst`) is the flow at this commit: M9 pad straps
-  of 2 um, the repair's clock split ahead of its balance with clock gates
-  split by copies of the gate, and a last repair that gives scan inputs
-  short of hold their own hold buffers and splits signal nets over 300 ps
-  behind a buffer. It routed clean at -181.7 ps setup and -65.3 ps hold,
-  worse in setup than top-22e at every stage. The verdict merge's head
-  registers and its count registers lead, on a new synthesized netlist
-  whose RTL changed only in the assertion. Branch `countregion` fences the
-  count registers in the merge's region and has run to the floorplan only.
+- Top-23 (`runs/top_closure.rst`, flow of commit 27c10a1) has M9 pad
+  straps of 2 um, the repair's clock split ahead of its balance with clock
+  gates split by copies of the gate, and a last repair that gives scan
+  inputs short of hold their own hold buffers and splits signal nets over
+  300 ps behind a buffer. It routed clean at -181.7 ps setup and -65.3 ps
+  hold, worse in setup than top-22e at every stage, on a new synthesized
+  netlist whose RTL changed only in the assertion. The verdict merge's
+  head registers and its count registers lead.
+- This commit adds the count registers to the verdict merge's region and
+  holds the dispatch unit's lane registers in a copy for each half of the
+  north strip, so that no lane runs from the centre to an end slice. Trial
+  top-24 with both reached global route at -108.4 ps setup (TNS -11.6 ns,
+  top-23: -129.7 ps and -30.6 ns). Its worst path ends at a verdict-merge
+  clock gate's enable, 17 cells deep and clocked 329.5 ps ahead of its
+  launch. The lane copies can only be judged on a routed top.
 - The partition's skew is 155.6 ps at SS. A new tree (partition-10) cut it
   to 49.6 ps on global-route parasitics, but routed to sign-off as
   partition-12 (`runs/partition_clock_tree.rst`) it failed on setup, data
