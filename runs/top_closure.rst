@@ -133,7 +133,10 @@ route on 4 threads beside top-23's repair, in 23 min.
   bench`` passes 12 of 12 runs with a latency of 13 cycles.
 
 Its synthesized netlist has 42,863 cells, 296 more registers than
-top-23's. Global route ended without overflow.
+top-23's. The floorplan stops unless each lane unit holds 296 registers;
+with the expected count set to 295 in a scratch copy, it stopped on
+``expected 296 lane registers in lane_west, found 296`` (the message names
+the committed count). Global route ended without overflow.
 
 =========================== ========== ========== ========== ==========
 Stage (setup at SS, hold    Top-23     Top-23     Top-24     Top-24

@@ -113,9 +113,9 @@ coverage, the queues' equivalence proof, the partition flow through
 placement with its constraint, macro, supply, floorplan and scan checks
 (each of the project's checks also run on a bad case that it must fail),
 and `signoff run --early` on both levels. It passed from an empty clone at
-commit ecd917c in 24 min 58 s on a 15-core machine that was also running
-the top's DRC deck and the partition's sign-off. The commits after it
-change records, this file and rows of `signoff/pending` only.
+commit 7be1e3e in 37 min 52 s on a 15-core machine that was also running
+the top's repair. The commits after it change records, this file and rows
+of `signoff/pending` only.
 
 Other targets:
 
