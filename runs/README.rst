@@ -77,6 +77,7 @@ partition-13 partition   5d87a9e    repaired, extr.  -8.6      -24.8      +12.3 
 partition-13 partition   5d87a9e    last repair, ex. +4.4      0          +12.2  0         0     55.3%
 partition-13 partition   5d87a9e    last repair, s-o +4.4      0          +7.8   0         0     55.3%
 partition-13 partition   52051ce    last repair, s-o +4.4      0          +7.8   0         0     55.3%, again at the top's RTL
+partition-13 partition   bbb5d12    last repair, s-o +4.4      0          +7.8   0         0     55.3%, again at the top's RTL
 top-19       top         424183e    global route     -218.1    -20,167    -75.5  0         none  58.4%, first start
 top-19       top         ebd518f    global route     -229.1    -24,344    -84.4  0         none  58.4%
 top-19       top         ebd518f    routed, extr.    -178.0    -18,287    -79.3  0         0     58.4%

@@ -417,3 +417,8 @@ partition-13's layout at commit 52051ce took 29 min and ended::
 
 Its figures equal those of the first run, and the figures that it recorded
 in ``signoff.csv`` are unchanged.
+
+The top's RTL changed again with the lane register copies (commit
+7be1e3e), so the run was repeated at commit bbb5d12 (``-j 4 --record``,
+27 min 34 s). It ended SIGNOFF PASS with the same 28 checks and figures,
+gatesim 24 of 24.

@@ -13,7 +13,7 @@ descriptor with a bypass verdict while they are off.
 The design is **not signed off**. The partition is signed off.
 Partition-13, which the flow at this commit builds from synthesis (flow of
 commit 5d87a9e), passes sign-off at this commit's RTL (SIGNOFF PASS, 28
-checks, run at commit 52051ce). The top does not pass. Its last sign-off run, top-22e,
+checks, run at commit bbb5d12). The top does not pass. Its last sign-off run, top-22e,
 was made on RTL, a power grid and a repair flow that have changed since,
 each for one of its misses: setup by 22.1 ps on 9 endpoints, hold by
 43.2 ps on 2, slew at 82 scan enables, DRC on M9 pad straps wider than
@@ -62,7 +62,8 @@ sign-off run ends SIGNOFF PASS with 28 checks (setup +4.4 ps, hold
 +7.8 ps), its clock check passes every item, and `make views-partition`
 writes its hand-off views. It was signed off again at commit 52051ce, after
 the top's drain assertion, which fired in its gatesim check when test mode
-ended, was made to skip the cycle after test mode.
+ended, was made to skip the cycle after test mode, and again at commit
+bbb5d12, after the top's lane registers were split in two copies.
 
 Open is the top. Every miss stands in `signoff/pending` with its figure.
 
