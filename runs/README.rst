@@ -98,6 +98,7 @@ top-22e      top         0d003a9    final, sign-off  -22.1     -119       -43.2 
 top-23       top         87bd53a    clock tree       -142.8    -19,265    -67.7  none      none  58.5%
 top-23       top         87bd53a    global route     -129.7    -30,631    -66.4  0         none  58.5%
 top-23       top         87bd53a    routed, extr.    -181.7    -23,526    -65.3  0         0     58.5%
+top-23       top         27c10a1    repaired, extr.  -186.6    -24,864    -62.8  0         1,313 58.6%
 top-24       top         43241f0    clock tree       -193.4    -19,262    -100.3 none      none  58.5%, trial
 top-24       top         43241f0    global route     -108.4    -11,586    -86.8  0         none  58.5%, trial
 ============ =========== ========== ================ ========= ========== ====== ========= ===== =====================

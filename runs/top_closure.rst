@@ -116,6 +116,32 @@ the run that went through.
   with no pad is now listed and left, however late, since the balance
   cannot move it (commit 27c10a1). 45 groups were listed on this start.
 
+The third start (flow of commit 27c10a1) went through in 2 h 10 min, with a
+peak of about 35 GB. Ahead of the balance it split 30 clock nets, 19 of
+them clock gates' nets by copies of the gate, and after it 23 more, mostly
+spine nets. The feed rounds ended in their fourth round and the group
+rounds in their fourth, with 184, 9, 5 and 0 pads, and the strip groups
+from 770.5 to 837.5 ps against a target of 785.8 ps. Setup repair sized
+585 cells to a faster threshold voltage and added 8 buffers, and hold
+repair added 55 buffers (860 on top-22e). Its detailed route met a pin
+without access point once (DRT-1231 at
+``u_request_slice_2.req_data_n[285]/D``), took out the wires of 615 nets
+within 2 um and ran again (33,821, 3,497, then 1,313 markers to its 64th
+iteration).
+
+=========================== ========== ========== ========== ==========
+Stage (setup at SS, hold    Top-22e    Top-22e    Top-23     Top-23
+FF, on the extraction)      setup WNS  hold WNS   setup WNS  hold WNS
+=========================== ========== ========== ========== ==========
+routed                      -138.4 ps  -84.9 ps   -181.7 ps  -65.3 ps
+repaired                    -106.6 ps  -59.9 ps   -186.6 ps  -62.8 ps
+=========================== ========== ========== ========== ==========
+
+Setup TNS after the repair is -24.9 ns against top-22e's -2.7 ns. The
+repair's report at its end, on estimates, read +4.6 ps setup, against
+-186.6 ps on the extraction that the last repair reads. Where the two part
+was not looked at.
+
 Trial top-24 to global route
 ----------------------------
 
