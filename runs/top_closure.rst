@@ -211,3 +211,21 @@ path loses about 400 ps against one that ends at a register's data pin.
 Leaving the verdict merge's registers ungated, with their enables as data
 multiplexers, would move these paths to the registers' own clock. This has
 not been tried.
+
+Last repair
+-----------
+
+The last repair (``make top-final``, 14 threads) started from the
+repair's extraction at -186.6 ps setup and -62.8 ps hold. It made 14 hold
+cells on paths within 20 ps of setup faster, and its sizing (504 cells, 52
+up and 452 to a faster threshold voltage) took setup to -29.4 ps, with a
+clock gate's enable (``_61907_/ENA``) worst. Hold repair added 228 buffers
+and ended at -2.7 ps on its estimates. The block's own steps then ran.
+
+- No scan input lay within 10 ps of a hold miss, so no scan hold buffer
+  went in.
+- 27 signal nets over 300 ps were split, most of them scan enable nets of
+  57 to 76 loads behind a BUFx24 or BUFx16f (the worst 341.9 ps, estimated
+  at 147.4 ps after the split).
+
+Its router took out and routed again 2,498 nets.
