@@ -220,7 +220,7 @@ repair's extraction at -186.6 ps setup and -62.8 ps hold. It made 14 hold
 cells on paths within 20 ps of setup faster, and its sizing (504 cells, 52
 up and 452 to a faster threshold voltage) took setup to -29.4 ps, with a
 clock gate's enable (``_61907_/ENA``) worst. Hold repair added 228 buffers
-and ended at -2.7 ps on its estimates. The block's own steps then ran.
+and ended at -2.7 ps. The block's own steps then ran.
 
 - No scan input lay within 10 ps of a hold miss, so no scan hold buffer
   went in.
@@ -229,3 +229,23 @@ and ended at -2.7 ps on its estimates. The block's own steps then ran.
   at 147.4 ps after the split).
 
 Its router took out and routed again 2,498 nets.
+It met a pin without access point (DRT-1231 at the scan enable of
+``u_return_slice_6.return_verdict_valid``), took out the wires of 255 nets
+within 2 um and ran again. The session stopped during that route, so
+top-23 has no last-repair database, final stage, clock check or sign-off
+run. It can start again from its repaired database.
+
+Not done
+--------
+
+- Top-23's last repair, final stage, ``make clock-check``, ``make
+  flat-timing`` and sign-off run, so neither the clock split's order, the
+  2 um M9 straps (DRC, IR drop) nor the last repair's new steps have been
+  judged on a final layout.
+- Top-24 past global route. The lane copies, the count registers' region
+  and the north strip's congestion at the lane regions are unjudged on a
+  routed top.
+- The verdict merge's registers ungated, for the clock gate enable class.
+- The two 1.0 um M9 edge straps at x = 1,615 um stand 0.52 um from a VSS
+  strap. They were in top-22e's grid too, where the DRC windows drawn did
+  not cover them.

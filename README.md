@@ -85,7 +85,13 @@ Open is the top. Every miss stands in `signoff/pending` with its figure.
   300 ps behind a buffer. It routed clean at -181.7 ps setup and -65.3 ps
   hold, worse in setup than top-22e at every stage, on a new synthesized
   netlist whose RTL changed only in the assertion. The verdict merge's
-  head registers and its count registers lead.
+  head registers and its count registers lead. After the repair the
+  extraction read -186.6 ps setup and -62.8 ps hold, with 1,313 router
+  markers, and the last repair's sizing took setup to -29.4 ps on that
+  extraction.
+  Its last repair's router met a pin without access point and ran again,
+  and the session stopped before it ended, so top-23 has no final stage,
+  clock check or sign-off run.
 - This commit adds the count registers to the verdict merge's region and
   holds the dispatch unit's lane registers in a copy for each half of the
   north strip, so that no lane runs from the centre to an end slice. Trial
