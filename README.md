@@ -45,7 +45,7 @@ listed in `runs/README.rst`.
 | top clock network slew at TT | 60 ps | 105.9 ps | top-22e, `make clock-check` |
 | top IR drop | 1.6% | 1.10% on VSS, 0.74% on VDD_TRK, 0.72% on VDD | top-22e, sign-off |
 | top outline | 437,400 um2 | 437,400 um2 | top-22e |
-| top logic cells | 42,000 | 34,982 | frozen RTL |
+| top logic cells | 42,000 | 34,982 | RTL of commit 470885a, before the changes under the freeze |
 | descriptors per 1,000 cycles | 2,000 | 2,000 | bench, CI |
 | descriptor to verdict | 14 cycles | 13 cycles | bench, CI |
 | partition segments per 1,000 cycles | 500 | 500 | bench, CI |
