@@ -113,7 +113,7 @@ $(2)/5_route.SS.spef $(2)/5_route.TT.spef $(2)/5_route.FF.spef &: $(2)/5_route.o
 
 # routed-database repair
 $(2)/eco.stamp: $(FLOW_LIBRARY) flow/lib/built.tcl flow/lib/eco_cells.tcl flow/$(1)/eco.tcl flow/$(1)/setup.tcl \
-  $$(wildcard flow/$(1)/clock_hold.tcl) \
+  $$(wildcard flow/$(1)/clock_hold.tcl) $$(wildcard flow/$(1)/eco_route.tcl) \
   $$(wildcard constraints/$(1)/*.sdc) FORCE
 	$$(content_stamp)
 
@@ -125,7 +125,7 @@ $(2)/6_eco.SS.spef $(2)/6_eco.TT.spef $(2)/6_eco.FF.spef &: $(2)/6_eco.odb $(2)/
 	$$(call run_openroad,$(1),$(2),flow/lib/spef.tcl,spef_6_eco,SPEF_STAGE=6_eco)
 
 $(2)/trim.stamp: $(FLOW_LIBRARY) flow/lib/built.tcl flow/lib/eco_cells.tcl flow/lib/trim.tcl flow/$(1)/setup.tcl \
-  $$(wildcard flow/$(1)/trim.tcl) \
+  $$(wildcard flow/$(1)/trim.tcl) $$(wildcard flow/$(1)/eco_route.tcl) \
   $$(wildcard constraints/$(1)/*.sdc) FORCE
 	$$(content_stamp)
 

@@ -1,6 +1,7 @@
 source flow/lib/common.tcl
 source flow/lib/built.tcl
 source flow/lib/eco_cells.tcl
+source flow/conntrack_top/eco_route.tcl
 source flow/conntrack_top/clock_hold.tcl
 
 load_built_stage $out_dir/5_route.odb
@@ -507,7 +508,7 @@ dict for {name net} $changed_nets {
 puts "eco: $touched nets of changed cells and [expr {[dict size $changed_nets] - $touched}] of their neighbours routed again"
 global_route -end_incremental
 
-# pin access retries (DRT-1231)
+# every net routed again
 eco_detailed_route $out_dir/6_eco.drc.rpt $out_dir/logs/eco.log
 set markers 0
 if {[file exists $out_dir/6_eco.drc.rpt]} {

@@ -1,3 +1,5 @@
+source flow/conntrack_top/eco_route.tcl
+
 # scan inputs short of hold get buffers of their own; top-22e's hold repair left -43.2 ps at
 # u_alarm_sender.last_bucket[25]/SI, between the north strip's clock groups of two spine quarters,
 # with 947 ps of setup slack. HB4xp67 takes about 34 ps at the fast corner and 80 ps at the slow one
