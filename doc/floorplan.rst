@@ -574,30 +574,33 @@ centre of the row.
 Measured drop
 ~~~~~~~~~~~~~
 
-The sign-off runs of partition-13 and top-22e measure the drops below, each
-partition drawing its own run's 55.34 mW at the top. Both levels are within
-their shares, and their sum is within the 2.4% at workload power.
+The sign-off runs of partition-13, top-22e and top-27 measure the drops
+below, each partition drawing its own run's 55.34 mW at the top. Top-22e's
+grid had M9 pad straps 16 um wide, which broke M9.W.5 (at most 2 um);
+top-27's has straps of 2 um under the same bumps, and both its VDD_TRK and
+its VSS drop miss the top's share. Their worst points are the partitions'
+centres, where the sign-off attaches each partition's current.
 
-========= ================ ================= ============= ==========
-Net       Partition-13     Top-22e           Top's share   Sum
-========= ================ ================= ============= ==========
-VDD_TRK   0.49%            0.74%             1.6%          1.23%
-VSS       0.35%            1.10%             1.6%          1.45%
-VDD       (not present)    0.72%             1.6%          0.72%
-========= ================ ================= ============= ==========
+========= ============== ============ ============ =========== ===============
+Net       Partition-13   Top-22e      Top-27       Top's share Sum, top-27
+========= ============== ============ ============ =========== ===============
+VDD_TRK   0.49%          0.74%        1.99%        1.6%        2.48%
+VSS       0.35%          1.10%        2.48%        1.6%        2.83%
+VDD       (not present)  0.72%        0.86%        1.6%        0.86%
+========= ============== ============ ============ =========== ===============
 
 .. figure:: images/top_ir_vdd_trk.png
 
-   Static drop on VDD_TRK at the partitions' pins, run top-22e, sign-off
-   (5.18 mV at most)
+   Static drop on VDD_TRK at the partitions' pins, run top-27, sign-off
+   (13.94 mV at most)
 
 .. figure:: images/top_ir_vdd.png
 
-   Static drop on VDD, run top-22e, sign-off (5.05 mV at most)
+   Static drop on VDD, run top-27, sign-off (6.03 mV at most)
 
 .. figure:: images/top_ir_vss.png
 
-   Static drop on VSS, run top-22e, sign-off (7.67 mV at most)
+   Static drop on VSS, run top-27, sign-off (17.39 mV at most)
 
 .. figure:: images/partition_ir_vdd_trk.png
 

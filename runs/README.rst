@@ -106,6 +106,9 @@ top-26       top         28908e3    global route     -47.1     -1,303     -73.6 
 top-27       top         25e1c32    clock tree       -116.9    -6,604     -94.1  none      none  58.5%
 top-27       top         25e1c32    global route     -104.1    -7,305     -85.9  0         none  58.5%
 top-27       top         25e1c32    routed, extr.    -106.5    -4,155     -82.4  0         0     58.5%
+top-27       top         a1e3b15    repaired, extr.  -66.7     -1,658     -80.7  0         0     58.7%
+top-27       top         a1e3b15    final, extr.     -89.6     -683       -3.2   0         0     58.7%
+top-27       top         a1e3b15    final, sign-off  -89.6     -683       -3.2   0         0     58.7%, DRC deck apart
 top-28       top         479347e    clock tree       -197.6    -18,318    -86.5  none      none  58.5%, trial
 top-28       top         479347e    global route     -142.4    -8,998     -82.6  0         none  58.5%, trial
 ============ =========== ========== ================ ========= ========== ====== ========= ===== =====================
@@ -165,8 +168,9 @@ Records of the runs that decided something:
   and the last repair's hold buffers at scan inputs and split slow nets
   (top-23); the lane copies and the count registers' region (top-24), the
   verdict merge's registers ungated, all (top-26) or its head registers
-  only (top-27, routed, repair stopped), regions for the eviction path's
-  stages (trial top-28), and the east channel's M9 spacing.
+  only (top-27), regions for the eviction path's stages (trial top-28), the
+  east channel's M9 spacing, and top-27's repair, last repair, final stage
+  and sign-off with every net routed again in the repairs.
 - `top_partition13.rst`: the main flow's top on partition-13's views, the
   first top with the trunk tree and the new grid to be routed (top-19).
 - `top_ir_grid.rst`: the top's power grid and bumps redrawn for the static-drop

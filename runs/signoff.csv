@@ -17,16 +17,16 @@ conntrack_partition,wire_length_um,344635
 conntrack_top,bench_descriptors_per_kcycle,2000
 conntrack_top,bench_latency_max_cycles,13
 conntrack_top,bench_partition_segments_per_kcycle,500
-conntrack_top,cell_area_um2,10000
+conntrack_top,cell_area_um2,10558
 conntrack_top,core_area_um2,433322
 conntrack_top,die_area_um2,437400
 conntrack_top,excepted_endpoints,1696
 conntrack_top,exceptions,19
-conntrack_top,hold_slack_ns,-0.108622
+conntrack_top,hold_slack_ns,-0.00321
 conntrack_top,max_delays_ns,1.176
 conntrack_top,period_ns,1.176
-conntrack_top,power_mw,470.771
-conntrack_top,setup_slack_ns,-0.20528
-conntrack_top,synth_cells,38090
-conntrack_top,timed_endpoints,82721
-conntrack_top,wire_length_um,1.97595e+06
+conntrack_top,power_mw,476.592
+conntrack_top,setup_slack_ns,-0.08961
+conntrack_top,synth_cells,42213
+conntrack_top,timed_endpoints,88960
+conntrack_top,wire_length_um,2.24242e+06

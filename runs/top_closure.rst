@@ -461,15 +461,143 @@ commit 6cbce04). On top-23's repaired database the VDD strap moved by
 among the 468 M9 shapes. Top-27's chain runs the flow of commit 25e1c32,
 without this step; its final stage has to run again on the flow of 6cbce04.
 
+Top-27's repair, every net routed again
+---------------------------------------
+
+Every run of the top's repair and last repair that routed incrementally,
+with the wires of unchanged nets kept, stopped in its first run on a pin
+without access point (DRT-1231): top-22e's repair and last repair, top-23's
+repair and last repair, and top-27's repair. Where the runs went on after the wires near the pin came out,
+they ended with 1,061 (top-22e), 1,313 (top-23) and 351 (top-22e's last
+repair) router markers after 66 to 68 iterations, where the route stage
+ends with none. The router raises the error when a wire of the net reaches
+the pin inside a worker's box and none of the pin's access points lies in
+that box. A kept wire can do so where the repair's own pin analysis puts
+the access points elsewhere; this is the likely cause, read from the
+router's source and not traced in a run. The route stage routes every net
+from its global route and has never met the error. From commit a1e3b15 the top's
+repair and last repair take out the wires of every signal and clock net and
+route them all again from their global routes, as the route stage does
+(``flow/conntrack_top/eco_route.tcl``, which replaces the incremental
+routine for the top only). The partition keeps its incremental routing, so
+its stages and sign-off are unchanged.
+
+Top-27's repair ran again on this flow from the routed database (14
+threads, 05:45 to 07:46). Up to its detailed route it repeated the stopped
+run step for step (strip groups 763.7 to 826.5 ps against 779.3 ps, 5,824
+new or resized cells). The wires of 50,714 nets came out on top of the
+16,584 that the repair had already taken out, and the router went from
+24,783 markers to 0 in seven iterations (1 h 19 min, 34.4 GB at its peak).
+On the repaired database's extraction the last repair started from
+-66.7 ps setup (TNS -1.66 ns, 119 endpoints) and -80.7 ps hold (against
+-106.5 ps and -82.4 ps routed).
+
+Top-27's last repair and final stage
+------------------------------------
+
+The last repair (``flow/lib/trim.tcl`` with the top's own steps, 14 threads,
+07:50 to 09:35) read the repaired database's extraction:
+
+- It made 4 of the repair's hold buffers faster (setup within 20 ps), sized
+  57 cells (36 up, 21 to a faster threshold voltage) and swapped pins on 5,
+  which took setup on its estimates from -66.7 ps to +1.0 ps.
+- Hold repair added 35 buffers, from -80.7 ps (1,282 endpoints) to -2.9 ps.
+  The top's own steps gave one scan input a hold buffer and split 32
+  signal nets over 300 ps.
+- It placed 1,297 new or resized cells. Every net was routed again: 26,139
+  markers to 0 in seven iterations (1 h 14 min, 33.7 GB at its peak).
+
+The final stage (``flow/lib/final.tcl`` with the top's strap step) put 11
+taps in place of fill more than 25 um from any tap and moved the east
+channel's VDD strap on M9 at x = 1,614.896 um by -0.520 um with its 29 vias.
+The final layout has 67,502 cells at 58.7% utilization and 6.6% SLVT.
+
+=============================== ============ ============ ==================
+Top-27, setup at SS, hold FF    Setup WNS    Setup TNS    Hold WNS
+(OpenROAD, extraction)
+=============================== ============ ============ ==================
+routed                          -106.5 ps    -4.15 ns     -82.4 ps
+repaired                        -66.7 ps     -1.66 ns     -80.7 ps
+final                           -89.6 ps     -0.68 ns     -3.2 ps
+=============================== ============ ============ ==================
+
+Setup at the final stage misses on 46 endpoints, all in the verdict merge
+and the eviction merge's return queues. The four worst (-89.6 to -72.0 ps,
+``u_verdict_merge.entry_data[81]``, ``[56]``, ``[84]`` and ``[59]``) are fed
+by two HB4xp67 hold buffers that the last repair put in (``hold70035`` and
+``hold69828``), each driving two of these registers. On the last repair's
+own parasitics (its database, the repaired extraction, placement estimates
+for changed nets, one OpenROAD session) the path to ``entry_data[81]`` met
+setup by 9.6 ps: the hold buffer drove 1.1 fF in 89.0 ps and the inverter
+ahead of it 1.4 fF in 21.3 ps. Routed, they drive 4.8 fF in 149.7 ps and
+4.2 fF in 39.5 ps. The path starts at an output buffer's read pointer
+clocked at 820.3 ps and ends at a register clocked at 730.0 ps, so 90 ps of
+skew stand against it as well. Without these two buffers the class's worst
+is ``entry_data[88]`` at -57.5 ps, through an INVx1. The other classes miss
+by 16.6 ps or less: the eviction merge's return queues (4 endpoints, -16.6 ps)
+and the verdict merge's head registers (18, -7.8 ps).
+
+The last repair's hold repair checks setup on placement estimates for the
+nets that it adds, and the router's wires for them came out three to four
+times as long. A hold repair in the last repair that leaves setup margin for
+that, or keeps its buffers beside their loads, is the next step.
+
+Top-27's checks
+---------------
+
+``signoff run signoff/conntrack_top.toml -j 8 --record --only ...`` ran on
+top-27's final layout (09:41 to 11:20) with every check but the
+DRC deck, the bench, the mutants and the faults; the bench and mutants ran
+in CI at commit a1e3b15 on the same RTL. The DRC deck ran beside it
+(``--only drc -j 6``, 1 h 27 min). Partition-13's sign-off run lay under the build
+folder, so each partition counts with its own run's power.
+
+================ ======= ===========================================================
+Check            Verdict Figure or first miss
+================ ======= ===========================================================
+slack            open    setup -89.6 ps at SS (46 of 30,889 endpoints, TNS
+                         -0.68 ns), read pointer to ``entry_data[81]``; hold
+                         -3.2 ps at FF (2 endpoints) at the scan input of
+                         ``return_evict_data[155]``
+electrical       open    slew 414 ps at SS at ``_54072_/A``, the 81 loads of
+                         ``net62441`` (137 pins over 320 ps at SS, 82 at TT)
+ir               fail    VSS 2.48%, VDD_TRK 1.99% (limit 1.6%), VDD 0.86%
+drc              fail    only on its pending row, which had nothing left under
+                         it: no marker in the 875 of 4,374 windows drawn
+routing          pass    6 of 6 items
+levels           fail    only on its pending row, which had nothing left under
+                         it: partition-13's run passes on this GDS and RTL
+goals            error   the bench's figures were not measured, since this run
+                         left the bench out
+power            pass    476.6 mW, each partition at its run's 55.34 mW
+clocks           pass    port registers from their mean and clock-pin slew
+lvs              pass    7 of 7 items
+gatesim          pass    24 of 24 items
+rtl, equiv       pass
+crossings, sdc   pass
+coverage, grid   pass
+constrained      pass
+exceptions       pass
+================ ======= ===========================================================
+
+The project's own checks on the same layout:
+
+- ``make clock-check``: clk_core registers from 736.9 to 898.0 ps at SS
+  (mean 800.8 ps, skew 161.1 ps; top-22e 187.3 ps), 503.0 ps mean at FF
+  (skew 88.8 ps). Clock slew 96.7 ps at TT at ``_62469_/CLK``, 24 pins over
+  60 ps: fails (top-22e 105.9 ps).
+- ``make flat-timing`` with partition-13: setup -89.6 ps at SS; hold
+  -4.6 ps at SS and -11.0 ps at FF at ``u_ingress_buffer.input_data[269]``
+  in func_on (-11.4 ps in func_off); scan_shift passes. Fails.
+
 Not done
 --------
 
-- Top-27's repair (stopped on pins without access point), last repair,
-  final stage, ``make clock-check``, ``make flat-timing`` and sign-off run,
-  so neither the lane copies, the 2 um M9 straps (DRC, IR drop), the last
-  repair's new steps nor the final stage's strap move have been judged on a
-  final layout. Top-23 is left at its repaired database, since its netlist
-  predates the lane copies.
-- A remedy for pins without access point in the repair's detailed route.
+- A last repair whose hold buffers keep setup margin on the routed wires,
+  and a way to the slew at net62441's 81 loads; then an ECO on the final
+  database for what is left.
+- The DRC deck and sign-off on top-27 ran in runs of their own; no full
+  sign-off run in one piece.
 - Regions for the eviction path's stages (branch ``evstage``), judged
-  routed.
+  routed: the eviction class fell from -106.5 ps routed to -16.6 ps after
+  the repairs, so it no longer leads.
