@@ -62,6 +62,7 @@ module conntrack_top
   logic                           trk_clock_enable;
   logic                           trk_reset_n;
   logic [63:0]                    hash_key;
+  logic                           key_pending;
   logic [SWEEP_INTERVAL_BITS-1:0] cfg_sweep_interval;
   logic [7:0]                     cfg_age_limit;
   logic [31:0]                    cfg_alarm_threshold;
@@ -266,14 +267,15 @@ module conntrack_top
     .pair_partition (pair_partition),
     .pair_request   (pair_request),
     .pair_tag       (pair_tag),
-    .pair_take      (pair_take)
+    .pair_take      (pair_take),
+    .key_pending    (key_pending)
   );
 
   dispatch_unit u_dispatch_unit (
     .clk_core          (clk_core),
     .reset             (reset),
     .dispatch_enable   (dispatch_enable_q),
-    .bypass_enable     (bypass_enable_q),
+    .bypass_enable     (bypass_enable_q | key_pending),
     .clamp_open        (clamp_open_q),
     .pair_valid        (pair_valid),
     .pair_partition    (pair_partition),

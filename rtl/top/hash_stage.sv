@@ -18,11 +18,14 @@ module hash_stage
   output logic [1:0][2:0]                pair_partition,
   output logic [1:0][REQ_BITS-1:0]       pair_request,
   output logic [1:0][TAG_BITS-1:0]       pair_tag,
-  input  logic                           pair_take
+  input  logic                           pair_take,
+
+  // high while the key in use is not the core copy: the pair here was hashed with the key of the
+  // last session, so dispatch must answer it in bypass mode
+  output logic                           key_pending
 );
 
   logic [63:0]                key_used;
-  logic                       key_pending;
   logic                       hash_ready;
   logic [1:0][2:0]            partition;
   logic [1:0][TAG_BITS-1:0]   tag;
