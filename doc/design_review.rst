@@ -74,8 +74,8 @@ R7   With independent lane stalls, a          serious   Lanes are accepted as a 
 R8   Two SYNs to one set, read two cycles     serious   The hazard unit feeds the way, valid     bench run races and the
      apart, both see the old set and choose             bit, age and signature of every write in pipeline model
      the same free way or the same victim.              flight to the set into selection.
-     One overwrites the other, or one victim
-     is evicted twice.
+     One overwrites the other without seeing
+     it, or one victim is evicted twice.
 R9   A sequence window that looks only        moderate  The sequence is accepted within the      bench run partition
      forward rejects a retransmission, and an           largest window on either side of the     (retransmission, delayed
      ACK window above the next expected                 next expected sequence. The              ACK, wrap at 2^32)

@@ -237,8 +237,8 @@ The block sets no limit on the regulator's ramp and waits as long as
 Step Power-down
 ==== ======================================================================
 1    Software clears CTRL.ENABLE. The block holds ``desc*_ready`` low for at
-     least 8 cycles and then until the partitions are idle and the top's
-     queues are empty.
+     least 8 cycles and then until the partitions are idle and every
+     verdict and record has reached an output buffer.
 2    The block switches to bypass and closes the clamps (one cycle), lowers
      ``rst_trk_n`` (one cycle) and stops the partition clocks, with
      ``pwr_trk_en`` still high for 3 cycles.
@@ -246,10 +246,12 @@ Step Power-down
      may switch VDD_TRK off at any rate.
 ==== ======================================================================
 
-The drain needs ``verdict*_ready`` and ``evict_ready`` to take the verdicts
-and records that wait, so a neighbour that holds them low also holds off the
-power-down. A clear of CTRL.ENABLE during a power-up abandons it through the
-last two steps of the power-down, in which a control can only turn off.
+A neighbour that holds ``verdict*_ready`` or ``evict_ready`` low delays the
+power-down until the verdicts and records behind the output buffers have
+moved into them. The output buffers are in the always-on logic, and what they
+hold leaves after the power-down. A clear of CTRL.ENABLE during a power-up
+abandons it through the last two steps of the power-down, in which a control
+can only turn off.
 
 The regulator must meet the rules below.
 
@@ -271,9 +273,11 @@ sequencer stays in OFF, and every descriptor gets a BYPASS verdict.
 
 A fall of ``pwr_trk_good`` while the domain is not off is treated as a loss
 of the domain. The clamps close, every descriptor still waiting for the table
-is answered with a lost BYPASS verdict, the partitions are reset and their
-clocks stopped, ``pwr_trk_en`` falls and STATUS.FAULT is set. The sequencer
-starts again only after CTRL.ENABLE has been written with 0 and set again.
+is answered with a lost BYPASS verdict, ``rst_trk_n`` is asserted, the
+partition clocks stop, ``pwr_trk_en`` falls and STATUS.FAULT is set. After a
+loss the sequencer leaves OFF only once the core copy of CTRL.ENABLE has
+shown 0 since the loss (a write of 0 before or after it, or a reset of
+``hresetn``) and ENABLE is set.
 
 A reset of ``rst_core_n`` returns the sequencer to OFF at once. The clamps
 close and ``pwr_trk_en`` falls without a drain. ``pwr_trk_en`` stays low

@@ -14,6 +14,8 @@ Top ports
 All ports on ``clk_core`` are sampled and driven on its rising edge. The
 valid/ready interfaces transfer when valid and ready are both high at an edge.
 A source never withdraws or changes a valid transfer before it is taken.
+Either descriptor lane may be valid alone. When both are taken in one cycle,
+lane 0 is the older.
 
 ================== ===== ======= ========= ======== =================================================
 Port               Dir   Width   Clock     Edge     Function
@@ -74,7 +76,9 @@ credit port carries one pulse of one cycle for each credit.
 Port                 Dir   Width   Edge   Function
 ==================== ===== ======= ====== ==========================================================
 clk_core             in    1       north  partition clock, gated in the top
-rst_trk_n            in    1       north  partition reset from the sequencer, active low, synchronous
+rst_trk_n            in    1       north  partition reset from the sequencer, active low,
+                                          synchronous, registered at the pin, so it acts one
+                                          edge later
 req0_valid           in    1       north  request lane 0 valid
 req0_data            in    147     north  request, lane 0 (older in a cycle)
 req1_valid           in    1       north  request lane 1 valid
@@ -95,17 +99,19 @@ evict_credit         in    1       south  one eviction queue slot freed in the t
 alarm_valid          out   1       south  a bucket's count reached the threshold
 alarm_bucket         out   8       south  bucket of that alarm
 idle                 out   1       south  registered, low during the clear and while any queue or
-                                            output register holds something
+                                          output register holds something
 scan_out             out   1       south  scan chain output
 ==================== ===== ======= ====== ==========================================================
 
-The top sends a request only with a credit, so ``req0_valid`` and
-``req1_valid`` never find the request queue full. The partition sends a
-verdict or a record only with a credit of its own. ``rst_trk_n`` loads the
-verdict credits with 6 and the eviction credits with 2, the depths of the
-top's empty queues. The partition returns no request credit at reset,
-because the top loads its counter with 12 when the clamps open.
-``req_credit`` pulses in the cycle after an entry leaves the request queue.
+Either request lane may be valid alone. When both are valid in one cycle,
+lane 0 is the older. The top sends a request only with a credit, so
+``req0_valid`` and ``req1_valid`` never find the request queue full. The
+partition sends a verdict or a record only with a credit of its own.
+``rst_trk_n`` loads the verdict credits with 6 and the eviction credits with
+2, the depths of the top's empty queues. The partition returns no request
+credit at reset, because the top loads its counter with 12 when the clamps
+open. ``req_credit`` pulses in the cycle after an entry leaves the request
+queue.
 
 Register map
 ------------
@@ -132,12 +138,15 @@ Offset  Name               Access Fields
 0x024   ALARM_BUCKET_LO    RO     last alarm bucket of partitions 0 to 3, a byte each
 0x028   ALARM_BUCKET_HI    RO     last alarm bucket of partitions 4 to 7, a byte each
 0x030   DESC_COUNT         RO     descriptors accepted
-0x034   BYPASS_COUNT       RO     BYPASS verdicts sent, lost ones included
-0x038   LOST_COUNT         RO     lost verdicts sent
-0x03C   EVICT_COUNT        RO     eviction records sent
+0x034   BYPASS_COUNT       RO     BYPASS verdicts, lost ones included, counted when taken at
+                                  the port
+0x038   LOST_COUNT         RO     lost verdicts, counted when taken at the port
+0x03C   EVICT_COUNT        RO     eviction records, counted when taken at the port
 ======= ================== ====== ============================================================
 
-Every RW register resets to 0. ``irq_alarm`` is high while
+Every RW register resets to 0, and ALARM_BUCKET_LO and ALARM_BUCKET_HI reset
+to 0 with ``hresetn``. In CTRL, SWEEP_INTERVAL, AGE_LIMIT and IRQ_ENABLE, bits
+outside the fields read 0 and ignore writes. ``irq_alarm`` is high while
 ``ALARM_PENDING`` is not 0 and IRQ_ENABLE[0] is 1. The four counters wrap
 at 2^32.
 
@@ -146,14 +155,16 @@ AHB transfers
 
 The slave decodes neither ``ahb_haddr[1:0]`` nor the difference between SEQ
 and NONSEQ. A transfer of a size other than a word gets the two-cycle ERROR
-response at any address. The first address phase is allowed on the third
-``hclk`` edge after ``hresetn`` rises.
+response at any address and has no effect. The first address phase is
+allowed on the third ``hclk`` edge after ``hresetn`` rises.
 
 STATUS and the four counters live in the core domain, so a read of them (a
-core read) waits for the core. A normal core read has 4 wait states, and at
-most about 20 around a reset. Every other register answers without wait
-states. A core read gets the two-cycle ERROR response when the core is
-unavailable at its address phase or in any wait cycle before the answer.
+core read) waits for the core. A core read has 3 or 4 wait states, and up to
+7 when its address phase comes less than 3 ``hclk`` cycles after the end of
+another core read. Around a reset it has at most about 20. Every other
+register answers without wait states. A core read gets the two-cycle ERROR
+response when the core is unavailable at its address phase or in any wait
+cycle before the answer.
 The core is unavailable while the synchronized ``rst_core_n`` is low and for
 4 ``hclk`` cycles after it rises.
 
@@ -185,11 +196,12 @@ follow from these rules.
 =================== ======================== ================================================
 Resource            Requests                 Outcome
 =================== ======================== ================================================
-One set             two SYNs of different    The later one sees the earlier one's new entry
-                    connections              and takes another way. In a full set it
-                                             displaces the oldest entry of the ways that the
-                                             earlier one did not take, so no way is taken
-                                             twice and no entry is displaced twice.
+One set             two SYNs of different    The later one sees the earlier one's new entry.
+                    connections              In a full set it picks its victim by the rule
+                                             of the specification, section Insertion and
+                                             eviction, among the entries as the earlier one
+                                             left them, which can be the earlier one's new
+                                             entry.
 One set             two SYNs of one          The later one hits the entry that the earlier
                     connection               one inserted and is treated as a
                                              retransmission.
@@ -256,11 +268,11 @@ Other configuration a write in any state     SWEEP_INTERVAL, AGE_LIMIT and ALARM
                                              take effect at their next refresh.
 CTRL.ENABLE         a clear during a         The power-up is abandoned through ISOLATE,
                     power-up                 HALT_RESET and HALT_CLOCK. The clamps stay
-                                             closed, the partitions are reset and their
-                                             clocks stopped, and ``pwr_trk_en`` falls as
-                                             the sequencer returns to OFF. A clear is acted
-                                             on even when ENABLE is set again before the
-                                             core copy shows it.
+                                             closed, ``rst_trk_n`` is asserted, the
+                                             partition clocks stop, and ``pwr_trk_en``
+                                             falls as the sequencer returns to OFF. A clear
+                                             is acted on even when ENABLE is set again
+                                             before the core copy shows it.
 ALARM_PENDING       a write of 1 and a new   The bit stays set, and ALARM_BUCKET_LO or
                     alarm in one cycle       ALARM_BUCKET_HI holds the new bucket.
 STATUS, counters    a read and a core reset  A read ends with the two-cycle ERROR response
@@ -284,6 +296,10 @@ before VDD_TRK leaves its operating range.
 the partition clocks have stopped at the partitions' pins. The power sequence
 is given in *Connection-tracking domain: specification*, section Power
 sequence.
+
+A descriptor takes its mode when dispatch takes it, so one still held in the
+input buffer or hash stage when the domain comes on may be answered in either
+mode. A table answer uses the key of that session.
 
 The last four descriptor pairs accepted before a power-down or a loss of
 ``pwr_trk_good`` (the input buffer's two and the hash stage's two) may be
@@ -315,14 +331,17 @@ Port                                     While the logic behind it is in reset
 ``irq_alarm``                            low while the slave is in reset
 partition ``req*_valid``                 low while ``rst_trk_n`` is low and while the
                                          partition clears its tables
-partition outputs                        valid low while ``rst_trk_n`` is low, and clamped
-                                         in the top while the domain is not ON
+partition outputs                        valid low, and no ``req_credit``, from the second
+                                         ``clk_core`` edge after ``rst_trk_n`` falls and
+                                         during the clear, and clamped in the top while
+                                         the domain is not ON
 ======================================== ==================================================
 
 A master must not start an AHB transfer before the slave leaves reset, three
 ``hclk`` edges after ``hresetn`` rises. A transfer in the first cycle after
 that completes normally. Descriptors are accepted from the first cycle after
-the core leaves reset, and they get BYPASS verdicts until the domain is on.
+the core leaves reset, and those that dispatch takes before the domain is on
+get BYPASS verdicts.
 
 ``test_mode`` serves scan only. While it is 1, the partitions' outputs pass
 the open clamps without a reset behind them. After it falls, the outputs are
@@ -330,8 +349,8 @@ undefined until both resets have acted, and ``verdict*_ready`` and
 ``evict_ready`` should be held low until then.
 
 A reset of ``rst_core_n`` alone returns the core datapath and the sequencer
-to OFF at once. The clamps close, ``pwr_trk_en`` falls and the partitions are
-reset. Descriptors accepted before the reset get no verdict, and the core's
+to OFF at once. The clamps close, ``pwr_trk_en`` falls and ``rst_trk_n`` is
+asserted. Descriptors accepted before the reset get no verdict, and the core's
 counters and STATUS.FAULT return to 0. The ``hclk`` registers keep their
 values. An alarm in flight to the ``hclk`` domain is lost. Once both domains
 are out of reset, the core copies of the configuration take one full refresh

@@ -87,7 +87,7 @@ The model checks the following properties.
 
 - Ownership. The forwarded view of the set never holds one connection in two
   ways, and every insert takes the way that the sequential machine takes, so
-  two inserts never pick one way.
+  two inserts in flight pick their ways as if they were made one at a time.
 - Data. At every check the verdict, the selected way, the entry seen and the
   count equal the sequential machine's. Whenever the pipeline is empty, the
   ways and counters equal the sequential machine's.

@@ -195,7 +195,8 @@ Field       Bits   Position  Meaning
 =========== ====== ========= ===================================================
 tag         16     15:0      the descriptor's tag
 code        4      19:16     verdict code (table below)
-alarm       1      20        the destination bucket is in alarm
+alarm       1      20        the destination bucket is in alarm, 0 in BYPASS
+                             verdicts
 lost        1      21        the partition was lost before it answered
 reserved    2      23:22     always 0
 =========== ====== ========= ===================================================
@@ -717,10 +718,12 @@ starts a partition clock or releases ``rst_trk_n``. Every write of 0 to
 CTRL.ENABLE powers the domain down, even when ENABLE is set again before the
 core copy shows the 0.
 
-The drain waits for the return queues, so a low ``verdict*_ready`` or
-``evict_ready`` delays the power-down until the waiting verdicts and records
-are taken. The verdict and eviction credits that ``rst_trk_n`` loads at the
-next power-up then match the empty queues.
+A low ``verdict*_ready`` or ``evict_ready`` delays the power-down until the
+verdicts and records behind the output buffers have moved into them. The
+output buffers are in the always-on logic, and what they hold leaves after
+the power-down. The drain waits for the return queues, so the verdict and
+eviction credits that ``rst_trk_n`` loads at the next power-up match the
+empty queues.
 
 The drain ends on status that reaches the sequencer through registers, so
 the sequencer sees each part of the datapath as it was some cycles (the age)
@@ -762,8 +765,10 @@ the clamps, 3 to 4 cycles after the pin changes (5 to 6 cycles at the
 clamps). The flush empties the top's return queues and credit counters, and
 every tag still waiting for the table is answered with a lost BYPASS
 verdict. The sequencer then takes HALT_RESET and HALT_CLOCK to OFF and sets
-STATUS.FAULT. FAULT is cleared at the next power-up, and the sequencer starts
-again only after CTRL.ENABLE has been written with 0.
+STATUS.FAULT. FAULT is cleared at the next power-up. After a loss the
+sequencer leaves OFF only once the core copy of CTRL.ENABLE has shown 0 since
+the loss (a write of 0 before or after it, or a reset of ``hresetn``) and
+ENABLE is set.
 
 While ``test_mode`` is 1, ``pwr_trk_en``, the clamp enable, the partition
 clock enables and ``rst_trk_n`` are forced on, and the core and ``hclk``
