@@ -304,7 +304,10 @@ mode. A table answer uses the key of that session.
 The last four descriptor pairs accepted before a power-down or a loss of
 ``pwr_trk_good`` (the input buffer's two and the hash stage's two) may be
 answered in either mode, bypass or table. Order within a connection is kept
-either way.
+either way. When a new key is written while they are held, the hash stage's
+two pairs, hashed with the old key, are answered with BYPASS, and the input
+buffer's two pairs are hashed after the key fence and can be answered in
+either mode, by the new session's table with its key.
 
 Resets
 ------

@@ -100,10 +100,14 @@ stream is bound to one output while one of its verdicts sits in that
 output's buffer, so verdicts of one partition never pass each other between
 ``verdict0`` and ``verdict1``.
 
-The hash keeps a key fence. It takes a new key only when no descriptor that
-was hashed with the old key waits for its verdict or sits in an output
-buffer. Until then the input buffer holds its descriptors. A connection's
-verdicts therefore never sit in two streams at once.
+The hash keeps a key fence. It takes a new key only when its own two pair
+registers are empty and no descriptor waits for its verdict or sits in an
+output buffer (every tag count 0 and both verdict output buffers empty). A
+connection's verdicts therefore never sit in two streams at once.
+``key_pending`` is high from the cycle after the core copy of the key changes
+until the cycle after the hash has taken it. While it is high the hash takes
+nothing from the input buffer, and dispatch treats it as ``bypass_enable`` in
+every state of the sequencer.
 
 ``datapath_empty`` is high when every tag count is 0 and the eviction
 path and eviction queues are empty.
@@ -315,11 +319,14 @@ value). The result gives ``partition = x2[2:0]``, ``set = x2[10:3]`` and
 The destination bucket is not keyed. It is the XOR of the four bytes of
 ``dst_addr``, so each destination address keeps one bucket in every partition.
 
-The key resets to 0. A new key is written by the AHB slave at any time. The
-core copy loads it only while the sequencer is in OFF, and a power-up uses the
-key of the last refresh before it. Entries in the table are therefore never
-looked up with a key other than the one that inserted them. The key fence
-under `Units`_ orders the change with the descriptors in flight.
+The key resets to 0. A new key can be written by the AHB slave at any time.
+The core copy loads it only while the sequencer is in OFF, and a power-up uses
+the key of the last refresh before it. The hash takes the new key at the key
+fence under `Units`_. The pairs that it hashed with the old key are answered
+with BYPASS, and the pairs behind them in the input buffer are hashed with the
+new key. Every descriptor that a session's table answers was therefore hashed
+with that session's key, and entries in the table are never looked up with a
+key other than the one that inserted them.
 
 Connection table
 ----------------
@@ -769,6 +776,13 @@ STATUS.FAULT. FAULT is cleared at the next power-up. After a loss the
 sequencer leaves OFF only once the core copy of CTRL.ENABLE has shown 0 since
 the loss (a write of 0 before or after it, or a reset of ``hresetn``) and
 ENABLE is set.
+
+Descriptors held in the input buffer and the hash stage through OFF (behind a
+low ``verdict*_ready``, for example) take their mode when dispatch takes them.
+When a new key was written in OFF, the hash stage's two pairs, hashed with the
+old key, are answered with BYPASS. The input buffer's two pairs are hashed
+after the key fence and can be answered in either mode, by the new session's
+table with its key.
 
 While ``test_mode`` is 1, ``pwr_trk_en``, the clamp enable, the partition
 clock enables and ``rst_trk_n`` are forced on, and the core and ``hclk``
