@@ -100,10 +100,14 @@ stream is bound to one output while one of its verdicts sits in that
 output's buffer, so verdicts of one partition never pass each other between
 ``verdict0`` and ``verdict1``.
 
-The hash keeps a key fence. It takes a new key only when no descriptor that
-was hashed with the old key waits for its verdict or sits in an output
-buffer. Until then the input buffer holds its descriptors. A connection's
-verdicts therefore never sit in two streams at once.
+The hash keeps a key fence. It takes a new key only when its own two pair
+registers are empty and no descriptor waits for its verdict or sits in an
+output buffer (every tag count 0 and both verdict output buffers empty). A
+connection's verdicts therefore never sit in two streams at once.
+``key_pending`` is high from the cycle after the core copy of the key changes
+until the cycle after the hash has taken it. While it is high the hash takes
+nothing from the input buffer, and dispatch treats it as ``bypass_enable`` in
+every state of the sequencer.
 
 ``datapath_empty`` is high when every tag count is 0 and the eviction
 path and eviction queues are empty.
@@ -195,7 +199,8 @@ Field       Bits   Position  Meaning
 =========== ====== ========= ===================================================
 tag         16     15:0      the descriptor's tag
 code        4      19:16     verdict code (table below)
-alarm       1      20        the destination bucket is in alarm
+alarm       1      20        the destination bucket is in alarm, 0 in BYPASS
+                             verdicts
 lost        1      21        the partition was lost before it answered
 reserved    2      23:22     always 0
 =========== ====== ========= ===================================================
@@ -314,11 +319,14 @@ value). The result gives ``partition = x2[2:0]``, ``set = x2[10:3]`` and
 The destination bucket is not keyed. It is the XOR of the four bytes of
 ``dst_addr``, so each destination address keeps one bucket in every partition.
 
-The key resets to 0. A new key is written by the AHB slave at any time. The
-core copy loads it only while the sequencer is in OFF, and a power-up uses the
-key of the last refresh before it. Entries in the table are therefore never
-looked up with a key other than the one that inserted them. The key fence
-under `Units`_ orders the change with the descriptors in flight.
+The key resets to 0. A new key can be written by the AHB slave at any time.
+The core copy loads it only while the sequencer is in OFF, and a power-up uses
+the key of the last refresh before it. The hash takes the new key at the key
+fence under `Units`_. The pairs that it hashed with the old key are answered
+with BYPASS, and the pairs behind them in the input buffer are hashed with the
+new key. Every descriptor that a session's table answers was therefore hashed
+with that session's key, and entries in the table are never looked up with a
+key other than the one that inserted them.
 
 Connection table
 ----------------
@@ -717,10 +725,12 @@ starts a partition clock or releases ``rst_trk_n``. Every write of 0 to
 CTRL.ENABLE powers the domain down, even when ENABLE is set again before the
 core copy shows the 0.
 
-The drain waits for the return queues, so a low ``verdict*_ready`` or
-``evict_ready`` delays the power-down until the waiting verdicts and records
-are taken. The verdict and eviction credits that ``rst_trk_n`` loads at the
-next power-up then match the empty queues.
+A low ``verdict*_ready`` or ``evict_ready`` delays the power-down until the
+verdicts and records behind the output buffers have moved into them. The
+output buffers are in the always-on logic, and what they hold leaves after
+the power-down. The drain waits for the return queues, so the verdict and
+eviction credits that ``rst_trk_n`` loads at the next power-up match the
+empty queues.
 
 The drain ends on status that reaches the sequencer through registers, so
 the sequencer sees each part of the datapath as it was some cycles (the age)
@@ -762,8 +772,17 @@ the clamps, 3 to 4 cycles after the pin changes (5 to 6 cycles at the
 clamps). The flush empties the top's return queues and credit counters, and
 every tag still waiting for the table is answered with a lost BYPASS
 verdict. The sequencer then takes HALT_RESET and HALT_CLOCK to OFF and sets
-STATUS.FAULT. FAULT is cleared at the next power-up, and the sequencer starts
-again only after CTRL.ENABLE has been written with 0.
+STATUS.FAULT. FAULT is cleared at the next power-up. After a loss the
+sequencer leaves OFF only once the core copy of CTRL.ENABLE has shown 0 since
+the loss (a write of 0 before or after it, or a reset of ``hresetn``) and
+ENABLE is set.
+
+Descriptors held in the input buffer and the hash stage through OFF (behind a
+low ``verdict*_ready``, for example) take their mode when dispatch takes them.
+When a new key was written in OFF, the hash stage's two pairs, hashed with the
+old key, are answered with BYPASS. The input buffer's two pairs are hashed
+after the key fence and can be answered in either mode, by the new session's
+table with its key.
 
 While ``test_mode`` is 1, ``pwr_trk_en``, the clamp enable, the partition
 clock enables and ``rst_trk_n`` are forced on, and the core and ``hclk``
