@@ -72,16 +72,16 @@ $(2)/3_place.odb: $(2)/2_floorplan.odb $(2)/place.stamp
 	$$(call run_openroad,$(1),$(2),$$(call stage_script,$(1),place),place)
 
 # detailed placement
-$(2)/dplace.stamp: $(FLOW_LIBRARY) flow/lib/dplace.tcl flow/$(1)/setup.tcl \
-  $$(wildcard constraints/$(1)/*.sdc) FORCE
+$(2)/dplace.stamp: $(FLOW_LIBRARY) $$(call stage_script,$(1),dplace) flow/$(1)/setup.tcl \
+  $$(wildcard constraints/$(1)/*.sdc) $$(wildcard flow/$(1)/regions.tcl) FORCE
 	$$(content_stamp)
 
 $(2)/3_dplace.odb: $(2)/3_place.odb $(2)/dplace.stamp
-	$$(call run_openroad,$(1),$(2),flow/lib/dplace.tcl,dplace)
+	$$(call run_openroad,$(1),$(2),$$(call stage_script,$(1),dplace),dplace)
 
 # clock tree
 $(2)/cts.stamp: $(FLOW_LIBRARY) flow/lib/built.tcl $$(call stage_script,$(1),cts) flow/lib/scan.tcl flow/$(1)/setup.tcl \
-  flow/$(1)/clock.tcl $$(wildcard constraints/$(1)/*.sdc) $(patsubst %.lef,%_SS.lib,$(5)) FORCE
+  flow/$(1)/clock.tcl $$(wildcard constraints/$(1)/*.sdc) $(patsubst %.lef,%_SS.lib,$(5)) $$(wildcard flow/$(1)/regions.tcl) FORCE
 	$$(content_stamp)
 
 $(2)/4_cts.odb: $(2)/3_dplace.odb $(2)/cts.stamp
@@ -89,7 +89,8 @@ $(2)/4_cts.odb: $(2)/3_dplace.odb $(2)/cts.stamp
 
 # global routing
 $(2)/groute.stamp: $(FLOW_LIBRARY) flow/lib/built.tcl $$(call stage_script,$(1),groute) flow/$(1)/setup.tcl \
-  $$(wildcard flow/$(1)/route.tcl) $$(wildcard flow/$(1)/clock_hold.tcl) $$(wildcard constraints/$(1)/*.sdc) FORCE
+  $$(wildcard flow/$(1)/route.tcl) $$(wildcard flow/$(1)/clock_hold.tcl) $$(wildcard constraints/$(1)/*.sdc) \
+  $$(wildcard flow/$(1)/regions.tcl) FORCE
 	$$(content_stamp)
 
 $(2)/5_groute.odb: $(2)/4_cts.odb $(2)/groute.stamp
@@ -114,7 +115,7 @@ $(2)/5_route.SS.spef $(2)/5_route.TT.spef $(2)/5_route.FF.spef &: $(2)/5_route.o
 # routed-database repair
 $(2)/eco.stamp: $(FLOW_LIBRARY) flow/lib/built.tcl flow/lib/eco_cells.tcl flow/$(1)/eco.tcl flow/$(1)/setup.tcl \
   $$(wildcard flow/$(1)/clock_hold.tcl) $$(wildcard flow/$(1)/eco_route.tcl) \
-  $$(wildcard constraints/$(1)/*.sdc) FORCE
+  $$(wildcard constraints/$(1)/*.sdc) $$(wildcard flow/$(1)/regions.tcl) FORCE
 	$$(content_stamp)
 
 $(2)/6_eco.odb: $(2)/5_route.odb $(2)/5_route.SS.spef $(2)/eco.stamp
@@ -126,7 +127,7 @@ $(2)/6_eco.SS.spef $(2)/6_eco.TT.spef $(2)/6_eco.FF.spef &: $(2)/6_eco.odb $(2)/
 
 $(2)/trim.stamp: $(FLOW_LIBRARY) flow/lib/built.tcl flow/lib/eco_cells.tcl flow/lib/trim.tcl flow/$(1)/setup.tcl \
   $$(wildcard flow/$(1)/trim.tcl) $$(wildcard flow/$(1)/eco_route.tcl) \
-  $$(wildcard constraints/$(1)/*.sdc) FORCE
+  $$(wildcard constraints/$(1)/*.sdc) $$(wildcard flow/$(1)/regions.tcl) FORCE
 	$$(content_stamp)
 
 $(2)/6_trim.odb: $(2)/6_eco.odb $(2)/6_eco.SS.spef $(2)/trim.stamp

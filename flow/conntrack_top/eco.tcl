@@ -2,6 +2,7 @@ source flow/lib/common.tcl
 source flow/lib/built.tcl
 source flow/lib/eco_cells.tcl
 source flow/conntrack_top/eco_route.tcl
+source flow/conntrack_top/regions.tcl
 source flow/conntrack_top/clock_hold.tcl
 
 load_built_stage $out_dir/5_route.odb
@@ -468,6 +469,7 @@ if {![info exists ::env(ECO_DESIGN_ONLY)]} {
 release_clock_network
 
 # legal places for changed cells
+join_unit_regions
 place_changed_cells $before
 
 # fill and decap

@@ -3,6 +3,7 @@
 source flow/lib/common.tcl
 source flow/lib/scan.tcl
 source flow/lib/built.tcl
+source flow/conntrack_top/regions.tcl
 
 load_stage $out_dir/3_dplace.odb {slow fast}
 read_flow_constraints
@@ -23,6 +24,7 @@ report_corners 4_cts_tree
 
 # slew repair and legal placement
 repair_design
+join_unit_regions
 detailed_placement
 check_placement -verbose
 global_connect

@@ -1,6 +1,7 @@
 source flow/lib/common.tcl
 source flow/lib/built.tcl
 source flow/conntrack_top/clock_hold.tcl
+source flow/conntrack_top/regions.tcl
 
 load_built_stage $out_dir/4_cts.odb
 # the clock trunk goes on M6 and M7, since with M4 allowed it took the strips' signal layers
@@ -20,6 +21,7 @@ repair_timing -setup -repair_tns 0 -max_iterations 200 -skip_last_gasp
 release_clock_network
 # legal placement, routes updated
 global_route -start_incremental
+join_unit_regions
 detailed_placement
 global_route -end_incremental -congestion_report_file $out_dir/5_groute.congestion.rpt
 check_placement -verbose

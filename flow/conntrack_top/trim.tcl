@@ -1,4 +1,5 @@
 source flow/conntrack_top/eco_route.tcl
+source flow/conntrack_top/regions.tcl
 
 # scan inputs short of hold get buffers of their own; top-22e's hold repair left -43.2 ps at
 # u_alarm_sender.last_bucket[25]/SI, between the north strip's clock groups of two spine quarters,
@@ -9,3 +10,5 @@ set rewired_nets [pad_scan_hold 10.0 200.0 [[ord::get_db] findMaster HB4xp67_ASA
 # 320 ps); top-22e's last repair left 383 ps at the scan enables of 82 return-queue registers,
 # whose 68-load net its repair had buffered on estimates
 set rewired_nets [dict merge $rewired_nets [split_slow_signal_nets 300.0]]
+
+join_unit_regions
