@@ -2418,6 +2418,7 @@ module conntrack_tb;
       drain();
     end
     run_phase("order at the switch");
+    run_phase("key change");
     check_count_registers("power");
   endtask
 
@@ -2594,6 +2595,160 @@ module conntrack_tb;
     straddles[0] += up;
     straddles[1] += down;
     straddles[2] += loss;
+  endtask
+
+  // SYNs held in the input buffer and the hash stage while power-good is lost, the key changes in OFF
+  // and the domain powers up with both verdict outputs still low. a held SYN that the new table
+  // answers must have been hashed with the new key, so its retransmission is ACCEPT.
+  task automatic phase_key_change();
+    verdict_ready_mode = READY_HIGH;
+    evict_ready_mode = READY_HIGH;
+    traffic_kind = TRAFFIC_NONE;
+    traffic_enable = 0;
+    payload_max = 0;
+    for (int round = 0; round < 3; round++)
+      key_change_round(round);
+  endtask
+
+  task automatic key_change_round(int round);
+    bit [63:0] key;
+    tcp_flow flow;
+    segment_t first;
+    segment_t second;
+    segment_t waiting;
+    segment_t sent [bit [15:0]];
+    bit [15:0] held_tags [$];
+    bit [15:0] again_tags [$];
+    observed_t held_seen [$];
+    observed_t seen;
+    longint accepted_before;
+    longint filled;
+    longint start;
+    int low_cycles;
+    int group;
+    int inserts;
+    int bypasses;
+    int accepts;
+    int reinserts;
+
+    // first session
+    key = {$urandom(), $urandom()};
+    write_register(REG_HASH_KEY_LO, key[31:0]);
+    write_register(REG_HASH_KEY_HI, key[63:32]);
+    model.key = key;
+    power_up();
+
+    // new connections on both lanes until the input stalls
+    verdict_ready_mode = READY_LOW;
+    accepted_before = board.accepted_total;
+    start = cycle;
+    low_cycles = 0;
+    while (low_cycles < 64 && cycle - start < 4000) begin
+      while (pair_queue.size() < 2) begin
+        flow = new_flow();
+        first = flow.syn();
+        flow = new_flow();
+        second = flow.syn();
+        push_pair(first, 1, second, 1);
+        sent[last_tag[0]] = first;
+        sent[last_tag[1]] = second;
+      end
+      @(posedge clk_core);
+      low_cycles = desc0_ready ? 0 : low_cycles + 1;
+    end
+    if (low_cycles < 64)
+      board.error($sformatf("key change, round %0d: desc_ready still high after %0d cycles with both verdict outputs low",
+                            round, cycle - start));
+
+    // the presented pair stays valid, the queued ones are never sent
+    foreach (pair_queue[index]) begin
+      waiting = pair_queue[index].data0;
+      tag_queued[waiting.tag] = 0;
+      waiting = pair_queue[index].data1;
+      tag_queued[waiting.tag] = 0;
+    end
+    pair_queue.delete();
+
+    // loss of power-good with the outputs held
+    lose_power();
+    filled = board.accepted_total - accepted_before;
+    held_tags = board.recent_tag;
+    if (held_tags.size() != 8)
+      board.error($sformatf("bench: key change, round %0d: %0d descriptors in the last four pairs, expected 8", round,
+                            held_tags.size()));
+
+    // a held descriptor had no tag in flight at the flush, so it cannot be answered as lost
+    foreach (held_tags[index])
+      board.expectation[held_tags[index]].allow_lost = 0;
+
+    // new key in OFF and a power-up with the outputs still low
+    key = {$urandom(), $urandom()};
+    write_register(REG_HASH_KEY_LO, key[31:0]);
+    write_register(REG_HASH_KEY_HI, key[63:32]);
+    write_register(REG_CTRL, 32'h0);
+    regulator_fault = 0;
+    model.clear();
+    model.key = key;
+    phase = PHASE_UP;
+    group = new_group(GROUP_UP);
+    foreach (held_tags[index])
+      board.expectation[held_tags[index]].group = group;
+    write_register(REG_CTRL, 32'h1);
+    wait_power_up("power-up after a key change");
+    wait_cycles(100);
+
+    // release and drain
+    verdict_ready_mode = READY_HIGH;
+    drain();
+
+    // the model's table takes the held SYNs that the new table answered INSERT
+    inserts = 0;
+    bypasses = 0;
+    foreach (held_tags[index]) begin
+      seen = board.observed[held_tags[index]];
+      held_seen.push_back(seen);
+      if (!sent.exists(held_tags[index])) begin
+        board.error($sformatf("bench: key change, round %0d: held tag %04h was not sent in the fill", round,
+                              held_tags[index]));
+        continue;
+      end
+      if (seen.resolved && seen.outcome == OUTCOME_TABLE && seen.code == V_INSERT) begin
+        void'(model.process(sent[held_tags[index]]));
+        inserts++;
+      end
+      if (seen.resolved && seen.outcome == OUTCOME_BYPASS)
+        bypasses++;
+    end
+
+    // retransmissions, same tuple and sequence
+    foreach (held_tags[index]) begin
+      push_single(sent[held_tags[index]]);
+      again_tags.push_back(last_tag[0]);
+    end
+    drain();
+    accepts = 0;
+    reinserts = 0;
+    foreach (held_tags[index]) begin
+      seen = board.observed[again_tags[index]];
+      if (seen.resolved && seen.code == V_ACCEPT)
+        accepts++;
+      if (seen.resolved && seen.code == V_INSERT)
+        reinserts++;
+      if (!held_seen[index].resolved || !seen.resolved)
+        continue;
+      if (held_seen[index].code == V_INSERT && seen.code == V_INSERT)
+        board.error($sformatf("key change, round %0d: held SYN %04h and its retransmission %04h both answered INSERT in one session",
+                              round, held_tags[index], again_tags[index]));
+      else if (held_seen[index].code == V_INSERT && seen.code != V_ACCEPT)
+        board.error($sformatf("key change, round %0d: retransmission %04h of held SYN %04h got %s, expected ACCEPT", round,
+                              again_tags[index], held_tags[index], code_name(seen.code)));
+      else if (held_seen[index].code == V_BYPASS && seen.code != V_INSERT)
+        board.error($sformatf("key change, round %0d: retransmission %04h of bypassed SYN %04h got %s, expected INSERT",
+                              round, again_tags[index], held_tags[index], code_name(seen.code)));
+    end
+    $display("key change, round %0d: %0d SYNs accepted with the verdict outputs low, %0d held, %0d answered INSERT and %0d BYPASS, retransmissions %0d ACCEPT and %0d INSERT",
+             round, filled, held_tags.size(), inserts, bypasses, accepts, reinserts);
+    power_down();
   endtask
 
   // evict_ready across a stop
@@ -3517,6 +3672,14 @@ module conntrack_tb;
     @(phase_start);
     if (phase_name == "order at the switch") begin
       phase_switch_order();
+      -> phase_done;
+    end
+  end
+
+  initial forever begin
+    @(phase_start);
+    if (phase_name == "key change") begin
+      phase_key_change();
       -> phase_done;
     end
   end
