@@ -6,12 +6,14 @@ global_connect
 
 set_voltage_domain -power VDD -ground VSS -secondary_power VDD_TRK
 
-# M8 and M9 strap sizes. M9 allows 2 um at most, so a pad lands on a band of 2 um straps 1 um apart
+# M8 and M9 strap sizes. M9 allows 2 um at most, so a pad lands on a band of 2 um straps, 3 um apart
+# in the strips and 1.1 um apart over the partitions
 set m8_width 2.0
 set m8_spacing 1.0
 set m9_width 2.0
-set m9_pitch 5.0
-set pad_straps [expr {int(floor(($bump_pad + $m9_pitch - $m9_width) / $m9_pitch))}]
+set pad_pitch 5.0
+set m9_pitch 3.1
+set pad_straps [expr {int(floor(($bump_pad + $pad_pitch - $m9_width) / $pad_pitch))}]
 
 # the strips' M8 keeps out of the channels, where a strip strap in line with a partition bridge
 # of another net would short it
@@ -39,7 +41,7 @@ add_pdn_stripe -grid strips -layer M7 -width 0.544 -spacing 0.48 -pitch $strap_p
 add_pdn_stripe -grid strips -layer M8 -width $m8_width -spacing $m8_spacing \
   -pitch [expr {2 * ($m8_width + $m8_spacing)}] -offset 1.0 -nets {VDD VSS}
 for {set strap 0} {$strap < $pad_straps} {incr strap} {
-  set shift [expr {($strap - ($pad_straps - 1) / 2.0) * $m9_pitch}]
+  set shift [expr {($strap - ($pad_straps - 1) / 2.0) * $pad_pitch}]
   add_pdn_stripe -grid strips -layer M9 -width $m9_width -spacing [expr {50.0 - $m9_width}] -pitch 100.0 \
     -offset [expr {$first_column - [lindex $core_area 0] + $shift}] -nets {VDD VSS}
 }
@@ -97,7 +99,8 @@ foreach partition $partitions {
   # each bump column's net takes the M9 straps from its column to half way to the next column, or to
   # the partition's centre; pdngen drops a strap nearer than 3 um to another net's strap without a
   # message, and narrows straps near a partition's east edge, so the bands stand 3 um apart and 1 um
-  # inside the edges
+  # inside the edges. A band is one stripe of several straps, since pdngen also dropped every other
+  # strap of a band drawn one strap to a stripe at gaps under 3 um
   set columns {}
   foreach column [dict get $partition_bump_columns $name] {
     lappend columns [list [lindex $column 0] [expr {[lindex $column 1] - $left}]]
@@ -118,9 +121,9 @@ foreach partition $partitions {
     set to [expr {min($high - $gap / 2, $partition_width - 1.0)}]
     set first [expr {int(ceil(($from + $m9_width / 2 - $x) / $m9_pitch))}]
     set last [expr {int(floor(($to - $m9_width / 2 - $x) / $m9_pitch))}]
-    for {set strap $first} {$strap <= $last} {incr strap} {
-      add_pdn_stripe -grid $name -layer M9 -width $m9_width -pitch 50.0 -spacing 1.0 -number_of_straps 1 \
-        -offset [expr {$x + $strap * $m9_pitch}] -nets $net
+    if {$last >= $first} {
+      add_pdn_stripe -grid $name -layer M9 -width $m9_width -pitch $m9_pitch -spacing [expr {$m9_pitch - $m9_width}] \
+        -number_of_straps [expr {$last - $first + 1}] -offset [expr {$x + $first * $m9_pitch}] -nets $net
     }
   }
   add_pdn_connect -grid $name -layers {M6 M7} -cut_pitch {0.078 0.078}
