@@ -1,17 +1,18 @@
 `timescale 1ns/1ps
 
-module ahb_master (
+module ahb_master
+  import conntrack_tb_pkg::*;
+(
   input  logic        hclk,
   input  logic        hresetn,
-  output logic        hsel,
-  output logic [11:0] haddr,
+  output logic [15:0] haddr,
   output logic [1:0]  htrans,
   output logic        hwrite,
   output logic [2:0]  hsize,
   output logic [2:0]  hburst,
   output logic [3:0]  hprot,
   output logic [31:0] hwdata,
-  input  logic        hreadyout,
+  input  logic        hready,
   input  logic        hresp,
   input  logic [31:0] hrdata
 );
@@ -28,7 +29,6 @@ module ahb_master (
   bit  abort_request;
 
   initial begin
-    hsel = 0;
     haddr = 0;
     htrans = 0;
     hwrite = 0;
@@ -43,7 +43,7 @@ module ahb_master (
   end
 
   // status 0 okay, 1 error, 2 no response, 3 cut by hresetn
-  task automatic transfer(input bit write, input bit [11:0] address, input bit [31:0] write_data,
+  task automatic transfer(input bit write, input bit [15:0] address, input bit [31:0] write_data,
                           input bit [2:0] size, output bit [31:0] read_data, output int status);
     int waited;
     bit error_first;
@@ -51,7 +51,6 @@ module ahb_master (
     read_data = 0;
 
     // address phase
-    hsel <= 1;
     haddr <= address;
     htrans <= 2'b10;
     hwrite <= write;
@@ -60,7 +59,7 @@ module ahb_master (
     do begin
       @(posedge hclk);
       waited++;
-    end while (!hreadyout && hresetn && waited < WAIT_LIMIT);
+    end while (!hready && hresetn && waited < WAIT_LIMIT);
     if (!hresetn) begin
       idle();
       status = 3;
@@ -74,7 +73,6 @@ module ahb_master (
     end
 
     // data phase
-    hsel <= 0;
     htrans <= 2'b00;
     hwdata <= write ? write_data : 32'h0;
     waited = 0;
@@ -82,9 +80,9 @@ module ahb_master (
     do begin
       @(posedge hclk);
       waited++;
-      if (!hreadyout && hresp)
+      if (!hready && hresp)
         error_first = 1;
-    end while (!hreadyout && hresetn && waited < WAIT_LIMIT);
+    end while (!hready && hresetn && waited < WAIT_LIMIT);
     if (!hresetn) begin
       idle();
       status = 3;
@@ -106,7 +104,6 @@ module ahb_master (
   endtask
 
   task automatic idle();
-    hsel <= 0;
     htrans <= 2'b00;
     hwrite <= 0;
   endtask
@@ -126,7 +123,6 @@ module ahb_master (
       status[index] = 2;
     end
     #(DRIVE_DELAY);
-    hsel <= 1;
     haddr <= address[0];
     htrans <= 2'b10;
     hwrite <= write_flag[0];
@@ -138,7 +134,7 @@ module ahb_master (
     while (waited < WAIT_LIMIT) begin
       // slave outputs are sampled half a cycle before the edge that takes them
       @(negedge hclk);
-      sampled_ready = hreadyout;
+      sampled_ready = hready;
       sampled_resp = hresp;
       sampled_data = hrdata;
       @(posedge hclk);
@@ -176,12 +172,90 @@ module ahb_master (
     end
   endtask
 
-  task automatic write(input bit [11:0] address, input bit [31:0] value, output int status);
+  // pipelined transfers to any slave, each with the wait states of its data phase
+  task automatic issue(ref ahb_transfer_t slots [$]);
+    int presented;
+    int pending;
+    int waited;
+    bit sampled_ready;
+    bit sampled_resp;
+    bit [31:0] sampled_data;
+    bit error_first;
+    foreach (slots[index]) begin
+      slots[index].read_data = 0;
+      slots[index].status = 2;
+      slots[index].waits = 0;
+    end
+    if (slots.size() == 0)
+      return;
+    #(DRIVE_DELAY);
+    present(slots[0]);
+    presented = 0;
+    pending = -1;
+    waited = 0;
+    error_first = 0;
+    while (waited < WAIT_LIMIT) begin
+      @(negedge hclk);
+      sampled_ready = hready;
+      sampled_resp = hresp;
+      sampled_data = hrdata;
+      @(posedge hclk);
+      if (!hresetn)
+        break;
+      if (!sampled_ready) begin
+        waited++;
+        if (pending >= 0) begin
+          slots[pending].waits++;
+          error_first = sampled_resp;
+        end
+        continue;
+      end
+      waited = 0;
+      if (pending >= 0) begin
+        slots[pending].read_data = sampled_data;
+        slots[pending].status = sampled_resp ? 1 : 0;
+        if (sampled_resp != error_first)
+          protocol_errors++;
+        if (!slots[pending].idle)
+          transfers++;
+      end
+      error_first = 0;
+
+      // next address phase
+      #(DRIVE_DELAY);
+      pending = presented;
+      if (pending >= 0)
+        hwdata <= slots[pending].write ? slots[pending].write_data : 32'h0;
+      if (presented >= 0 && presented + 1 < slots.size()) begin
+        presented++;
+        present(slots[presented]);
+      end
+      else begin
+        idle();
+        presented = -1;
+      end
+      if (pending < 0)
+        break;
+    end
+    if (waited >= WAIT_LIMIT) begin
+      hang_count++;
+      idle();
+    end
+  endtask
+
+  task automatic present(ahb_transfer_t slot);
+    haddr <= slot.address;
+    htrans <= slot.idle ? 2'b00 : 2'b10;
+    hwrite <= slot.write;
+    hsize <= slot.size;
+  endtask
+
+  task automatic write(input bit [15:0] address, input bit [31:0] value, output int status);
     bit [31:0] unused;
     transfer(1, address, value, 3'd2, unused, status);
   endtask
 
-  task automatic read(input bit [11:0] address, output bit [31:0] value, output int status);
+  task automatic read(input bit [15:0] address, output bit [31:0] value, output int status);
     transfer(0, address, 32'h0, 3'd2, value, status);
   endtask
 

@@ -82,7 +82,11 @@ module conntrack_tb;
   logic [9:0]   scan_out;
   logic         regulator_fault;
 
-  assign ahb_hready = ahb_hreadyout;
+  // ahb fabric
+  logic [15:0]  bus_haddr;
+  logic         bus_hready;
+  logic         bus_hresp;
+  logic [31:0]  bus_hrdata;
 
   conntrack_top dut (
     .clk_core       (clk_core),
@@ -126,20 +130,124 @@ module conntrack_tb;
   );
 
   ahb_master ahb (
-    .hclk      (hclk),
-    .hresetn   (hresetn),
-    .hsel      (ahb_hsel),
-    .haddr     (ahb_haddr),
-    .htrans    (ahb_htrans),
-    .hwrite    (ahb_hwrite),
-    .hsize     (ahb_hsize),
-    .hburst    (ahb_hburst),
-    .hprot     (ahb_hprot),
-    .hwdata    (ahb_hwdata),
-    .hreadyout (ahb_hreadyout),
-    .hresp     (ahb_hresp),
-    .hrdata    (ahb_hrdata)
+    .hclk    (hclk),
+    .hresetn (hresetn),
+    .haddr   (bus_haddr),
+    .htrans  (ahb_htrans),
+    .hwrite  (ahb_hwrite),
+    .hsize   (ahb_hsize),
+    .hburst  (ahb_hburst),
+    .hprot   (ahb_hprot),
+    .hwdata  (ahb_hwdata),
+    .hready  (bus_hready),
+    .hresp   (bus_hresp),
+    .hrdata  (bus_hrdata)
   );
+
+  // this block decodes 0x0000 to 0x0FFF and a wait-state slave takes every other address. HREADY,
+  // HRESP and HRDATA come from the slave that owns the data phase, so the other slave's wait states
+  // hold this block's HREADY low.
+  logic         other_hsel;
+  logic         other_owner;
+  logic         other_active;
+  logic         other_write;
+  logic [3:0]   other_index;
+  logic [3:0]   other_left;
+  logic         other_hreadyout;
+  logic [31:0]  other_hrdata;
+  logic [31:0]  other_memory [16];
+
+  assign ahb_hsel = bus_haddr[15:12] == 4'h0;
+  assign ahb_haddr = bus_haddr[11:0];
+  assign other_hsel = !ahb_hsel;
+  assign bus_hready = other_owner ? other_hreadyout : ahb_hreadyout;
+  assign bus_hresp = other_owner ? 1'b0 : ahb_hresp;
+  assign bus_hrdata = other_owner ? other_hrdata : ahb_hrdata;
+  assign ahb_hready = bus_hready;
+
+  // data phase owner
+  always @(posedge hclk) begin
+    if (!hresetn)
+      other_owner <= 0;
+    else if (bus_hready)
+      other_owner <= other_hsel;
+  end
+
+  // wait-state slave, a word memory with address bits 5:2 as the wait count
+  assign other_hrdata = other_active && !other_write ? other_memory[other_index] : 32'h0;
+
+  always @(posedge hclk) begin
+    if (!hresetn) begin
+      other_active <= 0;
+      other_write <= 0;
+      other_index <= 0;
+      other_left <= 0;
+      other_hreadyout <= 1;
+      foreach (other_memory[index])
+        other_memory[index] <= 0;
+    end
+    else begin
+      if (other_active && other_hreadyout) begin
+        if (other_write)
+          other_memory[other_index] <= ahb_hwdata;
+        other_active <= 0;
+      end
+      if (other_active && !other_hreadyout) begin
+        other_left <= other_left - 1;
+        other_hreadyout <= other_left == 1;
+      end
+      else if (bus_hready && other_hsel && ahb_htrans[1]) begin
+        other_active <= 1;
+        other_write <= ahb_hwrite;
+        other_index <= bus_haddr[5:2];
+        other_left <= bus_haddr[5:2];
+        other_hreadyout <= bus_haddr[5:2] == 0;
+      end
+    end
+  end
+
+  // cycles with HREADY low in the other slave's data phase, by what this block sees
+  localparam int ACCESS_REGISTER = 0;
+  localparam int ACCESS_CORE = 1;
+  localparam int ACCESS_WRITE = 2;
+  localparam int ACCESS_SIZE = 3;
+  localparam int ACCESS_OTHER = 4;
+  localparam int ACCESS_IDLE = 5;
+
+  logic         data_phase_transfer;
+  logic         previous_transfer;
+  int           held_idle;
+  int           held_after_transfer;
+  int           held_address [4];
+
+  function automatic int access_kind(bit write, bit [11:0] address, bit [2:0] size);
+    if (size != 3'd2)
+      return ACCESS_SIZE;
+    if (write)
+      return ACCESS_WRITE;
+    if (address[11:6] == 0 && (address[5:2] == 4'h1 || address[5:4] == 2'b11))
+      return ACCESS_CORE;
+    return ACCESS_REGISTER;
+  endfunction
+
+  always @(posedge hclk) begin
+    if (!hresetn) begin
+      data_phase_transfer <= 0;
+      previous_transfer <= 0;
+    end
+    else if (bus_hready) begin
+      data_phase_transfer <= ahb_hsel && ahb_htrans[1];
+      previous_transfer <= data_phase_transfer;
+    end
+    if (hresetn && other_owner && !bus_hready) begin
+      if (ahb_hsel && ahb_htrans[1])
+        held_address[access_kind(ahb_hwrite, ahb_haddr, ahb_hsize)]++;
+      else
+        held_idle++;
+      if (previous_transfer)
+        held_after_transfer++;
+    end
+  end
 
   regulator supply (
     .enable     (pwr_trk_en),
@@ -3290,6 +3398,154 @@ module conntrack_tb;
       expect_register(REG_STATUS, 32'h0000_0020, "STATUS after a clear during power-up");
     end
     check_count_registers("registers");
+    run_phase("other slave waits");
+  endtask
+
+  // register access behind another slave's wait states, in random order with IDLE transfers. The
+  // domain is off and quiet, and the expected values start from a plain read of every word.
+  task automatic phase_other_slave_waits();
+    bit [31:0] mask [16];
+    bit [31:0] image [16];
+    bit [31:0] saved [16];
+    bit [31:0] other_image [16];
+    bit [31:0] expected [$];
+    int kinds [$];
+    ahb_transfer_t slots [$];
+    ahb_transfer_t slot;
+    int choice;
+    int index;
+    int kind;
+    string access_name [4];
+
+    mask = '{default: 32'h0};
+    mask[2] = 32'hFFFF_FFFF;
+    mask[3] = 32'hFFFF_FFFF;
+    mask[4] = 32'h00FF_FFFF;
+    mask[5] = 32'h0000_00FF;
+    mask[6] = 32'hFFFF_FFFF;
+    mask[7] = 32'h0000_0001;
+    for (int word = 0; word < 16; word++)
+      read_register(12'(4 * word), image[word]);
+    saved = image;
+
+    // every word of the other slave written first
+    slot = '{default: 0};
+    slot.size = 3'd2;
+    slot.write = 1;
+    for (int word = 0; word < 16; word++) begin
+      slot.address = AHB_OTHER_BASE + 16'(4 * word);
+      slot.write_data = $urandom();
+      other_image[word] = slot.write_data;
+      slots.push_back(slot);
+      kinds.push_back(ACCESS_OTHER);
+      expected.push_back(0);
+    end
+
+    for (int count = 0; count < 400; count++) begin
+      slot = '{default: 0};
+      slot.size = 3'd2;
+      slot.write_data = $urandom();
+      choice = $urandom_range(0, 99);
+      if (choice < 30) begin
+        // other slave
+        index = $urandom_range(0, 15);
+        slot.address = AHB_OTHER_BASE + 16'(4 * index);
+        slot.write = $urandom_range(0, 1);
+        kind = ACCESS_OTHER;
+        expected.push_back(other_image[index]);
+        if (slot.write)
+          other_image[index] = slot.write_data;
+      end
+      else if (choice < 40) begin
+        // idle, at either slave
+        slot.idle = 1;
+        slot.write = $urandom_range(0, 1);
+        slot.address = $urandom_range(0, 1) ? 16'(4 * $urandom_range(0, 15)) : AHB_OTHER_BASE;
+        kind = ACCESS_IDLE;
+        expected.push_back(0);
+      end
+      else begin
+        choice = $urandom_range(0, 99);
+
+        // register read, unmapped words included
+        if (choice < 30) begin
+          index = $urandom_range(0, 13);
+          index = index == 1 ? 0 : index;
+          slot.address = index > 11 ? 16'(12'h040 + 4 * $urandom_range(0, 1007)) : 16'(4 * index);
+        end
+
+        // core read
+        else if (choice < 60) begin
+          index = $urandom_range(11, 15);
+          index = index == 11 ? 1 : index;
+          slot.address = 16'(4 * index);
+        end
+
+        // write to any word but CTRL
+        else if (choice < 90) begin
+          slot.write = 1;
+          index = $urandom_range(1, 17);
+          slot.address = index > 15 ? 16'(12'h040 + 4 * $urandom_range(0, 1007)) : 16'(4 * index);
+        end
+
+        // another size
+        else begin
+          slot.write = $urandom_range(0, 1);
+          slot.size = 3'($urandom_range(3, 9));
+          slot.address = 16'(4 * $urandom_range(0, 15));
+        end
+
+        kind = access_kind(slot.write, slot.address[11:0], slot.size);
+        index = slot.address[11:6] == 0 ? int'(slot.address[5:2]) : -1;
+        expected.push_back(index < 0 ? 32'h0 : image[index]);
+        if (kind == ACCESS_WRITE && index >= 0) begin
+          if (index == 8)
+            image[index] = image[index] & ~slot.write_data;
+          else
+            image[index] = (image[index] & ~mask[index]) | (slot.write_data & mask[index]);
+        end
+      end
+      slots.push_back(slot);
+      kinds.push_back(kind);
+    end
+
+    ahb.issue(slots);
+
+    // every transfer's response, data and wait states
+    foreach (slots[number]) begin
+      string what;
+      int status;
+      int waits;
+      what = $sformatf("other slave waits, transfer %0d at %04h", number, slots[number].address);
+      status = kinds[number] == ACCESS_SIZE ? 1 : 0;
+      waits = kinds[number] == ACCESS_SIZE ? 1 : 0;
+      if (kinds[number] == ACCESS_OTHER)
+        waits = slots[number].address[5:2];
+      if (slots[number].status != status)
+        board.error($sformatf("%s: status %0d, expected %0d", what, slots[number].status, status));
+      if ((kinds[number] == ACCESS_REGISTER || kinds[number] == ACCESS_CORE || kinds[number] == ACCESS_OTHER)
+          && !slots[number].write && slots[number].read_data !== expected[number])
+        board.error($sformatf("%s: read %08h, expected %08h", what, slots[number].read_data, expected[number]));
+      if (kinds[number] == ACCESS_CORE) begin
+        if (slots[number].waits < 1 || slots[number].waits > 20)
+          board.error($sformatf("%s: core read with %0d wait states", what, slots[number].waits));
+      end
+      else if (slots[number].waits != waits)
+        board.error($sformatf("%s: %0d wait states, expected %0d", what, slots[number].waits, waits));
+    end
+
+    // each case seen on the bus
+    access_name = '{"register read", "core read", "write", "transfer of another size"};
+    if (held_idle == 0)
+      board.error("bench: HREADY never low while this block is idle");
+    if (held_after_transfer == 0)
+      board.error("bench: HREADY never low right after a transfer of this block");
+    foreach (held_address[access])
+      if (held_address[access] == 0)
+        board.error($sformatf("bench: HREADY never low in the address phase of a %s", access_name[access]));
+
+    for (int word = 2; word < 8; word++)
+      write_register(12'(4 * word), saved[word]);
   endtask
 
   // parked descriptor
@@ -3533,6 +3789,14 @@ module conntrack_tb;
     @(phase_start);
     if (phase_name == "sweep visits") begin
       phase_sweep_visits();
+      -> phase_done;
+    end
+  end
+
+  initial forever begin
+    @(phase_start);
+    if (phase_name == "other slave waits") begin
+      phase_other_slave_waits();
       -> phase_done;
     end
   end

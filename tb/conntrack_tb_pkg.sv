@@ -75,6 +75,21 @@ package conntrack_tb_pkg;
   localparam bit [11:0] REG_LOST_COUNT = 12'h038;
   localparam bit [11:0] REG_EVICT_COUNT = 12'h03C;
 
+  // second slave of the bench's fabric
+  localparam bit [15:0] AHB_OTHER_BASE = 16'h1000;
+
+  // one transfer of a pipelined AHB queue, and its result
+  typedef struct {
+    bit        idle;
+    bit        write;
+    bit [15:0] address;
+    bit [2:0]  size;
+    bit [31:0] write_data;
+    bit [31:0] read_data;
+    int        status;
+    int        waits;
+  } ahb_transfer_t;
+
   // sequencer states in STATUS[2:0]
   localparam bit [2:0] SEQ_OFF = 3'd0;
   localparam bit [2:0] SEQ_POWER_UP = 3'd1;
