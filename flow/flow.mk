@@ -184,8 +184,9 @@ TOP_ROUTE_THREADS ?= 14
 $(TOP_OUT)/5_route.odb $(TOP_OUT)/6_eco.odb $(TOP_OUT)/6_trim.odb: private FLOW_THREADS := $(TOP_ROUTE_THREADS)
 $(TOP_OUT)/5_route.odb $(TOP_OUT)/6_eco.odb $(TOP_OUT)/6_trim.odb: private FLOW_TIMEOUT := 10800
 
-# the partition's repair on the routed database can run past the hour (partition-5)
-$(PARTITION_OUT)/6_eco.odb: private FLOW_TIMEOUT := 7200
+# the partition's repair on the routed database can run past the hour (partition-5), and so can
+# its detailed route beside other runs (twice on a rebuild of partition-13's flow)
+$(PARTITION_OUT)/5_route.odb $(PARTITION_OUT)/6_eco.odb: private FLOW_TIMEOUT := 7200
 
 # $(call abstract_rules,block,out,database)
 define abstract_rules
