@@ -16,11 +16,11 @@ interface*, and the floorplan, clocking and power in *Connection-tracking
 domain: floorplan, clocking and power*. The design is not signed off. Every
 measured figure below names the run that gave it, and the runs' records are
 kept with the project. The last top that went through its repair and a
-sign-off run is top-22e, built on the views of partition-13. The partition
-passes sign-off as partition-13, which the flow builds from synthesis and
-which repeats partition-11 up to its last repair. The top's RTL and flow
-have changed since top-22e, so its figures will change with the next routed
-top.
+sign-off run is top-27, built on the views of partition-13 from the RTL
+before commit 534c724, which changed the hash stage and dispatch. Top-29 is
+the top on this RTL and has no final layout yet. The partition passes
+sign-off as partition-13, which the flow builds from synthesis and which
+repeats partition-11 up to its last repair.
 
 Pins
 ----
@@ -193,16 +193,19 @@ partition pins, and on VDD).
 Figure                              Value        Run
 =================================== ============ ====================
 drop in the partition, VDD_TRK      0.49%        partition-13
-drop in the top, VDD_TRK            0.74%        top-22e
-drop in the top, VDD                0.72%        top-22e
-drop in the top, VSS                1.10%        top-22e
+drop in the top, VDD_TRK            1.99%        top-27
+drop in the top, VDD                0.86%        top-27
+drop in the top, VSS                2.48%        top-27
 power of one partition              55.3 mW      partition-13
-power of the block                  474.7 mW     top-22e
+power of the block                  476.6 mW     top-27
+SLVT share of the partition         8.3%         partition-13
+SLVT share of the top               6.6%         top-27
 =================================== ============ ====================
 
 The power figures are those of the sign-off runs at the bench's workload,
-and rest on estimates of the SRAMs' power. Every drop is within its share,
-with each partition drawing its own run's 55.34 mW at its pins.
+and rest on estimates of the SRAMs' power. Each partition draws its own
+run's 55.34 mW at its pins. The top's VDD_TRK and VSS drops miss the top's
+share of 1.6%.
 
 Power sequence
 --------------
@@ -285,12 +288,14 @@ while the core is in reset, unless ``test_mode`` is 1.
 
 While the domain is off, the block answers every descriptor with a BYPASS
 verdict and drives no output from the partitions. The power-sequence
-simulation (``make power-sequence-netlist``) ran an off, on and off sequence
-with traffic on top-22e's final netlist and partition-13's in all eight
-placements, with the partition outputs forced unknown while off. It passed
-with 3,631 descriptors accepted and answered, 1,918 of them with BYPASS, and
-with no unknown sample at the core or AHB outputs and no clamp sample in
-error.
+simulation (``make power-sequence-netlist``) runs an off, on and off
+sequence with traffic on the final netlists of the top and the partition in
+all eight placements, with the partition outputs forced unknown while off.
+Its last pass is on top-22e's final netlist and partition-13's, with 3,631
+descriptors accepted and answered, 1,918 of them with BYPASS, no unknown
+sample at the core or AHB outputs and no clamp sample in error. It has not
+run on top-27 or on a top of this RTL, and neither has the top's scan shift
+simulation (``make scan-shift``).
 
 Clamps
 ------

@@ -111,12 +111,19 @@ top-27       top         a1e3b15    final, extr.     -89.6     -683       -3.2  
 top-27       top         a1e3b15    final, sign-off  -89.6     -683       -3.2   0         0     58.7%, DRC deck apart
 top-28       top         479347e    clock tree       -197.6    -18,318    -86.5  none      none  58.5%, trial
 top-28       top         479347e    global route     -142.4    -8,998     -82.6  0         none  58.5%, trial
+top-29s      top         534c724    detailed place   -16.7     -53.4      none   none      none  58%, trial, see below
+top-29s      top         649b7cb    detailed place   +2.1      0          none   none      none  58%, trial, see below
 ============ =========== ========== ================ ========= ========== ====== ========= ===== =====================
 
 "extr." stands for OpenROAD's timing on the kit's extraction. The DRC column of
 sign-off rows counts judged markers in the windows that the sign-off command
 draws: at the top 875 of 4,374 (top-11, in a run of its own); top-10's figure
 came from its full sign-off run.
+
+Top-29s is a scratch placement on the RTL of commit 534c724 with the
+partition's views from its detailed placement and a trial grid, detailed
+twice from one global placement: by the library's script, and by the top's
+script of commit 649b7cb, which puts the repairs' cells in their regions.
 
 A commit marked with * is the RTL of that commit run by flow scripts that
 were committed later (in 0b96a79 and da7cddb), so the run cannot be repeated
@@ -171,6 +178,10 @@ Records of the runs that decided something:
   only (top-27), regions for the eviction path's stages (trial top-28), the
   east channel's M9 spacing, and top-27's repair, last repair, final stage
   and sign-off with every net routed again in the repairs.
+- `top_regions.rst`: the key fence's bypass in the hash stage and
+  dispatch, the repairs' cells kept in their units' regions, and the M9
+  bands drawn as one stripe, with the static-drop estimates that locate
+  the drop on M8 (top-29).
 - `top_partition13.rst`: the main flow's top on partition-13's views, the
   first top with the trunk tree and the new grid to be routed (top-19).
 - `top_ir_grid.rst`: the top's power grid and bumps redrawn for the static-drop

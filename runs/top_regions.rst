@@ -1,0 +1,106 @@
+Top: the key fence's bypass, the repairs' cells in their regions and denser M9 bands (top-29)
+=============================================================================================
+
+Top-29 is the top built from synthesis on the RTL of commit 534c724 and the
+flow of commit 0225fa8, on the views of partition-13's flow rebuilt on this
+machine. It carries three changes against top-27.
+
+Key fence
+---------
+
+With both verdict outputs held low through a loss of power-good, a new key
+written in OFF and a power-up, the hash stage's two pairs had been hashed
+with the old key and went to the new session's table as soon as
+``bypass_enable`` fell. The bench's new phase of run ``power`` (key change)
+holds eight SYNs so, powers up on a new key and sends each again. At commit
+9dbc0e8 it failed on every round::
+
+    ERROR 132949.740 ns: key change, round 0: held SYN 9b80 and its retransmission 9b8e both answered INSERT in one session
+    key change, round 0: ... 8 held, 8 answered INSERT and 0 BYPASS, retransmissions 4 ACCEPT and 4 INSERT
+    BENCH FAIL (24 errors)
+
+The hash stage now brings out ``key_pending`` and dispatch treats it as
+``bypass_enable`` (commit 534c724). On that RTL each round reads
+``8 held, 4 answered INSERT and 4 BYPASS, retransmissions 4 ACCEPT and 4
+INSERT``, and run ``power`` passes on seeds 1 to 20. The four that get
+INSERT again are the pairs that had been bypassed, as the state table
+gives for a SYN of a connection that the table does not hold.
+
+Regions
+-------
+
+The floorplan gives five units a region (eviction merge, control, verdict
+merge and the two copies of the lane registers) and makes the region's
+cells its group's members. A scratch placement of the top on the RTL of
+commit 534c724 (global placement on 2 threads, detailed placement on 4,
+with the partition's views from its detailed placement, since the final
+views did not yet exist, and a trial grid) counted the cells of no group
+that lay inside each region:
+
+=========== ======= ======================== =========================
+Region      Members After global placement   After detailed placement
+=========== ======= ======================== =========================
+evict       5,416   191                      0
+control     2,208   133                      0
+verdict     14,055  475                      0
+lane_west   296     151                      0
+lane_east   296     141                      0
+=========== ======= ======================== =========================
+
+The legalizer keeps every cell of no group out of every region (maximum
+displacement 80.5 um). The placement's buffers for the lane registers, the
+detailed placement's repair buffers, the clock tree's buffers and the
+repairs' hold buffers are all of no group, so those that the tools put
+beside a region's registers ended outside it. That fits top-27's worst
+path: two hold buffers of its last repair in front of the verdict merge's
+entry registers drove 4.8 fF in 149.7 ps routed against 1.1 fF and 89.0 ps
+estimated.
+
+From commit 649b7cb every legalization of the top (its own detailed
+placement script, the clock tree, the global-route repair, the repair and
+the last repair) is preceded by ``join_unit_regions``
+(``flow/conntrack_top/regions.tcl``), which adds a placed cell of no group
+to the region that holds its centre. A legal cell of no group never lies
+in a region, so only cells placed since the last legalization join. On the
+same scratch placement:
+
+======================= =========== =========== ==============
+Detailed placement      WNS         TNS         Cells joining
+======================= =========== =========== ==============
+library script          -16.7 ps    -53.4 ps
+top's script, joined    +2.1 ps     0           1,183
+======================= =========== =========== ==============
+
+The scratch clock tree stage then joined 1,462 cells. Its timing rests on
+the partition's views from a placed database and is not compared.
+
+M9 bands
+--------
+
+pdngen drops every other strap of a band drawn one strap to a stripe at gaps
+under 3 um (scratch floorplans at gaps of 1.1, 1.5 and 2 um), so each
+partition column's band had 2 um straps 3 um apart. Drawn as one stripe of
+several straps, the band keeps every strap at a 3.1 um pitch (commit
+0225fa8). The static-drop estimate (``scripts/top_ir_estimate.py
+--lumped``, the partitions drawn as sign-off draws them, on floorplans
+with the same views) gives:
+
+====================================== ========= =========
+Floorplan                              VDD_TRK   VSS
+====================================== ========= =========
+bands 3 um apart (top-27's grid)       1.99%     2.48%
+bands 1.1 um apart                     1.82%     2.25%
+the same, M9, V8, V9 at no resistance  not run   1.39%
+the same, M8 at no resistance          not run   0.80%
+the same, V6, M7, V7 at no resistance  not run   1.76%
+====================================== ========= =========
+
+The first row matches top-27's sign-off. The last three rows set the named
+layers' resistance to 1 milliohm in a copy of the estimate's script. With
+M8 at no resistance VSS meets the share. Sign-off draws each partition's
+current at the centres of its M6 pins, all on the partition's centre
+column, and the nearest pad of each net lies 15 to 35 um to the side. M9
+runs only north and south, so the current crosses to the pad's column on
+the M8 straps, 2 um of each net in every 6 um. That crossing, not the M9
+bands, carries most of the drop, so denser bands alone do not meet the
+1.6% share.
