@@ -294,8 +294,10 @@ all eight placements, with the partition outputs forced unknown while off.
 Its last pass is on top-22e's final netlist and partition-13's, with 3,631
 descriptors accepted and answered, 1,918 of them with BYPASS, no unknown
 sample at the core or AHB outputs and no clamp sample in error. It has not
-run on top-27 or on a top of this RTL, and neither has the top's scan shift
-simulation (``make scan-shift``).
+run on a final netlist of this RTL, and neither has the top's scan shift
+simulation (``make scan-shift``). Both passed on the global-route netlist
+of a scratch build of top-29, the first with the partition's synthesized
+netlist, with the same counts.
 
 Clamps
 ------
@@ -377,7 +379,7 @@ so ``verdict*_ready`` and ``evict_ready`` should be held low until then.
 
 The scan shift simulation (``make scan-shift``) passed through the
 partition's chain on partition-13's final netlist and through the top's
-chains on its placed netlist.
+chains on the global-route database of a scratch build of top-29.
 
 Hand-off views
 --------------

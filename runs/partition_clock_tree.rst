@@ -139,7 +139,7 @@ T15  T14, delay buffers legalized    383.4 / 395.9 / 411.9   28.5  24.1  44.2 1,
 T16  T13, whole stage                383.0 / 409.2 / 427.1   44.2  35.2  42.2 1,061 -9.2 / +7.1   -15.8 / +13.8
 T17  T12, whole stage                389.5 / 414.3 / 432.2   42.7  33.0  41.4 1,432 -8.2 / +5.4   +5.2 / -10.8
 T18  T15, delay to 20 ps, whole      405.4 / 415.9 / 438.3   32.9  21.9  44.2 1,261 -1.2 / +13.9  +15.6 / +10.6
-T19  T15, whole (partition-10)      383.4 / 396.2 / 412.3   28.9  24.1  44.2 1,065 +0.2 / +14.4  +1.7 / +3.3
+T19  T15, whole, partition-10        383.4 / 396.2 / 412.3   28.9  24.1  44.2 1,065 +0.2 / +14.4  +1.7 / +3.3
 T20  T19, split limit 40 ps          414.6 / 431.5 / 448.1   33.5  29.0  43.4 1,123 -1.3 / +1.2   +11.7 / -7.2
 T21  T19, far groups a third of way  384.2 / 396.4 / 414.5   30.3  25.6  53.4 1,067 -0.5 / +3.6   +12.1 / +13.1
 ==== =============================== ======================= ===== ===== ==== ===== ============= =============

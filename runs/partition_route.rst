@@ -165,7 +165,7 @@ endpoints), hold (-10.4 ps at FF, 4 endpoints) and data slew (351.6 ps
 against 320 at SS on 29 pins); DRC, LVS and the rest passed, IR 0.49%.
 
 Seventh repair: two nets split (partition-7)
--------------------------------------------
+--------------------------------------------
 
 Sign-off judges clock-pin slew at TT, where partition-5's worst pin read
 0.95 of its SS slew, so the limit of the split went to 62 ps at SS on the
@@ -365,18 +365,18 @@ faster, and the sizing step then swapped 3 cells to SLVT::
     trim: setup at the slow corner 7.6 ps after sizing
     6_trim: 14 hold cells made faster, 40 nets routed again, 0 router violations
 
-=============================== ============ ============
-Figure                          Partition-11 Partition-13
-=============================== ============ ============
-setup WNS at SS, sign-off       +1.6 ps      +4.4 ps
-hold WNS at FF, sign-off        +7.8 ps      +7.8 ps
-IR drop, VDD_TRK / VSS          0.49% / 0.35% 0.49% / 0.35%
-power                           55.6 mW      55.3 mW
-cells, SLVT share               29,701, 8.2% 29,701, 8.3%
-clock network slew at TT        59.6 ps      59.6 ps
-skew at SS                      155.6 ps     155.6 ps
-sign-off verdict                PASS         PASS
-=============================== ============ ============
+=============================== ============== ==============
+Figure                          Partition-11   Partition-13
+=============================== ============== ==============
+setup WNS at SS, sign-off       +1.6 ps        +4.4 ps
+hold WNS at FF, sign-off        +7.8 ps        +7.8 ps
+IR drop, VDD_TRK / VSS          0.49% / 0.35%  0.49% / 0.35%
+power                           55.6 mW        55.3 mW
+cells, SLVT share               29,701, 8.2%   29,701, 8.3%
+clock network slew at TT        59.6 ps        59.6 ps
+skew at SS                      155.6 ps       155.6 ps
+sign-off verdict                PASS           PASS
+=============================== ============== ==============
 
 The sign-off run (``signoff run signoff/conntrack_partition.toml -j 8
 --record``, 12 min) ended::
@@ -422,3 +422,19 @@ The top's RTL changed again with the lane register copies (commit
 7be1e3e), so the run was repeated at commit bbb5d12 (``-j 4 --record``,
 27 min 34 s). It ended SIGNOFF PASS with the same 28 checks and figures,
 gatesim 24 of 24.
+
+Partition-13's flow rebuilt on a new machine
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The build folder did not carry over to a new machine, so partition-13's
+flow ran again from synthesis on 8 threads (partition unchanged since
+commit bbb5d12). Up to the routed database it repeats partition-13's
+figures: clock tree -4.1 ps and +7.6 ps, global route -1.0 ps and +9.4 ps,
+repaired global route +15.0 ps and +15.1 ps, 29,629 cells routed to 0
+markers. The detailed route ran beside other runs and twice stopped at the
+flow's one-hour limit, early in its second optimization iteration. The
+third start, with two hours (commit a5ba5db), took 1 h 36 min.
+The repair on the routed database started from -56.3 ps and +6.0 ps, as
+partition-13's did, and was still routing when this record was written.
+Not done on the rebuild: the repair, the last repair, the final stage, the
+views and the sign-off run.

@@ -240,7 +240,8 @@ Tree                         Setup SS (ps)  Hold FF (ps)   Note
 stock options                not timed      not timed      one branch of 515 um unbuffered (653 ps),
                                                            mean insertion 1,908 ps
 -obstruction_aware,          -1,046.4       -418.5         latest register 1,852 ps, earliest 1,270 ps
--distance_between_buffers 100
+-distance_between_buffers
+100
 ============================ ============== ============== ==========================================
 
 The library's repair after the tree (``flow/lib/cts.tcl``) did not finish its

@@ -104,3 +104,36 @@ runs only north and south, so the current crosses to the pad's column on
 the M8 straps, 2 um of each net in every 6 um. That crossing, not the M9
 bands, carries most of the drop, so denser bands alone do not meet the
 1.6% share.
+
+Checks on the scratch build
+---------------------------
+
+The scratch build (top-29s) took its clock tree stage and global route on
+the flow of commit 649b7cb; the global-route repair joined 9 cells. Its
+timing rests on the partition's views from a placed database and is not
+compared. Its netlists served the checks that need no final layout:
+
+- ``signoff run --only size`` on the synthesized netlist, which the main
+  build's synthesis gave byte for byte: 39,592 logic cells, buffers and
+  ties aside (top-27: 39,676), against 42,000.
+- ``make scan-shift SCAN_LEVELS=top`` on the global-route database: 13,780
+  top flops and the eight partition chains, each of 4,699 flops by the
+  partition's model, ``SCAN-SHIFT PASS`` in 3 min 36 s.
+- ``make power-sequence-netlist`` on the global-route netlist with the
+  partition's synthesized netlist in all eight placements, in 6 min 16 s::
+
+      accepted 3631, verdicts 3631 (BYPASS 1918, off 1109, table while on 1671), evictions 0, alarms pending ff
+      unknown samples: core outputs 0, AHB outputs 0; clamp samples in error 0
+      POWER-SEQUENCE PASS
+
+Neither simulation has run on a final netlist of this RTL.
+
+Top-29
+------
+
+Top-29's synthesis ran at commit 534c724. Its floorplan needs the
+partition's final views, and the partition was being rebuilt from synthesis
+on this machine (``partition_route.rst``), so top-29 had no floorplan when
+this record was written. Not done: top-29's floorplan, placement, route,
+repairs and sign-off, its clock and flat-timing checks, and the netlist
+simulations on its final netlist.

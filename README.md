@@ -12,17 +12,23 @@ descriptor with a bypass verdict while they are off.
 
 The design is **not signed off**. The partition is signed off.
 Partition-13, which the flow at this commit builds from synthesis (flow of
-commit 5d87a9e), passes sign-off at this commit's RTL (SIGNOFF PASS, 28
-checks, run at commit bbb5d12). The top does not pass. Top-27
-(`runs/top_closure.rst`) is the top on this commit's RTL and flow: routed on
-the flow of commit 25e1c32, repaired, given its last repair and final stage
-on the flow of commit a1e3b15. Its sign-off run (every check but the DRC
-deck, the bench, the mutants and the faults, with the DRC deck in a run of
-its own) misses setup by 89.6 ps on 46 endpoints, hold by 3.2 ps on 2,
-slew at 137 pins and static drop (VSS 2.48%, VDD_TRK 1.99%, against
-1.6%). Its DRC deck (875 of 4,374 windows), levels, routing, LVS and
-clock items find no miss, so their pending rows are gone. The figures below
-name their runs, which are listed with their commits in `runs/README.rst`.
+commit 5d87a9e), passed sign-off (SIGNOFF PASS, 28 checks) at commit
+bbb5d12. The partition's RTL is unchanged since, but its sign-off also
+reads the top's RTL and the bench, which changed at commit 534c724 and
+after, and it has not run again at this commit. The top does not pass.
+Commit 534c724 changed the top's RTL: the hash stage's pairs hashed with
+the key of the last session are now answered with BYPASS. Top-29
+(`runs/top_regions.rst`) is the top on this RTL, with the repairs' cells
+kept in their units' regions and denser M9 bands. It has its synthesized
+netlist only: its floorplan needs the partition's final views, and the
+partition was being rebuilt from synthesis on a new machine. Top-27
+(`runs/top_closure.rst`), on the RTL before commit 534c724, is the last top
+with a final layout and a sign-off run, and the top's layout figures below
+are its own: setup misses by 89.6 ps on 46 endpoints, hold by 3.2 ps on 2,
+slew at 137 pins and static drop (VSS 2.48%, VDD_TRK 1.99%, against 1.6%);
+its DRC deck (875 of 4,374 windows), levels, routing, LVS and clock items
+find no miss. The figures below name their runs, which are listed with their
+commits in `runs/README.rst`.
 
 ![routed partition (run partition-13)](doc/images/partition_routed.png)
 
@@ -36,7 +42,7 @@ name their runs, which are listed with their commits in `runs/README.rst`.
 | partition outline | 30,400 um2 | 30,382 um2 | partition-13, sign-off |
 | partition utilization, placed | 52% within 1 | 52.93% | partition-13 (placement identical to partition-7's) |
 | partition clock network slew at TT | 60 ps | 59.6 ps | partition-13, `make clock-check` |
-| SLVT share | 28% | 8.3% | partition-13 |
+| partition SLVT share | 28% | 8.3% | partition-13 |
 | top setup at SS | 0 ps | -89.6 ps (46 endpoints) | top-27, sign-off |
 | top hold | 0 ps | -3.2 ps at FF (2 endpoints) | top-27, sign-off |
 | top signal slew at SS | 320 ps | 414 ps (137 pins over) | top-27, sign-off |
@@ -47,7 +53,10 @@ name their runs, which are listed with their commits in `runs/README.rst`.
 | top clock network slew at TT | 60 ps | 96.7 ps | top-27, `make clock-check` |
 | top IR drop | 1.6% | 2.48% on VSS, 1.99% on VDD_TRK, 0.86% on VDD | top-27, sign-off |
 | top outline | 437,400 um2 | 437,400 um2 | top-27 |
-| top logic cells, buffers and ties aside | 42,000 | 39,676 | top-27 synthesis, `signoff run --only size` |
+| top logic cells, buffers and ties aside | 42,000 | 39,592 (top-27: 39,676) | top-29 synthesis at commit 534c724, `signoff run --only size` |
+| top SLVT share | 28% | 6.6% | top-27, final layout (commit a1e3b15) |
+| off-on-off netlist simulation, no unknown at the top outputs | pass | not run on a final netlist of this RTL; passed on top-22e's final netlist with partition-13's (commit 0d003a9) and on top-29s' global-route netlist with the partition's synthesized one (commit 534c724) | `make power-sequence-netlist` |
+| top scan shift through every chain | pass | not run on a final netlist of this RTL; passed on top-29s' global-route database (commit 534c724) | `make scan-shift SCAN_LEVELS=top` |
 | descriptors per 1,000 cycles | 2,000 | 2,000 | bench, CI |
 | descriptor to verdict | 14 cycles | 13 cycles | bench, CI |
 | partition segments per 1,000 cycles | 500 | 500 | bench, CI |
@@ -56,20 +65,40 @@ name their runs, which are listed with their commits in `runs/README.rst`.
 
 Closed: specification, interface, design review, Murphi models, the bench
 (12 runs, with the phase for verdict order at the switch run with each
-verdict output held in turn; run `power` passes on seeds 1 to 180), mutants
-at both levels, line and branch coverage 100% at both levels after six
-written exclusions, lint, and the partition. Partition-13
+verdict output held in turn and a phase that holds SYNs across a loss of
+power-good, a new key and a power-up; run `power` passes on seeds 1 to 180
+at commit f2b2aa8; run `registers` puts a second AHB slave with wait states
+on the bus),
+mutants at both levels, line and branch coverage 100% at both levels after
+five written exclusions (`make coverage` at commit f44553f), lint, and the
+partition. Partition-13
 (`runs/partition_route.rst`) is the flow at this commit from synthesis. Its
 sign-off run ends SIGNOFF PASS with 28 checks (setup +4.4 ps, hold
 +7.8 ps), its clock check passes every item, and `make views-partition`
 writes its hand-off views. It was signed off again at commit 52051ce, after
 the top's drain assertion, which fired in its gatesim check when test mode
 ended, was made to skip the cycle after test mode, and again at commit
-bbb5d12, after the top's lane registers were split in two copies.
+bbb5d12, after the top's lane registers were split in two copies. The
+top's RTL and the bench have changed since, and its sign-off has not run
+again at this commit. Its flow was rebuilt from synthesis on a new machine
+and repeats partition-13's figures up to its routed database; the rest of
+that rebuild had not finished.
 
 Open is the top. Every miss stands in `signoff/pending` with its figure.
 
-- Top-27 (`runs/top_closure.rst`) leaves only the merge's head registers
+- Top-29 (`runs/top_regions.rst`) is the top on the RTL of commit 534c724,
+  whose hash stage and dispatch answer the pairs hashed with the last
+  session's key with BYPASS. Its flow adds every cell of no group that a
+  repair places inside a unit's region to that region before each
+  legalization, since the legalizer keeps such cells out of every region:
+  on a scratch placement (top-29s) 1,091 of them lay in the regions after
+  global placement and none after detailed placement, and detailed
+  placement went from -16.7 ps to +2.1 ps once they joined. Its M9 bands
+  over the partitions are 1.1 um apart in place of 3 um, which takes the
+  static-drop estimate from 2.48% to 2.25% on VSS and from 1.99% to 1.82%
+  on VDD_TRK; with M8 at no resistance VSS reads 0.80%, so the next grid
+  change is on M8. Top-29 has its synthesized netlist only.
+- Top-27 (`runs/top_closure.rst`), on the RTL before commit 534c724, leaves only the merge's head registers
   and its return queues' head registers ungated (39,676 logic cells, size
   check passes). It routed clean at -106.5 ps setup (TNS -4.2 ns) and
   -82.4 ps hold on the extraction. Its repair balanced the strip groups to
@@ -101,6 +130,12 @@ Open is the top. Every miss stands in `signoff/pending` with its figure.
   to 49.6 ps on global-route parasitics, but routed to sign-off as
   partition-12 (`runs/partition_clock_tree.rst`) it failed on setup, data
   slew and clock slew. The flow went back to partition-11's tree.
+- The off-on-off netlist simulation and the top's scan shift have not run
+  on a final netlist of this RTL. Both passed on top-29s' global-route
+  netlist, a scratch build with the partition's views from its placement.
+- Mutants: the sign-off's samples leave 3 of 30 and 4 of 20 control
+  mutants alive at the top and 4 of 30 at the partition, within the
+  check's thresholds.
 - Release 1.0 and a full `make signoff` from a clean checkout have not run.
   Built in series on this machine, the two levels and their sign-off take
   longer than one working session.
@@ -118,9 +153,9 @@ coverage, the queues' equivalence proof, the partition flow through
 placement with its constraint, macro, supply, floorplan and scan checks
 (each of the project's checks also run on a bad case that it must fail),
 and `signoff run --early` on both levels. It passed from an empty clone at
-commit a1e3b15 in 27 min 41 s on a 15-core machine, beside the top's
-repair. The commits after it change records, pictures, pending rows and
-this file only.
+commit f2b2aa8 in 40 min 47 s on a 15-core machine, beside the partition's
+repair. The commits after it change records, pending rows and this file
+only.
 
 Other targets:
 
