@@ -84,7 +84,8 @@ again at this commit. Its flow was rebuilt from synthesis on a new machine
 and repeats partition-13's figures up to its routed database; the rest of
 that rebuild had not finished.
 
-Open is the top. Every miss stands in `signoff/pending` with its figure.
+Open is the top, and the partition's sign-off at this commit. Every miss
+stands in `signoff/pending` with its figure.
 
 - Top-29 (`runs/top_regions.rst`) is the top on the RTL of commit 534c724,
   whose hash stage and dispatch answer the pairs hashed with the last
