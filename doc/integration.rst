@@ -19,8 +19,9 @@ kept with the project. The last top that went through its repair and a
 sign-off run is top-27, built on the views of partition-13 from the RTL
 before commit 534c724, which changed the hash stage and dispatch. Top-29 is
 the top on this RTL and has no final layout yet. The partition passes
-sign-off as partition-13, which the flow builds from synthesis and which
-repeats partition-11 up to its last repair.
+sign-off as partition-13, which the flow of commit 5d87a9e builds from
+synthesis. The flow at this commit builds partition-14, which departs from
+it at the repair and has no final layout yet.
 
 Pins
 ----

@@ -111,6 +111,8 @@ top-27       top         a1e3b15    final, extr.     -89.6     -683       -3.2  
 top-27       top         a1e3b15    final, sign-off  -89.6     -683       -3.2   0         0     58.7%, DRC deck apart
 top-28       top         479347e    clock tree       -197.6    -18,318    -86.5  none      none  58.5%, trial
 top-28       top         479347e    global route     -142.4    -8,998     -82.6  0         none  58.5%, trial
+partition-14 partition   a5ba5db    routed, extr.    -56.3     -2,919     +6.0   0         0     55.3%
+partition-14 partition   a5ba5db    repaired, extr.  -6.0      -13.3      +12.7  0         0     55.3%
 top-29s      top         534c724    detailed place   -16.7     -53.4      none   none      none  58%, trial, see below
 top-29s      top         649b7cb    detailed place   +2.1      0          none   none      none  58%, trial, see below
 ============ =========== ========== ================ ========= ========== ====== ========= ===== =====================
@@ -138,8 +140,9 @@ Records of the runs that decided something:
 - `top_placement.rst`: the first placements of the top.
 - `top_clock_tree.rst`: the top's clock trees (top-8 to top-10).
 - `partition_route.rst`: the partition's second route and its repairs
-  (partition-5 to partition-11, signed off), and partition-13, signed off,
-  which the flow of commit 5d87a9e builds from synthesis.
+  (partition-5 to partition-11, signed off), partition-13, signed off,
+  which the flow of commit 5d87a9e builds from synthesis, and partition-14,
+  the flow at commit a5ba5db rebuilt on a new machine.
 - `top_route.rst`: the top's detailed route, repair, flat timing, clock
   check and power-sequence run on its final netlist (top-10).
 - `top_rerun.rst`: the top rebuilt from a floorplan whose rows are cut at the

@@ -423,18 +423,26 @@ The top's RTL changed again with the lane register copies (commit
 27 min 34 s). It ended SIGNOFF PASS with the same 28 checks and figures,
 gatesim 24 of 24.
 
-Partition-13's flow rebuilt on a new machine
-~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+Partition-14: the flow rebuilt on a new machine
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The build folder did not carry over to a new machine, so partition-13's
-flow ran again from synthesis on 8 threads (partition unchanged since
-commit bbb5d12). Up to the routed database it repeats partition-13's
-figures: clock tree -4.1 ps and +7.6 ps, global route -1.0 ps and +9.4 ps,
-repaired global route +15.0 ps and +15.1 ps, 29,629 cells routed to 0
-markers. The detailed route ran beside other runs and twice stopped at the
-flow's one-hour limit, early in its second optimization iteration. The
-third start, with two hours (commit a5ba5db), took 1 h 36 min.
-The repair on the routed database started from -56.3 ps and +6.0 ps, as
-partition-13's did, and was still routing when this record was written.
-Not done on the rebuild: the repair, the last repair, the final stage, the
-views and the sign-off run.
+The build folder did not carry over to a new machine, so the partition's
+flow ran again from synthesis on 8 threads, at the partition RTL of
+partition-13. Up to the routed database it repeats partition-13's figures:
+clock tree -4.1 ps and +7.6 ps, global route -1.0 ps and +9.4 ps, repaired
+global route +15.0 ps and +15.1 ps, 29,629 cells routed to 0 markers, and
+-56.3 ps and +6.0 ps on the routed extraction. The detailed route ran
+beside other runs and twice stopped at the flow's one-hour limit, early in
+its second optimization iteration. The third start, with two hours (commit
+a5ba5db), took 1 h 36 min.
+
+The repair departs from partition-13's. Commit 567ed05, after partition-13,
+keeps a cell swapped to another threshold voltage in its place with its
+wires in the repair and the last repair, which partition-13's flow had
+placed again with a free site on either side. The repair routed to 0
+markers in 1 h 3 min and gave -6.0 ps and +12.7 ps on its extraction with
+29,701 cells (partition-13: -8.6 ps and +12.3 ps). The last repair's sizing
+gave +6.7 ps on its estimates (partition-13: +7.6 ps) and routed 26 nets
+again (40). The flow at this commit therefore builds partition-14, not
+partition-13. Not done: partition-14's last repair to its end, final stage,
+views, clock check and sign-off run.

@@ -10,12 +10,14 @@ descriptor with a bypass verdict while they are off.
 
 ![routed top level (run top-27, final layout, drawn by scripts/layout_picture.sh), eight partitions in one row between the north and south strips](doc/images/top_routed.png)
 
-The design is **not signed off**. The partition is signed off.
-Partition-13, which the flow at this commit builds from synthesis (flow of
-commit 5d87a9e), passed sign-off (SIGNOFF PASS, 28 checks) at commit
+The design is **not signed off**. Partition-13, built from synthesis by the
+flow of commit 5d87a9e, passed sign-off (SIGNOFF PASS, 28 checks) at commit
 bbb5d12. The partition's RTL is unchanged since, but its sign-off also
 reads the top's RTL and the bench, which changed at commit 534c724 and
-after, and it has not run again at this commit. The top does not pass.
+after, and it has not run again at this commit. The flow at this commit no
+longer builds partition-13: a change to the repair stages (commit 567ed05)
+gives partition-14, which departs from it at the repair (-6.0 ps against
+-8.6 ps) and has not reached its final layout or sign-off. The top does not pass.
 Commit 534c724 changed the top's RTL: the hash stage's pairs hashed with
 the key of the last session are now answered with BYPASS. Top-29
 (`runs/top_regions.rst`) is the top on this RTL, with the repairs' cells
@@ -70,22 +72,26 @@ power-good, a new key and a power-up; run `power` passes on seeds 1 to 180
 at commit f2b2aa8; run `registers` puts a second AHB slave with wait states
 on the bus),
 mutants at both levels, line and branch coverage 100% at both levels after
-five written exclusions (`make coverage` at commit f44553f), lint, and the
-partition. Partition-13
-(`runs/partition_route.rst`) is the flow at this commit from synthesis. Its
-sign-off run ends SIGNOFF PASS with 28 checks (setup +4.4 ps, hold
+five written exclusions (`make coverage` at commit f44553f), lint, and
+partition-13 (`runs/partition_route.rst`), built by the flow of commit
+5d87a9e. Its sign-off run ends SIGNOFF PASS with 28 checks (setup +4.4 ps, hold
 +7.8 ps), its clock check passes every item, and `make views-partition`
 writes its hand-off views. It was signed off again at commit 52051ce, after
 the top's drain assertion, which fired in its gatesim check when test mode
 ended, was made to skip the cycle after test mode, and again at commit
 bbb5d12, after the top's lane registers were split in two copies. The
 top's RTL and the bench have changed since, and its sign-off has not run
-again at this commit. Its flow was rebuilt from synthesis on a new machine
-and repeats partition-13's figures up to its routed database; the rest of
-that rebuild had not finished.
+again at this commit.
 
-Open is the top, and the partition's sign-off at this commit. Every miss
-stands in `signoff/pending` with its figure.
+Open is the top, and the partition at this commit. Every miss stands in
+`signoff/pending` with its figure.
+
+- Partition-14 is the flow at this commit rebuilt from synthesis on a new
+  machine. It repeats partition-13's figures up to its routed database and
+  departs at the repair, which now keeps a cell swapped to another
+  threshold voltage in its place (commit 567ed05): -6.0 ps and +12.7 ps on
+  the repaired extraction against partition-13's -8.6 ps and +12.3 ps. Its
+  last repair, final stage, views and sign-off had not run to their end.
 
 - Top-29 (`runs/top_regions.rst`) is the top on the RTL of commit 534c724,
   whose hash stage and dispatch answer the pairs hashed with the last
