@@ -44,7 +44,7 @@ commits in `runs/README.rst`.
 | partition outline | 30,400 um2 | 30,382 um2 | partition-13, sign-off |
 | partition utilization, placed | 52% within 1 | 52.93% | partition-13 (placement identical to partition-7's) |
 | partition clock network slew at TT | 60 ps | 59.6 ps | partition-13, `make clock-check` |
-| partition SLVT share | 28% | 8.3% | partition-13 |
+| partition SLVT share | 28% | 8.3% | partition-13, final layout (commit 5d87a9e) |
 | top setup at SS | 0 ps | -89.6 ps (46 endpoints) | top-27, sign-off |
 | top hold | 0 ps | -3.2 ps at FF (2 endpoints) | top-27, sign-off |
 | top signal slew at SS | 320 ps | 414 ps (137 pins over) | top-27, sign-off |
