@@ -85,6 +85,7 @@ add_pdn_connect -grid strips -layers {M7 M8}
 add_pdn_connect -grid strips -layers {M8 M9} -cut_pitch {0.114 0.114}
 
 # partition straps over the pin pairs
+set m9_bands {}
 set pin_pitch 5.4
 lassign [master_size conntrack_partition] partition_width partition_height
 set centre_offset [expr {$partition_width / 2 - $pin_pitch * floor($partition_width / 2 / $pin_pitch)}]
@@ -92,7 +93,9 @@ foreach partition $partitions {
   set name [$partition getName]
   set left [ord::dbu_to_microns [[$partition getBBox] xMin]]
   define_pdn_grid -name $name -macro -instances $name -voltage_domains Core -halo {0 0 0 0}
-  add_pdn_stripe -grid $name -layer M7 -width 0.544 -spacing 0.48 -pitch $pin_pitch -offset $centre_offset \
+  # M7 as dense as its spacing allows, since the sign-off draws each partition's current at one point
+  # and the drop near that point is spread over M7
+  add_pdn_stripe -grid $name -layer M7 -width 0.544 -spacing 0.096 -pitch 1.28 -offset $centre_offset \
     -nets {VDD_TRK VSS}
   add_pdn_stripe -grid $name -layer M8 -width $m8_width -spacing $m8_spacing \
     -pitch [expr {2 * ($m8_width + $m8_spacing)}] -offset 1.0 -nets {VSS VDD_TRK}
@@ -124,6 +127,10 @@ foreach partition $partitions {
     if {$last >= $first} {
       add_pdn_stripe -grid $name -layer M9 -width $m9_width -pitch $m9_pitch -spacing [expr {$m9_pitch - $m9_width}] \
         -number_of_straps [expr {$last - $first + 1}] -offset [expr {$x + $first * $m9_pitch}] -nets $net
+      set box [$partition getBBox]
+      lappend m9_bands [list $net [expr {$left + $x + $first * $m9_pitch - $m9_width / 2}] \
+        [expr {$left + $x + $last * $m9_pitch + $m9_width / 2}] [ord::dbu_to_microns [$box yMin]] \
+        [ord::dbu_to_microns [$box yMax]]]
     }
   }
   add_pdn_connect -grid $name -layers {M6 M7} -cut_pitch {0.078 0.078}
@@ -132,6 +139,25 @@ foreach partition $partitions {
 }
 
 pdngen
+
+# M9 rungs across each band, 2 um tall and 6 um apart over the net's own M8 straps. A bump feeds one
+# strap of its band, so without rungs the band carries no current sideways and the M8 below takes it
+# all from the bump's column to the partition's centre. The mesh keeps every M9 shape 2 um wide
+# (M9.W.5) and its holes 1.1 um wide (M9.S.8).
+set m9 [[ord::get_db_tech] findLayer M9]
+set rungs 0
+foreach band $m9_bands {
+  lassign $band net_name west east bottom top
+  set wire [lindex [[[ord::get_db_block] findNet $net_name] getSWires] 0]
+  set y [expr {$bottom + ($net_name eq "VSS" ? 1.0 : 4.0)}]
+  while {$y + $m9_width <= $top} {
+    odb::dbSBox_create $wire $m9 [ord::microns_to_dbu $west] [ord::microns_to_dbu $y] \
+      [ord::microns_to_dbu $east] [ord::microns_to_dbu [expr {$y + $m9_width}]] STRIPE
+    incr rungs
+    set y [expr {$y + 6.0}]
+  }
+}
+puts "power: $rungs M9 rungs over the partitions"
 
 # M8 blockages lifted
 foreach blockage $channel_blockages {
