@@ -432,33 +432,34 @@ strips      M5    0.12 um   5.4 um    VDD and VSS, vertical
 strips      M6    0.288 um  5.4 um    VDD and VSS, horizontal
 strips      M7    0.544 um  10.8 um   VDD and VSS, vertical
 strips      M8    2 um      6 um      VDD and VSS in turn, 1 um apart
-strips      M9    16 um     50 um     under the strip rows' pads, VDD and VSS in turn
+strips      M9    2 um      5 um      three straps under each strip pad, VDD and VSS pads
+                                      in turn
 channels    M7    0.544 um  2 um      up to three VDD straps more in each channel
-partitions  M7    0.544 um  5.4 um    VDD_TRK and VSS beside each pin pair of the
-                                      partition, VDD_TRK over the pins' centre
+partitions  M7    0.544 um  1.28 um   VDD_TRK and VSS in turn, 0.096 um apart
 partitions  M8    2 um      6 um      VSS and VDD_TRK in turn, 1 um apart, bridged
                                       across the channels
-partitions  M9    16 um     50 um     under each bump column, of the column's net
-partitions  M9    up to     3 um      beside each pad strap, of its net, out to the
-                  20 um     apart     middle between columns, or to the partition's
-                                      centre between its two middle columns
+partitions  M9    2 um      3.1 um    bands of the nearer bump column's net, from the
+                                      column to the middle between columns, or to the
+                                      partition's centre, 3 um between bands
+partitions  M9    2 um      6 um      rungs across each band, east to west, over the
+                                      band net's M8 straps
 =========== ===== ========= ========= ===================================================
 
-M8 may be at most 2 um wide, and wide M8 wires need 1 um between them.
-Straps of 2 um at a 3 um step therefore give each net a third of the layer,
-or 0.401 x 3 = 1.2 ohm a square across the grid. Current crosses the partitions
-sideways on M8 and within the width of each M9 strap, since M7 and M9 run
-north to south. M9 is therefore drawn as wide as the pads under the pads, so
-that each pad covers its strap and is its source. Nearly all the rest of a
-partition is M9 of the nearer column's net, in straps 3 um apart that M8
-joins to the pad strap. Between the two middle columns the nets meet at the
-partition's centre, so that both have M9 within 1.5 um of it. The grid tool
-drops, without a message, a strap that stands 1 or 2 um from a pad strap. It
-also fits each strap's offset plus its width into the partition, so straps
-over a partition's east edge narrow (the pad strap to 12.7 um over
-partition 0 and to 14.8 um over partition 1). Vias between M6 and M7 are
-arrays at a 0.078 um cut pitch, and between M8 and M9 at 0.114 um, as the
-kit's rules require.
+M8 and M9 may be at most 2 um wide (M8.W.5, M9.W.5), and wide wires on them
+need 1 um between them. Straps of 2 um at a 3 um step therefore give each net
+a third of M8, or 0.401 x 3 = 1.2 ohm a square across the grid. A pad covers
+several M9 straps, but the sign-off feeds each bump through one 2 um square on
+the strap under its centre. The rungs join a band's straps into a mesh, so
+that M9 carries current sideways from that strap as well as M8 does. The mesh
+keeps every shape 2 um wide and its holes 1.1 um by 4 um, within M9.W.5 and
+the 1 um spacing. Between the two middle columns the nets meet at the
+partition's centre, so that both have M9 within 1.5 um of it. M7 over the
+partitions is as dense as its 0.072 um spacing for wide wires allows, since the
+partition's current enters the grid at its centre column and spreads from
+there on M7. Vias between M6 and M7 are arrays at a 0.078 um cut pitch, and
+between M8 and M9 at 0.114 um, as the kit's rules require. The grid tool drew
+bands of one strap to a stripe with every other strap missing at gaps under
+3 um, so each band is a single stripe of several straps.
 
 The strips' grid keeps its M8 out of the channels between the partitions.
 There the partitions' M8 straps are bridged from one partition to the next,
@@ -532,44 +533,36 @@ from both strips.
 
 Sign-off draws each partition's whole current at the centre of each of its
 pins, all on the partition's centre column, and so asks more of the grid.
-Both nets' M9 reach to within 1.5 um of that column. The 79 mA then crosses
-M9 to the nearest pad strap, 10 to 24 um away, over the partition's 160 um
-height, through about 0.5 x 24 / 160 ohm, which gives 6 mV.
+Both nets' M9 reach to within 1.5 um of that column. The 79 mA then spreads
+along the column on M7 and crosses sideways to the bump columns of its net,
+the nearest 18 to 32 um away, on M8 and on the M9 rungs. The estimates below
+measure it.
 
 Estimated drop
 ~~~~~~~~~~~~~~
 
-The drop was estimated on the floorplan and placed databases of this grid,
-before any routing, with the solver and resistances that sign-off uses
-(``scripts/top_ir_estimate.py``). Each partition is drawn either where its
-own analysis draws its current or as sign-off draws it, and the strips' cells
-share 29.2 mW by their area. These are estimates, not sign-off figures,
-since a placed database cannot be signed off and the cells' share by area
-has none of the hot spots of the workload.
+The drop was estimated on the floorplan of top-29s (top-29's netlist, with the
+partition's views from its placement), before any routing, with the solver and
+resistances that sign-off uses (``scripts/top_ir_estimate.py --lumped``). Each
+partition draws its 55.3 mW as sign-off draws it. These are estimates, not
+sign-off figures.
 
-========= ============= ============== ============== ============== ==============
-Net       Top-11,       Old grid,      Old grid,      This grid,     This grid,
-          sign-off      as sign-off    as the         as sign-off    as the
-                        draws          partition                     partition
-                                       draws
-========= ============= ============== ============== ============== ==============
-VDD_TRK   6.44%         6.45%          6.34%          0.74%          1.13%
-VSS       2.17%         2.17%          not run        1.10%          0.83%
-VDD       1.75%         1.26%          1.26%          0.62%          0.62%
-========= ============= ============== ============== ============== ==============
+============================================ ========= =========
+Grid over the partitions                     VDD_TRK   VSS
+============================================ ========= =========
+M7 at 5.4 um, bands without rungs            1.82%     2.25%
+M7 at 1.28 um, bands without rungs           not run   1.61%
+M7 at 5.4 um, rungs 6 um apart               not run   1.64%
+M7 at 1.28 um, rungs 6 um apart (this grid)  1.17%     1.18%
+============================================ ========= =========
 
-The old grid's figures are on top-11's configuration, with VSS fed over all
-its M9 straps, on the floorplan (VDD_TRK) and on the clock tree database of
-the build before this grid (VSS and VDD). This grid's figures are on its
-placed database, with VSS fed at its 80 bumps. On the floorplan VDD_TRK
-reads the same. The run record *Top: power grid to the static-drop budget*
+On the first grid VSS read 0.80% with M8 at no resistance, so most of the
+drop came from the sideways crossing on M8. The rungs share that crossing
+with M9, and the dense M7 spreads the current along the centre column before
+it crosses. On this grid the worst points are the centres of partition 4
+(VDD_TRK) and partition 1 (VSS). The strips' grid is unchanged, so VDD was not
+estimated again. The run record *Top: power grid to the static-drop budget*
 has the runs.
-
-All three nets are within 1.6% both ways. The worst VDD_TRK point, with the
-current where the partition draws it, is the west edge of partition 0, as
-expected above. With the current drawn as sign-off draws it, the worst point
-is the centre of partition 4. VDD's worst point lies in the channel at the
-centre of the row.
 
 Measured drop
 ~~~~~~~~~~~~~

@@ -105,6 +105,36 @@ the M8 straps, 2 um of each net in every 6 um. That crossing, not the M9
 bands, carries most of the drop, so denser bands alone do not meet the
 1.6% share.
 
+Dense M7 and M9 rungs
+---------------------
+
+Two changes to the grid over the partitions followed from that finding
+(commit 9265b70). M9 rungs, 2 um tall and 6 um apart, now cross each band
+from its east strap to its west one, so that the band carries current
+sideways from the strap under the bump. M7 over the partitions went from a
+pair of straps every 5.4 um to one every 1.28 um (0.544 um wide, 0.096 um
+apart), so that the current spreads along the centre column before it
+crosses. Scratch floorplans of top-29s at this commit, with the same views and
+the same estimate, give:
+
+==================================== ========= =========
+Floorplan                            VDD_TRK   VSS
+==================================== ========= =========
+bands 1.1 um apart (as above)        1.82%     2.25%
+M7 at 1.28 um                        not run   1.61%
+rungs 6 um apart                     not run   1.64%
+both (commit 9265b70)                1.17%     1.18%
+==================================== ========= =========
+
+Each change alone leaves VSS at about the share. Together they meet it with
+0.4 points to spare on both nets. The worst points are partition 4's centre
+on VDD_TRK (8.21 mV) and partition 1's on VSS (8.26 mV). The rungs keep every
+M9 shape 2 um wide (the kit's M9.W.5 rule, shrunk by 1 um twice, leaves
+nothing of a test cross of two 2 um straps or of a band with rungs 4 um
+apart), and the holes are 1.1 um wide against 1 um of spacing. Not checked:
+the DRC deck and the router on a layout with this grid, and the dense M7's
+effect on the top's routing over the partitions, which top-29 will show.
+
 Checks on the scratch build
 ---------------------------
 

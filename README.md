@@ -21,7 +21,7 @@ gives partition-14, which departs from it at the repair (-6.0 ps against
 Commit 534c724 changed the top's RTL: the hash stage's pairs hashed with
 the key of the last session are now answered with BYPASS. Top-29
 (`runs/top_regions.rst`) is the top on this RTL, with the repairs' cells
-kept in their units' regions and denser M9 bands. It has its synthesized
+kept in their units' regions and a denser grid over the partitions. It has its synthesized
 netlist only: its floorplan needs the partition's final views, and the
 partition was being rebuilt from synthesis on a new machine. Top-27
 (`runs/top_closure.rst`), on the RTL before commit 534c724, is the last top
@@ -100,11 +100,11 @@ Open is the top, and the partition at this commit. Every miss stands in
   legalization, since the legalizer keeps such cells out of every region:
   on a scratch placement (top-29s) 1,091 of them lay in the regions after
   global placement and none after detailed placement, and detailed
-  placement went from -16.7 ps to +2.1 ps once they joined. Its M9 bands
-  over the partitions are 1.1 um apart in place of 3 um, which takes the
-  static-drop estimate from 2.48% to 2.25% on VSS and from 1.99% to 1.82%
-  on VDD_TRK; with M8 at no resistance VSS reads 0.80%, so the next grid
-  change is on M8. Top-29 has its synthesized netlist only.
+  placement went from -16.7 ps to +2.1 ps once they joined. Its grid over
+  the partitions has M9 bands 1.1 um apart with rungs across them every
+  6 um, and M7 every 1.28 um (commit 9265b70). On a scratch floorplan the
+  static-drop estimate gives 1.18% on VSS and 1.17% on VDD_TRK, against
+  2.25% and 1.82% with neither the rungs nor the dense M7. Top-29 has its synthesized netlist only.
 - Top-27 (`runs/top_closure.rst`), on the RTL before commit 534c724, leaves only the merge's head registers
   and its return queues' head registers ungated (39,676 logic cells, size
   check passes). It routed clean at -106.5 ps setup (TNS -4.2 ns) and
