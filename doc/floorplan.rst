@@ -392,8 +392,9 @@ Bumps
 
 The bumps lie on a 50 um grid, in 32 columns (x = 35 + 50j um, 35 to
 1,585 um) and five rows (y = 35, 85, 135, 185 and 235 um), symmetric about
-the centre of the strip. Each pad is 16 um wide and lands on an M9 strap of
-its own net, as wide as the pad (section Grid).
+the centre of the strip. Each pad is 16 um wide and lands on M9 of its own net,
+three 2 um straps in the strips and a band of 2 um straps joined by rungs
+over the partitions (section Grid).
 
 ======= =============== ======== ==========================================
 Row     Over            Bumps    Nets
@@ -511,8 +512,8 @@ Expected drop
 
 A partition's own analysis draws its current through the vias under its M6
 pins, mostly along its macro row. Spread over the outline, 79 mA is
-2.6 uA/um2. It reaches the top's grid through the M7 strap beside each pin
-pair, at most 2.7 um away, and crosses the partition sideways on M8 to the
+2.6 uA/um2. It reaches the top's grid through the M7 straps, one of each
+net every 1.28 um, and crosses the partition sideways on M8 to the
 nearest M9 of its net, then on M9 to the pad.
 
 On M8 at 1.2 ohm a square, a band of width L that drains to one side drops
