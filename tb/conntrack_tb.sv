@@ -2059,6 +2059,191 @@ module conntrack_tb;
     return -1;
   endfunction
 
+  // Misses write nothing, so they never hold the sweep off a way port, and an entry whose set is read in
+  // every read cycle is skipped after 16 failed attempts. Each slot floods two partitions from the set where
+  // the sweep stands, with misses at their full rate or with one connection, and then probes, at an age
+  // limit of 1, an idle entry four sets ahead (deleted by now) and one eight sets ahead (not yet visited).
+  // A miss's candidate way is the first invalid one, so the misses of a slot go to a set with that many
+  // ways filled, and the slots cover every way of every partition.
+  task automatic phase_sweep_floods();
+    localparam int CALIBRATION_SET = 1;
+    localparam int MARK_DELAY = 30;
+    localparam int MISS_SLOTS = 32;
+    localparam int MISS_SLOT_SETS = 7;
+    localparam int FIRST_SET = 8;
+    localparam int TARGET_SET = 240;
+    localparam int HIT_SLOTS = 4;
+    localparam int HIT_SLOT_SETS = 10;
+    int target_partition [$];
+    int target_set [$];
+    int idle_partition [$];
+    int idle_set [$];
+    tcp_flow targets [$];
+    tcp_flow idle [$];
+    segment_t held_syn [$];
+    bit [15:0] probe_tags [$];
+    bit [15:0] calibration_tags [$];
+    bit [3:0] probe_codes [$];
+    string probe_labels [$];
+    int avoid [$];
+    longint mark;
+    longint base;
+    longint written;
+
+    verdict_ready_mode = READY_HIGH;
+    evict_ready_mode = READY_HIGH;
+    write_register(REG_SWEEP_INTERVAL, 32'd0);
+    write_register(REG_AGE_LIMIT, 32'd1);
+    write_register(REG_ALARM_THRESHOLD, 32'd2);
+    model.threshold = 2;
+    power_down();
+    power_up();
+    model.ages_exact = 0;
+    model.counters_exact = 0;
+
+    // sets with 0 to 7 ways filled, and a missing connection for each
+    for (int partition = 0; partition < 8; partition++)
+      for (int way = 0; way < 8; way++) begin
+        target_partition.push_back(partition);
+        target_set.push_back(TARGET_SET + way);
+      end
+    gather_members(64, 8, target_partition, target_set, targets);
+    for (int group = 0; group < 64; group++)
+      for (int member = 0; member < group % 8; member++)
+        push_single(targets[group * 8 + member].syn());
+
+    // idle entries of the miss slots, four and eight sets ahead
+    for (int slot = 0; slot < MISS_SLOTS; slot++)
+      for (int side = 0; side < 4; side++) begin
+        idle_partition.push_back(2 * (slot % 4) + side % 2);
+        idle_set.push_back(FIRST_SET + MISS_SLOT_SETS * slot + (side < 2 ? 4 : 8));
+      end
+    gather_members(4 * MISS_SLOTS, 1, idle_partition, idle_set, idle);
+    foreach (idle[index])
+      push_single(idle[index].syn());
+    drain();
+    for (int group = 0; group < 64; group++)
+      for (int member = 0; member < group % 8; member++)
+        if (model.way_of(targets[group * 8 + member].data(0, 0)) != member)
+          board.error($sformatf("bench: member %0d of set %0d in partition %0d is not in way %0d", member,
+                                TARGET_SET + group % 8, group / 8, member));
+
+    // the sweep leaves set 0 way 0, and the mark after set 1 places its visits
+    write_register(REG_SWEEP_INTERVAL, 32'd4);
+    written = cycle;
+    for (int set = 0; set < 4; set++)
+      avoid.push_back(set);
+    probe_mark(0, CALIBRATION_SET, written + 20 + 32 * CALIBRATION_SET + MARK_DELAY, 40, avoid, calibration_tags);
+    wait_cycles(40);
+    mark = mark_of(calibration_tags);
+    if (mark < 0) begin
+      board.error("sweep floods: the sweep's mark after set 1 was not found");
+      return;
+    end
+    base = mark - MARK_DELAY - 32 * CALIBRATION_SET;
+    write_register(REG_ALARM_THRESHOLD, 32'd0);
+    model.threshold = 0;
+
+    // misses on one way index, two partitions at a time
+    for (int slot = 0; slot < MISS_SLOTS; slot++) begin
+      segment_t misses [2];
+      segment_t probes [4];
+      longint start;
+      int way;
+      way = slot / 4;
+      start = base + 32 * (FIRST_SET + MISS_SLOT_SETS * slot);
+      if (cycle > start - 16)
+        board.error($sformatf("sweep floods: miss slot %0d set up too late", slot));
+      while (cycle < start - 16)
+        @(posedge clk_core);
+      for (int side = 0; side < 2; side++)
+        misses[side] = targets[((2 * (slot % 4) + side) * 8 + way) * 8 + 7].make(1, ACK, $urandom(), $urandom(), 0);
+      flood_until(misses, start + 155);
+      for (int side = 0; side < 4; side++) begin
+        tcp_flow flow;
+        flow = idle[4 * slot + side];
+        if (side < 2)
+          model.expire(flow.data(1, 0));
+        probes[side] = flow.data(1, 0);
+      end
+      push_pair(probes[0], 1, probes[1], 1);
+      for (int side = 0; side < 2; side++) begin
+        probe_tags.push_back(last_tag[side]);
+        probe_codes.push_back(V_MISS_INSIDE);
+        probe_labels.push_back($sformatf("entry of set %0d in partition %0d not deleted under misses on way %0d",
+                                         idle_set[4 * slot + side], idle_partition[4 * slot + side], way));
+      end
+      push_pair(probes[2], 1, probes[3], 1);
+      for (int side = 0; side < 2; side++) begin
+        probe_tags.push_back(last_tag[side]);
+        probe_codes.push_back(V_BAD_STATE);
+        probe_labels.push_back($sformatf("entry of set %0d in partition %0d deleted before the sweep reached it",
+                                         idle_set[4 * slot + 2 + side], idle_partition[4 * slot + 2 + side]));
+      end
+      flood_until(misses, start + 208);
+    end
+
+    // one connection flooded in each partition, in the next pass
+    idle_partition.delete();
+    idle_set.delete();
+    for (int slot = 0; slot < HIT_SLOTS; slot++)
+      for (int side = 0; side < 4; side++) begin
+        idle_partition.push_back(2 * slot + side % 2);
+        idle_set.push_back(FIRST_SET + HIT_SLOT_SETS * slot + (side < 2 ? 1 : 4));
+      end
+    gather_members(4 * HIT_SLOTS, 1, idle_partition, idle_set, idle);
+    foreach (idle[index])
+      held_syn.push_back(idle[index].syn());
+    foreach (held_syn[index])
+      push_single(held_syn[index]);
+    for (int slot = 0; slot < HIT_SLOTS; slot++) begin
+      segment_t floods [2];
+      segment_t probes [2];
+      longint start;
+      start = base + PASS_PER_INTERVAL * 4 + 32 * (FIRST_SET + HIT_SLOT_SETS * slot + 1);
+      if (cycle > start - 40)
+        board.error($sformatf("sweep floods: connection slot %0d set up too late", slot));
+      while (cycle < start - 40)
+        @(posedge clk_core);
+      floods[0] = held_syn[4 * slot];
+      floods[1] = held_syn[4 * slot + 1];
+      flood_until(floods, start + 200);
+      for (int side = 0; side < 2; side++) begin
+        model.expire(held_syn[4 * slot + 2 + side]);
+        probes[side] = idle[4 * slot + 2 + side].data(1, 0);
+      end
+      push_pair(probes[0], 1, probes[1], 1);
+      for (int side = 0; side < 2; side++) begin
+        probe_tags.push_back(last_tag[side]);
+        probe_codes.push_back(V_MISS_INSIDE);
+        probe_labels.push_back($sformatf("entry of set %0d in partition %0d not deleted behind a flooded connection",
+                                         idle_set[4 * slot + 2 + side], idle_partition[4 * slot + 2 + side]));
+      end
+      flood_until(floods, start + 250);
+    end
+    drain();
+
+    foreach (probe_tags[index]) begin
+      observed_t seen;
+      seen = board.observed[probe_tags[index]];
+      if (!seen.resolved || seen.code != probe_codes[index])
+        board.error($sformatf("sweep floods: %s (tag %04h got %s, expected %s)", probe_labels[index],
+                              probe_tags[index], seen.resolved ? code_name(seen.code) : "no verdict",
+                              code_name(probe_codes[index])));
+    end
+    write_register(REG_SWEEP_INTERVAL, 32'd0);
+    verdict_ready_mode = READY_RANDOM;
+  endtask
+
+  // one pair a cycle while the input takes it
+  task automatic flood_until(segment_t segments [2], longint end_cycle);
+    while (cycle < end_cycle) begin
+      if (pair_queue.size() < 4)
+        push_pair(segments[0], 1, segments[1], 1);
+      @(posedge clk_core);
+    end
+  endtask
+
   // aging
   task automatic test_aging();
     tcp_flow active [$];
@@ -2180,6 +2365,7 @@ module conntrack_tb;
       board.error($sformatf("aging: the flooded partition raised %0d alarms in three passes", alarms_seen));
     if (!probe_late_done)
       board.error("bench: late probe not sent");
+    run_phase("sweep floods");
     check_count_registers("aging");
   endtask
 
@@ -3952,6 +4138,14 @@ module conntrack_tb;
     @(phase_start);
     if (phase_name == "sweep visits") begin
       phase_sweep_visits();
+      -> phase_done;
+    end
+  end
+
+  initial forever begin
+    @(phase_start);
+    if (phase_name == "sweep floods") begin
+      phase_sweep_floods();
       -> phase_done;
     end
   end
