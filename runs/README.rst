@@ -113,6 +113,8 @@ top-28       top         479347e    clock tree       -197.6    -18,318    -86.5 
 top-28       top         479347e    global route     -142.4    -8,998     -82.6  0         none  58.5%, trial
 partition-14 partition   a5ba5db    routed, extr.    -56.3     -2,919     +6.0   0         0     55.3%
 partition-14 partition   a5ba5db    repaired, extr.  -6.0      -13.3      +12.7  0         0     55.3%
+partition-14 partition   a5ba5db    last repair, ex. +6.4      0          +12.8  0         0     55.3%
+partition-14 partition   ab65de3    last repair, s-o +6.4      0          +7.1   0         0     55.3%
 top-29s      top         534c724    detailed place   -16.7     -53.4      none   none      none  58%, trial, see below
 top-29s      top         649b7cb    detailed place   +2.1      0          none   none      none  58%, trial, see below
 ============ =========== ========== ================ ========= ========== ====== ========= ===== =====================
@@ -139,6 +141,8 @@ Records of the runs that decided something:
 - `workload_depths.rst`: the queue depths that hold two descriptors a cycle.
 - `top_placement.rst`: the first placements of the top.
 - `top_clock_tree.rst`: the top's clock trees (top-8 to top-10).
+- `mutants.rst`: the mutants that survive the bench, the sweep-flood phase
+  that catches three of them, and why the others cannot be seen.
 - `partition_route.rst`: the partition's second route and its repairs
   (partition-5 to partition-11, signed off), partition-13, signed off,
   which the flow of commit 5d87a9e builds from synthesis, and partition-14,

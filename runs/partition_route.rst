@@ -444,5 +444,28 @@ markers in 1 h 3 min and gave -6.0 ps and +12.7 ps on its extraction with
 29,701 cells (partition-13: -8.6 ps and +12.3 ps). The last repair's sizing
 gave +6.7 ps on its estimates (partition-13: +7.6 ps) and routed 26 nets
 again (40). The flow at this commit therefore builds partition-14, not
-partition-13. Not done: partition-14's last repair to its end, final stage,
-views, clock check and sign-off run.
+partition-13.
+
+The last repair routed its 26 nets to 0 markers (the trim stage took 50 min
+beside the top's scratch floorplans), and the final stage reads +6.4 ps setup at SS and
++12.8 ps hold at FF on the extraction, with 29,701 cells, 55.3% utilization
+and 8.3% SLVT. The sign-off run (``-j 4 --record``, at commit ab65de3, after
+the bench's sweep-flood phase) gives:
+
+============ ================ ================
+Figure       Partition-13     Partition-14
+============ ================ ================
+setup at SS  +4.4 ps          +6.4 ps
+hold at FF   +7.8 ps          +7.1 ps
+IR drop      0.49%            0.49%
+power        55.34 mW         55.34 mW
+wire length  344,635 um       344,598 um
+verdict      SIGNOFF PASS, 28 SIGNOFF PASS, 28
+============ ================ ================
+
+``make clock-check CLOCK_LEVELS=partition`` passes every item (skew 156.0 ps
+at SS in func, clock network slew 59.9 ps at TT against 60 ps) and ``make
+scan-shift SCAN_LEVELS=partition`` passes. ``make views-partition`` wrote the
+hand-off views. A first sign-off run at commit 9e31a70 also ended SIGNOFF
+PASS, but the bench file changed under it while its mutants ran, so its
+record was not kept.

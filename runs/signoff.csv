@@ -7,13 +7,13 @@ conntrack_partition,core_area_um2,28889.4
 conntrack_partition,die_area_um2,30382.4
 conntrack_partition,excepted_endpoints,0
 conntrack_partition,exceptions,4
-conntrack_partition,hold_slack_ns,0.007809
+conntrack_partition,hold_slack_ns,0.00712
 conntrack_partition,period_ns,1.176
-conntrack_partition,power_mw,55.3423
-conntrack_partition,setup_slack_ns,0.004417
+conntrack_partition,power_mw,55.3436
+conntrack_partition,setup_slack_ns,0.006419
 conntrack_partition,synth_cells,23411
 conntrack_partition,timed_endpoints,21444
-conntrack_partition,wire_length_um,344635
+conntrack_partition,wire_length_um,344598
 conntrack_top,bench_descriptors_per_kcycle,2000
 conntrack_top,bench_latency_max_cycles,13
 conntrack_top,bench_partition_segments_per_kcycle,500

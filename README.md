@@ -10,14 +10,9 @@ descriptor with a bypass verdict while they are off.
 
 ![routed top level (run top-27, final layout, drawn by scripts/layout_picture.sh), eight partitions in one row between the north and south strips](doc/images/top_routed.png)
 
-The design is **not signed off**. Partition-13, built from synthesis by the
-flow of commit 5d87a9e, passed sign-off (SIGNOFF PASS, 28 checks) at commit
-bbb5d12. The partition's RTL is unchanged since, but its sign-off also
-reads the top's RTL and the bench, which changed at commit 534c724 and
-after, and it has not run again at this commit. The flow at this commit no
-longer builds partition-13: a change to the repair stages (commit 567ed05)
-gives partition-14, which departs from it at the repair (-6.0 ps against
--8.6 ps) and has not reached its final layout or sign-off. The top does not pass.
+The design is **not signed off**. Partition-14, built from synthesis by the
+flow of commit a5ba5db, passed sign-off (SIGNOFF PASS, 28 checks) at commit
+ab65de3, with the top's RTL and bench of that commit. The top does not pass.
 Commit 534c724 changed the top's RTL: the hash stage's pairs hashed with
 the key of the last session are now answered with BYPASS. Top-29
 (`runs/top_regions.rst`) is the top on this RTL, with the repairs' cells
@@ -32,19 +27,19 @@ its DRC deck (875 of 4,374 windows), levels, routing, LVS and clock items
 find no miss. The figures below name their runs, which are listed with their
 commits in `runs/README.rst`.
 
-![routed partition (run partition-13)](doc/images/partition_routed.png)
+![routed partition (run partition-14, final layout, drawn by scripts/layout_picture.sh)](doc/images/partition_routed.png)
 
 ## Targets
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| partition setup at SS, 1.176 ns | 0 ps | +4.4 ps | partition-13, sign-off |
-| partition hold at FF | 0 ps | +7.8 ps | partition-13, sign-off |
-| partition IR drop | 0.8% | 0.49% | partition-13, sign-off |
-| partition outline | 30,400 um2 | 30,382 um2 | partition-13, sign-off |
-| partition utilization, placed | 52% within 1 | 52.93% | partition-13 (placement identical to partition-7's) |
-| partition clock network slew at TT | 60 ps | 59.6 ps | partition-13, `make clock-check` |
-| partition SLVT share | 28% | 8.3% | partition-13, final layout (commit 5d87a9e) |
+| partition setup at SS, 1.176 ns | 0 ps | +6.4 ps | partition-14, sign-off |
+| partition hold at FF | 0 ps | +7.1 ps | partition-14, sign-off |
+| partition IR drop | 0.8% | 0.49% | partition-14, sign-off |
+| partition outline | 30,400 um2 | 30,382 um2 | partition-14, sign-off |
+| partition utilization, placed | 52% within 1 | 52.93% | partition-14 (placement identical to partition-13's and partition-7's) |
+| partition clock network slew at TT | 60 ps | 59.9 ps | partition-14, `make clock-check` |
+| partition SLVT share | 28% | 8.3% | partition-14, final layout (commit a5ba5db) |
 | top setup at SS | 0 ps | -89.6 ps (46 endpoints) | top-27, sign-off |
 | top hold | 0 ps | -3.2 ps at FF (2 endpoints) | top-27, sign-off |
 | top signal slew at SS | 320 ps | 414 ps (137 pins over) | top-27, sign-off |
@@ -73,25 +68,14 @@ at commit f2b2aa8; run `registers` puts a second AHB slave with wait states
 on the bus),
 mutants at both levels, line and branch coverage 100% at both levels after
 five written exclusions (`make coverage` at commit f44553f), lint, and
-partition-13 (`runs/partition_route.rst`), built by the flow of commit
-5d87a9e. Its sign-off run ends SIGNOFF PASS with 28 checks (setup +4.4 ps, hold
-+7.8 ps), its clock check passes every item, and `make views-partition`
-writes its hand-off views. It was signed off again at commit 52051ce, after
-the top's drain assertion, which fired in its gatesim check when test mode
-ended, was made to skip the cycle after test mode, and again at commit
-bbb5d12, after the top's lane registers were split in two copies. The
-top's RTL and the bench have changed since, and its sign-off has not run
-again at this commit.
+partition-14 (`runs/partition_route.rst`), built by the flow of commit
+a5ba5db. Its sign-off run at commit ab65de3 ends SIGNOFF PASS with 28
+checks (setup +6.4 ps, hold +7.1 ps), its clock check passes every item,
+its scan shift passes, and `make views-partition` writes its hand-off
+views.
 
-Open is the top, and the partition at this commit. Every miss stands in
+Open is the top. Every miss stands in
 `signoff/pending` with its figure.
-
-- Partition-14 is the flow at this commit rebuilt from synthesis on a new
-  machine. It repeats partition-13's figures up to its routed database and
-  departs at the repair, which now keeps a cell swapped to another
-  threshold voltage in its place (commit 567ed05): -6.0 ps and +12.7 ps on
-  the repaired extraction against partition-13's -8.6 ps and +12.3 ps. Its
-  last repair, final stage, views and sign-off had not run to their end.
 
 - Top-29 (`runs/top_regions.rst`) is the top on the RTL of commit 534c724,
   whose hash stage and dispatch answer the pairs hashed with the last
@@ -140,9 +124,12 @@ Open is the top, and the partition at this commit. Every miss stands in
 - The off-on-off netlist simulation and the top's scan shift have not run
   on a final netlist of this RTL. Both passed on top-29s' global-route
   netlist, a scratch build with the partition's views from its placement.
-- Mutants: the sign-off's samples leave 3 of 30 and 4 of 20 control
+- Mutants: the sign-off's samples leave 2 of 30 and 2 of 20 control
   mutants alive at the top and 4 of 30 at the partition, within the
-  check's thresholds.
+  check's thresholds (`runs/mutants.rst`). The aging run's sweep-flood
+  phase (commit ab65de3) catches three that had survived. Of the eight
+  left, six cannot change any behaviour that the specification defines,
+  and two need more counted events than a bench run can give.
 - Release 1.0 and a full `make signoff` from a clean checkout have not run.
   Built in series on this machine, the two levels and their sign-off take
   longer than one working session.
