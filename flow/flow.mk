@@ -179,9 +179,10 @@ $(eval $(call block_rules,conntrack_top,$(TOP_OUT),top,0.17,$(PARTITION_ABSTRACT
 $(TOP_OUT)/2_floorplan.odb: $(PARTITION_VIEWS)
 
 # the top's detailed routing runs alone on 14 threads, since on 8 it ran past the time-out (top-10
-# route, top-19 last repair)
+# route, top-19 last repair). FLOW_THREADS on the command line does not reach it (top-29's first
+# route ran on 4 threads); TOP_ROUTE_THREADS does
 TOP_ROUTE_THREADS ?= 14
-$(TOP_OUT)/5_route.odb $(TOP_OUT)/6_eco.odb $(TOP_OUT)/6_trim.odb: private FLOW_THREADS := $(TOP_ROUTE_THREADS)
+$(TOP_OUT)/5_route.odb $(TOP_OUT)/6_eco.odb $(TOP_OUT)/6_trim.odb: private override FLOW_THREADS := $(TOP_ROUTE_THREADS)
 $(TOP_OUT)/5_route.odb $(TOP_OUT)/6_eco.odb $(TOP_OUT)/6_trim.odb: private FLOW_TIMEOUT := 10800
 
 # the partition's repair on the routed database can run past the hour (partition-5), and so can
