@@ -117,6 +117,9 @@ partition-14 partition   a5ba5db    last repair, ex. +6.4      0          +12.8 
 partition-14 partition   ab65de3    last repair, s-o +6.4      0          +7.1   0         0     55.3%
 top-29s      top         534c724    detailed place   -16.7     -53.4      none   none      none  58%, trial, see below
 top-29s      top         649b7cb    detailed place   +2.1      0          none   none      none  58%, trial, see below
+top-29       top         9265b70    detailed place   -7.2      -7.2       none   none      none  58%
+top-29       top         9265b70    clock tree       -104.1    -4,881     -88.1  none      none  58.5%
+top-29       top         9265b70    global route     -67.0     -5,323     -70.4  0         none  58.5%
 ============ =========== ========== ================ ========= ========== ====== ========= ===== =====================
 
 "extr." stands for OpenROAD's timing on the kit's extraction. The DRC column of

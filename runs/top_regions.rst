@@ -161,9 +161,38 @@ Neither simulation has run on a final netlist of this RTL.
 Top-29
 ------
 
-Top-29's synthesis ran at commit 534c724. Its floorplan needs the
-partition's final views, and the partition was being rebuilt from synthesis
-on this machine (``partition_route.rst``), so top-29 had no floorplan when
-this record was written. Not done: top-29's floorplan, placement, route,
-repairs and sign-off, its clock and flat-timing checks, and the netlist
+Top-29 is the flow at commit 9265b70 on the RTL of commit 534c724, with
+partition-14's final views (``runs/partition_route.rst``). Its placement,
+clock tree and global route ran on 4 threads in 46 min, beside partition-14's
+sign-off run. The regions took
+1,193 cells at detailed placement, 1,487 at the clock tree's repair and 20
+at the global route's.
+
+================ ============= ============ ============= ============
+Stage            Top-27 setup  Top-27 hold  Top-29 setup  Top-29 hold
+================ ============= ============ ============= ============
+detailed place   not recorded  none         -7.2 ps       none
+clock tree       -116.9 ps     -94.1 ps     -104.1 ps     -88.1 ps
+global route     -104.1 ps     -85.9 ps     -67.0 ps      -70.4 ps
+================ ============= ============ ============= ============
+
+The global route ended without overflow, with 60,669 cells and 8.2% SLVT.
+The grid over the partitions took M7 from 4,764,822 to 4,712,435 tracks
+against top-29s' floorplan, so the dense straps cost the router little.
+The worst setup path at the global route is the OR tree that gathers the
+eviction stages' empty flags into ``evict_empty`` across the row (-67.0 ps),
+then the ingress buffer's spare valid flag to the hash stage (-58.6 ps).
+
+The first detailed route ran on 4 threads in place of 14, since the chain
+gave ``FLOW_THREADS=4`` on make's command line, which overrode the route's
+own thread count. It was 30% into its first iteration after an hour and was
+stopped. Commit adf91ff makes the route's count an override. The second
+start, on 14 threads, began at 04:04 beside a CI run.
+
+Its vias make the grid heavy for the router: the router's region query
+held 12.2 million V7 cuts, 4.1 million V8 and 2.1 million V6 (top-29's route
+log).
+
+Not done when this record was written: top-29's detailed route to its end,
+repairs, sign-off, its clock and flat-timing checks, and the netlist
 simulations on its final netlist.
