@@ -102,9 +102,10 @@ partition, control 20 of 20                 20 of 20
 ================== ======================== ========================
 
 The partition's figures at commit ab65de3 are from its sign-off run
-(``runs/partition_route.rst``); the top's are from ``signoff run
-signoff/conntrack_top.toml --only lock,design,bench,mutants -j 3`` on the
-same RTL and bench.
+(``runs/partition_route.rst``). The CI run at commit 49223f0, from an empty
+clone, gives the same counts at both levels (top 23 caught and 5 hung of
+30 judged, with one more set aside, 16 caught and 2 hung of 20 control;
+partition 24 caught and 2 hung of 30, 16 caught and 4 hung of 20 control).
 
 Not done
 --------
