@@ -16,9 +16,10 @@ ab65de3, with the top's RTL and bench of that commit. The top does not pass.
 Commit 534c724 changed the top's RTL: the hash stage's pairs hashed with
 the key of the last session are now answered with BYPASS. Top-29
 (`runs/top_regions.rst`) is the top on this RTL, with the repairs' cells
-kept in their units' regions and a denser grid over the partitions. It has its synthesized
-netlist only: its floorplan needs the partition's final views, and the
-partition was being rebuilt from synthesis on a new machine. Top-27
+kept in their units' regions and a denser grid over the partitions. On partition-14's
+views it reached its global route (-67.0 ps setup, -70.4 ps hold, no
+overflow); its detailed route had not ended when these figures were
+written. Top-27
 (`runs/top_closure.rst`), on the RTL before commit 534c724, is the last top
 with a final layout and a sign-off run, and the top's layout figures below
 are its own: setup misses by 89.6 ps on 46 endpoints, hold by 3.2 ps on 2,
@@ -88,7 +89,12 @@ Open is the top. Every miss stands in
   the partitions has M9 bands 1.1 um apart with rungs across them every
   6 um, and M7 every 1.28 um (commit 9265b70). On a scratch floorplan the
   static-drop estimate gives 1.18% on VSS and 1.17% on VDD_TRK, against
-  2.25% and 1.82% with neither the rungs nor the dense M7. Top-29 has its synthesized netlist only.
+  2.25% and 1.82% with neither the rungs nor the dense M7. Top-29's
+  placement, clock tree and global route give -7.2 ps, -104.1 ps and
+  -67.0 ps setup (top-27: -104.1 ps at its global route), with no
+  overflow. Its detailed route, on 14 threads, was in its second iteration
+  with 27,561 markers after the first (top-27: 24,783) when these figures
+  were written; it has no routed layout, repair or sign-off run yet.
 - Top-27 (`runs/top_closure.rst`), on the RTL before commit 534c724, leaves only the merge's head registers
   and its return queues' head registers ungated (39,676 logic cells, size
   check passes). It routed clean at -106.5 ps setup (TNS -4.2 ns) and
