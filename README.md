@@ -153,9 +153,9 @@ coverage, the queues' equivalence proof, the partition flow through
 placement with its constraint, macro, supply, floorplan and scan checks
 (each of the project's checks also run on a bad case that it must fail),
 and `signoff run --early` on both levels. It passed from an empty clone at
-commit f2b2aa8 in 40 min 47 s on a 15-core machine, beside the partition's
-repair. The commits after it change records, pending rows and this file
-only.
+commit e5f52fb in 62 min 39 s on a 15-core machine, beside the top's
+detailed route on 14 threads. The commits after it change records, pending
+rows and this file only.
 
 Other targets:
 
