@@ -193,6 +193,10 @@ Its vias make the grid heavy for the router: the router's region query
 held 12.2 million V7 cuts, 4.1 million V8 and 2.1 million V6 (top-29's route
 log).
 
+The second start cut the markers to 27,561 after its first iteration
+(52 min, beside a CI run; top-27: 24,783), 3,589 after its third and 461
+after its fourth, 2 h 30 min after it began.
+
 Not done when this record was written: top-29's detailed route to its end,
 repairs, sign-off, its clock and flat-timing checks, and the netlist
 simulations on its final netlist.
