@@ -1,9 +1,10 @@
 Top: the key fence's bypass, the repairs' cells in their regions and denser M9 bands (top-29)
 =============================================================================================
 
-Top-29 is the top built from synthesis on the RTL of commit 534c724 and the
-flow of commit 0225fa8, on the views of partition-13's flow rebuilt on this
-machine. It carries three changes against top-27.
+Top-29 is the top built from synthesis on the RTL of commit 534c724, by the
+flow of commit 9265b70 on partition-14's views. Its scratch build, top-29s,
+ran the flow of commit 0225fa8 on views from a placed partition. It carries
+three changes against top-27.
 
 Key fence
 ---------
@@ -194,8 +195,8 @@ held 12.2 million V7 cuts, 4.1 million V8 and 2.1 million V6 (top-29's route
 log).
 
 The second start cut the markers to 27,561 after its first iteration
-(52 min, beside a CI run; top-27: 24,783), 3,589 after its third and 461
-after its fourth, 2 h 30 min after it began.
+(52 min, beside a CI run; top-27: 24,783), 3,589 after its third, 461
+after its fourth and 225 after its sixth, 2 h 40 min after it began.
 
 Not done when this record was written: top-29's detailed route to its end,
 repairs, sign-off, its clock and flat-timing checks, and the netlist

@@ -92,9 +92,9 @@ Open is the top. Every miss stands in
   2.25% and 1.82% with neither the rungs nor the dense M7. Top-29's
   placement, clock tree and global route give -7.2 ps, -104.1 ps and
   -67.0 ps setup (top-27: -104.1 ps at its global route), with no
-  overflow. Its detailed route, on 14 threads, was in its sixth iteration,
-  with 27,561 markers after the first (top-27: 24,783) and 461 after
-  the fourth when these figures were written; it has no routed layout, repair or sign-off run yet.
+  overflow. Its detailed route, on 14 threads, was in its seventh iteration,
+  with 27,561 markers after the first (top-27: 24,783) and 225 after
+  the sixth when these figures were written; it has no routed layout, repair or sign-off run yet.
 - Top-27 (`runs/top_closure.rst`), on the RTL before commit 534c724, leaves only the merge's head registers
   and its return queues' head registers ungated (39,676 logic cells, size
   check passes). It routed clean at -106.5 ps setup (TNS -4.2 ns) and
