@@ -196,7 +196,68 @@ log).
 
 The second start cut the markers to 27,561 after its first iteration
 (52 min, beside a CI run; top-27: 24,783), 3,589 after its third, 461
-after its fourth and 225 after its sixth, 2 h 40 min after it began.
+after its fourth and 225 after its sixth, 2 h 40 min after it began. It
+was stopped there at the end of a working session.
+
+A third start from the same global route (07:44, 14 threads, nothing else
+running in its first hour) repeated the counts step for step: 27,561
+markers after its first iteration, again 52 min, 3,589 after its third and
+173 after its eighth. So the first iteration's time is the router's own on
+this grid, not the load beside it.
+
+The grid under the flow's DRC deck
+----------------------------------
+
+Before the repairs, the grid of commit 9265b70 went through the flow's
+KLayout deck (the one that sign-off runs on ASAP7) on clips of a GDS
+streamed from top-29's global-route database by ``flow/lib/gds.py``, with
+partition-14's GDS in its eight places. The database has no signal wires
+and no fill, so markers on the lower layers and at the clips' edges say
+nothing; markers more than 0.6 um inside a clip were read.
+
+========================================= ============================================
+Clip (um)                                 Markers more than 0.6 um inside the clip
+========================================= ============================================
+x 100 to 120, full height, all layers     none on V5 to V9 or M6 to M9
+x 192 to 222, full height, all layers     none on V5 to V9 or M6 to M9
+x 1,596 to 1,620, full height, all layers M9.S.8 at x = 1,615.896, y = 49.08
+x 0 to 420, M5 to M9 and V5 to V9 only    M5.S.5 (190), all on partition-14's own
+                                          wires
+x 1,400 to 1,620, M5 to M9 and V5 to V9   M9.S.8 at x = 1,615.896, y = 49.08
+========================================= ============================================
+
+The M9.S.8 marker is the east channel's VDD strap 0.52 um from a VSS
+strap, which the final stage moves by the shortfall (``flow/lib/
+strap_spacing.tcl``). The M5.S.5 markers (parallel run on adjacent tracks)
+lie on wires of the partition's own GDS, whose sign-off run passed its DRC
+item; the clip over partition 7 shows none of them, which this probe does
+not explain. The dense M7, its V6 and V7 cuts and the M9 rungs raised no
+marker in these clips. This is a probe on about a third of the die, not the
+sign-off's DRC item.
+
+Changes for top-29's last repair and final stage
+------------------------------------------------
+
+Both run after this route, so top-29 takes them (commits 77a7abe and
+1fe80d8):
+
+- The last repair's own step legalizes the cells that its hold repair
+  added, times them again on their legal places, takes out each new buffer
+  whose output lies within 40 ps of setup, and repairs hold again with
+  ``-setup_margin 40``. The buffers come out in the database, since
+  ``remove_buffers`` cannot merge two nets' global routes under incremental
+  routing (GRT-0703 in the first trial). On a scratch session of
+  partition-14's repaired database, with a 40 ps hold margin to force new
+  buffers, it took out 11 of 12 (setup from -9.6 to +34.0 ps on their legal
+  places), and hold repair at 10 ps then found no miss. The incremental
+  global route after it failed on congestion with the step and without it
+  (GRT-0116 in both sessions), which comes from the forced margin.
+- The final stage extracts the routed layout and swaps each cell on a path
+  that misses setup at the slow corner to the SLVT master of the same
+  footprint, so places and wires stay; a swap that leaves its output under
+  5 ps of hold at the fast corner is taken back. On a scratch session of
+  partition-14's final database with a 10 ps target it swapped 16 cells and
+  took setup from +6.4 ps to +10.2 ps, hold unchanged.
 
 Not done when this record was written: top-29's detailed route to its end,
 repairs, sign-off, its clock and flat-timing checks, and the netlist
