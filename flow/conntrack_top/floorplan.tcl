@@ -538,6 +538,247 @@ if {[llength $flush_registers] != 1} {
 fix_in_row $flush_registers [expr {$middle - 15.0}] [expr {$alarm_row + 4 * $row_height}]
 puts [format "floorplan: flush_q fixed at (%.3f %.3f)" [expr {$middle - 15.0}] [expr {$alarm_row + 4 * $row_height}]]
 
+# Each partition's eviction path gets a region for each of its register levels, in the south strip
+# at even steps from the partition's evict pins to the eviction merge's region: the return slice's
+# registers by the pins, then each path stage. Placed freely, the slices and stages of partitions 0
+# to 3 went together between x 440 and 830 um, and the records ran up to 960 um to the merge in one
+# cycle (top-29, -80.6 ps on the routed extraction). The levels are found on the netlist: the
+# registers and clock gates that the evict data and valid pins reach, then those that each level
+# reaches, up to the merge; the credit registers, walked back from the evict credit pin, join the
+# level of their step. A register that two partitions' paths reach stays out of all of them.
+proc reached_registers {nets} {
+  set found {}
+  set visited {}
+  while {[llength $nets]} {
+    set net [lindex $nets end]
+    set nets [lrange $nets 0 end-1]
+    if {$net eq "NULL" || [dict exists $visited [$net getName]]} continue
+    dict set visited [$net getName] 1
+    foreach term [$net getITerms] {
+      if {![is_data_input $term]} continue
+      set inst [$term getInst]
+      if {[[$inst getMaster] isBlock]} continue
+      if {[is_register $inst]} {
+        dict set found [$inst getName] $inst
+      } else {
+        foreach output [$inst getITerms] {
+          if {[$output isOutputSignal]} {
+            lappend nets [$output getNet]
+          }
+        }
+      }
+    }
+  }
+  return $found
+}
+proc driving_registers {nets} {
+  set found {}
+  set visited {}
+  while {[llength $nets]} {
+    set net [lindex $nets end]
+    set nets [lrange $nets 0 end-1]
+    if {$net eq "NULL" || [dict exists $visited [$net getName]]} continue
+    dict set visited [$net getName] 1
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} continue
+    set inst [$driver getInst]
+    if {[[$inst getMaster] isBlock]} continue
+    if {[is_register $inst]} {
+      dict set found [$inst getName] $inst
+    } else {
+      foreach input [$inst getITerms] {
+        if {[is_data_input $input]} {
+          lappend nets [$input getNet]
+        }
+      }
+    }
+  }
+  return $found
+}
+proc output_nets {insts} {
+  set nets {}
+  foreach inst $insts {
+    foreach term [$inst getITerms] {
+      if {[$term isOutputSignal] && [$term getNet] ne "NULL"} {
+        lappend nets [$term getNet]
+      }
+    }
+  }
+  return $nets
+}
+proc data_input_nets {insts} {
+  set nets {}
+  foreach inst $insts {
+    foreach term [$inst getITerms] {
+      if {[is_data_input $term] && [$term getNet] ne "NULL"} {
+        lappend nets [$term getNet]
+      }
+    }
+  }
+  return $nets
+}
+proc in_fenced_unit {name} {
+  global unit status_name
+  return [expr {$name eq $status_name || ([info exists unit($name)] && $unit($name) in {evict control verdict})}]
+}
+# the eviction status register joins partition 0's last stage, halfway between the first stage
+# and the merge that its inputs come from (top-29: -88.2 ps, placed by the dispatch unit at the
+# centre, with its OR tree at the merge); the walks stop at it
+set status_registers [lmap inst [$block getInsts] {
+  expr {[regexp {^evict_empty\$} [$inst getName]] ? $inst : [continue]}
+}]
+if {[llength $status_registers] != 1} {
+  error "floorplan: expected one register evict_empty, found [llength $status_registers]"
+}
+set status_name [[lindex $status_registers 0] getName]
+set evict_levels [dict create]
+set evict_seen [dict create]
+foreach partition $partitions {
+  set index $partition_index([$partition getName])
+  set pin_nets {}
+  foreach term [$partition getITerms] {
+    if {[string match evict_data* [[$term getMTerm] getName]] || [[$term getMTerm] getName] eq "evict_valid"} {
+      lappend pin_nets [$term getNet]
+    }
+  }
+  set levels {}
+  set taken {}
+  set nets $pin_nets
+  for {set level 0} {1} {incr level} {
+    if {$level == 6} {
+      error "floorplan: partition $index's eviction path still reaches new registers after six levels"
+    }
+    set members {}
+    dict for {name inst} [reached_registers $nets] {
+      if {[dict exists $taken $name] || [in_fenced_unit $name]} continue
+      dict set members $name $inst
+      dict set taken $name 1
+    }
+    if {[dict size $members] == 0} break
+    lappend levels $members
+    set nets [output_nets [dict values $members]]
+  }
+  dict set evict_levels $index $levels
+  dict for {name inst} $taken {
+    dict incr evict_seen $name
+  }
+}
+# shared registers out, then the credits, from the pin back towards the merge, one level for each
+# level left; the expected levels are the slice, then two stages for partition 0 and one for
+# partitions 1 to 3
+set expected_levels {3 2 2 2 1 1 1 1}
+set shared [dict keys [dict filter $evict_seen script {name count} {expr {$count > 1}}]]
+foreach partition $partitions {
+  set index $partition_index([$partition getName])
+  set levels {}
+  foreach members [dict get $evict_levels $index] {
+    foreach name $shared {
+      dict unset members $name
+    }
+    if {[dict size $members]} {
+      lappend levels $members
+    }
+  }
+  set nets {}
+  foreach term [$partition getITerms] {
+    if {[[$term getMTerm] getName] eq "evict_credit"} {
+      lappend nets [$term getNet]
+    }
+  }
+  for {set level 0} {$level < [llength $levels]} {incr level} {
+    # the fixed reset register at the centre, which every credit register's reset takes, is not one
+    set drivers [dict filter [driving_registers $nets] script {name inst} {
+      expr {![in_fenced_unit $name] && [$inst getPlacementStatus] ne "FIRM"}
+    }]
+    if {[dict size $drivers] != 1} {
+      error "floorplan: partition $index's evict credit has [dict size $drivers] registers at level $level"
+    }
+    dict for {name inst} $drivers {
+      if {[dict exists $evict_seen $name]} {
+        error "floorplan: partition $index's evict credit register $name lies on an eviction path"
+      }
+    }
+    lset levels $level [dict merge [lindex $levels $level] $drivers]
+    set nets [data_input_nets [dict values $drivers]]
+  }
+  puts "floorplan: partition $index's eviction path, levels of [lmap members $levels {dict size $members}] registers"
+  if {[llength $levels] != [lindex $expected_levels $index]} {
+    foreach members $levels {
+      puts "floorplan:   [lrange [lsort [dict keys $members]] 0 5]"
+    }
+    error "floorplan: partition $index's eviction path has [llength $levels] register levels, expected [lindex $expected_levels $index]"
+  }
+  foreach members $levels {
+    if {[dict size $members] < 127} {
+      error "floorplan: partition $index's eviction path has a level of [dict size $members] registers"
+    }
+  }
+  dict set evict_levels $index $levels
+}
+puts "floorplan: [llength $shared] registers on more than one eviction path stay free: [lsort $shared]"
+set levels [dict get $evict_levels 0]
+lset levels end [dict merge [lindex $levels end] [dict create $status_name [lindex $status_registers 0]]]
+dict set evict_levels 0 $levels
+
+
+# regions, with the bands of the eviction merge's
+proc region_boxes {} {
+  set boxes {}
+  foreach region [[ord::get_db_block] getRegions] {
+    foreach box [$region getBoundaries] {
+      lappend boxes [list [ord::dbu_to_microns [$box xMin]] [ord::dbu_to_microns [$box xMax]]]
+    }
+  }
+  return $boxes
+}
+set bottom [expr {$core_bottom + $edge_band}]
+set top [expr {$row_bottom - [lindex $macro_halo 1] - $slice_band}]
+set merge_left [ord::dbu_to_microns [[lindex [[$block findRegion evict] getBoundaries] 0] xMin]]
+foreach partition $partitions {
+  set index $partition_index([$partition getName])
+  set xs [partition_pin_xs $partition evict_*]
+  set pin_x [expr {([tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$xs]) / 2.0}]
+  set levels [dict get $evict_levels $index]
+  set steps [llength $levels]
+  for {set level 0} {$level < $steps} {incr level} {
+    set name evict_${index}_$level
+    set unit_members($name) {}
+    dict for {member inst} [lindex $levels $level] {
+      if {[$inst getGroup] ne "NULL"} {
+        [$inst getGroup] removeInst $inst
+      }
+      lappend unit_members($name) $inst
+    }
+    set width [expr {max(4.0, [unit_area $name] / ($top - $bottom) / $fill)}]
+    set centre [expr {$pin_x + ($merge_left - $pin_x) * $level / double($steps)}]
+    set left [expr {$centre - $width / 2}]
+    # a stage that lands on another region moves east of it; a slice on one stays free
+    set moved 1
+    set skip 0
+    while {$moved && !$skip} {
+      set moved 0
+      foreach box [region_boxes] {
+        lassign $box box_left box_right
+        if {$left < $box_right + 1.0 && $left + $width > $box_left - 1.0} {
+          if {$level == 0} {
+            set skip 1
+          } else {
+            set left [expr {$box_right + 2.0}]
+            set moved 1
+          }
+          break
+        }
+      }
+    }
+    if {$skip} {
+      puts [format "floorplan: partition %d's return slice, %d registers at x %.1f um, lies on another region and stays free" \
+        $index [llength $unit_members($name)] $centre]
+      continue
+    }
+    unit_region $name $left $bottom [expr {$left + $width}] $top
+  }
+}
+
 # bumps on a 50 um grid, VDD_TRK over each partition's centre, where sign-off draws its current
 set bump_pad 16.0
 set bump_rows {35.0 85.0 135.0 185.0 235.0}
