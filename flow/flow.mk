@@ -90,7 +90,7 @@ $(2)/4_cts.odb: $(2)/3_dplace.odb $(2)/cts.stamp
 # global routing
 $(2)/groute.stamp: $(FLOW_LIBRARY) flow/lib/built.tcl $$(call stage_script,$(1),groute) flow/$(1)/setup.tcl \
   $$(wildcard flow/$(1)/route.tcl) $$(wildcard flow/$(1)/clock_hold.tcl) $$(wildcard constraints/$(1)/*.sdc) \
-  $$(wildcard flow/$(1)/regions.tcl) FORCE
+  $$(wildcard flow/$(1)/regions.tcl) $$(wildcard flow/$(1)/channels.tcl) FORCE
 	$$(content_stamp)
 
 $(2)/5_groute.odb: $(2)/4_cts.odb $(2)/groute.stamp
@@ -115,7 +115,7 @@ $(2)/5_route.SS.spef $(2)/5_route.TT.spef $(2)/5_route.FF.spef &: $(2)/5_route.o
 # routed-database repair
 $(2)/eco.stamp: $(FLOW_LIBRARY) flow/lib/built.tcl flow/lib/eco_cells.tcl flow/$(1)/eco.tcl flow/$(1)/setup.tcl \
   $$(wildcard flow/$(1)/clock_hold.tcl) $$(wildcard flow/$(1)/eco_route.tcl) \
-  $$(wildcard constraints/$(1)/*.sdc) $$(wildcard flow/$(1)/regions.tcl) FORCE
+  $$(wildcard constraints/$(1)/*.sdc) $$(wildcard flow/$(1)/regions.tcl) $$(wildcard flow/$(1)/channels.tcl) FORCE
 	$$(content_stamp)
 
 $(2)/6_eco.odb: $(2)/5_route.odb $(2)/5_route.SS.spef $(2)/eco.stamp
@@ -127,7 +127,7 @@ $(2)/6_eco.SS.spef $(2)/6_eco.TT.spef $(2)/6_eco.FF.spef &: $(2)/6_eco.odb $(2)/
 
 $(2)/trim.stamp: $(FLOW_LIBRARY) flow/lib/built.tcl flow/lib/eco_cells.tcl flow/lib/trim.tcl flow/$(1)/setup.tcl \
   $$(wildcard flow/$(1)/trim.tcl) $$(wildcard flow/$(1)/eco_route.tcl) \
-  $$(wildcard constraints/$(1)/*.sdc) $$(wildcard flow/$(1)/regions.tcl) FORCE
+  $$(wildcard constraints/$(1)/*.sdc) $$(wildcard flow/$(1)/regions.tcl) $$(wildcard flow/$(1)/channels.tcl) FORCE
 	$$(content_stamp)
 
 $(2)/6_trim.odb: $(2)/6_eco.odb $(2)/6_eco.SS.spef $(2)/trim.stamp

@@ -4,6 +4,7 @@ source flow/lib/eco_cells.tcl
 source flow/conntrack_top/eco_route.tcl
 source flow/conntrack_top/regions.tcl
 source flow/conntrack_top/clock_hold.tcl
+source flow/conntrack_top/channels.tcl
 
 load_built_stage $out_dir/5_route.odb
 # clock trunk on M6 and M7
@@ -467,6 +468,9 @@ if {![info exists ::env(ECO_DESIGN_ONLY)]} {
   repair_design
 }
 release_clock_network
+
+# the repairs' nets across the partition row through a channel
+set rewired_nets [dict merge $rewired_nets [channel_buffers BUFx6f_ASAP7_75t_R]]
 
 # legal places for changed cells
 join_unit_regions

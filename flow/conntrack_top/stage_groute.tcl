@@ -2,10 +2,14 @@ source flow/lib/common.tcl
 source flow/lib/built.tcl
 source flow/conntrack_top/clock_hold.tcl
 source flow/conntrack_top/regions.tcl
+source flow/conntrack_top/channels.tcl
 
 load_built_stage $out_dir/4_cts.odb
 # the clock trunk goes on M6 and M7, since with M4 allowed it took the strips' signal layers
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock M6-$max_routing_layer
+
+# nets across the partition row through a channel
+channel_buffers BUFx6f_ASAP7_75t_R
 
 # global routing
 set_global_routing_layer_adjustment $min_routing_layer-$max_routing_layer 0.25
@@ -21,6 +25,8 @@ repair_timing -setup -repair_tns 0 -max_iterations 200 -skip_last_gasp
 release_clock_network
 # legal placement, routes updated
 global_route -start_incremental
+# the repairs' new nets across the row too
+channel_buffers BUFx6f_ASAP7_75t_R
 join_unit_regions
 detailed_placement
 global_route -end_incremental -congestion_report_file $out_dir/5_groute.congestion.rpt

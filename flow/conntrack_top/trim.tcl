@@ -65,4 +65,8 @@ set rewired_nets [dict merge $rewired_nets [pad_scan_hold 10.0 200.0 [[ord::get_
 # whose 68-load net its repair had buffered on estimates
 set rewired_nets [dict merge $rewired_nets [split_slow_signal_nets 300.0]]
 
+# the last repair's nets across the partition row through a channel
+source flow/conntrack_top/channels.tcl
+set rewired_nets [dict merge $rewired_nets [channel_buffers BUFx6f_ASAP7_75t_R]]
+
 join_unit_regions
