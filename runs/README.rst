@@ -120,6 +120,9 @@ top-29s      top         649b7cb    detailed place   +2.1      0          none  
 top-29       top         9265b70    detailed place   -7.2      -7.2       none   none      none  58%
 top-29       top         9265b70    clock tree       -104.1    -4,881     -88.1  none      none  58.5%
 top-29       top         9265b70    global route     -67.0     -5,323     -70.4  0         none  58.5%
+top-29       top         9265b70    routed, extr.    -88.2     -1,084     -68.0  0         0     58.5%
+top-30       top         5ef48df    detailed place   +1.4      0          none   none      none  58%
+top-30       top         5ef48df    clock tree       -109.9    -10,531    -77.4  none      none  58.6%
 ============ =========== ========== ================ ========= ========== ====== ========= ===== =====================
 
 "extr." stands for OpenROAD's timing on the kit's extraction. The DRC column of
@@ -192,6 +195,9 @@ Records of the runs that decided something:
   dispatch, the repairs' cells kept in their units' regions, and the M9
   bands drawn as one stripe, with the static-drop estimates that locate
   the drop on M8 (top-29).
+- `top_evict_levels.rst`: a region for every register level of the
+  eviction paths, and a buffer in a channel for each net across the
+  partition row (top-30).
 - `top_partition13.rst`: the main flow's top on partition-13's views, the
   first top with the trunk tree and the new grid to be routed (top-19).
 - `top_ir_grid.rst`: the top's power grid and bumps redrawn for the static-drop

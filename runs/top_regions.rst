@@ -259,6 +259,83 @@ Both run after this route, so top-29 takes them (commits 77a7abe and
   partition-14's final database with a 10 ps target it swapped 16 cells and
   took setup from +6.4 ps to +10.2 ps, hold unchanged.
 
-Not done when this record was written: top-29's detailed route to its end,
-repairs, sign-off, its clock and flat-timing checks, and the netlist
-simulations on its final netlist.
+Top-29's detailed route
+-----------------------
+
+The third start ended with no marker after 3 h 33 min of detailed routing
+(14 threads; its first two iterations took 52 and 64 min, and it held a
+single marker from the 14th iteration to the last). Wire 2,111,890 um, 741,544
+vias. On the extraction (``build/top/5_route.summary``):
+
+================= ============ ============
+Top-29, routed    Setup at SS  Hold at FF
+================= ============ ============
+WNS               -88.2 ps     -68.0 ps
+TNS               -1.08 ns     -30.5 ns
+================= ============ ============
+
+One OpenROAD session on the routed database and its extraction listed the
+80 worst setup endpoints and 60 worst hold endpoints:
+
+- ``evict_empty`` from ``u_evict_stage_3_0.path_empty``, -88.2 ps. The stage's
+  flag at x = 855 um runs east through six buffers to an OR5 at x = 1,504 um
+  (the merge's queue flags' end), then west through six more to an OR5 at
+  x = 770 um and ``evict_empty`` at x = 805 um, by the dispatch unit: 1,093 ps
+  from the register's output, of which about 850 ps is wire and repeaters.
+- The eviction merge's return queues from partition 1's path stage
+  (``east_evict_data[183]`` at x = 548 um, nine buffers to x = 1,408 um),
+  -80.6 ps, and from other bits of the same stage down to -9.7 ps.
+- The ingress buffer's ``spare_valid[0]`` to the hash stage's input
+  registers, -24.5 ps over about 20 gates within 120 um.
+- The verdict merge's output buffer read pointer to its ``fifo_head``
+  registers, -12.6 ps.
+- Hold: the ingress buffer's input registers from ``desc0_data``, -68.0 ps,
+  all 59 of the worst 60.
+
+The registers of the eviction paths lay as follows (x in um, one session on
+the routed database; the partitions' evict pins centre at x = 145, 347, 549
+and 751 um for partitions 0 to 3, the merge's region starts at 1,506 um):
+
+=========== ================= ================= =================
+Partition   Return slice      First stage       Second stage
+=========== ================= ================= =================
+0           689 to 787        693 to 792        699 to 794
+1           433 to 489        440 to 601
+2           536 to 601        542 to 604
+3           746 to 827        750 to 833
+=========== ================= ================= =================
+
+So partition 0's three registers sat together 550 um from its pins, and
+each path's last hop to the merge ran 700 to 1,070 um in one cycle. Trial
+top-28 (``runs/top_closure.rst``) had given the stages' data registers
+regions and was judged at global route only, where the estimates do not
+show this class.
+
+Top-29's repair, stopped
+------------------------
+
+The repair (``make top-final``, 14 threads) started at 11:27 from the routed
+extraction.
+
+- No pad came out of the partitions' clock chains; 4 clock nets were split
+  ahead of the strips' balance and 12 after it.
+- The feed rounds moved 15, 5, 1 and 0 pads and the group rounds 49, 1 and
+  0, leaving the strip groups from 786.3 to 818.2 ps against a target of
+  801.5 ps (top-27: 763.7 to 826.5 ps against 779.3 ps).
+- On the repair's estimates after the balance, setup read -138.1 ps (TNS
+  -4.8 ns) and hold -103.8 ps (``6_eco_rebalanced.summary``). Setup repair
+  worked on 1 of 186 endpoints and swapped 361 cells to a faster threshold
+  voltage; its table ends at -189.9 ps WNS with the endpoint TNS from
+  -4.78 to -0.64 ns. Hold repair went from -131.0 to -57.0 ps with 91
+  buffers, stopped by its 100 iterations.
+- It placed 6,419 new or resized cells and took out the wires of 12,826
+  nets of changed cells and 11,150 of their neighbours, then every wire.
+
+Its detailed route went from 27,000 markers to 4,879 and 3,311 in three
+iterations (2 h 41 min after the repair began) and was stopped there at the
+end of a working session, with no repaired database. The next build
+(top-30, ``runs/top_evict_levels.rst``) changes the floorplan, so this repair
+was not taken up again.
+
+Not done: top-29's repairs, sign-off, its clock and flat-timing checks and
+the netlist simulations on a final netlist.

@@ -1,0 +1,97 @@
+Top: regions for every register level of the eviction paths, and buffers in the channels (top-30)
+=================================================================================================
+
+Top-30 is the top on the RTL of commit 534c724 and partition-14's views, as
+top-29 (``runs/top_regions.rst``), with two changes to its flow.
+
+Eviction path levels
+--------------------
+
+Top-29's routed extraction missed setup by 88.2 ps at ``evict_empty`` and by
+80.6 ps at the eviction merge's return queues. The return slices and path
+stages of partitions 0 to 3 had been placed together between x = 433 and
+833 um, so each path's last hop to the merge (its region starts at
+x = 1,506 um) ran 700 to 1,070 um in one cycle, and ``evict_empty`` sat by the
+dispatch unit at x = 805 um with its OR tree at the merge.
+
+The floorplan (commit 5ef48df) now finds each partition's register levels
+on the synthesized netlist: the registers and clock gates that its evict
+data and valid pins reach through logic, then those that each level reaches,
+up to the merge's unit; the credit registers, walked back from the evict
+credit pin, join the level of their step. A register that two partitions'
+paths reach (``return_pair_empty[0]`` and ``[1]``) stays free. Each level gets
+a region over the south strip's height, at even steps from the partition's
+evict pins to the merge's region; a stage that lands on another region moves
+east of it, and a slice on one stays free. ``evict_empty`` joins partition
+0's last stage, between its first stage and the merge. The floorplan stops
+unless the levels number 3, 2, 2, 2, 1, 1, 1 and 1 and each holds at least
+127 registers. Top-30's floorplan log:
+
+======================== ====================== ============
+Region                   Cells                  x (um)
+======================== ====================== ============
+partition 0 slice        128                    143.1
+partition 0 stages       129, 130               596.8, 1,050.4
+partition 1 slice        128                    345.2
+partition 1 stage        129 (moved east of     941.9
+                         the verdict merge)
+partition 2 slice, stage 128, 129               547.3, 1,025.6
+partition 3 stage        129                    1,126.7
+partitions 4 to 6 slices 128 each               951.4, 1,153.5, 1,355.6
+======================== ====================== ============
+
+Each region is 4.2 to 4.3 um wide. The slices of partitions 3 and 7 lie on
+the verdict merge's and the eviction merge's regions and stay free.
+
+Trial top-28 (``runs/top_closure.rst``) had given only the stages' data
+registers regions, at the same places, and was judged at global route,
+where the estimates do not show this class; top-29's routed figures show
+it.
+
+Nets across the partition row
+-----------------------------
+
+Top-30's first global route (floorplan of commit 5ef48df) ran its 100
+congestion iterations and began a second round with a clock net's NDR
+dropped (GRT-0273). A scratch global route of the same clock-tree database
+(5 iterations, congestion allowed) left 1,124 overflowing cells on M3 and
+424 on M6, 200 on M7, all but 4 of them on four 2-pin nets that ran
+straight over partitions 1, 2 and 4 from a buffer in the south strip to a
+load in the north strip, 280 cells each. None of their pins lay beside a
+partition. Counting the guides at mid-height of the row in top-29's
+global-route database, the channels between partitions held 2 to 102 guides
+each, so the channels had room; the global router does not detour these
+nets that far. Top-29's clock-tree database had 18 such nets and no
+overflow; the one whose guides were read ran on M3 along partition 1's
+west edge from a buffer that the placement's repair had put in the channel.
+
+``channel_buffers`` (``flow/conntrack_top/channels.tcl``, commit 9f4ed95)
+puts a BUFx6f in the channel nearest such a net's pins, driving the pins on
+the far side. The global-route stage calls it before routing and after its
+repair; the repair and the last repair call it before their legalization.
+On top-30's clock-tree database it buffered 10 nets and found none on a
+second pass.
+
+A scratch global route of that database with the 10 buffers (20 congestion
+iterations a round, 6 threads) ended with no overflow in 33 min, after
+dropping the NDR of two clock nets (``clkspine_north_leaf_0_1_net`` and
+``clkspine_south_leaf_7_1_net``); top-29's needed 16 iterations and dropped
+none. Where the congestion lay that those drops relieved was not read.
+
+Stages
+------
+
+================ ============= ============ ============= ============
+Stage            Top-29 setup  Top-29 hold  Top-30 setup  Top-30 hold
+================ ============= ============ ============= ============
+global place     -100.9 ps     none         +1.9 ps       none
+detailed place   -7.2 ps       none         +1.4 ps       none
+clock tree       -104.1 ps     -88.1 ps     -109.9 ps     -77.4 ps
+================ ============= ============ ============= ============
+
+Placement to the clock tree ran on 8 threads. At the clock tree the worst
+setup class is the verdict merge's output buffer read pointer to its
+``fifo_head`` registers (-109.9 ps), and the worst hold paths in the
+stage's report are the ingress buffer's input registers from
+``desc0_data``; the eviction paths are not among the worst, as on top-29 at
+this stage.

@@ -17,9 +17,12 @@ Commit 534c724 changed the top's RTL: the hash stage's pairs hashed with
 the key of the last session are now answered with BYPASS. Top-29
 (`runs/top_regions.rst`) is the top on this RTL, with the repairs' cells
 kept in their units' regions and a denser grid over the partitions. On partition-14's
-views it reached its global route (-67.0 ps setup, -70.4 ps hold, no
-overflow); its detailed route had not ended when these figures were
-written. Top-27
+views it routed with no marker (-88.2 ps setup, -68.0 ps hold on the
+extraction); its repair was stopped in its detailed route at the end of a
+working session. Top-30 (`runs/top_evict_levels.rst`) is top-29 with a
+region for every register level of the eviction paths and a buffer in a
+channel for each net across the partition row; it had reached its global
+route when these figures were written. Top-27
 (`runs/top_closure.rst`), on the RTL before commit 534c724, is the last top
 with a final layout and a sign-off run, and the top's layout figures below
 are its own: setup misses by 89.6 ps on 46 endpoints, hold by 3.2 ps on 2,
@@ -92,9 +95,33 @@ Open is the top. Every miss stands in
   2.25% and 1.82% with neither the rungs nor the dense M7. Top-29's
   placement, clock tree and global route give -7.2 ps, -104.1 ps and
   -67.0 ps setup (top-27: -104.1 ps at its global route), with no
-  overflow. Its detailed route, on 14 threads, was in its seventh iteration,
-  with 27,561 markers after the first (top-27: 24,783) and 225 after
-  the sixth when these figures were written; it has no routed layout, repair or sign-off run yet.
+  overflow. Its detailed route on 14 threads ended with no marker after
+  3 h 33 min; on the extraction setup misses by 88.2 ps (TNS -1.08 ns) and
+  hold by 68.0 ps. The worst setup paths are the eviction paths:
+  `evict_empty` (-88.2 ps), whose OR tree sat at the merge 650 um from
+  its register, and the merge's return queues from partition 1's path
+  stage, 860 um away (-80.6 ps). The return slices and stages of
+  partitions 0 to 3 had been placed together between x = 433 and 833 um.
+  Its repair balanced the strip groups to 786.3 to 818.2 ps (target
+  801.5 ps), added 91 hold buffers and swapped 361 cells' threshold
+  voltage; its detailed route was stopped after three iterations (3,311
+  markers) at the end of a working session, and no repaired database
+  exists.
+- Top-30 (`runs/top_evict_levels.rst`, commits 5ef48df and 9f4ed95) gives
+  each register level of each eviction path (the return slice, then each
+  path stage, with their valid, status and credit registers and clock
+  gates, found on the netlist) a region at even steps from the partition's
+  evict pins to the merge, and `evict_empty` a place between partition
+  0's first stage and the merge. Its placement gives +1.9 ps (global) and
+  +1.4 ps (detailed) and its clock tree -109.9 ps setup and -77.4 ps hold.
+  Its first global route left four 2-pin nets straight over partitions
+  after 100 congestion iterations, since the router does not detour them
+  to a channel and the dense M7 leaves few tracks over the partitions;
+  each net across the row with no pin beside the partitions now gets a
+  buffer in the nearest channel (10 nets). A scratch global route of the
+  clock-tree database with them ends with no overflow (20 congestion
+  iterations a round, two clock nets' NDR dropped). Top-30 has no detailed
+  route yet.
 - Top-27 (`runs/top_closure.rst`), on the RTL before commit 534c724, leaves only the merge's head registers
   and its return queues' head registers ungated (39,676 logic cells, size
   check passes). It routed clean at -106.5 ps setup (TNS -4.2 ns) and
