@@ -95,3 +95,27 @@ setup class is the verdict merge's output buffer read pointer to its
 stage's report are the ingress buffer's input registers from
 ``desc0_data``; the eviction paths are not among the worst, as on top-29 at
 this stage.
+
+Top-30's global route, stopped on legalization
+----------------------------------------------
+
+The global-route stage of commit 9f4ed95 (8 threads) buffered the same 10
+nets, and its global route ended with no overflow after 1 h 41 min, having
+dropped the same two clock nets' NDR (GRT-0273). On the global routes setup
+read -141.1 ps (worst endpoint ``req_valid[15]``, TNS -33.7 ns) and hold
+-76.7 ps (``5_groute_first.summary``). Slew repair added 63 buffers; setup
+repair took the worst endpoint to -35.0 ps, with 50 endpoints left
+(``u_hash_stage.input_partition[0]`` the worst), removing 4 buffers,
+inserting 42 and resizing 707 cells (665 of them to a faster threshold
+voltage). The second call of ``channel_buffers`` found no new net across
+the row, and 47 new cells joined the regions that held them. Detailed
+placement then stopped::
+
+    [ERROR DPL-0017] cannot place instance u_verdict_merge.g_stream\[0\].u_tag_fifo.entries\[42\]$_DFFE_PP_.
+
+That register lies inside the verdict merge's region (x = 832.4 um,
+y = 18.1 um on the clock-tree database). On the clock-tree database,
+detailed placement after ``channel_buffers`` and ``join_unit_regions``
+passes (one scratch session), so the repair's changes are what it cannot
+place; the cause was not found in this session. Top-30 has no global-route
+database.

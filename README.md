@@ -21,8 +21,8 @@ views it routed with no marker (-88.2 ps setup, -68.0 ps hold on the
 extraction); its repair was stopped in its detailed route at the end of a
 working session. Top-30 (`runs/top_evict_levels.rst`) is top-29 with a
 region for every register level of the eviction paths and a buffer in a
-channel for each net across the partition row; it had reached its global
-route when these figures were written. Top-27
+channel for each net across the partition row; its global-route stage
+stopped in legalization after its repair. Top-27
 (`runs/top_closure.rst`), on the RTL before commit 534c724, is the last top
 with a final layout and a sign-off run, and the top's layout figures below
 are its own: setup misses by 89.6 ps on 46 endpoints, hold by 3.2 ps on 2,
@@ -120,8 +120,11 @@ Open is the top. Every miss stands in
   each net across the row with no pin beside the partitions now gets a
   buffer in the nearest channel (10 nets). A scratch global route of the
   clock-tree database with them ends with no overflow (20 congestion
-  iterations a round, two clock nets' NDR dropped). Top-30 has no detailed
-  route yet.
+  iterations a round, two clock nets' NDR dropped). Its global-route stage
+  routed with no overflow and repaired setup from -141.1 ps to -35.0 ps on
+  the global routes, but the detailed placement after that repair stopped
+  (DPL-0017, a verdict-merge register it could not place), so top-30 has no
+  global-route database; the cause is open.
 - Top-27 (`runs/top_closure.rst`), on the RTL before commit 534c724, leaves only the merge's head registers
   and its return queues' head registers ungated (39,676 logic cells, size
   check passes). It routed clean at -106.5 ps setup (TNS -4.2 ns) and
