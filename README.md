@@ -183,9 +183,9 @@ coverage, the queues' equivalence proof, the partition flow through
 placement with its constraint, macro, supply, floorplan and scan checks
 (each of the project's checks also run on a bad case that it must fail),
 and `signoff run --early` on both levels. It passed from an empty clone at
-commit e5f52fb in 62 min 39 s on a 15-core machine, beside the top's
-detailed route on 14 threads. The commits after it change records, pending
-rows and this file only.
+commit 9f4ed95 in 34 min 49 s on a 15-core machine, beside the top's
+global route on 8 threads. The commits after it change records and this
+file only.
 
 Other targets:
 
