@@ -16,6 +16,7 @@ proc join_unit_regions {} {
     }
   }
   set joined 0
+  set moved 0
   foreach inst [$block getInsts] {
     if {[$inst getGroup] ne "NULL" || [$inst getPlacementStatus] ne "PLACED"} continue
     set master [$inst getMaster]
@@ -28,9 +29,20 @@ proc join_unit_regions {} {
       if {$x >= $left && $x < $right && $y >= $bottom && $y < $top} {
         $group addInst $inst
         incr joined
+        # a member that overhangs its region's edge stops detailed placement on another member
+        # of the group (DPL-0017 on top-30's global-route repair, a BUFx16f 0.16 um over the
+        # verdict region's west edge), so it moves inside by the overhang
+        set inst_box [$inst getBBox]
+        lassign [$inst getLocation] place_x place_y
+        set shift_x [expr {max(0, $left - [$inst_box xMin]) - max(0, [$inst_box xMax] - $right)}]
+        set shift_y [expr {max(0, $bottom - [$inst_box yMin]) - max(0, [$inst_box yMax] - $top)}]
+        if {$shift_x != 0 || $shift_y != 0} {
+          $inst setLocation [expr {$place_x + $shift_x}] [expr {$place_y + $shift_y}]
+          incr moved
+        }
         break
       }
     }
   }
-  puts "regions: $joined cells of no group join the region that holds them"
+  puts "regions: $joined cells of no group join the region that holds them, $moved of them moved inside its edge"
 }
