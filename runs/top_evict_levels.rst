@@ -117,5 +117,20 @@ That register lies inside the verdict merge's region (x = 832.4 um,
 y = 18.1 um on the clock-tree database). On the clock-tree database,
 detailed placement after ``channel_buffers`` and ``join_unit_regions``
 passes (one scratch session), so the repair's changes are what it cannot
-place; the cause was not found in this session. Top-30 has no global-route
-database.
+place.
+
+A scratch repeat of the stage on the clock-tree database (20 congestion
+iterations a round, congestion allowed, 8 threads; global route in 37 min,
+-142.3 ps and -76.6 ps on the global routes) wrote the database before its
+detailed placement, which stopped the same way on another member of the
+verdict group (``load_slew61969``, a BUFx16f of the slew repair). On that
+database every region's members lay inside their region except one:
+``wire62165``, a BUFx16f whose centre lay inside the verdict region, so
+``join_unit_regions`` had added it, but whose west edge lay 0.16 um over the
+region's (x = 679.914 against 680.076 um). Moved inside by its overhang, or
+taken out of the group, it let detailed placement pass (one session each).
+From commit af683b0 ``join_unit_regions`` moves a cell that it adds inside
+the region's edge; on that database, with ``wire62165`` taken out of its
+group first, it joined and moved that one cell and detailed placement
+passed. The change to ``flow/conntrack_top/regions.tcl`` reruns top-30 from
+its detailed placement. Top-30 has no global-route database yet.

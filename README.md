@@ -22,7 +22,8 @@ extraction); its repair was stopped in its detailed route at the end of a
 working session. Top-30 (`runs/top_evict_levels.rst`) is top-29 with a
 region for every register level of the eviction paths and a buffer in a
 channel for each net across the partition row; its global-route stage
-stopped in legalization after its repair. Top-27
+stopped in legalization after its repair, on a cause now mended, and it has
+no global-route database yet. Top-27
 (`runs/top_closure.rst`), on the RTL before commit 534c724, is the last top
 with a final layout and a sign-off run, and the top's layout figures below
 are its own: setup misses by 89.6 ps on 46 endpoints, hold by 3.2 ps on 2,
@@ -123,8 +124,11 @@ Open is the top. Every miss stands in
   iterations a round, two clock nets' NDR dropped). Its global-route stage
   routed with no overflow and repaired setup from -141.1 ps to -35.0 ps on
   the global routes, but the detailed placement after that repair stopped
-  (DPL-0017, a verdict-merge register it could not place), so top-30 has no
-  global-route database; the cause is open.
+  (DPL-0017, a verdict-merge register it could not place). A scratch
+  repeat found one cell that had joined the verdict region with its centre
+  inside and its edge 0.16 um outside; `join_unit_regions` now moves such a
+  cell inside (commit af683b0), after which detailed placement passed on
+  that database. Top-30 has no global-route database yet.
 - Top-27 (`runs/top_closure.rst`), on the RTL before commit 534c724, leaves only the merge's head registers
   and its return queues' head registers ungated (39,676 logic cells, size
   check passes). It routed clean at -106.5 ps setup (TNS -4.2 ns) and
