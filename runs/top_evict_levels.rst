@@ -134,3 +134,11 @@ the region's edge; on that database, with ``wire62165`` taken out of its
 group first, it joined and moved that one cell and detailed placement
 passed. The change to ``flow/conntrack_top/regions.tcl`` reruns top-30 from
 its detailed placement. Top-30 has no global-route database yet.
+
+Not done
+--------
+
+Top-30's global route with the mended join, its detailed route, repairs,
+final stage and sign-off, its clock and flat-timing checks, and the netlist
+simulations on its final netlist. Whether the eviction levels meet setup
+shows only on the routed extraction.
