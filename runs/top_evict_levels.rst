@@ -133,7 +133,11 @@ From commit af683b0 ``join_unit_regions`` moves a cell that it adds inside
 the region's edge; on that database, with ``wire62165`` taken out of its
 group first, it joined and moved that one cell and detailed placement
 passed. The change to ``flow/conntrack_top/regions.tcl`` reruns top-30 from
-its detailed placement. Top-30 has no global-route database yet.
+its detailed placement: there the join moved 90 of 2,243 joined cells
+inside their region's edge (+1.4 ps, as before), and at the clock tree 2 of
+1,667 (-107.3 ps setup, -78.6 ps hold, against -109.9 ps and -77.4 ps).
+Its global route had begun at the end of this working session. Top-30 has
+no global-route database yet.
 
 Not done
 --------
