@@ -187,9 +187,9 @@ coverage, the queues' equivalence proof, the partition flow through
 placement with its constraint, macro, supply, floorplan and scan checks
 (each of the project's checks also run on a bad case that it must fail),
 and `signoff run --early` on both levels. It passed from an empty clone at
-commit 9f4ed95 in 34 min 49 s on a 15-core machine, beside the top's
-global route on 8 threads. The commits after it change records and this
-file only.
+commit af683b0 in 35 min 34 s on a 15-core machine, beside the top's
+placement and global route on 8 threads. The commits after it change
+records, pending rows and this file only.
 
 Other targets:
 
