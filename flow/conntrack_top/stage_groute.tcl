@@ -11,9 +11,12 @@ set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock M6-$max_
 # nets across the partition row through a channel
 channel_buffers BUFx6f_ASAP7_75t_R
 
-# global routing
+# global routing. 20 congestion iterations a round: top-30's global route with 100 a round took
+# 1 h 41 min, with two clock nets' NDR dropped (GRT-0273) between rounds; two scratch repeats with 20
+# a round ended with no overflow in 33 and 37 min, the first after dropping the same two NDRs, the
+# second 1.2 ps from the stage's setup and 0.1 ps from its hold on the global routes
 set_global_routing_layer_adjustment $min_routing_layer-$max_routing_layer 0.25
-global_route -congestion_iterations 100 -congestion_report_file $out_dir/5_groute.congestion.rpt -verbose
+global_route -congestion_iterations 20 -congestion_report_file $out_dir/5_groute.congestion.rpt -verbose
 estimate_parasitics -global_routing
 report_corners 5_groute_first
 
