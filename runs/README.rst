@@ -123,6 +123,8 @@ top-29       top         9265b70    global route     -67.0     -5,323     -70.4 
 top-29       top         9265b70    routed, extr.    -88.2     -1,084     -68.0  0         0     58.5%
 top-30       top         5ef48df    detailed place   +1.4      0          none   none      none  58%
 top-30       top         5ef48df    clock tree       -109.9    -10,531    -77.4  none      none  58.6%
+top-30       top         af683b0    clock tree       -107.3    -9,928     -78.6  none      none  58.6%
+top-30       top         da28772    global route     -23.7     -97.2      -70.2  0         none  58.6%
 ============ =========== ========== ================ ========= ========== ====== ========= ===== =====================
 
 "extr." stands for OpenROAD's timing on the kit's extraction. The DRC column of
@@ -197,7 +199,8 @@ Records of the runs that decided something:
   the drop on M8 (top-29).
 - `top_evict_levels.rst`: a region for every register level of the
   eviction paths, and a buffer in a channel for each net across the
-  partition row (top-30).
+  partition row (top-30), and top-30 rebuilt from synthesis to its global
+  route with 20 congestion iterations a round.
 - `top_partition13.rst`: the main flow's top on partition-13's views, the
   first top with the trunk tree and the new grid to be routed (top-19).
 - `top_ir_grid.rst`: the top's power grid and bumps redrawn for the static-drop

@@ -469,3 +469,22 @@ scan-shift SCAN_LEVELS=partition`` passes. ``make views-partition`` wrote the
 hand-off views. A first sign-off run at commit 9e31a70 also ended SIGNOFF
 PASS, but the bench file changed under it while its mutants ran, so its
 record was not kept.
+
+Partition-14 rebuilt a second time
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The build folder again did not carry over to a new machine. The flow, whose
+partition scripts have not changed since commit a5ba5db, ran from synthesis
+to the views on 8 threads (``make partition-final``, ``make
+partition-abstract`` and ``make views-partition`` at commit da28772, 14:29
+to 18:30, detailed route 1 h 36 min). Every stage summary equals
+partition-14's: clock tree -4.1 ps and +7.6 ps, global route -1.0 ps and
++9.4 ps, routed extraction -56.3 ps and +6.0 ps with 29,629 cells, repair
+-6.0 ps and +12.7 ps with 29,701 cells, the last repair's sizing +6.7 ps
+with 26 nets routed again, and the final stage +6.4 ps setup at SS and
++12.8 ps hold at FF, 55.3% utilization and 8.3% SLVT. The top's flow read
+the views of this build. Its sign-off run (``signoff run
+signoff/conntrack_partition.toml -j 4``, at commit da28772, not recorded,
+beside the top's placement and global route) ends SIGNOFF PASS with 29
+checks, setup +6.4 ps at SS, hold +7.1 ps, 55.34 mW and 344,600 um of wire,
+the figures of partition-14's recorded run.

@@ -139,10 +139,48 @@ inside their region's edge (+1.4 ps, as before), and at the clock tree 2 of
 Its global route had begun at the end of this working session. Top-30 has
 no global-route database yet.
 
+Top-30 rebuilt, and its global route
+------------------------------------
+
+The build folder did not carry over to a new machine, so partition-14 was
+built again from synthesis (``runs/partition_route.rst``, same figures at
+every stage), and top-30 ran again from synthesis on its views with the
+flow of commit da28772 (``make top-groute``, 8 threads, 18:28 to 19:38).
+That commit gives the top's global route 20 congestion iterations a round
+in place of 100. Up to the clock tree the flow is that of commit af683b0,
+and the figures repeat: global placement +1.9 ps, detailed placement
++1.4 ps (2,243 joined cells, 90 moved inside their region's edge), clock
+tree -107.3 ps setup and -78.6 ps hold (1,667 joined, 2 moved), 60,876
+cells, 58.6% utilization.
+
+The global-route stage buffered the same 10 nets across the partition row.
+Its global route dropped the NDR of the same two clock nets
+(``clkspine_north_leaf_0_1_net``, ``clkspine_south_leaf_7_1_net``) and
+ended with no overflow in 38 min 36 s (1 h 41 min with 100 iterations a
+round); M2 carries 29.7% of its resources and M4 21.3%. On the global
+routes setup read -141.3 ps (TNS -32.6 ns) and hold -69.8 ps. Slew repair
+added 65 buffers. Setup repair took the worst endpoint to -22.7 ps with 10
+endpoints left, removing 2 buffers, inserting 48 and resizing 655 cells
+(611 of them to a faster threshold voltage). ``channel_buffers`` found no
+new net across the row, 57 new cells joined their regions, and detailed
+placement passed. ``5_groute.summary``::
+
+    5_groute: setup slow wns -23.7 tns -97.2, hold fast wns -70.2 tns -29093.4, 60998 cells, utilization 58.6%, SLVT 7.3%
+
+Top-29's stage ended at -67.0 ps and -70.4 ps. The worst setup paths run
+from ``u_ingress_buffer.spare_valid[0]`` to the hash stage's
+``input_partition`` registers (-23.7 ps, -20.5 ps and -11.3 ps), then a
+return queue's count to ``u_return_slice_4.evict_credit_pulse``
+(-10.3 ps) and ``lane_select[15]`` to ``req_valid[15]`` (-7.1 ps); no
+other eviction path is among the five worst. Hold is left to the repair on
+the routed database, as on every top.
+
 Not done
 --------
 
-Top-30's global route with the mended join, its detailed route, repairs,
-final stage and sign-off, its clock and flat-timing checks, and the netlist
-simulations on its final netlist. Whether the eviction levels meet setup
-shows only on the routed extraction.
+Top-30's detailed route (3 h 33 min on 14 threads for top-29), repair,
+last repair, final stage and sign-off, its clock and flat-timing checks,
+and the netlist simulations on its final netlist. The working session
+ended before the detailed route could finish, so it was not started.
+Whether the eviction levels meet setup shows only on the routed
+extraction.

@@ -21,9 +21,10 @@ views it routed with no marker (-88.2 ps setup, -68.0 ps hold on the
 extraction); its repair was stopped in its detailed route at the end of a
 working session. Top-30 (`runs/top_evict_levels.rst`) is top-29 with a
 region for every register level of the eviction paths and a buffer in a
-channel for each net across the partition row; its global-route stage
-stopped in legalization after its repair, on a cause now mended, and it has
-no global-route database yet. Top-27
+channel for each net across the partition row; rebuilt from synthesis on
+a new machine with 20 congestion iterations a round (commit da28772), its
+global-route stage ends at -23.7 ps setup and -70.2 ps hold with no
+overflow, and its detailed route has not run. Top-27
 (`runs/top_closure.rst`), on the RTL before commit 534c724, is the last top
 with a final layout and a sign-off run, and the top's layout figures below
 are its own: setup misses by 89.6 ps on 46 endpoints, hold by 3.2 ps on 2,
@@ -75,7 +76,10 @@ mutants at both levels, line and branch coverage 100% at both levels after
 five written exclusions (`make coverage` at commit f44553f), lint, and
 partition-14 (`runs/partition_route.rst`), built by the flow of commit
 a5ba5db. Its sign-off run at commit ab65de3 ends SIGNOFF PASS with 28
-checks (setup +6.4 ps, hold +7.1 ps), its clock check passes every item,
+checks (setup +6.4 ps, hold +7.1 ps); built again from synthesis on a new
+machine, it repeats every stage's figures, and a sign-off run on that
+build at commit da28772 ends SIGNOFF PASS with 29 checks and the same
+figures. Its clock check passes every item,
 its scan shift passes, and `make views-partition` writes its hand-off
 views.
 
@@ -128,7 +132,15 @@ Open is the top. Every miss stands in
   repeat found one cell that had joined the verdict region with its centre
   inside and its edge 0.16 um outside; `join_unit_regions` now moves such a
   cell inside (commit af683b0), after which detailed placement passed on
-  that database. Top-30 has no global-route database yet.
+  that database. Rebuilt from synthesis with partition-14's views built
+  again, and with 20 congestion iterations a round in place of 100 (commit
+  da28772), its clock tree repeats -107.3 ps and -78.6 ps, its global
+  route ends with no overflow in 38 min 36 s (1 h 41 min before) with the
+  same two NDRs dropped, and its repair on the global routes gives
+  -23.7 ps setup (10 endpoints, `u_hash_stage.input_partition[0]` from
+  `u_ingress_buffer.spare_valid[0]`) and -70.2 ps hold, where top-29 gave
+  -67.0 ps and -70.4 ps. Its detailed route, repairs, final stage and
+  sign-off have not run.
 - Top-27 (`runs/top_closure.rst`), on the RTL before commit 534c724, leaves only the merge's head registers
   and its return queues' head registers ungated (39,676 logic cells, size
   check passes). It routed clean at -106.5 ps setup (TNS -4.2 ns) and
@@ -187,8 +199,8 @@ coverage, the queues' equivalence proof, the partition flow through
 placement with its constraint, macro, supply, floorplan and scan checks
 (each of the project's checks also run on a bad case that it must fail),
 and `signoff run --early` on both levels. It passed from an empty clone at
-commit af683b0 in 35 min 34 s on a 15-core machine, beside the top's
-placement and global route on 8 threads. The commits after it change
+commit da28772 in 37 min 31 s on a 15-core machine, beside the
+partition's flow on 8 threads, from synthesis to its detailed route. The commits after it change
 records, pending rows and this file only.
 
 Other targets:
